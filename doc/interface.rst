@@ -1,0 +1,432 @@
+IQ crosspoint interface
+=======================
+
+The block takes antenna-carrier containers from eight CPRI link framers, holds each link's
+stream in its own alignment buffer, reads all eight buffers in step with the hub's hyperframe
+timing, and sends every output slot from any input link and slot out on eight TX links. This
+note gives what is seen at the ports and registers, fully enough to verify the block from.
+The architecture and the derivation of its sizes are in the plan.
+
+Conventions
+-----------
+
+- ``SLOTS`` is the number of routable containers per link and basic frame. It is 8 in this
+  design. Figures below that depend on it are given as formulas.
+- A basic frame (BF) is 21 cycles of ``clk``. A hyperframe (HF) is 256 BFs (5,376 cycles).
+- Edge ``n`` is a rising edge of ``clk``. An input is said to be sampled at edge ``n`` when it
+  holds its value in the cycle that ends with edge ``n``. An output loaded at edge ``n`` is seen
+  in the cycle that starts with edge ``n``.
+- A container is 30 bits, ``{I[14:0], Q[14:0]}``. Its parity bit makes the 31 bits odd: the
+  XOR of the 30 data bits and the parity bit is 1.
+- Link ``l`` owns bits ``[30l+29:30l]`` of ``rx_data`` and ``tx_data`` and bit ``l`` of every
+  other link bus.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 
+     - Core clock, 80.64 MHz, locked to the line rate
+   * - ``rst_n``
+     - in
+     - async
+     - Core reset, active low, asserted asynchronously, released through a synchronizer
+   * - ``rx_valid[7:0]``
+     - in
+     - ``clk``
+     - The link's slot of this cycle holds a container
+   * - ``rx_data[239:0]``
+     - in
+     - ``clk``
+     - Container of the slot, 30 bits per link
+   * - ``rx_parity[7:0]``
+     - in
+     - ``clk``
+     - Odd parity of the container
+   * - ``rx_bf[7:0]``
+     - in
+     - ``clk``
+     - First cycle (slot 0) of a link BF
+   * - ``rx_hf[7:0]``
+     - in
+     - ``clk``
+     - With ``rx_bf``, the BF is BF 0 of a link HF. Ignored without ``rx_bf``
+   * - ``tx_valid[7:0]``
+     - out
+     - ``clk``
+     - The TX slot of this cycle holds a container
+   * - ``tx_data[239:0]``
+     - out
+     - ``clk``
+     - Container of the TX slot, zero when ``tx_valid`` is low
+   * - ``tx_parity[7:0]``
+     - out
+     - ``clk``
+     - Odd parity of ``tx_data`` for the link (1 when the data is zero)
+   * - ``tx_bf[7:0]``
+     - out
+     - ``clk``
+     - First cycle of a TX BF
+   * - ``tx_hf[7:0]``
+     - out
+     - ``clk``
+     - With ``tx_bf``, the TX BF was built from hub BF 0 of a hyperframe
+   * - ``tim_strobe``
+     - in
+     - ``clk``
+     - One-cycle pulse at the first cycle of a hub hyperframe
+   * - ``tim_frame[19:0]``
+     - in
+     - ``clk``
+     - ``{BFN[11:0], HFN[7:0]}`` of the hyperframe that starts, read with ``tim_strobe``
+   * - ``stat_locked``
+     - out
+     - ``clk``
+     - The hyperframe timer is locked
+   * - ``stat_alarm``
+     - out
+     - ``clk``
+     - An enabled alarm flag is set (register ``ALARM``)
+   * - ``reg_clk``
+     - in
+     - 
+     - Register-port clock, 25 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - async
+     - Register-port reset, active low, asserted asynchronously
+   * - ``reg_req``
+     - in
+     - ``reg_clk``
+     - Request of the four-phase handshake
+   * - ``reg_write``
+     - in
+     - ``reg_clk``
+     - 1 for a write, 0 for a read, held with ``reg_req``
+   * - ``reg_addr[11:0]``
+     - in
+     - ``reg_clk``
+     - Word address, held with ``reg_req``
+   * - ``reg_wdata[31:0]``
+     - in
+     - ``reg_clk``
+     - Write data, held with ``reg_req``
+   * - ``reg_ack``
+     - out
+     - ``reg_clk``
+     - Acknowledge of the four-phase handshake
+   * - ``reg_rdata[31:0]``
+     - out
+     - ``reg_clk``
+     - Read data while ``reg_ack`` is high after a read, zero otherwise
+   * - ``scan_en``
+     - in
+     - 
+     - Scan shift enable. Opens every clock gate
+   * - ``scan_mode``
+     - in
+     - 
+     - Test mode. Puts the internal resets under the control of ``rst_n`` and ``reg_rst_n``
+   * - ``scan_in[7:0]``
+     - in
+     - 
+     - Scan chain inputs, chain 7 for the ``reg_clk`` flops
+   * - ``scan_out[7:0]``
+     - out
+     - 
+     - Scan chain outputs, low in functional mode until the chains are stitched
+
+In functional mode ``scan_en`` and ``scan_mode`` are held low.
+
+Link interfaces
+---------------
+
+Every RX and TX link carries one slot per cycle. Slot ``j`` of a BF is the cycle ``j`` cycles
+after the BF strobe, and the strobe cycle is slot 0. Slots 0 to ``SLOTS - 1`` can hold a
+container. Cycles ``SLOTS`` to 20 carry none. The HF strobe comes with the BF strobe of BF 0.
+
+Ingress
+~~~~~~~
+
+Each link keeps its own BF count (0 to 255) and cycle count (0 to 20), and writes slot ``s`` of
+its BF ``b`` into its buffer at word ``{b mod 64, s}``. The word holds the container, its parity
+and an empty flag. An RX slot sampled at edge ``n`` is written into the buffer at edge ``n + 3``
+on every link. Every slot of every BF is written, and the empty flag is set when
+
+- ``rx_valid`` is low,
+- the parity is wrong (the container is dropped and ``RX_PARITY`` counts it), or
+- the link is disabled (``LINK_CONFIG.enable`` low).
+
+A ``rx_valid`` in cycles ``SLOTS`` to 20 is dropped and counted in ``RX_DROPPED``. Parity is
+checked only where ``rx_valid`` is high. The counters count whether the link is enabled or not.
+
+The ingress keeps counting when a BF strobe is missing, so a link that stops strobing keeps
+being written from its own count. A strobe re-phases the count in these cases:
+
+- a BF strobe away from the 21-cycle point starts a new BF with index one more than the BF in
+  progress, modulo 256;
+- an HF strobe starts BF 0, and re-phases unless the BF count there is already 0 modulo 256
+  (an HF strobe at the 21-cycle point with the count at 0 changes nothing).
+
+Each re-phase is counted in ``REPHASE`` and takes the link out of alignment. The re-phasing BF
+is number 0 of a new run, and the link is aligned again from the write of slot 0 of BF number
+64 of that run, once every word of the buffer has been written since the re-phase. While a
+link is not aligned, every read of it is empty. This keeps words that a re-phase skipped, which
+can be 64 BFs old, from being sent as valid samples.
+
+After a core reset, each ingress writes an empty word to all 512 addresses before it accepts
+anything (about 515 cycles from the release of ``rst_n``). It ignores its RX port until then.
+After the clear the link has no phase and writes nothing, and its BF index is 0. Its first BF
+strobe is a re-phase like any other, so every link counts one re-phase as it starts and is
+aligned 64 BFs later.
+
+Hub timing and reads
+~~~~~~~~~~~~~~~~~~~~
+
+The hyperframe timer is unlocked after a core reset and ignores ``tim_strobe`` until the buffer
+clear has finished. Its first ``tim_strobe`` locks it. From then on it predicts the next
+hyperframe start every 5,376 cycles and keeps running when a strobe is missing. A strobe away
+from the predicted start relocks the timer there and is counted in ``TIMER_EVENTS.relocks``. A
+strobe on time whose frame number differs from the predicted one is counted in
+``TIMER_EVENTS.mismatches`` and changes nothing else. The timer stays locked until the next core
+reset.
+
+At lock and relock the timer takes the frame number from ``tim_frame``. At each later
+hyperframe it adds one to HFN, which counts 0 to 149 and then wraps to 0 with BFN plus 1. BFN
+wraps from 4095 to 0.
+
+Let edge ``T`` sample the ``tim_strobe`` that locks or relocks the timer, and count hub BFs
+``k = 0, 1, 2, ...`` from it. The hub BF number within the hyperframe is ``h = k mod 256``.
+
+- The read of slot ``s`` of hub BF ``k`` is latched by the buffers at edge ``T + 3 + 21k + s``,
+  for ``s`` from 0 to ``SLOTS - 1``.
+- Link ``l`` is read at BF index ``r = (h - delay[l]) mod 64``, where ``delay[l]`` is
+  ``LINK_CONFIG.delay``.
+- The delay, the enable and the alignment of the link are sampled once per BF, at the read of
+  slot 0 (edge ``t0 = T + 3 + 21k``). A TX BF never mixes two delays.
+
+At ``t0`` the reader also compares ``r`` with ``w``, the BF index of the link's latest slot-0 write
+latched at or before ``t0``. Both the alignment and ``w`` are taken at that same point. When the
+distance ``(w - r) mod 64`` lies outside 1 to 62, the BF that would be read is being written or
+is about to be overwritten, so every slot of that link in that BF reads empty and ``HAZARD``
+counts the BF once. A link that has written nothing since the clear has ``w = 0``.
+
+The aligned container of link ``l``, slot ``s`` of hub BF ``k`` is valid when the link was
+enabled and aligned at ``t0``, the distance was in range, and the word read is not empty and
+has good parity. A word with bad parity in the buffer is read as empty and sets
+``ALARM.buffer_parity``.
+
+Crosspoint and TX
+~~~~~~~~~~~~~~~~~
+
+Each output slot ``(o, j)``, with ``o`` the output link and ``j`` from 0 to ``SLOTS - 1``, has a
+mapping entry: enable, source link and source slot. The TX BF built from hub BF ``k`` carries in
+slot ``j`` of output ``o`` the aligned container of the entry's source link and slot from hub
+BF ``k``, taken through the bank that was active at ``t0`` of hub BF ``k``. The slot is valid
+when the entry is enabled and the aligned container is valid. One input slot can be sent to
+any number of output slots.
+
+Slot ``j`` of the TX BF built from hub BF ``k`` is loaded into the TX port register at edge
+``T + SLOTS + 10 + 21k + j``, for ``j`` from 0 to 20, on all eight outputs at once. The first
+aligned read of a BF therefore reaches the TX port ``SLOTS + 7`` cycles later (15 cycles).
+
+- ``tx_bf`` is high in slot 0 of every TX BF, and ``tx_hf`` with it when ``h = 0``.
+- ``tx_valid`` is low in slots ``SLOTS`` to 20 and in every slot that is not valid.
+- ``tx_data`` is zero when ``tx_valid`` is low, and ``tx_parity`` is the odd parity of
+  ``tx_data``.
+- Until the timer has locked, every TX output is low and no frame goes out. A relock can cut
+  the TX BF in progress short. The TX BFs then follow the new ``T``.
+
+Register port
+-------------
+
+Handshake
+~~~~~~~~~
+
+An access is a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with
+``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it sees ``reg_ack`` high. It
+then lowers ``reg_req``, and the block lowers ``reg_ack``. For a read, ``reg_rdata`` holds the data
+while ``reg_ack`` is high. At every other time, and for a write, ``reg_rdata`` is zero. A new
+request may be raised once ``reg_ack`` is low.
+
+Each access is executed once, in one ``clk`` cycle. The acknowledge follows within 12
+``reg_clk`` cycles of ``reg_req`` rising, plus up to 64 ``clk`` cycles when the access waits for
+a mapping copy (``BANK``). The block acknowledges nothing while the core is in reset or
+clearing its buffers, and the access is executed once the core is ready.
+
+Every address can be read and written. A write to a read-only register, or to an address that
+is not listed, is acknowledged and has no effect. A read of an unlisted address returns zero.
+Bits that a register does not list read as zero and are ignored on write.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses. Reset values are those after a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 8 58
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``INFO``
+     - RO
+     - [7:0] ``SLOTS``, [15:8] number of links (8)
+   * - 0x001
+     - ``BANK``
+     - RW
+     - Write [0]: bank to make active (swap request). Read [0]: active bank (reset 0),
+       [4] swap pending, [5] copy running
+   * - 0x002
+     - ``TIMER``
+     - RO
+     - [7:0] HFN and [19:8] BFN of the current hub hyperframe, [31] locked
+   * - 0x003
+     - ``TIMER_EVENTS``
+     - RW
+     - [15:0] relocks, [31:16] frame-number mismatches. Any write clears both
+   * - 0x004
+     - ``ALARM``
+     - W1C
+     - Sticky flags: [0] relock, [1] mismatch, [2] RX parity error, [3] RX valid dropped,
+       [4] re-phase, [5] hazard, [6] buffer parity. Writing 1 clears a flag
+   * - 0x005
+     - ``ALARM_ENABLE``
+     - RW
+     - [6:0] flags that drive ``stat_alarm`` (reset 0x7F)
+   * - 0x008 + l
+     - ``LINK_CONFIG[l]``
+     - RW
+     - [5:0] delay in BFs (reset 0), [8] enable (reset 0)
+   * - 0x010 + l
+     - ``LINK_STATUS[l]``
+     - RO
+     - [0] aligned
+   * - 0x020 + 4l
+     - ``RX_PARITY[l]``
+     - RW
+     - [15:0] containers dropped for parity. Any write clears
+   * - 0x021 + 4l
+     - ``RX_DROPPED[l]``
+     - RW
+     - [15:0] ``rx_valid`` in slots ``SLOTS`` to 20. Any write clears
+   * - 0x022 + 4l
+     - ``REPHASE[l]``
+     - RW
+     - [15:0] re-phases. Any write clears
+   * - 0x023 + 4l
+     - ``HAZARD[l]``
+     - RW
+     - [15:0] BFs read empty for a distance outside 1 to 62. Any write clears
+   * - 0x400 + 8o + j
+     - ``MAP[o][j]``
+     - RW
+     - Shadow bank entry of output ``o``, slot ``j``: [2:0] source slot, [6:4] source link,
+       [8] enable (reset 0)
+   * - 0x600 + 8o + j
+     - ``MAP_ACTIVE[o][j]``
+     - RO
+     - Active bank entry, same fields
+
+``ALARM`` flags are set by the same events as the counters, and ``relock`` and ``mismatch`` by
+the timer's. ``stat_alarm`` is high while ``ALARM & ALARM_ENABLE`` is not zero, and
+``stat_locked`` follows ``TIMER.locked``. Both are registered.
+
+Counters
+~~~~~~~~
+
+All counters are 16 bits and stop at 0xFFFF. A read returns the count before any event of the
+same cycle. A write clears the counter, and an event in the same cycle as the clear is kept, so
+the counter reads 1 afterwards. ``TIMER_EVENTS`` follows the same rule for each half.
+
+Mapping banks and swap
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mapping entries are held in two banks. One bank is active and feeds the crosspoint, and the
+other is the shadow, which ``MAP`` writes and reads. After a core reset bank 0 is active and every
+entry of both banks is disabled.
+
+- Writing ``BANK`` with the active bank's number does nothing, so a repeated request is
+  harmless.
+- Writing ``BANK`` with the other bank's number requests a swap. While the timer is locked the
+  swap takes effect at the next read of slot 0 of a hub BF with ``h = 0``, and the TX BFs built
+  from that hub BF are the first to use the new bank. While the timer is unlocked the swap takes
+  effect at once. ``BANK[4]`` is high while the swap is pending.
+- In the 64 ``clk`` cycles after a swap the new active bank is copied entry by entry into the new
+  shadow, so the shadow starts from what is on air. ``BANK[5]`` is high during the copy.
+
+Where requests meet on one resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ``MAP`` write while a swap is pending
+     - Lands in the shadow, which is the bank that goes on air at the swap
+   * - ``MAP`` or ``MAP_ACTIVE`` access during the copy
+     - Waits until the copy has finished, then lands in or reads the new shadow or active bank
+   * - Second ``BANK`` write while a swap is pending
+     - The last value written decides: the active bank's number cancels the swap
+   * - Counter clear in the cycle of an event
+     - The counter reads 1 afterwards
+   * - Counter read in the cycle of an event
+     - Returns the count before the event
+   * - ``LINK_CONFIG`` write in mid-BF
+     - Takes effect at the next read of slot 0. A TX BF uses one delay and one enable
+   * - ``ALARM`` clear in the cycle of an event
+     - The flag stays set
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released through a
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` low
+     - Clears the datapath, the timer (unlocked), counters, alarms, ``LINK_CONFIG`` and both mapping
+       banks. TX, ``stat_`` outputs low. Buffers are cleared after the release. The register
+       port keeps running but acknowledges nothing until the core is ready
+   * - ``reg_rst_n`` low
+     - Clears the register port's ``reg_clk`` side: ``reg_ack`` and ``reg_rdata`` low. Traffic and
+       every core register are unchanged
+   * - Request in flight at ``reg_rst_n``
+     - Executed once or not at all. After its reset the port waits until the core side has
+       dropped its acknowledge before it accepts a request, so a stale acknowledge never completes
+       a new one. A repeated ``BANK`` write is harmless, so software can retry
+   * - Request in flight at ``rst_n``
+     - Executed once, after the core is ready again. Anything it did before the reset is cleared
+       by the reset
+   * - Access in the first ``reg_clk`` cycle after ``reg_rst_n`` rises
+     - Accepted, and acknowledged as usual
+   * - Access in the first cycle after ``rst_n`` rises
+     - Held until the core is ready, then executed and acknowledged
+
+The held address, write data and read data have no reset, so neither reset can change them
+under a request in flight.
+
+Test modes
+----------
+
+``scan_mode`` high puts both internal resets under direct control of ``rst_n`` and ``reg_rst_n``.
+``scan_en`` high shifts every scan chain and opens every clock gate. There are eight chains, and
+chain 7 holds the ``reg_clk`` flops alone, so no chain mixes clocks.
