@@ -1,0 +1,142 @@
+IQ crosspoint design review
+===========================
+
+Before any design work the first plan was read against the requirements by engineers who had no
+part in it and were given only the requirements and the plan. They worked concrete cases through
+it step by step: areas and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. They recomputed its budgets and
+reported only faults that they could show with a failing case. Findings raised more than once are
+merged.
+
+The plan was then fixed. Each fix below is now part of the IQ crosspoint plan and the IQ
+crosspoint interface, and figures in the failing cases are those of the first plan. Testbench
+cases are described by what they do, and flow entries name the stage or script that shows the
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - West strip overfull. At a core of about 1,640 x 2,050 um the strip was 180 to 184 um wide
+       and held ingress, egress and the whole crosspoint, 270,000 to 346,000 um2 of cells at a
+       local density of 72 to 94%. Revision B moved the SRAMs 52 to 63 um west, giving 109 to 144%.
+     - Serious
+     - The crosspoint is spread over the two read channels and the strip. The strip holds only
+       the port registers and the first and last link stages, and its width is set by Revision B.
+       A region table covers both outlines, and Revision B is placed before RTL freeze.
+     - Region table in the floorplan note. Global placement and global route of both outlines at
+       the first milestone, with their congestion maps.
+   * - R2
+     - Channel mouths could not carry the broadcast. Five channels of 77 um have 226 met1 and 113
+       met3 tracks. A slot bank in a channel needed 372 wires there (248 broadcast and 124
+       aligned-stream bits), and 400 in the middle write channel.
+     - Serious
+     - Slot banks sit only in the two read channels and the strip. Four streams cross between
+       read channels through the strip and the gap, and only 32 egress bits per output leave a
+       read channel. Write channels and margins carry no broadcast. Heights come from the region
+       table.
+     - Wire count per channel in the region table. Global-route overflow of both outlines.
+   * - R3
+     - East end of the middle write channel double-booked. Timer, register port and control
+       registers (about 4,000 cells, 45,000 to 80,000 um2) in 713 x 77 um came to 82 to 147%,
+       beside the port-0 buses of four SRAMs.
+     - Serious
+     - Per-link counters sit with their ingress and reader. The rest takes an east region (a
+       40 um margin and the channel's east end) counted in the region table. East pins spread
+       over about 150 um on met3.
+     - Region table. Placement density map of the east region.
+   * - R4
+     - Revision B had 0.27 points of headroom. A base at exactly 42% reads 47.73%, and a
+       different tree and repair adding 2,600 um2 would exceed 48%.
+     - Serious
+     - Utilization is defined on the netlist entering placement, which both outlines share, so it
+       reads 42.0% and 47.7% by construction. The final figure is reported beside it.
+     - Utilization and pin-rule script on both outlines, seen to fail once on a bad outline.
+   * - R5
+     - Stale words read as valid after a re-phase. An early BF strobe at cycle 5 leaves words
+       ``{b mod 64, 5..7}`` holding samples 64 BFs old with good parity. An HF strobe at link BF
+       100 sends 224 samples 19 us old as valid.
+     - Serious
+     - Any re-phase takes the link out of alignment, and its reads are empty for the next 64 BFs.
+     - Testbench: an early BF strobe, a late one and an HF strobe out of place, each checking that
+       no stale sample reaches a TX port.
+   * - R6
+     - Shadow bank two swaps old. After reset a full map is written into bank 1 and swapped on
+       air. A one-entry remap written into bank 0 and swapped puts 63 disabled entries on air.
+     - Serious
+     - In the 64 cycles after a swap the new active bank is copied into the new shadow through
+       the table's write path.
+     - Testbench: one-entry remap across an HF boundary, checking that the other 63 output slots
+       are unchanged and that no slot is lost.
+   * - R7
+     - Pending swap hangs the register port. Before the first timing strobe there is no HF
+       boundary, the next mapping write was held until the swap, and ``reg_req`` stayed high with
+       no status readable. When locked the stall was up to 5,376 cycles.
+     - Serious
+     - Writes are not held for a pending swap, because the core cycle decides the bank. While
+       unlocked a swap takes effect at once. Only the 64-cycle copy makes a table access wait, and
+       a status bit shows a pending swap or copy.
+     - Testbench: swap and mapping write before lock, and writes during a pending swap, with a
+       bound on every acknowledge.
+   * - R8
+     - Resets in mid-request. A register-port reset between a swap's execution and its
+       acknowledge made software retry, and the retry put the old map back. Clearing the held
+       address under a synchronizing request wrote 0 to address 0. A core reset after the
+       acknowledge was caught returned cleared read data.
+     - Serious
+     - Held address, data and read-data registers have no reset. The acknowledge waits for a
+       synchronized core-ready. The ``BANK`` write names the bank, so a retry is harmless. After
+       its reset the ``reg_clk`` side waits for the acknowledge to be low. The interface states
+       the outcome of each case.
+     - Testbench: each reset alone in mid-traffic and in mid-request, and an access in the first
+       cycle after each reset ends.
+   * - R9
+     - HFN wrap. HFN runs 0 to 149, so a binary successor of ``{BFN, 149}`` relocked the timer
+       every 10 ms.
+     - Minor
+     - HFN wraps at 150 with BFN plus 1. An on-time strobe with an unexpected number is only
+       counted.
+     - Testbench: a run across the HFN wrap.
+   * - R10
+     - Delay change in mid-frame. Changing ``delay[2]`` at ``t = 4`` split one TX frame between
+       two input BFs and repeated or skipped a BF.
+     - Minor
+     - Delay and enable are sampled once per BF, at the read of slot 0.
+     - Testbench: a delay change in mid-frame.
+   * - R11
+     - SRAM power counted twice. The Liberty already gives 4.45 mW per SRAM with both clocks
+       running, and adding 6 mW gave 10.5 mW.
+     - Minor
+     - 1.6 mW is added per SRAM, and the SRAM clocks are never gated.
+     - Macro power figure of the sign-off power check.
+   * - R12
+     - Sign-off's utilization counts the SRAMs. ``(450,000 + 2,276,300) / 3,348,000`` reads 81%.
+     - Minor
+     - The project's script computes the plan's definition.
+     - Utilization and pin-rule script, as R4.
+   * - R13
+     - East-pin escape and south pins in Revision B. 104 east pins had a 30 um margin, and any
+       south pin east of the band would move.
+     - Minor
+     - East pins spread around the middle write channel. South pins lie under the west strip.
+     - Pin-rule script on both outlines.
+   * - N1
+     - One slot-register bank would serve with the frame out at 15 cycles.
+     - Not changed
+     - The requirements ask for double buffering, and the second bank lets the TX frame start
+       move up to the 27-cycle limit.
+     - Testbench: sustained workload with every link full and every output slot mapped, checking
+       the TX frame position.
+   * - N2
+     - The TX budget leaves about 2.8 to 2.9 ns of insertion delay at ss by the review's figures,
+       against the plan's 2.4 ns.
+     - Not changed
+     - The plan keeps 2.4 ns as its target for margin.
+     - Clock tree synthesis report of the TX port registers' insertion at ss. Sign-off setup of
+       the TX ports at ss.

@@ -1,0 +1,406 @@
+IQ crosspoint plan
+==================
+
+The IQ crosspoint is the fronthaul switch of an eight-link CPRI hub for distributed-antenna and
+small-cell clusters. The hub's framers terminate eight CPRI option-3 links (2457.6 Mbit/s) and
+exchange antenna-carrier (AxC) containers with the block. A container is one sample, 15-bit I
+and 15-bit Q. Control words stay in the framers.
+
+Each link's containers are written into an alignment buffer of its own. A hyperframe timer locks
+to the hub's timing strobe and reads all eight buffers in step, each at a programmed delay that
+lines up links with different fiber delays. The crosspoint then fills each output slot from any
+input link and slot, and one input slot can feed any number of output slots. Eight egress units
+send the frames out. CPRI delay calibration needs a constant internal delay, so the pipeline has a
+fixed length and the delay registers are the only variable part.
+
+The block runs on one 80.64 MHz core clock (``clk``), locked to the line rate. The register port
+has its own 25 MHz clock (``reg_clk``). Together with this plan, the IQ crosspoint interface note
+is the specification of the block. It gives everything that is seen at the ports and registers.
+
+The design is one flat level, ``iq_crosspoint``, in sky130hd with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. If the timing and management block's holdover
+channel is approved, Revision B re-implements the frozen netlist in an outline narrowed from the
+east edge.
+
+Parameters and rates
+--------------------
+
+=============================  =========================================================
+Quantity                       Value
+=============================  =========================================================
+Core clock                     80.64 MHz (12.4 ns)
+Basic frame (BF)               21 cycles (260.4 ns)
+Hyperframe (HF)                256 BFs (5,376 cycles, 66.67 us)
+Container                      30 bits, ``{I[14:0], Q[14:0]}``, with odd parity
+``SLOTS``                      8 routable containers per link and BF
+Throughput                     ``8 x SLOTS`` containers per BF over the eight links (64)
+Buffer per link                64 BFs of ``SLOTS`` words (16.7 us)
+=============================  =========================================================
+
+``SLOTS`` moves the size of the block most. The requirements plan it at 8 and accept 6 to 10 once
+trial synthesis gives the area. With a buffer word addressed as ``{bf_index[5:0], slot[2:0]}``,
+one 512-word SRAM holds 64 BFs and ``SLOTS`` can be 6, 7 or 8. With 9 or 10 the slot field needs
+four bits and the index keeps 32 BFs (8.3 us). Even a packed address would hold only 51 BFs
+(13.3 us). ``SLOTS`` stays in the range 6 to 8, because both are well short of the 16 us of delay
+spread. If the design at 8 comes out far from the planned 37,000 cells, the planned size is
+corrected instead.
+
+Units
+-----
+
+========================  =====  ======  ========================================================
+Module                    Count  Cells   Job
+========================  =====  ======  ========================================================
+``link_ingress``          8      3,000   RX port register, parity check, slot and BF index,
+                                         buffer clear after reset, buffer write
+``buffer_sram``           8      macro   SRAM wrapper. Port 0 writes, port 1 reads
+``buffer_reader``         8      1,200   Read address, capture after the falling edge, parity and
+                                         empty check, aligned stream register
+``frame_timer``           1      300     Lock to the timing strobe and frame number, BF and HF
+                                         count, read schedule, bank swap point
+``crosspoint``            1      12,000  Broadcast pipeline, mapping tables in two banks, one
+                                         ``slot_bank`` of double-buffered slot registers per
+                                         output
+``link_egress``           8      2,400   Slot select from the slot-register bank on air, TX
+                                         parity, TX port register, TX strobes
+``control_registers``     1      3,500   Register map, delay and enable per link, counters,
+                                         status
+``register_port``         1      200     Four-phase handshake on ``reg_clk``, crossing to ``clk``
+``clock_gate``            many           ``sky130_fd_sc_hd__sdlclkp`` wrapper
+``synchronizer``          many           Two-flop synchronizer
+``reset_synchronizer``    2              Asynchronous assertion, synchronous release
+========================  =====  ======  ========================================================
+
+Cell counts are estimates for ``SLOTS = 8``. They add up to about 23,000 cells before buffering,
+so the first synthesis may come in under the planned 37,000.
+
+Pipeline
+--------
+
+On the ingress side the RX port register samples a slot at edge ``e0``. The ingress stage in the
+west strip follows at ``e1``, the transport stage beside the SRAM's port-0 pins at ``e2``, and the
+SRAM latches the write at ``e3``. All eight links have the same three stages.
+
+On the read side, ``t = 0`` is the edge at which the timer starts the read of slot 0 of a BF (the
+first aligned read). Slot ``s`` moves through the stages below.
+
+=========  ============================================================================
+Edge       Stage
+=========  ============================================================================
+``s``      SRAM latches the port-1 read address of slot ``s``
+``s + 1``  Capture register beside the SRAM (read data comes after the falling edge)
+``s + 2``  Aligned stream register (parity, empty flag, alignment and distance check)
+``s + 3``  Crossing register for the other read channel (local streams delayed to match)
+``s + 4``  Broadcast register in each read channel
+``s + 5``  Slot register ``(o, j, bank)`` of each output slot mapped to this input slot
+=========  ============================================================================
+
+The last slot is in its slot register at ``SLOTS + 4``. The two slot-register banks swap at
+``SLOTS + 5``, the egress select register is loaded at ``SLOTS + 6``, and slot 0 leaves the TX
+port register at ``SLOTS + 7``. Slot ``j`` follows ``j`` cycles later. While one slot-register
+bank is sent (edges 15 to 35 for ``SLOTS = 8``), the next BF fills the other (edges 26 to 33).
+
+The broadcast carries each link's 30-bit container and a valid bit (248 bits). The slot index and
+the mapping-bank select travel beside it, so all captures of one BF use the same mapping bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 30 18
+
+   * - Latency
+     - Plan
+     - Limit
+   * - RX port to SRAM write
+     - 3 cycles (``e0`` to ``e3``)
+     - 3 cycles
+   * - First aligned read of a BF to its start at the TX port
+     - ``SLOTS + 7``, 15 cycles
+     - 27 cycles
+
+No stage can be added on the ingress side, because its latency sits at the limit. A timing fix on
+that side has to be made within the three stages. The read side has 12 cycles in hand.
+
+Mapping banks and remap
+-----------------------
+
+Each output slot ``(o, j)`` has a mapping entry of enable, source link and source slot. The 64
+entries are held in flops in two banks, one active and one shadow. Register writes go to the
+shadow bank, and software requests a swap by writing the number of the bank to make active. While
+the timer is locked the swap takes effect at the first aligned read of BF 0 of the next
+hyperframe, which makes a remap hitless. While it is unlocked the swap takes effect at once.
+
+After a swap the new active bank is copied into the new shadow in 64 cycles, so a one-entry remap
+leaves the other 63 entries as they are on air. A table access waits for the copy, at most 64
+cycles, and nothing else ever waits. The fields, the status bits and the outcome where
+requests collide are given in IQ crosspoint interface, Mapping banks and swap.
+
+Alignment and hazards
+---------------------
+
+- Each ingress writes slot ``s`` of its BF ``b`` to word ``{b mod 64, s}``, counting ``b`` from
+  the link's own HF strobe. All slots are written, and the empty flag marks a slot without
+  ``rx_valid``, a container with bad parity and any slot of a disabled link.
+- The timer reads link ``l`` at BF index ``(h - delay[l]) mod 64``, with ``h`` the hub's BF count
+  and ``delay[l]`` a 6-bit register in BFs. The delay and the enable are sampled once per BF at
+  the read of slot 0. A TX frame therefore never mixes two input BFs.
+- The reader compares its index with the one that the link is writing. A distance outside 1 to 62
+  BFs means the word is being written or is about to be overwritten, and such a BF reads empty and
+  is counted.
+- A BF strobe off the 21-cycle point, or an HF strobe at a count that is not 0 modulo 256,
+  re-phases the link. The re-phase skips words, which could otherwise be read out as valid samples
+  64 BFs old. The link therefore reads empty for the next 64 BFs, until every word has been
+  rewritten.
+- After a core reset each ingress writes empty words to all 512 addresses before it accepts
+  containers, because the SRAM powers up with random contents.
+- No frames go out until the timer has locked. HFN counts 0 to 149 and wraps with BFN plus 1. A
+  strobe away from the predicted start relocks the timer. An on-time strobe with an unexpected
+  frame number is only counted.
+
+The exact rules are in IQ crosspoint interface, Ingress and Hub timing and reads.
+
+Clocks
+------
+
+==============  ==============  =====================================  ===================
+Clock           Pin             Period                                 Domain
+==============  ==============  =====================================  ===================
+``clk``         south edge      12.4 ns (50 ns in shift)               all but ``register_port``
+``reg_clk``     east edge       40 ns, asynchronous (50 ns in shift)   ``register_port``
+==============  ==============  =====================================  ===================
+
+``clk`` enters at the south edge under the west strip. The tree is a trunk up the west strip with
+a branch taken off eastward for each channel, feeding the SRAM clock pins and the registers there.
+The port registers stand beside the trunk, within a few micrometers of their pins. A tree
+balanced to the farthest SRAM clock pin would give the TX port registers the insertion delay of
+the deepest sink, which the TX budget cannot afford. The target for the TX port registers is an
+insertion delay of at most 2.4 ns at ss (derived under Sizes and margins).
+
+Sign-off holds every register on a port path within 500 ps of the mean arrival over all sinks of
+its clock. The TX port registers may therefore be fed from an early tap of the trunk and listed as
+a timing offset with the reason. An RX port register that shares that tap loses the same amount
+of its own budget, which it can afford.
+
+``reg_clk`` has a small local tree in the east region, where all its flops sit together with the
+register-port pins.
+
+Resets
+------
+
+Each domain has its own active-low reset (``rst_n``, ``reg_rst_n``), asserted asynchronously and
+released through a reset synchronizer. No port accepts a transfer while the logic behind it is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset alone
+     - Effect
+   * - ``rst_n``
+     - Clears the datapath, the timer (unlocked), counters, alarms, ``LINK_CONFIG`` and both
+       mapping banks, with all entries disabled. TX and status outputs go low. After the release
+       the buffers are cleared. The register port keeps running but acknowledges nothing until it
+       sees a synchronized core-ready, and a request in flight is executed once after that.
+   * - ``reg_rst_n``
+     - Clears the ``reg_clk`` side only (``reg_ack`` and ``reg_rdata`` low). Traffic and the core
+       registers carry on. The port accepts no request until it sees the synchronized acknowledge
+       low, so a stale acknowledge cannot complete a new request. A request in flight is executed
+       once or not at all, and a retried ``BANK`` write is harmless because it names the bank.
+
+The held address, write data and read data registers have no reset, so neither reset can change
+them under a request in flight. The outcome of each case is tabled in IQ crosspoint interface,
+Resets.
+
+Modes, scan and clock gating
+----------------------------
+
+The block has two modes. In ``func`` both scan controls are held low. In ``shift`` the chains
+shift at 20 MHz (50 ns on both clocks), and the scan ports have 40% of that period outside.
+``scan_mode`` puts the internal resets under pin control and ``scan_en`` selects shift and opens
+every clock gate.
+
+Scan is full. There are eight chains, chains 0 to 6 for the ``clk`` flops and chain 7 for the
+``reg_clk`` flops alone, so no chain mixes clocks and none needs a lockup latch. No chain ends on
+the first stage of a synchronizer, because that flop can go metastable in a capture and would
+then drive a scan output directly.
+
+The ``clock_gate`` wrapper holds one ``sdlclkp`` for each slot register ``(o, j, bank)``, 128 for
+``SLOTS = 8``, one for each mapping entry, and one on each counter group where it saves power. The
+SRAM clock pins are never gated, because the SRAM power figure below assumes free-running clocks.
+
+Floorplan
+---------
+
+The outline is a portrait rectangle with the height 1.25 times the width. The SRAMs (683.1 x
+416.54 um) stand in two columns of four against the east side. Rows are numbered 0 to 3 from the
+south. Links 4 to 7 are in rows 0 and 1, links 0 to 3 in rows 2 and 3, and even links are in the
+west column. Rows 0 and 2 are placed in R0 and rows 1 and 3 in MX, which gives the layout below.
+
+- Rows 0 and 1 face each other across the south read channel with their read ports, and rows 2 and
+  3 across the north read channel.
+- Write ports face the south margin (row 0), the middle write channel (rows 1 and 2) and the north
+  margin (row 3).
+- Because the SRAM obstructions cover met1 to met4, wires between regions run through a channel,
+  the west strip, the gap between the columns or the east margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - West strip
+     - RX and TX port registers, first ingress stage and last egress stage, link by link from north
+       to south. Crossing streams of the even links. The ``clk`` trunk.
+   * - North read channel
+     - Capture and aligned stream registers of links 0 to 3, the broadcast register, and the slot
+       banks and egress selects of outputs 0 to 3
+   * - South read channel
+     - The same for links 4 to 7 and outputs 4 to 7
+   * - Middle write channel, margins
+     - Write registers beside each SRAM's port-0 pins. No broadcast.
+   * - Gap between columns
+     - Port-1 address registers of the west column, port-0 controls of the east column, crossing
+       streams of the odd links
+   * - East region
+     - Timer, register port and control registers, in the east margin and the east end of the
+       middle write channel
+
+Each read channel builds its broadcast from its four local streams and the four that cross from
+the other read channel. Only the egress outputs, 32 bits per output link, leave a read channel
+westward. Per-link counters sit with their ingress and reader.
+
+The west edge carries the RX and TX buses in link order with link 0 at the north, each link's RX
+bus beside its TX bus. The east pins (register port with ``reg_clk``, timing inputs, status) are
+spread on met3 over about 150 um around the middle write channel. The south pins (``clk``,
+``rst_n``, scan) lie under the west strip, where Revision B's band never reaches them.
+
+In Revision B the band is taken from the east edge and the SRAM columns move west by the band's
+width. East pins keep their order and heights and move with the edge. All other pins keep their
+positions. The Revision B outline is placed at the first milestone, before RTL freeze, to show that
+the floorplan fits. The floorplan note holds the region table for both outlines and the final
+numbers.
+
+Power plan
+----------
+
+- Standard-cell rails on met1, vertical straps on met4 and horizontal straps on met5 over the
+  whole core, SRAMs included, with via4 down to each SRAM's met4 ring. Signals use met1 to met4.
+- The block is fed at the ends of its met5 straps on the west and east edges and of its met4
+  straps on the north and south edges, where the hub's ring will connect. The IR analysis uses
+  these feed points.
+- The SRAM Liberty gives 27.6 pJ per cycle on each clock pin, which is 4.45 mW per SRAM at
+  80.64 MHz with both clocks running. We add 1.6 mW per SRAM to reach 6.05 mW, the 6 mW that the
+  requirements assume with both ports busy. The 4.45 mW is an estimate, because the Liberty is a
+  typical-only model.
+- The static drop is held to 3% on each rail, 54 mV at 1.80 V.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+Utilization is the standard-cell area of the netlist entering placement (synthesized and
+scan-replaced, before taps, clock tree and repair) over the core area less the SRAMs. With that
+cell area ``A``, the SRAM area ``S = 8 x 683.1 x 416.54 = 2,276,300 um2`` and the base
+utilization of 42%, the free area is ``F = A / 0.42`` and the core area ``C = F + S``. The aspect
+of 1.25 gives a core width ``W = sqrt(C / 1.25)`` and height ``H = 1.25 W``.
+
+As an example, an estimated cell area of ``A = 360,000 um2`` (not a synthesized figure) gives a
+free area of 857,100 um2 and a core of 3.13 mm2, about 1,583 x 1,979 um. That leaves
+``W - 2 x 683.1 = 217 um`` of width beside the SRAM columns and ``H - 4 x 416.54 = 313 um`` of
+height for the five channels. Less the gap (about 60 um) and the east margin (about
+40 um), the west strip is about 117 um wide. The floorplan note gives the outline from the
+measured netlist area.
+
+Sign-off's ``utilisation_pct`` counts the SRAMs and taps as well. The utilization and pin-rule
+script therefore computes the definition above and reports the final figure beside it.
+
+Revision B
+~~~~~~~~~~
+
+The band spans the core height and holds only free area, because the SRAMs move with it. Its width
+is ``0.12 F / H``, about 52 um at the estimate. Revision B places the same netlist in ``0.88 F``,
+so its utilization is ``42 / 0.88 = 47.7%`` by construction, under the 48% allowed. The width
+beside the SRAM columns drops to about 165 um at the estimate and the west strip to about 65 um.
+The logic placed in the strip is sized for this Revision B width.
+
+Channels
+~~~~~~~~
+
+The five channels share the height left over, and they are sized from the region table, not
+evenly. Each channel must hold its cells at a local density of about 65% and carry the wires that
+run along it on its horizontal tracks, in both outlines. The read channels take most of the
+height, because they hold the slot banks and the broadcast. The write channels and margins need
+room only for the write registers and the port-0 buses. The heights are given in the floorplan
+note.
+
+Link budgets
+~~~~~~~~~~~~
+
+The framers sample TX against the clock at our pin, so the TX budget of ``12.4 - 8.1 = 4.3 ns``
+includes the clock insertion delay ``L``. Less 0.37 ns of uncertainty, 3.93 ns remain, and the 5%
+OCV derate on the path gives ``1.05 (L + d) <= 3.93 ns``, or ``L + d <= 3.74 ns``. Here ``d`` is
+the clock-to-output of the port register, the output buffer and the wire to the pin. Timed alone at
+ss from the Liberty into the 20 fF port load, a ``dfxtp_1`` with an ideal clock edge and a
+``buf_4`` take 0.86 ns, and an ``sdfxtp_1`` with a 0.3 ns clock slew takes 1.01 ns. That leaves
+2.7 to 2.9 ns for ``L``, and the design review found 2.8 to 2.9 ns (IQ crosspoint design review,
+N2). We allow ``d = 1.3 ns``, which covers the wire to the pin and a slower clock edge at the end
+of the tree, and keep ``L <= 3.74 - 1.3 = 2.4 ns`` as the target for margin.
+
+The RX budget is also ``12.4 - 8.1 = 4.3 ns``, counted from the mean clock arrival. Less the
+uncertainty, 3.93 ns remain for the input buffer, the wire and the setup of the port register. A
+``buf_2`` and the setup of an ``sdfxtp_1`` take about 0.7 ns at ss, leaving 3.2 ns. An RX
+register on the early tap loses its distance from the mean and 5% of its insertion delay, and at
+the 500 ps skew bound it still keeps about 2.6 ns.
+
+SRAM read
+~~~~~~~~~
+
+The SRAM launches its read data from the falling edge, which leaves the path from ``dout1`` to the
+capture register half a period, 6.2 ns. The Liberty's clock-to-data is 0.38 to 0.53 ns, and with
+the 10% derate for a typical-only model about 0.58 ns. With 0.37 ns of uncertainty and 0.44 ns of
+scan-flop setup at ss, about 4.8 ns remain for the wire and the skew between the SRAM clock pin
+and the capture register. The capture registers sit at the ``dout1`` pins on the same branch as
+the SRAM. This margin is an estimate, because the SRAM has no slow-corner model.
+
+Register-port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The held address and write data are loaded no later than the request and stay unchanged until the
+acknowledge has been seen. The core uses them only after the request has passed its two-flop
+synchronizer, at least one full core period after they were launched. A bound of one core period,
+12.4 ns, on each path from a held register into the other domain therefore lands each bit before
+it is used, at any phase of the two clocks. The read data and the acknowledge on the way back take
+the same bound, where the two ``reg_clk`` stages give 40 ns each. The bound is set with
+``set_max_delay -ignore_clock_latency`` and the hold check is removed on these paths.
+
+Buffer depth
+~~~~~~~~~~~~
+
+Each buffer holds ``64 x 260.4 ns = 16.7 us``. The reader uses distances of 1 to 62 BFs from the
+BF being written. The age of a word when it is read is therefore ``21 d + p`` cycles, with ``d``
+from 1 to 62 and ``p`` (0 to 20) the link's phase against the hub's read. The largest difference in
+fiber delay between two links is then 61 BFs (15.9 us) at any phase of the hub timing, and up
+to 62 BFs less a cycle (16.1 us) at a favorable one. This meets the requirements' figure of about
+16 us, but a spread of a full 16.0 us is covered only at some phases of the hub timing.
+
+Summary
+~~~~~~~
+
+=========================  ===============  ===============  ========================
+Item                       Plan             Limit            Basis
+=========================  ===============  ===============  ========================
+Utilization, base          42.0%            42%              by construction
+Utilization, Revision B    47.7%            48%              by construction
+RX port to SRAM write      3 cycles         3 cycles         pipeline
+First aligned read to TX   15 cycles        27 cycles        pipeline
+TX insertion delay, ss     at most 2.4 ns   2.7 to 2.9 ns    Liberty, unplaced
+RX margin, early register  about 2.6 ns     above 0          Liberty, unplaced
+SRAM read, wire and skew   about 4.8 ns     above 0          estimate (typical SRAM)
+Register-port crossing     12.4 ns          one core period  synchronizer
+Delay spread               15.9 us          about 16 us      buffer depth
+SRAM power                 6.05 mW          6 mW             estimate (typical SRAM)
+Static IR drop             sign-off run     3% per rail      feed points above
+=========================  ===============  ===============  ========================

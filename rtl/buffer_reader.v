@@ -1,0 +1,132 @@
+// Read side of one alignment buffer, producing the link's aligned stream.
+module buffer_reader (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        read_run,
+    input  wire        read_first,
+    input  wire [2:0]  read_slot,
+    input  wire [5:0]  read_bf,
+    input  wire [5:0]  link_delay,
+    input  wire        link_enable,
+    input  wire [5:0]  write_bf,
+    input  wire        aligned,
+    output reg         read_enable,
+    output reg  [8:0]  read_address,
+    input  wire [31:0] read_data,
+    output reg  [29:0] stream_data,
+    output reg         stream_valid,
+    output reg         hazard_event,
+    output reg         buffer_parity_event
+);
+
+    // READ ADDRESS
+
+    reg address_first;
+    reg frame_enable;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_enable <= 1'b0;
+            address_first <= 1'b0;
+            frame_enable <= 1'b0;
+        end else begin
+            read_enable <= read_run;
+            address_first <= read_first;
+            if (read_first)
+                frame_enable <= link_enable;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (read_run)
+            read_address[2:0] <= read_slot;
+        if (read_first)
+            read_address[8:3] <= read_bf - link_delay;
+    end
+
+    // SRAM LATCH
+
+    reg       latched;
+    reg       latched_first;
+    reg       sampled_enable;
+    reg       sampled_aligned;
+    reg [5:0] sampled_write_bf;
+    reg [5:0] sampled_read_bf;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            latched <= 1'b0;
+            latched_first <= 1'b0;
+            sampled_enable <= 1'b0;
+            sampled_aligned <= 1'b0;
+            sampled_write_bf <= 6'd0;
+            sampled_read_bf <= 6'd0;
+        end else begin
+            latched <= read_enable;
+            latched_first <= address_first;
+            if (address_first) begin
+                sampled_enable <= frame_enable;
+                sampled_aligned <= aligned;
+                sampled_write_bf <= write_bf;
+                sampled_read_bf <= read_address[8:3];
+            end
+        end
+    end
+
+    // CAPTURE
+
+    wire       capture_clk;
+    wire [5:0] distance = sampled_write_bf - sampled_read_bf;
+    wire       in_range = (distance != 6'd0) & (distance != 6'd63);
+    wire       frame_usable = sampled_enable & sampled_aligned;
+
+    reg [31:0] captured;
+    reg        captured_valid;
+    reg        frame_qualified;
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (latched),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    always @(posedge capture_clk) begin
+        captured <= read_data;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            captured_valid <= 1'b0;
+            frame_qualified <= 1'b0;
+            hazard_event <= 1'b0;
+        end else begin
+            captured_valid <= latched;
+            if (latched_first)
+                frame_qualified <= frame_usable & in_range;
+            hazard_event <= latched_first & frame_usable & ~in_range;
+        end
+    end
+
+    // ALIGNED STREAM
+
+    wire word_empty = captured[31];
+    wire parity_good = ^captured[30:0];
+    wire word_usable = captured_valid & frame_qualified & ~word_empty;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stream_valid <= 1'b0;
+            buffer_parity_event <= 1'b0;
+        end else begin
+            stream_valid <= word_usable & parity_good;
+            buffer_parity_event <= word_usable & ~parity_good;
+        end
+    end
+
+    always @(posedge clk) begin
+        stream_data <= captured[29:0];
+    end
+
+endmodule

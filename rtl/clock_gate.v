@@ -1,0 +1,16 @@
+// Clock gate built on the kit's scan-enabled latch gate.
+module clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    sky130_fd_sc_hd__sdlclkp_2 u_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule

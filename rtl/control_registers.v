@@ -1,0 +1,302 @@
+// Register map, link configuration, event counters and mapping bank control.
+module control_registers #(
+    parameter SLOTS = 8
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        command_valid,
+    input  wire        command_write,
+    input  wire [11:0] command_address,
+    input  wire [31:0] command_data,
+    output wire        command_accept,
+    output reg         access_done,
+    output wire [31:0] read_data,
+    input  wire        locked,
+    input  wire [19:0] frame,
+    input  wire        swap_point,
+    input  wire        relock_event,
+    input  wire        mismatch_event,
+    input  wire [7:0]  aligned,
+    input  wire [7:0]  parity_events,
+    input  wire [7:0]  dropped_events,
+    input  wire [7:0]  rephase_events,
+    input  wire [7:0]  hazard_events,
+    input  wire [7:0]  buffer_parity_events,
+    output reg  [47:0] link_delay,
+    output reg  [7:0]  link_enable,
+    output reg         active_bank,
+    output reg         map_write,
+    output reg         map_copy,
+    output reg  [5:0]  map_index,
+    output reg         map_target,
+    output reg  [6:0]  map_data,
+    output wire [5:0]  map_read_index,
+    output wire        map_read_bank,
+    input  wire [6:0]  map_read_data,
+    output reg         stat_locked,
+    output reg         stat_alarm
+);
+
+    localparam [3:0] SLOT_COUNT = SLOTS[3:0];
+
+    // ADDRESS DECODE
+
+    wire [11:0] address = command_address;
+    wire        select_info = (address == 12'h000);
+    wire        select_bank = (address == 12'h001);
+    wire        select_timer = (address == 12'h002);
+    wire        select_events = (address == 12'h003);
+    wire        select_alarm = (address == 12'h004);
+    wire        select_alarm_enable = (address == 12'h005);
+    wire        select_config = (address[11:3] == 9'h001);
+    wire        select_status = (address[11:3] == 9'h002);
+    wire        select_counter = (address[11:5] == 7'h01);
+    wire        select_map_region = (address[11:10] == 2'b01);
+    wire        select_entry = select_map_region & (address[8:6] == 3'd0) & ({1'b0, address[2:0]} < SLOT_COUNT);
+    wire [2:0]  link = address[2:0];
+
+    // ACCESS CONTROL
+
+    // A copy uses the mapping tables' write path, so table accesses and swaps wait for it.
+    wire copy_busy;
+    wire blocked = copy_busy & (select_map_region | (select_bank & command_write));
+    wire write_access;
+
+    assign command_accept = command_valid & ~blocked;
+    assign write_access = command_accept & command_write;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            access_done <= 1'b0;
+        else
+            access_done <= command_accept;
+    end
+
+    // LINK CONFIGURATION
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            link_delay <= 48'd0;
+            link_enable <= 8'd0;
+        end else if (write_access & select_config) begin
+            link_delay[6 * link +: 6] <= command_data[5:0];
+            link_enable[link] <= command_data[8];
+        end
+    end
+
+    // EVENT COUNTERS
+
+    // Counter n counts event kind n % 4 of link n / 4: RX parity, RX dropped, re-phase, hazard.
+    wire [31:0] counter_events;
+    wire [511:0] counters;
+
+    genvar number;
+
+    generate
+        for (number = 0; number < 8; number = number + 1) begin : gen_link_events
+            assign counter_events[4 * number + 0] = parity_events[number];
+            assign counter_events[4 * number + 1] = dropped_events[number];
+            assign counter_events[4 * number + 2] = rephase_events[number];
+            assign counter_events[4 * number + 3] = hazard_events[number];
+        end
+
+        for (number = 0; number < 32; number = number + 1) begin : gen_counter
+            wire        counter_clk;
+            wire        clear = write_access & select_counter & (address[4:0] == number);
+            wire        event_in = counter_events[number];
+            reg  [15:0] count;
+
+            clock_gate u_counter_gate (
+                .clk         (clk),
+                .enable      (clear | (event_in & ~&count)),
+                .test_enable (scan_en),
+                .gated_clk   (counter_clk)
+            );
+
+            always @(posedge counter_clk or negedge rst_n) begin
+                if (!rst_n)
+                    count <= 16'd0;
+                else if (clear)
+                    count <= {15'd0, event_in};
+                else
+                    count <= count + 16'd1;
+            end
+
+            assign counters[16 * number +: 16] = count;
+        end
+    endgenerate
+
+    // TIMER EVENTS
+
+    wire        events_clear = write_access & select_events;
+    wire        relock_clk;
+    wire        mismatch_clk;
+    reg  [15:0] relocks;
+    reg  [15:0] mismatches;
+
+    clock_gate u_relock_gate (
+        .clk         (clk),
+        .enable      (events_clear | (relock_event & ~&relocks)),
+        .test_enable (scan_en),
+        .gated_clk   (relock_clk)
+    );
+
+    always @(posedge relock_clk or negedge rst_n) begin
+        if (!rst_n)
+            relocks <= 16'd0;
+        else if (events_clear)
+            relocks <= {15'd0, relock_event};
+        else
+            relocks <= relocks + 16'd1;
+    end
+
+    clock_gate u_mismatch_gate (
+        .clk         (clk),
+        .enable      (events_clear | (mismatch_event & ~&mismatches)),
+        .test_enable (scan_en),
+        .gated_clk   (mismatch_clk)
+    );
+
+    always @(posedge mismatch_clk or negedge rst_n) begin
+        if (!rst_n)
+            mismatches <= 16'd0;
+        else if (events_clear)
+            mismatches <= {15'd0, mismatch_event};
+        else
+            mismatches <= mismatches + 16'd1;
+    end
+
+    // ALARMS
+
+    wire [6:0] alarm_events = {
+        |buffer_parity_events,
+        |hazard_events,
+        |rephase_events,
+        |dropped_events,
+        |parity_events,
+        mismatch_event,
+        relock_event
+    };
+    wire [6:0] alarm_clear = (write_access & select_alarm) ? command_data[6:0] : 7'd0;
+
+    reg [6:0] alarm;
+    reg [6:0] alarm_enable;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            alarm <= 7'd0;
+            alarm_enable <= 7'h7F;
+            stat_alarm <= 1'b0;
+            stat_locked <= 1'b0;
+        end else begin
+            alarm <= (alarm & ~alarm_clear) | alarm_events;
+            if (write_access & select_alarm_enable)
+                alarm_enable <= command_data[6:0];
+            stat_alarm <= |(alarm & alarm_enable);
+            stat_locked <= locked;
+        end
+    end
+
+    // BANK SWAP AND COPY
+
+    wire bank_write = write_access & select_bank;
+    wire swap_wanted;
+    wire swap;
+
+    reg       swap_pending;
+    reg       copy_running;
+    reg [5:0] copy_count;
+
+    // A BANK write in the cycle of the swap point decides that swap.
+    assign swap_wanted = bank_write ? (command_data[0] != active_bank) : swap_pending;
+    assign swap = swap_wanted & (~locked | swap_point);
+    assign copy_busy = copy_running | map_copy;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active_bank <= 1'b0;
+            swap_pending <= 1'b0;
+            copy_running <= 1'b0;
+            copy_count <= 6'd0;
+        end else begin
+            if (swap)
+                active_bank <= ~active_bank;
+            swap_pending <= swap_wanted & ~swap;
+            if (swap) begin
+                copy_running <= 1'b1;
+                copy_count <= 6'd0;
+            end else if (copy_running) begin
+                if (copy_count == 6'd63)
+                    copy_running <= 1'b0;
+                copy_count <= copy_count + 6'd1;
+            end
+        end
+    end
+
+    // MAPPING COMMAND
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            map_write <= 1'b0;
+            map_copy <= 1'b0;
+            map_index <= 6'd0;
+            map_target <= 1'b0;
+            map_data <= 7'd0;
+        end else begin
+            map_write <= write_access & select_entry & ~address[9];
+            map_copy <= copy_running;
+            map_index <= copy_running ? copy_count : address[5:0];
+            map_target <= ~active_bank;
+            map_data <= {command_data[8], command_data[6:4], command_data[2:0]};
+        end
+    end
+
+    assign map_read_index = address[5:0];
+    assign map_read_bank = address[9] ? active_bank : ~active_bank;
+
+    // READ DATA
+
+    reg [31:0] register_value;
+
+    always @(*) begin
+        register_value = 32'd0;
+        if (select_info)
+            register_value = {16'd0, 8'd8, SLOTS[7:0]};
+        if (select_bank)
+            register_value = {26'd0, copy_busy, swap_pending, 3'd0, active_bank};
+        if (select_timer)
+            register_value = {locked, 11'd0, frame};
+        if (select_events)
+            register_value = {mismatches, relocks};
+        if (select_alarm)
+            register_value = {25'd0, alarm};
+        if (select_alarm_enable)
+            register_value = {25'd0, alarm_enable};
+        if (select_config)
+            register_value = {23'd0, link_enable[link], 2'd0, link_delay[6 * link +: 6]};
+        if (select_status)
+            register_value = {31'd0, aligned[link]};
+        if (select_counter)
+            register_value = {16'd0, counters[16 * address[4:0] +: 16]};
+    end
+
+    wire       read_clk;
+    reg [31:0] read_local;
+    reg        read_entry;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (command_accept),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        read_local <= register_value;
+        read_entry <= select_entry;
+    end
+
+    assign read_data = read_entry ? {23'd0, map_read_data[6], 1'b0, map_read_data[5:3], 1'b0, map_read_data[2:0]} : read_local;
+
+endmodule

@@ -1,0 +1,275 @@
+// Broadcast of the aligned streams to the slot banks of all eight output links.
+module crosspoint #(
+    parameter SLOTS = 8
+) (
+    input  wire                    clk,
+    input  wire                    rst_n,
+    input  wire                    scan_en,
+    input  wire                    read_run,
+    input  wire                    read_first,
+    input  wire [2:0]              read_slot,
+    input  wire                    read_hf,
+    input  wire                    active_bank,
+    input  wire [239:0]            stream_data,
+    input  wire [7:0]              stream_valid,
+    input  wire                    map_write,
+    input  wire                    map_copy,
+    input  wire [5:0]              map_index,
+    input  wire                    map_target,
+    input  wire [6:0]              map_data,
+    input  wire [5:0]              map_read_index,
+    input  wire                    map_read_bank,
+    output wire [6:0]              map_read_data,
+    output wire [8*2*SLOTS*30-1:0] slot_data,
+    output wire [8*2*SLOTS-1:0]    slot_valid,
+    output wire [7:0]              frame_start,
+    output wire [7:0]              frame_bank,
+    output wire [7:0]              frame_hf
+);
+
+    // SCHEDULE PIPELINE
+
+    // Stage names follow the read of slot s: address at s - 1, SRAM at s, capture at s + 1
+    // and aligned stream at s + 2.
+    reg       address_run;
+    reg       address_first;
+    reg [2:0] address_slot;
+    reg       address_hf;
+    reg       sram_run;
+    reg       sram_first;
+    reg [2:0] sram_slot;
+    reg       sram_hf;
+    reg       capture_run;
+    reg       capture_first;
+    reg [2:0] capture_slot;
+    reg       capture_hf;
+    reg       capture_fill;
+    reg       capture_map;
+    reg       stream_run;
+    reg       stream_first;
+    reg [2:0] stream_slot;
+    reg       stream_hf;
+    reg       stream_fill;
+    reg       stream_map;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            address_run <= 1'b0;
+            address_first <= 1'b0;
+            address_slot <= 3'd0;
+            address_hf <= 1'b0;
+            sram_run <= 1'b0;
+            sram_first <= 1'b0;
+            sram_slot <= 3'd0;
+            sram_hf <= 1'b0;
+            capture_run <= 1'b0;
+            capture_first <= 1'b0;
+            capture_slot <= 3'd0;
+            capture_hf <= 1'b0;
+            capture_fill <= 1'b0;
+            capture_map <= 1'b0;
+            stream_run <= 1'b0;
+            stream_first <= 1'b0;
+            stream_slot <= 3'd0;
+            stream_hf <= 1'b0;
+            stream_fill <= 1'b0;
+            stream_map <= 1'b0;
+        end else begin
+            address_run <= read_run;
+            address_first <= read_first;
+            address_slot <= read_slot;
+            address_hf <= read_hf;
+            sram_run <= address_run;
+            sram_first <= address_first;
+            sram_slot <= address_slot;
+            sram_hf <= address_hf;
+            capture_run <= sram_run;
+            capture_first <= sram_first;
+            capture_slot <= sram_slot;
+            capture_hf <= sram_hf;
+            // Each BF fills the other slot bank and keeps the mapping bank that is
+            // active just after its slot-0 read, when a swap has already taken place.
+            if (sram_first) begin
+                capture_fill <= ~capture_fill;
+                capture_map <= active_bank;
+            end
+            stream_run <= capture_run;
+            stream_first <= capture_first;
+            stream_slot <= capture_slot;
+            stream_hf <= capture_hf;
+            stream_fill <= capture_fill;
+            stream_map <= capture_map;
+        end
+    end
+
+    // READ CHANNELS
+
+    wire [55:0] read_entries;
+
+    genvar channel;
+    genvar output_link;
+
+    generate
+        for (channel = 0; channel < 2; channel = channel + 1) begin : gen_channel
+            localparam LOCAL = 4 * channel;
+            localparam REMOTE = 4 - 4 * channel;
+
+            // CROSSING AND LOCAL DELAY
+
+            // Both read channels hold a copy of every stream. The keep attribute stops
+            // synthesis from merging the copies, which must sit in different channels.
+            reg [119:0] local_data;
+            reg [3:0]   local_valid;
+            reg [119:0] crossing_data;
+            reg [3:0]   crossing_valid;
+            reg         crossing_run;
+            reg         crossing_first;
+            reg [2:0]   crossing_slot;
+            reg         crossing_hf;
+            reg         crossing_fill;
+            reg         crossing_map;
+
+            (* keep *)
+            always @(posedge clk) begin
+                local_data <= stream_data[30 * LOCAL +: 120];
+                crossing_data <= stream_data[30 * REMOTE +: 120];
+            end
+
+            (* keep *)
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    local_valid <= 4'd0;
+                    crossing_valid <= 4'd0;
+                    crossing_run <= 1'b0;
+                    crossing_first <= 1'b0;
+                    crossing_slot <= 3'd0;
+                    crossing_hf <= 1'b0;
+                    crossing_fill <= 1'b0;
+                    crossing_map <= 1'b0;
+                end else begin
+                    local_valid <= stream_valid[LOCAL +: 4];
+                    crossing_valid <= stream_valid[REMOTE +: 4];
+                    crossing_run <= stream_run;
+                    crossing_first <= stream_first;
+                    crossing_slot <= stream_slot;
+                    crossing_hf <= stream_hf;
+                    crossing_fill <= stream_fill;
+                    crossing_map <= stream_map;
+                end
+            end
+
+            // BROADCAST
+
+            reg [239:0] broadcast_data;
+            reg [7:0]   broadcast_valid;
+            reg         broadcast_run;
+            reg         broadcast_first;
+            reg [2:0]   broadcast_slot;
+            reg         broadcast_hf;
+            reg         broadcast_fill;
+            reg         broadcast_map;
+
+            (* keep *)
+            always @(posedge clk) begin
+                broadcast_data[30 * LOCAL +: 120] <= local_data;
+                broadcast_data[30 * REMOTE +: 120] <= crossing_data;
+            end
+
+            (* keep *)
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    broadcast_valid <= 8'd0;
+                    broadcast_run <= 1'b0;
+                    broadcast_first <= 1'b0;
+                    broadcast_slot <= 3'd0;
+                    broadcast_hf <= 1'b0;
+                    broadcast_fill <= 1'b0;
+                    broadcast_map <= 1'b0;
+                end else begin
+                    broadcast_valid[LOCAL +: 4] <= local_valid;
+                    broadcast_valid[REMOTE +: 4] <= crossing_valid;
+                    broadcast_run <= crossing_run;
+                    broadcast_first <= crossing_first;
+                    broadcast_slot <= crossing_slot;
+                    broadcast_hf <= crossing_hf;
+                    broadcast_fill <= crossing_fill;
+                    broadcast_map <= crossing_map;
+                end
+            end
+
+            // FRAME START
+
+            // The last slot of a BF is in its slot register SLOTS cycles after slot 0
+            // leaves the broadcast, and the TX BF starts from there.
+            reg [SLOTS-1:0] start_delay;
+            reg [SLOTS-1:0] bank_delay;
+            reg [SLOTS-1:0] hf_delay;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    start_delay <= {SLOTS{1'b0}};
+                    bank_delay <= {SLOTS{1'b0}};
+                    hf_delay <= {SLOTS{1'b0}};
+                end else begin
+                    start_delay <= {start_delay[SLOTS-2:0], broadcast_run & broadcast_first};
+                    bank_delay <= {bank_delay[SLOTS-2:0], broadcast_fill};
+                    hf_delay <= {hf_delay[SLOTS-2:0], broadcast_hf};
+                end
+            end
+
+            // SLOT BANKS
+
+            for (output_link = LOCAL; output_link < LOCAL + 4; output_link = output_link + 1) begin : gen_output
+                slot_bank #(
+                    .SLOTS  (SLOTS),
+                    .OUTPUT (output_link)
+                ) u_slot_bank (
+                    .clk           (clk),
+                    .rst_n         (rst_n),
+                    .scan_en       (scan_en),
+                    .capture_run   (broadcast_run),
+                    .capture_first (broadcast_first),
+                    .capture_slot  (broadcast_slot),
+                    .fill_bank     (broadcast_fill),
+                    .map_bank      (broadcast_map),
+                    .link_data     (broadcast_data),
+                    .link_valid    (broadcast_valid),
+                    .map_write     (map_write),
+                    .map_copy      (map_copy),
+                    .map_index     (map_index),
+                    .map_target    (map_target),
+                    .map_data      (map_data),
+                    .read_slot     (map_read_index[2:0]),
+                    .read_bank     (map_read_bank),
+                    .read_entry    (read_entries[output_link * 7 +: 7]),
+                    .slot_data     (slot_data[output_link * 2 * SLOTS * 30 +: 2 * SLOTS * 30]),
+                    .slot_valid    (slot_valid[output_link * 2 * SLOTS +: 2 * SLOTS])
+                );
+
+                assign frame_start[output_link] = start_delay[SLOTS-1];
+                assign frame_bank[output_link] = bank_delay[SLOTS-1];
+                assign frame_hf[output_link] = hf_delay[SLOTS-1];
+            end
+        end
+    endgenerate
+
+    // ENTRY READ
+
+    reg [6:0] read_choice;
+
+    always @(*) begin
+        case (map_read_index[5:3])
+            3'd0: read_choice = read_entries[6:0];
+            3'd1: read_choice = read_entries[13:7];
+            3'd2: read_choice = read_entries[20:14];
+            3'd3: read_choice = read_entries[27:21];
+            3'd4: read_choice = read_entries[34:28];
+            3'd5: read_choice = read_entries[41:35];
+            3'd6: read_choice = read_entries[48:42];
+            default: read_choice = read_entries[55:49];
+        endcase
+    end
+
+    assign map_read_data = read_choice;
+
+endmodule

@@ -1,0 +1,309 @@
+// Fronthaul IQ crosspoint for eight CPRI links.
+module iq_crosspoint #(
+    parameter SLOTS = 8
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire [7:0]   rx_valid,
+    input  wire [239:0] rx_data,
+    input  wire [7:0]   rx_parity,
+    input  wire [7:0]   rx_bf,
+    input  wire [7:0]   rx_hf,
+    output wire [7:0]   tx_valid,
+    output wire [239:0] tx_data,
+    output wire [7:0]   tx_parity,
+    output wire [7:0]   tx_bf,
+    output wire [7:0]   tx_hf,
+    input  wire         tim_strobe,
+    input  wire [19:0]  tim_frame,
+    output wire         stat_locked,
+    output wire         stat_alarm,
+    input  wire         reg_clk,
+    input  wire         reg_rst_n,
+    input  wire         reg_req,
+    input  wire         reg_write,
+    input  wire [11:0]  reg_addr,
+    input  wire [31:0]  reg_wdata,
+    output wire         reg_ack,
+    output wire [31:0]  reg_rdata,
+    input  wire         scan_en,
+    input  wire         scan_mode,
+    input  wire [7:0]   scan_in,
+    output wire [7:0]   scan_out
+);
+
+    // RESETS
+
+    wire core_rst_n;
+    wire port_rst_n;
+
+    reset_synchronizer u_core_reset (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_mode  (scan_mode),
+        .rst_sync_n (core_rst_n)
+    );
+
+    reset_synchronizer u_port_reset (
+        .clk        (reg_clk),
+        .rst_n      (reg_rst_n),
+        .scan_mode  (scan_mode),
+        .rst_sync_n (port_rst_n)
+    );
+
+    // Chains are stitched in the flow, which drives scan_out from the last flops.
+    assign scan_out = 8'd0;
+
+    // INTERCONNECT
+
+    wire         timer_locked;
+    wire [19:0]  timer_frame;
+    wire         read_run;
+    wire         read_first;
+    wire [2:0]   read_slot;
+    wire [5:0]   read_bf;
+    wire         read_hf;
+    wire         swap_point;
+    wire         relock_event;
+    wire         mismatch_event;
+
+    wire [7:0]   ingress_ready;
+    wire [7:0]   aligned;
+    wire [7:0]   parity_events;
+    wire [7:0]   dropped_events;
+    wire [7:0]   rephase_events;
+    wire [7:0]   hazard_events;
+    wire [7:0]   buffer_parity_events;
+    wire [239:0] stream_data;
+    wire [7:0]   stream_valid;
+    wire [47:0]  link_delay;
+    wire [7:0]   link_enable;
+
+    wire [8*2*SLOTS*30-1:0] slot_data;
+    wire [8*2*SLOTS-1:0]    slot_valid;
+    wire [7:0]   frame_start;
+    wire [7:0]   frame_bank;
+    wire [7:0]   frame_hf;
+
+    wire         active_bank;
+    wire         map_write;
+    wire         map_copy;
+    wire [5:0]   map_index;
+    wire         map_target;
+    wire [6:0]   map_data;
+    wire [5:0]   map_read_index;
+    wire         map_read_bank;
+    wire [6:0]   map_read_data;
+
+    wire         command_valid;
+    wire         command_write;
+    wire [11:0]  command_address;
+    wire [31:0]  command_data;
+    wire         command_accept;
+    wire         access_done;
+    wire [31:0]  read_data;
+
+    wire         core_ready = &ingress_ready;
+
+    // LINKS
+
+    genvar link;
+
+    generate
+        for (link = 0; link < 8; link = link + 1) begin : gen_link
+            wire        write_enable;
+            wire [8:0]  write_address;
+            wire [31:0] write_data;
+            wire [5:0]  write_bf;
+            wire        read_enable;
+            wire [8:0]  read_address;
+            wire [31:0] buffer_data;
+
+            link_ingress #(
+                .SLOTS (SLOTS)
+            ) u_ingress (
+                .clk           (clk),
+                .rst_n         (core_rst_n),
+                .rx_valid      (rx_valid[link]),
+                .rx_data       (rx_data[30 * link +: 30]),
+                .rx_parity     (rx_parity[link]),
+                .rx_bf         (rx_bf[link]),
+                .rx_hf         (rx_hf[link]),
+                .link_enable   (link_enable[link]),
+                .write_enable  (write_enable),
+                .write_address (write_address),
+                .write_data    (write_data),
+                .write_bf      (write_bf),
+                .aligned       (aligned[link]),
+                .ready         (ingress_ready[link]),
+                .parity_event  (parity_events[link]),
+                .dropped_event (dropped_events[link]),
+                .rephase_event (rephase_events[link])
+            );
+
+            buffer_sram u_buffer (
+                .clk           (clk),
+                .write_enable  (write_enable),
+                .write_address (write_address),
+                .write_data    (write_data),
+                .read_enable   (read_enable),
+                .read_address  (read_address),
+                .read_data     (buffer_data)
+            );
+
+            buffer_reader u_reader (
+                .clk                 (clk),
+                .rst_n               (core_rst_n),
+                .scan_en             (scan_en),
+                .read_run            (read_run),
+                .read_first          (read_first),
+                .read_slot           (read_slot),
+                .read_bf             (read_bf),
+                .link_delay          (link_delay[6 * link +: 6]),
+                .link_enable         (link_enable[link]),
+                .write_bf            (write_bf),
+                .aligned             (aligned[link]),
+                .read_enable         (read_enable),
+                .read_address        (read_address),
+                .read_data           (buffer_data),
+                .stream_data         (stream_data[30 * link +: 30]),
+                .stream_valid        (stream_valid[link]),
+                .hazard_event        (hazard_events[link]),
+                .buffer_parity_event (buffer_parity_events[link])
+            );
+
+            link_egress #(
+                .SLOTS (SLOTS)
+            ) u_egress (
+                .clk         (clk),
+                .rst_n       (core_rst_n),
+                .frame_start (frame_start[link]),
+                .frame_bank  (frame_bank[link]),
+                .frame_hf    (frame_hf[link]),
+                .slot_data   (slot_data[link * 2 * SLOTS * 30 +: 2 * SLOTS * 30]),
+                .slot_valid  (slot_valid[link * 2 * SLOTS +: 2 * SLOTS]),
+                .tx_valid    (tx_valid[link]),
+                .tx_data     (tx_data[30 * link +: 30]),
+                .tx_parity   (tx_parity[link]),
+                .tx_bf       (tx_bf[link]),
+                .tx_hf       (tx_hf[link])
+            );
+        end
+    endgenerate
+
+    // HUB TIMING
+
+    frame_timer #(
+        .SLOTS (SLOTS)
+    ) u_timer (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .ready          (core_ready),
+        .tim_strobe     (tim_strobe),
+        .tim_frame      (tim_frame),
+        .locked         (timer_locked),
+        .frame          (timer_frame),
+        .read_run       (read_run),
+        .read_first     (read_first),
+        .read_slot      (read_slot),
+        .read_bf        (read_bf),
+        .read_hf        (read_hf),
+        .swap_point     (swap_point),
+        .relock_event   (relock_event),
+        .mismatch_event (mismatch_event)
+    );
+
+    // CROSSPOINT
+
+    crosspoint #(
+        .SLOTS (SLOTS)
+    ) u_crosspoint (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
+        .read_run       (read_run),
+        .read_first     (read_first),
+        .read_slot      (read_slot),
+        .read_hf        (read_hf),
+        .active_bank    (active_bank),
+        .stream_data    (stream_data),
+        .stream_valid   (stream_valid),
+        .map_write      (map_write),
+        .map_copy       (map_copy),
+        .map_index      (map_index),
+        .map_target     (map_target),
+        .map_data       (map_data),
+        .map_read_index (map_read_index),
+        .map_read_bank  (map_read_bank),
+        .map_read_data  (map_read_data),
+        .slot_data      (slot_data),
+        .slot_valid     (slot_valid),
+        .frame_start    (frame_start),
+        .frame_bank     (frame_bank),
+        .frame_hf       (frame_hf)
+    );
+
+    // REGISTERS
+
+    control_registers #(
+        .SLOTS (SLOTS)
+    ) u_control (
+        .clk                  (clk),
+        .rst_n                (core_rst_n),
+        .scan_en              (scan_en),
+        .command_valid        (command_valid),
+        .command_write        (command_write),
+        .command_address      (command_address),
+        .command_data         (command_data),
+        .command_accept       (command_accept),
+        .access_done          (access_done),
+        .read_data            (read_data),
+        .locked               (timer_locked),
+        .frame                (timer_frame),
+        .swap_point           (swap_point),
+        .relock_event         (relock_event),
+        .mismatch_event       (mismatch_event),
+        .aligned              (aligned),
+        .parity_events        (parity_events),
+        .dropped_events       (dropped_events),
+        .rephase_events       (rephase_events),
+        .hazard_events        (hazard_events),
+        .buffer_parity_events (buffer_parity_events),
+        .link_delay           (link_delay),
+        .link_enable          (link_enable),
+        .active_bank          (active_bank),
+        .map_write            (map_write),
+        .map_copy             (map_copy),
+        .map_index            (map_index),
+        .map_target           (map_target),
+        .map_data             (map_data),
+        .map_read_index       (map_read_index),
+        .map_read_bank        (map_read_bank),
+        .map_read_data        (map_read_data),
+        .stat_locked          (stat_locked),
+        .stat_alarm           (stat_alarm)
+    );
+
+    register_port u_port (
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .reg_clk         (reg_clk),
+        .reg_rst_n       (port_rst_n),
+        .scan_en         (scan_en),
+        .core_ready      (core_ready),
+        .reg_req         (reg_req),
+        .reg_write       (reg_write),
+        .reg_addr        (reg_addr),
+        .reg_wdata       (reg_wdata),
+        .reg_ack         (reg_ack),
+        .reg_rdata       (reg_rdata),
+        .command_valid   (command_valid),
+        .command_write   (command_write),
+        .command_address (command_address),
+        .command_data    (command_data),
+        .command_accept  (command_accept),
+        .access_done     (access_done),
+        .read_data       (read_data)
+    );
+
+endmodule

@@ -1,0 +1,154 @@
+// Ingress of one RX link, writing every slot into the link's alignment buffer.
+module link_ingress #(
+    parameter SLOTS = 8
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        rx_valid,
+    input  wire [29:0] rx_data,
+    input  wire        rx_parity,
+    input  wire        rx_bf,
+    input  wire        rx_hf,
+    input  wire        link_enable,
+    output reg         write_enable,
+    output reg  [8:0]  write_address,
+    output reg  [31:0] write_data,
+    output reg  [5:0]  write_bf,        // BF index of the latest slot-0 write
+    output reg         aligned,
+    output reg         ready,           // buffer clear finished
+    output reg         parity_event,
+    output reg         dropped_event,
+    output reg         rephase_event
+);
+
+    localparam [31:0] EMPTY_WORD = {1'b1, 1'b1, 30'd0};
+
+    // RX PORT REGISTER
+
+    reg        port_valid;
+    reg        port_bf;
+    reg        port_hf;
+    reg [29:0] port_data;
+    reg        port_parity;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_valid <= 1'b0;
+            port_bf <= 1'b0;
+            port_hf <= 1'b0;
+        end else begin
+            port_valid <= rx_valid;
+            port_bf <= rx_bf;
+            port_hf <= rx_hf;
+        end
+    end
+
+    always @(posedge clk) begin
+        port_data <= rx_data;
+        port_parity <= rx_parity;
+    end
+
+    // BUFFER CLEAR
+
+    reg [8:0] clear_address;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_address <= 9'd0;
+            ready <= 1'b0;
+        end else if (!ready) begin
+            clear_address <= clear_address + 9'd1;
+            if (clear_address == 9'd511)
+                ready <= 1'b1;
+        end
+    end
+
+    // SLOT AND BF COUNT
+
+    reg       phased;
+    reg [4:0] cycle;
+    reg [7:0] frame_index;
+    reg [6:0] run_length;                // BFs since the last re-phase, held at 64
+
+    wire       strobe = ready & port_bf;
+    wire       frame_end = (cycle == 5'd20);
+    wire [7:0] frame_next = frame_index + 8'd1;
+    wire       rephase = strobe & (~phased | ~frame_end | (port_hf & (frame_next != 8'd0)));
+    wire       new_frame = strobe | (phased & frame_end);
+    wire       phased_now = phased | strobe;
+    wire [4:0] cycle_now = new_frame ? 5'd0 : cycle + 5'd1;
+    wire [7:0] frame_now = (strobe & port_hf) ? 8'd0 : (new_frame ? frame_next : frame_index);
+    wire       run_full = (run_length == 7'd64);
+    wire [6:0] run_now = rephase ? 7'd0 : ((new_frame & ~run_full) ? run_length + 7'd1 : run_length);
+    wire       in_slot = phased_now & (cycle_now < SLOTS[4:0]);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phased <= 1'b0;
+            cycle <= 5'd0;
+            frame_index <= 8'd0;
+            run_length <= 7'd0;
+        end else if (phased_now) begin
+            phased <= 1'b1;
+            cycle <= cycle_now;
+            frame_index <= frame_now;
+            run_length <= run_now;
+        end
+    end
+
+    // INGRESS STAGE
+
+    wire parity_good = ^{port_data, port_parity};
+    wire container_good = port_valid & parity_good & link_enable;
+
+    reg        stage_write;
+    reg        stage_first;
+    reg        stage_aligned;
+    reg [8:0]  stage_address;
+    reg [31:0] stage_word;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_write <= 1'b0;
+            stage_first <= 1'b0;
+            stage_aligned <= 1'b0;
+            parity_event <= 1'b0;
+            dropped_event <= 1'b0;
+            rephase_event <= 1'b0;
+        end else begin
+            stage_write <= ~ready | in_slot;
+            stage_first <= ready & in_slot & (cycle_now == 5'd0);
+            stage_aligned <= (run_now == 7'd64);
+            parity_event <= in_slot & port_valid & ~parity_good;
+            dropped_event <= phased_now & ~(cycle_now < SLOTS[4:0]) & port_valid;
+            rephase_event <= rephase;
+        end
+    end
+
+    always @(posedge clk) begin
+        stage_address <= ready ? {frame_now[5:0], cycle_now[2:0]} : clear_address;
+        stage_word <= (ready & container_good) ? {1'b0, port_parity, port_data} : EMPTY_WORD;
+    end
+
+    // TRANSPORT STAGE
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_enable <= 1'b0;
+            write_bf <= 6'd0;
+            aligned <= 1'b0;
+        end else begin
+            write_enable <= stage_write;
+            if (stage_write & stage_first) begin
+                write_bf <= stage_address[8:3];
+                aligned <= stage_aligned;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        write_address <= stage_address;
+        write_data <= stage_word;
+    end
+
+endmodule

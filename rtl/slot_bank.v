@@ -1,0 +1,142 @@
+// Mapping entries and double-buffered slot registers of one output link.
+module slot_bank #(
+    parameter SLOTS  = 8,
+    parameter OUTPUT = 0
+) (
+    input  wire                   clk,
+    input  wire                   rst_n,
+    input  wire                   scan_en,
+    input  wire                   capture_run,
+    input  wire                   capture_first,
+    input  wire [2:0]             capture_slot,
+    input  wire                   fill_bank,
+    input  wire                   map_bank,
+    input  wire [239:0]           link_data,
+    input  wire [7:0]             link_valid,
+    input  wire                   map_write,
+    input  wire                   map_copy,
+    input  wire [5:0]             map_index,
+    input  wire                   map_target,
+    input  wire [6:0]             map_data,
+    input  wire [2:0]             read_slot,
+    input  wire                   read_bank,
+    output reg  [6:0]             read_entry,
+    output wire [2*SLOTS*30-1:0]  slot_data,
+    output wire [2*SLOTS-1:0]     slot_valid
+);
+
+    localparam [2:0] OUTPUT_INDEX = OUTPUT[2:0];
+
+    // Entry fields: [6] enable, [5:3] source link, [2:0] source slot.
+    wire [2*SLOTS*7-1:0] entries;
+    wire [2*SLOTS*7-1:0] read_terms;
+    wire                 command = map_write | map_copy;
+    wire                 command_here = command & (map_index[5:3] == OUTPUT_INDEX);
+
+    genvar bank;
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : gen_slot
+            localparam [2:0] SLOT_INDEX = slot;
+
+            // MAPPING ENTRIES
+
+            for (bank = 0; bank < 2; bank = bank + 1) begin : gen_entry
+                localparam [0:0] BANK_INDEX = bank;
+
+                wire       entry_clk;
+                wire       entry_hit = command_here & (map_index[2:0] == SLOT_INDEX) & (map_target == BANK_INDEX);
+                wire       read_hit = (read_slot == SLOT_INDEX) & (read_bank == BANK_INDEX);
+                wire [6:0] other_entry = entries[((1 - bank) * SLOTS + slot) * 7 +: 7];
+                reg  [6:0] entry;
+
+                clock_gate u_entry_gate (
+                    .clk         (clk),
+                    .enable      (entry_hit),
+                    .test_enable (scan_en),
+                    .gated_clk   (entry_clk)
+                );
+
+                always @(posedge entry_clk or negedge rst_n) begin
+                    if (!rst_n)
+                        entry <= 7'd0;
+                    else
+                        entry <= map_copy ? other_entry : map_data;
+                end
+
+                assign entries[(bank * SLOTS + slot) * 7 +: 7] = entry;
+                assign read_terms[(bank * SLOTS + slot) * 7 +: 7] = read_hit ? entry : 7'd0;
+            end
+
+            // SOURCE SELECT
+
+            wire [6:0] active_entry = map_bank ? entries[(SLOTS + slot) * 7 +: 7] : entries[slot * 7 +: 7];
+            wire       entry_enable = active_entry[6];
+            wire [2:0] source_link = active_entry[5:3];
+            wire [2:0] source_slot = active_entry[2:0];
+            wire       slot_match = (capture_slot == source_slot);
+
+            reg [29:0] chosen_data;
+            reg        chosen_valid;
+
+            always @(*) begin
+                case (source_link)
+                    3'd0: chosen_data = link_data[29:0];
+                    3'd1: chosen_data = link_data[59:30];
+                    3'd2: chosen_data = link_data[89:60];
+                    3'd3: chosen_data = link_data[119:90];
+                    3'd4: chosen_data = link_data[149:120];
+                    3'd5: chosen_data = link_data[179:150];
+                    3'd6: chosen_data = link_data[209:180];
+                    default: chosen_data = link_data[239:210];
+                endcase
+                chosen_valid = link_valid[source_link];
+            end
+
+            // SLOT REGISTERS
+
+            // Every slot register of the filling bank loads at slot 0, so an entry whose
+            // source slot never arrives (a BF cut short by a relock) reads invalid.
+            for (bank = 0; bank < 2; bank = bank + 1) begin : gen_register
+                localparam [0:0] BANK_INDEX = bank;
+
+                wire       register_clk;
+                wire       capture = capture_run & (fill_bank == BANK_INDEX) & (capture_first | slot_match);
+                reg [29:0] data;
+                reg        valid;
+
+                clock_gate u_slot_gate (
+                    .clk         (clk),
+                    .enable      (capture),
+                    .test_enable (scan_en),
+                    .gated_clk   (register_clk)
+                );
+
+                always @(posedge register_clk) begin
+                    data <= chosen_data;
+                    valid <= slot_match & entry_enable & chosen_valid;
+                end
+
+                assign slot_data[(bank * SLOTS + slot) * 30 +: 30] = data;
+                assign slot_valid[bank * SLOTS + slot] = valid;
+            end
+        end
+    endgenerate
+
+    // ENTRY READ
+
+    reg [6:0] read_choice;
+    integer   index;
+
+    always @(*) begin
+        read_choice = 7'd0;
+        for (index = 0; index < 2 * SLOTS; index = index + 1)
+            read_choice = read_choice | read_terms[index * 7 +: 7];
+    end
+
+    always @(posedge clk) begin
+        read_entry <= read_choice;
+    end
+
+endmodule
