@@ -71,7 +71,7 @@ Ports
    * - ``tx_parity[7:0]``
      - out
      - ``clk``
-     - Odd parity of ``tx_data`` for the link (1 when the data is zero)
+     - Odd parity of ``tx_data`` for the link (1 when the data is zero), low before lock
    * - ``tx_bf[7:0]``
      - out
      - ``clk``
@@ -186,8 +186,9 @@ can be 64 BFs old, from being sent as valid samples.
 After a core reset, each ingress writes an empty word to all 512 addresses before it accepts
 anything (about 515 cycles from the release of ``rst_n``). It ignores its RX port until then.
 After the clear the link has no phase and writes nothing, and its BF index is 0. Its first BF
-strobe is a re-phase like any other, so every link counts one re-phase as it starts and is
-aligned 64 BFs later.
+strobe is a re-phase like any other (BF index 1, or 0 with an HF strobe), so every link counts
+one re-phase as it starts and is aligned 64 BFs later. ``RX_PARITY`` and ``RX_DROPPED`` count
+nothing before that first strobe.
 
 Hub timing and reads
 ~~~~~~~~~~~~~~~~~~~~
@@ -211,14 +212,16 @@ Let edge ``T`` sample the ``tim_strobe`` that locks or relocks the timer, and co
   for ``s`` from 0 to ``SLOTS - 1``.
 - Link ``l`` is read at BF index ``r = (h - delay[l]) mod 64``, where ``delay[l]`` is
   ``LINK_CONFIG.delay``.
-- The delay, the enable and the alignment of the link are sampled once per BF, at the read of
-  slot 0 (edge ``t0 = T + 3 + 21k``). A TX BF never mixes two delays.
+- The delay and the enable of the link are sampled once per BF, when the slot-0 read is issued:
+  the reader takes the values held in the cycle that ends with edge ``t0 - 1``, where
+  ``t0 = T + 3 + 21k``. A TX BF never mixes two delays.
 
-At ``t0`` the reader also compares ``r`` with ``w``, the BF index of the link's latest slot-0 write
+At ``t0`` the reader takes the link's alignment and compares ``r`` with ``w``, the BF index of the link's latest slot-0 write
 latched at or before ``t0``. Both the alignment and ``w`` are taken at that same point. When the
 distance ``(w - r) mod 64`` lies outside 1 to 62, the BF that would be read is being written or
 is about to be overwritten, so every slot of that link in that BF reads empty and ``HAZARD``
-counts the BF once. A link that has written nothing since the clear has ``w = 0``.
+counts the BF once. Only a link that is enabled and aligned is counted. A link that has written
+nothing since the clear has ``w = 0``.
 
 The aligned container of link ``l``, slot ``s`` of hub BF ``k`` is valid when the link was
 enabled and aligned at ``t0``, the distance was in range, and the word read is not empty and
@@ -243,7 +246,8 @@ aligned read of a BF therefore reaches the TX port ``SLOTS + 7`` cycles later (1
 - ``tx_valid`` is low in slots ``SLOTS`` to 20 and in every slot that is not valid.
 - ``tx_data`` is zero when ``tx_valid`` is low, and ``tx_parity`` is the odd parity of
   ``tx_data``.
-- Until the timer has locked, every TX output is low and no frame goes out. A relock can cut
+- Until the timer has locked, every TX output is low, ``tx_parity`` included, and no frame goes
+  out. A relock can cut
   the TX BF in progress short. The TX BFs then follow the new ``T``.
 
 Register port
@@ -377,8 +381,11 @@ Where requests meet on one resource, the outcome is as follows.
      - Outcome
    * - ``MAP`` write while a swap is pending
      - Lands in the shadow, which is the bank that goes on air at the swap
-   * - ``MAP`` or ``MAP_ACTIVE`` access during the copy
-     - Waits until the copy has finished, then lands in or reads the new shadow or active bank
+   * - ``MAP`` or ``MAP_ACTIVE`` access, or ``BANK`` write, during the copy
+     - Waits until the copy has finished, then lands in or reads the new banks. A swap can
+       never interrupt a copy. A ``BANK`` read is answered at once, so ``BANK[5]`` shows the copy
+   * - ``BANK`` write in the cycle of the swap point
+     - The value written decides that swap
    * - Second ``BANK`` write while a swap is pending
      - The last value written decides: the active bank's number cancels the swap
    * - Counter clear in the cycle of an event
@@ -410,9 +417,10 @@ synchronizer.
      - Clears the register port's ``reg_clk`` side: ``reg_ack`` and ``reg_rdata`` low. Traffic and
        every core register are unchanged
    * - Request in flight at ``reg_rst_n``
-     - Executed once or not at all. After its reset the port waits until the core side has
-       dropped its acknowledge before it accepts a request, so a stale acknowledge never completes
-       a new one. A repeated ``BANK`` write is harmless, so software can retry
+     - Executed once or not at all, and not acknowledged. After its reset the port waits until
+       the core side has dropped its acknowledge before it accepts a request, so a stale
+       acknowledge never completes a new one. A ``reg_req`` held high through the reset is
+       taken as a new request. Every write is idempotent, so software can retry
    * - Request in flight at ``rst_n``
      - Executed once, after the core is ready again. Anything it did before the reset is cleared
        by the reset

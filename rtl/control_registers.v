@@ -23,8 +23,8 @@ module control_registers #(
     input  wire [7:0]  rephase_events,
     input  wire [7:0]  hazard_events,
     input  wire [7:0]  buffer_parity_events,
-    output reg  [47:0] link_delay,
-    output reg  [7:0]  link_enable,
+    output wire [47:0] link_delay,
+    output wire [7:0]  link_enable,
     output reg         active_bank,
     output reg         map_write,
     output reg         map_copy,
@@ -75,15 +75,28 @@ module control_registers #(
 
     // LINK CONFIGURATION
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            link_delay <= 48'd0;
-            link_enable <= 8'd0;
-        end else if (write_access & select_config) begin
-            link_delay[6 * link +: 6] <= command_data[5:0];
-            link_enable[link] <= command_data[8];
+    genvar config_link;
+
+    generate
+        for (config_link = 0; config_link < 8; config_link = config_link + 1) begin : gen_config
+            wire      config_write = write_access & select_config & (link == config_link);
+            reg [5:0] delay;
+            reg       enable;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    delay <= 6'd0;
+                    enable <= 1'b0;
+                end else if (config_write) begin
+                    delay <= command_data[5:0];
+                    enable <= command_data[8];
+                end
+            end
+
+            assign link_delay[6 * config_link +: 6] = delay;
+            assign link_enable[config_link] = enable;
         end
-    end
+    endgenerate
 
     // EVENT COUNTERS
 

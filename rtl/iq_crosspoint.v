@@ -51,6 +51,51 @@ module iq_crosspoint #(
         .rst_sync_n (port_rst_n)
     );
 
+    // RESET DISTRIBUTION
+
+    // Each unit takes its reset from a local flop beside it, so the release reaches
+    // about 9,000 flops in one cycle. Every copy releases in the same cycle.
+    wire timer_rst_n;
+    wire crosspoint_rst_n;
+    wire control_rst_n;
+    wire port_core_rst_n;
+
+    reset_synchronizer #(
+        .STAGES (1)
+    ) u_timer_reset (
+        .clk        (clk),
+        .rst_n      (core_rst_n),
+        .scan_mode  (scan_mode),
+        .rst_sync_n (timer_rst_n)
+    );
+
+    reset_synchronizer #(
+        .STAGES (1)
+    ) u_crosspoint_reset (
+        .clk        (clk),
+        .rst_n      (core_rst_n),
+        .scan_mode  (scan_mode),
+        .rst_sync_n (crosspoint_rst_n)
+    );
+
+    reset_synchronizer #(
+        .STAGES (1)
+    ) u_control_reset (
+        .clk        (clk),
+        .rst_n      (core_rst_n),
+        .scan_mode  (scan_mode),
+        .rst_sync_n (control_rst_n)
+    );
+
+    reset_synchronizer #(
+        .STAGES (1)
+    ) u_port_core_reset (
+        .clk        (clk),
+        .rst_n      (core_rst_n),
+        .scan_mode  (scan_mode),
+        .rst_sync_n (port_core_rst_n)
+    );
+
     // Chains are stitched in the flow, which drives scan_out from the last flops.
     assign scan_out = 8'd0;
 
@@ -119,11 +164,42 @@ module iq_crosspoint #(
             wire [8:0]  read_address;
             wire [31:0] buffer_data;
 
+            wire        ingress_rst_n;
+            wire        reader_rst_n;
+            wire        egress_rst_n;
+
+            reset_synchronizer #(
+                .STAGES (1)
+            ) u_ingress_reset (
+                .clk        (clk),
+                .rst_n      (core_rst_n),
+                .scan_mode  (scan_mode),
+                .rst_sync_n (ingress_rst_n)
+            );
+
+            reset_synchronizer #(
+                .STAGES (1)
+            ) u_reader_reset (
+                .clk        (clk),
+                .rst_n      (core_rst_n),
+                .scan_mode  (scan_mode),
+                .rst_sync_n (reader_rst_n)
+            );
+
+            reset_synchronizer #(
+                .STAGES (1)
+            ) u_egress_reset (
+                .clk        (clk),
+                .rst_n      (core_rst_n),
+                .scan_mode  (scan_mode),
+                .rst_sync_n (egress_rst_n)
+            );
+
             link_ingress #(
                 .SLOTS (SLOTS)
             ) u_ingress (
                 .clk           (clk),
-                .rst_n         (core_rst_n),
+                .rst_n         (ingress_rst_n),
                 .rx_valid      (rx_valid[link]),
                 .rx_data       (rx_data[30 * link +: 30]),
                 .rx_parity     (rx_parity[link]),
@@ -153,7 +229,7 @@ module iq_crosspoint #(
 
             buffer_reader u_reader (
                 .clk                 (clk),
-                .rst_n               (core_rst_n),
+                .rst_n               (reader_rst_n),
                 .scan_en             (scan_en),
                 .read_run            (read_run),
                 .read_first          (read_first),
@@ -176,7 +252,7 @@ module iq_crosspoint #(
                 .SLOTS (SLOTS)
             ) u_egress (
                 .clk         (clk),
-                .rst_n       (core_rst_n),
+                .rst_n       (egress_rst_n),
                 .frame_start (frame_start[link]),
                 .frame_bank  (frame_bank[link]),
                 .frame_hf    (frame_hf[link]),
@@ -197,7 +273,7 @@ module iq_crosspoint #(
         .SLOTS (SLOTS)
     ) u_timer (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (timer_rst_n),
         .ready          (core_ready),
         .tim_strobe     (tim_strobe),
         .tim_frame      (tim_frame),
@@ -219,7 +295,7 @@ module iq_crosspoint #(
         .SLOTS (SLOTS)
     ) u_crosspoint (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (crosspoint_rst_n),
         .scan_en        (scan_en),
         .read_run       (read_run),
         .read_first     (read_first),
@@ -249,7 +325,7 @@ module iq_crosspoint #(
         .SLOTS (SLOTS)
     ) u_control (
         .clk                  (clk),
-        .rst_n                (core_rst_n),
+        .rst_n                (control_rst_n),
         .scan_en              (scan_en),
         .command_valid        (command_valid),
         .command_write        (command_write),
@@ -286,7 +362,7 @@ module iq_crosspoint #(
 
     register_port u_port (
         .clk             (clk),
-        .rst_n           (core_rst_n),
+        .rst_n           (port_core_rst_n),
         .reg_clk         (reg_clk),
         .reg_rst_n       (port_rst_n),
         .scan_en         (scan_en),
