@@ -1,0 +1,1155 @@
+`timescale 1ns/1ps
+
+module iq_crosspoint_model (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [7:0]   rx_valid,
+  input  logic [239:0] rx_data,
+  input  logic [7:0]   rx_parity,
+  input  logic [7:0]   rx_bf,
+  input  logic [7:0]   rx_hf,
+  input  logic         tim_strobe,
+  input  logic [19:0]  tim_frame,
+  input  logic [7:0]   tx_valid,
+  input  logic [239:0] tx_data,
+  input  logic [7:0]   tx_parity,
+  input  logic [7:0]   tx_bf,
+  input  logic [7:0]   tx_hf,
+  input  logic         stat_locked,
+  input  logic         stat_alarm
+);
+
+  // SIZES AND LATENCIES
+  localparam int SLOTS = 8;
+  localparam int LINKS = 8;
+  localparam int BF_CYCLES = 21;
+  localparam int HF_BFS = 256;
+  localparam int HF_CYCLES = BF_CYCLES * HF_BFS;
+  localparam int WRITE_DELAY = 3;
+  localparam int READ_DELAY = 3;
+  localparam int TX_DELAY = SLOTS + 10;
+  localparam int COPY_CYCLES = 64;
+
+  // The clear ends about 515 edges after the release. The bench drives no strobe or valid
+  // between these two edges, so the model never has to know the exact one.
+  localparam int CLEAR_FIRST = 500;
+  localparam int CLEAR_LAST = 590;
+
+  // The design may count an event, or show a status, a few edges after the model does.
+  localparam int EVENT_LAG = 8;
+  localparam int STATUS_LAG = 3;
+
+  // COUNTERS AND FLAGS
+  localparam int COUNTERS = 4 * LINKS + 2;
+  localparam int RX_PARITY = 0;
+  localparam int RX_DROPPED = 1;
+  localparam int REPHASE = 2;
+  localparam int HAZARD = 3;
+  localparam int RELOCKS = 4 * LINKS;
+  localparam int MISMATCHES = 4 * LINKS + 1;
+  localparam int FLAGS = 7;
+  localparam int FLAG_RELOCK = 0;
+  localparam int FLAG_MISMATCH = 1;
+  localparam int FLAG_PARITY = 2;
+  localparam int FLAG_DROPPED = 3;
+  localparam int FLAG_REPHASE = 4;
+  localparam int FLAG_HAZARD = 5;
+
+  // SLOT EXPECTATIONS
+  localparam logic [1:0] EMPTY = 2'd0;
+  localparam logic [1:0] VALID = 2'd1;
+  localparam logic [1:0] EITHER = 2'd2;   // valid with its data, or empty
+  localparam logic [1:0] ANY = 2'd3;      // the read met a write in the same edge
+
+  localparam int TX_ZERO = 0;
+  localparam int TX_LOCKING = 1;
+  localparam int TX_CUT = 2;
+  localparam int TX_FRAME = 3;
+
+  // CORE STATE
+  longint edge_count = 0;
+  bit     in_reset = 1;
+  longint release_edge = 0;
+  int     errors = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 25)
+      $display("ERROR %0.1f ns, clk edge %0d: %s", $realtime, edge_count, text);
+  endfunction
+
+  // LINKS, BUFFERS AND REGISTERS
+  bit          has_phase [LINKS];
+  int          cycle [LINKS];
+  int          bf_count [LINKS];
+
+  bit          pipe_write [LINKS][4];
+  int          pipe_address [LINKS][4];
+  bit          pipe_good [LINKS][4];
+  logic [29:0] pipe_data [LINKS][4];
+  longint      pipe_sample [LINKS][4];
+  bit          pipe_rephase [LINKS][4];
+
+  logic [1:0]  word_kind [LINKS][512];
+  logic [29:0] word_data [LINKS][512];
+  longint      word_edge [LINKS][512];
+
+  int          latest_bf [LINKS];
+  int          run_length [LINKS];
+  bit          aligned [LINKS];
+
+  logic [31:0] link_config [LINKS];
+  logic [6:0]  alarm_enable;
+  logic [8:0]  bank [2][64];
+  logic [8:0]  bank_before_swap [2][64];
+  bit          active_bank;
+  bit          swap_pending;
+  longint      swap_edge = -1000;
+  longint      swap_earliest = -1000;
+  bit          swap_at_read;
+
+  bit          locked;
+  bit          first_lock;
+  longint      lock_edge;
+  longint      next_start;
+  logic [19:0] frame;
+
+  int          count_lo [COUNTERS];
+  int          count_hi [COUNTERS];
+  int          count_lag [COUNTERS][EVENT_LAG];
+  bit          count_clearing [COUNTERS];
+  int          count_since [COUNTERS];
+  longint      count_last [COUNTERS];
+
+  bit          flag_lo [FLAGS];
+  bit          flag_hi [FLAGS];
+  int          flag_lag [FLAGS][EVENT_LAG];
+  bit          flag_clearing [FLAGS];
+  bit          flag_since [FLAGS];
+  longint      flag_last [FLAGS];
+
+  // READER AND TX RECORDS
+  longint      record_bf [4];
+  bit          record_hf [4];
+  bit          record_two [4];
+  int          record_access [4];
+  logic [8:0]  record_map [4][64];
+  logic [1:0]  record_kind [4][2][LINKS][SLOTS];
+  logic [29:0] record_data [4][2][LINKS][SLOTS];
+  bit          read_ok [2][LINKS];
+  int          read_index [2][LINKS];
+
+  int          tx_mode;
+  longint      tx_bf_number;
+  int          tx_slot;
+  bit [1:0]    tx_choice;
+  int          choice_access = -1;
+  bit          choice_new_seen;
+
+  bit          locked_history [STATUS_LAG + 1];
+  bit          alarm_lo_history [STATUS_LAG + 1];
+  bit          alarm_hi_history [STATUS_LAG + 1];
+  logic [31:0] bank_history [STATUS_LAG + 1];
+  logic [31:0] timer_history [STATUS_LAG + 1];
+  logic [7:0]  aligned_history [STATUS_LAG + 1];
+
+  // REGISTER ACCESS STATE
+  bit          access_open;
+  bit          access_lost;
+  bit          access_write;
+  logic [11:0] access_address;
+  logic [31:0] access_wdata;
+  int          access_number = 0;
+  longint      access_first_edge;
+  bit          commit_due;
+
+  logic [31:0] config_before [LINKS];
+  logic [31:0] config_after [LINKS];
+  longint      config_first [LINKS];
+  longint      config_last [LINKS];
+  int          config_access [LINKS];
+  logic [6:0]  enable_before;
+
+  logic [31:0] read_set_value [64];
+  logic [31:0] read_set_mask [64];
+  int          read_set_size;
+  longint      read_begin_edge;
+  bit          read_flag_lo [FLAGS];
+  int          read_lo_begin [2];
+
+  // HELPERS
+  function automatic bit odd_parity(input logic [29:0] data);
+    return ~^data;
+  endfunction
+
+  function automatic logic [19:0] next_frame(input logic [19:0] value);
+    if (value[7:0] >= 8'd149)
+      return {value[19:8] + 12'd1, 8'd0};
+    return {value[19:8], value[7:0] + 8'd1};
+  endfunction
+
+  function automatic bit accepting();
+    return !in_reset && edge_count >= release_edge + CLEAR_LAST;
+  endfunction
+
+  function automatic bit clearing();
+    return !in_reset && edge_count < release_edge + CLEAR_FIRST;
+  endfunction
+
+  function automatic bit core_ready();
+    return accepting();
+  endfunction
+
+  function automatic bit copy_running();
+    return edge_count > swap_edge && edge_count <= swap_edge + COPY_CYCLES;
+  endfunction
+
+  function automatic bit copy_recent(input longint margin);
+    return edge_count <= swap_edge + COPY_CYCLES + margin;
+  endfunction
+
+  function automatic bit config_open(input int link);
+    return access_open && access_write && access_address == 12'h008 + link;
+  endfunction
+
+  function automatic int counter_of(input logic [11:0] address);
+    if (address >= 12'h020 && address <= 12'h03f)
+      return address - 12'h020;
+    return -1;
+  endfunction
+
+  function automatic string counter_name(input int counter);
+    if (counter == RELOCKS)
+      return "TIMER_EVENTS.relocks";
+    if (counter == MISMATCHES)
+      return "TIMER_EVENTS.mismatches";
+    case (counter % 4)
+      RX_PARITY: return $sformatf("RX_PARITY[%0d]", counter / 4);
+      RX_DROPPED: return $sformatf("RX_DROPPED[%0d]", counter / 4);
+      REPHASE: return $sformatf("REPHASE[%0d]", counter / 4);
+      default: return $sformatf("HAZARD[%0d]", counter / 4);
+    endcase
+  endfunction
+
+  // EVENTS
+  function automatic void count_event(input int counter, input bit certain);
+    if (count_hi[counter] < 16'hffff)
+      count_hi[counter]++;
+    count_last[counter] = edge_count;
+    if (count_clearing[counter])
+      count_since[counter]++;
+    else if (certain)
+      count_lag[counter][edge_count % EVENT_LAG]++;
+  endfunction
+
+  function automatic void flag_event(input int flag, input bit certain);
+    flag_hi[flag] = 1;
+    flag_last[flag] = edge_count;
+    if (flag_clearing[flag])
+      flag_since[flag] = 1;
+    else if (certain)
+      flag_lag[flag][edge_count % EVENT_LAG]++;
+  endfunction
+
+  function automatic void advance_lags();
+    int slot;
+    slot = edge_count % EVENT_LAG;
+    for (int c = 0; c < COUNTERS; c++) begin
+      count_lo[c] = count_lo[c] + count_lag[c][slot];
+      if (count_lo[c] > 16'hffff)
+        count_lo[c] = 16'hffff;
+      count_lag[c][slot] = 0;
+    end
+    for (int f = 0; f < FLAGS; f++) begin
+      if (flag_lag[f][slot] != 0)
+        flag_lo[f] = 1;
+      flag_lag[f][slot] = 0;
+    end
+  endfunction
+
+  function automatic int lag_total(input int counter);
+    int total;
+    total = 0;
+    for (int i = 0; i < EVENT_LAG; i++)
+      total += count_lag[counter][i];
+    return total;
+  endfunction
+
+  function automatic int flag_lag_total(input int flag);
+    int total;
+    total = 0;
+    for (int i = 0; i < EVENT_LAG; i++)
+      total += flag_lag[flag][i];
+    return total;
+  endfunction
+
+  function automatic void clear_begin(input int counter);
+    count_clearing[counter] = 1;
+    count_since[counter] = lag_total(counter);
+    count_lo[counter] = 0;
+    for (int i = 0; i < EVENT_LAG; i++)
+      count_lag[counter][i] = 0;
+  endfunction
+
+  function automatic void clear_commit(input int counter);
+    count_clearing[counter] = 0;
+    count_lo[counter] = 0;
+    count_hi[counter] = count_since[counter] > 16'hffff ? 16'hffff : count_since[counter];
+  endfunction
+
+  function automatic void flag_clear_begin(input int flag);
+    flag_clearing[flag] = 1;
+    flag_since[flag] = flag_lag_total(flag) != 0;
+    flag_lo[flag] = 0;
+    for (int i = 0; i < EVENT_LAG; i++)
+      flag_lag[flag][i] = 0;
+  endfunction
+
+  function automatic void flag_clear_commit(input int flag);
+    flag_clearing[flag] = 0;
+    flag_lo[flag] = 0;
+    flag_hi[flag] = flag_since[flag];
+  endfunction
+
+  // CORE RESET
+  function automatic void core_reset();
+    for (int l = 0; l < LINKS; l++) begin
+      has_phase[l] = 0;
+      cycle[l] = 0;
+      bf_count[l] = 0;
+      for (int i = 0; i < 4; i++)
+        pipe_write[l][i] = 0;
+      for (int a = 0; a < 512; a++) begin
+        word_kind[l][a] = EMPTY;
+        word_data[l][a] = '0;
+        word_edge[l][a] = -1;
+      end
+      latest_bf[l] = 0;
+      run_length[l] = 0;
+      aligned[l] = 0;
+      link_config[l] = '0;
+      config_before[l] = '0;
+      if (!config_open(l))
+        config_after[l] = '0;
+    end
+    alarm_enable = 7'h7f;
+    enable_before = 7'h7f;
+    for (int b = 0; b < 2; b++)
+      for (int i = 0; i < 64; i++) begin
+        bank[b][i] = '0;
+        bank_before_swap[b][i] = '0;
+      end
+    active_bank = 0;
+    swap_pending = 0;
+    swap_edge = -1000;
+    swap_earliest = -1000;
+    swap_at_read = 0;
+    locked = 0;
+    first_lock = 0;
+    for (int c = 0; c < COUNTERS; c++) begin
+      count_lo[c] = 0;
+      count_hi[c] = 0;
+      count_since[c] = 0;
+      count_last[c] = -1000;
+      for (int i = 0; i < EVENT_LAG; i++)
+        count_lag[c][i] = 0;
+    end
+    for (int f = 0; f < FLAGS; f++) begin
+      flag_lo[f] = 0;
+      flag_hi[f] = 0;
+      flag_since[f] = 0;
+      flag_last[f] = -1000;
+      for (int i = 0; i < EVENT_LAG; i++)
+        flag_lag[f][i] = 0;
+    end
+    for (int i = 0; i < 4; i++)
+      record_bf[i] = -1;
+    in_reset = 1;
+
+    // A read in flight is executed after the core is ready, so only later values count.
+    if (access_open && !access_write) begin
+      read_set_size = 0;
+      read_lo_begin[0] = 0;
+      read_lo_begin[1] = 0;
+      for (int f = 0; f < FLAGS; f++)
+        read_flag_lo[f] = 0;
+    end
+  endfunction
+
+  // REGISTER READ VALUES
+  function automatic logic [31:0] bank_value();
+    return {26'd0, copy_running(), swap_pending, 3'd0, active_bank};
+  endfunction
+
+  function automatic logic [31:0] timer_value();
+    return locked ? {1'b1, 11'd0, frame} : 32'd0;
+  endfunction
+
+  function automatic logic [7:0] aligned_value();
+    logic [7:0] value;
+    for (int l = 0; l < LINKS; l++)
+      value[l] = aligned[l];
+    return value;
+  endfunction
+
+  function automatic void read_set_add(input logic [31:0] value, input logic [31:0] mask);
+    for (int i = 0; i < read_set_size; i++)
+      if (read_set_value[i] == value && read_set_mask[i] == mask)
+        return;
+    if (read_set_size < 64) begin
+      read_set_value[read_set_size] = value;
+      read_set_mask[read_set_size] = mask;
+      read_set_size++;
+    end
+  endfunction
+
+  function automatic void read_set_collect(input logic [11:0] address, input bit with_history);
+    int index;
+    index = address[5:0];
+    if (address == 12'h000)
+      read_set_add({16'd0, 8'd8, 8'd8}, 0);
+    else if (address == 12'h001) begin
+      read_set_add(bank_value(), 0);
+      if (edge_count > swap_earliest + COPY_CYCLES - 2 && edge_count <= swap_edge + COPY_CYCLES + 2)
+        read_set_add(bank_value(), 32'h20);
+      if (with_history)
+        for (int i = 0; i <= STATUS_LAG; i++)
+          read_set_add(bank_history[i], 0);
+    end
+    else if (address == 12'h002) begin
+      read_set_add(timer_value(), locked ? 32'd0 : 32'hfffff);
+      if (with_history)
+        for (int i = 0; i <= STATUS_LAG; i++)
+          read_set_add(timer_history[i], timer_history[i][31] ? 32'd0 : 32'hfffff);
+    end
+    else if (address == 12'h005)
+      read_set_add({25'd0, alarm_enable}, 0);
+    else if (address >= 12'h008 && address <= 12'h00f)
+      read_set_add(link_config[address - 12'h008], 0);
+    else if (address >= 12'h010 && address <= 12'h017) begin
+      read_set_add({31'd0, aligned[address - 12'h010]}, 0);
+      if (with_history)
+        for (int i = 0; i <= STATUS_LAG; i++)
+          read_set_add({31'd0, aligned_history[i][address - 12'h010]}, 0);
+    end
+    else if (address >= 12'h400 && address <= 12'h43f) begin
+      read_set_add({23'd0, bank[!active_bank][index]}, 0);
+      if (with_history && swap_at_read && edge_count - swap_edge <= STATUS_LAG)
+        read_set_add({23'd0, bank_before_swap[active_bank][index]}, 0);
+    end
+    else if (address >= 12'h600 && address <= 12'h63f) begin
+      read_set_add({23'd0, bank[active_bank][index]}, 0);
+      if (with_history && swap_at_read && edge_count - swap_edge <= STATUS_LAG)
+        read_set_add({23'd0, bank_before_swap[!active_bank][index]}, 0);
+    end
+    else
+      read_set_add(0, 0);
+  endfunction
+
+  // REGISTER ACCESS, CALLED BY THE BENCH
+  function automatic void access_begin(input bit write, input logic [11:0] address, input logic [31:0] wdata);
+    int counter;
+    if (access_lost) begin
+      if (write && address == access_address && wdata == access_wdata) begin
+        access_lost = 0;
+        return;
+      end
+      fail("bench: a new access began before the write lost at reg_rst_n was repeated");
+      access_lost = 0;
+    end
+    if (access_open)
+      fail("bench: access begun while another is open");
+    access_open = 1;
+    access_write = write;
+    access_address = address;
+    access_wdata = wdata;
+    access_number++;
+    commit_due = 0;
+    access_first_edge = edge_count + 1;
+    counter = counter_of(address);
+    if (write) begin
+      if (counter >= 0)
+        clear_begin(counter);
+      if (address == 12'h003) begin
+        clear_begin(RELOCKS);
+        clear_begin(MISMATCHES);
+      end
+      if (address == 12'h004)
+        for (int f = 0; f < FLAGS; f++)
+          if (wdata[f])
+            flag_clear_begin(f);
+      if (address == 12'h005)
+        enable_before = alarm_enable;
+      if (address >= 12'h008 && address <= 12'h00f) begin
+        config_before[address - 12'h008] = link_config[address - 12'h008];
+        config_after[address - 12'h008] = wdata & 32'h13f;
+        config_first[address - 12'h008] = edge_count + 1;
+        config_last[address - 12'h008] = 64'h7fffffffffffffff;
+        config_access[address - 12'h008] = access_number;
+      end
+    end
+    else begin
+      read_set_size = 0;
+      read_begin_edge = edge_count;
+      if (counter >= 0) begin
+        read_lo_begin[0] = count_lo[counter];
+      end
+      else if (address == 12'h003) begin
+        read_lo_begin[0] = count_lo[RELOCKS];
+        read_lo_begin[1] = count_lo[MISMATCHES];
+      end
+      else if (address == 12'h004)
+        for (int f = 0; f < FLAGS; f++)
+          read_flag_lo[f] = flag_lo[f];
+      else
+        read_set_collect(address, 1);
+    end
+  endfunction
+
+  // Called when reg_rst_n hits a request whose acknowledge was not seen.
+  function automatic void access_abort();
+    if (!access_open)
+      return;
+    if (access_write)
+      access_lost = 1;
+    else
+      access_open = 0;
+  endfunction
+
+  // Once a read has met no event, the design's count is known, and the model takes it as exact.
+  function automatic bit counter_read_ok(input int counter, input int lo_begin, input logic [15:0] value);
+    bit quiet;
+    if (value < lo_begin || value > count_hi[counter]) begin
+      fail($sformatf("%s read 0x%04h, expected 0x%04h to 0x%04h", counter_name(counter), value, lo_begin, count_hi[counter]));
+      return 0;
+    end
+    quiet = count_last[counter] < read_begin_edge - EVENT_LAG && !count_clearing[counter];
+    if (quiet) begin
+      count_lo[counter] = value;
+      count_hi[counter] = value;
+    end
+    return 1;
+  endfunction
+
+  function automatic void access_end(input logic [31:0] rdata);
+    int counter;
+    bit found;
+    if (!access_open) begin
+      fail("bench: acknowledge without an open access");
+      return;
+    end
+    access_open = 0;
+    if (access_write) begin
+      commit_due = 1;
+      return;
+    end
+    counter = counter_of(access_address);
+    if (counter >= 0) begin
+      if (rdata[31:16] != 0)
+        fail($sformatf("read of 0x%03h: upper bits 0x%04h", access_address, rdata[31:16]));
+      void'(counter_read_ok(counter, read_lo_begin[0], rdata[15:0]));
+    end
+    else if (access_address == 12'h003) begin
+      void'(counter_read_ok(RELOCKS, read_lo_begin[0], rdata[15:0]));
+      void'(counter_read_ok(MISMATCHES, read_lo_begin[1], rdata[31:16]));
+    end
+    else if (access_address == 12'h004) begin
+      if (rdata[31:FLAGS] != 0)
+        fail($sformatf("ALARM read 0x%08h has unlisted bits set", rdata));
+      for (int f = 0; f < FLAGS; f++) begin
+        if (rdata[f] < read_flag_lo[f] || rdata[f] > flag_hi[f])
+          fail($sformatf("ALARM read 0x%02h: flag %0d expected %0d to %0d", rdata, f, read_flag_lo[f], flag_hi[f]));
+        else if (flag_last[f] < read_begin_edge - EVENT_LAG && !flag_clearing[f]) begin
+          flag_lo[f] = rdata[f];
+          flag_hi[f] = rdata[f];
+        end
+      end
+    end
+    else begin
+      found = 0;
+      for (int i = 0; i < read_set_size; i++)
+        if ((rdata & ~read_set_mask[i]) == (read_set_value[i] & ~read_set_mask[i]))
+          found = 1;
+      if (!found && read_set_size > 1)
+        fail($sformatf("read of 0x%03h returned 0x%08h, expected 0x%08h or another value of its window", access_address, rdata, read_set_value[0]));
+      else if (!found)
+        fail($sformatf("read of 0x%03h returned 0x%08h, expected 0x%08h", access_address, rdata, read_set_value[0]));
+    end
+  endfunction
+
+  // WRITE EXECUTION
+  function automatic void do_swap();
+    for (int b = 0; b < 2; b++)
+      for (int i = 0; i < 64; i++)
+        bank_before_swap[b][i] = bank[b][i];
+    active_bank = !active_bank;
+    for (int i = 0; i < 64; i++)
+      bank[!active_bank][i] = bank[active_bank][i];
+    swap_pending = 0;
+    swap_edge = edge_count;
+    swap_earliest = edge_count;
+    swap_at_read = locked;
+  endfunction
+
+  function automatic bit bank_write_matters();
+    return access_open && access_write && access_address == 12'h001 && (access_wdata[0] != active_bank || swap_pending);
+  endfunction
+
+  function automatic void commit_write();
+    int counter;
+    int link;
+    counter = counter_of(access_address);
+    if (counter >= 0)
+      clear_commit(counter);
+    case (access_address)
+      12'h001: begin
+        if (access_wdata[0] == active_bank)
+          swap_pending = 0;
+        else if (locked)
+          swap_pending = 1;
+        else begin
+          do_swap();
+          swap_earliest = access_first_edge;
+        end
+      end
+      12'h003: begin
+        clear_commit(RELOCKS);
+        clear_commit(MISMATCHES);
+      end
+      12'h004: begin
+        for (int f = 0; f < FLAGS; f++)
+          if (access_wdata[f])
+            flag_clear_commit(f);
+      end
+      12'h005: alarm_enable = access_wdata[6:0];
+      default: ;
+    endcase
+    if (access_address >= 12'h008 && access_address <= 12'h00f) begin
+      link = access_address - 12'h008;
+      link_config[link] = access_wdata & 32'h13f;
+      config_after[link] = link_config[link];
+      config_last[link] = edge_count;
+    end
+    if (access_address >= 12'h400 && access_address <= 12'h43f)
+      bank[!active_bank][access_address[5:0]] = access_wdata[8:0] & 9'h177;
+  endfunction
+
+  // INGRESS
+  // Enable of a sampled slot as {sure, value}
+  function automatic logic [1:0] enable_at(input int link, input longint sample);
+    if (config_first[link] <= sample + WRITE_DELAY && config_last[link] >= sample - 1)
+      return {config_before[link][8] == config_after[link][8], config_after[link][8]};
+    if (sample > config_last[link])
+      return {1'b1, config_after[link][8]};
+    return {1'b1, config_before[link][8]};
+  endfunction
+
+  function automatic void ingress_write();
+    int slot;
+    int address;
+    logic [1:0] enable;
+    slot = edge_count % 4;
+    for (int l = 0; l < LINKS; l++) begin
+      if (!pipe_write[l][slot])
+        continue;
+      pipe_write[l][slot] = 0;
+      address = pipe_address[l][slot];
+      enable = enable_at(l, pipe_sample[l][slot]);
+      word_data[l][address] = pipe_data[l][slot];
+      word_edge[l][address] = edge_count;
+      if (!pipe_good[l][slot])
+        word_kind[l][address] = EMPTY;
+      else if (!enable[1])
+        word_kind[l][address] = EITHER;
+      else
+        word_kind[l][address] = enable[0] ? VALID : EMPTY;
+      if (address % 8 == 0) begin
+        latest_bf[l] = address / 8;
+        if (pipe_rephase[l][slot])
+          run_length[l] = 0;
+        else if (run_length[l] < 64)
+          run_length[l]++;
+        aligned[l] = run_length[l] >= 64;
+      end
+    end
+  endfunction
+
+  function automatic void ingress_sample();
+    bit strobe;
+    bit hyper;
+    bit at_point;
+    bit rephase;
+    bit good;
+    logic [29:0] data;
+    int slot;
+    for (int l = 0; l < LINKS; l++) begin
+      strobe = rx_bf[l];
+      hyper = rx_hf[l] && rx_bf[l];
+      data = rx_data[30 * l +: 30];
+      if (!accepting()) begin
+        if (!clearing() && (strobe || rx_valid[l]))
+          fail($sformatf("bench: link %0d drove a strobe or valid while the clear may be ending", l));
+        continue;
+      end
+      rephase = 0;
+      if (strobe) begin
+        at_point = has_phase[l] && cycle[l] == BF_CYCLES - 1;
+        if (hyper) begin
+          rephase = !(at_point && bf_count[l] == HF_BFS - 1);
+          bf_count[l] = 0;
+        end
+        else begin
+          rephase = !at_point;
+          bf_count[l] = (bf_count[l] + 1) % HF_BFS;
+        end
+        cycle[l] = 0;
+        has_phase[l] = 1;
+      end
+      else if (has_phase[l]) begin
+        cycle[l]++;
+        if (cycle[l] == BF_CYCLES) begin
+          cycle[l] = 0;
+          bf_count[l] = (bf_count[l] + 1) % HF_BFS;
+        end
+      end
+      if (!has_phase[l])
+        continue;
+      if (rephase) begin
+        count_event(4 * l + REPHASE, 1);
+        flag_event(FLAG_REPHASE, 1);
+      end
+      good = 0;
+      if (rx_valid[l]) begin
+        if (cycle[l] >= SLOTS) begin
+          count_event(4 * l + RX_DROPPED, 1);
+          flag_event(FLAG_DROPPED, 1);
+        end
+        else if ((^data ^ rx_parity[l]) != 1'b1) begin
+          count_event(4 * l + RX_PARITY, 1);
+          flag_event(FLAG_PARITY, 1);
+        end
+        else
+          good = 1;
+      end
+      if (cycle[l] < SLOTS) begin
+        slot = (edge_count + WRITE_DELAY) % 4;
+        pipe_write[l][slot] = 1;
+        pipe_address[l][slot] = (bf_count[l] % 64) * 8 + cycle[l];
+        pipe_good[l][slot] = good;
+        pipe_data[l][slot] = data;
+        pipe_sample[l][slot] = edge_count;
+        pipe_rephase[l][slot] = rephase;
+      end
+    end
+  endfunction
+
+  // READER
+  function automatic void start_bf(input longint number);
+    int ring;
+    int h;
+    int distance;
+    bit two;
+    bit hazard [2];
+    logic [31:0] setting [2];
+    ring = number % 4;
+    h = number % HF_BFS;
+    if (h == 0 && swap_pending) begin
+      if (access_open && access_write && access_address >= 12'h400 && access_address <= 12'h43f)
+        fail("bench: MAP write open across the swap");
+      do_swap();
+    end
+    if (h == 0 && bank_write_matters())
+      fail("bench: BANK write open across an h=0 read");
+    record_bf[ring] = number;
+    record_hf[ring] = h == 0;
+    record_two[ring] = 0;
+    record_access[ring] = 0;
+    for (int i = 0; i < 64; i++)
+      record_map[ring][i] = bank[active_bank][i];
+    // The reader takes delay and enable as they were two edges back, so a write that was
+    // acknowledged a moment ago may still be unseen.
+    for (int l = 0; l < LINKS; l++) begin
+      setting[0] = link_config[l];
+      setting[1] = link_config[l];
+      two = 0;
+      if (config_open(l)) begin
+        setting[1] = config_after[l];
+        two = 1;
+      end
+      else if (edge_count <= config_last[l] + 2) begin
+        setting[0] = config_before[l];
+        two = 1;
+      end
+      if (two) begin
+        record_two[ring] = 1;
+        record_access[ring] = config_access[l];
+      end
+      for (int p = 0; p < 2; p++) begin
+        read_index[p][l] = (h - setting[p][5:0]) & 63;
+        distance = (latest_bf[l] - read_index[p][l]) & 63;
+        hazard[p] = (distance == 0 || distance == 63) && setting[p][8] && aligned[l];
+        read_ok[p][l] = setting[p][8] && aligned[l] && !hazard[p];
+      end
+      if (hazard[0] || hazard[1]) begin
+        count_event(4 * l + HAZARD, hazard[0] && hazard[1]);
+        flag_event(FLAG_HAZARD, hazard[0] && hazard[1]);
+      end
+    end
+  endfunction
+
+  function automatic void read_slot(input longint number, input int slot);
+    int ring;
+    int address;
+    ring = number % 4;
+    for (int p = 0; p < 2; p++)
+      for (int l = 0; l < LINKS; l++) begin
+        if (!read_ok[p][l]) begin
+          record_kind[ring][p][l][slot] = EMPTY;
+          record_data[ring][p][l][slot] = '0;
+          continue;
+        end
+        address = read_index[p][l] * 8 + slot;
+        record_kind[ring][p][l][slot] = word_edge[l][address] == edge_count ? ANY : word_kind[l][address];
+        record_data[ring][p][l][slot] = word_data[l][address];
+      end
+  endfunction
+
+  function automatic void reader();
+    longint offset;
+    longint number;
+    int slot;
+    if (!locked || edge_count < lock_edge + READ_DELAY)
+      return;
+    offset = edge_count - lock_edge - READ_DELAY;
+    number = offset / BF_CYCLES;
+    slot = offset % BF_CYCLES;
+    if (slot == 0)
+      start_bf(number);
+    if (slot < SLOTS)
+      read_slot(number, slot);
+  endfunction
+
+  // TIMER
+  function automatic void timer();
+    bit on_time;
+    longint offset;
+    if (!accepting()) begin
+      if (!clearing() && tim_strobe)
+        fail("bench: tim_strobe while the clear may be ending");
+      return;
+    end
+    on_time = locked && edge_count == next_start;
+    if (on_time) begin
+      frame = next_frame(frame);
+      next_start = next_start + HF_CYCLES;
+    end
+    if (!tim_strobe)
+      return;
+    if (!locked) begin
+      if (bank_write_matters())
+        fail("bench: BANK write open across the lock");
+      locked = 1;
+      first_lock = 1;
+    end
+    else if (on_time) begin
+      if (tim_frame != frame) begin
+        count_event(MISMATCHES, 1);
+        flag_event(FLAG_MISMATCH, 1);
+      end
+      return;
+    end
+    else begin
+      count_event(RELOCKS, 1);
+      flag_event(FLAG_RELOCK, 1);
+      first_lock = 0;
+
+      // A read of the old schedule in the next two edges may or may not be issued.
+      offset = edge_count - lock_edge - READ_DELAY;
+      for (int step = 1; step < READ_DELAY; step++)
+        if (offset + step >= 0 && (offset + step) % BF_CYCLES == 0) begin
+          if (((offset + step) / BF_CYCLES) % HF_BFS == 0 && (swap_pending || bank_write_matters()))
+            fail("bench: relock next to an h=0 read with a swap pending");
+          for (int l = 0; l < LINKS; l++) begin
+            count_event(4 * l + HAZARD, 0);
+            flag_event(FLAG_HAZARD, 0);
+          end
+        end
+    end
+    lock_edge = edge_count;
+    frame = tim_frame;
+    next_start = edge_count + HF_CYCLES;
+  endfunction
+
+  // TX SCHEDULE, TAKEN BEFORE THE EDGE UPDATES THE TIMER
+  function automatic void tx_schedule();
+    longint offset;
+    if (in_reset || !locked) begin
+      tx_mode = TX_ZERO;
+      return;
+    end
+    if (edge_count < lock_edge + TX_DELAY) begin
+      tx_mode = first_lock ? TX_LOCKING : TX_CUT;
+      return;
+    end
+    offset = edge_count - lock_edge - TX_DELAY;
+    tx_mode = TX_FRAME;
+    tx_bf_number = offset / BF_CYCLES;
+    tx_slot = offset % BF_CYCLES;
+  endfunction
+
+  // HISTORY
+  function automatic void push_history();
+    bit alarm_lo;
+    bit alarm_hi;
+    logic [6:0] enable_lo;
+    logic [6:0] enable_hi;
+    enable_lo = alarm_enable;
+    enable_hi = alarm_enable;
+    if (access_open && access_write && access_address == 12'h005) begin
+      enable_lo = enable_before & access_wdata[6:0];
+      enable_hi = enable_before | access_wdata[6:0];
+    end
+    alarm_lo = 0;
+    alarm_hi = 0;
+    for (int f = 0; f < FLAGS; f++) begin
+      alarm_lo |= flag_lo[f] && enable_lo[f];
+      alarm_hi |= flag_hi[f] && enable_hi[f];
+    end
+    for (int i = STATUS_LAG; i > 0; i--) begin
+      locked_history[i] = locked_history[i - 1];
+      alarm_lo_history[i] = alarm_lo_history[i - 1];
+      alarm_hi_history[i] = alarm_hi_history[i - 1];
+      bank_history[i] = bank_history[i - 1];
+      timer_history[i] = timer_history[i - 1];
+      aligned_history[i] = aligned_history[i - 1];
+    end
+    locked_history[0] = locked && !in_reset;
+    alarm_lo_history[0] = alarm_lo && !in_reset;
+    alarm_hi_history[0] = alarm_hi && !in_reset;
+    bank_history[0] = bank_value();
+    timer_history[0] = timer_value();
+    aligned_history[0] = aligned_value();
+  endfunction
+
+  // EDGE
+  always @(posedge clk) begin
+    edge_count++;
+    if (!rst_n) begin
+      if (!in_reset)
+        core_reset();
+      in_reset = 1;
+      tx_mode = TX_ZERO;
+    end
+    else begin
+      if (in_reset) begin
+        in_reset = 0;
+        release_edge = edge_count;
+      end
+      if (commit_due) begin
+        commit_due = 0;
+        commit_write();
+      end
+      advance_lags();
+      tx_schedule();
+      ingress_write();
+      reader();
+      timer();
+      ingress_sample();
+    end
+    if (access_open && !access_write && counter_of(access_address) < 0 && access_address != 12'h003 && access_address != 12'h004)
+      read_set_collect(access_address, 0);
+    push_history();
+  end
+
+  always @(negedge rst_n)
+    if (!in_reset)
+      core_reset();
+
+  initial begin
+    for (int c = 0; c < COUNTERS; c++)
+      count_clearing[c] = 0;
+    for (int f = 0; f < FLAGS; f++)
+      flag_clearing[f] = 0;
+    choice_new_seen = 0;
+    core_reset();
+    access_open = 0;
+    access_lost = 0;
+    commit_due = 0;
+    tx_mode = TX_ZERO;
+    for (int l = 0; l < LINKS; l++) begin
+      config_first[l] = -100;
+      config_last[l] = -100;
+      config_after[l] = '0;
+      config_access[l] = 0;
+    end
+    for (int i = 0; i <= STATUS_LAG; i++) begin
+      locked_history[i] = 0;
+      alarm_lo_history[i] = 0;
+      alarm_hi_history[i] = 0;
+      bank_history[i] = 0;
+      timer_history[i] = 0;
+      aligned_history[i] = 0;
+    end
+  end
+
+  // OUTPUT CHECKS
+  int     delivered = 0;      // valid TX containers seen
+  bit     checking = 0;
+
+  function automatic bit slot_matches(input logic [1:0] kind, input logic [29:0] data, input logic valid, input logic [29:0] seen);
+    case (kind)
+      EMPTY: return valid === 1'b0;
+      VALID: return valid === 1'b1 && seen === data;
+      EITHER: return valid === 1'b0 || (valid === 1'b1 && seen === data);
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic string kind_text(input logic [1:0] kind, input logic [29:0] data);
+    case (kind)
+      EMPTY: return "empty";
+      VALID: return $sformatf("valid 0x%08h", data);
+      EITHER: return $sformatf("valid 0x%08h or empty", data);
+      default: return "anything";
+    endcase
+  endfunction
+
+  function automatic string seen_text(input logic valid, input logic [29:0] data);
+    string text;
+    text = "empty";
+    if (valid === 1'b1)
+      text = $sformatf("valid 0x%08h", data);
+    return text;
+  endfunction
+
+  function automatic string entry_text(input logic [8:0] entry);
+    string text;
+    text = "";
+    if (!entry[8])
+      text = " (disabled)";
+    return text;
+  endfunction
+
+  function automatic void check_frame_slot();
+    int ring;
+    int h;
+    logic [29:0] seen;
+    logic [8:0] entry;
+    logic [1:0] kind [2];
+    logic [29:0] data [2];
+    bit match [2];
+    ring = tx_bf_number % 4;
+    if (record_bf[ring] != tx_bf_number) begin
+      fail($sformatf("model: no read record for hub BF %0d", tx_bf_number));
+      return;
+    end
+    h = tx_bf_number % HF_BFS;
+    if (tx_slot == 0)
+      tx_choice = 2'b11;
+    for (int o = 0; o < LINKS; o++) begin
+      seen = tx_data[30 * o +: 30];
+      if (tx_bf[o] !== (tx_slot == 0) || tx_hf[o] !== (tx_slot == 0 && h == 0))
+        fail($sformatf("TX %0d, hub BF %0d (h=%0d) slot %0d: tx_bf %b tx_hf %b", o, tx_bf_number, h, tx_slot, tx_bf[o], tx_hf[o]));
+      if (tx_valid[o] !== 1'b1 && seen !== 30'd0)
+        fail($sformatf("TX %0d slot %0d: tx_data 0x%08h with tx_valid low", o, tx_slot, seen));
+      if (tx_parity[o] !== odd_parity(seen))
+        fail($sformatf("TX %0d slot %0d: tx_parity %b for tx_data 0x%08h", o, tx_slot, tx_parity[o], seen));
+      if (tx_valid[o] === 1'b1)
+        delivered++;
+      if (tx_slot >= SLOTS) begin
+        if (tx_valid[o] !== 1'b0)
+          fail($sformatf("TX %0d: tx_valid in slot %0d", o, tx_slot));
+        continue;
+      end
+      entry = record_map[ring][o * 8 + tx_slot];
+      for (int p = 0; p < 2; p++) begin
+        kind[p] = entry[8] ? record_kind[ring][p][entry[6:4]][entry[2:0]] : EMPTY;
+        data[p] = record_data[ring][p][entry[6:4]][entry[2:0]];
+        match[p] = slot_matches(kind[p], data[p], tx_valid[o], seen);
+      end
+      if (!record_two[ring]) begin
+        if (!match[0])
+          fail($sformatf("TX %0d, hub BF %0d (h=%0d) slot %0d from link %0d slot %0d%s: expected %s, seen %s",
+                         o, tx_bf_number, h, tx_slot, entry[6:4], entry[2:0], entry_text(entry),
+                         kind_text(kind[0], data[0]), seen_text(tx_valid[o], seen)));
+      end
+      else begin
+        tx_choice &= {match[1], match[0]};
+        if (!match[0] && !match[1])
+          fail($sformatf("TX %0d, hub BF %0d slot %0d from link %0d slot %0d: expected %s with the old LINK_CONFIG or %s with the new, seen %s",
+                         o, tx_bf_number, tx_slot, entry[6:4], entry[2:0], kind_text(kind[0], data[0]), kind_text(kind[1], data[1]),
+                         seen_text(tx_valid[o], seen)));
+        else if (tx_choice == 2'b00)
+          fail($sformatf("TX %0d, hub BF %0d slot %0d: the TX BF mixes the old and the new LINK_CONFIG", o, tx_bf_number, tx_slot));
+      end
+    end
+    if (tx_slot == SLOTS - 1 && record_two[ring]) begin
+      if (choice_access != record_access[ring]) begin
+        choice_access = record_access[ring];
+        choice_new_seen = 0;
+      end
+      if (tx_choice == 2'b01 && choice_new_seen)
+        fail($sformatf("hub BF %0d uses the old LINK_CONFIG after an earlier BF used the new one", tx_bf_number));
+      if (tx_choice == 2'b10)
+        choice_new_seen = 1;
+    end
+  endfunction
+
+  function automatic void check_outputs();
+    logic [29:0] seen;
+    bit any_lo;
+    bit any_hi;
+    bit all_lo;
+    bit stat_ok;
+    if (!rst_n || in_reset || tx_mode == TX_ZERO) begin
+      if (tx_valid !== 0 || tx_data !== 0 || tx_parity !== 0 || tx_bf !== 0 || tx_hf !== 0)
+        fail($sformatf("TX outputs not low: valid %02h bf %02h hf %02h parity %02h data %0h", tx_valid, tx_bf, tx_hf, tx_parity, tx_data));
+    end
+    else if (tx_mode == TX_LOCKING) begin
+      if (tx_valid !== 0 || tx_data !== 0 || tx_bf !== 0 || tx_hf !== 0 || ^tx_parity === 1'bx)
+        fail($sformatf("TX outputs before the first TX BF: valid %02h bf %02h hf %02h parity %02h", tx_valid, tx_bf, tx_hf, tx_parity));
+    end
+    // After a relock the old BF may go on or stop, and before the first TX BF the parity may
+    // still be low.
+    else if (tx_mode == TX_CUT) begin
+      for (int o = 0; o < LINKS; o++) begin
+        seen = tx_data[30 * o +: 30];
+        if ((tx_valid[o] !== 1'b1 && seen !== 30'd0) ||
+            (tx_parity[o] !== odd_parity(seen) && !(tx_parity[o] === 1'b0 && tx_valid[o] === 1'b0)))
+          fail($sformatf("TX %0d after a relock: valid %b data 0x%08h parity %b", o, tx_valid[o], seen, tx_parity[o]));
+      end
+    end
+    else
+      check_frame_slot();
+
+    // STATUS OUTPUTS
+    if (!rst_n || in_reset) begin
+      if (stat_locked !== 1'b0 || stat_alarm !== 1'b0)
+        fail($sformatf("stat_locked %b stat_alarm %b in reset", stat_locked, stat_alarm));
+      return;
+    end
+    any_lo = 0;
+    any_hi = 0;
+    all_lo = 1;
+    for (int i = 0; i <= STATUS_LAG; i++) begin
+      any_lo |= !locked_history[i];
+      any_hi |= locked_history[i];
+    end
+    stat_ok = (stat_locked === 1'b1 && any_hi) || (stat_locked === 1'b0 && any_lo);
+    if (!stat_ok)
+      fail($sformatf("stat_locked %b, timer locked %b", stat_locked, locked_history[0]));
+    any_hi = 0;
+    for (int i = 0; i <= STATUS_LAG; i++) begin
+      any_hi |= alarm_hi_history[i];
+      all_lo &= alarm_lo_history[i];
+    end
+    stat_ok = (stat_alarm === 1'b1 && any_hi) || (stat_alarm === 1'b0 && !all_lo);
+    if (!stat_ok)
+      fail($sformatf("stat_alarm %b, expected %b", stat_alarm, alarm_hi_history[0]));
+  endfunction
+
+  always @(negedge clk)
+    if (checking)
+      check_outputs();
+
+endmodule

@@ -1,0 +1,622 @@
+`timescale 1ns/1ps
+
+module iq_crosspoint_tb;
+
+  localparam int SLOTS = 8;
+  localparam int LINKS = 8;
+  localparam int BF_CYCLES = 21;
+  localparam int HF_CYCLES = 5376;
+  localparam real REG_PERIOD = 40.0;
+  localparam int ACK_CYCLES = 12;
+  localparam int START = 600;            // first stimulus after a release, in edges
+
+  // CLOCKS
+  real  clk_period = 12.4;
+  logic clk = 0;
+  logic reg_clk = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 12.4;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // The register clock starts 7.3 ns late, so its edges never meet those of clk.
+  initial begin
+    #7.3;
+    forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // DESIGN AND MODEL
+  logic         rst_n = 0;
+  logic         reg_rst_n = 0;
+  logic [7:0]   rx_valid = 0;
+  logic [239:0] rx_data = 0;
+  logic [7:0]   rx_parity = 0;
+  logic [7:0]   rx_bf = 0;
+  logic [7:0]   rx_hf = 0;
+  logic         tim_strobe = 0;
+  logic [19:0]  tim_frame = 0;
+  logic         reg_req = 0;
+  logic         reg_write = 0;
+  logic [11:0]  reg_addr = 0;
+  logic [31:0]  reg_wdata = 0;
+  logic         scan_en = 0;
+  logic         scan_mode = 0;
+  logic [7:0]   scan_in = 0;
+  wire  [7:0]   tx_valid;
+  wire  [239:0] tx_data;
+  wire  [7:0]   tx_parity;
+  wire  [7:0]   tx_bf;
+  wire  [7:0]   tx_hf;
+  wire          stat_locked;
+  wire          stat_alarm;
+  wire          reg_ack;
+  wire  [31:0]  reg_rdata;
+  wire  [7:0]   scan_out;
+
+  iq_crosspoint dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .rx_valid    (rx_valid),
+    .rx_data     (rx_data),
+    .rx_parity   (rx_parity),
+    .rx_bf       (rx_bf),
+    .rx_hf       (rx_hf),
+    .tx_valid    (tx_valid),
+    .tx_data     (tx_data),
+    .tx_parity   (tx_parity),
+    .tx_bf       (tx_bf),
+    .tx_hf       (tx_hf),
+    .tim_strobe  (tim_strobe),
+    .tim_frame   (tim_frame),
+    .stat_locked (stat_locked),
+    .stat_alarm  (stat_alarm),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  iq_crosspoint_model model (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .rx_valid    (rx_valid),
+    .rx_data     (rx_data),
+    .rx_parity   (rx_parity),
+    .rx_bf       (rx_bf),
+    .rx_hf       (rx_hf),
+    .tim_strobe  (tim_strobe),
+    .tim_frame   (tim_frame),
+    .tx_valid    (tx_valid),
+    .tx_data     (tx_data),
+    .tx_parity   (tx_parity),
+    .tx_bf       (tx_bf),
+    .tx_hf       (tx_hf),
+    .stat_locked (stat_locked),
+    .stat_alarm  (stat_alarm)
+  );
+
+  // REGISTER JOBS
+  // One process runs every access, so that the many calls in the tests stay small.
+  bit          job_write = 0;
+  logic [11:0] job_address = 0;
+  logic [31:0] job_wdata = 0;
+  bit          job_check = 0;
+  logic [31:0] job_expected = 0;
+  logic [31:0] job_mask = 0;
+  logic [31:0] job_rdata = 0;
+  bit          job_done = 0;
+  bit          job_hold = 0;            // keep reg_req high through reg_rst_n
+  int          jobs_posted = 0;
+  int          jobs_finished = 0;
+  int          ack_wait_most = 0;       // reg_clk cycles, outside resets
+  realtime     last_job_end = -1.0;
+  bit          ready_at_raise = 0;
+
+  // VERDICT
+  int errors = 0;
+
+  task automatic bench_fail(input string text);
+    $display("ERROR %0.1f ns: %s", $realtime, text);
+    $display("BENCH FAIL %s", text);
+    $finish;
+  endtask
+
+  function automatic void error(input string text);
+    errors++;
+    if (errors <= 25)
+      $display("ERROR %0.1f ns: %s", $realtime, text);
+  endfunction
+
+  always @(posedge clk)
+    if (errors + model.errors >= 25)
+      bench_fail("too many errors");
+
+  task automatic finish_test();
+    repeat (30) @(posedge clk);
+    $display("%0d register accesses, longest wait for reg_ack %0d reg_clk cycles", jobs_finished, ack_wait_most);
+    if (errors + model.errors != 0)
+      bench_fail($sformatf("%0d errors", errors + model.errors));
+    else begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  // PSEUDO-RANDOM STIMULUS
+  logic [31:0] random_state = 32'h1f2e3d4c;
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic logic [29:0] container(input int link, input int frame_count, input int slot);
+    logic [31:0] mixed;
+    mixed = link * 32'h9e3779b1 ^ frame_count * 32'h85ebca6b ^ slot * 32'hc2b2ae35;
+    mixed ^= mixed >> 15;
+    mixed *= 32'h2c1b3c6d;
+    mixed ^= mixed >> 12;
+    mixed *= 32'h297a2d39;
+    mixed ^= mixed >> 15;
+    return mixed[29:0];
+  endfunction
+
+  function automatic logic [19:0] next_frame(input logic [19:0] value);
+    if (value[7:0] >= 8'd149)
+      return {value[19:8] + 12'd1, 8'd0};
+    return {value[19:8], value[7:0] + 8'd1};
+  endfunction
+
+  // LINK FRAMERS
+  bit     link_on [LINKS];
+  longint link_start [LINKS];   // edge that samples the first strobe
+  bit     link_start_hf [LINKS];
+  int     link_cycle [LINKS];
+  int     link_length [LINKS];
+  int     link_bf [LINKS];
+  int     link_sequence [LINKS];
+  int     link_fill [LINKS];    // percent of slots 0 to SLOTS-1 with a container
+  bit     link_skip [LINKS];
+  bit     link_hf_next [LINKS];
+  int     link_bad_parity [LINKS];
+  int     link_late_valid [LINKS];
+  bit     link_early_valid [LINKS]; // valid with random parity before the first strobe
+  bit     link_every_cycle [LINKS]; // a BF strobe in every cycle
+  bit     noise = 1;            // junk on inputs that the design must ignore
+
+  always @(negedge clk) begin
+    longint next_edge;
+    bit strobe;
+    bit valid;
+    logic [29:0] data;
+    next_edge = model.edge_count + 1;
+    for (int l = 0; l < LINKS; l++) begin
+      if (!link_on[l] && link_start[l] == next_edge) begin
+        link_on[l] = 1;
+        link_cycle[l] = 0;
+        link_length[l] = BF_CYCLES;
+        link_bf[l] = link_start_hf[l] ? 0 : 1;
+        link_skip[l] = 0;
+        link_hf_next[l] = 0;
+      end
+      valid = 0;
+      strobe = 0;
+      data = noise ? random32() : 0;
+      if (!link_on[l] && link_early_valid[l])
+        valid = 1;
+      if (link_on[l]) begin
+        strobe = link_cycle[l] == 0 && !link_skip[l];
+        if (link_cycle[l] == 0) begin
+          link_skip[l] = 0;
+          if (link_hf_next[l] && strobe) begin
+            link_bf[l] = 0;
+            link_hf_next[l] = 0;
+          end
+        end
+        if (link_cycle[l] < SLOTS)
+          valid = (random32() % 100) < link_fill[l];
+        else if (link_late_valid[l] > 0 && random32() % 3 == 0) begin
+          valid = 1;
+          link_late_valid[l]--;
+        end
+        if (valid)
+          data = container(l, link_sequence[l], link_cycle[l]);
+      end
+      rx_bf[l] = strobe;
+      rx_hf[l] = strobe ? link_bf[l] == 0 : noise && random32() % 5 == 0;
+      rx_valid[l] = valid;
+      rx_data[30 * l +: 30] = data;
+      if (!link_on[l])
+        rx_parity[l] = random32() % 2;
+      else if (valid && link_cycle[l] < SLOTS && link_bad_parity[l] > 0) begin
+        rx_parity[l] = ^data;
+        link_bad_parity[l]--;
+      end
+      else if (valid)
+        rx_parity[l] = ~^data;
+      else
+        rx_parity[l] = noise ? random32() % 2 : 0;
+      if (link_on[l]) begin
+        link_cycle[l]++;
+        if (link_cycle[l] >= link_length[l]) begin
+          link_cycle[l] = 0;
+          link_length[l] = link_every_cycle[l] ? 1 : BF_CYCLES;
+          link_bf[l] = (link_bf[l] + 1) % 256;
+          link_sequence[l]++;
+        end
+      end
+    end
+  end
+
+  // HUB TIMING
+  bit          hub_on = 0;
+  longint      hub_next = 0;        // edge that samples the next strobe
+  logic [19:0] hub_frame = 0;
+  bit          hub_skip = 0;
+  bit          hub_wrong = 0;
+  logic [19:0] hub_wrong_frame = 0;
+  bit          hub_every_cycle = 0;
+
+  always @(negedge clk) begin
+    bit strobe;
+    strobe = hub_on && (hub_next == model.edge_count + 1 || hub_every_cycle && hub_next <= model.edge_count);
+    tim_strobe = strobe && !hub_skip;
+    tim_frame = strobe && !hub_skip ? (hub_wrong ? hub_wrong_frame : hub_frame) : (noise ? random32() : 0);
+    if (strobe && !hub_every_cycle) begin
+      hub_next += HF_CYCLES;
+      hub_frame = next_frame(hub_frame);
+      hub_skip = 0;
+      hub_wrong = 0;
+    end
+  end
+
+  task automatic hub_lock(input longint at_edge, input logic [19:0] frame);
+    hub_on = 1;
+    hub_next = at_edge;
+    hub_frame = frame;
+    hub_skip = 0;
+    hub_wrong = 0;
+  endtask
+
+  // TIME
+  task automatic wait_edge(input longint target);
+    while (model.edge_count < target) begin
+      @(posedge clk);
+      #1;
+    end
+  endtask
+
+  task automatic wait_edges(input int count);
+    wait_edge(model.edge_count + count);
+  endtask
+
+  function automatic longint now();
+    return model.edge_count;
+  endfunction
+
+  // REGISTER PORT MASTER
+  int          reg_phase = 0;           // 0 idle, 1 request, 2 request dropped after the acknowledge
+  bit          reg_reading = 0;
+  bit          reg_captured = 0;
+  logic [31:0] reg_captured_value = 0;
+  bit          core_down = 1;           // core in reset or clearing at the last reg_clk edge
+  realtime     ready_time = 0;
+  bit          ready_seen = 0;
+
+  always @(posedge clk) begin
+    #1;
+    if (!rst_n || model.in_reset)
+      ready_seen = 0;
+    else if (!ready_seen && model.core_ready()) begin
+      ready_seen = 1;
+      ready_time = $realtime;
+    end
+  end
+
+  always @(posedge reg_clk)
+    core_down = !rst_n || model.in_reset || model.clearing();
+
+  function automatic bit waits_for_copy(input bit write, input logic [11:0] address);
+    return (write && address == 12'h001) || (address >= 12'h400 && address < 12'h440) || (address >= 12'h600 && address < 12'h640);
+  endfunction
+
+  task automatic post_job(input bit write, input logic [11:0] address, input logic [31:0] wdata, input bit check,
+                          input logic [31:0] expected, input logic [31:0] mask);
+    job_write = write;
+    job_address = address;
+    job_wdata = wdata;
+    job_check = check;
+    job_expected = expected;
+    job_mask = mask;
+    jobs_posted++;
+    wait (jobs_finished == jobs_posted);
+  endtask
+
+  // Returns job_done 0 when reg_rst_n ended the access before its acknowledge.
+  initial forever begin
+    realtime raised;
+    realtime start;
+    realtime extra;
+    int count;
+    wait (jobs_posted != jobs_finished);
+    job_done = 0;
+    job_rdata = 0;
+    if ($realtime != last_job_end)
+      @(negedge reg_clk);
+    if (reg_rst_n) begin
+      reg_req = 1;
+      reg_write = job_write;
+      reg_addr = job_address;
+      reg_wdata = job_write ? job_wdata : random32();
+      reg_phase = 1;
+      reg_reading = !job_write;
+      reg_captured = 0;
+      model.access_begin(job_write, job_address, job_wdata);
+      raised = $realtime;
+      ready_at_raise = ready_seen;
+      extra = 0;
+      forever begin
+        @(negedge reg_clk);
+        if (!rst_n)
+          ready_at_raise = 0;
+        if (!reg_rst_n) begin
+          model.access_abort();
+          if (!job_hold) begin
+            reg_req = 0;
+            reg_phase = 0;
+            break;
+          end
+          wait (reg_rst_n === 1'b1);
+          model.access_begin(job_write, job_address, job_wdata);
+          raised = $realtime;
+          reg_captured = 0;
+          continue;
+        end
+        if (reg_ack === 1'b1) begin
+          job_done = 1;
+          if (ready_at_raise && $realtime - raised > ack_wait_most * REG_PERIOD)
+            ack_wait_most = int'(($realtime - raised) / REG_PERIOD);
+          if ($test$plusargs("trace_access"))
+            $display("%0.1f ns access to 0x%03h (write %b) waited %0.1f reg_clk cycles", $realtime, job_address, job_write, ($realtime - raised) / REG_PERIOD);
+          break;
+        end
+        if (waits_for_copy(job_write, job_address) && model.copy_recent(40))
+          extra = 64 * clk_period + REG_PERIOD;
+        start = raised > ready_time ? raised : ready_time;
+        if (ready_seen && $realtime > start + ACK_CYCLES * REG_PERIOD + extra + 1.0)
+          bench_fail($sformatf("no acknowledge of the access to 0x%03h within %0d reg_clk cycles (and 64 clk cycles when a copy runs)",
+                               job_address, ACK_CYCLES));
+      end
+    end
+    if (job_done) begin
+      job_rdata = reg_rdata;
+      model.access_end(job_rdata);
+      reg_req = 0;
+      reg_phase = 2;
+      reg_write = random32() % 2;
+      reg_addr = random32();
+      reg_wdata = random32();
+      count = 0;
+      while (reg_ack !== 1'b0 && reg_rst_n) begin
+        @(negedge reg_clk);
+        count++;
+        if (count > ACK_CYCLES)
+          bench_fail($sformatf("reg_ack still high %0d reg_clk cycles after reg_req fell", ACK_CYCLES));
+      end
+      reg_phase = 0;
+      if (job_check && (job_rdata & job_mask) !== (job_expected & job_mask))
+        error($sformatf("register 0x%03h read 0x%08h, expected 0x%08h (mask 0x%08h)", job_address, job_rdata, job_expected, job_mask));
+    end
+    last_job_end = $realtime;
+    jobs_finished++;
+  end
+
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit done);
+    post_job(write, address, wdata, 0, 0, 0);
+    rdata = job_rdata;
+    done = job_done;
+  endtask
+
+  task automatic reg_write_word(input logic [11:0] address, input logic [31:0] wdata);
+    post_job(1, address, wdata, 0, 0, 0);
+    if (!job_done)
+      bench_fail("write ended by reg_rst_n");
+  endtask
+
+  task automatic reg_read_word(input logic [11:0] address, output logic [31:0] rdata);
+    post_job(0, address, 0, 0, 0, 0);
+    rdata = job_rdata;
+    if (!job_done)
+      bench_fail("read ended by reg_rst_n");
+  endtask
+
+  // A read checked by the model, and here against a value known from the specification.
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hffffffff);
+    post_job(0, address, 0, 1, expected, mask);
+    if (!job_done)
+      bench_fail("read ended by reg_rst_n");
+  endtask
+
+  // REGISTER PORT CHECKS
+  bit reg_checking = 0;
+
+  always @(negedge reg_clk) begin
+    #1;
+    if (reg_checking) begin
+      if (!reg_rst_n) begin
+        if (reg_ack !== 1'b0 || reg_rdata !== 32'd0)
+          error($sformatf("reg_ack %b reg_rdata 0x%08h in reg_rst_n", reg_ack, reg_rdata));
+      end
+      else begin
+        if (reg_ack !== 1'b1 && reg_rdata !== 32'd0)
+          error($sformatf("reg_rdata 0x%08h while reg_ack is %b", reg_rdata, reg_ack));
+        if (reg_ack === 1'b1) begin
+          if (reg_phase == 0)
+            error("reg_ack high without a request");
+          else if (!reg_reading && reg_rdata !== 32'd0)
+            error($sformatf("reg_rdata 0x%08h after a write", reg_rdata));
+          else if (reg_reading && !reg_captured) begin
+            reg_captured = 1;
+            reg_captured_value = reg_rdata;
+          end
+          else if (reg_reading && reg_rdata !== reg_captured_value)
+            error("reg_rdata changed while reg_ack was high");
+          if (core_down && reg_phase == 1)
+            error("reg_ack rose while the core was in reset or clearing its buffers");
+        end
+      end
+    end
+  end
+
+  // RESETS
+  // Both resets fall after time 0, so that flip-flops with an asynchronous reset see an edge.
+  task automatic power_on();
+    rst_n = 1;
+    reg_rst_n = 1;
+    #1;
+    rst_n = 0;
+    reg_rst_n = 0;
+    repeat (4) @(posedge clk);
+    reg_checking = 1;
+    model.checking = 1;
+    @(negedge reg_clk);
+    reg_rst_n = 1;
+    @(negedge clk);
+    rst_n = 1;
+    @(posedge clk);
+    #1;
+  endtask
+
+  // Asserted in the middle of a clk cycle, released on a falling edge.
+  task automatic core_reset(input int cycles);
+    @(posedge clk);
+    #3.1;
+    rst_n = 0;
+    repeat (cycles) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+    @(posedge clk);
+    #1;
+  endtask
+
+  task automatic links_off();
+    for (int l = 0; l < LINKS; l++) begin
+      link_on[l] = 0;
+      link_start[l] = -1;
+    end
+  endtask
+
+  // MAPPING
+  function automatic logic [31:0] entry(input int link, input int slot);
+    return 32'h100 | (link << 4) | slot;
+  endfunction
+
+  function automatic logic [11:0] map_at(input int output_link, input int slot);
+    return 12'h400 + 8 * output_link + slot;
+  endfunction
+
+  function automatic logic [11:0] active_at(input int output_link, input int slot);
+    return 12'h600 + 8 * output_link + slot;
+  endfunction
+
+  // Delay that puts the read of link l at the given distance behind its latest write.
+  function automatic int delay_for(input int link, input longint lock, input int distance);
+    longint written;
+    written = (lock - link_start[link]) / BF_CYCLES;
+    return (distance - written) & 63;
+  endfunction
+
+  task automatic links_full(input longint first, input int spacing);
+    for (int l = 0; l < LINKS; l++) begin
+      link_start[l] = first + spacing * l;
+      link_start_hf[l] = 1;
+      link_fill[l] = 100;
+    end
+  endtask
+
+  task automatic wait_aligned();
+    logic [31:0] value;
+    for (int l = 0; l < LINKS; l++) begin
+      value = 0;
+      while (value[0] !== 1'b1) begin
+        wait_edges(BF_CYCLES * 4);
+        reg_read_word(12'h010 + l, value);
+      end
+    end
+  endtask
+
+  // THROUGHPUT
+  bit measuring = 0;
+  int measured_frames = 0;
+  int measured_containers = 0;
+
+  always @(negedge clk)
+    if (measuring && rst_n) begin
+      if (tx_bf[0] === 1'b1)
+        measured_frames++;
+      if (measured_frames > 0 && measured_frames <= 32)
+        for (int o = 0; o < LINKS; o++)
+          measured_containers += tx_valid[o] === 1'b1;
+    end
+
+  // TESTS
+  `include "iq_crosspoint_tests.svh"
+
+  string test_name = "workload";
+
+  initial begin
+    for (int l = 0; l < LINKS; l++) begin
+      link_on[l] = 0;
+      link_start[l] = -1;
+      link_start_hf[l] = 1;
+      link_cycle[l] = 0;
+      link_length[l] = BF_CYCLES;
+      link_bf[l] = 0;
+      link_sequence[l] = 0;
+      link_fill[l] = 0;
+      link_skip[l] = 0;
+      link_hf_next[l] = 0;
+      link_bad_parity[l] = 0;
+      link_late_valid[l] = 0;
+      link_early_valid[l] = 0;
+      link_every_cycle[l] = 0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    $display("test %s", test_name);
+    case (test_name)
+      "workload": test_workload();
+      "remap": test_remap();
+      "delays": test_delays();
+      "strobes": test_strobes();
+      "resets": test_resets();
+      "errors": test_errors();
+      "saturate": test_saturate();
+      "mappings": test_mappings();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+  // WATCHDOG
+  initial begin
+    #400us;
+    if (test_name != "saturate")
+      bench_fail("watchdog: the test did not finish in 400 us");
+    #600us;
+    bench_fail("watchdog: the test did not finish in 1 ms");
+  end
+
+endmodule

@@ -1,0 +1,727 @@
+  // COMMON STEPS
+  longint lock_edge = 0;
+
+  task automatic program_identity_map();
+    for (int o = 0; o < LINKS; o++)
+      for (int j = 0; j < SLOTS; j++)
+        reg_write_word(map_at(o, j), entry(o, j));
+  endtask
+
+  task automatic program_delays(input longint lock, input int first_distance, input int step);
+    for (int l = 0; l < LINKS; l++)
+      reg_write_word(12'h008 + l, 32'h100 | delay_for(l, lock, first_distance + step * l));
+  endtask
+
+  function automatic longint later(input longint earliest, input int margin);
+    return earliest > now() + margin ? earliest : now() + margin;
+  endfunction
+
+  task automatic hf_at_bf_128(input int link);
+    while (link_bf[link] != 127)
+      wait_edges(BF_CYCLES);
+    link_hf_next[link] = 1;
+  endtask
+
+  task automatic wait_link_cycle(input int link, input int cycle);
+    do
+      wait_edges(1);
+    while (link_cycle[link] != cycle);
+  endtask
+
+  // The window is printed too, so that power can be taken over the steady traffic alone.
+  task automatic measure_throughput();
+    measured_frames = 0;
+    measured_containers = 0;
+    measuring = 1;
+    while (measured_frames == 0)
+      wait_edges(1);
+    $display("FIGURE steady_from_ns %0.1f", $realtime);
+    while (measured_frames <= 32)
+      wait_edges(1);
+    measuring = 0;
+    $display("FIGURE steady_to_ns %0.1f", $realtime);
+    if (measured_containers % 32 == 0)
+      $display("FIGURE containers_per_frame %0d", measured_containers / 32);
+    else
+      $display("FIGURE containers_per_frame %0.3f", measured_containers / 32.0);
+    if (measured_containers != 32 * 64)
+      error($sformatf("%0d containers in 32 TX BFs, expected %0d", measured_containers, 32 * 64));
+  endtask
+
+  // WORKLOAD
+  // Every link full, every output slot mapped once (slot j of output o from link o+j,
+  // slot o+2j), each link read at its own distance.
+  task automatic test_workload();
+    longint released;
+    power_on();
+    released = model.release_edge;
+    links_full(released + START, 5);
+    lock_edge = released + 2600;
+    program_delays(lock_edge, 8, 7);
+    for (int o = 0; o < LINKS; o++)
+      for (int j = 0; j < SLOTS; j++)
+        reg_write_word(map_at(o, j), entry((o + j) % 8, (o + 2 * j) % 8));
+    reg_write_word(12'h001, 1);
+    reg_expect(12'h000, 32'h0808);
+    reg_expect(12'h001, 32'h1, 32'h11);
+    if (now() > lock_edge - 40)
+      bench_fail("set-up ran past the lock");
+    hub_lock(lock_edge, {12'd100, 8'd7});
+    wait_edge(lock_edge + 5);
+    reg_expect(12'h002, {1'b1, 11'd0, 12'd100, 8'd7});
+
+    wait_aligned();
+    wait_edges(2 * BF_CYCLES);
+    measure_throughput();
+
+    for (int l = 0; l < LINKS; l++) begin
+      reg_expect(12'h020 + 4 * l, 0);
+      reg_expect(12'h021 + 4 * l, 0);
+      reg_expect(12'h022 + 4 * l, 1);
+    end
+    reg_expect(12'h003, 0);
+    reg_expect(active_at(7, 7), entry(6, 5));
+  endtask
+
+  // BROADCAST, SWAPS AND A HITLESS REMAP
+  task automatic test_remap();
+    longint released;
+    longint boundary;
+    power_on();
+    released = model.release_edge;
+    links_full(released + START, 3);
+
+    // Link 2 slot 5 goes to slot 3 of every output and to every slot of output 0.
+    for (int o = 0; o < LINKS; o++)
+      reg_write_word(map_at(o, 3), entry(2, 5));
+    for (int j = 0; j < SLOTS; j++)
+      if (j != 3)
+        reg_write_word(map_at(0, j), entry(2, 5));
+    for (int o = 1; o < LINKS; o++) begin
+      reg_write_word(map_at(o, 0), entry((3 * o) % 8, o));
+      reg_write_word(map_at(o, 6), entry((o + 4) % 8, (o + 6) % 8));
+    end
+
+    // Swap before lock: at once. The next write waits for the copy and must survive it.
+    reg_write_word(12'h001, 1);
+    reg_write_word(map_at(6, 7), entry(7, 7));
+    reg_expect(active_at(0, 4), entry(2, 5));
+    reg_expect(map_at(6, 7), entry(7, 7));
+    reg_expect(map_at(0, 4), entry(2, 5));
+    reg_expect(active_at(6, 7), 0);
+    reg_expect(12'h001, 32'h1, 32'h11);
+    reg_write_word(12'h001, 1);
+    reg_expect(12'h001, 32'h1, 32'h11);
+
+    lock_edge = later(released + START + 20, 40);
+    hub_lock(lock_edge, {12'd4095, 8'd149});
+    program_delays(lock_edge, 20, 5);
+    wait_edge(lock_edge + 5);
+    reg_expect(12'h002, {1'b1, 11'd0, 12'd4095, 8'd149});
+    wait_aligned();
+    wait_edges(10 * BF_CYCLES);
+
+    // Pending swap, cancelled, requested again, with the one-entry remap written meanwhile.
+    boundary = lock_edge + HF_CYCLES;
+    reg_write_word(12'h001, 0);
+    reg_expect(12'h001, 32'h11, 32'h11);
+    reg_write_word(map_at(6, 7), 0);
+    reg_write_word(12'h001, 1);
+    reg_expect(12'h001, 32'h01, 32'h11);
+    reg_write_word(12'h001, 0);
+    reg_write_word(map_at(5, 3), entry(4, 1));
+    reg_expect(map_at(5, 3), entry(4, 1));
+    reg_expect(active_at(5, 3), entry(2, 5));
+    reg_expect(12'h001, 32'h11, 32'h31);
+    if (now() > boundary - 150)
+      bench_fail("remap requests ran into the swap point");
+
+    wait_edge(boundary - 60);
+    reg_expect(12'h002, {1'b1, 11'd0, 12'd4095, 8'd149});
+    wait_edge(boundary + 6);
+    reg_expect(12'h001, 32'h20, 32'h31);
+    reg_write_word(12'h001, 0);
+    reg_expect(12'h001, 32'h00, 32'h31);
+    reg_expect(active_at(5, 3), entry(4, 1));
+    wait_edge(boundary + 4 * BF_CYCLES);
+
+    // Request and cancel once more, then read the result of the swap
+    reg_write_word(12'h001, 1);
+    reg_write_word(12'h001, 0);
+    reg_expect(12'h001, 32'h00, 32'h31);
+    reg_expect(active_at(5, 3), entry(4, 1));
+    reg_expect(map_at(5, 3), entry(4, 1));
+    reg_expect(active_at(6, 3), entry(2, 5));
+    reg_expect(map_at(6, 7), 0);
+    reg_expect(12'h002, {1'b1, 11'd0, 12'd0, 8'd0});
+    reg_expect(12'h003, 0);
+    wait_edges(6 * BF_CYCLES);
+  endtask
+
+  // DELAYS AND DISTANCES
+  // Link l is written "ahead" BFs and "phase" cycles before the lock. Links 4 and 5 sit at
+  // distances 0 and 63 and read empty, the others at 1 and 62 and pass.
+  task automatic test_delays();
+    longint released;
+    longint relock;
+    int ahead [LINKS] = '{65, 61, 67, 63, 64, 64, 64, 64};
+    int phase [LINKS] = '{0, 20, 7, 13, 0, 5, 20, 11};
+    int delay [LINKS] = '{0, 1, 62, 63, 0, 63, 62, 1};
+    logic [31:0] value;
+    power_on();
+    released = model.release_edge;
+    lock_edge = released + 2600;
+    for (int l = 0; l < LINKS; l++) begin
+      link_start[l] = lock_edge - BF_CYCLES * ahead[l] - phase[l];
+      link_start_hf[l] = 1;
+      link_fill[l] = 100;
+    end
+    for (int l = 0; l < LINKS; l++)
+      reg_write_word(12'h008 + l, 32'h100 | delay[l]);
+    program_identity_map();
+    reg_write_word(map_at(0, 7), entry(3, 0));
+    reg_write_word(12'h001, 1);
+    if (now() > lock_edge - 40)
+      bench_fail("set-up ran past the lock");
+    hub_lock(lock_edge, {12'd5, 8'd3});
+    wait_aligned();
+    wait_edges(4 * BF_CYCLES);
+    for (int l = 0; l < LINKS; l++) begin
+      reg_expect(12'h008 + l, 32'h100 | delay[l]);
+      if (l != 4 && l != 5)
+        reg_expect(12'h023 + 4 * l, 0);
+    end
+
+    // Delay changes in mid-BF, one into a hazard and back
+    reg_write_word(12'h00e, 32'h100 | 20);
+    wait_edges(3 * BF_CYCLES + 5);
+    reg_write_word(12'h00a, 32'h100 | 30);
+    wait_edges(2 * BF_CYCLES + 11);
+    reg_write_word(12'h008, 32'h100 | 63);
+    wait_edges(3 * BF_CYCLES);
+    reg_write_word(12'h008, 32'h100);
+    wait_edges(2 * BF_CYCLES);
+
+    // Delay changes that land at every phase of the BF
+    for (int i = 0; i < 12; i++) begin
+      reg_write_word(12'h00e, 32'h100 | (i % 2 == 0 ? 24 : 20));
+      wait_edges(BF_CYCLES + 2 * i);
+    end
+
+    // Enable off and on again in mid-BF
+    reg_write_word(12'h00f, 32'h001);
+    wait_edges(3 * BF_CYCLES + 7);
+    reg_write_word(12'h00f, 32'h101);
+    wait_edges(4 * BF_CYCLES);
+    for (int l = 0; l < LINKS; l++)
+      reg_read_word(12'h023 + 4 * l, value);
+
+    // Disabled links count no hazard
+    reg_write_word(12'h00c, 32'h000);
+    wait_edges(2 * BF_CYCLES);
+    reg_read_word(12'h033, value);
+    if (value == 0)
+      error("HAZARD[4] did not count the BFs read at distance 0");
+    wait_edges(5 * BF_CYCLES);
+    reg_expect(12'h033, value);
+    reg_write_word(12'h00d, 32'h03f);
+    reg_write_word(12'h037, 32'h0);
+    reg_write_word(12'h004, 32'h20);
+    wait_edges(5 * BF_CYCLES);
+    reg_expect(12'h037, 0);
+    reg_expect(12'h004, 32'h00, 32'h20);
+    reg_write_word(12'h00c, 32'h100);
+    reg_write_word(12'h00d, 32'h13f);
+
+    // Early strobe: the timer relocks and the TX BFs follow it
+    relock = now() + 300;
+    hub_lock(relock, {12'd77, 8'd100});
+    wait_edge(relock + 40);
+    reg_expect(12'h002, {1'b1, 11'd0, 12'd77, 8'd100});
+    reg_expect(12'h003, 32'h0000_0001);
+    wait_edges(8 * BF_CYCLES);
+    for (int l = 0; l < LINKS; l++)
+      reg_read_word(12'h023 + 4 * l, value);
+    reg_read_word(12'h004, value);
+  endtask
+
+  // STROBE FAULTS AND TIMER EVENTS
+  task automatic test_strobes();
+    longint released;
+    longint boundary;
+    logic [31:0] value;
+    power_on();
+    released = model.release_edge;
+    links_full(released + START, 4);
+    link_start_hf[6] = 0;
+
+    // HF strobes at the BF that would be BF 128, on links whose count follows the framer,
+    // links 4 to 6 in the middle of the cases below and links 2 and 3 after their own HF strobes
+    fork
+      hf_at_bf_128(4);
+      hf_at_bf_128(5);
+      hf_at_bf_128(6);
+    join_none
+
+    program_identity_map();
+    reg_write_word(12'h001, 1);
+    lock_edge = later(released + START + 100, 40);
+    hub_lock(lock_edge, {12'd17, 8'd149});
+    program_delays(lock_edge, 30, 1);
+    wait_aligned();
+    wait_edges(3 * BF_CYCLES);
+
+    // Early BF strobe at cycle 5
+    wait_link_cycle(0, 2);
+    link_length[0] = 5;
+    wait_edges(2 * BF_CYCLES);
+
+    // Late BF strobe, 3 cycles after the 21-cycle point
+    wait_link_cycle(1, 10);
+    link_length[1] = BF_CYCLES + 3;
+    wait_edges(2 * BF_CYCLES);
+
+    // HF strobe at the 21-cycle point of a BF that is not BF 0
+    wait_link_cycle(2, 4);
+    link_hf_next[2] = 1;
+    wait_edges(2 * BF_CYCLES);
+
+    // HF strobe in mid-BF
+    wait_link_cycle(3, 3);
+    link_length[3] = 12;
+    link_hf_next[3] = 1;
+    wait_edges(2 * BF_CYCLES);
+
+    // Missing BF strobe: no re-phase
+    wait_link_cycle(4, 6);
+    link_skip[4] = 1;
+    wait_edges(2 * BF_CYCLES);
+
+    // A strobe in every cycle for 30 cycles
+    wait_link_cycle(7, 20);
+    for (int i = 0; i < 30; i++) begin
+      link_length[7] = 1;
+      wait_edges(1);
+    end
+    wait_edges(2 * BF_CYCLES);
+
+    reg_expect(12'h022, 2);
+    reg_expect(12'h026, 2);
+    reg_expect(12'h02a, 2);
+    reg_expect(12'h02e, 2);
+    fork
+      hf_at_bf_128(2);
+      hf_at_bf_128(3);
+    join_none
+    reg_read_word(12'h032, value);
+    reg_read_word(12'h036, value);
+    reg_read_word(12'h03a, value);
+    reg_expect(12'h03e, 30);
+    reg_expect(12'h010, 0);
+    reg_read_word(12'h014, value);
+
+
+    // The re-phased links come back 64 BFs later
+    for (int l = 0; l < LINKS; l++)
+      reg_read_word(12'h023 + 4 * l, value);
+    wait_edges(66 * BF_CYCLES);
+    for (int l = 0; l < LINKS; l++)
+      reg_read_word(12'h023 + 4 * l, value);
+    reg_expect(12'h010, 1);
+    reg_expect(12'h017, 1);
+
+    // On-time strobe with a wrong frame number: counted, nothing else
+    boundary = lock_edge + HF_CYCLES;
+    if (now() > boundary - 100)
+      bench_fail("strobe cases ran into the HF boundary");
+    hub_wrong = 1;
+    hub_wrong_frame = {12'd17, 8'd149};
+    wait_edge(boundary + 40);
+    reg_expect(12'h002, {1'b1, 11'd0, 12'd18, 8'd0});
+    reg_expect(12'h003, 32'h0001_0000);
+
+    // Late strobe: relock
+    hub_lock(boundary + 400, {12'd300, 8'd20});
+    wait_edge(boundary + 440);
+    reg_expect(12'h002, {1'b1, 11'd0, 12'd300, 8'd20});
+    reg_expect(12'h003, 32'h0001_0001);
+    reg_expect(12'h004, 32'h13, 32'h13);
+    wait_edges(6 * BF_CYCLES);
+    for (int l = 0; l < LINKS; l++) begin
+      reg_read_word(12'h022 + 4 * l, value);
+      reg_read_word(12'h023 + 4 * l, value);
+    end
+  endtask
+
+  // RESETS
+  task automatic bring_up(input longint released, input int distance);
+    links_full(released + START, 6);
+    program_identity_map();
+    reg_write_word(12'h001, 1);
+    lock_edge = later(released + START + 30, 40);
+    hub_lock(lock_edge, {12'd40, 8'd0});
+    program_delays(lock_edge, distance, 2);
+  endtask
+
+  // Stop the links and the hub before the clear ends, and start them after it.
+  task automatic restart_traffic(input longint released);
+    wait_edge(released + 400);
+    links_off();
+    hub_on = 0;
+    for (int l = 0; l < LINKS; l++)
+      link_start[l] = released + START + 6 * l;
+  endtask
+
+  task automatic test_resets();
+    longint released;
+    logic [31:0] value;
+    bit done;
+    power_on();
+    released = model.release_edge;
+    bring_up(released, 12);
+    wait_aligned();
+    wait_edges(4 * BF_CYCLES);
+
+    // reg_rst_n in mid-write, then the same write in the first reg_clk cycle after it
+    fork
+      reg_access(1, 12'h00b, 32'h100 | delay_for(3, lock_edge, 40), value, done);
+      begin
+        wait (reg_req === 1'b1);
+        #50;
+        reg_rst_n = 0;
+        #(3 * REG_PERIOD);
+        @(posedge reg_clk);
+        #3;
+        reg_rst_n = 1;
+      end
+    join
+    if (done)
+      bench_fail("the write finished before reg_rst_n");
+    reg_write_word(12'h00b, 32'h100 | delay_for(3, lock_edge, 40));
+    reg_expect(12'h00b, 32'h100 | delay_for(3, lock_edge, 40));
+
+    // reg_rst_n in mid-read; a stale acknowledge must not answer the next read
+    fork
+      reg_access(0, 12'h002, 0, value, done);
+      begin
+        wait (reg_req === 1'b1);
+        #90;
+        reg_rst_n = 0;
+        #(2 * REG_PERIOD);
+        @(posedge reg_clk);
+        #11;
+        reg_rst_n = 1;
+      end
+    join
+    reg_expect(12'h000, 32'h0808);
+
+    // reg_rst_n with reg_req held high: a new request once the reset ends
+    job_hold = 1;
+    fork
+      reg_access(1, 12'h00c, 32'h100 | delay_for(4, lock_edge, 50), value, done);
+      begin
+        wait (reg_req === 1'b1);
+        #70;
+        reg_rst_n = 0;
+        #(2 * REG_PERIOD);
+        reg_rst_n = 1;
+      end
+    join
+    job_hold = 0;
+    if (!done)
+      bench_fail("the write held through reg_rst_n was not acknowledged");
+    reg_expect(12'h00c, 32'h100 | delay_for(4, lock_edge, 50));
+
+    // reg_rst_n with no request
+    @(posedge reg_clk);
+    #13;
+    reg_rst_n = 0;
+    #(2 * REG_PERIOD);
+    reg_rst_n = 1;
+    reg_expect(12'h00b, 32'h100 | delay_for(3, lock_edge, 40));
+    wait_edges(4 * BF_CYCLES);
+
+    // rst_n in mid-traffic and mid-write: the write is executed once the core is ready
+    reg_write_word(12'h009, 32'h105);
+    fork
+      reg_write_word(map_at(2, 2), entry(5, 5));
+      begin
+        wait (reg_req === 1'b1);
+        repeat (2) @(posedge clk);
+        core_reset(10);
+        restart_traffic(model.release_edge);
+      end
+    join
+    released = model.release_edge;
+    reg_expect(map_at(2, 2), entry(5, 5));
+    reg_expect(active_at(2, 2), 0);
+    reg_expect(12'h009, 0);
+    reg_expect(12'h002, 0, 32'h8000_0000);
+    reg_expect(12'h001, 0);
+    reg_expect(12'h005, 32'h7f);
+    reg_read_word(12'h004, value);
+    reg_expect(12'h003, 0);
+    for (int c = 0; c < 32; c++)
+      reg_read_word(12'h020 + c, value);
+
+    // rst_n in mid-read: the read answers from the reset state
+    reg_write_word(12'h009, 32'h105);
+    fork
+      reg_expect(12'h009, 0);
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge clk);
+        core_reset(6);
+        restart_traffic(model.release_edge);
+      end
+    join
+
+    // An access in the first cycle after rst_n rises, and from here on the resets taken
+    // straight from the pins
+    scan_mode = 1;
+    fork
+      begin
+        core_reset(8);
+        restart_traffic(model.release_edge);
+      end
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        reg_write_word(12'h00a, 32'h10a);
+      end
+    join
+    released = model.release_edge;
+    reg_expect(12'h00a, 32'h10a);
+
+    // Traffic again after the reset
+    bring_up(released, 20);
+    wait_aligned();
+    wait_edges(4 * BF_CYCLES);
+  endtask
+
+  // ERRORS, COUNTERS AND ALARMS
+  task automatic test_errors();
+    longint released;
+    logic [31:0] value;
+    int fill [LINKS] = '{90, 50, 0, 100, 100, 100, 80, 70};
+    power_on();
+    released = model.release_edge;
+    links_full(released + START, 6);
+    for (int l = 0; l < LINKS; l++)
+      link_fill[l] = fill[l];
+    link_start[2] = released + START + 30 * BF_CYCLES;
+    fork
+      begin
+        wait_edge(released + START);
+        link_early_valid[2] = 1;
+      end
+    join_none
+    program_identity_map();
+    reg_write_word(map_at(2, 4), entry(6, 4));
+    reg_write_word(12'h001, 1);
+    lock_edge = later(released + START + 50, 40);
+    hub_lock(lock_edge, {12'd1, 8'd1});
+    program_delays(lock_edge, 40, 1);
+    wait_aligned();
+    wait_edges(2 * BF_CYCLES);
+
+    // Flags and counters from the start-up, then cleared
+    reg_expect(12'h004, 32'h10, 32'h1f);
+    reg_write_word(12'h004, 32'h7f);
+    for (int l = 0; l < LINKS; l++) begin
+      reg_expect(12'h022 + 4 * l, 1);
+      reg_write_word(12'h022 + 4 * l, 32'hffff_ffff);
+      reg_expect(12'h022 + 4 * l, 0);
+    end
+    reg_expect(12'h004, 0);
+
+    // Parity errors and dropped valids
+    link_bad_parity[3] = 5;
+    link_late_valid[4] = 4;
+    wait_edges(8 * BF_CYCLES);
+    if (link_late_valid[4] != 0)
+      bench_fail("late valids not sent");
+    reg_expect(12'h02c, 5);
+    reg_expect(12'h031, 4);
+    reg_expect(12'h02d, 0);
+    reg_expect(12'h030, 0);
+    reg_expect(12'h028, 0);
+    reg_expect(12'h029, 0);
+
+    // The same on every link
+    for (int l = 0; l < LINKS; l++) begin
+      link_bad_parity[l] = 2 + l % 3;
+      link_late_valid[l] = 1 + l % 2;
+    end
+    wait_edges(8 * BF_CYCLES);
+    for (int c = 0; c < 32; c++)
+      if (c % 4 < 2)
+        reg_read_word(12'h020 + c, value);
+    reg_expect(12'h004, 32'h0c);
+
+    // Alarm enable and write-one-to-clear
+    reg_write_word(12'h005, 32'h73);
+    reg_expect(12'h005, 32'h73);
+    wait_edges(BF_CYCLES);
+    reg_write_word(12'h004, 32'h04);
+    reg_expect(12'h004, 32'h08);
+    reg_write_word(12'h005, 32'hffff_ff80);
+    reg_expect(12'h005, 0);
+    reg_write_word(12'h005, 32'h7f);
+    reg_write_word(12'h004, 32'h08);
+    reg_expect(12'h004, 0);
+
+    // Clears in the middle of a stream of parity errors
+    link_bad_parity[5] = 8 * 40;
+    wait_edges(6 * BF_CYCLES);
+    reg_write_word(12'h034, 0);
+    reg_read_word(12'h034, value);
+    reg_write_word(12'h004, 32'h04);
+    wait_edges(2 * BF_CYCLES);
+    reg_expect(12'h004, 32'h04);
+    while (link_bad_parity[5] != 0)
+      wait_edges(BF_CYCLES);
+    wait_edges(2 * BF_CYCLES);
+    reg_read_word(12'h034, value);
+    if (value == 0 || value > 8 * 40)
+      error($sformatf("RX_PARITY[5] read %0d after the stream", value));
+    reg_write_word(12'h034, 0);
+    reg_expect(12'h034, 0);
+    reg_write_word(12'h004, 32'h04);
+    reg_expect(12'h004, 0);
+
+    // Read-only and unlisted addresses
+    reg_write_word(12'h000, 32'hffff_ffff);
+    reg_write_word(12'h002, 32'hffff_ffff);
+    reg_write_word(12'h010, 32'h0);
+    reg_write_word(active_at(1, 1), 32'h0);
+    reg_write_word(12'h006, 32'hffff_ffff);
+    reg_write_word(12'h018, 32'hffff_ffff);
+    reg_write_word(12'h0ff, 32'hffff_ffff);
+    reg_write_word(12'h440, 32'hffff_ffff);
+    reg_write_word(12'h7ff, 32'hffff_ffff);
+    reg_write_word(12'hfff, 32'hffff_ffff);
+    reg_expect(12'h000, 32'h0808);
+    reg_expect(12'h002, {1'b1, 11'd0, 12'd1, 8'd1});
+    reg_expect(12'h010, 1);
+    reg_expect(active_at(1, 1), entry(1, 1));
+    reg_expect(12'h006, 0);
+    reg_expect(12'h007, 0);
+    reg_expect(12'h018, 0);
+    reg_expect(12'h040, 0);
+    reg_expect(12'h0ff, 0);
+    reg_expect(12'h440, 0);
+    reg_expect(12'h5ff, 0);
+    reg_expect(12'h640, 0);
+    reg_expect(12'h7ff, 0);
+    reg_expect(12'hfff, 0);
+
+    // Bits that registers do not list
+    reg_write_word(12'h00a, 32'hffff_ffff);
+    reg_expect(12'h00a, 32'h13f);
+    reg_write_word(12'h00a, 32'h100 | delay_for(2, lock_edge, 42));
+    reg_write_word(map_at(7, 7), 32'hffff_ffff);
+    reg_expect(map_at(7, 7), 32'h177);
+    reg_write_word(map_at(7, 7), entry(7, 7));
+    reg_write_word(12'h003, 32'hffff_ffff);
+    reg_expect(12'h003, 0);
+    reg_expect(12'h001, 32'h1, 32'h11);
+
+    // Missing timing strobe: the timer runs on
+    hub_skip = 1;
+    wait_edge(lock_edge + HF_CYCLES + 5 * BF_CYCLES);
+    reg_expect(12'h002, {1'b1, 11'd0, 12'd1, 8'd2});
+    reg_expect(12'h003, 0);
+    reg_expect(12'h004, 0, 32'h5f);
+    wait_edges(2 * BF_CYCLES);
+  endtask
+
+  // COUNTER SATURATION
+  // Strobes in every cycle on every link and on the timing input: each one re-phases its link
+  // or relocks the timer, so REPHASE and TIMER_EVENTS.relocks reach 0xFFFF.
+  task automatic test_saturate();
+    longint released;
+    logic [31:0] value;
+    power_on();
+    released = model.release_edge;
+    for (int l = 0; l < LINKS; l++) begin
+      link_start[l] = released + START;
+      link_start_hf[l] = 1;
+      link_fill[l] = 0;
+      link_every_cycle[l] = 1;
+      link_length[l] = 1;
+    end
+    reg_write_word(12'h008, 32'h100);
+    hub_lock(released + START, {12'd9, 8'd9});
+    hub_every_cycle = 1;
+    wait_edge(released + START + 30000);
+    reg_write_word(12'h026, 0);
+    reg_expect(12'h004, 32'h11, 32'h13);
+    wait_edge(released + START + 65600);
+    for (int l = 0; l < LINKS; l++)
+      reg_expect(12'h022 + 4 * l, l == 1 ? 0 : 32'hffff, l == 1 ? 32'h0 : 32'hffffffff);
+    reg_expect(12'h003, 32'h0000_ffff);
+
+    // Clear under a stream of events, then stop the events
+    reg_write_word(12'h003, 0);
+    reg_read_word(12'h003, value);
+    if (value[15:0] == 0 || value[15:0] > 100)
+      error($sformatf("TIMER_EVENTS read 0x%08h just after its clear", value));
+    hub_every_cycle = 0;
+    hub_on = 0;
+    for (int l = 0; l < LINKS; l++)
+      link_every_cycle[l] = 0;
+    wait_edges(4 * BF_CYCLES);
+    reg_read_word(12'h003, value);
+    reg_write_word(12'h022, 0);
+    reg_expect(12'h022, 0);
+  endtask
+
+  // MAPPINGS
+  // Full mappings put on air one after another by relocking the timer, which brings the next
+  // h=0 read at once. Rounds 1 to 4 broadcast one input slot to every output with all entry
+  // bits set and then clear, and read both banks back. Rounds 5 to 11 move every output slot
+  // through all source links and slots.
+  function automatic logic [31:0] mapping(input int output_link, input int slot, input int round);
+    if (round == 1 || round == 2)
+      return 32'h177;
+    if (round == 3 || round == 4)
+      return 32'h100;
+    return entry((output_link + slot + round) % 8, (output_link + 2 * slot + 3 * round) % 8);
+  endfunction
+
+  task automatic test_mappings();
+    longint released;
+    longint relock;
+    power_on();
+    released = model.release_edge;
+    links_full(released + START, 5);
+    link_fill[3] = 90;
+    lock_edge = released + 2600;
+    program_delays(lock_edge, 10, 6);
+    for (int o = 0; o < LINKS; o++)
+      for (int j = 0; j < SLOTS; j++)
+        reg_write_word(map_at(o, j), mapping(o, j, 0));
+    reg_write_word(12'h001, 1);
+    if (now() > lock_edge - 40)
+      bench_fail("set-up ran past the lock");
+    hub_lock(lock_edge, {12'd50, 8'd50});
+    wait_aligned();
+
+    for (int round = 1; round < 12; round++) begin
+      for (int o = 0; o < LINKS; o++)
+        for (int j = 0; j < SLOTS; j++) begin
+          reg_write_word(map_at(o, j), mapping(o, j, round));
+          if (round < 5)
+            reg_expect(map_at(o, j), mapping(o, j, round));
+          if (round == 1)
+            reg_expect(active_at(o, j), mapping(o, j, 0));
+        end
+      reg_write_word(12'h001, (round + 1) % 2);
+      relock = now() + 40;
+      hub_lock(relock, {12'd50, 8'd50});
+      wait_edge(relock + 18 + 3 * BF_CYCLES);
+      reg_expect(12'h001, (round + 1) % 2, 32'h31);
+    end
+    reg_expect(12'h003, 11);
+  endtask
