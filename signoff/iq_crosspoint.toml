@@ -21,3 +21,15 @@ sdc = ["flow/constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan replacement swaps every flop for its scan twin after synthesis, and stitching rewires scan_in and scan_out, which the RTL ties low"
+
+# SRAM PINS
+[[timing.macro_pin]]
+name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
+reason = "the SRAM Liberty limits its address and mask buses to 0.04 ns of slew, which no sky130hd driver meets; the flow reads a copy without that limit and the SDC holds them to 1.5 ns"

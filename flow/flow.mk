@@ -1,0 +1,101 @@
+FLOW_MK_DIR  := $(dir $(lastword $(MAKEFILE_LIST)))
+PROJECT_ROOT ?= $(abspath $(FLOW_MK_DIR)..)
+FLOW_DIR     := $(PROJECT_ROOT)/flow
+BUILD_DIR    ?= $(PROJECT_ROOT)/build
+OUTLINE      ?= base
+NUM_THREADS  ?= 8
+PLACE_TIMING_DRIVEN ?= 0
+RTL_FILES    ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+
+ifeq ($(filter $(OUTLINE),base revb),)
+$(error OUTLINE must be base or revb, not '$(OUTLINE)')
+endif
+
+SYNTH_DIR    := $(BUILD_DIR)/synth
+SCAN_DIR     := $(BUILD_DIR)/scan
+OUTLINE_DIR  := $(BUILD_DIR)/$(OUTLINE)
+SRAM_LIB     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_LIB_COPY := $(BUILD_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+ORFS_RESULTS := $(SYNTH_DIR)/results/sky130hd/iq_crosspoint/base
+ORFS_REPORTS := $(SYNTH_DIR)/reports/sky130hd/iq_crosspoint/base
+
+SETUP_SCRIPTS := $(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/constraints/flow.sdc $(FLOW_DIR)/constraints/func.sdc
+
+export PROJECT_ROOT FLOW_DIR BUILD_DIR OUTLINE NUM_THREADS SRAM_LIB_COPY PLACE_TIMING_DRIVEN
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+RUN_LOGGED := sh $(FLOW_DIR)/scripts/run_logged.sh
+
+.PHONY: synth scan floorplan pdn place grt flow-all FORCE
+
+synth: $(SYNTH_DIR)/iq_crosspoint.v
+scan: $(SCAN_DIR)/1_scan.odb
+floorplan: $(OUTLINE_DIR)/2_floorplan.odb
+pdn: $(OUTLINE_DIR)/3_pdn.odb
+place: $(OUTLINE_DIR)/4_place.odb
+grt: $(OUTLINE_DIR)/5_grt.odb
+flow-all: grt
+
+# KEYS
+# A stage reruns when the content of its inputs changes, not their dates. Its
+# key holds the hashes of those inputs (FILES) and the settings (WORDS), and is
+# rewritten only when they differ. Scan and floorplan hash the netlist that
+# they read, so a rerun that writes the same netlist stops there.
+define key
+	@mkdir -p $(dir $@)
+	@test -n "$(strip $(1))" || { echo "no input files for $@" >&2; exit 1; }
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
+endef
+
+$(SYNTH_DIR)/synth.key: FORCE
+	$(call key,$(RTL_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/scripts/sram_liberty.sh $(SRAM_LIB))
+
+$(SCAN_DIR)/scan.key: $(SYNTH_DIR)/iq_crosspoint.v FORCE
+	$(call key,$(SYNTH_DIR)/iq_crosspoint.v $(FLOW_DIR)/scripts/scan.tcl $(FLOW_DIR)/scripts/setup.tcl)
+
+$(OUTLINE_DIR)/floorplan.key: $(SCAN_DIR)/1_scan.odb FORCE
+	$(call key,$(SCAN_DIR)/1_scan.v $(FLOW_DIR)/scripts/floorplan.tcl $(FLOW_DIR)/pin_order.txt $(FLOW_DIR)/scripts/setup.tcl,$(OUTLINE))
+
+$(OUTLINE_DIR)/pdn.key: $(OUTLINE_DIR)/2_floorplan.odb FORCE
+	$(call key,$(OUTLINE_DIR)/floorplan.key $(FLOW_DIR)/scripts/pdn.tcl $(FLOW_DIR)/scripts/setup.tcl,$(OUTLINE))
+
+$(OUTLINE_DIR)/place.key: $(OUTLINE_DIR)/3_pdn.odb FORCE
+	$(call key,$(OUTLINE_DIR)/pdn.key $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(SETUP_SCRIPTS),$(OUTLINE) timing_driven=$(PLACE_TIMING_DRIVEN))
+
+$(OUTLINE_DIR)/grt.key: $(OUTLINE_DIR)/4_place.odb FORCE
+	$(call key,$(OUTLINE_DIR)/place.key $(FLOW_DIR)/scripts/grt.tcl $(FLOW_DIR)/scripts/region_table.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/images.tcl $(SETUP_SCRIPTS),$(OUTLINE))
+
+# SYNTHESIS
+# ORFS decides by dates, so its own outputs are cleared to make it run
+$(SYNTH_DIR)/iq_crosspoint.v: $(SYNTH_DIR)/synth.key
+	sh $(FLOW_DIR)/scripts/sram_liberty.sh $(SRAM_LIB) $(SRAM_LIB_COPY)
+	rm -rf $(SYNTH_DIR)/results $(SYNTH_DIR)/logs $(SYNTH_DIR)/reports $(SYNTH_DIR)/objects
+	env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(SYNTH_DIR) \
+	    VERILOG_FILES="$(RTL_FILES)" NUM_CORES=$(NUM_THREADS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@.tmp
+	cp $(ORFS_REPORTS)/synth_stat.txt $(SYNTH_DIR)/synth_stat.txt
+	mv $@.tmp $@
+
+# OWN STAGES
+$(SCAN_DIR)/1_scan.odb: $(SCAN_DIR)/scan.key
+	mkdir -p $(SCAN_DIR)/logs
+	$(RUN_LOGGED) $(SCAN_DIR)/logs/scan.log $(OPENROAD) $(FLOW_DIR)/scripts/scan.tcl
+
+$(OUTLINE_DIR)/2_floorplan.odb: $(OUTLINE_DIR)/floorplan.key
+	mkdir -p $(OUTLINE_DIR)/logs $(OUTLINE_DIR)/reports
+	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/2_floorplan.log $(OPENROAD) $(FLOW_DIR)/scripts/floorplan.tcl
+
+$(OUTLINE_DIR)/3_pdn.odb: $(OUTLINE_DIR)/pdn.key
+	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/3_pdn.log $(OPENROAD) $(FLOW_DIR)/scripts/pdn.tcl
+
+$(OUTLINE_DIR)/4_place.odb: $(OUTLINE_DIR)/place.key
+	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/4_place.log $(OPENROAD) $(FLOW_DIR)/scripts/place.tcl
+
+$(OUTLINE_DIR)/5_grt.odb: $(OUTLINE_DIR)/grt.key
+	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/5_grt.log env QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -gui -threads $(NUM_THREADS) -exit $(FLOW_DIR)/scripts/grt.tcl
+
+FORCE:

@@ -1,0 +1,29 @@
+source $::env(FLOW_DIR)/scripts/setup.tcl
+if {![gui::enabled]} { error "grt.tcl saves its pictures from the GUI: run openroad -gui" }
+read_db $outline_dir/4_place.odb
+read_sdc $::env(FLOW_DIR)/constraints/flow.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# LAYERS
+# Signals on met1 to met4 only, met5 is left to the power grid. The
+# reductions keep the channel mouths from being packed to the last track.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+# GLOBAL ROUTE
+# The clocks have no tree yet, so their nets (thousands of sinks each) are
+# left out rather than routed as one Steiner tree.
+global_route -congestion_iterations 30 -skip_large_fanout_nets 200 -allow_congestion -verbose \
+    -congestion_report_file $report_dir/5_grt_congestion.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+set stage 5_grt
+source $::env(FLOW_DIR)/scripts/timing_report.tcl
+source $::env(FLOW_DIR)/scripts/region_table.tcl
+source $::env(FLOW_DIR)/scripts/images.tcl
+write_db $outline_dir/5_grt.odb

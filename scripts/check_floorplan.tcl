@@ -1,0 +1,312 @@
+# Usage: openroad -exit scripts/check_floorplan.tcl
+# Environment: OUTLINE (base or revb), BUILD_DIR, FLOW_DIR; CHECK_DB names the
+# database to check (default BUILD_DIR/OUTLINE/4_place.odb). ALLOW_UNSTITCHED=1
+# lets the chain check report "not stitched" without failing.
+
+set outline $::env(OUTLINE)
+set build_dir $::env(BUILD_DIR)
+set flow_dir $::env(FLOW_DIR)
+set check_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/$outline/4_place.odb"}]
+set scan_db $build_dir/scan/1_scan.odb
+set base_db $build_dir/base/2_floorplan.odb
+set sram_master_name sky130_sram_2kbyte_1rw1r_32x512_8
+
+# TARGETS
+set base_utilization 42.0
+set utilization_tolerance 0.1
+set revb_utilization_max 48.0
+set revb_band_share 0.12
+set keep_out 5.0
+set row_orients {R0 MX R0 MX}
+set top_signal_layer met4
+
+set passed 0
+set failed 0
+proc result {ok name detail} {
+    global passed failed
+    if {$ok} { incr passed; puts "PASS $name: $detail" } else { incr failed; puts "FAIL $name: $detail" }
+}
+proc um {value} { expr {$value / double($::dbu)} }
+
+proc open_db {path} {
+    if {![file exists $path]} { error "check_floorplan: $path does not exist" }
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $path
+    return $db
+}
+
+proc cell_area {block} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    return $area
+}
+
+proc srams_of {block} {
+    set srams {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::sram_master_name} { lappend srams $inst }
+    }
+    return $srams
+}
+
+proc sram_area {block} {
+    set area 0.0
+    foreach inst [srams_of $block] {
+        set box [$inst getBBox]
+        set area [expr {$area + [um [$box getDX]] * [um [$box getDY]]}]
+    }
+    return $area
+}
+
+proc core_area {block} {
+    set core [$block getCoreArea]
+    expr {[um [$core dx]] * [um [$core dy]]}
+}
+
+# Side of a port: the die edge that its pin touches
+proc pin_side {bterm die} {
+    set sides {}
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        if {[$box xMin] <= [$die xMin]} { lappend sides west }
+        if {[$box xMax] >= [$die xMax]} { lappend sides east }
+        if {[$box yMin] <= [$die yMin]} { lappend sides south }
+        if {[$box yMax] >= [$die yMax]} { lappend sides north }
+    }
+    return [lsort -unique $sides]
+}
+
+set db [open_db $check_db]
+set block [[$db getChip] getBlock]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts "check_floorplan: $check_db, outline $outline"
+
+# UTILIZATION
+# Standard-cell area of the scan-replaced netlist over the core less the SRAMs
+set scan_block [[[open_db $scan_db] getChip] getBlock]
+set netlist_area [cell_area $scan_block]
+set free_area [expr {[core_area $block] - [sram_area $block]}]
+set utilization [expr {100.0 * $netlist_area / $free_area}]
+set final_utilization [expr {100.0 * [cell_area $block] / $free_area}]
+set detail [format "%.2f%% (netlist %.0f um2 over %.0f um2), %.2f%% with taps and repair" \
+    $utilization $netlist_area $free_area $final_utilization]
+if {$outline eq "base"} {
+    result [expr {abs($utilization - $base_utilization) <= $utilization_tolerance}] utilization $detail
+} else {
+    result [expr {$utilization <= $revb_utilization_max}] utilization $detail
+}
+set recorded [odb::dbDoubleProperty_find $block netlist_cell_area_um2]
+result [expr {$recorded ne "NULL" && abs([$recorded getValue] - $netlist_area) < 1.0}] same_netlist \
+    "floorplan sized from [expr {$recorded eq "NULL" ? "no record" : [format %.0f [$recorded getValue]]}] um2"
+
+# SRAMS
+set srams [srams_of $block]
+result [expr {[llength $srams] == 8}] sram_count "[llength $srams] instances of $sram_master_name"
+
+# Rows from the south, by the SRAMs' y positions
+set bottoms [lsort -real -unique [lmap inst $srams { um [[$inst getBBox] yMin] }]]
+set columns [lsort -integer -unique [lmap inst $srams { [$inst getBBox] xMin }]]
+set problems {}
+foreach inst $srams {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![regexp {(\d+)} $name -> link]} { lappend problems "$name has no link number"; continue }
+    set row [lsearch -exact $bottoms [um [$box yMin]]]
+    if {$row != 3 - $link / 2} { lappend problems "link $link in row $row" }
+    if {[$inst getOrient] ne [lindex $row_orients $row]} { lappend problems "link $link row $row is [$inst getOrient]" }
+    if {[llength $columns] != 2 || [lsearch $columns [$box xMin]] != $link % 2} { lappend problems "link $link in the wrong column" }
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        lappend problems "link $link outside the core"
+    }
+    if {![string match {*FIRM} [$inst getPlacementStatus]] && [$inst getPlacementStatus] ne "LOCKED"} {
+        lappend problems "link $link is [$inst getPlacementStatus]"
+    }
+    set grid_offset [expr {fmod([um [$box yMax]] - 0.8 + 1e-6, 6.9)}]
+    if {$grid_offset > 0.01 && $grid_offset < 6.89} { lappend problems [format "link %d top edge %.2f is off the 6.9 um grid" $link [um [$box yMax]]] }
+}
+result [expr {[llength $bottoms] == 4 && ![llength $problems]}] sram_placement \
+    [expr {[llength $problems] ? [join $problems {; }] : "two columns of four, rows R0 MX R0 MX from the south, links 0 to 3 north"}]
+
+# Keep-out: no standard cell within keep_out of an SRAM
+set margin [expr {round($keep_out * $dbu) - 1}]
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach sram $srams {
+        set keep [$sram getBBox]
+        if {[$box xMax] > [$keep xMin] - $margin && [$box xMin] < [$keep xMax] + $margin &&
+            [$box yMax] > [$keep yMin] - $margin && [$box yMin] < [$keep yMax] + $margin} {
+            lappend intruders [$inst getName]
+            break
+        }
+    }
+}
+result [expr {![llength $intruders]}] sram_keep_out \
+    "[llength $intruders] cells within $keep_out um of an SRAM [lrange $intruders 0 4]"
+
+# PINS
+set side_rules {
+    west  {^(rx|tx)_}
+    east  {^(reg|tim|stat)_}
+    south {^(clk|rst_n|scan_\w+)(\[\d+\])?$}
+}
+set misplaced {}
+set counts {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set sides [pin_side $bterm $die]
+    set expected ""
+    dict for {side pattern} $side_rules { if {[regexp $pattern $name]} { set expected $side } }
+    if {$expected eq "" || $sides ne [list $expected]} { lappend misplaced "$name on {$sides}" }
+    dict incr counts $sides
+}
+result [expr {![llength $misplaced]}] pin_sides \
+    [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] {, }] : "west [dict get $counts west], east [dict get $counts east], south [dict get $counts south]"}]
+
+# Link order on the west edge: link 0 at the north, RX beside TX
+set order_ok 1
+set previous ""
+for {set link 0} {$link < 8} {incr link} {
+    foreach bus {rx_valid tx_valid} {
+        set y [um [[[lindex [[$block findBTerm "$bus\[$link\]"] getBPins] 0] getBBox] yMin]]
+        if {$previous ne "" && $y >= $previous} { set order_ok 0 }
+        set previous $y
+    }
+}
+result $order_ok west_link_order "link 0 to 7 from north to south, RX then TX"
+
+# South pins lie under the west strip, west of every SRAM
+set strip_x1 [tcl::mathfunc::min {*}[lmap inst $srams {[$inst getBBox] xMin}]]
+set outside {}
+foreach bterm [$block getBTerms] {
+    if {[pin_side $bterm $die] ne "south" || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[[[lindex [$bterm getBPins] 0] getBBox] xMax] >= $strip_x1} { lappend outside [$bterm getName] }
+}
+result [expr {![llength $outside]}] south_pins_under_strip "[llength $outside] south pins east of the west strip $outside"
+
+# SCAN
+set plain {}
+set scan_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential]} continue
+    if {[regexp {__(sdf|sedf|sdlclkp)} [$master getName]]} { incr scan_count; continue }
+    if {[$master getName] eq $sram_master_name} continue
+    lappend plain "[$inst getName] ([$master getName])"
+}
+result [expr {![llength $plain] && $scan_count > 0}] scan_flops \
+    "$scan_count scan cells and gates, [llength $plain] plain sequential cells [lrange $plain 0 4]"
+
+# Chains: from scan_in[i] through SCD and Q to scan_out[i]
+set stitched 0
+set chain_problems {}
+set chain_lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set sinks [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+    if {![llength $sinks]} continue
+    set stitched 1
+    set length 0
+    set seen {}
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
+        }
+        if {$next eq ""} break
+        if {[dict exists $seen [$next getName]]} { lappend chain_problems "chain $chain loops"; break }
+        dict set seen [$next getName] 1
+        incr length
+        set net [[$next findITerm Q] getNet]
+        if {$net eq "NULL"} { lappend chain_problems "chain $chain stops at [$next getName]"; break }
+    }
+    set ends [lmap bterm [$net getBTerms] { $bterm getName }]
+    if {"scan_out\[$chain\]" ni $ends} { lappend chain_problems "chain $chain does not reach scan_out\[$chain\]" }
+    lappend chain_lengths $length
+}
+if {$stitched} {
+    set chained [tcl::mathop::+ {*}$chain_lengths]
+    set flops [expr {$scan_count - [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] sdlclkp]]}]
+    if {$chained != $flops} { lappend chain_problems "$chained of $flops scan flops on chains" }
+    result [expr {![llength $chain_problems]}] scan_chains "lengths $chain_lengths [join $chain_problems {; }]"
+} elseif {[info exists ::env(ALLOW_UNSTITCHED)] && $::env(ALLOW_UNSTITCHED)} {
+    puts "NOT CHECKED scan_chains: no scan_in port drives a flop yet"
+} else {
+    result 0 scan_chains "no scan_in port drives a flop (not stitched)"
+}
+
+# ROUTING LAYERS
+# The flow's setting, and the global routes where the database has them
+set grt_script [open $flow_dir/scripts/grt.tcl]
+set settings [regexp -all -inline -line {^\s*set_routing_layers.*$} [read $grt_script]]
+close $grt_script
+result [expr {[llength $settings] == 1 && [regexp "^\\s*set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer\\s*$" [lindex $settings 0]]}] \
+    routing_layers_setting [string trim [lindex $settings 0]]
+set high {}
+set guided 0
+set top_level [[[$db getTech] findLayer $top_signal_layer] getRoutingLevel]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    foreach guide [$net getGuides] {
+        set guided 1
+        if {[[$guide getLayer] getRoutingLevel] > $top_level} { lappend high [$net getName]; break }
+    }
+}
+set max_level [$block getMaxRoutingLayer]
+if {$max_level > 0} {
+    result [expr {$max_level <= $top_level}] routing_layers_database \
+        "signal layers up to [[[$db getTech] findRoutingLayer $max_level] getName]"
+}
+if {$guided} {
+    result [expr {![llength $high]}] routing_layers_routes "[llength $high] signal nets above $top_signal_layer [lrange $high 0 4]"
+}
+
+# REVISION B AGAINST THE BASE
+if {$outline eq "revb"} {
+    set base_block [[[open_db $base_db] getChip] getBlock]
+    set base_die [$base_block getDieArea]
+    set base_free [expr {[core_area $base_block] - [sram_area $base_block]}]
+    set band [um [expr {[$base_die xMax] - [$die xMax]}]]
+    set core_band [um [expr {[[$base_block getCoreArea] dx] - [$core dx]}]]
+    set share [expr {$band * [um [$core dy]] / $base_free}]
+    result [expr {abs($share - $revb_band_share) <= 0.46 * [um [$core dy]] / $base_free && $core_band == $band && [$die dy] == [$base_die dy]}] \
+        revb_band [format "%.2f um off the east edge, %.2f%% of the base free area" $band [expr {100 * $share}]]
+
+    set moved {}
+    set east_base {}
+    set east_revb {}
+    foreach base_bterm [$base_block getBTerms] {
+        set name [$base_bterm getName]
+        if {[$base_bterm getSigType] in {POWER GROUND}} continue
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { lappend moved "$name missing"; continue }
+        set old [[lindex [$base_bterm getBPins] 0] getBBox]
+        set new [[lindex [$bterm getBPins] 0] getBBox]
+        if {[pin_side $base_bterm $base_die] eq "east"} {
+            lappend east_base [list [$old yMin] $name]
+            lappend east_revb [list [$new yMin] $name]
+            if {[$new yMin] != [$old yMin] || [$new yMax] != [$old yMax] ||
+                [$new xMin] != [$old xMin] - ([$base_die xMax] - [$die xMax]) || [$new xMax] != [$die xMax]} {
+                lappend moved "$name (east)"
+            }
+        } elseif {[$new xMin] != [$old xMin] || [$new xMax] != [$old xMax] || [$new yMin] != [$old yMin] || [$new yMax] != [$old yMax]} {
+            lappend moved $name
+        }
+    }
+    set order_base [lmap entry [lsort -integer -index 0 $east_base] { lindex $entry 1 }]
+    set order_revb [lmap entry [lsort -integer -index 0 $east_revb] { lindex $entry 1 }]
+    if {$order_base ne $order_revb} { lappend moved "east order differs" }
+    result [expr {![llength $moved]}] revb_pins \
+        [expr {[llength $moved] ? [join [lrange $moved 0 9] {, }] : "west, north and south pins in place, [llength $east_base] east pins moved [format %.2f $band] um with the edge"}]
+}
+
+puts "$passed passed, $failed failed"
+if {$failed} { exit 1 }

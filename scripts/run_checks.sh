@@ -1,0 +1,69 @@
+#!/bin/sh
+# Checks run on every landing: the bench and mutants under signoff, the flow of
+# the base outline through placement, signoff's early run on the placed
+# database, the floorplan check and its failing cases. The function checks
+# run beside the flow.
+set -u
+mkdir -p build/checks
+passed=0
+failed=0
+
+record() {
+    if [ "$2" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS $1"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $1 (see build/checks/$1.log)"
+        tail -n 30 "build/checks/$1.log"
+    fi
+}
+
+# A floorplan item that fails counts as open only while signoff/pending lists it.
+floorplan_status() {
+    log=$1
+    grep -q "^[0-9]* passed, [0-9]* failed" "$log" || return 1
+    for item in $(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' "$log"); do
+        if grep -q "^floorplan\.$item " signoff/pending; then
+            echo "open floorplan.$item (signoff/pending)"
+        else
+            return 1
+        fi
+    done
+    return 0
+}
+
+make --no-print-directory function SIGNOFF_JOBS=6 > build/checks/function.log 2>&1 &
+function_job=$!
+
+make --no-print-directory place OUTLINE=base > build/checks/place.log 2>&1
+place_status=$?
+
+if [ "$place_status" -eq 0 ]; then
+    make --no-print-directory early OUTLINE=base > build/checks/early.log 2>&1
+    early_status=$?
+    make --no-print-directory check-floorplan OUTLINE=base > build/checks/floorplan.log 2>&1
+    floorplan_status build/checks/floorplan.log
+    floorplan=$?
+else
+    echo "placement failed, so nothing was judged on it" > build/checks/early.log
+    cp build/checks/early.log build/checks/floorplan.log
+    early_status=1
+    floorplan=1
+fi
+
+make --no-print-directory floorplan OUTLINE=revb > build/checks/floorplan_cases.log 2>&1 &&
+    sh tests/cases/floorplan_bad.sh >> build/checks/floorplan_cases.log 2>&1
+cases_status=$?
+
+wait "$function_job"
+function_status=$?
+
+record function "$function_status"
+record place "$place_status"
+record early "$early_status"
+record floorplan "$floorplan"
+record floorplan_cases "$cases_status"
+
+echo "checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
