@@ -29,6 +29,20 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# SUPPLIES
+# Port and repair buffers are new cells, so their supply pins are joined here, and a
+# supply pin left without a net stops the stage.
+global_connect
+set floating {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $floating]} { error "place: [llength $floating] supply pins without a net, first [lindex $floating 0]" }
 write_db $outline_dir/4_place.odb
 
 # REPORTS
