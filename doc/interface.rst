@@ -208,13 +208,15 @@ wraps from 4095 to 0.
 Let edge ``T`` sample the ``tim_strobe`` that locks or relocks the timer, and count hub BFs
 ``k = 0, 1, 2, ...`` from it. The hub BF number within the hyperframe is ``h = k mod 256``.
 
-- The read of slot ``s`` of hub BF ``k`` is latched by the buffers at edge ``T + 3 + 21k + s``,
-  for ``s`` from 0 to ``SLOTS - 1``.
+- The links are read in two groups, links 0 to 3 (group 0) and links 4 to 7 (group 1), in
+  alternate cycles. The read of slot ``s`` of hub BF ``k`` on a link of group ``g = l div 4`` is
+  latched by its buffer at edge ``T + 3 + 21k + 2s + g``, for ``s`` from 0 to ``SLOTS - 1``.
 - Link ``l`` is read at BF index ``r = (h - delay[l]) mod 64``, where ``delay[l]`` is
   ``LINK_CONFIG.delay``.
 - The delay and the enable of the link are sampled once per BF, when the slot-0 read is issued:
   the reader takes the values held in the cycle that ends with edge ``t0 - 1``, where
-  ``t0 = T + 3 + 21k``. A TX BF never mixes two delays.
+  ``t0 = T + 3 + 21k + g`` is the edge that latches the link's slot-0 read. A TX BF never mixes
+  two delays.
 
 At ``t0`` the reader takes the link's alignment and compares ``r`` with ``w``, the BF index of the link's latest slot-0 write
 latched at or before ``t0``. Both the alignment and ``w`` are taken at that same point. When the
@@ -234,13 +236,14 @@ Crosspoint and TX
 Each output slot ``(o, j)``, with ``o`` the output link and ``j`` from 0 to ``SLOTS - 1``, has a
 mapping entry: enable, source link and source slot. The TX BF built from hub BF ``k`` carries in
 slot ``j`` of output ``o`` the aligned container of the entry's source link and slot from hub
-BF ``k``, taken through the bank that was active at ``t0`` of hub BF ``k``. The slot is valid
+BF ``k``, taken through the bank that was active at ``T + 3 + 21k`` (the slot-0 read of group
+0). The slot is valid
 when the entry is enabled and the aligned container is valid. One input slot can be sent to
 any number of output slots.
 
 Slot ``j`` of the TX BF built from hub BF ``k`` is loaded into the TX port register at edge
-``T + SLOTS + 10 + 21k + j``, for ``j`` from 0 to 20, on all eight outputs at once. The first
-aligned read of a BF therefore reaches the TX port ``SLOTS + 7`` cycles later (15 cycles).
+``T + 2 SLOTS + 10 + 21k + j``, for ``j`` from 0 to 20, on all eight outputs at once. The first
+aligned read of a BF therefore reaches the TX port ``2 SLOTS + 7`` cycles later (23 cycles).
 
 - ``tx_bf`` is high in slot 0 of every TX BF, and ``tx_hf`` with it when ``h = 0``.
 - ``tx_valid`` is low in slots ``SLOTS`` to 20 and in every slot that is not valid.
@@ -365,7 +368,7 @@ entry of both banks is disabled.
 - Writing ``BANK`` with the active bank's number does nothing, so a repeated request is
   harmless.
 - Writing ``BANK`` with the other bank's number requests a swap. While the timer is locked the
-  swap takes effect at the next read of slot 0 of a hub BF with ``h = 0``, and the TX BFs built
+  swap takes effect at the next read of slot 0 of group 0 in a hub BF with ``h = 0``, and the TX BFs built
   from that hub BF are the first to use the new bank. While the timer is unlocked the swap takes
   effect at once. ``BANK[4]`` is high while the swap is pending.
 - In the 64 ``clk`` cycles after a swap the new active bank is copied entry by entry into the new

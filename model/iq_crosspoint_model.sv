@@ -27,7 +27,9 @@ module iq_crosspoint_model (
   localparam int HF_CYCLES = BF_CYCLES * HF_BFS;
   localparam int WRITE_DELAY = 3;
   localparam int READ_DELAY = 3;
-  localparam int TX_DELAY = SLOTS + 10;
+  localparam int GROUPS = 2;              // links 0 to 3, then 4 to 7, read in alternate cycles
+  localparam int GROUP_LINKS = LINKS / GROUPS;
+  localparam int TX_DELAY = 2 * SLOTS + 10;
   localparam int COPY_CYCLES = 64;
 
   // The clear ends about 515 edges after the release. The bench drives no strobe or valid
@@ -744,13 +746,10 @@ module iq_crosspoint_model (
   endfunction
 
   // READER
+  // Group 0 opens the record of a hub BF, with the swap point and the bank for its TX BF.
   function automatic void start_bf(input longint number);
     int ring;
     int h;
-    int distance;
-    bit two;
-    bit hazard [2];
-    logic [31:0] setting [2];
     ring = number % 4;
     h = number % HF_BFS;
     if (h == 0 && swap_pending) begin
@@ -766,9 +765,25 @@ module iq_crosspoint_model (
     record_access[ring] = 0;
     for (int i = 0; i < 64; i++)
       record_map[ring][i] = bank[active_bank][i];
+  endfunction
+
+  // Each group takes delay, enable, alignment and w at its own t0.
+  function automatic void start_links(input longint number, input int group);
+    int ring;
+    int h;
+    int distance;
+    bit two;
+    bit hazard [2];
+    logic [31:0] setting [2];
+    ring = number % 4;
+    h = number % HF_BFS;
+    if (record_bf[ring] != number) begin
+      fail($sformatf("model: group %0d starts hub BF %0d without its record", group, number));
+      return;
+    end
     // The reader takes delay and enable as they were two edges back, so a write that was
     // acknowledged a moment ago may still be unseen.
-    for (int l = 0; l < LINKS; l++) begin
+    for (int l = group * GROUP_LINKS; l < (group + 1) * GROUP_LINKS; l++) begin
       setting[0] = link_config[l];
       setting[1] = link_config[l];
       two = 0;
@@ -797,12 +812,12 @@ module iq_crosspoint_model (
     end
   endfunction
 
-  function automatic void read_slot(input longint number, input int slot);
+  function automatic void read_slot(input longint number, input int slot, input int group);
     int ring;
     int address;
     ring = number % 4;
     for (int p = 0; p < 2; p++)
-      for (int l = 0; l < LINKS; l++) begin
+      for (int l = group * GROUP_LINKS; l < (group + 1) * GROUP_LINKS; l++) begin
         if (!read_ok[p][l]) begin
           record_kind[ring][p][l][slot] = EMPTY;
           record_data[ring][p][l][slot] = '0;
@@ -814,19 +829,27 @@ module iq_crosspoint_model (
       end
   endfunction
 
+  // Slot s of group g is latched at T + 3 + 21k + 2s + g.
   function automatic void reader();
     longint offset;
     longint number;
-    int slot;
-    if (!locked || edge_count < lock_edge + READ_DELAY)
+    int phase;
+    if (!locked)
       return;
-    offset = edge_count - lock_edge - READ_DELAY;
-    number = offset / BF_CYCLES;
-    slot = offset % BF_CYCLES;
-    if (slot == 0)
-      start_bf(number);
-    if (slot < SLOTS)
-      read_slot(number, slot);
+    for (int g = 0; g < GROUPS; g++) begin
+      offset = edge_count - lock_edge - READ_DELAY - g;
+      if (offset < 0)
+        continue;
+      number = offset / BF_CYCLES;
+      phase = offset % BF_CYCLES;
+      if (phase == 0) begin
+        if (g == 0)
+          start_bf(number);
+        start_links(number, g);
+      end
+      if (phase % GROUPS == 0 && phase / GROUPS < SLOTS)
+        read_slot(number, phase / GROUPS, g);
+    end
   endfunction
 
   // TIMER
@@ -863,17 +886,20 @@ module iq_crosspoint_model (
       flag_event(FLAG_RELOCK, 1);
       first_lock = 0;
 
-      // A read of the old schedule in the next two edges may or may not be issued.
-      offset = edge_count - lock_edge - READ_DELAY;
-      for (int step = 1; step < READ_DELAY; step++)
-        if (offset + step >= 0 && (offset + step) % BF_CYCLES == 0) begin
-          if (((offset + step) / BF_CYCLES) % HF_BFS == 0 && (swap_pending || bank_write_matters()))
-            fail("bench: relock next to an h=0 read with a swap pending");
-          for (int l = 0; l < LINKS; l++) begin
-            count_event(4 * l + HAZARD, 0);
-            flag_event(FLAG_HAZARD, 0);
+      // A slot-0 read of the old schedule in the next two edges may or may not be issued,
+      // and the group 1 read that trails it by one edge with it.
+      for (int g = 0; g < GROUPS; g++) begin
+        offset = edge_count - lock_edge - READ_DELAY - g;
+        for (int step = 1; step < READ_DELAY + g; step++)
+          if (offset + step >= 0 && (offset + step) % BF_CYCLES == 0) begin
+            if (g == 0 && ((offset + step) / BF_CYCLES) % HF_BFS == 0 && (swap_pending || bank_write_matters()))
+              fail("bench: relock next to an h=0 read with a swap pending");
+            for (int l = g * GROUP_LINKS; l < (g + 1) * GROUP_LINKS; l++) begin
+              count_event(4 * l + HAZARD, 0);
+              flag_event(FLAG_HAZARD, 0);
+            end
           end
-        end
+      end
     end
     lock_edge = edge_count;
     frame = tim_frame;

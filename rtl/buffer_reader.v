@@ -1,11 +1,14 @@
 // Read side of one alignment buffer, producing the link's aligned stream.
-module buffer_reader (
+module buffer_reader #(
+    parameter GROUP = 0
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        read_run,
     input  wire        read_first,
     input  wire [2:0]  read_slot,
+    input  wire        read_group,
     input  wire [5:0]  read_bf,
     input  wire [5:0]  link_delay,
     input  wire        link_enable,
@@ -22,6 +25,11 @@ module buffer_reader (
 
     // READ ADDRESS
 
+    localparam [0:0] GROUP_INDEX = GROUP[0:0];
+
+    wire own_run = read_run & (read_group == GROUP_INDEX);
+    wire own_first = read_first & (read_group == GROUP_INDEX);
+
     reg address_first;
     reg frame_enable;
 
@@ -31,17 +39,17 @@ module buffer_reader (
             address_first <= 1'b0;
             frame_enable <= 1'b0;
         end else begin
-            read_enable <= read_run;
-            address_first <= read_first;
-            if (read_first)
+            read_enable <= own_run;
+            address_first <= own_first;
+            if (own_first)
                 frame_enable <= link_enable;
         end
     end
 
     always @(posedge clk) begin
-        if (read_run)
+        if (own_run)
             read_address[2:0] <= read_slot;
-        if (read_first)
+        if (own_first)
             read_address[8:3] <= read_bf - link_delay;
     end
 

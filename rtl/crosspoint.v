@@ -8,6 +8,7 @@ module crosspoint #(
     input  wire                    read_run,
     input  wire                    read_first,
     input  wire [2:0]              read_slot,
+    input  wire                    read_group,
     input  wire                    read_hf,
     input  wire                    active_bank,
     input  wire [239:0]            stream_data,
@@ -29,25 +30,30 @@ module crosspoint #(
 
     // SCHEDULE PIPELINE
 
-    // Stage names follow the read of slot s: address at s - 1, SRAM at s, capture at s + 1
-    // and aligned stream at s + 2.
+    // Stage names follow the read of slot s of group g at cycle 2s + g: address one cycle
+    // before, SRAM at the cycle, capture one after and aligned stream two after. The first
+    // flag marks group 0's slot-0 read, which starts a BF.
     reg       address_run;
     reg       address_first;
     reg [2:0] address_slot;
+    reg       address_group;
     reg       address_hf;
     reg       sram_run;
     reg       sram_first;
     reg [2:0] sram_slot;
+    reg       sram_group;
     reg       sram_hf;
     reg       capture_run;
     reg       capture_first;
     reg [2:0] capture_slot;
+    reg       capture_group;
     reg       capture_hf;
     reg       capture_fill;
     reg       capture_map;
     reg       stream_run;
     reg       stream_first;
     reg [2:0] stream_slot;
+    reg       stream_group;
     reg       stream_hf;
     reg       stream_fill;
     reg       stream_map;
@@ -57,35 +63,42 @@ module crosspoint #(
             address_run <= 1'b0;
             address_first <= 1'b0;
             address_slot <= 3'd0;
+            address_group <= 1'b0;
             address_hf <= 1'b0;
             sram_run <= 1'b0;
             sram_first <= 1'b0;
             sram_slot <= 3'd0;
+            sram_group <= 1'b0;
             sram_hf <= 1'b0;
             capture_run <= 1'b0;
             capture_first <= 1'b0;
             capture_slot <= 3'd0;
+            capture_group <= 1'b0;
             capture_hf <= 1'b0;
             capture_fill <= 1'b0;
             capture_map <= 1'b0;
             stream_run <= 1'b0;
             stream_first <= 1'b0;
             stream_slot <= 3'd0;
+            stream_group <= 1'b0;
             stream_hf <= 1'b0;
             stream_fill <= 1'b0;
             stream_map <= 1'b0;
         end else begin
             address_run <= read_run;
-            address_first <= read_first;
+            address_first <= read_first & ~read_group;
             address_slot <= read_slot;
+            address_group <= read_group;
             address_hf <= read_hf;
             sram_run <= address_run;
             sram_first <= address_first;
             sram_slot <= address_slot;
+            sram_group <= address_group;
             sram_hf <= address_hf;
             capture_run <= sram_run;
             capture_first <= sram_first;
             capture_slot <= sram_slot;
+            capture_group <= sram_group;
             capture_hf <= sram_hf;
             // Each BF fills the other slot bank and keeps the mapping bank that is
             // active just after its slot-0 read, when a swap has already taken place.
@@ -96,6 +109,7 @@ module crosspoint #(
             stream_run <= capture_run;
             stream_first <= capture_first;
             stream_slot <= capture_slot;
+            stream_group <= capture_group;
             stream_hf <= capture_hf;
             stream_fill <= capture_fill;
             stream_map <= capture_map;
@@ -113,6 +127,7 @@ module crosspoint #(
         for (channel = 0; channel < 2; channel = channel + 1) begin : gen_channel
             localparam LOCAL = 4 * channel;
             localparam REMOTE = 4 - 4 * channel;
+            localparam [0:0] LOCAL_GROUP = channel;
 
             // CROSSING AND LOCAL DELAY
 
@@ -125,6 +140,7 @@ module crosspoint #(
             reg         crossing_run;
             reg         crossing_first;
             reg [2:0]   crossing_slot;
+            reg         crossing_group;
             reg         crossing_hf;
             reg         crossing_fill;
             reg         crossing_map;
@@ -143,6 +159,7 @@ module crosspoint #(
                     crossing_run <= 1'b0;
                     crossing_first <= 1'b0;
                     crossing_slot <= 3'd0;
+                    crossing_group <= 1'b0;
                     crossing_hf <= 1'b0;
                     crossing_fill <= 1'b0;
                     crossing_map <= 1'b0;
@@ -152,6 +169,7 @@ module crosspoint #(
                     crossing_run <= stream_run;
                     crossing_first <= stream_first;
                     crossing_slot <= stream_slot;
+                    crossing_group <= stream_group;
                     crossing_hf <= stream_hf;
                     crossing_fill <= stream_fill;
                     crossing_map <= stream_map;
@@ -160,37 +178,42 @@ module crosspoint #(
 
             // BROADCAST
 
-            reg [239:0] broadcast_data;
-            reg [7:0]   broadcast_valid;
+            // The broadcast carries the four streams of one group per cycle, taken from
+            // the local copy when the read belongs to this channel's own links.
+            wire local_turn = (crossing_group == LOCAL_GROUP);
+
+            reg [119:0] broadcast_data;
+            reg [3:0]   broadcast_valid;
             reg         broadcast_run;
             reg         broadcast_first;
             reg [2:0]   broadcast_slot;
+            reg         broadcast_group;
             reg         broadcast_hf;
             reg         broadcast_fill;
             reg         broadcast_map;
 
             (* keep *)
             always @(posedge clk) begin
-                broadcast_data[30 * LOCAL +: 120] <= local_data;
-                broadcast_data[30 * REMOTE +: 120] <= crossing_data;
+                broadcast_data <= local_turn ? local_data : crossing_data;
             end
 
             (* keep *)
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    broadcast_valid <= 8'd0;
+                    broadcast_valid <= 4'd0;
                     broadcast_run <= 1'b0;
                     broadcast_first <= 1'b0;
                     broadcast_slot <= 3'd0;
+                    broadcast_group <= 1'b0;
                     broadcast_hf <= 1'b0;
                     broadcast_fill <= 1'b0;
                     broadcast_map <= 1'b0;
                 end else begin
-                    broadcast_valid[LOCAL +: 4] <= local_valid;
-                    broadcast_valid[REMOTE +: 4] <= crossing_valid;
+                    broadcast_valid <= local_turn ? local_valid : crossing_valid;
                     broadcast_run <= crossing_run;
                     broadcast_first <= crossing_first;
                     broadcast_slot <= crossing_slot;
+                    broadcast_group <= crossing_group;
                     broadcast_hf <= crossing_hf;
                     broadcast_fill <= crossing_fill;
                     broadcast_map <= crossing_map;
@@ -199,21 +222,21 @@ module crosspoint #(
 
             // FRAME START
 
-            // The last slot of a BF is in its slot register SLOTS cycles after slot 0
-            // leaves the broadcast, and the TX BF starts from there.
-            reg [SLOTS-1:0] start_delay;
-            reg [SLOTS-1:0] bank_delay;
-            reg [SLOTS-1:0] hf_delay;
+            // The last slot of a BF is in its slot register 2 * SLOTS cycles after slot 0
+            // of group 0 leaves the broadcast, and the TX BF starts from there.
+            reg [2*SLOTS-1:0] start_delay;
+            reg [2*SLOTS-1:0] bank_delay;
+            reg [2*SLOTS-1:0] hf_delay;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    start_delay <= {SLOTS{1'b0}};
-                    bank_delay <= {SLOTS{1'b0}};
-                    hf_delay <= {SLOTS{1'b0}};
+                    start_delay <= {2*SLOTS{1'b0}};
+                    bank_delay <= {2*SLOTS{1'b0}};
+                    hf_delay <= {2*SLOTS{1'b0}};
                 end else begin
-                    start_delay <= {start_delay[SLOTS-2:0], broadcast_run & broadcast_first};
-                    bank_delay <= {bank_delay[SLOTS-2:0], broadcast_fill};
-                    hf_delay <= {hf_delay[SLOTS-2:0], broadcast_hf};
+                    start_delay <= {start_delay[2*SLOTS-2:0], broadcast_run & broadcast_first};
+                    bank_delay <= {bank_delay[2*SLOTS-2:0], broadcast_fill};
+                    hf_delay <= {hf_delay[2*SLOTS-2:0], broadcast_hf};
                 end
             end
 
@@ -230,6 +253,7 @@ module crosspoint #(
                     .capture_run   (broadcast_run),
                     .capture_first (broadcast_first),
                     .capture_slot  (broadcast_slot),
+                    .capture_group (broadcast_group),
                     .fill_bank     (broadcast_fill),
                     .map_bank      (broadcast_map),
                     .link_data     (broadcast_data),
@@ -246,9 +270,9 @@ module crosspoint #(
                     .slot_valid    (slot_valid[output_link * 2 * SLOTS +: 2 * SLOTS])
                 );
 
-                assign frame_start[output_link] = start_delay[SLOTS-1];
-                assign frame_bank[output_link] = bank_delay[SLOTS-1];
-                assign frame_hf[output_link] = hf_delay[SLOTS-1];
+                assign frame_start[output_link] = start_delay[2*SLOTS-1];
+                assign frame_bank[output_link] = bank_delay[2*SLOTS-1];
+                assign frame_hf[output_link] = hf_delay[2*SLOTS-1];
             end
         end
     endgenerate

@@ -12,6 +12,7 @@ module frame_timer #(
     output reg         read_run,
     output reg         read_first,
     output reg  [2:0]  read_slot,
+    output reg         read_group,       // links 4 to 7 read in this cycle
     output reg  [5:0]  read_bf,
     output reg         read_hf,
     output reg         swap_point,
@@ -87,21 +88,27 @@ module frame_timer #(
 
     // READ SCHEDULE
 
+    // The two link groups take alternate cycles, group 0 on even ones, so read_first is
+    // high for the slot-0 read of each group. Only group 0's slot-0 read is a swap point.
+    localparam integer READ_CYCLES = 2 * SLOTS;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_run <= 1'b0;
             read_first <= 1'b0;
             read_slot <= 3'd0;
+            read_group <= 1'b0;
             read_bf <= 6'd0;
             read_hf <= 1'b0;
             swap_point <= 1'b0;
         end else begin
-            read_run <= locked_now & (cycle_now < SLOTS[4:0]);
-            read_first <= locked_now & (cycle_now == 5'd0);
-            read_slot <= cycle_now[2:0];
+            read_run <= locked_now & (cycle_now < READ_CYCLES[4:0]);
+            read_first <= locked_now & (cycle_now[4:1] == 4'd0);
+            read_slot <= cycle_now[3:1];
+            read_group <= cycle_now[0];
             read_bf <= hub_bf_now[5:0];
             read_hf <= (hub_bf_now == 8'd0);
-            swap_point <= read_first & read_hf;
+            swap_point <= read_first & ~read_group & read_hf;
         end
     end
 

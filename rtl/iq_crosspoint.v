@@ -106,6 +106,7 @@ module iq_crosspoint #(
     wire         read_run;
     wire         read_first;
     wire [2:0]   read_slot;
+    wire         read_group;
     wire [5:0]   read_bf;
     wire         read_hf;
     wire         swap_point;
@@ -227,13 +228,16 @@ module iq_crosspoint #(
                 .read_data     (buffer_data)
             );
 
-            buffer_reader u_reader (
+            buffer_reader #(
+                .GROUP (link / 4)
+            ) u_reader (
                 .clk                 (clk),
                 .rst_n               (reader_rst_n),
                 .scan_en             (scan_en),
                 .read_run            (read_run),
                 .read_first          (read_first),
                 .read_slot           (read_slot),
+                .read_group          (read_group),
                 .read_bf             (read_bf),
                 .link_delay          (link_delay[6 * link +: 6]),
                 .link_enable         (link_enable[link]),
@@ -282,6 +286,7 @@ module iq_crosspoint #(
         .read_run       (read_run),
         .read_first     (read_first),
         .read_slot      (read_slot),
+        .read_group     (read_group),
         .read_bf        (read_bf),
         .read_hf        (read_hf),
         .swap_point     (swap_point),
@@ -300,6 +305,7 @@ module iq_crosspoint #(
         .read_run       (read_run),
         .read_first     (read_first),
         .read_slot      (read_slot),
+        .read_group     (read_group),
         .read_hf        (read_hf),
         .active_bank    (active_bank),
         .stream_data    (stream_data),

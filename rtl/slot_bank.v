@@ -9,10 +9,11 @@ module slot_bank #(
     input  wire                   capture_run,
     input  wire                   capture_first,
     input  wire [2:0]             capture_slot,
+    input  wire                   capture_group,
     input  wire                   fill_bank,
     input  wire                   map_bank,
-    input  wire [239:0]           link_data,
-    input  wire [7:0]             link_valid,
+    input  wire [119:0]           link_data,        // four links of capture_group
+    input  wire [3:0]             link_valid,
     input  wire                   map_write,
     input  wire                   map_copy,
     input  wire [5:0]             map_index,
@@ -75,34 +76,31 @@ module slot_bank #(
             wire       entry_enable = active_entry[6];
             wire [2:0] source_link = active_entry[5:3];
             wire [2:0] source_slot = active_entry[2:0];
-            wire       slot_match = (capture_slot == source_slot);
+            wire       source_match = (capture_group == source_link[2]) & (capture_slot == source_slot);
 
             reg [29:0] chosen_data;
             reg        chosen_valid;
 
             always @(*) begin
-                case (source_link)
-                    3'd0: chosen_data = link_data[29:0];
-                    3'd1: chosen_data = link_data[59:30];
-                    3'd2: chosen_data = link_data[89:60];
-                    3'd3: chosen_data = link_data[119:90];
-                    3'd4: chosen_data = link_data[149:120];
-                    3'd5: chosen_data = link_data[179:150];
-                    3'd6: chosen_data = link_data[209:180];
-                    default: chosen_data = link_data[239:210];
+                case (source_link[1:0])
+                    2'd0: chosen_data = link_data[29:0];
+                    2'd1: chosen_data = link_data[59:30];
+                    2'd2: chosen_data = link_data[89:60];
+                    default: chosen_data = link_data[119:90];
                 endcase
-                chosen_valid = link_valid[source_link];
+                chosen_valid = link_valid[source_link[1:0]];
             end
 
             // SLOT REGISTERS
 
-            // Every slot register of the filling bank loads at slot 0, so an entry whose
-            // source slot never arrives (a BF cut short by a relock) reads invalid.
+            // Every slot register of the filling bank loads at the BF's first capture (group 0,
+            // slot 0), so an entry whose source never arrives (a BF cut short by a relock)
+            // reads invalid.
             for (bank = 0; bank < 2; bank = bank + 1) begin : gen_register
                 localparam [0:0] BANK_INDEX = bank;
 
                 wire       register_clk;
-                wire       capture = capture_run & (fill_bank == BANK_INDEX) & (capture_first | slot_match);
+                wire       capture = capture_run & (fill_bank == BANK_INDEX) & (capture_first | source_match);
                 reg [29:0] data;
                 reg        valid;
 
@@ -115,7 +113,7 @@ module slot_bank #(
 
                 always @(posedge register_clk) begin
                     data <= chosen_data;
-                    valid <= slot_match & entry_enable & chosen_valid;
+                    valid <= source_match & entry_enable & chosen_valid;
                 end
 
                 assign slot_data[(bank * SLOTS + slot) * 30 +: 30] = data;

@@ -9,6 +9,7 @@ module iq_crosspoint_tb;
   localparam real REG_PERIOD = 40.0;
   localparam int ACK_CYCLES = 12;
   localparam int START = 600;            // first stimulus after a release, in edges
+  localparam int TX_LATENCY = 2 * SLOTS + 10; // lock edge to the first TX BF
 
   // CLOCKS
   real  clk_period = 12.4;
@@ -532,10 +533,13 @@ module iq_crosspoint_tb;
     return 12'h600 + 8 * output_link + slot;
   endfunction
 
-  // Delay that puts the read of link l at the given distance behind its latest write.
+  // Delay that puts the read of link l at the given distance behind its latest write. The
+  // links of group 1 take w one edge after those of group 0.
   function automatic int delay_for(input int link, input longint lock, input int distance);
+    longint lead;
     longint written;
-    written = (lock - link_start[link]) / BF_CYCLES;
+    lead = lock + link / 4 - link_start[link];
+    written = lead >= 0 ? lead / BF_CYCLES : -((BF_CYCLES - 1 - lead) / BF_CYCLES);
     return (distance - written) & 63;
   endfunction
 

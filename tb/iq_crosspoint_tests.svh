@@ -159,8 +159,9 @@
   endtask
 
   // DELAYS AND DISTANCES
-  // Link l is written "ahead" BFs and "phase" cycles before the lock. Links 4 and 5 sit at
-  // distances 0 and 63 and read empty, the others at 1 and 62 and pass.
+  // Link l starts "ahead" BFs and "phase" cycles before the t0 of its group, so links 0 and 4
+  // write slot 0 exactly at their own t0 and links 1 and 6 one edge after it. Links 4 and 5 sit
+  // at distances 0 and 63 and read empty, the others at 1 and 62 and pass.
   task automatic test_delays();
     longint released;
     longint relock;
@@ -172,7 +173,7 @@
     released = model.release_edge;
     lock_edge = released + 2600;
     for (int l = 0; l < LINKS; l++) begin
-      link_start[l] = lock_edge - BF_CYCLES * ahead[l] - phase[l];
+      link_start[l] = lock_edge + l / 4 - BF_CYCLES * ahead[l] - phase[l];
       link_start_hf[l] = 1;
       link_fill[l] = 100;
     end
@@ -233,13 +234,26 @@
     reg_write_word(12'h00c, 32'h100);
     reg_write_word(12'h00d, 32'h13f);
 
-    // Early strobe: the timer relocks and the TX BFs follow it
+    // Early strobe: the timer relocks and the TX BFs follow it. The new T is one edge later in
+    // the BF, so links 1 and 6 then write slot 0 exactly at their own t0, and both are set to
+    // distance 1, which must pass.
     relock = now() + 300;
+    relock += ((lock_edge + 1 - relock) % BF_CYCLES + BF_CYCLES) % BF_CYCLES;
+    if ((relock - lock_edge) % BF_CYCLES != 1)
+      bench_fail("relock edge not one past the BF phase of the lock");
+    reg_write_word(12'h009, 32'h100 | delay_for(1, relock, 1));
+    reg_write_word(12'h00e, 32'h100 | delay_for(6, relock, 1));
+    if (now() > relock - 40)
+      bench_fail("delay writes ran past the relock");
     hub_lock(relock, {12'd77, 8'd100});
     wait_edge(relock + 40);
     reg_expect(12'h002, {1'b1, 11'd0, 12'd77, 8'd100});
     reg_expect(12'h003, 32'h0000_0001);
+    reg_write_word(12'h027, 0);
+    reg_write_word(12'h03b, 0);
     wait_edges(8 * BF_CYCLES);
+    reg_expect(12'h027, 0);
+    reg_expect(12'h03b, 0);
     for (int l = 0; l < LINKS; l++)
       reg_read_word(12'h023 + 4 * l, value);
     reg_read_word(12'h004, value);
@@ -720,7 +734,7 @@
       reg_write_word(12'h001, (round + 1) % 2);
       relock = now() + 40;
       hub_lock(relock, {12'd50, 8'd50});
-      wait_edge(relock + 18 + 3 * BF_CYCLES);
+      wait_edge(relock + TX_LATENCY + 3 * BF_CYCLES);
       reg_expect(12'h001, (round + 1) % 2, 32'h31);
     end
     reg_expect(12'h003, 11);
