@@ -82,26 +82,39 @@ west strip follows at ``e1``, the transport stage beside the SRAM's port-0 pins 
 SRAM latches the write at ``e3``. All eight links have the same three stages.
 
 On the read side, ``t = 0`` is the edge at which the timer starts the read of slot 0 of a BF (the
-first aligned read). Slot ``s`` moves through the stages below.
+first aligned read). The links are read in two groups in alternate cycles: links 0 to 3 (group 0,
+local to the north read channel) and links 4 to 7 (group 1, local to the south one). Slot ``s`` of
+group ``g`` moves through the stages below, with ``u = 2s + g``.
 
 =========  ============================================================================
 Edge       Stage
 =========  ============================================================================
-``s``      SRAM latches the port-1 read address of slot ``s``
-``s + 1``  Capture register beside the SRAM (read data comes after the falling edge)
-``s + 2``  Aligned stream register (parity, empty flag, alignment and distance check)
-``s + 3``  Crossing register for the other read channel (local streams delayed to match)
-``s + 4``  Broadcast register in each read channel
-``s + 5``  Slot register ``(o, j, bank)`` of each output slot mapped to this input slot
+``u``      SRAM latches the port-1 read address of slot ``s``
+``u + 1``  Capture register beside the SRAM (read data comes after the falling edge)
+``u + 2``  Aligned stream register (parity, empty flag, alignment and distance check)
+``u + 3``  Crossing register to the other read channel, or the local delay register
+``u + 4``  Broadcast register of each read channel, 124 bits, one group at a time
+``u + 5``  Slot register ``(o, j, bank)`` of each output slot mapped to this input slot
 =========  ============================================================================
 
-The last slot is in its slot register at ``SLOTS + 4``. The two slot-register banks swap at
-``SLOTS + 5``, the egress select register is loaded at ``SLOTS + 6``, and slot 0 leaves the TX
-port register at ``SLOTS + 7``. Slot ``j`` follows ``j`` cycles later. While one slot-register
-bank is sent (edges 15 to 35 for ``SLOTS = 8``), the next BF fills the other (edges 26 to 33).
+The last slot is in its slot register at ``2 SLOTS + 4``. The two slot-register banks swap at
+``2 SLOTS + 5``, the egress select register is loaded at ``2 SLOTS + 6``, and slot 0 leaves the TX
+port register at ``2 SLOTS + 7``. Slot ``j`` follows ``j`` cycles later. While one slot-register
+bank is sent (edges 23 to 43 for ``SLOTS = 8``), the next BF fills the other (edges 26 to 41).
+Slots 0 to 7 of the outgoing bank have left by edge 30, and the incoming BF writes only the other
+bank, so the two never meet in ordinary operation.
 
-The broadcast carries each link's 30-bit container and a valid bit (248 bits). The slot index and
-the mapping-bank select travel beside it, so all captures of one BF use the same mapping bank.
+The broadcast carries four links' 30-bit containers and valid bits (124 bits) in each cycle. Each
+slot register selects 4:1 by the source link's low bits and captures when the broadcast's group
+equals the source link's high bit and its slot equals the source slot. The slot index, the group
+and the mapping-bank select travel beside the data, so all captures of one BF use the same mapping
+bank.
+
+We first built the broadcast as all eight streams at once (248 bits, 8:1 selects), with the TX
+frame out at ``SLOTS + 7``. Global routing of that design overflowed wherever the crosspoint sat,
+and nets driven from the slot banks, the crosspoint and the egress were 71% of the wire length. A
+basic frame has 21 cycles and only eight carried reads, so spreading the reads over 16 cycles
+halves the bus and the selects for eight more cycles of latency, well inside the limit of 27.
 
 .. list-table::
    :header-rows: 1
@@ -114,11 +127,11 @@ the mapping-bank select travel beside it, so all captures of one BF use the same
      - 3 cycles (``e0`` to ``e3``)
      - 3 cycles
    * - First aligned read of a BF to its start at the TX port
-     - ``SLOTS + 7``, 15 cycles
+     - ``2 SLOTS + 7``, 23 cycles
      - 27 cycles
 
 No stage can be added on the ingress side, because its latency sits at the limit. A timing fix on
-that side has to be made within the three stages. The read side has 12 cycles in hand.
+that side has to be made within the three stages. The read side has 4 cycles in hand.
 
 Mapping banks and remap
 -----------------------
@@ -395,7 +408,7 @@ Item                       Plan             Limit            Basis
 Utilization, base          42.0%            42%              by construction
 Utilization, Revision B    47.7%            48%              by construction
 RX port to SRAM write      3 cycles         3 cycles         pipeline
-First aligned read to TX   15 cycles        27 cycles        pipeline
+First aligned read to TX   23 cycles        27 cycles        pipeline
 TX insertion delay, ss     at most 2.4 ns   2.7 to 2.9 ns    Liberty, unplaced
 RX margin, early register  about 2.6 ns     above 0          Liberty, unplaced
 SRAM read, wire and skew   about 4.8 ns     above 0          estimate (typical SRAM)

@@ -149,7 +149,16 @@ module iq_crosspoint #(
     wire         access_done;
     wire [31:0]  read_data;
 
-    wire         core_ready = &ingress_ready;
+    reg          core_ready;
+
+    // The eight ready flags come from the ingress units across the die, so their
+    // combination is registered before it gates the timer and the register port.
+    always @(posedge clk or negedge control_rst_n) begin
+        if (!control_rst_n)
+            core_ready <= 1'b0;
+        else
+            core_ready <= &ingress_ready;
+    end
 
     // LINKS
 
