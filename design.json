@@ -36,7 +36,9 @@
       "+test=resets",
       "+test=errors",
       "+test=saturate",
-      "+test=mappings"
+      "+test=mappings",
+      "+test=rephase",
+      "+test=relocks"
     ]
   },
   "spec": "doc/interface.rst",

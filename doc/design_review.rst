@@ -130,7 +130,8 @@ result.
      - One slot-register bank would serve with the frame out at 15 cycles.
      - Not changed
      - The requirements ask for double buffering, and the second bank lets the TX frame start
-       move up to the 27-cycle limit.
+       move up to the 27-cycle limit. With the two-phase broadcast (R14) the frame leaves at 23
+       cycles while the next BF is captured, so both banks are now needed.
      - Testbench: sustained workload with every link full and every output slot mapped, checking
        the TX frame position.
    * - N2
@@ -140,3 +141,59 @@ result.
      - The plan keeps 2.4 ns as its target for margin.
      - Clock tree synthesis report of the TX port registers' insertion at ss. Sign-off setup of
        the TX ports at ss.
+   * - N3
+     - Buffer depth. Reads are allowed 1 to 62 BFs behind the write, so two links' fiber delays
+       can differ by 61 BFs (15.9 us) at any phase of the hub timing, and by a full 16 us only at
+       some phases.
+     - Not changed
+     - The requirements ask for about 16 us. The plan states both figures.
+     - Testbench: programmed delays 0, 1, 62 and 63 at distances on both sides of the limits.
+
+Review of the two-phase broadcast
+---------------------------------
+
+Global routing of the first full design overflowed, and we changed the crosspoint to carry its
+broadcast in two phases. The change was reviewed in the same way by an engineer with no part in
+it, who was given the requirements, the plan and the interface note with their changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R14
+     - Global route of both outlines overflowed (158,806 in the base, demand 100% of met1 to met4).
+       Nets driven from the slot banks, the crosspoint and the egress were 71% of the placement's
+       wire length, and each of the 64 slot multiplexers took all 240 broadcast data bits.
+     - Serious
+     - The two link groups are read in turn over 16 cycles, each read channel's broadcast carries
+       124 bits, and each slot register selects 4:1. The TX frame leaves 23 cycles after the first
+       aligned read (limit 27).
+     - Global route of both outlines (IQ crosspoint runs, runs 7 and 8).
+   * - R15
+     - With the groups read in alternate cycles, an off-point HF strobe sampled one edge after a
+       link's slot-0 read re-phased it to the BF being read. Word ``{0, s}`` was written at
+       ``t0 + 4 + s`` and read at ``t0 + 2s``, so slot 4 was read and written at the same edge and
+       slots 5 to 7 carried the new run, all as valid.
+     - Serious
+     - The groups are read one after the other, each link's slots in consecutive cycles from its
+       own slot-0 read, so a re-phase after that read writes every word after it has been read.
+     - Testbench: an HF re-phase one edge after the slot-0 read on a link of each group.
+   * - R16
+     - A relock in mid-BF left the old schedule's reads of the other group running into the new
+       one's broadcast, and the TX content of a cut BF was not specified.
+     - Minor
+     - Every read of the old timing after the relock's third edge is dropped. A cut TX BF carries
+       in each slot its own container, if it was read in time, or nothing.
+     - Testbench: relocks at an even and an odd offset from a slot-0 read.
+   * - N4
+     - The mapping swap now has one cycle between the last capture of a BF and the first of the
+       next, against eight before, and only up to ``SLOTS = 8``.
+     - Not changed
+     - ``SLOTS`` is held to 6 to 8 by the buffer depth already.
+     - Testbench: remap at the HF boundary with every slot mapped.
+

@@ -208,15 +208,17 @@ wraps from 4095 to 0.
 Let edge ``T`` sample the ``tim_strobe`` that locks or relocks the timer, and count hub BFs
 ``k = 0, 1, 2, ...`` from it. The hub BF number within the hyperframe is ``h = k mod 256``.
 
-- The links are read in two groups, links 0 to 3 (group 0) and links 4 to 7 (group 1), in
-  alternate cycles. The read of slot ``s`` of hub BF ``k`` on a link of group ``g = l div 4`` is
-  latched by its buffer at edge ``T + 3 + 21k + 2s + g``, for ``s`` from 0 to ``SLOTS - 1``.
+- The links are read in two groups, links 0 to 3 (group 0) and links 4 to 7 (group 1), one
+  group after the other. The read of slot ``s`` of hub BF ``k`` on a link of group
+  ``g = l div 4`` is latched by its buffer at edge ``T + 3 + 21k + g SLOTS + s``, for ``s`` from
+  0 to ``SLOTS - 1``. Each link's slots are therefore read in consecutive cycles, so a re-phase
+  after its slot-0 read can never overwrite a word of that BF before it is read.
 - Link ``l`` is read at BF index ``r = (h - delay[l]) mod 64``, where ``delay[l]`` is
   ``LINK_CONFIG.delay``.
 - The delay and the enable of the link are sampled once per BF, when the slot-0 read is issued:
   the reader takes the values held in the cycle that ends with edge ``t0 - 1``, where
-  ``t0 = T + 3 + 21k + g`` is the edge that latches the link's slot-0 read. A TX BF never mixes
-  two delays.
+  ``t0 = T + 3 + 21k + g SLOTS`` is the edge that latches the link's slot-0 read. A TX BF never
+  mixes two delays.
 
 At ``t0`` the reader takes the link's alignment and compares ``r`` with ``w``, the BF index of the link's latest slot-0 write
 latched at or before ``t0``. Both the alignment and ``w`` are taken at that same point. When the
@@ -250,8 +252,11 @@ aligned read of a BF therefore reaches the TX port ``2 SLOTS + 7`` cycles later 
 - ``tx_data`` is zero when ``tx_valid`` is low, and ``tx_parity`` is the odd parity of
   ``tx_data``.
 - Until the timer has locked, every TX output is low, ``tx_parity`` included, and no frame goes
-  out. A relock can cut
-  the TX BF in progress short. The TX BFs then follow the new ``T``.
+  out. At a relock sampled at edge ``T'``, every read of the old timing after edge ``T' + 2``
+  is dropped. A TX BF built from a hub BF whose reads were cut is not sent: the TX outputs stay
+  low, ``tx_bf`` included, from the end of the last complete TX BF of the old timing until the
+  first TX BF of the new one, which can cut a TX BF still in progress short. The TX BFs then
+  follow the new ``T``.
 
 Register port
 -------------

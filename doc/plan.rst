@@ -82,9 +82,12 @@ west strip follows at ``e1``, the transport stage beside the SRAM's port-0 pins 
 SRAM latches the write at ``e3``. All eight links have the same three stages.
 
 On the read side, ``t = 0`` is the edge at which the timer starts the read of slot 0 of a BF (the
-first aligned read). The links are read in two groups in alternate cycles: links 0 to 3 (group 0,
-local to the north read channel) and links 4 to 7 (group 1, local to the south one). Slot ``s`` of
-group ``g`` moves through the stages below, with ``u = 2s + g``.
+first aligned read). The links are read in two groups, one after the other: links 0 to 3 (group
+0, local to the north read channel) at ``t = 0`` to ``SLOTS - 1``, then links 4 to 7 (group 1,
+local to the south one) at ``t = SLOTS`` to ``2 SLOTS - 1``. Slot ``s`` of group ``g`` moves
+through the stages below, with ``u = g SLOTS + s``. Each link's slots are read in consecutive
+cycles from its own slot-0 read, as in a single group, so a link that re-phases after that read
+writes every word of the BF after it has been read.
 
 =========  ============================================================================
 Edge       Stage
@@ -114,7 +117,10 @@ We first built the broadcast as all eight streams at once (248 bits, 8:1 selects
 frame out at ``SLOTS + 7``. Global routing of that design overflowed wherever the crosspoint sat,
 and nets driven from the slot banks, the crosspoint and the egress were 71% of the wire length. A
 basic frame has 21 cycles and only eight carried reads, so spreading the reads over 16 cycles
-halves the bus and the selects for eight more cycles of latency, well inside the limit of 27.
+halves the bus and the selects for eight more cycles of latency, well inside the limit of 27. A
+first version read the two groups in alternate cycles, which let a link re-phase in the middle
+of its own reads and overwrite words before they were read. Reading the groups one after the
+other keeps the rule of the single group.
 
 .. list-table::
    :header-rows: 1

@@ -27,9 +27,10 @@ module iq_crosspoint_model (
   localparam int HF_CYCLES = BF_CYCLES * HF_BFS;
   localparam int WRITE_DELAY = 3;
   localparam int READ_DELAY = 3;
-  localparam int GROUPS = 2;              // links 0 to 3, then 4 to 7, read in alternate cycles
+  localparam int GROUPS = 2;              // links 0 to 3 read first, then 4 to 7
   localparam int GROUP_LINKS = LINKS / GROUPS;
   localparam int TX_DELAY = 2 * SLOTS + 10;
+  localparam int CUT_DELAY = 2;           // reads of the old timing up to T' + 2 still go ahead
   localparam int COPY_CYCLES = 64;
 
   // The clear ends about 515 edges after the release. The bench drives no strobe or valid
@@ -111,7 +112,6 @@ module iq_crosspoint_model (
   bit          swap_at_read;
 
   bit          locked;
-  bit          first_lock;
   longint      lock_edge;
   longint      next_start;
   logic [19:0] frame;
@@ -130,23 +130,37 @@ module iq_crosspoint_model (
   bit          flag_since [FLAGS];
   longint      flag_last [FLAGS];
 
+  // SCHEDULES
+  // Every lock or relock starts a schedule. Reads follow the newest schedule that is more than
+  // CUT_DELAY edges old, and TX BFs the newest one whose first TX BF is due, so an old schedule
+  // keeps its reads up to T' + 2 and its TX BF in progress up to T' + 25.
+  localparam int SCHEDULES = 32;
+  longint      schedule_lock [SCHEDULES];
+  longint      schedule_base [SCHEDULES];  // record serial of its hub BF 0
+  int          schedule_newest;
+  int          schedule_count;
+  longint      serial_next = 0;
+
   // READER AND TX RECORDS
-  longint      record_bf [4];
-  bit          record_hf [4];
-  bit          record_two [4];
-  int          record_access [4];
-  logic [8:0]  record_map [4][64];
-  logic [1:0]  record_kind [4][2][LINKS][SLOTS];
-  logic [29:0] record_data [4][2][LINKS][SLOTS];
+  // Records are kept by serial, so that hub BFs of an old and a new schedule never share one.
+  localparam int RING = 32;
+  longint      record_bf [RING];
+  int          record_h [RING];
+  bit          record_two [RING][LINKS];    // LINK_CONFIG changed around the link's t0
+  int          record_access [RING][LINKS];
+  logic [8:0]  record_map [RING][64];
+  logic [1:0]  record_kind [RING][2][LINKS][SLOTS];
+  logic [29:0] record_data [RING][2][LINKS][SLOTS];
   bit          read_ok [2][LINKS];
   int          read_index [2][LINKS];
 
   int          tx_mode;
+  longint      tx_serial;
   longint      tx_bf_number;
   int          tx_slot;
-  bit [1:0]    tx_choice;
-  int          choice_access = -1;
-  bit          choice_new_seen;
+  bit [1:0]    tx_choice [LINKS];
+  int          choice_access [LINKS];
+  bit          choice_new_seen [LINKS];
 
   bit          locked_history [STATUS_LAG + 1];
   bit          alarm_lo_history [STATUS_LAG + 1];
@@ -347,7 +361,8 @@ module iq_crosspoint_model (
     swap_earliest = -1000;
     swap_at_read = 0;
     locked = 0;
-    first_lock = 0;
+    schedule_count = 0;
+    schedule_newest = 0;
     for (int c = 0; c < COUNTERS; c++) begin
       count_lo[c] = 0;
       count_hi[c] = 0;
@@ -364,7 +379,7 @@ module iq_crosspoint_model (
       for (int i = 0; i < EVENT_LAG; i++)
         flag_lag[f][i] = 0;
     end
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < RING; i++)
       record_bf[i] = -1;
     in_reset = 1;
 
@@ -747,10 +762,10 @@ module iq_crosspoint_model (
 
   // READER
   // Group 0 opens the record of a hub BF, with the swap point and the bank for its TX BF.
-  function automatic void start_bf(input longint number);
+  function automatic void start_bf(input longint serial, input longint number);
     int ring;
     int h;
-    ring = number % 4;
+    ring = serial % RING;
     h = number % HF_BFS;
     if (h == 0 && swap_pending) begin
       if (access_open && access_write && access_address >= 12'h400 && access_address <= 12'h43f)
@@ -759,25 +774,35 @@ module iq_crosspoint_model (
     end
     if (h == 0 && bank_write_matters())
       fail("bench: BANK write open across an h=0 read");
-    record_bf[ring] = number;
-    record_hf[ring] = h == 0;
-    record_two[ring] = 0;
-    record_access[ring] = 0;
+    record_bf[ring] = serial;
+    record_h[ring] = h;
+    for (int l = 0; l < LINKS; l++) begin
+      record_two[ring][l] = 0;
+      record_access[ring][l] = 0;
+    end
     for (int i = 0; i < 64; i++)
       record_map[ring][i] = bank[active_bank][i];
+    for (int p = 0; p < 2; p++)
+      for (int l = 0; l < LINKS; l++)
+        for (int s = 0; s < SLOTS; s++) begin
+          record_kind[ring][p][l][s] = EMPTY;
+          record_data[ring][p][l][s] = '0;
+        end
+    if (serial >= serial_next)
+      serial_next = serial + 1;
   endfunction
 
   // Each group takes delay, enable, alignment and w at its own t0.
-  function automatic void start_links(input longint number, input int group);
+  function automatic void start_links(input longint serial, input longint number, input int group);
     int ring;
     int h;
     int distance;
     bit two;
     bit hazard [2];
     logic [31:0] setting [2];
-    ring = number % 4;
+    ring = serial % RING;
     h = number % HF_BFS;
-    if (record_bf[ring] != number) begin
+    if (record_bf[ring] != serial) begin
       fail($sformatf("model: group %0d starts hub BF %0d without its record", group, number));
       return;
     end
@@ -796,8 +821,8 @@ module iq_crosspoint_model (
         two = 1;
       end
       if (two) begin
-        record_two[ring] = 1;
-        record_access[ring] = config_access[l];
+        record_two[ring][l] = 1;
+        record_access[ring][l] = config_access[l];
       end
       for (int p = 0; p < 2; p++) begin
         read_index[p][l] = (h - setting[p][5:0]) & 63;
@@ -812,10 +837,10 @@ module iq_crosspoint_model (
     end
   endfunction
 
-  function automatic void read_slot(input longint number, input int slot, input int group);
+  function automatic void read_slot(input longint serial, input int slot, input int group);
     int ring;
     int address;
-    ring = number % 4;
+    ring = serial % RING;
     for (int p = 0; p < 2; p++)
       for (int l = group * GROUP_LINKS; l < (group + 1) * GROUP_LINKS; l++) begin
         if (!read_ok[p][l]) begin
@@ -829,30 +854,55 @@ module iq_crosspoint_model (
       end
   endfunction
 
-  // Slot s of group g is latched at T + 3 + 21k + 2s + g.
+  // Newest schedule that started at or before the given edge, or -1
+  function automatic int schedule_at(input longint last_edge);
+    int index;
+    for (int i = 0; i < schedule_count; i++) begin
+      index = (schedule_newest - i + SCHEDULES) % SCHEDULES;
+      if (schedule_lock[index] <= last_edge)
+        return index;
+    end
+    return -1;
+  endfunction
+
+  // Slot s of group g is latched at T + 3 + 21k + g SLOTS + s.
   function automatic void reader();
+    int index;
     longint offset;
     longint number;
+    longint serial;
     int phase;
     if (!locked)
       return;
+    index = schedule_at(edge_count - CUT_DELAY - 1);
+    if (index < 0)
+      return;
     for (int g = 0; g < GROUPS; g++) begin
-      offset = edge_count - lock_edge - READ_DELAY - g;
+      offset = edge_count - schedule_lock[index] - READ_DELAY - g * SLOTS;
       if (offset < 0)
         continue;
       number = offset / BF_CYCLES;
       phase = offset % BF_CYCLES;
+      serial = schedule_base[index] + number;
       if (phase == 0) begin
         if (g == 0)
-          start_bf(number);
-        start_links(number, g);
+          start_bf(serial, number);
+        start_links(serial, number, g);
       end
-      if (phase % GROUPS == 0 && phase / GROUPS < SLOTS)
-        read_slot(number, phase / GROUPS, g);
+      if (phase < SLOTS)
+        read_slot(serial, phase, g);
     end
   endfunction
 
   // TIMER
+  function automatic void schedule_start(input longint base);
+    schedule_newest = (schedule_newest + 1) % SCHEDULES;
+    if (schedule_count < SCHEDULES)
+      schedule_count++;
+    schedule_lock[schedule_newest] = edge_count;
+    schedule_base[schedule_newest] = base;
+  endfunction
+
   function automatic void timer();
     bit on_time;
     longint offset;
@@ -872,7 +922,7 @@ module iq_crosspoint_model (
       if (bank_write_matters())
         fail("bench: BANK write open across the lock");
       locked = 1;
-      first_lock = 1;
+      schedule_start(serial_next + RING);
     end
     else if (on_time) begin
       if (tim_frame != frame) begin
@@ -884,22 +934,13 @@ module iq_crosspoint_model (
     else begin
       count_event(RELOCKS, 1);
       flag_event(FLAG_RELOCK, 1);
-      first_lock = 0;
 
-      // A slot-0 read of the old schedule in the next two edges may or may not be issued,
-      // and the group 1 read that trails it by one edge with it.
-      for (int g = 0; g < GROUPS; g++) begin
-        offset = edge_count - lock_edge - READ_DELAY - g;
-        for (int step = 1; step < READ_DELAY + g; step++)
-          if (offset + step >= 0 && (offset + step) % BF_CYCLES == 0) begin
-            if (g == 0 && ((offset + step) / BF_CYCLES) % HF_BFS == 0 && (swap_pending || bank_write_matters()))
-              fail("bench: relock next to an h=0 read with a swap pending");
-            for (int l = g * GROUP_LINKS; l < (g + 1) * GROUP_LINKS; l++) begin
-              count_event(4 * l + HAZARD, 0);
-              flag_event(FLAG_HAZARD, 0);
-            end
-          end
-      end
+      // The old timing still issues its group 0 slot-0 read if that falls by T' + 2, and the
+      // bench does not aim a relock at an h=0 read with a swap to take.
+      offset = edge_count + CUT_DELAY - lock_edge - READ_DELAY;
+      if (offset % BF_CYCLES < CUT_DELAY && (offset / BF_CYCLES) % HF_BFS == 0 && (swap_pending || bank_write_matters()))
+        fail("bench: relock next to an h=0 read with a swap pending");
+      schedule_start(schedule_base[schedule_newest] + offset / BF_CYCLES + 1);
     end
     lock_edge = edge_count;
     frame = tim_frame;
@@ -908,18 +949,21 @@ module iq_crosspoint_model (
 
   // TX SCHEDULE, TAKEN BEFORE THE EDGE UPDATES THE TIMER
   function automatic void tx_schedule();
+    int index;
     longint offset;
     if (in_reset || !locked) begin
       tx_mode = TX_ZERO;
       return;
     end
-    if (edge_count < lock_edge + TX_DELAY) begin
-      tx_mode = first_lock ? TX_LOCKING : TX_CUT;
+    index = schedule_at(edge_count - TX_DELAY);
+    if (index < 0) begin
+      tx_mode = TX_LOCKING;
       return;
     end
-    offset = edge_count - lock_edge - TX_DELAY;
-    tx_mode = TX_FRAME;
+    offset = edge_count - schedule_lock[index] - TX_DELAY;
+    tx_mode = index == schedule_newest ? TX_FRAME : TX_CUT;
     tx_bf_number = offset / BF_CYCLES;
+    tx_serial = schedule_base[index] + tx_bf_number;
     tx_slot = offset % BF_CYCLES;
   endfunction
 
@@ -996,7 +1040,10 @@ module iq_crosspoint_model (
       count_clearing[c] = 0;
     for (int f = 0; f < FLAGS; f++)
       flag_clearing[f] = 0;
-    choice_new_seen = 0;
+    for (int l = 0; l < LINKS; l++) begin
+      choice_access[l] = -1;
+      choice_new_seen[l] = 0;
+    end
     core_reset();
     access_open = 0;
     access_lost = 0;
@@ -1064,14 +1111,16 @@ module iq_crosspoint_model (
     logic [1:0] kind [2];
     logic [29:0] data [2];
     bit match [2];
-    ring = tx_bf_number % 4;
-    if (record_bf[ring] != tx_bf_number) begin
+    int source;
+    ring = tx_serial % RING;
+    if (record_bf[ring] != tx_serial) begin
       fail($sformatf("model: no read record for hub BF %0d", tx_bf_number));
       return;
     end
-    h = tx_bf_number % HF_BFS;
+    h = record_h[ring];
     if (tx_slot == 0)
-      tx_choice = 2'b11;
+      for (int l = 0; l < LINKS; l++)
+        tx_choice[l] = 2'b11;
     for (int o = 0; o < LINKS; o++) begin
       seen = tx_data[30 * o +: 30];
       if (tx_bf[o] !== (tx_slot == 0) || tx_hf[o] !== (tx_slot == 0 && h == 0))
@@ -1093,31 +1142,81 @@ module iq_crosspoint_model (
         data[p] = record_data[ring][p][entry[6:4]][entry[2:0]];
         match[p] = slot_matches(kind[p], data[p], tx_valid[o], seen);
       end
-      if (!record_two[ring]) begin
+      source = entry[6:4];
+      if (!record_two[ring][source]) begin
         if (!match[0])
           fail($sformatf("TX %0d, hub BF %0d (h=%0d) slot %0d from link %0d slot %0d%s: expected %s, seen %s",
                          o, tx_bf_number, h, tx_slot, entry[6:4], entry[2:0], entry_text(entry),
                          kind_text(kind[0], data[0]), seen_text(tx_valid[o], seen)));
       end
       else begin
-        tx_choice &= {match[1], match[0]};
+        tx_choice[source] &= {match[1], match[0]};
         if (!match[0] && !match[1])
           fail($sformatf("TX %0d, hub BF %0d slot %0d from link %0d slot %0d: expected %s with the old LINK_CONFIG or %s with the new, seen %s",
                          o, tx_bf_number, tx_slot, entry[6:4], entry[2:0], kind_text(kind[0], data[0]), kind_text(kind[1], data[1]),
                          seen_text(tx_valid[o], seen)));
-        else if (tx_choice == 2'b00)
-          fail($sformatf("TX %0d, hub BF %0d slot %0d: the TX BF mixes the old and the new LINK_CONFIG", o, tx_bf_number, tx_slot));
+        else if (tx_choice[source] == 2'b00)
+          fail($sformatf("TX %0d, hub BF %0d slot %0d: the TX BF mixes the old and the new LINK_CONFIG of link %0d", o, tx_bf_number, tx_slot, source));
       end
     end
-    if (tx_slot == SLOTS - 1 && record_two[ring]) begin
-      if (choice_access != record_access[ring]) begin
-        choice_access = record_access[ring];
-        choice_new_seen = 0;
+    if (tx_slot == SLOTS - 1)
+      for (int l = 0; l < LINKS; l++) begin
+        if (!record_two[ring][l])
+          continue;
+        if (choice_access[l] != record_access[ring][l]) begin
+          choice_access[l] = record_access[ring][l];
+          choice_new_seen[l] = 0;
+        end
+        if (tx_choice[l] == 2'b01 && choice_new_seen[l])
+          fail($sformatf("hub BF %0d uses the old LINK_CONFIG of link %0d after an earlier BF used the new one", tx_bf_number, l));
+        if (tx_choice[l] == 2'b10)
+          choice_new_seen[l] = 1;
       end
-      if (tx_choice == 2'b01 && choice_new_seen)
-        fail($sformatf("hub BF %0d uses the old LINK_CONFIG after an earlier BF used the new one", tx_bf_number));
-      if (tx_choice == 2'b10)
-        choice_new_seen = 1;
+  endfunction
+
+  // TX BF of an old schedule after a relock. It may stop at any slot, and each of its slots
+  // carries the container that was read for it, or nothing.
+  function automatic void check_cut_slot();
+    int ring;
+    int h;
+    logic [29:0] seen;
+    logic [8:0] entry;
+    logic [1:0] kind [2];
+    logic [29:0] data [2];
+    bit match [2];
+    ring = tx_serial % RING;
+    if (record_bf[ring] != tx_serial) begin
+      fail($sformatf("model: no read record for hub BF %0d of the old timing", tx_bf_number));
+      return;
+    end
+    h = record_h[ring];
+    for (int o = 0; o < LINKS; o++) begin
+      seen = tx_data[30 * o +: 30];
+      if (tx_valid[o] !== 1'b1 && seen !== 30'd0)
+        fail($sformatf("TX %0d after a relock: tx_data 0x%08h with tx_valid low", o, seen));
+      if (tx_parity[o] !== odd_parity(seen) && !(tx_parity[o] === 1'b0 && tx_valid[o] === 1'b0))
+        fail($sformatf("TX %0d after a relock: tx_parity %b for tx_data 0x%08h", o, tx_parity[o], seen));
+      if (tx_bf[o] !== 1'b0 && !(tx_bf[o] === 1'b1 && tx_slot == 0))
+        fail($sformatf("TX %0d after a relock, old hub BF %0d slot %0d: tx_bf %b", o, tx_bf_number, tx_slot, tx_bf[o]));
+      if (tx_hf[o] !== (tx_bf[o] === 1'b1 && h == 0))
+        fail($sformatf("TX %0d after a relock, old hub BF %0d (h=%0d) slot %0d: tx_bf %b tx_hf %b", o, tx_bf_number, h, tx_slot, tx_bf[o], tx_hf[o]));
+      if (tx_slot >= SLOTS) begin
+        if (tx_valid[o] !== 1'b0)
+          fail($sformatf("TX %0d after a relock: tx_valid in slot %0d", o, tx_slot));
+        continue;
+      end
+      entry = record_map[ring][o * 8 + tx_slot];
+      for (int p = 0; p < 2; p++) begin
+        kind[p] = entry[8] ? record_kind[ring][p][entry[6:4]][entry[2:0]] : EMPTY;
+        if (kind[p] == VALID)
+          kind[p] = EITHER;
+        data[p] = record_data[ring][p][entry[6:4]][entry[2:0]];
+        match[p] = slot_matches(kind[p], data[p], tx_valid[o], seen);
+      end
+      if (!match[0] && !match[1])
+        fail($sformatf("TX %0d after a relock, old hub BF %0d (h=%0d) slot %0d from link %0d slot %0d%s: expected %s, seen %s",
+                       o, tx_bf_number, h, tx_slot, entry[6:4], entry[2:0], entry_text(entry),
+                       kind_text(kind[0], data[0]), seen_text(tx_valid[o], seen)));
     end
   endfunction
 
@@ -1135,16 +1234,8 @@ module iq_crosspoint_model (
       if (tx_valid !== 0 || tx_data !== 0 || tx_bf !== 0 || tx_hf !== 0 || ^tx_parity === 1'bx)
         fail($sformatf("TX outputs before the first TX BF: valid %02h bf %02h hf %02h parity %02h", tx_valid, tx_bf, tx_hf, tx_parity));
     end
-    // After a relock the old BF may go on or stop, and before the first TX BF the parity may
-    // still be low.
-    else if (tx_mode == TX_CUT) begin
-      for (int o = 0; o < LINKS; o++) begin
-        seen = tx_data[30 * o +: 30];
-        if ((tx_valid[o] !== 1'b1 && seen !== 30'd0) ||
-            (tx_parity[o] !== odd_parity(seen) && !(tx_parity[o] === 1'b0 && tx_valid[o] === 1'b0)))
-          fail($sformatf("TX %0d after a relock: valid %b data 0x%08h parity %b", o, tx_valid[o], seen, tx_parity[o]));
-      end
-    end
+    else if (tx_mode == TX_CUT)
+      check_cut_slot();
     else
       check_frame_slot();
 

@@ -30,9 +30,9 @@ module crosspoint #(
 
     // SCHEDULE PIPELINE
 
-    // Stage names follow the read of slot s of group g at cycle 2s + g: address one cycle
-    // before, SRAM at the cycle, capture one after and aligned stream two after. The first
-    // flag marks group 0's slot-0 read, which starts a BF.
+    // Stage names follow the read of slot s of group g at cycle SLOTS * g + s: address one
+    // cycle before, SRAM at the cycle, capture one after and aligned stream two after. The
+    // first flag marks group 0's slot-0 read, which starts a BF.
     reg       address_run;
     reg       address_first;
     reg [2:0] address_slot;
@@ -57,6 +57,17 @@ module crosspoint #(
     reg       stream_hf;
     reg       stream_fill;
     reg       stream_map;
+
+    // FILL BANK
+
+    // A slot-0 read less than 2 * SLOTS cycles after the previous one comes from a relock
+    // that cut the previous BF's reads. Its BF refills the cut BF's bank instead of the bank
+    // on air, and the cut BF is never sent (its frame start is dropped below).
+    localparam integer READ_CYCLES = 2 * SLOTS;
+
+    reg [4:0] since_first;               // cycles since the last slot-0 read, up to 2 * SLOTS
+
+    wire      previous_cut = (since_first < READ_CYCLES[4:0]);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -84,6 +95,7 @@ module crosspoint #(
             stream_hf <= 1'b0;
             stream_fill <= 1'b0;
             stream_map <= 1'b0;
+            since_first <= READ_CYCLES[4:0];
         end else begin
             address_run <= read_run;
             address_first <= read_first & ~read_group;
@@ -100,12 +112,16 @@ module crosspoint #(
             capture_slot <= sram_slot;
             capture_group <= sram_group;
             capture_hf <= sram_hf;
-            // Each BF fills the other slot bank and keeps the mapping bank that is
-            // active just after its slot-0 read, when a swap has already taken place.
+            // Each BF keeps the mapping bank that is active just after its slot-0 read,
+            // when a swap has already taken place.
             if (sram_first) begin
-                capture_fill <= ~capture_fill;
+                capture_fill <= previous_cut ? capture_fill : ~capture_fill;
                 capture_map <= active_bank;
             end
+            if (sram_first)
+                since_first <= 5'd1;
+            else if (previous_cut)
+                since_first <= since_first + 5'd1;
             stream_run <= capture_run;
             stream_first <= capture_first;
             stream_slot <= capture_slot;
@@ -223,7 +239,8 @@ module crosspoint #(
             // FRAME START
 
             // The last slot of a BF is in its slot register 2 * SLOTS cycles after slot 0
-            // of group 0 leaves the broadcast, and the TX BF starts from there.
+            // of group 0 leaves the broadcast, and the TX BF starts from there. A new BF clears
+            // the start still in the line, which can only be that of a BF cut by a relock.
             reg [2*SLOTS-1:0] start_delay;
             reg [2*SLOTS-1:0] bank_delay;
             reg [2*SLOTS-1:0] hf_delay;
@@ -234,7 +251,10 @@ module crosspoint #(
                     bank_delay <= {2*SLOTS{1'b0}};
                     hf_delay <= {2*SLOTS{1'b0}};
                 end else begin
-                    start_delay <= {start_delay[2*SLOTS-2:0], broadcast_run & broadcast_first};
+                    if (broadcast_run & broadcast_first)
+                        start_delay <= {{2*SLOTS-1{1'b0}}, 1'b1};
+                    else
+                        start_delay <= {start_delay[2*SLOTS-2:0], 1'b0};
                     bank_delay <= {bank_delay[2*SLOTS-2:0], broadcast_fill};
                     hf_delay <= {hf_delay[2*SLOTS-2:0], broadcast_hf};
                 end

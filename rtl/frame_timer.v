@@ -88,9 +88,13 @@ module frame_timer #(
 
     // READ SCHEDULE
 
-    // The two link groups take alternate cycles, group 0 on even ones, so read_first is
-    // high for the slot-0 read of each group. Only group 0's slot-0 read is a swap point.
+    // Group 0 reads its slots in cycles 0 to SLOTS - 1 and group 1 in the SLOTS cycles after
+    // it, so read_first is high for the slot-0 read of each group. Only group 0's slot-0 read
+    // is a swap point.
     localparam integer READ_CYCLES = 2 * SLOTS;
+
+    wire       group_now = (cycle_now >= SLOTS[4:0]);
+    wire [4:0] slot_now = group_now ? cycle_now - SLOTS[4:0] : cycle_now;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -103,9 +107,9 @@ module frame_timer #(
             swap_point <= 1'b0;
         end else begin
             read_run <= locked_now & (cycle_now < READ_CYCLES[4:0]);
-            read_first <= locked_now & (cycle_now[4:1] == 4'd0);
-            read_slot <= cycle_now[3:1];
-            read_group <= cycle_now[0];
+            read_first <= locked_now & (slot_now == 5'd0);
+            read_slot <= slot_now[2:0];
+            read_group <= group_now;
             read_bf <= hub_bf_now[5:0];
             read_hf <= (hub_bf_now == 8'd0);
             swap_point <= read_first & ~read_group & read_hf;

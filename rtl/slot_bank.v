@@ -94,7 +94,7 @@ module slot_bank #(
             // SLOT REGISTERS
 
             // Every slot register of the filling bank loads at the BF's first capture (group 0,
-            // slot 0), so an entry whose source never arrives (a BF cut short by a relock)
+            // slot 0), so an entry whose source never arrives (a source slot at or above SLOTS)
             // reads invalid.
             for (bank = 0; bank < 2; bank = bank + 1) begin : gen_register
                 localparam [0:0] BANK_INDEX = bank;

@@ -533,12 +533,17 @@ module iq_crosspoint_tb;
     return 12'h600 + 8 * output_link + slot;
   endfunction
 
+  // Edges from the slot-0 read of group 0 to that of the link's own group
+  function automatic int group_lead(input int link);
+    return (link / 4) * SLOTS;
+  endfunction
+
   // Delay that puts the read of link l at the given distance behind its latest write. The
-  // links of group 1 take w one edge after those of group 0.
+  // links of group 1 take w SLOTS edges after those of group 0.
   function automatic int delay_for(input int link, input longint lock, input int distance);
     longint lead;
     longint written;
-    lead = lock + link / 4 - link_start[link];
+    lead = lock + group_lead(link) - link_start[link];
     written = lead >= 0 ? lead / BF_CYCLES : -((BF_CYCLES - 1 - lead) / BF_CYCLES);
     return (distance - written) & 63;
   endfunction
@@ -609,6 +614,8 @@ module iq_crosspoint_tb;
       "errors": test_errors();
       "saturate": test_saturate();
       "mappings": test_mappings();
+      "rephase": test_rephase();
+      "relocks": test_relocks();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

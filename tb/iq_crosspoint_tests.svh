@@ -173,7 +173,7 @@
     released = model.release_edge;
     lock_edge = released + 2600;
     for (int l = 0; l < LINKS; l++) begin
-      link_start[l] = lock_edge + l / 4 - BF_CYCLES * ahead[l] - phase[l];
+      link_start[l] = lock_edge + group_lead(l) - BF_CYCLES * ahead[l] - phase[l];
       link_start_hf[l] = 1;
       link_fill[l] = 100;
     end
@@ -208,6 +208,16 @@
       reg_write_word(12'h00e, 32'h100 | (i % 2 == 0 ? 24 : 20));
       wait_edges(BF_CYCLES + 2 * i);
     end
+
+    // Link 7 at distance 0 while its write index runs through more than 16 values
+    reg_write_word(12'h03f, 0);
+    reg_write_word(12'h00f, 32'h100 | delay_for(7, lock_edge, 0));
+    wait_edges(20 * BF_CYCLES);
+    reg_write_word(12'h00f, 32'h101);
+    reg_read_word(12'h03f, value);
+    if (value < 18)
+      error($sformatf("HAZARD[7] counted %0d BFs read at distance 0, expected at least 18", value));
+    wait_edges(2 * BF_CYCLES);
 
     // Enable off and on again in mid-BF
     reg_write_word(12'h00f, 32'h001);
@@ -738,4 +748,137 @@
       reg_expect(12'h001, (round + 1) % 2, 32'h31);
     end
     reg_expect(12'h003, 11);
+  endtask
+
+  // RE-PHASE AFTER THE SLOT-0 READ
+  // Links 2 and 5 start their BFs 9 edges before the slot-0 read of their own group. In hub BF
+  // "aimed" each is read at r = 0 and sends an HF strobe in cycle 10, sampled at t0 + 1, so the
+  // new run writes BF index 0 while it is read. Every slot of that TX BF must carry the old BF.
+  task automatic test_rephase();
+    longint released;
+    longint aimed;
+    longint read_edge;
+    longint frame_edge;
+    int links [2] = '{2, 5};
+    int written [2];
+    int old_sequence [2];
+    int link;
+    logic [29:0] seen;
+    power_on();
+    released = model.release_edge;
+    lock_edge = released + 2600;
+    links_full(released + START, 3);
+    foreach (links[i])
+      link_start[links[i]] = lock_edge + 3 + group_lead(links[i]) - 9 - 80 * BF_CYCLES;
+    program_delays(lock_edge, 20, 5);
+    program_identity_map();
+    reg_write_word(12'h001, 1);
+    if (now() > lock_edge - 40)
+      bench_fail("set-up ran past the lock");
+    hub_lock(lock_edge, {12'd300, 8'd0});
+    wait_aligned();
+
+    // Aim at a hub BF whose write index is in range, and read index 0 there
+    aimed = (now() - lock_edge) / BF_CYCLES + 10;
+    while ((aimed + 80) % 64 == 0 || (aimed + 80) % 64 == 63)
+      aimed++;
+    foreach (links[i])
+      reg_write_word(12'h008 + links[i], 32'h100 | (aimed % 64));
+    read_edge = lock_edge + 3 + BF_CYCLES * aimed;
+    if (now() > read_edge - 3 * BF_CYCLES)
+      bench_fail("delay writes ran past the aimed BF");
+
+    foreach (links[i]) begin
+      link = links[i];
+      wait_edge(read_edge + group_lead(link) - 9);
+      if (link_cycle[link] != 1)
+        bench_fail($sformatf("link %0d not in cycle 1 of its BF", link));
+      written[i] = link_bf[link] % 64;
+      old_sequence[i] = link_sequence[link] - written[i];
+      if (written[i] < 1 || written[i] > 62)
+        bench_fail($sformatf("link %0d read at distance %0d", link, written[i]));
+      link_length[link] = 10;
+      link_hf_next[link] = 1;
+    end
+
+    // All SLOTS slots from the BF before the re-phase
+    frame_edge = lock_edge + TX_LATENCY + BF_CYCLES * aimed;
+    for (int j = 0; j < SLOTS; j++) begin
+      wait_edge(frame_edge + j);
+      foreach (links[i]) begin
+        link = links[i];
+        seen = tx_data[30 * link +: 30];
+        if (tx_valid[link] !== 1'b1 || seen !== container(link, old_sequence[i], j))
+          error($sformatf("TX %0d slot %0d after the re-phase at t0 + 1: valid %b data 0x%08h, expected 0x%08h",
+                          link, j, tx_valid[link], seen, container(link, old_sequence[i], j)));
+      end
+    end
+    $display("re-phase at t0 + 1 on links 2 and 5, hub BF %0d, distances %0d and %0d", aimed, written[0], written[1]);
+
+    wait_edges(3 * BF_CYCLES);
+    foreach (links[i]) begin
+      reg_expect(12'h022 + 4 * links[i], 2);
+      reg_expect(12'h010 + links[i], 0);
+      reg_expect(12'h023 + 4 * links[i], 0);
+    end
+    reg_expect(12'h004, 32'h10, 32'h3f);
+  endtask
+
+  // RELOCKS CUTTING THE READS
+  // Each relock is placed "offset" edges after the old group 0 slot-0 read of hub BF "cut", so
+  // T' + 3 falls there. Output o takes slot (j + o) mod 8 of link o, which puts the first dropped
+  // read of each case into the part of the cut TX BF that still goes out. The cut BF is a multiple
+  // of 64 BFs after the lock, so the relock keeps every read distance within one BF.
+  task automatic test_relocks();
+    longint released;
+    longint relock;
+    longint cut;
+    int offsets [3] = '{4, 5, 9};
+    logic [11:0] number;
+    int sent;
+    int wrong;
+    power_on();
+    released = model.release_edge;
+    links_full(released + START, 4);
+    for (int o = 0; o < LINKS; o++)
+      for (int j = 0; j < SLOTS; j++)
+        reg_write_word(map_at(o, j), entry(o, (j + o) % SLOTS));
+    reg_write_word(12'h001, 1);
+    lock_edge = later(released + START + 40, 40);
+    hub_lock(lock_edge, {12'd8, 8'd140});
+    program_delays(lock_edge, 25, 3);
+    wait_aligned();
+    wait_edges(2 * BF_CYCLES);
+
+    foreach (offsets[i]) begin
+      cut = ((now() + 60 - lock_edge) / BF_CYCLES / 64 + 1) * 64;
+      relock = lock_edge + BF_CYCLES * cut + offsets[i];
+      number = 12'd8 + 12'(i);
+      hub_lock(relock, {number, 8'd20});
+
+      // Count what the cut TX BF sends from reads before and after T' + 2
+      sent = 0;
+      wrong = 0;
+      for (longint e = lock_edge + TX_LATENCY + BF_CYCLES * cut; e <= relock + TX_LATENCY - 1; e++) begin
+        wait_edge(e);
+        for (int o = 0; o < LINKS; o++) begin
+          if (tx_valid[o] !== 1'b1)
+            continue;
+          if (group_lead(o) + (e - lock_edge - TX_LATENCY - BF_CYCLES * cut + o) % SLOTS <= offsets[i] - 1)
+            sent++;
+          else
+            wrong++;
+        end
+      end
+      if (wrong != 0)
+        error($sformatf("relock at offset %0d: %0d containers of dropped reads sent", offsets[i], wrong));
+      $display("relock at offset %0d: %0d containers of the cut hub BF sent", offsets[i], sent);
+      lock_edge = relock;
+      wait_edge(relock + TX_LATENCY + 2 * BF_CYCLES);
+      reg_expect(12'h002, {1'b1, 11'd0, number, 8'd20});
+      reg_expect(12'h003, i + 1);
+    end
+    for (int l = 0; l < LINKS; l++)
+      reg_expect(12'h023 + 4 * l, 0);
+    wait_edges(4 * BF_CYCLES);
   endtask
