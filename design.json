@@ -11,21 +11,45 @@
     "rtl/slot_bank.v",
     "rtl/crosspoint.v",
     "rtl/link_egress.v",
+    "rtl/event_counter.v",
     "rtl/control_registers.v",
     "rtl/register_port.v",
     "rtl/iq_crosspoint.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.4, "target_ns": 12.4},
-    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 12.4,
+      "target_ns": 12.4
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "iq_crosspoint_tb",
-    "files": ["model/iq_crosspoint_model.sv", "tb/iq_crosspoint_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "model/iq_crosspoint_model.sv",
+      "tb/iq_crosspoint_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -43,9 +67,22 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/iq_crosspoint_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "bench_containers_per_frame", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_containers_per_frame",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -48,31 +48,40 @@ corrected instead.
 Units
 -----
 
-========================  =====  ======  ========================================================
-Module                    Count  Cells   Job
-========================  =====  ======  ========================================================
-``link_ingress``          8      3,000   RX port register, parity check, slot and BF index,
-                                         buffer clear after reset, buffer write
-``buffer_sram``           8      macro   SRAM wrapper. Port 0 writes, port 1 reads
-``buffer_reader``         8      1,200   Read address, capture after the falling edge, parity and
-                                         empty check, aligned stream register
-``frame_timer``           1      300     Lock to the timing strobe and frame number, BF and HF
-                                         count, read schedule, bank swap point
-``crosspoint``            1      12,000  Broadcast pipeline, mapping tables in two banks, one
-                                         ``slot_bank`` of double-buffered slot registers per
-                                         output
-``link_egress``           8      2,400   Slot select from the slot-register bank on air, TX
-                                         parity, TX port register, TX strobes
-``control_registers``     1      3,500   Register map, delay and enable per link, counters,
-                                         status
-``register_port``         1      200     Four-phase handshake on ``reg_clk``, crossing to ``clk``
-``clock_gate``            many           ``sky130_fd_sc_hd__sdlclkp`` wrapper
-``synchronizer``          many           Two-flop synchronizer
-``reset_synchronizer``    2              Asynchronous assertion, synchronous release
-========================  =====  ======  ========================================================
+========================  =====  ========  ========  ==================================================
+Module                    Count  Planned   Measured  Job
+========================  =====  ========  ========  ==================================================
+``link_ingress``          8      3,000     4,792     RX port register, parity check, slot and BF index,
+                                                     buffer clear after reset, buffer write
+``buffer_sram``           8      macro     macro     SRAM wrapper. Port 0 writes, port 1 reads
+``buffer_reader``         8      1,200     3,128     Read address, capture after the falling edge,
+                                                     parity and empty check, aligned stream register
+``frame_timer``           1      300       489       Lock to the timing strobe and frame number, BF and
+                                                     HF count, read schedule, bank swap point
+``crosspoint``            1      12,000    26,067    Broadcast pipeline, mapping tables in two banks,
+                                                     one ``slot_bank`` of double-buffered slot
+                                                     registers per output
+``link_egress``           8      2,400     10,048    Slot select from the slot-register bank on air,
+                                                     TX parity, TX port register, TX strobes
+``control_registers``     1      3,500     5,608     Register map, delay and enable per link,
+                                                     counters, status
+``register_port``         1      200       284       Four-phase handshake on ``reg_clk``, crossing to
+                                                     ``clk``
+``clock_gate``            302                        ``sky130_fd_sc_hd__sdlclkp`` wrapper
+``synchronizer``          2                          Two-flop synchronizer
+``reset_synchronizer``    30                         Asynchronous assertion, synchronous release
+========================  =====  ========  ========  ==================================================
 
-Cell counts are estimates for ``SLOTS = 8``. They add up to about 23,000 cells before buffering,
-so the first synthesis may come in under the planned 37,000.
+The planned counts are the plan's estimates for ``SLOTS = 8``, about 23,000 cells before
+buffering against the planned 37,000. The measured counts are from the synthesis of the final RTL
+of the first milestone (ORFS with ``ABC_AREA``, before scan replacement, buffers included, all
+instances of a unit together). The whole design is 50,957 cells, 1.38 times the planned size,
+against the specification's limit of 74,000. The crosspoint is the unit that is furthest from its
+estimate.
+
+``SLOTS`` stays at 8. At 6 a synthesis of the first RTL gave 55,886 cells against 71,078 at 8,
+still far from 37,000, and the specification's throughput goal of 64 containers per BF over the
+eight TX links needs ``8 x SLOTS = 64``.
 
 Pipeline
 --------
@@ -208,6 +217,13 @@ Resets
 Each domain has its own active-low reset (``rst_n``, ``reg_rst_n``), asserted asynchronously and
 released through a reset synchronizer. No port accepts a transfer while the logic behind it is in
 reset.
+
+The core reset reaches about 9,000 flops over the whole die. A single synchronizer driving all of
+them became a chain of 25 buffers in placement (11.9 ns at ss), so each unit takes its reset from a
+one-stage copy beside it (28 copies, fed from the core synchronizer). All copies release in the
+same cycle, because their input is already synchronous, and each has its own ``scan_mode``
+bypass. The eight ingress ready flags are combined and registered once before they gate the timer
+and the register port.
 
 .. list-table::
    :header-rows: 1

@@ -115,70 +115,42 @@ module control_registers #(
         end
 
         for (number = 0; number < 32; number = number + 1) begin : gen_counter
-            wire        counter_clk;
-            wire        clear = write_access & select_counter & (address[4:0] == number);
-            wire        event_in = counter_events[number];
-            reg  [15:0] count;
+            wire clear = write_access & select_counter & (address[4:0] == number);
 
-            clock_gate u_counter_gate (
-                .clk         (clk),
-                .enable      (clear | (event_in & ~&count)),
-                .test_enable (scan_en),
-                .gated_clk   (counter_clk)
+            event_counter u_counter (
+                .clk      (clk),
+                .rst_n    (rst_n),
+                .scan_en  (scan_en),
+                .event_in (counter_events[number]),
+                .clear    (clear),
+                .count    (counters[16 * number +: 16])
             );
-
-            always @(posedge counter_clk or negedge rst_n) begin
-                if (!rst_n)
-                    count <= 16'd0;
-                else if (clear)
-                    count <= {15'd0, event_in};
-                else
-                    count <= count + 16'd1;
-            end
-
-            assign counters[16 * number +: 16] = count;
         end
     endgenerate
 
     // TIMER EVENTS
 
     wire        events_clear = write_access & select_events;
-    wire        relock_clk;
-    wire        mismatch_clk;
-    reg  [15:0] relocks;
-    reg  [15:0] mismatches;
+    wire [15:0] relocks;
+    wire [15:0] mismatches;
 
-    clock_gate u_relock_gate (
-        .clk         (clk),
-        .enable      (events_clear | (relock_event & ~&relocks)),
-        .test_enable (scan_en),
-        .gated_clk   (relock_clk)
+    event_counter u_relock_counter (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .scan_en  (scan_en),
+        .event_in (relock_event),
+        .clear    (events_clear),
+        .count    (relocks)
     );
 
-    always @(posedge relock_clk or negedge rst_n) begin
-        if (!rst_n)
-            relocks <= 16'd0;
-        else if (events_clear)
-            relocks <= {15'd0, relock_event};
-        else
-            relocks <= relocks + 16'd1;
-    end
-
-    clock_gate u_mismatch_gate (
-        .clk         (clk),
-        .enable      (events_clear | (mismatch_event & ~&mismatches)),
-        .test_enable (scan_en),
-        .gated_clk   (mismatch_clk)
+    event_counter u_mismatch_counter (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .scan_en  (scan_en),
+        .event_in (mismatch_event),
+        .clear    (events_clear),
+        .count    (mismatches)
     );
-
-    always @(posedge mismatch_clk or negedge rst_n) begin
-        if (!rst_n)
-            mismatches <= 16'd0;
-        else if (events_clear)
-            mismatches <= {15'd0, mismatch_event};
-        else
-            mismatches <= mismatches + 16'd1;
-    end
 
     // ALARMS
 
