@@ -22,32 +22,35 @@ stage measures that area on the scan-replaced netlist and sizes the core from it
    * - Quantity
      - Base
      - Revision B
-   * - Netlist cell area ``A`` (71,127 cells)
-     - 546,057 um2
-     - 546,057 um2
+   * - Netlist cell area ``A`` (50,957 cells)
+     - 466,999 um2
+     - 466,999 um2
    * - SRAM area ``S = 8 x 683.1 x 416.54``
      - 2,276,308 um2
      - 2,276,308 um2
    * - Free area ``F``
-     - 1,300,351 um2
-     - 1,143,830 um2
+     - 1,111,678 um2
+     - 978,128 um2
    * - Core, width x height
-     - 1,692.34 x 2,113.44 um
-     - 1,618.28 x 2,113.44 um
+     - 1,645.42 x 2,059.04 um
+     - 1,580.56 x 2,059.04 um
    * - Die (core plus 5.52 um and 5.44 um margins)
-     - 1,703.38 x 2,124.32 um
-     - 1,629.32 x 2,124.32 um
+     - 1,656.46 x 2,069.92 um
+     - 1,591.60 x 2,069.92 um
    * - Utilization ``A / F``
-     - 41.99%
+     - 42.01%
      - 47.74%
 
 For the base outline ``F = A / 0.42`` and the core area is ``C = F + S``. We take the height
 ``H = sqrt(1.25 C)`` to the nearest row (2.72 um) and then the width ``W = C / H`` to the nearest
 site (0.46 um), which keeps the utilization within 0.02 points of 42% and the aspect at 1.249.
 
-Revision B removes a band of ``0.12 F / H`` from the east edge, 73.83 um at these figures, which
-the script rounds to 161 sites (74.06 um, 12.04% of ``F``). The band holds only free area, because the SRAM
-columns move west with it, so the same netlist reads ``42 / 0.88 = 47.7%``.
+Revision B removes a band of ``0.12 F / H`` from the east edge, 64.79 um at these figures, which
+the script rounds to 141 sites (64.86 um, 12.01% of ``F``). The band holds only free area, because
+the SRAM columns move west with it, so the same netlist reads ``42 / 0.88 = 47.7%``.
+
+The figures in this note are those of flow runs 11 (base) and 12 (Revision B), on the RTL with
+the two-phase broadcast. The IQ crosspoint runs give the earlier runs.
 
 SRAM columns and rows
 ---------------------
@@ -55,7 +58,7 @@ SRAM columns and rows
 The east column stands 40 um inside the core's east edge and the west column 60 um west of it.
 The 40 um east margin holds the east region's logic and the east pins, and its rows are wide
 enough for taps. The 60 um gap carries the odd links' crossing streams and the port-1 address
-registers. What is left at the west is the west strip, 225.86 um in the base and 151.80 um in
+registers. What is left at the west is the west strip, 178.94 um in the base and 114.08 um in
 Revision B.
 
 Rows are counted from the south. Link ``l`` is in row ``3 - l / 2``, and even links are in the
@@ -75,8 +78,9 @@ placed there. The SRAMs are ``FIRM``, so no later step moves them.
 Channels
 --------
 
-The channel heights share the 447.28 um left beside the four SRAM rows. They are set from the
-region table below as shares of that height, not evenly:
+The channel heights share the 392.88 um left beside the four SRAM rows. They are set as shares of
+that height, not evenly, and the snapping of each SRAM row to the routing grid moves them by a
+few micrometres. The heights below are those of run 11.
 
 .. list-table::
    :header-rows: 1
@@ -92,19 +96,19 @@ region table below as shares of that height, not evenly:
      - write registers of links 6 and 7, port-0 buses
    * - South read channel
      - 0.32
-     - 142.36 um
+     - 128.56 um
      - capture and stream registers of links 4 to 7, slot banks of outputs 4 to 7
    * - Middle write channel
      - 0.20
-     - 87.16 um
+     - 80.26 um
      - write registers of links 2 to 5, port-0 buses, east region at its east end
    * - North read channel
      - 0.32
-     - 142.36 um
+     - 128.56 um
      - capture and stream registers of links 0 to 3, slot banks of outputs 0 to 3
    * - North margin
      - 0.08
-     - 41.18 um
+     - 21.28 um
      - write registers of links 0 and 1, port-0 buses
 
 The write channels and margins must not fill with crosspoint logic, because their wires are the
@@ -123,7 +127,7 @@ layer of its direction: across a vertical cut on met1 and met3 for the channels,
 horizontal cut on met2 and met4 for the strips and the gap. Tracks are those layers' tracks
 across the region's height or width, before any derating.
 
-.. list-table:: Base outline, global route of flow run 7 (build/base/5_grt.odb)
+.. list-table:: Base outline, global route of flow run 11
    :header-rows: 1
    :widths: 30 14 14 14 10 9 9
 
@@ -135,91 +139,91 @@ across the region's height or width, before any derating.
      - Wires
      - Tracks
    * - West strip
-     - 226 x 2113
-     - 477,342
-     - 250,879
-     - 52.6%
-     - 257
-     - 736
+     - 179 x 2059
+     - 368,445
+     - 199,050
+     - 54.0%
+     - 240
+     - 583
    * - East margin
-     - 40 x 2113
-     - 84,580
-     - 25,822
-     - 30.5%
-     - 111
+     - 40 x 2059
+     - 82,403
+     - 22,647
+     - 27.5%
+     - 105
      - 130
    * - South margin
      - 1426 x 34
      - 48,813
-     - 4,252
-     - 8.7%
-     - 75
+     - 4,387
+     - 9.0%
+     - 68
      - 150
    * - South read channel
-     - 1426 x 142
-     - 203,071
-     - 104,265
-     - 51.3%
-     - 342
-     - 627
+     - 1426 x 129
+     - 183,386
+     - 88,257
+     - 48.1%
+     - 282
+     - 567
    * - Middle write channel, west half
-     - 713 x 87
-     - 62,165
-     - 11,989
+     - 713 x 80
+     - 57,244
+     - 11,029
      - 19.3%
-     - 203
-     - 384
+     - 187
+     - 354
    * - Middle write channel, east end
-     - 713 x 87
-     - 62,165
-     - 34,542
-     - 55.6%
-     - 180
-     - 384
+     - 713 x 80
+     - 57,244
+     - 32,506
+     - 56.8%
+     - 195
+     - 354
    * - North read channel
-     - 1426 x 142
-     - 203,071
-     - 103,006
-     - 50.7%
-     - 404
-     - 627
+     - 1426 x 129
+     - 183,386
+     - 87,364
+     - 47.6%
+     - 262
+     - 567
    * - North margin
-     - 1426 x 41
-     - 58,742
-     - 3,961
-     - 6.7%
-     - 71
-     - 181
+     - 1426 x 21
+     - 30,355
+     - 4,259
+     - 14.0%
+     - 23
+     - 93
    * - Gap, row 0
      - 60 x 416
      - 25,101
-     - 14,142
-     - 56.3%
-     - 158
+     - 13,226
+     - 52.7%
+     - 117
      - 196
    * - Gap, row 1
      - 60 x 416
      - 25,101
-     - 15,136
+     - 15,135
      - 60.3%
-     - 179
+     - 161
      - 196
    * - Gap, row 2
      - 60 x 416
      - 25,101
-     - 15,431
-     - 61.5%
-     - 168
+     - 15,192
+     - 60.5%
+     - 128
      - 196
    * - Gap, row 3
      - 60 x 416
      - 25,101
-     - 12,618
-     - 50.3%
-     - 135
+     - 13,777
+     - 54.9%
+     - 80
      - 196
 
-.. list-table:: Revision B, global route of flow run 6 (build/revb/5_grt.odb)
+.. list-table:: Revision B, global route of flow run 12
    :header-rows: 1
    :widths: 30 14 14 14 10 9 9
 
@@ -231,103 +235,101 @@ across the region's height or width, before any derating.
      - Wires
      - Tracks
    * - West strip
-     - 152 x 2113
-     - 320,820
-     - 188,381
-     - 58.7%
-     - 190
-     - 495
+     - 114 x 2059
+     - 234,895
+     - 141,118
+     - 60.1%
+     - 155
+     - 370
    * - East margin
-     - 40 x 2113
-     - 84,580
-     - 50,257
-     - 59.4%
-     - 108
+     - 40 x 2059
+     - 82,403
+     - 43,290
+     - 52.5%
+     - 98
      - 130
    * - South margin
      - 1426 x 34
      - 48,813
-     - 8,076
-     - 16.5%
-     - 90
+     - 6,455
+     - 13.2%
+     - 72
      - 150
    * - South read channel
-     - 1426 x 142
-     - 203,071
-     - 120,551
-     - 59.4%
-     - 444
-     - 627
+     - 1426 x 129
+     - 183,386
+     - 104,961
+     - 57.2%
+     - 354
+     - 567
    * - Middle write channel, west half
-     - 713 x 87
-     - 62,165
-     - 10,240
-     - 16.5%
-     - 202
-     - 384
+     - 713 x 80
+     - 57,244
+     - 10,017
+     - 17.5%
+     - 163
+     - 354
    * - Middle write channel, east end
-     - 713 x 87
-     - 62,165
-     - 37,258
-     - 59.9%
-     - 151
-     - 384
+     - 713 x 80
+     - 57,244
+     - 35,039
+     - 61.2%
+     - 156
+     - 354
    * - North read channel
-     - 1426 x 142
-     - 203,071
-     - 119,541
-     - 58.9%
-     - 424
-     - 627
+     - 1426 x 129
+     - 183,386
+     - 103,855
+     - 56.6%
+     - 340
+     - 567
    * - North margin
-     - 1426 x 41
-     - 58,742
-     - 7,721
-     - 13.1%
-     - 89
-     - 181
+     - 1426 x 21
+     - 30,355
+     - 6,048
+     - 19.9%
+     - 34
+     - 93
    * - Gap, row 0
      - 60 x 416
      - 25,101
-     - 12,590
-     - 50.2%
-     - 154
+     - 13,537
+     - 53.9%
+     - 140
      - 196
    * - Gap, row 1
      - 60 x 416
      - 25,101
-     - 16,725
-     - 66.6%
-     - 146
+     - 14,795
+     - 58.9%
+     - 174
      - 196
    * - Gap, row 2
      - 60 x 416
      - 25,101
-     - 15,462
-     - 61.6%
-     - 175
+     - 15,606
+     - 62.2%
+     - 164
      - 196
    * - Gap, row 3
      - 60 x 416
      - 25,101
-     - 12,703
-     - 50.6%
-     - 167
+     - 13,654
+     - 54.4%
+     - 139
      - 196
 
 We read the tables as follows.
 
-- The write channels and margins hold their write registers at 7 to 19% and carry 72 to 200 wires
-  on 150 to 384 tracks. They are taller than they need to be.
-- The read channels hold about 100,000 um2 each at about 50%, and the west strip a quarter of a
-  square millimetre at 53%, so the slot banks did not stay in the read channels as planned. The
-  crosspoint is 46,347 cells after synthesis, about four times the planned 12,000, and the read
-  channels cannot hold it at 65%.
+- The write channels and margins hold their write registers at 9 to 20% and carry 23 to 195 wires
+  on 93 to 354 tracks. Soft blockages keep the crosspoint out of them, and they have room.
+- The read channels hold 87,000 to 105,000 um2 each at 48 to 57%, and the west strip 199,000 um2 in
+  the base and 141,000 um2 in Revision B, so the slot banks spill from the read channels into the
+  strip. The crosspoint is 26,067 cells after synthesis, twice the planned 12,000.
 - At the middle of every region fewer wires cross than there are tracks, yet global routing ends
-  with an overflow of about 159,000 in the base outline. The demand is spread over the whole
-  strip, the read channels and the gap (the congestion map shows them all above 100%), and is
-  made inside the regions by the slot banks' selects, each of which reads all 240 broadcast data
-  bits.
+  with an overflow of 86,547 in the base outline and 114,955 in Revision B. The demand is made
+  inside the strip, the read channels and the gap (the congestion map shows them all near or above
+  100%) by the slot banks' selects and the egress selects, and it overflows met1 and met2.
 
 Pins
 ----
@@ -370,19 +372,20 @@ SRAM obstructions, and the met5 straps cross each SRAM and drop via4 onto its me
 (``vccd1``, ``vssd1``). The SRAM supply pins join ``VDD`` and ``VSS``.
 
 Both strap layers run out to the die edge, and the supply pins lie only at the strap ends: met5
-on the west and east edges (69 pins for each net on each edge) and met4 on the north and south
-edges (55 for each net on each edge). These are the feed points where the hub's ring will connect.
+on the west and east edges (75 or 76 pins for each net on each edge) and met4 on the north and
+south edges (60 or 61 for each net on each edge in the base, 58 in Revision B). These are the
+feed points where the hub's ring will connect.
 
 Results
 -------
 
-The flow was run through global route on the RTL of this note (71,127 cells) for both outlines.
+The flow was run through global route on the RTL of this note (50,957 cells) for both outlines.
 Placement is timed at ss_100C_1v60 with ff_n40C_1v95 loaded, ideal clocks, 5% OCV and 0.37 ns
 of setup uncertainty, with parasitics from placement or global routes. Scan chains were not
 stitched yet. The SRAM timing rests on its typical-only Liberty, so every figure that involves
 an SRAM pin is an estimate.
 
-.. list-table:: Flow runs 6 (Revision B) and 7 (base), ``make grt``
+.. list-table:: Flow runs 11 (base) and 12 (Revision B), ``make grt``
    :header-rows: 1
    :widths: 44 28 28
 
@@ -390,37 +393,32 @@ an SRAM pin is an estimate.
      - Base
      - Revision B
    * - Setup WNS / TNS after placement
-     - +0.484 ns / 0
-     - -0.012 ns / -0.012 ns
+     - +0.561 ns / 0
+     - +0.869 ns / 0
    * - Hold WNS after placement
+     - +0.034 ns
      - +0.048 ns
-     - +0.049 ns
    * - Buffers added by repair (ports, then design)
-     - 649, 1,861
-     - 649, 2,030
+     - 649, 1,468
+     - 649, 1,598
    * - Utilization with taps and repair buffers
-     - 47.4%
-     - 53.9%
+     - 47.1%
+     - 53.5%
    * - Global route overflow (total)
-     - 158,806
-     - 211,041
+     - 86,547
+     - 114,955
    * - Routing demand over capacity, met1 to met4
-     - 100.0%
-     - 115.7%
+     - 83.3%
+     - 96.8%
    * - Global route wire length
-     - 7.41 m
-     - 7.44 m
+     - 5.33 m
+     - 5.46 m
    * - Setup WNS / TNS with global-route parasitics
-     - -6.814 ns / -194.3 ns
-     - -4.101 ns / -1,571.0 ns
+     - -7.729 ns / -511.6 ns
+     - -2.175 ns / -213.1 ns
 
-Placement meets its timing in both outlines, but neither outline routes. The channels and strip
-were sized for the planned 37,000 cells and a 12,000-cell crosspoint, and the demand of the
-46,347-cell crosspoint fills every routing layer. The write channels and margins are the only
-regions with room, and giving most of their height to the read channels would add about 30 um to each.
-That alone cannot take out an overflow of this size. The crosspoint's size and its broadcast
-(every slot register selecting from all 240 data bits) are the first things to revisit, and the
-channel shares will then be set again from a new region table.
+Placement meets its timing in both outlines, but neither outline routes yet. The two-phase
+broadcast halved the overflow of the first design (158,806 and 211,041), and the remaining demand
+sits where the crosspoint does. The next steps are in the record of runs 11 and 12.
 
-The pictures of these runs are ``build/OUTLINE/reports/5_placement.png`` and
-``5_congestion.png``, written by the global route stage.
+The pictures of these runs are in ``runs/images``, copied from the global route stage.

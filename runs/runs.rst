@@ -83,9 +83,59 @@ count yet. SRAM figures rest on its typical-only model.
      - 158,806
      - 
      - 546,057
+   * - 8
+     - base, two-phase (alternate cycles)
+     - global route
+     - -1.460 (place), -11.222 (grt)
+     - -579.1, -4,883.0
+     - +0.048
+     - 84,204
+     - 
+     - 466,326
+   * - 9
+     - base, run 8 with met1/met2 reductions 0.30/0.20
+     - global route
+     - as run 8
+     - 
+     - 
+     - 67,168
+     - 
+     - 466,326
+   * - 10
+     - base, run 8 netlist, routability-driven placement
+     - global route
+     - -0.147 (place)
+     - -0.147
+     - +0.047
+     - 103,817
+     - 
+     - 466,326
+   * - 11
+     - base, two-phase (groups in turn)
+     - global route
+     - +0.561 (place), -7.729 (grt)
+     - 0, -511.6
+     - +0.034
+     - 86,547
+     - 
+     - 466,999
+   * - 12
+     - revb, two-phase (groups in turn)
+     - global route
+     - +0.869 (place), -2.175 (grt)
+     - 0, -213.1
+     - +0.048
+     - 114,955
+     - 
+     - 466,999
 
 Records: ``r03_reset_chain.rst`` (runs 3 and 4), ``r07_global_route_overflow.rst`` (runs 6 and
-7). Run 1 brought the flow up on a stand-in top with the real port list and eight SRAMs, before
+7), ``r08_two_phase_broadcast.rst`` (run 8), ``r10_congestion_experiments.rst`` (runs 9 and 10)
+and ``r11_groups_in_turn.rst`` (runs 11 and 12). Runs 8 to 10 were made in a separate build
+folder on the branch that introduced the two-phase broadcast. Pictures are copied from the
+global route stage by ``scripts/record_images.sh``.
+
+Run 1 brought the flow up on a stand-in top with the real port list and eight SRAMs, before
 the RTL elaborated; it is not a result of the design. Run 4's overflow comes from its global
 route, which overlapped run 5 in the same build folder. Run 5's global route was stopped by a
 signal while it wrote its report, and run 7 repeated it with identical figures.

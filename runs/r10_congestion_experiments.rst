@@ -1,0 +1,28 @@
+Runs 9 and 10: layer adjustments and routability-driven placement
+=================================================================
+
+Two global-route experiments on the netlist of run 8 (alternate-cycle reads, 124-bit broadcast),
+base outline, each changing one setting against run 8. Neither is adopted in the flow.
+
+Run 9 kept run 8's placement and lowered the router's capacity reduction on met1 from 0.45 to
+0.30 and on met2 from 0.35 to 0.20, because run 8 overflowed on met1 and met2 while met3 and met4
+stayed at 71% and 60%. Run 10 placed again with ``global_placement -routability_driven`` and the
+flow's reductions.
+
+=========================  ============  ============  ============
+Figure                     Run 8         Run 9         Run 10
+=========================  ============  ============  ============
+Overflow                   84,204        67,168        103,817
+Demand / capacity          84.6%         76.3%         93.3%
+met1 / met2 usage          95% / 107%    85% / 96%     103% / 120%
+met3 / met4 usage          71% / 60%     62% / 48%     76% / 69%
+Wire length                5.46 m        5.56 m        6.02 m
+Placement setup WNS        -1.460 ns     as run 8      -0.147 ns
+=========================  ============  ============  ============
+
+With more met1 and met2 capacity the router moved wires down from met3 and met4 rather than
+spreading them, and the overflow fell by a fifth only. The reductions on met1 and met2 model the
+tracks that pin access takes, so lowering them would pass the problem to detailed routing.
+Routability-driven placement inflated cells in the hot spots, which lengthened the wires by 10%
+and raised the overflow. The congestion is local to the regions that hold the crosspoint, and
+both settings leave it there.
