@@ -25,6 +25,24 @@ What is open, in order of work:
 - Scan stitching, clock tree, detailed routing, power and IR drop, DRC and LVS, hand-off views.
 - The one project check item that fails stands in `signoff/pending` (`floorplan.scan_chains`).
 
+Known weaknesses of the verification, each seen in a run or found by reasoning:
+
+- From some random power-up states (Verilator seeds 1, 2 and 9 with random initial values) a few
+  registers behind a closed clock gate keep their power-up value through the core reset in RTL
+  simulation, for example a `MAP_ACTIVE` entry. Their reset is asynchronous and, in that
+  simulation, gets no falling edge when a local reset copy powers up asserted. Every run passes
+  from a zero and an all-ones start. Whether the netlist simulation of `signoff` shows it is open
+  until `gatesim` runs.
+- After a relock the bench accepts, slot by slot, a container that was read for that slot or
+  nothing. The specification says more (a cut TX BF is not sent at all, `tx_bf` included), and
+  the bench does not check that part.
+- A relock that makes its first BF an `h = 0` BF with a swap pending, exactly `2 SLOTS` or
+  `2 SLOTS + 1` cycles after the previous BF's first read, can let the mapping copy overwrite
+  the first two entries of output 0 before that BF's last captures. No test covers it.
+- Three mutants survive: a clock-gate clock pin inverted (the same data is captured half a cycle
+  early), one bit of the buffer-clear address inverted (every word is still cleared), and a lost
+  reset on `capture_group` in the crosspoint (reloaded every cycle). No port shows them.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run |
