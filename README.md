@@ -63,6 +63,7 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
 | Size | about 37,000 cells | 50,957 cells (specification's limit 74,000) | synthesis of run 11 |
 | SRAM area | at least 2,276,000 um2 | 2,276,308 um2 | floorplan |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | CI |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff run --only coverage`, by hand |
 
 Placement timing uses ideal clocks, and every figure touching an SRAM pin rests on its
 typical-only Liberty with a 10% derate, so those figures are estimates.
