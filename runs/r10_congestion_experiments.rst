@@ -1,5 +1,5 @@
-Runs 9 and 10: layer adjustments and routability-driven placement
-=================================================================
+Runs 9, 10 and 13: layer adjustments, routability-driven placement, open write channels
+=======================================================================================
 
 Two global-route experiments on the netlist of run 8 (alternate-cycle reads, 124-bit broadcast),
 base outline, each changing one setting against run 8. Neither is adopted in the flow.
@@ -26,3 +26,29 @@ tracks that pin access takes, so lowering them would pass the problem to detaile
 Routability-driven placement inflated cells in the hot spots, which lengthened the wires by 10%
 and raised the overflow. The congestion is local to the regions that hold the crosspoint, and
 both settings leave it there.
+
+Run 13 repeated run 11 (base, groups read in turn) from the floorplan without the soft blockages
+over the write channels and margins, which the region table showed at 9 to 20% density::
+
+    met1            161811        148603           91.84%   30907
+    met2            177791        177225           99.68%   39417
+    met3            197240        128231           65.01%    9345
+    met4            121620         71519           58.81%    8382
+    Total           658462        525578           79.82%   88051
+    [INFO GRT-0018] Total wirelength: 5088977 um
+
+=========================  ============  ============
+Figure                     Run 11        Run 13
+=========================  ============  ============
+Overflow                   86,547        88,051
+Demand / capacity          83.3%         79.8%
+Wire length                5.33 m        5.09 m
+Placement setup WNS        +0.561 ns     -0.844 ns
+=========================  ============  ============
+
+The placer moved some logic into the write channels and the wire got 5% shorter, but the
+overflow stayed, and placement lost 1.4 ns. The overflow is on met1 and met2 inside the regions
+that hold the slot banks, where the pins of the select cells are dense, so the blockages stay.
+Spreading those cells (placement padding on the slot banks' select cells) is the next experiment
+on the placement side, beside the RTL steps in the record of runs 11 and 12.
+

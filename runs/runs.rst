@@ -128,11 +128,21 @@ count yet. SRAM figures rest on its typical-only model.
      - 114,955
      - 
      - 466,999
+   * - 13
+     - base, run 11 netlist, no write-channel blockages
+     - global route
+     - -0.844 (place), -9.251 (grt)
+     - -2.1, -150.5
+     - +0.047
+     - 88,051
+     - 
+     - 466,999
 
 Records: ``r03_reset_chain.rst`` (runs 3 and 4), ``r07_global_route_overflow.rst`` (runs 6 and
-7), ``r08_two_phase_broadcast.rst`` (run 8), ``r10_congestion_experiments.rst`` (runs 9 and 10)
+7), ``r08_two_phase_broadcast.rst`` (run 8), ``r10_congestion_experiments.rst`` (runs 9, 10 and 13)
 and ``r11_groups_in_turn.rst`` (runs 11 and 12). Runs 8 to 10 were made in a separate build
-folder on the branch that introduced the two-phase broadcast. Pictures are copied from the
+folder on the branch that introduced the two-phase broadcast, and run 13 in a separate folder
+with a copy of the floorplan script. Runs 11 and 12 are on the RTL of commit 0ffecf6. Pictures are copied from the
 global route stage by ``scripts/record_images.sh``.
 
 Run 1 brought the flow up on a stand-in top with the real port list and eight SRAMs, before
