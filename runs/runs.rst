@@ -138,9 +138,10 @@ count yet. SRAM figures rest on its typical-only model.
      - 
      - 466,999
 
-Records: ``r03_reset_chain.rst`` (runs 3 and 4), ``r07_global_route_overflow.rst`` (runs 6 and
-7), ``r08_two_phase_broadcast.rst`` (run 8), ``r10_congestion_experiments.rst`` (runs 9, 10 and 13)
-and ``r11_groups_in_turn.rst`` (runs 11 and 12). Runs 8 to 10 were made in a separate build
+The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
+route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10 and 13: layer
+adjustments, routability-driven placement, open write channels" and "Runs 11 and 12: groups read
+in turn, both outlines". Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and run 13 in a separate folder
 with a copy of the floorplan script. Runs 11 and 12 are on the RTL of commit 0ffecf6. Pictures are copied from the
 global route stage by ``scripts/record_images.sh``.
