@@ -1,5 +1,5 @@
-Runs 9, 10 and 13: layer adjustments, routability-driven placement, open write channels
-=======================================================================================
+Runs 9, 10, 13 and 14: layer adjustments, routability-driven placement, open channels, padding
+==============================================================================================
 
 Two global-route experiments on the netlist of run 8 (alternate-cycle reads, 124-bit broadcast),
 base outline, each changing one setting against run 8. Neither is adopted in the flow.
@@ -49,6 +49,18 @@ Placement setup WNS        +0.561 ns     -0.844 ns
 The placer moved some logic into the write channels and the wire got 5% shorter, but the
 overflow stayed, and placement lost 1.4 ns. The overflow is on met1 and met2 inside the regions
 that hold the slot banks, where the pins of the select cells are dense, so the blockages stay.
-Spreading those cells (placement padding on the slot banks' select cells) is the next experiment
-on the placement side, beside the RTL steps in the record of runs 11 and 12.
+Run 14 repeated run 11 with placement padding of one site on each side of every combinational
+cell of the slot banks and the egress units (29,202 cells), to spread the pins of the selects::
+
+    met1            161414        155499           96.34%   31156
+    met2            177791        190111          106.93%   43003
+    met3            197240        136936           69.43%    8014
+    met4            121620         73986           60.83%    6177
+    Total           658065        556532           84.57%   88350
+    [INFO GRT-0018] Total wirelength: 5444831 um
+
+The overflow (88,350) and the wire (5.44 m) came out as in run 11. The pins are not the cause;
+the number of wires that the crosspoint needs inside its regions is. None of the placement and
+router settings tried in runs 9, 10, 13 and 14 changes that, so the next steps are the RTL ones in
+the record of runs 11 and 12, which take wires out of the crosspoint.
 

@@ -137,13 +137,22 @@ count yet. SRAM figures rest on its typical-only model.
      - 88,051
      - 
      - 466,999
+   * - 14
+     - base, run 11 with padding on the crosspoint's selects
+     - global route
+     - -18.706 (grt)
+     - -511.0
+     - +0.049
+     - 88,350
+     - 
+     - 466,999
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
-route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10 and 13: layer
-adjustments, routability-driven placement, open write channels" and "Runs 11 and 12: groups read
+route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
+adjustments, routability-driven placement, open channels, padding" and "Runs 11 and 12: groups read
 in turn, both outlines". Runs 8 to 10 were made in a separate build
-folder on the branch that introduced the two-phase broadcast, and run 13 in a separate folder
-with a copy of the floorplan script. Runs 11 and 12 are on the RTL of commit 0ffecf6. Pictures are copied from the
+folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
+with copies of the floorplan or placement script. Runs 11 and 12 are on the RTL of commit 0ffecf6. Pictures are copied from the
 global route stage by ``scripts/record_images.sh``.
 
 Run 1 brought the flow up on a stand-in top with the real port list and eight SRAMs, before

@@ -21,7 +21,9 @@ What is open, in order of work:
 - Global-route overflow (run 11: 86,547 in the base outline, run 12: 114,955 in
   Revision B). The crosspoint is 26,000 cells against the plan's 12,000, and its wiring saturates
   the west strip, the read channels and the gap. Halving the broadcast (run 8) took the overflow
-  from 158,806 to 84,204; the records in `runs/` give the analysis and the next steps.
+  from 158,806 to 84,204. Router settings, routability-driven placement, opening the write
+  channels and padding the select cells (runs 9, 10, 13, 14) did not reduce it further; the
+  records in `runs/` give the analysis and the next steps, which take wires out of the crosspoint.
 - Scan stitching, clock tree, detailed routing, power and IR drop, DRC and LVS, hand-off views.
 - The one project check item that fails stands in `signoff/pending` (`floorplan.scan_chains`).
 
