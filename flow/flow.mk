@@ -40,12 +40,13 @@ flow-all: grt
 # KEYS
 # A stage reruns when the content of its inputs changes, not their dates. Its
 # key holds the hashes of those inputs (FILES) and the settings (WORDS), and is
-# rewritten only when they differ. Scan and floorplan hash the netlist that
+# rewritten only when they differ. Paths are taken relative to the checkout,
+# so a build folder serves another checkout of the same files. Scan and floorplan hash the netlist that
 # they read, so a rerun that writes the same netlist stops there.
 define key
 	@mkdir -p $(dir $@)
 	@test -n "$(strip $(1))" || { echo "no input files for $@" >&2; exit 1; }
-	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@{ echo '$(strip $(2))'; sha256sum $(1) | sed 's| $(PROJECT_ROOT)/| |'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
 endef
 
