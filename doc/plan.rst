@@ -106,15 +106,16 @@ Edge       Stage
 ``u + 2``  Aligned stream register (parity, empty flag, alignment and distance check)
 ``u + 3``  Crossing register to the other read channel, or the local delay register
 ``u + 4``  Broadcast register of each read channel, 124 bits, one group at a time
-``u + 5``  Slot register ``(o, j, bank)`` of each output slot mapped to this input slot
+``u + 5``  Slot register ``(o, j)`` of each output slot mapped to this input slot
 =========  ============================================================================
 
-The last slot is in its slot register at ``2 SLOTS + 4``. The two slot-register banks swap at
-``2 SLOTS + 5``, the egress select register is loaded at ``2 SLOTS + 6``, and slot 0 leaves the TX
-port register at ``2 SLOTS + 7``. Slot ``j`` follows ``j`` cycles later. While one slot-register
-bank is sent (edges 23 to 43 for ``SLOTS = 8``), the next BF fills the other (edges 26 to 41).
-Slots 0 to 7 of the outgoing bank have left by edge 30, and the incoming BF writes only the other
-bank, so the two never meet in ordinary operation.
+The last slot is in its slot register at ``2 SLOTS + 4``. At ``2 SLOTS + 5`` all slot registers of
+an output are copied into that output's shift register, which then moves one slot per cycle
+towards the egress. The egress select register takes the head of the shift register at ``2 SLOTS
++ 6``, and slot 0 leaves the TX port register at ``2 SLOTS + 7``. Slot ``j`` follows ``j`` cycles
+later. The slot registers and the shift register are the two buffers of each output slot. For
+``SLOTS = 8`` the copy is at edge 21 and the next BF's first capture at edge 26, so a BF is
+captured while the previous one is shifted out (edges 21 to 28), and the two never meet.
 
 The broadcast carries four links' 30-bit containers and valid bits (124 bits) in each cycle. Each
 slot register selects 4:1 by the source link's low bits and captures when the broadcast's group
@@ -130,6 +131,12 @@ halves the bus and the selects for eight more cycles of latency, well inside the
 first version read the two groups in alternate cycles, which let a link re-phase in the middle
 of its own reads and overwrite words before they were read. Reading the groups one after the
 other keeps the rule of the single group.
+
+The next version still gave each output two banks of slot registers, filled and sent in turn, and
+the egress selected the slot of each cycle 16:1 from both banks (480 bits per output). That select
+and the nets into it were about 16% of the global-route wire length in run 11. A shift register in
+each slot bank now takes the place of the second bank, so only 31 bits per output leave the slot
+bank, and the egress keeps its sequencer, parity and port registers.
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +266,9 @@ Scan is full. There are eight chains, chains 0 to 6 for the ``clk`` flops and ch
 the first stage of a synchronizer, because that flop can go metastable in a capture and would
 then drive a scan output directly.
 
-The ``clock_gate`` wrapper holds one ``sdlclkp`` for each slot register ``(o, j, bank)``, 128 for
-``SLOTS = 8``, one for each mapping entry, and one on each counter group where it saves power. The
+The ``clock_gate`` wrapper holds one ``sdlclkp`` for each slot register ``(o, j)`` and each
+shift-register stage ``(o, j)``, 128 for ``SLOTS = 8``, one for each mapping entry, and one on each
+counter group where it saves power. The
 SRAM clock pins are never gated, because the SRAM power figure below assumes free-running clocks.
 
 Floorplan

@@ -21,10 +21,9 @@ module crosspoint #(
     input  wire [5:0]              map_read_index,
     input  wire                    map_read_bank,
     output wire [6:0]              map_read_data,
-    output wire [8*2*SLOTS*30-1:0] slot_data,
-    output wire [8*2*SLOTS-1:0]    slot_valid,
+    output wire [8*30-1:0]         slot_data,
+    output wire [7:0]              slot_valid,
     output wire [7:0]              frame_start,
-    output wire [7:0]              frame_bank,
     output wire [7:0]              frame_hf
 );
 
@@ -48,26 +47,13 @@ module crosspoint #(
     reg [2:0] capture_slot;
     reg       capture_group;
     reg       capture_hf;
-    reg       capture_fill;
     reg       capture_map;
     reg       stream_run;
     reg       stream_first;
     reg [2:0] stream_slot;
     reg       stream_group;
     reg       stream_hf;
-    reg       stream_fill;
     reg       stream_map;
-
-    // FILL BANK
-
-    // A slot-0 read less than 2 * SLOTS cycles after the previous one comes from a relock
-    // that cut the previous BF's reads. Its BF refills the cut BF's bank instead of the bank
-    // on air, and the cut BF is never sent (its frame start is dropped below).
-    localparam integer READ_CYCLES = 2 * SLOTS;
-
-    reg [4:0] since_first;               // cycles since the last slot-0 read, up to 2 * SLOTS
-
-    wire      previous_cut = (since_first < READ_CYCLES[4:0]);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -86,16 +72,13 @@ module crosspoint #(
             capture_slot <= 3'd0;
             capture_group <= 1'b0;
             capture_hf <= 1'b0;
-            capture_fill <= 1'b0;
             capture_map <= 1'b0;
             stream_run <= 1'b0;
             stream_first <= 1'b0;
             stream_slot <= 3'd0;
             stream_group <= 1'b0;
             stream_hf <= 1'b0;
-            stream_fill <= 1'b0;
             stream_map <= 1'b0;
-            since_first <= READ_CYCLES[4:0];
         end else begin
             address_run <= read_run;
             address_first <= read_first & ~read_group;
@@ -114,20 +97,13 @@ module crosspoint #(
             capture_hf <= sram_hf;
             // Each BF keeps the mapping bank that is active just after its slot-0 read,
             // when a swap has already taken place.
-            if (sram_first) begin
-                capture_fill <= previous_cut ? capture_fill : ~capture_fill;
-                capture_map <= active_bank;
-            end
             if (sram_first)
-                since_first <= 5'd1;
-            else if (previous_cut)
-                since_first <= since_first + 5'd1;
+                capture_map <= active_bank;
             stream_run <= capture_run;
             stream_first <= capture_first;
             stream_slot <= capture_slot;
             stream_group <= capture_group;
             stream_hf <= capture_hf;
-            stream_fill <= capture_fill;
             stream_map <= capture_map;
         end
     end
@@ -158,7 +134,6 @@ module crosspoint #(
             reg [2:0]   crossing_slot;
             reg         crossing_group;
             reg         crossing_hf;
-            reg         crossing_fill;
             reg         crossing_map;
 
             (* keep *)
@@ -177,7 +152,6 @@ module crosspoint #(
                     crossing_slot <= 3'd0;
                     crossing_group <= 1'b0;
                     crossing_hf <= 1'b0;
-                    crossing_fill <= 1'b0;
                     crossing_map <= 1'b0;
                 end else begin
                     local_valid <= stream_valid[LOCAL +: 4];
@@ -187,7 +161,6 @@ module crosspoint #(
                     crossing_slot <= stream_slot;
                     crossing_group <= stream_group;
                     crossing_hf <= stream_hf;
-                    crossing_fill <= stream_fill;
                     crossing_map <= stream_map;
                 end
             end
@@ -205,7 +178,6 @@ module crosspoint #(
             reg [2:0]   broadcast_slot;
             reg         broadcast_group;
             reg         broadcast_hf;
-            reg         broadcast_fill;
             reg         broadcast_map;
 
             (* keep *)
@@ -222,7 +194,6 @@ module crosspoint #(
                     broadcast_slot <= 3'd0;
                     broadcast_group <= 1'b0;
                     broadcast_hf <= 1'b0;
-                    broadcast_fill <= 1'b0;
                     broadcast_map <= 1'b0;
                 end else begin
                     broadcast_valid <= local_turn ? local_valid : crossing_valid;
@@ -231,7 +202,6 @@ module crosspoint #(
                     broadcast_slot <= crossing_slot;
                     broadcast_group <= crossing_group;
                     broadcast_hf <= crossing_hf;
-                    broadcast_fill <= crossing_fill;
                     broadcast_map <= crossing_map;
                 end
             end
@@ -240,23 +210,30 @@ module crosspoint #(
 
             // The last slot of a BF is in its slot register 2 * SLOTS cycles after slot 0
             // of group 0 leaves the broadcast, and the TX BF starts from there. A new BF clears
-            // the start still in the line, which can only be that of a BF cut by a relock.
+            // the start still in the line, which can only be that of a BF cut by a relock, so a
+            // cut BF is never sent.
             reg [2*SLOTS-1:0] start_delay;
-            reg [2*SLOTS-1:0] bank_delay;
             reg [2*SLOTS-1:0] hf_delay;
+            reg [2:0]         shift_count;       // shifts left after the load
+
+            wire frame_load = start_delay[2*SLOTS-1];
+            wire frame_shift = frame_load | (shift_count != 3'd0);
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     start_delay <= {2*SLOTS{1'b0}};
-                    bank_delay <= {2*SLOTS{1'b0}};
                     hf_delay <= {2*SLOTS{1'b0}};
+                    shift_count <= 3'd0;
                 end else begin
                     if (broadcast_run & broadcast_first)
                         start_delay <= {{2*SLOTS-1{1'b0}}, 1'b1};
                     else
                         start_delay <= {start_delay[2*SLOTS-2:0], 1'b0};
-                    bank_delay <= {bank_delay[2*SLOTS-2:0], broadcast_fill};
                     hf_delay <= {hf_delay[2*SLOTS-2:0], broadcast_hf};
+                    if (frame_load)
+                        shift_count <= SLOTS[2:0] - 3'd1;
+                    else if (shift_count != 3'd0)
+                        shift_count <= shift_count - 3'd1;
                 end
             end
 
@@ -274,8 +251,9 @@ module crosspoint #(
                     .capture_first (broadcast_first),
                     .capture_slot  (broadcast_slot),
                     .capture_group (broadcast_group),
-                    .fill_bank     (broadcast_fill),
                     .map_bank      (broadcast_map),
+                    .shift_load    (frame_load),
+                    .shift_run     (frame_shift),
                     .link_data     (broadcast_data),
                     .link_valid    (broadcast_valid),
                     .map_write     (map_write),
@@ -286,12 +264,11 @@ module crosspoint #(
                     .read_slot     (map_read_index[2:0]),
                     .read_bank     (map_read_bank),
                     .read_entry    (read_entries[output_link * 7 +: 7]),
-                    .slot_data     (slot_data[output_link * 2 * SLOTS * 30 +: 2 * SLOTS * 30]),
-                    .slot_valid    (slot_valid[output_link * 2 * SLOTS +: 2 * SLOTS])
+                    .slot_data     (slot_data[output_link * 30 +: 30]),
+                    .slot_valid    (slot_valid[output_link])
                 );
 
-                assign frame_start[output_link] = start_delay[2*SLOTS-1];
-                assign frame_bank[output_link] = bank_delay[2*SLOTS-1];
+                assign frame_start[output_link] = frame_load;
                 assign frame_hf[output_link] = hf_delay[2*SLOTS-1];
             end
         end

@@ -125,10 +125,9 @@ module iq_crosspoint #(
     wire [47:0]  link_delay;
     wire [7:0]   link_enable;
 
-    wire [8*2*SLOTS*30-1:0] slot_data;
-    wire [8*2*SLOTS-1:0]    slot_valid;
+    wire [8*30-1:0] slot_data;
+    wire [7:0]   slot_valid;
     wire [7:0]   frame_start;
-    wire [7:0]   frame_bank;
     wire [7:0]   frame_hf;
 
     wire         active_bank;
@@ -267,10 +266,9 @@ module iq_crosspoint #(
                 .clk         (clk),
                 .rst_n       (egress_rst_n),
                 .frame_start (frame_start[link]),
-                .frame_bank  (frame_bank[link]),
                 .frame_hf    (frame_hf[link]),
-                .slot_data   (slot_data[link * 2 * SLOTS * 30 +: 2 * SLOTS * 30]),
-                .slot_valid  (slot_valid[link * 2 * SLOTS +: 2 * SLOTS]),
+                .slot_data   (slot_data[link * 30 +: 30]),
+                .slot_valid  (slot_valid[link]),
                 .tx_valid    (tx_valid[link]),
                 .tx_data     (tx_data[30 * link +: 30]),
                 .tx_parity   (tx_parity[link]),
@@ -330,7 +328,6 @@ module iq_crosspoint #(
         .slot_data      (slot_data),
         .slot_valid     (slot_valid),
         .frame_start    (frame_start),
-        .frame_bank     (frame_bank),
         .frame_hf       (frame_hf)
     );
 

@@ -1,14 +1,13 @@
-// Egress of one TX link, sending the slots of a BF from the bank on air.
+// Egress of one TX link, sending the slots of a BF as the shift register delivers them.
 module link_egress #(
     parameter SLOTS = 8
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
     input  wire                  frame_start,
-    input  wire                  frame_bank,
     input  wire                  frame_hf,
-    input  wire [2*SLOTS*30-1:0] slot_data,
-    input  wire [2*SLOTS-1:0]    slot_valid,
+    input  wire [29:0]           slot_data,
+    input  wire                  slot_valid,
     output reg                   tx_valid,
     output reg  [29:0]           tx_data,
     output reg                   tx_parity,
@@ -19,19 +18,16 @@ module link_egress #(
     // SEQUENCER
 
     reg       running;
-    reg       bank;
     reg       hyperframe;
     reg [4:0] slot_count;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
-            bank <= 1'b0;
             hyperframe <= 1'b0;
             slot_count <= 5'd0;
         end else if (frame_start) begin
             running <= 1'b1;
-            bank <= frame_bank;
             hyperframe <= frame_hf;
             slot_count <= 5'd0;
         end else if (running) begin
@@ -43,22 +39,8 @@ module link_egress #(
 
     // SELECT
 
-    reg [29:0] chosen_data;
-    reg        chosen_valid;
-    integer    index;
-
-    always @(*) begin
-        chosen_data = 30'd0;
-        chosen_valid = 1'b0;
-        for (index = 0; index < SLOTS; index = index + 1) begin
-            if (slot_count[2:0] == index[2:0]) begin
-                chosen_data = bank ? slot_data[(SLOTS + index) * 30 +: 30] : slot_data[index * 30 +: 30];
-                chosen_valid = bank ? slot_valid[SLOTS + index] : slot_valid[index];
-            end
-        end
-    end
-
-    wire select_now = running & (slot_count < SLOTS[4:0]) & chosen_valid;
+    // Slot j is at the head of the shift register in cycle j of the BF.
+    wire select_now = running & (slot_count < SLOTS[4:0]) & slot_valid;
 
     reg        select_running;
     reg        select_valid;
@@ -78,7 +60,7 @@ module link_egress #(
             select_valid <= select_now;
             select_bf <= running & (slot_count == 5'd0);
             select_hf <= running & (slot_count == 5'd0) & hyperframe;
-            select_data <= select_now ? chosen_data : 30'd0;
+            select_data <= select_now ? slot_data : 30'd0;
         end
     end
 

@@ -1,4 +1,4 @@
-// Mapping entries and double-buffered slot registers of one output link.
+// Mapping entries, slot registers and TX shift register of one output link.
 module slot_bank #(
     parameter SLOTS  = 8,
     parameter OUTPUT = 0
@@ -10,8 +10,9 @@ module slot_bank #(
     input  wire                   capture_first,
     input  wire [2:0]             capture_slot,
     input  wire                   capture_group,
-    input  wire                   fill_bank,
     input  wire                   map_bank,
+    input  wire                   shift_load,
+    input  wire                   shift_run,
     input  wire [119:0]           link_data,        // four links of capture_group
     input  wire [3:0]             link_valid,
     input  wire                   map_write,
@@ -22,8 +23,8 @@ module slot_bank #(
     input  wire [2:0]             read_slot,
     input  wire                   read_bank,
     output reg  [6:0]             read_entry,
-    output wire [2*SLOTS*30-1:0]  slot_data,
-    output wire [2*SLOTS-1:0]     slot_valid
+    output wire [29:0]            slot_data,        // slot on air, one per cycle
+    output wire                   slot_valid
 );
 
     localparam [2:0] OUTPUT_INDEX = OUTPUT[2:0];
@@ -31,6 +32,8 @@ module slot_bank #(
     // Entry fields: [6] enable, [5:3] source link, [2:0] source slot.
     wire [2*SLOTS*7-1:0] entries;
     wire [2*SLOTS*7-1:0] read_terms;
+    wire [SLOTS*30-1:0]  shift_chain_data;
+    wire [SLOTS-1:0]     shift_chain_valid;
     wire                 command = map_write | map_copy;
     wire                 command_here = command & (map_index[5:3] == OUTPUT_INDEX);
 
@@ -91,36 +94,64 @@ module slot_bank #(
                 chosen_valid = link_valid[source_link[1:0]];
             end
 
-            // SLOT REGISTERS
+            // SLOT REGISTER
 
-            // Every slot register of the filling bank loads at the BF's first capture (group 0,
-            // slot 0), so an entry whose source never arrives (a source slot at or above SLOTS)
-            // reads invalid.
-            for (bank = 0; bank < 2; bank = bank + 1) begin : gen_register
-                localparam [0:0] BANK_INDEX = bank;
+            // Every slot register loads at the BF's first capture (group 0, slot 0), so an
+            // entry whose source never arrives (a source slot at or above SLOTS) reads invalid.
+            wire       register_clk;
+            wire       capture = capture_run & (capture_first | source_match);
+            reg [29:0] data;
+            reg        valid;
 
-                wire       register_clk;
-                wire       capture = capture_run & (fill_bank == BANK_INDEX) & (capture_first | source_match);
-                reg [29:0] data;
-                reg        valid;
+            clock_gate u_slot_gate (
+                .clk         (clk),
+                .enable      (capture),
+                .test_enable (scan_en),
+                .gated_clk   (register_clk)
+            );
 
-                clock_gate u_slot_gate (
-                    .clk         (clk),
-                    .enable      (capture),
-                    .test_enable (scan_en),
-                    .gated_clk   (register_clk)
-                );
-
-                always @(posedge register_clk) begin
-                    data <= chosen_data;
-                    valid <= source_match & entry_enable & chosen_valid;
-                end
-
-                assign slot_data[(bank * SLOTS + slot) * 30 +: 30] = data;
-                assign slot_valid[bank * SLOTS + slot] = valid;
+            always @(posedge register_clk) begin
+                data <= chosen_data;
+                valid <= source_match & entry_enable & chosen_valid;
             end
+
+            // SHIFT REGISTER
+
+            // The slot registers are copied here when the TX BF starts, and the copy moves
+            // one slot towards the egress per cycle, so the next BF can be captured at once.
+            wire        shift_clk;
+            wire [29:0] next_data;
+            wire        next_valid;
+            reg  [29:0] shift_data;
+            reg         shift_valid;
+
+            clock_gate u_shift_gate (
+                .clk         (clk),
+                .enable      (shift_run),
+                .test_enable (scan_en),
+                .gated_clk   (shift_clk)
+            );
+
+            if (slot == SLOTS - 1) begin : gen_last
+                assign next_data = 30'd0;
+                assign next_valid = 1'b0;
+            end else begin : gen_inner
+                assign next_data = shift_chain_data[(slot + 1) * 30 +: 30];
+                assign next_valid = shift_chain_valid[slot + 1];
+            end
+
+            always @(posedge shift_clk) begin
+                shift_data <= shift_load ? data : next_data;
+                shift_valid <= shift_load ? valid : next_valid;
+            end
+
+            assign shift_chain_data[slot * 30 +: 30] = shift_data;
+            assign shift_chain_valid[slot] = shift_valid;
         end
     endgenerate
+
+    assign slot_data = shift_chain_data[29:0];
+    assign slot_valid = shift_chain_valid[0];
 
     // ENTRY READ
 
