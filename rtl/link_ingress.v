@@ -66,30 +66,39 @@ module link_ingress #(
     // SLOT AND BF COUNT
 
     reg       phased;
+    reg       frame_known;               // BF count set by an HF strobe and kept since
     reg [4:0] cycle;
     reg [7:0] frame_index;
-    reg [6:0] run_length;                // BFs since the last re-phase, held at 64
+    reg [6:0] run_length;                // BFs since the count became known, held at 64
 
     wire       strobe = ready & port_bf;
+    wire       hf_strobe = strobe & port_hf;
     wire       frame_end = (cycle == 5'd20);
     wire [7:0] frame_next = frame_index + 8'd1;
     wire       rephase = strobe & (~phased | ~frame_end | (port_hf & (frame_next != 8'd0)));
+    wire       strobe_lost = phased & frame_end & ~port_bf;
+    wire       known_now = hf_strobe | (frame_known & ~(rephase & ~port_hf) & ~strobe_lost);
     wire       new_frame = strobe | (phased & frame_end);
     wire       phased_now = phased | strobe;
     wire [4:0] cycle_now = new_frame ? 5'd0 : cycle + 5'd1;
-    wire [7:0] frame_now = (strobe & port_hf) ? 8'd0 : (new_frame ? frame_next : frame_index);
+    wire [7:0] frame_now = hf_strobe ? 8'd0 : (new_frame ? frame_next : frame_index);
     wire       run_full = (run_length == 7'd64);
-    wire [6:0] run_now = rephase ? 7'd0 : ((new_frame & ~run_full) ? run_length + 7'd1 : run_length);
+    wire       run_restart = rephase | ~frame_known | ~known_now;
+    wire [6:0] run_now = run_restart ? 7'd0 : ((new_frame & ~run_full) ? run_length + 7'd1 : run_length);
     wire       in_slot = phased_now & (cycle_now < SLOTS[4:0]);
 
+    // Only an HF strobe makes the count known. A BF strobe off the 21-cycle point or a
+    // missing one makes it unknown, and the run of 64 BFs restarts when it is known again.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phased <= 1'b0;
+            frame_known <= 1'b0;
             cycle <= 5'd0;
             frame_index <= 8'd0;
             run_length <= 7'd0;
         end else if (phased_now) begin
             phased <= 1'b1;
+            frame_known <= known_now;
             cycle <= cycle_now;
             frame_index <= frame_now;
             run_length <= run_now;
