@@ -58,9 +58,9 @@ module control_registers #(
 
     // ACCESS CONTROL
 
-    // A copy uses the mapping tables' write path, so table accesses and swaps wait for it.
+    // A copy uses the mapping tables' write path, so table accesses wait for it.
     wire copy_busy;
-    wire blocked = copy_busy & (select_map_region | (select_bank & command_write));
+    wire blocked = copy_busy & select_map_region;
     wire write_access;
 
     assign command_accept = command_valid & ~blocked;
@@ -190,25 +190,32 @@ module control_registers #(
     wire swap;
 
     reg       swap_pending;
+    reg [1:0] copy_wait;
     reg       copy_running;
     reg [5:0] copy_count;
 
-    // A BANK write in the cycle of the swap point decides that swap.
+    // A BANK write in the cycle of the swap point decides that swap. No swap is taken while
+    // a copy runs, because the new active bank would still be half copied.
     assign swap_wanted = bank_write ? (command_data[0] != active_bank) : swap_pending;
-    assign swap = swap_wanted & (~locked | swap_point);
-    assign copy_busy = copy_running | map_copy;
+    assign swap = swap_wanted & ~copy_busy & (~locked | swap_point);
+    assign copy_busy = (|copy_wait) | copy_running | map_copy;
 
+    // The copy starts two cycles after the swap. A relock can put the swap 2 * SLOTS cycles
+    // after the previous BF's slot-0 read, whose last capture then uses the old bank up to
+    // the fourth edge after the swap, and the first copy write lands on that edge.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active_bank <= 1'b0;
             swap_pending <= 1'b0;
+            copy_wait <= 2'd0;
             copy_running <= 1'b0;
             copy_count <= 6'd0;
         end else begin
             if (swap)
                 active_bank <= ~active_bank;
             swap_pending <= swap_wanted & ~swap;
-            if (swap) begin
+            copy_wait <= {copy_wait[0], swap};
+            if (copy_wait[1]) begin
                 copy_running <= 1'b1;
                 copy_count <= 6'd0;
             end else if (copy_running) begin
