@@ -39,8 +39,10 @@ module register_port (
 
     wire accept_request = reg_req & ~port_request & ~reg_ack & ~ack_seen;
 
-    // The acknowledge synchronizer leaves reset reading high, so the port waits for the
-    // core to show its acknowledge low and a stale one cannot complete a new request.
+    // The acknowledge synchronizer leaves reset reading high, so after a reset the request
+    // stays low for at least two reg_clk cycles and until the core shows its acknowledge low.
+    // The core therefore always sees the request fall and drops a request it has not executed,
+    // and a stale acknowledge cannot complete a new request.
     synchronizer #(
         .RESET_VALUE (1'b1)
     ) u_ack_sync (
