@@ -197,3 +197,69 @@ it, who was given the requirements, the plan and the interface note with their c
      - ``SLOTS`` is held to 6 to 8 by the buffer depth already.
      - Testbench: remap at the HF boundary with every slot mapped.
 
+
+Second review of the plan
+-------------------------
+
+A second review, made in the same way, worked more cases through the design. R21 was first found by reasoning during the review of the two-phase broadcast and had no
+test. The failing cases describe the design before these fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R17
+     - A link whose BF number was never set by an HF strobe was read as valid. A link plugged
+       in at framer BF 100 counted from 1 at its first BF strobe, was aligned 64 BFs later and
+       sent every sample misaligned, with its BF number 99 off. A missing strobe left the link aligned, and a
+       strobe away from the 21-cycle point blanked it for 64 BFs only.
+     - Serious
+     - The BF number is unknown after a core reset, a BF strobe away from the 21-cycle point
+       and a missing strobe, and only an HF strobe makes it known. Reads are empty until 64 BFs
+       after that. An HF strobe on time leaves an aligned link alone. ``REPHASE`` keeps its
+       meaning and a missing strobe is not counted.
+     - Bench run unknown_bf
+   * - R18
+     - A table write waiting for the mapping copy stays in the core through a ``reg_rst_n``
+       pulse, and its late acknowledge answers the next request.
+     - Serious
+     - The RTL already kept to the rule that the interface now states. The core drops a request
+       that it has not executed when its synchronized request falls. The acknowledge
+       synchronizer leaves reset reading high, so the port holds its request low for at least
+       two ``reg_clk`` cycles and until the core's acknowledge is low. A simulation with the
+       reset at 26 points of a write waiting for the copy found the write dropped or executed
+       once, and the next read answered correctly. The interface tables the outcome for each
+       phase of the request.
+     - Bench run port_reset_wait
+   * - R19
+     - A second swap during the copy puts a half-copied bank on air. The RTL kept it away only by
+       holding every ``BANK`` write until the copy had finished, and a swap point during a copy
+       was not guarded.
+     - Serious
+     - No swap takes effect while a copy runs. A ``BANK`` write during the copy is answered at
+       once, and a request for the other bank stays pending until the copy has finished, then
+       takes effect at the next swap point while locked or at once while unlocked.
+     - Bench run swap_during_copy
+   * - R20
+     - The interface said that writing the active bank's number does nothing, against its own
+       table of colliding requests, so it gave no way to cancel a pending swap.
+     - Minor
+     - The last number written wins. The active bank's number cancels a pending swap, and the
+       pending bank's number leaves it pending. The RTL already did this.
+     - Bench run swap_cancel
+   * - R21
+     - A relock whose first hub BF (``h = 0``) takes a pending swap ``2 SLOTS`` or
+       ``2 SLOTS + 1`` cycles after the previous slot-0 read does not cut the previous BF. Its
+       last captures used the old active bank up to edge ``ts + 4``, while the copy rewrote that
+       bank from ``ts + 2``. In simulation at both offsets, output 0 slot 0 of the previous TX
+       BF carried the source of the new mapping.
+     - Serious
+     - The copy starts two cycles later and writes its first entry at ``ts + 4``, after the
+       last capture of any earlier BF. ``BANK[5]`` is high until ``ts + 67``, and a table access
+       waits for up to 67 cycles.
+     - Bench run relock_copy

@@ -177,18 +177,62 @@ being written from its own count. A strobe re-phases the count in these cases:
 - an HF strobe starts BF 0, and re-phases unless the BF count there is already 0 modulo 256
   (an HF strobe at the 21-cycle point with the count at 0 changes nothing).
 
-Each re-phase is counted in ``REPHASE`` and takes the link out of alignment. The re-phasing BF
-is number 0 of a new run, and the link is aligned again from the write of slot 0 of BF number
-64 of that run, once every word of the buffer has been written since the re-phase. While a
-link is not aligned, every read of it is empty. This keeps words that a re-phase skipped, which
-can be 64 BFs old, from being sent as valid samples.
+Each re-phase is counted in ``REPHASE``. A missing strobe is not counted.
+
+The link's BF number is either known or unknown. Only an HF strobe makes it known, because only
+the HF strobe ties the count to the framer's own BF numbers. The table gives the effect of each
+event, taken where the link's count starts a BF or where a strobe arrives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 24 12
+
+   * - Event
+     - Count
+     - BF number
+     - ``REPHASE``
+   * - BF strobe at the 21-cycle point
+     - next BF
+     - unchanged
+     - 
+   * - HF strobe at the 21-cycle point, count at 0 modulo 256
+     - BF 0
+     - known
+     - 
+   * - HF strobe anywhere else
+     - BF 0
+     - known, new run
+     - counted
+   * - BF strobe away from the 21-cycle point
+     - next BF
+     - unknown
+     - counted
+   * - No strobe where the count starts a BF
+     - next BF
+     - unknown
+     - 
+   * - Core reset
+     - no phase
+     - unknown
+     - 
+
+A new run starts in the BF where the number becomes known, and with every re-phase while it is
+known. That BF is number 0 of the run, and the link is aligned from the write of slot 0 of BF
+number 64 of the run, once every word of the buffer has been written since. A BF started while
+the number is unknown is written as not aligned. While a link is not aligned, every read of it
+is empty. This keeps words with a wrong BF number, and words that a re-phase skipped, which can
+be 64 BFs old, from being sent as valid samples. A link whose strobes all come on time stays
+aligned through every HF strobe.
 
 After a core reset, each ingress writes an empty word to all 512 addresses before it accepts
 anything (about 515 cycles from the release of ``rst_n``). It ignores its RX port until then.
 After the clear the link has no phase and writes nothing, and its BF index is 0. Its first BF
 strobe is a re-phase like any other (BF index 1, or 0 with an HF strobe), so every link counts
-one re-phase as it starts and is aligned 64 BFs later. ``RX_PARITY`` and ``RX_DROPPED`` count
-nothing before that first strobe.
+one re-phase as it starts. A link whose first strobe is an HF strobe is aligned 64 BFs later. A
+link that starts in mid-hyperframe is written from its own count from its first BF strobe, but
+is aligned only 64 BFs after its first HF strobe, which the rules above count as a second
+re-phase unless the count is at 0 modulo 256 there. ``RX_PARITY`` and ``RX_DROPPED`` count
+nothing before the first strobe.
 
 Hub timing and reads
 ~~~~~~~~~~~~~~~~~~~~
@@ -271,9 +315,9 @@ while ``reg_ack`` is high. At every other time, and for a write, ``reg_rdata`` i
 request may be raised once ``reg_ack`` is low.
 
 Each access is executed once, in one ``clk`` cycle. The acknowledge follows within 12
-``reg_clk`` cycles of ``reg_req`` rising, plus up to 64 ``clk`` cycles when the access waits for
-a mapping copy (``BANK``). The block acknowledges nothing while the core is in reset or
-clearing its buffers, and the access is executed once the core is ready.
+``reg_clk`` cycles of ``reg_req`` rising, plus up to 67 ``clk`` cycles when a ``MAP`` or
+``MAP_ACTIVE`` access waits for a mapping copy. The block acknowledges nothing while the core is
+in reset or clearing its buffers, and the access is executed once the core is ready.
 
 Every address can be read and written. A write to a read-only register, or to an address that
 is not listed, is acknowledged and has no effect. A read of an unlisted address returns zero.
@@ -370,14 +414,25 @@ The mapping entries are held in two banks. One bank is active and feeds the cros
 other is the shadow, which ``MAP`` writes and reads. After a core reset bank 0 is active and every
 entry of both banks is disabled.
 
-- Writing ``BANK`` with the active bank's number does nothing, so a repeated request is
-  harmless.
 - Writing ``BANK`` with the other bank's number requests a swap. While the timer is locked the
   swap takes effect at the next read of slot 0 of group 0 in a hub BF with ``h = 0``, and the TX BFs built
   from that hub BF are the first to use the new bank. While the timer is unlocked the swap takes
   effect at once. ``BANK[4]`` is high while the swap is pending.
-- In the 64 ``clk`` cycles after a swap the new active bank is copied entry by entry into the new
-  shadow, so the shadow starts from what is on air. ``BANK[5]`` is high during the copy.
+- Writing ``BANK`` with the active bank's number cancels a pending swap and otherwise does
+  nothing, so the last number written always wins and a repeated request is harmless.
+- After a swap the new active bank is copied entry by entry into the new shadow, so the shadow
+  starts from what is on air. With the swap taking effect at edge ``ts`` (the edge ``t0`` of
+  that read while locked), entry ``8o + j`` of the new shadow is written at edge
+  ``ts + 4 + 8o + j``. ``BANK[5]`` is high from edge ``ts`` until the last entry is written at
+  edge ``ts + 67``.
+- No swap takes effect while a copy runs. A swap that is due then stays pending until the copy
+  has finished, and then follows the rule above, at the next such read while locked or at once
+  while unlocked.
+
+The copy starts late enough that no capture of a hub BF read before the swap can use an entry
+it has changed. A relock can bring the swap ``2 SLOTS`` cycles after the slot-0 read of the
+previous hub BF, which is then not cut, and that BF's last capture uses the old bank until edge
+``ts + 4``. Every slot of a TX BF is therefore built from one mapping bank.
 
 Where requests meet on one resource, the outcome is as follows.
 
@@ -389,13 +444,21 @@ Where requests meet on one resource, the outcome is as follows.
      - Outcome
    * - ``MAP`` write while a swap is pending
      - Lands in the shadow, which is the bank that goes on air at the swap
-   * - ``MAP`` or ``MAP_ACTIVE`` access, or ``BANK`` write, during the copy
-     - Waits until the copy has finished, then lands in or reads the new banks. A swap can
-       never interrupt a copy. A ``BANK`` read is answered at once, so ``BANK[5]`` shows the copy
+   * - ``MAP`` or ``MAP_ACTIVE`` access during the copy
+     - Waits until the copy has finished, then lands in or reads the new banks
+   * - ``BANK`` access during the copy
+     - Answered at once. A request for the other bank stays pending until the copy has
+       finished. ``BANK`` reads show the copy and the pending swap
+   * - Swap point during the copy, after a relock
+     - The swap stays pending until the next swap point after the copy
    * - ``BANK`` write in the cycle of the swap point
      - The value written decides that swap
    * - Second ``BANK`` write while a swap is pending
-     - The last value written decides: the active bank's number cancels the swap
+     - The last value written decides. The active bank's number cancels the swap, and the
+       pending bank's number leaves it pending
+   * - Relock whose first hub BF takes a swap, ``2 SLOTS`` or ``2 SLOTS + 1`` cycles after the
+       previous slot-0 read
+     - The TX BF of the previous hub BF is built from the old bank in every slot
    * - Counter clear in the cycle of an event
      - The counter reads 1 afterwards
    * - Counter read in the cycle of an event
@@ -425,10 +488,9 @@ synchronizer.
      - Clears the register port's ``reg_clk`` side: ``reg_ack`` and ``reg_rdata`` low. Traffic and
        every core register are unchanged
    * - Request in flight at ``reg_rst_n``
-     - Executed once or not at all, and not acknowledged. After its reset the port waits until
-       the core side has dropped its acknowledge before it accepts a request, so a stale
-       acknowledge never completes a new one. A ``reg_req`` held high through the reset is
-       taken as a new request. Every write is idempotent, so software can retry
+     - Executed once or not at all, and not acknowledged, as tabled below. A ``reg_req`` held
+       high through the reset is taken as a new request. Every write is idempotent, so
+       software can retry
    * - Request in flight at ``rst_n``
      - Executed once, after the core is ready again. Anything it did before the reset is cleared
        by the reset
@@ -439,6 +501,29 @@ synchronizer.
 
 The held address, write data and read data have no reset, so neither reset can change them
 under a request in flight.
+
+The register port's reset drops the request that it passes to the core. The core drops a request
+that it has not executed when it sees that request fall, two to three ``clk`` cycles after
+``reg_rst_n`` is asserted, and the dropped request is never executed. After its reset the port
+keeps its request to the core low for at least two ``reg_clk`` cycles and until it sees the
+core's acknowledge low, so the core always sees the fall and a stale acknowledge never
+completes a new request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Phase of the request at ``reg_rst_n``
+     - Outcome
+   * - ``reg_req`` high, not yet taken by the port
+     - Not executed
+   * - Taken, and not executed by the time the core sees it fall (on its way to the core, or
+       waiting for core ready or a mapping copy)
+     - Not executed
+   * - Executed, acknowledge not yet seen by the master
+     - Executed once, never acknowledged
+   * - ``reg_ack`` high
+     - Executed once. ``reg_ack`` falls with the reset
 
 Test modes
 ----------
