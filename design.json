@@ -8,6 +8,7 @@
     "rtl/link_ingress.v",
     "rtl/buffer_reader.v",
     "rtl/frame_timer.v",
+    "rtl/source_select.v",
     "rtl/slot_bank.v",
     "rtl/crosspoint.v",
     "rtl/link_egress.v",

@@ -131,7 +131,8 @@ result.
      - Not changed
      - The requirements ask for double buffering, and the second bank lets the TX frame start
        move up to the 27-cycle limit. With the two-phase broadcast (R14) the frame leaves at 23
-       cycles while the next BF is captured, so both banks are now needed.
+       cycles while the next BF is captured, so both buffers are needed. The second buffer is now
+       each output's shift register (R22).
      - Testbench: sustained workload with every link full and every output slot mapped, checking
        the TX frame position.
    * - N2
@@ -187,8 +188,8 @@ it, who was given the requirements, the plan and the interface note with their c
      - A relock in mid-BF left the old schedule's reads of the other group running into the new
        one's broadcast, and the TX content of a cut BF was not specified.
      - Minor
-     - Every read of the old timing after the relock's third edge is dropped. A cut TX BF carries
-       in each slot its own container, if it was read in time, or nothing.
+     - Every read of the old timing after the relock's third edge is dropped, and a TX BF built
+       from a hub BF whose reads were cut is not sent, ``tx_bf`` included.
      - Testbench: relocks at an even and an odd offset from a slot-0 read.
    * - N4
      - The mapping swap now has one cycle between the last capture of a BF and the first of the
@@ -201,8 +202,8 @@ it, who was given the requirements, the plan and the interface note with their c
 Second review of the plan
 -------------------------
 
-A second review, made in the same way, worked more cases through the design. R21 was first found by reasoning during the review of the two-phase broadcast and had no
-test. The failing cases describe the design before these fixes.
+A second review, made in the same way, worked more cases through the design. R21 was first
+found by reasoning during the review of the two-phase broadcast and had no test. The failing cases describe the design before these fixes.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +264,36 @@ test. The failing cases describe the design before these fixes.
        last capture of any earlier BF. ``BANK[5]`` is high until ``ts + 67``, and a table access
        waits for up to 67 cycles.
      - Bench run relock_copy
+
+
+Review of the TX shift register
+-------------------------------
+
+Global routing still overflowed with the two-phase broadcast, and the 16:1 egress select of two
+slot-register banks was the largest block of wiring outside the slot banks. We replaced the
+second bank by a shift register in each slot bank. An engineer with no part in the change
+reviewed it against the requirements, the plan and the interface note, and compared the new RTL
+with the old in lock-step simulation (the same inputs to both, every TX, status and register-port
+output compared) at ``SLOTS = 6``, 7 and 8, with relocks at every offset from 0 to 44 edges after
+a slot-0 read, double relocks, swaps and a core reset. The comparison found no difference in
+about 107,000 edges a run, and it did find a fault put into the new RTL on purpose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R22
+     - No failing case. The copy into the shift register (edge 21 for ``SLOTS = 8``) and the next
+       BF's first capture (edge 26) never meet, a relock that comes ``2 SLOTS`` edges after a
+       slot-0 read copies and captures at the same edge, which is safe, and two BFs can never
+       shift at once.
+     - None
+     - The findings were in the documents: N1 still named two banks, R16 disagreed with the
+       interface on a cut BF, and the plan's unit table was out of date. All three are corrected.
+     - Bench, all runs. Bench run relock_copy and the relocks run check the cut BF.
+

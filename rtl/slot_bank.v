@@ -81,18 +81,19 @@ module slot_bank #(
             wire [2:0] source_slot = active_entry[2:0];
             wire       source_match = (capture_group == source_link[2]) & (capture_slot == source_slot);
 
-            reg [29:0] chosen_data;
-            reg        chosen_valid;
+            wire [29:0] chosen_data;
+            wire        chosen_valid;
 
-            always @(*) begin
-                case (source_link[1:0])
-                    2'd0: chosen_data = link_data[29:0];
-                    2'd1: chosen_data = link_data[59:30];
-                    2'd2: chosen_data = link_data[89:60];
-                    default: chosen_data = link_data[119:90];
-                endcase
-                chosen_valid = link_valid[source_link[1:0]];
-            end
+            source_select #(
+                .WIDTH (31)
+            ) u_source_select (
+                .source0 ({link_valid[0], link_data[29:0]}),
+                .source1 ({link_valid[1], link_data[59:30]}),
+                .source2 ({link_valid[2], link_data[89:60]}),
+                .source3 ({link_valid[3], link_data[119:90]}),
+                .select  (source_link[1:0]),
+                .chosen  ({chosen_valid, chosen_data})
+            );
 
             // SLOT REGISTER
 

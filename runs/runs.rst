@@ -146,11 +146,29 @@ count yet. SRAM figures rest on its typical-only model.
      - 88,350
      - 
      - 466,999
+   * - 15
+     - base, TX shift register
+     - global route
+     - -3.131 (place), -19.189 (grt)
+     - -116.9, -1,371.7
+     - +0.048
+     - 86,681
+     - 
+     - 452,804
+   * - 16
+     - revb, TX shift register
+     - global route
+     - +0.203 (place), -5.608 (grt)
+     - 0, -889.6
+     - +0.049
+     - 101,321
+     - 
+     - 452,804
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
 adjustments, routability-driven placement, open channels, padding" and "Runs 11 and 12: groups read
-in turn, both outlines". Runs 8 to 10 were made in a separate build
+in turn, both outlines" and "Runs 15 and 16: TX shift register". Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
 with copies of the floorplan or placement script. Runs 11 and 12 are on the RTL of commit 0ffecf6. Pictures are copied from the
 global route stage by ``scripts/record_images.sh``.
