@@ -18,6 +18,8 @@ if {$::env(PLACE_TIMING_DRIVEN)} {
     global_placement -density 0.65
 }
 
+source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
