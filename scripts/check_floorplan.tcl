@@ -194,53 +194,151 @@ result [expr {![llength $outside]}] south_pins_under_strip "[llength $outside] s
 
 # SCAN
 set plain {}
-set scan_count 0
+set scan_flops {}
+set gates 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential]} continue
-    if {[regexp {__(sdf|sedf|sdlclkp)} [$master getName]]} { incr scan_count; continue }
-    if {[$master getName] eq $sram_master_name} continue
-    lappend plain "[$inst getName] ([$master getName])"
+    if {![$master isSequential] || [$master getName] eq $sram_master_name} continue
+    if {[$inst findITerm SCD] ne "NULL"} {
+        lappend scan_flops $inst
+    } elseif {[regexp {__sdlclkp_} [$master getName]]} {
+        incr gates
+    } else {
+        lappend plain "[$inst getName] ([$master getName])"
+    }
 }
-result [expr {![llength $plain] && $scan_count > 0}] scan_flops \
-    "$scan_count scan cells and gates, [llength $plain] plain sequential cells [lrange $plain 0 4]"
+result [expr {![llength $plain] && [llength $scan_flops] > 0}] scan_flops \
+    "[llength $scan_flops] scan flops, $gates clock gates, [llength $plain] plain sequential cells [lrange $plain 0 4]"
 
-# Chains: from scan_in[i] through SCD and Q to scan_out[i]
-set stitched 0
+# Scan nets can pass through buffers from repair and hold fixing
+proc is_buffer {inst} {
+    regexp {__(clk)?buf_|__clkdlybuf|__dlygate|__dlymetal} [[$inst getMaster] getName]
+}
+
+# Scan flops and output ports that a net reaches through buffers
+proc scan_loads {net} {
+    set loads {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend loads [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend loads [list flop $inst]
+        } elseif {[is_buffer $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend loads {*}[scan_loads [$output getNet]] }
+            }
+        }
+    }
+    return $loads
+}
+
+# Source of an input pin behind any buffers. A clock is also traced through
+# clock gates and inverters.
+proc source_of {iterm {clock 0}} {
+    set net [$iterm getNet]
+    set inverted 0
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [expr {$inverted ? "[$bterm getName] inverted" : [$bterm getName]}] }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq ""} break
+        if {[is_buffer $driver]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {$clock && [regexp {__s?dlclkp_} [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {$clock && [regexp {__(clk)?inv_} [[$driver getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return [$driver getName]
+        }
+    }
+    return none
+}
+
+# Chains from scan_in[k] through SCD and Q towards scan_out[k]
+set chains {}
 set chain_problems {}
-set chain_lengths {}
+set on_chain [dict create]
+set stitched 0
 for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set sinks [expr {$net eq "NULL" ? {} : [$net getITerms]}]
-    if {![llength $sinks]} continue
-    set stitched 1
-    set length 0
-    set seen {}
+    set loads [expr {$net eq "NULL" ? {} : [scan_loads $net]}]
+    if {[llength $loads]} { set stitched 1 }
+    set flops {}
     while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
+        set next [lsearch -all -inline -index 0 -exact $loads flop]
+        if {[llength $next] > 1} { lappend chain_problems "chain $chain forks after [llength $flops] flops"; break }
+        if {![llength $next]} {
+            if {[list port "scan_out\[$chain\]"] ni $loads} { lappend chain_problems "chain $chain stops after [llength $flops] flops, short of scan_out\[$chain\]" }
+            break
         }
-        if {$next eq ""} break
-        if {[dict exists $seen [$next getName]]} { lappend chain_problems "chain $chain loops"; break }
-        dict set seen [$next getName] 1
-        incr length
-        set net [[$next findITerm Q] getNet]
-        if {$net eq "NULL"} { lappend chain_problems "chain $chain stops at [$next getName]"; break }
+        set flop [lindex $next 0 1]
+        if {[dict exists $on_chain $flop]} { lappend chain_problems "chain $chain runs into chain [dict get $on_chain $flop]"; break }
+        dict set on_chain $flop $chain
+        lappend flops $flop
+        set net [[$flop findITerm Q] getNet]
+        set loads [expr {$net eq "NULL" ? {} : [scan_loads $net]}]
     }
-    set ends [lmap bterm [$net getBTerms] { $bterm getName }]
-    if {"scan_out\[$chain\]" ni $ends} { lappend chain_problems "chain $chain does not reach scan_out\[$chain\]" }
-    lappend chain_lengths $length
+    lappend chains $flops
 }
-if {$stitched} {
-    set chained [tcl::mathop::+ {*}$chain_lengths]
-    set flops [expr {$scan_count - [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] sdlclkp]]}]
-    if {$chained != $flops} { lappend chain_problems "$chained of $flops scan flops on chains" }
-    result [expr {![llength $chain_problems]}] scan_chains "lengths $chain_lengths [join $chain_problems {; }]"
-} elseif {[info exists ::env(ALLOW_UNSTITCHED)] && $::env(ALLOW_UNSTITCHED)} {
+set lengths [lmap flops $chains { llength $flops }]
+
+if {!$stitched && [info exists ::env(ALLOW_UNSTITCHED)] && $::env(ALLOW_UNSTITCHED)} {
     puts "NOT CHECKED scan_chains: no scan_in port drives a flop yet"
 } else {
-    result 0 scan_chains "no scan_in port drives a flop (not stitched)"
+    set off_chain [expr {[llength $scan_flops] - [dict size $on_chain]}]
+    if {$off_chain} { lappend chain_problems "$off_chain of [llength $scan_flops] scan flops on no chain" }
+    set no_enable {}
+    foreach flop $scan_flops {
+        if {[source_of [$flop findITerm SCE]] ne "scan_en"} { lappend no_enable [$flop getName] }
+    }
+    if {[llength $no_enable]} { lappend chain_problems "[llength $no_enable] scan flops without scan_en [lrange $no_enable 0 2]" }
+    result [expr {![llength $chain_problems]}] scan_chains \
+        "8 chains, [dict size $on_chain] flops on them [join $chain_problems {; }]"
+
+    # One clock a chain, reg_clk alone on chain 7
+    set clock_problems {}
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set clocks [lsort -unique [lmap flop [lindex $chains $chain] { source_of [$flop findITerm CLK] 1 }]]
+        set expected [expr {$chain == 7 ? "reg_clk" : "clk"}]
+        if {$clocks ne [list $expected]} { lappend clock_problems "chain $chain on {$clocks}" }
+    }
+    result [expr {![llength $clock_problems]}] scan_chain_clocks \
+        [expr {[llength $clock_problems] ? [join $clock_problems {; }] : "chains 0 to 6 on clk, chain 7 on reg_clk"}]
+
+    # No chain ends in a synchronizer, whose first stage can go metastable in capture
+    set synchronizers {}
+    foreach file [glob [file dirname $flow_dir]/rtl/*.v] {
+        set stream [open $file]
+        set text [read $stream]
+        close $stream
+        regsub -all {\mmodule\s+\w+} $text {} text
+        foreach {match name} [regexp -all -inline {\m(?:reset_)?synchronizer\s*(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(} $text] {
+            lappend synchronizers $name
+        }
+    }
+    set end_problems {}
+    if {![llength $synchronizers]} { lappend end_problems "no synchronizer instances found in the RTL" }
+    for {set chain 0} {$chain < 8} {incr chain} {
+        if {![llength [lindex $chains $chain]]} continue
+        set last [string map {\\ {}} [[lindex $chains $chain end] getName]]
+        if {[regexp "(^|\[/.\])([join [lsort -unique $synchronizers] |])/" $last]} { lappend end_problems "chain $chain ends on $last" }
+    }
+    result [expr {![llength $end_problems]}] scan_chain_ends \
+        [expr {[llength $end_problems] ? [join $end_problems {; }] : "no chain ends in one of [llength [lsort -unique $synchronizers]] synchronizers"}]
+
+    # Chains 0 to 6 balanced to one flop
+    set core_lengths [lrange $lengths 0 6]
+    set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+    result [expr {$spread <= 1 && [lindex $lengths 7] > 0}] scan_chain_lengths "lengths $lengths"
 }
 
 # ROUTING LAYERS

@@ -1,6 +1,7 @@
 #!/bin/sh
-# Runs check_floorplan on spoiled copies of both floorplans and expects it to
-# fail on exactly the faults that each copy carries.
+# Runs check_floorplan on spoiled copies of both floorplans and of the placed
+# base design, and expects it to fail on exactly the faults that each copy
+# carries.
 set -u
 export BUILD_DIR=${BUILD_DIR:-build}
 export FLOW_DIR=${FLOW_DIR:-flow}
@@ -40,4 +41,5 @@ expect() {
 
 expect floorplan_flipped_sram base sram_placement sram_keep_out pin_sides
 expect floorplan_revb_moved_pins revb revb_pins
+expect scan_broken_chains base scan_chains scan_chain_clocks scan_chain_ends
 exit $status
