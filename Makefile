@@ -5,7 +5,7 @@ SIGNOFF_JOBS   ?= 4
 
 include flow/flow.mk
 
-.PHONY: bench function early check-floorplan check signoff
+.PHONY: bench function early check-floorplan scan-shift check signoff
 
 # FUNCTION
 bench:
@@ -20,6 +20,9 @@ early: $(OUTLINE_DIR)/4_place.odb
 
 check-floorplan: $(OUTLINE_DIR)/4_place.odb
 	$(OPENROAD) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+scan-shift: $(OUTLINE_DIR)/4_place.odb
+	sh scripts/scan_shift.sh $< $(OUTLINE_DIR)/reports/scan_chains.txt $(OUTLINE_DIR)/scan_shift
 
 # CI
 check:
