@@ -16,7 +16,7 @@ echo "read_db $database
 write_verilog $work/netlist.v" | openroad -no_init -no_splash -threads 1 -exit > "$work/write_verilog.log" 2>&1
 [ -s "$work/netlist.v" ] || { cat "$work/write_verilog.log"; echo "SCAN FAIL no netlist written"; exit 1; }
 
-# Every scan flop of the netlist must lie on one of the reported chains
+# The reported chains must hold as many flops as the netlist has scan flops
 lengths=$(awk '$1 ~ /^[0-7]$/ { printf " +length%s=%s", $1, $3 }' "$report")
 total=$(awk '$1 ~ /^[0-7]$/ { total += $3 } END { print total + 0 }' "$report")
 flops=$(grep -cE '^ *sky130_fd_sc_hd__(sdf|sedf)' "$work/netlist.v" || true)
