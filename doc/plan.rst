@@ -51,33 +51,38 @@ Units
 ========================  =====  ========  ========  ==================================================
 Module                    Count  Planned   Measured  Job
 ========================  =====  ========  ========  ==================================================
-``link_ingress``          8      3,000     4,792     RX port register, parity check, slot and BF index,
+``link_ingress``          8      3,000     4,840     RX port register, parity check, slot and BF index,
                                                      buffer clear after reset, buffer write
 ``buffer_sram``           8      macro     macro     SRAM wrapper. Port 0 writes, port 1 reads
-``buffer_reader``         8      1,200     3,128     Read address, capture after the falling edge,
+``buffer_reader``         8      1,200     3,136     Read address, capture after the falling edge,
                                                      parity and empty check, aligned stream register
-``frame_timer``           1      300       489       Lock to the timing strobe and frame number, BF and
+``frame_timer``           1      300       496       Lock to the timing strobe and frame number, BF and
                                                      HF count, read schedule, bank swap point
-``crosspoint``            1      12,000    26,067    Broadcast pipeline, mapping tables in two banks,
-                                                     one ``slot_bank`` of double-buffered slot
-                                                     registers per output
-``link_egress``           8      2,400     10,048    Slot select from the slot-register bank on air,
-                                                     TX parity, TX port register, TX strobes
-``control_registers``     1      3,500     5,608     Register map, delay and enable per link,
+``crosspoint``            1      12,000    18,224    Broadcast pipeline, mapping tables in two banks,
+                                                     one ``slot_bank`` per output with its slot
+                                                     registers and TX shift register
+``link_egress``           8      2,400     2,536     Sequencer, TX parity, TX port register, TX
+                                                     strobes
+``control_registers``     1      3,500     6,001     Register map, delay and enable per link,
                                                      counters, status
-``register_port``         1      200       284       Four-phase handshake on ``reg_clk``, crossing to
+``register_port``         1      200       291       Four-phase handshake on ``reg_clk``, crossing to
                                                      ``clk``
+``source_select``         512                        One ``sky130_fd_sc_hd__mux4`` per bit of a slot
+                                                     register's 4:1 source select
 ``clock_gate``            302                        ``sky130_fd_sc_hd__sdlclkp`` wrapper
 ``synchronizer``          2                          Two-flop synchronizer
 ``reset_synchronizer``    30                         Asynchronous assertion, synchronous release
 ========================  =====  ========  ========  ==================================================
 
 The planned counts are the plan's estimates for ``SLOTS = 8``, about 23,000 cells before
-buffering against the planned 37,000. The measured counts are from the synthesis of the final RTL
-of the first milestone (ORFS with ``ABC_AREA``, before scan replacement, buffers included, all
-instances of a unit together). The whole design is 50,957 cells, 1.38 times the planned size,
-against the specification's limit of 74,000. The crosspoint is the unit that is furthest from its
-estimate.
+buffering against the planned 37,000. The measured counts are from the netlist entering
+placement of runs 17 and 18 (ORFS with ``ABC_AREA``, scan-replaced, buffers included, all
+instances of a unit together, reset synchronizer copies not shown). The whole design is 35,759
+cells, 0.97 times the planned size, against the specification's limit of 74,000. The first
+synthesis of the two-phase design gave 50,957 cells, and two later changes took it down. The TX
+shift register replaced the egress select (45,801 cells), and the ``source_select`` wrapper
+maps each 4:1 select to one MUX4 cell, where ABC had used four NAND2, a NAND4 and a one-hot
+decode (35,759 cells, the same area).
 
 ``SLOTS`` stays at 8. At 6 a synthesis of the first RTL gave 55,886 cells against 71,078 at 8,
 still far from 37,000, and the specification's throughput goal of 64 containers per BF over the
