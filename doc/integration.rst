@@ -65,7 +65,9 @@ Test
 ``scan_mode`` must be held low in functional mode and high for scan, where it hands the internal
 resets to the reset pins. ``scan_en`` selects shift and opens every clock gate. There are eight
 chains. Chain 7 holds the ``reg_clk`` flops alone and is timed against ``reg_clk``, chains 0 to 6
-against ``clk``. The chains are not stitched yet.
+against ``clk``, and chains 0 to 6 differ in length by one flop at most. The chains are stitched by location after global
+placement, so their order is not fixed across runs, and ``build/OUTLINE/reports/scan_chains.txt``
+gives each chain's first and last flop.
 
 Power
 -----

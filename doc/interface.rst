@@ -143,7 +143,7 @@ Ports
    * - ``scan_out[7:0]``
      - out
      - 
-     - Scan chain outputs, low in functional mode until the chains are stitched
+     - Scan chain outputs
 
 In functional mode ``scan_en`` and ``scan_mode`` are held low.
 
