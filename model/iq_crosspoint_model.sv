@@ -31,7 +31,7 @@ module iq_crosspoint_model (
   localparam int GROUP_LINKS = LINKS / GROUPS;
   localparam int TX_DELAY = 2 * SLOTS + 10;
   localparam int CUT_DELAY = 2;           // reads of the old timing up to T' + 2 still go ahead
-  localparam int COPY_CYCLES = 64;
+  localparam int COPY_CYCLES = 67;        // swap edge to the last entry of the copy
 
   // The clear ends about 515 edges after the release. The bench drives no strobe or valid
   // between these two edges, so the model never has to know the exact one.
@@ -41,6 +41,7 @@ module iq_crosspoint_model (
   // The design may count an event, or show a status, a few edges after the model does.
   localparam int EVENT_LAG = 8;
   localparam int STATUS_LAG = 3;
+  localparam int ABORT_MARGIN = 8;        // reg_rst_n to the core seeing its request fall
 
   // COUNTERS AND FLAGS
   localparam int COUNTERS = 4 * LINKS + 2;
@@ -66,7 +67,7 @@ module iq_crosspoint_model (
 
   localparam int TX_ZERO = 0;
   localparam int TX_LOCKING = 1;
-  localparam int TX_CUT = 2;
+  localparam int TX_CUT = 2;              // TX BF of a hub BF whose reads a relock cut: not sent
   localparam int TX_FRAME = 3;
 
   // CORE STATE
@@ -83,6 +84,7 @@ module iq_crosspoint_model (
 
   // LINKS, BUFFERS AND REGISTERS
   bit          has_phase [LINKS];
+  bit          known [LINKS];           // BF number known since an HF strobe
   int          cycle [LINKS];
   int          bf_count [LINKS];
 
@@ -91,7 +93,8 @@ module iq_crosspoint_model (
   bit          pipe_good [LINKS][4];
   logic [29:0] pipe_data [LINKS][4];
   longint      pipe_sample [LINKS][4];
-  bit          pipe_rephase [LINKS][4];
+  bit          pipe_restart [LINKS][4];  // BF 0 of a new run of 64 BFs
+  bit          pipe_known [LINKS][4];
 
   logic [1:0]  word_kind [LINKS][512];
   logic [29:0] word_data [LINKS][512];
@@ -133,7 +136,8 @@ module iq_crosspoint_model (
   // SCHEDULES
   // Every lock or relock starts a schedule. Reads follow the newest schedule that is more than
   // CUT_DELAY edges old, and TX BFs the newest one whose first TX BF is due, so an old schedule
-  // keeps its reads up to T' + 2 and its TX BF in progress up to T' + 25.
+  // keeps its reads up to T' + 2 and its TX BF in progress up to T' + 25. That TX BF goes out
+  // only when all of its reads were made by T' + 2.
   localparam int SCHEDULES = 32;
   longint      schedule_lock [SCHEDULES];
   longint      schedule_base [SCHEDULES];  // record serial of its hub BF 0
@@ -218,6 +222,11 @@ module iq_crosspoint_model (
 
   function automatic bit copy_running();
     return edge_count > swap_edge && edge_count <= swap_edge + COPY_CYCLES;
+  endfunction
+
+  // The design's copy may have started as early as swap_earliest.
+  function automatic bit copy_ending();
+    return edge_count > swap_earliest + COPY_CYCLES - 3 && edge_count <= swap_edge + COPY_CYCLES + 3;
   endfunction
 
   function automatic bit copy_recent(input longint margin);
@@ -331,6 +340,7 @@ module iq_crosspoint_model (
   function automatic void core_reset();
     for (int l = 0; l < LINKS; l++) begin
       has_phase[l] = 0;
+      known[l] = 0;
       cycle[l] = 0;
       bf_count[l] = 0;
       for (int i = 0; i < 4; i++)
@@ -523,11 +533,16 @@ module iq_crosspoint_model (
     end
   endfunction
 
-  // Called when reg_rst_n hits a request whose acknowledge was not seen.
+  // Called when reg_rst_n hits a request whose acknowledge was not seen. A table write that
+  // waits for a copy ending well after the reset is dropped by the core, and never executed.
   function automatic void access_abort();
+    bit map_write;
     if (!access_open)
       return;
-    if (access_write)
+    map_write = access_address >= 12'h400 && access_address <= 12'h43f;
+    if (access_write && map_write && copy_running() && swap_earliest + COPY_CYCLES > edge_count + ABORT_MARGIN)
+      access_open = 0;
+    else if (access_write)
       access_lost = 1;
     else
       access_open = 0;
@@ -608,6 +623,16 @@ module iq_crosspoint_model (
     swap_at_read = locked;
   endfunction
 
+  // A swap requested during a copy waits for its end. Unlocked, it then takes effect at once.
+  function automatic void deferred_swap();
+    longint earliest;
+    if (!swap_pending || locked || copy_running())
+      return;
+    earliest = swap_earliest + COPY_CYCLES;
+    do_swap();
+    swap_earliest = earliest;
+  endfunction
+
   function automatic bit bank_write_matters();
     return access_open && access_write && access_address == 12'h001 && (access_wdata[0] != active_bank || swap_pending);
   endfunction
@@ -622,7 +647,7 @@ module iq_crosspoint_model (
       12'h001: begin
         if (access_wdata[0] == active_bank)
           swap_pending = 0;
-        else if (locked)
+        else if (locked || copy_running())
           swap_pending = 1;
         else begin
           do_swap();
@@ -682,11 +707,11 @@ module iq_crosspoint_model (
         word_kind[l][address] = enable[0] ? VALID : EMPTY;
       if (address % 8 == 0) begin
         latest_bf[l] = address / 8;
-        if (pipe_rephase[l][slot])
+        if (pipe_restart[l][slot])
           run_length[l] = 0;
         else if (run_length[l] < 64)
           run_length[l]++;
-        aligned[l] = run_length[l] >= 64;
+        aligned[l] = pipe_known[l][slot] && run_length[l] >= 64;
       end
     end
   endfunction
@@ -696,6 +721,7 @@ module iq_crosspoint_model (
     bit hyper;
     bit at_point;
     bit rephase;
+    bit restart;
     bit good;
     logic [29:0] data;
     int slot;
@@ -708,15 +734,23 @@ module iq_crosspoint_model (
           fail($sformatf("bench: link %0d drove a strobe or valid while the clear may be ending", l));
         continue;
       end
+      // The BF number is lost by a BF strobe off the point or a missing one, and only an HF
+      // strobe brings it back. Its run of 64 empty BFs starts there even when the HF strobe
+      // falls on the point with the count at 0, which is no re-phase.
       rephase = 0;
+      restart = 0;
       if (strobe) begin
         at_point = has_phase[l] && cycle[l] == BF_CYCLES - 1;
         if (hyper) begin
           rephase = !(at_point && bf_count[l] == HF_BFS - 1);
+          restart = rephase || !known[l];
+          known[l] = 1;
           bf_count[l] = 0;
         end
         else begin
           rephase = !at_point;
+          if (rephase)
+            known[l] = 0;
           bf_count[l] = (bf_count[l] + 1) % HF_BFS;
         end
         cycle[l] = 0;
@@ -727,6 +761,7 @@ module iq_crosspoint_model (
         if (cycle[l] == BF_CYCLES) begin
           cycle[l] = 0;
           bf_count[l] = (bf_count[l] + 1) % HF_BFS;
+          known[l] = 0;
         end
       end
       if (!has_phase[l])
@@ -755,7 +790,8 @@ module iq_crosspoint_model (
         pipe_good[l][slot] = good;
         pipe_data[l][slot] = data;
         pipe_sample[l][slot] = edge_count;
-        pipe_rephase[l][slot] = rephase;
+        pipe_restart[l][slot] = restart;
+        pipe_known[l][slot] = known[l];
       end
     end
   endfunction
@@ -768,9 +804,13 @@ module iq_crosspoint_model (
     ring = serial % RING;
     h = number % HF_BFS;
     if (h == 0 && swap_pending) begin
-      if (access_open && access_write && access_address >= 12'h400 && access_address <= 12'h43f)
-        fail("bench: MAP write open across the swap");
-      do_swap();
+      if (copy_ending())
+        fail("bench: h=0 read at the end of a copy with a swap pending");
+      if (!copy_running()) begin
+        if (access_open && access_write && access_address >= 12'h400 && access_address <= 12'h43f)
+          fail("bench: MAP write open across the swap");
+        do_swap();
+      end
     end
     if (h == 0 && bank_write_matters())
       fail("bench: BANK write open across an h=0 read");
@@ -950,7 +990,9 @@ module iq_crosspoint_model (
   // TX SCHEDULE, TAKEN BEFORE THE EDGE UPDATES THE TIMER
   function automatic void tx_schedule();
     int index;
+    int next;
     longint offset;
+    longint last_read;
     if (in_reset || !locked) begin
       tx_mode = TX_ZERO;
       return;
@@ -961,10 +1003,16 @@ module iq_crosspoint_model (
       return;
     end
     offset = edge_count - schedule_lock[index] - TX_DELAY;
-    tx_mode = index == schedule_newest ? TX_FRAME : TX_CUT;
     tx_bf_number = offset / BF_CYCLES;
     tx_serial = schedule_base[index] + tx_bf_number;
     tx_slot = offset % BF_CYCLES;
+    tx_mode = TX_FRAME;
+    if (index != schedule_newest) begin
+      next = (index + 1) % SCHEDULES;
+      last_read = schedule_lock[index] + READ_DELAY + BF_CYCLES * tx_bf_number + GROUPS * SLOTS - 1;
+      if (last_read > schedule_lock[next] + CUT_DELAY)
+        tx_mode = TX_CUT;
+    end
   endfunction
 
   // HISTORY
@@ -1019,6 +1067,7 @@ module iq_crosspoint_model (
         commit_due = 0;
         commit_write();
       end
+      deferred_swap();
       advance_lags();
       tx_schedule();
       ingress_write();
@@ -1174,49 +1223,24 @@ module iq_crosspoint_model (
       end
   endfunction
 
-  // TX BF of an old schedule after a relock. It may stop at any slot, and each of its slots
-  // carries the container that was read for it, or nothing.
+  // TX BF of an old schedule whose reads a relock cut. None of it is sent, and every TX output
+  // stays low, tx_parity included.
   function automatic void check_cut_slot();
     int ring;
-    int h;
-    logic [29:0] seen;
-    logic [8:0] entry;
-    logic [1:0] kind [2];
-    logic [29:0] data [2];
-    bit match [2];
     ring = tx_serial % RING;
     if (record_bf[ring] != tx_serial) begin
       fail($sformatf("model: no read record for hub BF %0d of the old timing", tx_bf_number));
       return;
     end
-    h = record_h[ring];
     for (int o = 0; o < LINKS; o++) begin
-      seen = tx_data[30 * o +: 30];
-      if (tx_valid[o] !== 1'b1 && seen !== 30'd0)
-        fail($sformatf("TX %0d after a relock: tx_data 0x%08h with tx_valid low", o, seen));
-      if (tx_parity[o] !== odd_parity(seen) && !(tx_parity[o] === 1'b0 && tx_valid[o] === 1'b0))
-        fail($sformatf("TX %0d after a relock: tx_parity %b for tx_data 0x%08h", o, tx_parity[o], seen));
-      if (tx_bf[o] !== 1'b0 && !(tx_bf[o] === 1'b1 && tx_slot == 0))
-        fail($sformatf("TX %0d after a relock, old hub BF %0d slot %0d: tx_bf %b", o, tx_bf_number, tx_slot, tx_bf[o]));
-      if (tx_hf[o] !== (tx_bf[o] === 1'b1 && h == 0))
-        fail($sformatf("TX %0d after a relock, old hub BF %0d (h=%0d) slot %0d: tx_bf %b tx_hf %b", o, tx_bf_number, h, tx_slot, tx_bf[o], tx_hf[o]));
-      if (tx_slot >= SLOTS) begin
-        if (tx_valid[o] !== 1'b0)
-          fail($sformatf("TX %0d after a relock: tx_valid in slot %0d", o, tx_slot));
-        continue;
-      end
-      entry = record_map[ring][o * 8 + tx_slot];
-      for (int p = 0; p < 2; p++) begin
-        kind[p] = entry[8] ? record_kind[ring][p][entry[6:4]][entry[2:0]] : EMPTY;
-        if (kind[p] == VALID)
-          kind[p] = EITHER;
-        data[p] = record_data[ring][p][entry[6:4]][entry[2:0]];
-        match[p] = slot_matches(kind[p], data[p], tx_valid[o], seen);
-      end
-      if (!match[0] && !match[1])
-        fail($sformatf("TX %0d after a relock, old hub BF %0d (h=%0d) slot %0d from link %0d slot %0d%s: expected %s, seen %s",
-                       o, tx_bf_number, h, tx_slot, entry[6:4], entry[2:0], entry_text(entry),
-                       kind_text(kind[0], data[0]), seen_text(tx_valid[o], seen)));
+      if (tx_valid[o] !== 1'b0 || tx_data[30 * o +: 30] !== 30'd0)
+        fail($sformatf("TX %0d sends slot %0d of cut hub BF %0d (h=%0d): tx_valid %b tx_data 0x%08h",
+                       o, tx_slot, tx_bf_number, record_h[ring], tx_valid[o], tx_data[30 * o +: 30]));
+      if (tx_bf[o] !== 1'b0 || tx_hf[o] !== 1'b0)
+        fail($sformatf("TX %0d sends the strobes of cut hub BF %0d (h=%0d) in slot %0d: tx_bf %b tx_hf %b",
+                       o, tx_bf_number, record_h[ring], tx_slot, tx_bf[o], tx_hf[o]));
+      if (tx_parity[o] !== 1'b0)
+        fail($sformatf("TX %0d in cut hub BF %0d: tx_parity %b", o, tx_bf_number, tx_parity[o]));
     end
   endfunction
 
