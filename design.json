@@ -54,15 +54,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=remap",
-      "+test=delays",
+      "+test=remap,mappings",
+      "+test=delays,errors",
       "+test=strobes",
       "+test=resets",
-      "+test=errors",
       "+test=saturate",
-      "+test=mappings",
-      "+test=rephase",
-      "+test=relocks"
+      "+test=rephase,relocks",
+      "+test=unknown_bf",
+      "+test=port_reset_wait",
+      "+test=swap_during_copy",
+      "+test=swap_cancel",
+      "+test=relock_copy"
     ]
   },
   "spec": "doc/interface.rst",

@@ -8,6 +8,7 @@ module iq_crosspoint_tb;
   localparam int HF_CYCLES = 5376;
   localparam real REG_PERIOD = 40.0;
   localparam int ACK_CYCLES = 12;
+  localparam int COPY_CYCLES = 67;       // swap edge to the last entry of the copy
   localparam int START = 600;            // first stimulus after a release, in edges
   localparam int TX_LATENCY = 2 * SLOTS + 10; // lock edge to the first TX BF
 
@@ -184,17 +185,21 @@ module iq_crosspoint_tb;
   bit     link_on [LINKS];
   longint link_start [LINKS];   // edge that samples the first strobe
   bit     link_start_hf [LINKS];
+  int     link_first_bf [LINKS]; // framer BF of a first strobe without rx_hf
   int     link_cycle [LINKS];
   int     link_length [LINKS];
   int     link_bf [LINKS];
   int     link_sequence [LINKS];
   int     link_fill [LINKS];    // percent of slots 0 to SLOTS-1 with a container
+  int     link_origin [LINKS];  // framer BF that the block counts as BF 0 after its HF strobe
+  int     link_delay [LINKS];   // LINK_CONFIG.delay as programmed
   bit     link_skip [LINKS];
   bit     link_hf_next [LINKS];
   int     link_bad_parity [LINKS];
   int     link_late_valid [LINKS];
   bit     link_early_valid [LINKS]; // valid with random parity before the first strobe
   bit     link_every_cycle [LINKS]; // a BF strobe in every cycle
+  longint link_missed [LINKS];  // edge that sampled the first skipped strobe
   bit     noise = 1;            // junk on inputs that the design must ignore
 
   always @(negedge clk) begin
@@ -208,7 +213,7 @@ module iq_crosspoint_tb;
         link_on[l] = 1;
         link_cycle[l] = 0;
         link_length[l] = BF_CYCLES;
-        link_bf[l] = link_start_hf[l] ? 0 : 1;
+        link_bf[l] = link_start_hf[l] ? 0 : link_first_bf[l];
         link_skip[l] = 0;
         link_hf_next[l] = 0;
       end
@@ -220,6 +225,8 @@ module iq_crosspoint_tb;
       if (link_on[l]) begin
         strobe = link_cycle[l] == 0 && !link_skip[l];
         if (link_cycle[l] == 0) begin
+          if (link_skip[l] && link_missed[l] < 0)
+            link_missed[l] = next_edge;
           link_skip[l] = 0;
           if (link_hf_next[l] && strobe) begin
             link_bf[l] = 0;
@@ -329,8 +336,8 @@ module iq_crosspoint_tb;
   always @(posedge reg_clk)
     core_down = !rst_n || model.in_reset || model.clearing();
 
-  function automatic bit waits_for_copy(input bit write, input logic [11:0] address);
-    return (write && address == 12'h001) || (address >= 12'h400 && address < 12'h440) || (address >= 12'h600 && address < 12'h640);
+  function automatic bit waits_for_copy(input logic [11:0] address);
+    return (address >= 12'h400 && address < 12'h440) || (address >= 12'h600 && address < 12'h640);
   endfunction
 
   task automatic post_job(input bit write, input logic [11:0] address, input logic [31:0] wdata, input bit check,
@@ -393,12 +400,12 @@ module iq_crosspoint_tb;
             $display("%0.1f ns access to 0x%03h (write %b) waited %0.1f reg_clk cycles", $realtime, job_address, job_write, ($realtime - raised) / REG_PERIOD);
           break;
         end
-        if (waits_for_copy(job_write, job_address) && model.copy_recent(40))
-          extra = 64 * clk_period + REG_PERIOD;
+        if (waits_for_copy(job_address) && model.copy_recent(40))
+          extra = COPY_CYCLES * clk_period + REG_PERIOD;
         start = raised > ready_time ? raised : ready_time;
         if (ready_seen && $realtime > start + ACK_CYCLES * REG_PERIOD + extra + 1.0)
-          bench_fail($sformatf("no acknowledge of the access to 0x%03h within %0d reg_clk cycles (and 64 clk cycles when a copy runs)",
-                               job_address, ACK_CYCLES));
+          bench_fail($sformatf("no acknowledge of the access to 0x%03h within %0d reg_clk cycles (and %0d clk cycles for a table access during a copy)",
+                               job_address, ACK_CYCLES, COPY_CYCLES));
       end
     end
     if (job_done) begin
@@ -482,9 +489,57 @@ module iq_crosspoint_tb;
     end
   end
 
+  // LINK AND HUB DEFAULTS
+  task automatic links_idle();
+    for (int l = 0; l < LINKS; l++) begin
+      link_on[l] = 0;
+      link_start[l] = -1;
+      link_start_hf[l] = 1;
+      link_first_bf[l] = 1;
+      link_cycle[l] = 0;
+      link_length[l] = BF_CYCLES;
+      link_bf[l] = 0;
+      link_sequence[l] = 0;
+      link_fill[l] = 0;
+      link_skip[l] = 0;
+      link_hf_next[l] = 0;
+      link_bad_parity[l] = 0;
+      link_late_valid[l] = 0;
+      link_early_valid[l] = 0;
+      link_every_cycle[l] = 0;
+      link_missed[l] = -1;
+      link_origin[l] = 0;
+      link_delay[l] = 0;
+    end
+    hub_on = 0;
+    hub_skip = 0;
+    hub_wrong = 0;
+    hub_every_cycle = 0;
+  endtask
+
   // RESETS
   // Both resets fall after time 0, so that flip-flops with an asynchronous reset see an edge.
+  // A later test of the same run starts from both resets asserted in mid-cycle.
+  bit powered = 0;
+
   task automatic power_on();
+    if (powered) begin
+      @(posedge clk);
+      #3.1;
+      rst_n = 0;
+      reg_rst_n = 0;
+      links_idle();
+      scan_mode = 0;
+      repeat (4) @(posedge clk);
+      @(negedge reg_clk);
+      reg_rst_n = 1;
+      @(negedge clk);
+      rst_n = 1;
+      @(posedge clk);
+      #1;
+      return;
+    end
+    powered = 1;
     rst_n = 1;
     reg_rst_n = 1;
     #1;
@@ -538,14 +593,18 @@ module iq_crosspoint_tb;
     return (link / 4) * SLOTS;
   endfunction
 
-  // Delay that puts the read of link l at the given distance behind its latest write. The
-  // links of group 1 take w SLOTS edges after those of group 0.
-  function automatic int delay_for(input int link, input longint lock, input int distance);
+  // Framer BFs from the first strobe, rounded down
+  function automatic longint link_frames(input int link, input longint edge_number);
     longint lead;
-    longint written;
-    lead = lock + group_lead(link) - link_start[link];
-    written = lead >= 0 ? lead / BF_CYCLES : -((BF_CYCLES - 1 - lead) / BF_CYCLES);
-    return (distance - written) & 63;
+    lead = edge_number - link_start[link];
+    return lead >= 0 ? lead / BF_CYCLES : -((BF_CYCLES - 1 - lead) / BF_CYCLES);
+  endfunction
+
+  // Delay that puts the read of link l at the given distance behind its latest write. The
+  // links of group 1 take w SLOTS edges after those of group 0. The link counts BF 0 at framer
+  // BF link_origin since its HF strobe.
+  function automatic int delay_for(input int link, input longint lock, input int distance);
+    return (distance - (link_frames(link, lock + group_lead(link)) - link_origin[link])) & 63;
   endfunction
 
   task automatic links_full(input longint first, input int spacing);
@@ -556,9 +615,11 @@ module iq_crosspoint_tb;
     end
   endtask
 
-  task automatic wait_aligned();
+  task automatic wait_aligned(input logic [7:0] links = 8'hff);
     logic [31:0] value;
     for (int l = 0; l < LINKS; l++) begin
+      if (!links[l])
+        continue;
       value = 0;
       while (value[0] !== 1'b1) begin
         wait_edges(BF_CYCLES * 4);
@@ -584,28 +645,35 @@ module iq_crosspoint_tb;
   // TESTS
   `include "iq_crosspoint_tests.svh"
 
-  string test_name = "workload";
+  // A run names one test, or several separated by commas, each starting from both resets.
+  string test_list = "workload";
+  string test_names [$];
+  int    watchdog_us = 0;
 
-  initial begin
-    for (int l = 0; l < LINKS; l++) begin
-      link_on[l] = 0;
-      link_start[l] = -1;
-      link_start_hf[l] = 1;
-      link_cycle[l] = 0;
-      link_length[l] = BF_CYCLES;
-      link_bf[l] = 0;
-      link_sequence[l] = 0;
-      link_fill[l] = 0;
-      link_skip[l] = 0;
-      link_hf_next[l] = 0;
-      link_bad_parity[l] = 0;
-      link_late_valid[l] = 0;
-      link_early_valid[l] = 0;
-      link_every_cycle[l] = 0;
-    end
-    void'($value$plusargs("test=%s", test_name));
-    $display("test %s", test_name);
-    case (test_name)
+  // Each test's own limit, about one and a half times its length
+  function automatic int test_limit_us(input string name);
+    case (name)
+      "workload": return 100;
+      "remap": return 150;
+      "delays": return 150;
+      "strobes": return 200;
+      "resets": return 200;
+      "errors": return 150;
+      "saturate": return 1300;
+      "mappings": return 600;
+      "rephase": return 80;
+      "relocks": return 150;
+      "unknown_bf": return 160;
+      "port_reset_wait": return 60;
+      "swap_during_copy": return 150;
+      "swap_cancel": return 300;
+      "relock_copy": return 300;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "remap": test_remap();
       "delays": test_delays();
@@ -616,18 +684,42 @@ module iq_crosspoint_tb;
       "mappings": test_mappings();
       "rephase": test_rephase();
       "relocks": test_relocks();
-      default: bench_fail($sformatf("unknown test %s", test_name));
+      "unknown_bf": test_unknown_bf();
+      "port_reset_wait": test_port_reset_wait();
+      "swap_during_copy": test_swap_during_copy();
+      "swap_cancel": test_swap_cancel();
+      "relock_copy": test_relock_copy();
+      default: bench_fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    int first;
+    links_idle();
+    void'($value$plusargs("test=%s", test_list));
+    first = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == ",") begin
+        test_names.push_back(test_list.substr(first, i - 1));
+        first = i + 1;
+      end
+    foreach (test_names[i]) begin
+      if (test_limit_us(test_names[i]) == 0)
+        bench_fail($sformatf("unknown test %s", test_names[i]));
+      watchdog_us += test_limit_us(test_names[i]);
+    end
+    foreach (test_names[i]) begin
+      $display("test %s", test_names[i]);
+      run_test(test_names[i]);
+    end
     finish_test();
   end
 
   // WATCHDOG
   initial begin
-    #400us;
-    if (test_name != "saturate")
-      bench_fail("watchdog: the test did not finish in 400 us");
-    #600us;
-    bench_fail("watchdog: the test did not finish in 1 ms");
+    wait (watchdog_us != 0);
+    #(watchdog_us * 1000);
+    bench_fail($sformatf("watchdog: the run did not finish in %0d us", watchdog_us));
   end
 
 endmodule

@@ -8,8 +8,69 @@
   endtask
 
   task automatic program_delays(input longint lock, input int first_distance, input int step);
-    for (int l = 0; l < LINKS; l++)
-      reg_write_word(12'h008 + l, 32'h100 | delay_for(l, lock, first_distance + step * l));
+    for (int l = 0; l < LINKS; l++) begin
+      link_delay[l] = delay_for(l, lock, first_distance + step * l);
+      reg_write_word(12'h008 + l, 32'h100 | link_delay[l]);
+    end
+  endtask
+
+  // Full maps for the TX checks. Map 0 sends every input slot to the same output slot. Maps 1
+  // to 3 differ from it and from each other in every entry, and take slots 0 and 1 of output 0
+  // from slot 7 of group 1, the last capture of a BF.
+  function automatic logic [8:0] map_item(input int map, input int output_link, input int slot);
+    if (map == 0)
+      return entry(output_link, slot);
+    if (output_link == 0 && slot < 2)
+      return entry(4 + (map + slot) % 4, 7);
+    return entry((output_link + slot + 3 * map) % 8, (output_link + 2 * slot + 5 * map) % 8);
+  endfunction
+
+  task automatic program_map(input int map);
+    for (int o = 0; o < LINKS; o++)
+      for (int j = 0; j < SLOTS; j++)
+        reg_write_word(map_at(o, j), map_item(map, o, j));
+  endtask
+
+  // Framer BF that link l gives in hub BF "number" of the timing locked at "lock", with the
+  // distance of the read
+  function automatic longint read_frame(input int link, input longint lock, input longint number, output int distance);
+    longint latest;
+    latest = link_frames(link, lock + BF_CYCLES * number + group_lead(link));
+    distance = ((latest - link_origin[link]) - (number % 256 - link_delay[link])) & 63;
+    return latest - distance;
+  endfunction
+
+  // Checks slots 0 to SLOTS-1 of every output in the TX BF built from hub BF "number" against
+  // the map, with the links in "live" enabled and aligned at their reads.
+  task automatic check_tx_bf(input longint lock, input longint number, input int map, input logic [7:0] live, input string label);
+    longint first;
+    logic [8:0] item;
+    int source;
+    int distance;
+    bit expect_valid;
+    logic [29:0] expected;
+    logic [29:0] seen;
+    first = lock + TX_LATENCY + BF_CYCLES * number;
+    if (now() >= first)
+      bench_fail($sformatf("%s: the check of hub BF %0d began after its TX BF", label, number));
+    for (int j = 0; j < SLOTS; j++) begin
+      wait_edge(first + j);
+      for (int o = 0; o < LINKS; o++) begin
+        item = map_item(map, o, j);
+        source = item[6:4];
+        expected = container(source, int'(read_frame(source, lock, number, distance)), item[2:0]);
+        expect_valid = live[source] && distance >= 1 && distance <= 62;
+        seen = tx_data[30 * o +: 30];
+        if (tx_bf[o] !== (j == 0))
+          error($sformatf("%s: TX %0d, hub BF %0d slot %0d: tx_bf %b", label, o, number, j, tx_bf[o]));
+        if (expect_valid && (tx_valid[o] !== 1'b1 || seen !== expected))
+          error($sformatf("%s: TX %0d, hub BF %0d slot %0d from link %0d slot %0d (map %0d): expected 0x%08h, seen valid %b 0x%08h",
+                          label, o, number, j, source, item[2:0], map, expected, tx_valid[o], seen));
+        else if (!expect_valid && tx_valid[o] !== 1'b0)
+          error($sformatf("%s: TX %0d, hub BF %0d slot %0d from link %0d slot %0d: expected empty, seen 0x%08h",
+                          label, o, number, j, source, item[2:0], seen));
+      end
+    end
   endtask
 
   function automatic longint later(input longint earliest, input int margin);
@@ -138,10 +199,11 @@
 
     wait_edge(boundary - 60);
     reg_expect(12'h002, {1'b1, 11'd0, 12'd4095, 8'd149});
+    // BANK is answered during the copy, so the copy may still show after the write.
     wait_edge(boundary + 6);
     reg_expect(12'h001, 32'h20, 32'h31);
     reg_write_word(12'h001, 0);
-    reg_expect(12'h001, 32'h00, 32'h31);
+    reg_expect(12'h001, 32'h00, 32'h11);
     reg_expect(active_at(5, 3), entry(4, 1));
     wait_edge(boundary + 4 * BF_CYCLES);
 
@@ -292,7 +354,9 @@
     lock_edge = later(released + START + 100, 40);
     hub_lock(lock_edge, {12'd17, 8'd149});
     program_delays(lock_edge, 30, 1);
-    wait_aligned();
+
+    // Link 6 has no BF number until its HF strobe
+    wait_aligned(8'hbf);
     wait_edges(3 * BF_CYCLES);
 
     // Early BF strobe at cycle 5
@@ -316,7 +380,7 @@
     link_hf_next[3] = 1;
     wait_edges(2 * BF_CYCLES);
 
-    // Missing BF strobe: no re-phase
+    // Missing BF strobe: no re-phase, but the BF number is lost
     wait_link_cycle(4, 6);
     link_skip[4] = 1;
     wait_edges(2 * BF_CYCLES);
@@ -344,6 +408,10 @@
     reg_expect(12'h010, 0);
     reg_read_word(12'h014, value);
 
+    // Links 0, 1 and 7 lost their BF numbers. An HF strobe at the next BF brings them back.
+    link_hf_next[0] = 1;
+    link_hf_next[1] = 1;
+    link_hf_next[7] = 1;
 
     // The re-phased links come back 64 BFs later
     for (int l = 0; l < LINKS; l++)
@@ -826,9 +894,9 @@
 
   // RELOCKS CUTTING THE READS
   // Each relock is placed "offset" edges after the old group 0 slot-0 read of hub BF "cut", so
-  // T' + 3 falls there. Output o takes slot (j + o) mod 8 of link o, which puts the first dropped
-  // read of each case into the part of the cut TX BF that still goes out. The cut BF is a multiple
-  // of 64 BFs after the lock, so the relock keeps every read distance within one BF.
+  // T' + 3 falls there. Output o takes slot (j + o) mod 8 of link o, so every case has reads on
+  // both sides of T' + 2 among the slots of the cut TX BF. The cut BF is a multiple of 64 BFs
+  // after the lock, so the relock keeps every read distance within one BF.
   task automatic test_relocks();
     longint released;
     longint relock;
@@ -837,6 +905,7 @@
     logic [11:0] number;
     int sent;
     int wrong;
+    int strobes;
     power_on();
     released = model.release_edge;
     links_full(released + START, 4);
@@ -856,12 +925,16 @@
       number = 12'd8 + 12'(i);
       hub_lock(relock, {number, 8'd20});
 
-      // Count what the cut TX BF sends from reads before and after T' + 2
+      // Count what the cut TX BF sends from reads before and after T' + 2. None of it may go
+      // out, strobes included.
       sent = 0;
       wrong = 0;
+      strobes = 0;
       for (longint e = lock_edge + TX_LATENCY + BF_CYCLES * cut; e <= relock + TX_LATENCY - 1; e++) begin
         wait_edge(e);
         for (int o = 0; o < LINKS; o++) begin
+          if (tx_bf[o] !== 1'b0 || tx_hf[o] !== 1'b0)
+            strobes++;
           if (tx_valid[o] !== 1'b1)
             continue;
           if (group_lead(o) + (e - lock_edge - TX_LATENCY - BF_CYCLES * cut + o) % SLOTS <= offsets[i] - 1)
@@ -872,6 +945,8 @@
       end
       if (wrong != 0)
         error($sformatf("relock at offset %0d: %0d containers of dropped reads sent", offsets[i], wrong));
+      if (sent != 0 || strobes != 0)
+        error($sformatf("relock at offset %0d: the cut TX BF went out with %0d containers and %0d strobes", offsets[i], sent, strobes));
       $display("relock at offset %0d: %0d containers of the cut hub BF sent", offsets[i], sent);
       lock_edge = relock;
       wait_edge(relock + TX_LATENCY + 2 * BF_CYCLES);
@@ -881,4 +956,320 @@
     for (int l = 0; l < LINKS; l++)
       reg_expect(12'h023 + 4 * l, 0);
     wait_edges(4 * BF_CYCLES);
+  endtask
+
+  // UNKNOWN BF NUMBER
+  // Links 0 to 5 start with an HF strobe and keep every strobe on time. Link 6 is plugged in
+  // with its first BF strobe in framer BF 100, so its HF strobe comes 156 BFs later. Link 7
+  // starts like links 0 to 5, skips three BF strobes and comes back on the old 21-cycle point,
+  // so it waits for its next HF strobe, which falls on the point with the count at 0.
+  localparam int PLUGGED_BF = 100;
+
+  function automatic bit unknown_bf_live(input int link, input longint t0);
+    longint known_from;
+    known_from = link_start[link] + BF_CYCLES * link_origin[link];
+    if (link == 7 && link_missed[7] >= 0 && t0 >= link_missed[7] + 3)
+      known_from = link_start[7] + BF_CYCLES * 256;
+    return t0 >= known_from + 64 * BF_CYCLES + 3;
+  endfunction
+
+  task automatic test_unknown_bf();
+    longint released;
+    longint first_bf;
+    longint last_bf;
+    longint known_edge [LINKS];
+    logic [7:0] live;
+    power_on();
+    released = model.release_edge;
+    links_full(released + START, 5);
+    link_start_hf[6] = 0;
+    link_first_bf[6] = PLUGGED_BF;
+    link_origin[6] = 256 - PLUGGED_BF;
+    lock_edge = released + 2600;
+    program_delays(lock_edge, 12, 5);
+    program_map(0);
+    reg_write_word(12'h001, 1);
+    if (now() > lock_edge - 40)
+      bench_fail("set-up ran past the lock");
+    hub_lock(lock_edge, {12'd3, 8'd0});
+    for (int l = 0; l < LINKS; l++)
+      known_edge[l] = link_start[l] + BF_CYCLES * link_origin[l];
+    known_edge[7] = link_start[7] + BF_CYCLES * 256;
+
+    // Every TX BF until link 7 has been back for four BFs
+    first_bf = 0;
+    last_bf = (known_edge[7] + 68 * BF_CYCLES - lock_edge) / BF_CYCLES;
+    fork
+      for (longint k = first_bf; k <= last_bf; k++) begin
+        for (int l = 0; l < LINKS; l++)
+          live[l] = unknown_bf_live(l, lock_edge + 3 + BF_CYCLES * k + group_lead(l));
+        check_tx_bf(lock_edge, k, 0, live, "unknown BF number");
+      end
+      begin
+        wait_aligned(8'hbf);
+        reg_expect(12'h016, 0);
+        reg_expect(12'h03a, 1);
+
+        // Three strobes of link 7 missing
+        wait_edge(link_start[7] + 72 * BF_CYCLES);
+        for (int i = 0; i < 3; i++) begin
+          wait_link_cycle(7, 1);
+          link_skip[7] = 1;
+        end
+        wait_edges(3 * BF_CYCLES);
+        reg_expect(12'h017, 0);
+        reg_expect(12'h03e, 1);
+
+        // Link 6 after its HF strobe, which re-phases
+        wait_edge(known_edge[6] + 62 * BF_CYCLES);
+        reg_expect(12'h016, 0);
+        wait_edge(known_edge[6] + 66 * BF_CYCLES);
+        reg_expect(12'h016, 1);
+        reg_expect(12'h03a, 2);
+
+        // Link 7 after its HF strobe, which does not
+        wait_edge(known_edge[7] + 62 * BF_CYCLES);
+        reg_expect(12'h017, 0);
+        wait_edge(known_edge[7] + 66 * BF_CYCLES);
+        reg_expect(12'h017, 1);
+        reg_expect(12'h03e, 1);
+      end
+    join
+    $display("link 7 skipped its strobe at edge %0d; links 6 and 7 known from edges %0d and %0d", link_missed[7], known_edge[6], known_edge[7]);
+    if (link_missed[7] < 0)
+      bench_fail("link 7 skipped no strobe");
+
+    // Links 0 to 5 crossed their own HF strobes on time
+    for (int l = 0; l < LINKS; l++) begin
+      reg_expect(12'h010 + l, 1);
+      if (l < 6)
+        reg_expect(12'h022 + 4 * l, 1);
+      reg_expect(12'h023 + 4 * l, 0);
+    end
+  endtask
+
+  // REGISTER-PORT RESET DURING A COPY
+  // Each swap before lock takes effect at once and starts the copy. The table write behind it
+  // waits, and reg_rst_n ends that write three reg_clk cycles after its request, or late enough
+  // that the copy ends between the release and the next request.
+  task automatic reset_waiting_write(input int bank, input bit late, input logic [11:0] address, input logic [31:0] wdata, output bit done);
+    logic [31:0] value;
+    reg_write_word(12'h001, bank);
+    fork
+      reg_access(1, address, wdata, value, done);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (3) @(posedge reg_clk);
+        #5;
+        if (late)
+          wait_edge(model.swap_earliest + COPY_CYCLES - 14);
+        if (!model.copy_running() || model.swap_earliest + COPY_CYCLES < now() + 12)
+          bench_fail("the copy ends too soon for reg_rst_n to meet the waiting write");
+        $display("reg_rst_n at edge %0d, %0d edges after the earliest start of the copy", now(), now() - model.swap_earliest);
+        reg_rst_n = 0;
+        repeat (2) @(posedge reg_clk);
+        #5;
+        reg_rst_n = 1;
+      end
+    join
+  endtask
+
+  // The waiting write must never land, and the next request, a table write at another address,
+  // must land exactly as written.
+  task automatic reset_round(input int bank, input bit late, input int gap_ns, input int waiting, input int next);
+    bit done;
+    reset_waiting_write(bank, late, map_at(waiting / 8, waiting % 8), entry(next % 8, waiting % 8), done);
+    if (done)
+      bench_fail("the waiting table write was acknowledged");
+    #(gap_ns);
+    $display("next request %0d ns after the release, at edge %0d, %0d edges after the earliest start of the copy", gap_ns, now(), now() - model.swap_earliest);
+    reg_write_word(map_at(next / 8, next % 8), entry(waiting % 8, next % 8));
+    reg_expect(map_at(next / 8, next % 8), entry(waiting % 8, next % 8));
+    reg_expect(map_at(waiting / 8, waiting % 8), map_item(1, waiting / 8, waiting % 8));
+    reg_expect(12'h001, bank, 32'h31);
+  endtask
+
+  task automatic test_port_reset_wait();
+    longint released;
+    bit done;
+    power_on();
+    released = model.release_edge;
+    links_full(released + START, 5);
+    program_map(1);
+
+    reset_round(1, 0, 200, 27, 36);
+    reset_round(0, 1, 200, 18, 54);
+    reset_round(1, 0, 0, 45, 9);
+
+    // After a late reset a register write, which does not wait for the copy
+    reset_waiting_write(0, 1, map_at(2, 2), entry(1, 1), done);
+    if (done)
+      bench_fail("the waiting table write was acknowledged");
+    #200;
+    reg_write_word(12'h005, 32'h2a);
+    reg_expect(12'h005, 32'h2a);
+    reg_expect(map_at(2, 2), map_item(1, 2, 2));
+    reg_expect(active_at(4, 4), entry(3, 4));
+    reg_expect(12'h001, 32'h0, 32'h31);
+    reg_write_word(12'h005, 32'h7f);
+
+    // reg_req held through the reset: a new request, executed once
+    job_hold = 1;
+    reset_waiting_write(1, 0, map_at(1, 1), entry(7, 7), done);
+    job_hold = 0;
+    if (!done)
+      bench_fail("the table write held through reg_rst_n was not acknowledged");
+    reg_expect(map_at(1, 1), entry(7, 7));
+    reg_expect(active_at(1, 1), entry(5, 1));
+    reg_expect(12'h001, 32'h1, 32'h31);
+  endtask
+
+  // SWAP DURING A COPY
+  // Bank 1 takes a full map and goes on air at once, and bank 0 is requested while the copy
+  // runs. That swap waits for the end of the copy, which leaves the full map in both banks.
+  task automatic test_swap_during_copy();
+    longint released;
+    longint first_bf;
+    power_on();
+    released = model.release_edge;
+    links_full(released + START, 5);
+    lock_edge = released + 6400;
+    program_delays(lock_edge, 30, 2);
+    program_map(1);
+    reg_expect(12'h001, 32'h0, 32'h31);
+    reg_write_word(12'h001, 1);
+    reg_write_word(12'h001, 0);
+    wait_edges(3 * 64);
+    reg_expect(12'h001, 32'h0, 32'h31);
+    for (int o = 0; o < LINKS; o++)
+      for (int j = 0; j < SLOTS; j++) begin
+        reg_expect(active_at(o, j), map_item(1, o, j));
+        reg_expect(map_at(o, j), map_item(1, o, j));
+      end
+
+    // Every output slot carries its container after lock
+    if (now() > lock_edge - 40)
+      bench_fail("set-up ran past the lock");
+    hub_lock(lock_edge, {12'd9, 8'd9});
+    wait_aligned();
+    first_bf = (now() - lock_edge) / BF_CYCLES + 2;
+    for (longint k = first_bf; k < first_bf + 4; k++)
+      check_tx_bf(lock_edge, k, 1, 8'hff, "after the swap during the copy");
+  endtask
+
+  // SWAP REQUESTS WHILE LOCKED
+  // The last bank number written before the h=0 read decides.
+  task automatic test_swap_cancel();
+    longint released;
+    longint boundary;
+    power_on();
+    released = model.release_edge;
+    links_full(released + START, 5);
+    lock_edge = released + 4200;
+    program_delays(lock_edge, 15, 4);
+    program_map(1);
+    reg_write_word(12'h001, 1);
+    wait_edges(100);
+    program_map(2);
+    if (now() > lock_edge - 40)
+      bench_fail("set-up ran past the lock");
+    hub_lock(lock_edge, {12'd200, 8'd100});
+    wait_aligned();
+
+    // The pending bank written twice: the swap stays pending and takes effect at h=0
+    boundary = HF_CYCLES / BF_CYCLES;
+    reg_write_word(12'h001, 0);
+    reg_write_word(12'h001, 0);
+    reg_expect(12'h001, 32'h11, 32'h31);
+    if (now() > lock_edge + BF_CYCLES * (boundary - 1))
+      bench_fail("swap requests ran into the HF boundary");
+    check_tx_bf(lock_edge, boundary - 1, 1, 8'hff, "before the swap");
+    check_tx_bf(lock_edge, boundary, 2, 8'hff, "at the swap");
+    check_tx_bf(lock_edge, boundary + 1, 2, 8'hff, "after the swap");
+    wait_edges(4 * BF_CYCLES);
+    reg_expect(12'h001, 32'h00, 32'h31);
+    reg_expect(active_at(0, 0), map_item(2, 0, 0));
+    reg_expect(map_at(7, 7), map_item(2, 7, 7));
+
+    // A swap requested and cancelled by the active bank's number: nothing changes at h=0
+    program_map(3);
+    reg_write_word(12'h001, 1);
+    reg_expect(12'h001, 32'h10, 32'h31);
+    reg_write_word(12'h001, 0);
+    reg_expect(12'h001, 32'h00, 32'h31);
+    boundary = 2 * HF_CYCLES / BF_CYCLES;
+    if (now() > lock_edge + BF_CYCLES * (boundary - 1))
+      bench_fail("swap requests ran into the HF boundary");
+    check_tx_bf(lock_edge, boundary - 1, 2, 8'hff, "before the cancelled swap");
+    check_tx_bf(lock_edge, boundary, 2, 8'hff, "at the cancelled swap");
+    check_tx_bf(lock_edge, boundary + 1, 2, 8'hff, "after the cancelled swap");
+    wait_edges(4 * BF_CYCLES);
+    reg_expect(12'h001, 32'h00, 32'h31);
+    reg_expect(active_at(0, 0), map_item(2, 0, 0));
+    reg_expect(map_at(0, 0), map_item(3, 0, 0));
+    reg_expect(map_at(7, 7), map_item(3, 7, 7));
+  endtask
+
+  // RELOCK AT A SWAP
+  // A swap is pending, and the relock puts the first read of its hub BF 0 exactly 2 SLOTS and
+  // then 2 SLOTS + 1 edges after the first read of old hub BF "previous", whose reads are then
+  // all made. That BF goes out whole with the old map and the new BF with the new one, and the
+  // copy leaves the new map in both banks. The previous BF is a multiple of 64 BFs after the
+  // lock, so the relock keeps every read distance within one BF.
+  task automatic test_relock_copy();
+    longint released;
+    longint current;
+    longint previous;
+    longint relock;
+    int offsets [2] = '{2 * SLOTS, 2 * SLOTS + 1};
+    int active;
+    power_on();
+    released = model.release_edge;
+    links_full(released + START, 5);
+    lock_edge = released + 4200;
+    program_delays(lock_edge, 20, 3);
+    program_map(1);
+    reg_write_word(12'h001, 1);
+    wait_edges(100);
+    program_map(2);
+    active = 1;
+    if (now() > lock_edge - 40)
+      bench_fail("set-up ran past the lock");
+    hub_lock(lock_edge, {12'd60, 8'd0});
+    wait_aligned();
+
+    foreach (offsets[i]) begin
+      // No h=0 read may fall between the request and the relock
+      current = (now() - lock_edge) / BF_CYCLES;
+      previous = (current + 15) / 64 * 64 + 64;
+      if (previous / 256 != current / 256) begin
+        current = (current / 256 + 1) * 256 + 1;
+        wait_edge(lock_edge + BF_CYCLES * current);
+        previous = current / 64 * 64 + 64;
+      end
+      reg_write_word(12'h001, 1 - active);
+      reg_expect(12'h001, 32'h10 | active, 32'h31);
+      relock = lock_edge + BF_CYCLES * previous + offsets[i];
+      if (now() > relock - 40)
+        bench_fail("the swap request ran past the relock");
+      hub_lock(relock, {12'd61 + 12'(i), 8'd0});
+      check_tx_bf(lock_edge, previous - 1, i + 1, 8'hff, "before the relock");
+      check_tx_bf(lock_edge, previous, i + 1, 8'hff, "last BF of the old timing");
+      check_tx_bf(relock, 0, i + 2, 8'hff, "first BF of the new timing");
+      check_tx_bf(relock, 1, i + 2, 8'hff, "second BF of the new timing");
+      $display("relock %0d edges after the first read of hub BF %0d", offsets[i], previous);
+      lock_edge = relock;
+      active = 1 - active;
+
+      // Both banks after the copy
+      wait_edges(4 * BF_CYCLES);
+      reg_expect(12'h001, active, 32'h31);
+      for (int o = 0; o < LINKS; o++)
+        for (int j = 0; j < SLOTS; j++) begin
+          reg_expect(active_at(o, j), map_item(i + 2, o, j));
+          reg_expect(map_at(o, j), map_item(i + 2, o, j));
+        end
+      if (i == 0)
+        program_map(3);
+    end
   endtask
