@@ -200,6 +200,8 @@ module iq_crosspoint_tb;
   bit     link_early_valid [LINKS]; // valid with random parity before the first strobe
   bit     link_every_cycle [LINKS]; // a BF strobe in every cycle
   longint link_missed [LINKS];  // edge that sampled the first skipped strobe
+  longint link_moved [LINKS];   // edge that sampled the first strobe off the 21-cycle point
+  int     link_shift [LINKS];   // edges that BFs of other lengths moved the later BF starts by
   bit     noise = 1;            // junk on inputs that the design must ignore
 
   always @(negedge clk) begin
@@ -259,6 +261,9 @@ module iq_crosspoint_tb;
       if (link_on[l]) begin
         link_cycle[l]++;
         if (link_cycle[l] >= link_length[l]) begin
+          if (link_length[l] != BF_CYCLES && link_moved[l] < 0)
+            link_moved[l] = next_edge + 1;
+          link_shift[l] += link_length[l] - BF_CYCLES;
           link_cycle[l] = 0;
           link_length[l] = link_every_cycle[l] ? 1 : BF_CYCLES;
           link_bf[l] = (link_bf[l] + 1) % 256;
@@ -508,6 +513,8 @@ module iq_crosspoint_tb;
       link_early_valid[l] = 0;
       link_every_cycle[l] = 0;
       link_missed[l] = -1;
+      link_moved[l] = -1;
+      link_shift[l] = 0;
       link_origin[l] = 0;
       link_delay[l] = 0;
     end
@@ -593,10 +600,10 @@ module iq_crosspoint_tb;
     return (link / 4) * SLOTS;
   endfunction
 
-  // Framer BFs from the first strobe, rounded down
+  // Framer BFs from the first strobe, rounded down, for an edge after any BF of another length
   function automatic longint link_frames(input int link, input longint edge_number);
     longint lead;
-    lead = edge_number - link_start[link];
+    lead = edge_number - link_start[link] - link_shift[link];
     return lead >= 0 ? lead / BF_CYCLES : -((BF_CYCLES - 1 - lead) / BF_CYCLES);
   endfunction
 
@@ -658,7 +665,7 @@ module iq_crosspoint_tb;
       "delays": return 150;
       "strobes": return 200;
       "resets": return 200;
-      "errors": return 150;
+      "errors": return 170;
       "saturate": return 1300;
       "mappings": return 600;
       "rephase": return 80;
@@ -667,7 +674,7 @@ module iq_crosspoint_tb;
       "port_reset_wait": return 60;
       "swap_during_copy": return 150;
       "swap_cancel": return 300;
-      "relock_copy": return 300;
+      "relock_copy": return 440;
       default: return 0;
     endcase
   endfunction

@@ -650,6 +650,11 @@
       if (c % 4 < 2)
         reg_read_word(12'h020 + c, value);
     reg_expect(12'h004, 32'h0c);
+    for (int c = 0; c < 32; c++)
+      if (c % 4 < 2) begin
+        reg_write_word(12'h020 + c, 0);
+        reg_expect(12'h020 + c, 0);
+      end
 
     // Alarm enable and write-one-to-clear
     reg_write_word(12'h005, 32'h73);
@@ -959,17 +964,19 @@
   endtask
 
   // UNKNOWN BF NUMBER
-  // Links 0 to 5 start with an HF strobe and keep every strobe on time. Link 6 is plugged in
-  // with its first BF strobe in framer BF 100, so its HF strobe comes 156 BFs later. Link 7
-  // starts like links 0 to 5, skips three BF strobes and comes back on the old 21-cycle point,
-  // so it waits for its next HF strobe, which falls on the point with the count at 0.
+  // Links 0 and 1 start with an HF strobe and keep every strobe on time. Link 6 is plugged in
+  // with its first BF strobe in framer BF 100, so its HF strobe comes 156 BFs later. Links 2 and
+  // 3 send one BF strobe early and links 4 and 5 one late, and link 7 skips three BF strobes and
+  // comes back on the old 21-cycle point. Links 2 to 5 and 7 then wait for their next HF strobe.
   localparam int PLUGGED_BF = 100;
 
   function automatic bit unknown_bf_live(input int link, input longint t0);
+    longint lost;
     longint known_from;
     known_from = link_start[link] + BF_CYCLES * link_origin[link];
-    if (link == 7 && link_missed[7] >= 0 && t0 >= link_missed[7] + 3)
-      known_from = link_start[7] + BF_CYCLES * 256;
+    lost = link_moved[link] >= 0 ? link_moved[link] : link_missed[link];
+    if (lost >= 0 && t0 >= lost + 3)
+      known_from = link_start[link] + link_shift[link] + BF_CYCLES * 256;
     return t0 >= known_from + 64 * BF_CYCLES + 3;
   endfunction
 
@@ -979,6 +986,9 @@
     longint last_bf;
     longint known_edge [LINKS];
     logic [7:0] live;
+    int lengths [LINKS] = '{0, 0, 5, 13, BF_CYCLES + 3, BF_CYCLES + 9, 0, 0};
+    int rephases [LINKS] = '{1, 1, 2, 2, 3, 3, 2, 1};
+    int lost [6] = '{2, 3, 4, 5, 7, 7};
     power_on();
     released = model.release_edge;
     links_full(released + START, 5);
@@ -992,13 +1002,11 @@
     if (now() > lock_edge - 40)
       bench_fail("set-up ran past the lock");
     hub_lock(lock_edge, {12'd3, 8'd0});
-    for (int l = 0; l < LINKS; l++)
-      known_edge[l] = link_start[l] + BF_CYCLES * link_origin[l];
-    known_edge[7] = link_start[7] + BF_CYCLES * 256;
+    known_edge[6] = link_start[6] + BF_CYCLES * link_origin[6];
 
-    // Every TX BF until link 7 has been back for four BFs
+    // Every TX BF until the last link has been back for four BFs
     first_bf = 0;
-    last_bf = (known_edge[7] + 68 * BF_CYCLES - lock_edge) / BF_CYCLES;
+    last_bf = (link_start[7] + 326 * BF_CYCLES - lock_edge) / BF_CYCLES;
     fork
       for (longint k = first_bf; k <= last_bf; k++) begin
         for (int l = 0; l < LINKS; l++)
@@ -1010,15 +1018,30 @@
         reg_expect(12'h016, 0);
         reg_expect(12'h03a, 1);
 
-        // Three strobes of link 7 missing
+        // Strobes off the point and missing
         wait_edge(link_start[7] + 72 * BF_CYCLES);
+        for (int l = 2; l < 6; l++) begin
+          wait_link_cycle(l, 2);
+          link_length[l] = lengths[l];
+        end
         for (int i = 0; i < 3; i++) begin
           wait_link_cycle(7, 1);
           link_skip[7] = 1;
         end
         wait_edges(3 * BF_CYCLES);
-        reg_expect(12'h017, 0);
+        foreach (lost[i])
+          reg_expect(12'h010 + lost[i], 0);
+        reg_expect(12'h026, 1);
+        for (int l = 2; l < 6; l++)
+          reg_expect(12'h022 + 4 * l, 2);
         reg_expect(12'h03e, 1);
+        for (int l = 0; l < LINKS; l++)
+          known_edge[l] = link_start[l] + link_shift[l] + BF_CYCLES * (l == 6 ? link_origin[6] : 256);
+
+        // Still without BF numbers 66 BFs on
+        wait_edges(66 * BF_CYCLES);
+        foreach (lost[i])
+          reg_expect(12'h010 + lost[i], 0);
 
         // Link 6 after its HF strobe, which re-phases
         wait_edge(known_edge[6] + 62 * BF_CYCLES);
@@ -1027,23 +1050,23 @@
         reg_expect(12'h016, 1);
         reg_expect(12'h03a, 2);
 
-        // Link 7 after its HF strobe, which does not
-        wait_edge(known_edge[7] + 62 * BF_CYCLES);
-        reg_expect(12'h017, 0);
+        // The others after their HF strobes, on the point
+        wait_edge(known_edge[2] + 56 * BF_CYCLES);
+        foreach (lost[i])
+          reg_expect(12'h010 + lost[i], 0);
         wait_edge(known_edge[7] + 66 * BF_CYCLES);
-        reg_expect(12'h017, 1);
-        reg_expect(12'h03e, 1);
+        foreach (lost[i])
+          reg_expect(12'h010 + lost[i], 1);
       end
     join
-    $display("link 7 skipped its strobe at edge %0d; links 6 and 7 known from edges %0d and %0d", link_missed[7], known_edge[6], known_edge[7]);
-    if (link_missed[7] < 0)
-      bench_fail("link 7 skipped no strobe");
+    $display("links 2 to 5 moved their strobes at edges %0d, %0d, %0d and %0d, link 7 skipped its strobe at edge %0d",
+             link_moved[2], link_moved[3], link_moved[4], link_moved[5], link_missed[7]);
+    if (link_missed[7] < 0 || link_moved[2] < 0 || link_moved[5] < 0)
+      bench_fail("a strobe fault was not sent");
 
-    // Links 0 to 5 crossed their own HF strobes on time
     for (int l = 0; l < LINKS; l++) begin
       reg_expect(12'h010 + l, 1);
-      if (l < 6)
-        reg_expect(12'h022 + 4 * l, 1);
+      reg_expect(12'h022 + 4 * l, rephases[l]);
       reg_expect(12'h023 + 4 * l, 0);
     end
   endtask
@@ -1272,4 +1295,33 @@
       if (i == 0)
         program_map(3);
     end
+
+    // A relock that swaps to map 1, a request back to the other bank during the copy, and a
+    // second relock whose h=0 read falls in the copy. That swap waits for the next h=0 read.
+    program_map(1);
+    reg_write_word(12'h001, 1 - active);
+    relock = now() + 60;
+    while ((relock - lock_edge) % HF_CYCLES < 40 || (relock - lock_edge) % HF_CYCLES > HF_CYCLES - 40)
+      relock += 100;
+    hub_lock(relock, {12'd70, 8'd0});
+    active = 1 - active;
+    fork
+      begin
+        wait_edge(relock + 5);
+        hub_lock(relock + 45, {12'd71, 8'd0});
+        reg_write_word(12'h001, 1 - active);
+        if (now() > relock + 40)
+          bench_fail("the request ran past the second relock");
+      end
+      check_tx_bf(relock, 0, 1, 8'hff, "first BF of the relock that swaps");
+    join
+    lock_edge = relock + 45;
+    check_tx_bf(lock_edge, 0, 1, 8'hff, "relock during the copy");
+    reg_expect(12'h001, 32'h10 | active, 32'h31);
+    program_map(2);
+    check_tx_bf(lock_edge, 255, 1, 8'hff, "before the swap held for the copy");
+    check_tx_bf(lock_edge, 256, 2, 8'hff, "swap held for the copy");
+    wait_edges(4 * BF_CYCLES);
+    reg_expect(12'h001, 1 - active, 32'h31);
+    reg_expect(12'h003, 4);
   endtask
