@@ -964,10 +964,11 @@
   endtask
 
   // UNKNOWN BF NUMBER
-  // Links 0 and 1 start with an HF strobe and keep every strobe on time. Link 6 is plugged in
-  // with its first BF strobe in framer BF 100, so its HF strobe comes 156 BFs later. Links 2 and
-  // 3 send one BF strobe early and links 4 and 5 one late, and link 7 skips three BF strobes and
-  // comes back on the old 21-cycle point. Links 2 to 5 and 7 then wait for their next HF strobe.
+  // Link 0 starts with an HF strobe and keeps every strobe on time. Link 6 is plugged in with
+  // its first BF strobe in framer BF 100, so its HF strobe comes 156 BFs later. Links 1, 2 and 4
+  // send one BF strobe early and links 3 and 5 one late, and link 7 skips three BF strobes and
+  // comes back on the old 21-cycle point. Links 1 to 5 and 7 then wait for their next HF strobe.
+  // A late strobe follows a missing one, so only the early ones lose the BF number by the strobe.
   localparam int PLUGGED_BF = 100;
 
   function automatic bit unknown_bf_live(input int link, input longint t0);
@@ -985,10 +986,12 @@
     longint first_bf;
     longint last_bf;
     longint known_edge [LINKS];
+    longint first_known;
+    longint last_known;
     logic [7:0] live;
-    int lengths [LINKS] = '{0, 0, 5, 13, BF_CYCLES + 3, BF_CYCLES + 9, 0, 0};
-    int rephases [LINKS] = '{1, 1, 2, 2, 3, 3, 2, 1};
-    int lost [6] = '{2, 3, 4, 5, 7, 7};
+    int lengths [LINKS] = '{0, 20, 5, BF_CYCLES + 3, 13, BF_CYCLES + 9, 0, 0};
+    int rephases [LINKS] = '{1, 2, 2, 3, 2, 3, 2, 1};
+    int lost [6] = '{1, 2, 3, 4, 5, 7};
     power_on();
     released = model.release_edge;
     links_full(released + START, 5);
@@ -1020,7 +1023,7 @@
 
         // Strobes off the point and missing
         wait_edge(link_start[7] + 72 * BF_CYCLES);
-        for (int l = 2; l < 6; l++) begin
+        for (int l = 1; l < 6; l++) begin
           wait_link_cycle(l, 2);
           link_length[l] = lengths[l];
         end
@@ -1031,12 +1034,19 @@
         wait_edges(3 * BF_CYCLES);
         foreach (lost[i])
           reg_expect(12'h010 + lost[i], 0);
-        reg_expect(12'h026, 1);
-        for (int l = 2; l < 6; l++)
+        reg_expect(12'h022, 1);
+        for (int l = 1; l < 6; l++)
           reg_expect(12'h022 + 4 * l, 2);
         reg_expect(12'h03e, 1);
-        for (int l = 0; l < LINKS; l++)
-          known_edge[l] = link_start[l] + link_shift[l] + BF_CYCLES * (l == 6 ? link_origin[6] : 256);
+        first_known = -1;
+        last_known = 0;
+        foreach (lost[i]) begin
+          known_edge[lost[i]] = link_start[lost[i]] + link_shift[lost[i]] + BF_CYCLES * 256;
+          if (first_known < 0 || known_edge[lost[i]] < first_known)
+            first_known = known_edge[lost[i]];
+          if (known_edge[lost[i]] > last_known)
+            last_known = known_edge[lost[i]];
+        end
 
         // Still without BF numbers 66 BFs on
         wait_edges(66 * BF_CYCLES);
@@ -1051,17 +1061,17 @@
         reg_expect(12'h03a, 2);
 
         // The others after their HF strobes, on the point
-        wait_edge(known_edge[2] + 56 * BF_CYCLES);
+        wait_edge(first_known + 56 * BF_CYCLES);
         foreach (lost[i])
           reg_expect(12'h010 + lost[i], 0);
-        wait_edge(known_edge[7] + 66 * BF_CYCLES);
+        wait_edge(last_known + 66 * BF_CYCLES);
         foreach (lost[i])
           reg_expect(12'h010 + lost[i], 1);
       end
     join
-    $display("links 2 to 5 moved their strobes at edges %0d, %0d, %0d and %0d, link 7 skipped its strobe at edge %0d",
-             link_moved[2], link_moved[3], link_moved[4], link_moved[5], link_missed[7]);
-    if (link_missed[7] < 0 || link_moved[2] < 0 || link_moved[5] < 0)
+    $display("links 1 to 5 moved their strobes at edges %0d, %0d, %0d, %0d and %0d, link 7 skipped its strobe at edge %0d",
+             link_moved[1], link_moved[2], link_moved[3], link_moved[4], link_moved[5], link_missed[7]);
+    if (link_missed[7] < 0 || link_moved[1] < 0 || link_moved[5] < 0)
       bench_fail("a strobe fault was not sent");
 
     for (int l = 0; l < LINKS; l++) begin
