@@ -197,7 +197,7 @@ module iq_crosspoint_model (
   bit          read_flag_lo [FLAGS];
   int          read_lo_begin [2];
 
-  // HELPERS
+  // COMMON FUNCTIONS
   function automatic bit odd_parity(input logic [29:0] data);
     return ~^data;
   endfunction
