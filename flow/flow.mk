@@ -18,16 +18,30 @@ SCAN_DIR     := $(BUILD_DIR)/scan
 OUTLINE_DIR  := $(BUILD_DIR)/$(OUTLINE)
 SRAM_LIB     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LIB_COPY := $(BUILD_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_LEF     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_LEF_COPY := $(BUILD_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_GDS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+PYTHON_EXE   ?= python3
 ORFS_RESULTS := $(SYNTH_DIR)/results/sky130hd/iq_crosspoint/base
 ORFS_REPORTS := $(SYNTH_DIR)/reports/sky130hd/iq_crosspoint/base
 
 SETUP_SCRIPTS := $(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/constraints/flow.sdc $(FLOW_DIR)/constraints/func.sdc
 
+# ROUTE SETTINGS
+# Detailed routing starts only on a global route without overflow. For a
+# trial of the stage on a congested database, ROUTE_PAST_OVERFLOW=1 goes on
+# regardless, and ROUTE_END_ITERATION stops the detailed router early in the
+# route and ECO stages.
+ROUTE_PAST_OVERFLOW ?= 0
+ROUTE_END_ITERATION ?=
+
 export PROJECT_ROOT FLOW_DIR BUILD_DIR OUTLINE NUM_THREADS SRAM_LIB_COPY PLACE_TIMING_DRIVEN
+export SRAM_LEF_COPY ROUTE_PAST_OVERFLOW ROUTE_END_ITERATION
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 RUN_LOGGED := sh $(FLOW_DIR)/scripts/run_logged.sh
 
-.PHONY: synth scan floorplan pdn place grt flow-all FORCE
+.PHONY: synth scan floorplan pdn place grt cts route eco finish views handoff flow-all FORCE
 
 synth: $(SYNTH_DIR)/iq_crosspoint.v
 scan: $(SCAN_DIR)/1_scan.odb
@@ -35,7 +49,18 @@ floorplan: $(OUTLINE_DIR)/2_floorplan.odb
 pdn: $(OUTLINE_DIR)/3_pdn.odb
 place: $(OUTLINE_DIR)/4_place.odb
 grt: $(OUTLINE_DIR)/5_grt.odb
-flow-all: grt
+cts: $(OUTLINE_DIR)/6_cts.odb
+route: $(OUTLINE_DIR)/7_route.odb
+eco: $(OUTLINE_DIR)/8_eco.odb
+finish: $(OUTLINE_DIR)/final.odb
+VIEWS := $(addprefix $(OUTLINE_DIR)/,final.gds final_ss.lib final_ff.lib final_func.sdc final_shift.sdc)
+views: $(VIEWS)
+flow-all: views
+
+# Hand-off views of both outlines
+handoff:
+	$(MAKE) --no-print-directory views OUTLINE=base
+	$(MAKE) --no-print-directory views OUTLINE=revb
 
 # KEYS
 # A stage reruns when the content of its inputs changes, not their dates. Its
@@ -68,6 +93,24 @@ $(OUTLINE_DIR)/place.key: $(OUTLINE_DIR)/3_pdn.odb FORCE
 $(OUTLINE_DIR)/grt.key: $(OUTLINE_DIR)/4_place.odb FORCE
 	$(call key,$(OUTLINE_DIR)/place.key $(FLOW_DIR)/scripts/grt.tcl $(FLOW_DIR)/scripts/region_table.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/images.tcl $(SETUP_SCRIPTS),$(OUTLINE))
 
+$(OUTLINE_DIR)/cts.key: $(OUTLINE_DIR)/4_place.odb FORCE
+	$(call key,$(OUTLINE_DIR)/place.key $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stage_reports.tcl $(SETUP_SCRIPTS),$(OUTLINE))
+
+$(OUTLINE_DIR)/route.key: $(OUTLINE_DIR)/6_cts.odb FORCE
+	$(call key,$(OUTLINE_DIR)/cts.key $(FLOW_DIR)/scripts/route.tcl $(FLOW_DIR)/scripts/detail_route.tcl $(FLOW_DIR)/scripts/sram_lef.sh $(SRAM_LEF) $(FLOW_DIR)/scripts/parasitics.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stage_reports.tcl $(SETUP_SCRIPTS),$(OUTLINE) past_overflow=$(ROUTE_PAST_OVERFLOW) end_iteration=$(ROUTE_END_ITERATION))
+
+$(OUTLINE_DIR)/eco.key: $(OUTLINE_DIR)/7_route.odb FORCE
+	$(call key,$(OUTLINE_DIR)/route.key $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/parasitics.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stage_reports.tcl $(SETUP_SCRIPTS),$(OUTLINE) end_iteration=$(ROUTE_END_ITERATION))
+
+$(OUTLINE_DIR)/finish.key: $(OUTLINE_DIR)/8_eco.odb FORCE
+	$(call key,$(OUTLINE_DIR)/eco.key $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/parasitics.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stage_reports.tcl $(SETUP_SCRIPTS),$(OUTLINE))
+
+$(OUTLINE_DIR)/views.key: $(OUTLINE_DIR)/final.odb FORCE
+	$(call key,$(OUTLINE_DIR)/finish.key $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/constraints/func.sdc $(FLOW_DIR)/constraints/shift.sdc,$(OUTLINE))
+
+$(OUTLINE_DIR)/gds.key: $(OUTLINE_DIR)/final.odb FORCE
+	$(call key,$(OUTLINE_DIR)/finish.key $(SRAM_GDS) $(PLATFORM_DIR)/sky130hd.lyt $(wildcard $(PLATFORM_DIR)/gds/*.gds),$(OUTLINE))
+
 # SYNTHESIS
 # ORFS decides by dates, so its own outputs are cleared to make it run
 $(SYNTH_DIR)/iq_crosspoint.v: $(SYNTH_DIR)/synth.key
@@ -98,5 +141,42 @@ $(OUTLINE_DIR)/4_place.odb: $(OUTLINE_DIR)/place.key
 $(OUTLINE_DIR)/5_grt.odb: $(OUTLINE_DIR)/grt.key
 	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/5_grt.log env QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -gui -threads $(NUM_THREADS) -exit $(FLOW_DIR)/scripts/grt.tcl
+
+$(OUTLINE_DIR)/6_cts.odb: $(OUTLINE_DIR)/cts.key
+	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/6_cts.log $(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl
+
+$(OUTLINE_DIR)/7_route.odb: $(OUTLINE_DIR)/route.key
+	sh $(FLOW_DIR)/scripts/sram_lef.sh $(SRAM_LEF) $(SRAM_LEF_COPY)
+	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/7_route.log $(OPENROAD) $(FLOW_DIR)/scripts/route.tcl
+
+$(OUTLINE_DIR)/8_eco.odb: $(OUTLINE_DIR)/eco.key
+	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/8_eco.log $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl
+
+$(OUTLINE_DIR)/final.odb: $(OUTLINE_DIR)/finish.key
+	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/final.log $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl
+
+# HAND-OFF VIEWS
+# One session for each corner's Liberty, and the shift SDC from a third
+$(OUTLINE_DIR)/final_ss.lib $(OUTLINE_DIR)/final_func.sdc &: $(OUTLINE_DIR)/views.key
+	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/views_func_ss.log env VIEW_CORNER=ss VIEW_MODE=func $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl
+
+$(OUTLINE_DIR)/final_ff.lib: $(OUTLINE_DIR)/views.key
+	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/views_func_ff.log env VIEW_CORNER=ff VIEW_MODE=func $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl
+
+$(OUTLINE_DIR)/final_shift.sdc: $(OUTLINE_DIR)/views.key
+	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/views_shift_ss.log env VIEW_CORNER=ss VIEW_MODE=shift $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl
+
+# KLayout takes the LEF paths of its technology file relative to the DEF's
+# folder, so the file is generated for that folder. Streamed with paths that
+# miss, the GDS would lose its vias with only a warning.
+$(OUTLINE_DIR)/final.gds: $(OUTLINE_DIR)/gds.key
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
+	    --output $(OUTLINE_DIR)/klayout.lyt --reference-dir $(OUTLINE_DIR) \
+	    --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF_COPY)
+	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/final_gds.log klayout -zz -rd design_name=iq_crosspoint \
+	    -rd in_def=$(OUTLINE_DIR)/final.def -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(SRAM_GDS)" \
+	    -rd seal_file= -rd layer_map= -rd out_file=$(OUTLINE_DIR)/final.partial.gds -rd tech_file=$(OUTLINE_DIR)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py
+	mv $(OUTLINE_DIR)/final.partial.gds $@
 
 FORCE:

@@ -1,0 +1,39 @@
+# ANTENNAS
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+detailed_placement
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+set drc_file $report_dir/7_route_drc.rpt
+set route_args [list -output_drc $drc_file -verbose 1]
+if {$::env(ROUTE_END_ITERATION) ne ""} {
+    lappend route_args -droute_end_iter $::env(ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+
+# Diodes on long rerouted nets can leave new violations, so repair and route
+# again up to twice
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    detailed_placement
+    global_connect
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $report_dir/7_route_antenna.rpt
+
+# Written before extraction, which drops the router's patches
+write_db $outline_dir/7_route.odb
+
+# REPORTS
+set summary [open $report_dir/7_route_summary.txt w]
+puts $summary "global route overflow [expr {$overflow ? "yes" : "none"}]"
+puts $summary "detailed route violations [drt::detailed_route_num_drvs]"
+close $summary
+puts [exec cat $report_dir/7_route_summary.txt]
+
+set spef_prefix $outline_dir/7_route
+source $::env(FLOW_DIR)/scripts/parasitics.tcl
+set stage 7_route
+source $::env(FLOW_DIR)/scripts/stage_reports.tcl
+report_design_area

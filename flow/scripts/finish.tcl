@@ -1,0 +1,73 @@
+source $::env(FLOW_DIR)/scripts/setup.tcl
+read_db $outline_dir/8_eco.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_DIR)/constraints/flow.sdc
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# FILLERS
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+global_connect
+
+# SUPPLIES
+set floating {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $floating]} { error "finish: [llength $floating] supply pins without a net, first [lindex $floating 0]" }
+
+# TAPS
+# Every cell must lie within 15 um of a tap in its own row, the kit's limit.
+# Rows are found by their y, and each cell is held to the nearest tap edge.
+set tap_limit [expr {round(15.0 * $dbu)}]
+set taps {}
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set box [$inst getBBox]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+        dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+    } elseif {![string match sky130_fd_sc_hd__fill_* [$master getName]]} {
+        lappend cells [list [$inst getName] [$box yMin] [$box xMin] [$box xMax]]
+    }
+}
+set far {}
+foreach cell $cells {
+    lassign $cell name y x0 x1
+    set nearest inf
+    if {[dict exists $taps $y]} {
+        foreach tap [dict get $taps $y] {
+            lassign $tap tap_x0 tap_x1
+            set distance [expr {max(0, max($tap_x0 - $x1, $x0 - $tap_x1))}]
+            if {$distance < $nearest} { set nearest $distance }
+        }
+    }
+    if {$nearest > $tap_limit} { lappend far $name }
+}
+puts "finish: [llength $cells] cells, [llength $far] farther than 15 um from a tap in their row"
+if {[llength $far]} { error "finish: [llength $far] cells without a tap within 15 um, first [lindex $far 0]" }
+
+# VIEWS
+# Database and DEF are written before extraction, which drops the router's
+# patches. The netlist leaves out fill and taps, which have no function.
+write_db $outline_dir/final.odb
+write_def $outline_dir/final.def
+write_verilog -remove_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__tapvpwrvgnd_1} $outline_dir/final.v
+write_abstract_lef -bloat_occupied_layers $outline_dir/final.lef
+
+# PARASITICS
+set spef_prefix $outline_dir/final
+source $::env(FLOW_DIR)/scripts/parasitics.tcl
+
+# REPORTS
+set stage final
+source $::env(FLOW_DIR)/scripts/stage_reports.tcl
+source $::env(FLOW_DIR)/scripts/clock_report.tcl
+report_design_area
