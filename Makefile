@@ -5,7 +5,7 @@ SIGNOFF_JOBS   ?= 4
 
 include flow/flow.mk
 
-.PHONY: bench function early check-floorplan check signoff
+.PHONY: bench function early check-floorplan check signoff power-sources
 
 # FUNCTION
 bench:
@@ -24,3 +24,23 @@ check-floorplan: $(OUTLINE_DIR)/4_place.odb
 # CI
 check:
 	sh scripts/run_checks.sh
+
+# POWER SOURCES
+# Feed points for the IR analysis, from the power grid of the outline
+power-sources: $(OUTLINE_DIR)/power_sources.toml
+
+$(OUTLINE_DIR)/power_sources.toml: $(OUTLINE_DIR)/3_pdn.odb $(FLOW_DIR)/scripts/power_sources.tcl
+	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/power_sources.log $(OPENROAD) $(FLOW_DIR)/scripts/power_sources.tcl
+
+# SIGN-OFF
+# Builds both outlines to their hand-off views, runs signoff on each and then
+# the project's own checks, and writes build/signoff/summary.txt. The checks
+# are make targets, listed in PROJECT_CHECKS. SIGNOFF_RECORD=1 writes the
+# figures to runs/signoff.csv.
+SIGNOFF_OUTLINES ?= base revb
+PROJECT_CHECKS   ?=
+SIGNOFF_RECORD   ?= 0
+
+signoff:
+	sh scripts/run_signoff.sh build/signoff/summary.txt "$(SIGNOFF_OUTLINES)" "$(PROJECT_CHECKS)" \
+	    -j $(SIGNOFF_JOBS) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)

@@ -1,6 +1,7 @@
-include = "signoff/iq_crosspoint.limits.toml"
+include = ["signoff/iq_crosspoint.limits.toml", "signoff/power_$outline.toml"]
 name = "iq_crosspoint-$outline"
 design = "design.json"
+patience = 3                       # a flat block of 51,000 cells and eight SRAMs on 3.4 mm2
 
 [vars]
 outline = "base"
@@ -10,8 +11,13 @@ synth = "build/synth/iq_crosspoint.v"
 odb = "build/$outline/final.odb"
 gds = "build/$outline/final.gds"
 
+# SRAM
+# The run-time copy of the kit's LEF adds a gate area to every input pin,
+# which the kit's LEF leaves out, so that the antenna check sees the SRAM
+# inputs. Geometry and pins are the kit's.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # MODES
 [[mode]]
@@ -33,3 +39,15 @@ reason = "scan replacement swaps every flop for its scan twin after synthesis, a
 [[timing.macro_pin]]
 name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
 reason = "the SRAM Liberty limits its address and mask buses to 0.04 ns of slew, which no sky130hd driver meets; the flow reads a copy without that limit and the SDC holds them to 1.5 ns"
+
+# CLOCK OFFSETS
+[[timing.offset]]
+name = ["gen_link*.u_egress/tx_*"]
+reason = "the TX port registers hang on an early branch of the clk trunk, because the TX output budget counts insertion delay against the clock pin and leaves about 2.4 ns of it at ss, while the mean of the tree lies well above that"
+
+# POWER SOURCES
+# The feed points are generated for each outline, and must match the grid
+# that the flow builds
+[[rebuilt]]
+committed = "signoff/power_$outline.toml"
+built = "build/$outline/power_sources.toml"
