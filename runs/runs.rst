@@ -164,13 +164,42 @@ count yet. SRAM figures rest on its typical-only model.
      - 101,321
      - 
      - 452,804
+   * - 17
+     - base, MUX4 source select
+     - global route
+     - +0.271 (place), -5.443 (grt)
+     - 0, -646.1
+     - +0.047
+     - 79,892
+     - 
+     - 452,991
+   * - 18
+     - revb, MUX4 source select
+     - global route
+     - -0.823 (place), -7.607 (grt)
+     - -20.6, -617.8
+     - +0.048
+     - 110,155
+     - 
+     - 452,991
+   * - 19
+     - base, run 17 netlist, density 0.50, no write-channel blockages
+     - global route
+     - -0.104 (place), -4.125 (grt)
+     - -1.6, -613.4
+     - +0.047
+     - 94,460
+     - 
+     - 452,991
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
 adjustments, routability-driven placement, open channels, padding" and "Runs 11 and 12: groups read
-in turn, both outlines" and "Runs 15 and 16: TX shift register". Runs 8 to 10 were made in a separate build
+in turn, both outlines" "Runs 15 and 16: TX shift register" and "Runs 17 to 19: one-cell source select, spread
+placement". Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
-with copies of the floorplan or placement script. Runs 11 and 12 are on the RTL of commit 0ffecf6. Pictures are copied from the
+with copies of the floorplan or placement script, as was run 19. Runs 11 and 12 are on the RTL of
+commit 0ffecf6. Pictures are copied from the
 global route stage by ``scripts/record_images.sh``.
 
 Run 1 brought the flow up on a stand-in top with the real port list and eight SRAMs, before
