@@ -18,7 +18,7 @@ Figure                     Run 15       Run 17       Run 19       Run 18 (B)
 Cells                      45,801       35,759       35,759       35,759
 Overflow                   86,681       79,892       94,460       110,155
 Demand / capacity          83.3%        79.1%        82.9%        95.8%
-Wire length                5.12 m       4.80 m       5.02 m       n/a
+Wire length                5.12 m       4.80 m       5.02 m       5.07 m
 Setup WNS after placement  -3.131 ns    +0.271 ns    -0.104 ns    -0.823 ns
 Setup WNS after grt        -19.189 ns   -5.443 ns    -4.125 ns    -7.607 ns
 =========================  ===========  ===========  ===========  ===========
