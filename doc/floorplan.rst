@@ -22,35 +22,36 @@ stage measures that area on the scan-replaced netlist and sizes the core from it
    * - Quantity
      - Base
      - Revision B
-   * - Netlist cell area ``A`` (50,957 cells)
-     - 466,999 um2
-     - 466,999 um2
+   * - Netlist cell area ``A`` (35,759 cells)
+     - 452,991 um2
+     - 452,991 um2
    * - SRAM area ``S = 8 x 683.1 x 416.54``
      - 2,276,308 um2
      - 2,276,308 um2
    * - Free area ``F``
-     - 1,111,678 um2
-     - 978,128 um2
+     - 1,078,701 um2
+     - 949,626 um2
    * - Core, width x height
-     - 1,645.42 x 2,059.04 um
-     - 1,580.56 x 2,059.04 um
+     - 1,638.06 x 2,048.16 um
+     - 1,575.04 x 2,048.16 um
    * - Die (core plus 5.52 um and 5.44 um margins)
-     - 1,656.46 x 2,069.92 um
-     - 1,591.60 x 2,069.92 um
+     - 1,649.10 x 2,059.04 um
+     - 1,586.08 x 2,059.04 um
    * - Utilization ``A / F``
-     - 42.01%
-     - 47.74%
+     - 41.99%
+     - 47.70%
 
 For the base outline ``F = A / 0.42`` and the core area is ``C = F + S``. We take the height
 ``H = sqrt(1.25 C)`` to the nearest row (2.72 um) and then the width ``W = C / H`` to the nearest
 site (0.46 um), which keeps the utilization within 0.02 points of 42% and the aspect at 1.249.
 
-Revision B removes a band of ``0.12 F / H`` from the east edge, 64.79 um at these figures, which
-the script rounds to 141 sites (64.86 um, 12.01% of ``F``). The band holds only free area, because
+Revision B removes a band of ``0.12 F / H`` from the east edge, 63.20 um at these figures, which
+the script rounds to 137 sites (63.02 um, 11.97% of ``F``). The band holds only free area, because
 the SRAM columns move west with it, so the same netlist reads ``42 / 0.88 = 47.7%``.
 
-The figures in this note are those of flow runs 11 (base) and 12 (Revision B), on the RTL with
-the two-phase broadcast. The IQ crosspoint runs give the earlier runs.
+The figures in this note are those of flow runs 17 (base) and 18 (Revision B), on the RTL with
+the TX shift register and the one-cell source select. The IQ crosspoint runs give the earlier
+runs.
 
 SRAM columns and rows
 ---------------------
@@ -58,7 +59,7 @@ SRAM columns and rows
 The east column stands 40 um inside the core's east edge and the west column 60 um west of it.
 The 40 um east margin holds the east region's logic and the east pins, and its rows are wide
 enough for taps. The 60 um gap carries the odd links' crossing streams and the port-1 address
-registers. What is left at the west is the west strip, 178.94 um in the base and 114.08 um in
+registers. What is left at the west is the west strip, 171.58 um in the base and 108.56 um in
 Revision B.
 
 Rows are counted from the south. Link ``l`` is in row ``3 - l / 2``, and even links are in the
@@ -78,9 +79,9 @@ placed there. The SRAMs are ``FIRM``, so no later step moves them.
 Channels
 --------
 
-The channel heights share the 392.88 um left beside the four SRAM rows. They are set as shares of
+The channel heights share the 382.00 um left beside the four SRAM rows. They are set as shares of
 that height, not evenly, and the snapping of each SRAM row to the routing grid moves them by a
-few micrometres. The heights below are those of run 11.
+few micrometres. The heights below are those of run 17.
 
 .. list-table::
    :header-rows: 1
@@ -92,23 +93,23 @@ few micrometres. The heights below are those of run 11.
      - Holds
    * - South margin
      - 0.08
-     - 34.22 um
+     - 27.32 um
      - write registers of links 6 and 7, port-0 buses
    * - South read channel
      - 0.32
-     - 128.56 um
+     - 121.66 um
      - capture and stream registers of links 4 to 7, slot banks of outputs 4 to 7
    * - Middle write channel
      - 0.20
-     - 80.26 um
+     - 73.36 um
      - write registers of links 2 to 5, port-0 buses, east region at its east end
    * - North read channel
      - 0.32
-     - 128.56 um
+     - 121.66 um
      - capture and stream registers of links 0 to 3, slot banks of outputs 0 to 3
    * - North margin
      - 0.08
-     - 21.28 um
+     - 38.00 um
      - write registers of links 0 and 1, port-0 buses
 
 The write channels and margins must not fill with crosspoint logic, because their wires are the
@@ -127,7 +128,7 @@ layer of its direction: across a vertical cut on met1 and met3 for the channels,
 horizontal cut on met2 and met4 for the strips and the gap. Tracks are those layers' tracks
 across the region's height or width, before any derating.
 
-.. list-table:: Base outline, global route of flow run 11
+.. list-table:: Base outline, global route of flow run 17
    :header-rows: 1
    :widths: 30 14 14 14 10 9 9
 
@@ -139,197 +140,197 @@ across the region's height or width, before any derating.
      - Wires
      - Tracks
    * - West strip
-     - 179 x 2059
-     - 368,445
-     - 199,050
-     - 54.0%
-     - 240
-     - 583
+     - 172 x 2048
+     - 351,423
+     - 205,268
+     - 58.4%
+     - 198
+     - 559
    * - East margin
-     - 40 x 2059
-     - 82,403
-     - 22,647
-     - 27.5%
-     - 105
+     - 40 x 2048
+     - 81,967
+     - 22,309
+     - 27.2%
+     - 107
      - 130
    * - South margin
-     - 1426 x 34
-     - 48,813
-     - 4,387
-     - 9.0%
-     - 68
-     - 150
+     - 1426 x 27
+     - 38,971
+     - 3,886
+     - 10.0%
+     - 57
+     - 120
    * - South read channel
-     - 1426 x 129
-     - 183,386
-     - 88,257
-     - 48.1%
-     - 282
-     - 567
+     - 1426 x 122
+     - 173,543
+     - 78,197
+     - 45.1%
+     - 275
+     - 535
    * - Middle write channel, west half
-     - 713 x 80
-     - 57,244
-     - 11,029
-     - 19.3%
-     - 187
-     - 354
-   * - Middle write channel, east end
-     - 713 x 80
-     - 57,244
-     - 32,506
-     - 56.8%
-     - 195
-     - 354
-   * - North read channel
-     - 1426 x 129
-     - 183,386
-     - 87,364
-     - 47.6%
-     - 262
-     - 567
-   * - North margin
-     - 1426 x 21
-     - 30,355
-     - 4,259
-     - 14.0%
-     - 23
-     - 93
-   * - Gap, row 0
-     - 60 x 416
-     - 25,101
-     - 13,226
-     - 52.7%
-     - 117
-     - 196
-   * - Gap, row 1
-     - 60 x 416
-     - 25,101
-     - 15,135
-     - 60.3%
-     - 161
-     - 196
-   * - Gap, row 2
-     - 60 x 416
-     - 25,101
-     - 15,192
-     - 60.5%
-     - 128
-     - 196
-   * - Gap, row 3
-     - 60 x 416
-     - 25,101
-     - 13,777
-     - 54.9%
-     - 80
-     - 196
-
-.. list-table:: Revision B, global route of flow run 12
-   :header-rows: 1
-   :widths: 30 14 14 14 10 9 9
-
-   * - Region
-     - Size (um)
-     - Area (um2)
-     - Cells (um2)
-     - Density
-     - Wires
-     - Tracks
-   * - West strip
-     - 114 x 2059
-     - 234,895
-     - 141,118
-     - 60.1%
-     - 155
-     - 370
-   * - East margin
-     - 40 x 2059
-     - 82,403
-     - 43,290
-     - 52.5%
-     - 98
-     - 130
-   * - South margin
-     - 1426 x 34
-     - 48,813
-     - 6,455
-     - 13.2%
-     - 72
-     - 150
-   * - South read channel
-     - 1426 x 129
-     - 183,386
-     - 104,961
-     - 57.2%
-     - 354
-     - 567
-   * - Middle write channel, west half
-     - 713 x 80
-     - 57,244
-     - 10,017
-     - 17.5%
-     - 163
-     - 354
-   * - Middle write channel, east end
-     - 713 x 80
-     - 57,244
-     - 35,039
-     - 61.2%
-     - 156
-     - 354
-   * - North read channel
-     - 1426 x 129
-     - 183,386
-     - 103,855
-     - 56.6%
-     - 340
-     - 567
-   * - North margin
-     - 1426 x 21
-     - 30,355
-     - 6,048
-     - 19.9%
-     - 34
-     - 93
-   * - Gap, row 0
-     - 60 x 416
-     - 25,101
-     - 13,537
-     - 53.9%
+     - 713 x 73
+     - 52,323
+     - 10,241
+     - 19.6%
      - 140
+     - 322
+   * - Middle write channel, east end
+     - 713 x 73
+     - 52,323
+     - 28,176
+     - 53.9%
+     - 210
+     - 322
+   * - North read channel
+     - 1426 x 122
+     - 173,543
+     - 82,025
+     - 47.3%
+     - 287
+     - 535
+   * - North margin
+     - 1426 x 38
+     - 54,205
+     - 3,251
+     - 6.0%
+     - 68
+     - 166
+   * - Gap, row 0
+     - 60 x 416
+     - 25,101
+     - 12,979
+     - 51.7%
+     - 106
      - 196
    * - Gap, row 1
      - 60 x 416
      - 25,101
-     - 14,795
-     - 58.9%
-     - 174
+     - 14,941
+     - 59.5%
+     - 158
      - 196
    * - Gap, row 2
      - 60 x 416
      - 25,101
-     - 15,606
-     - 62.2%
-     - 164
+     - 15,819
+     - 63.0%
+     - 155
      - 196
    * - Gap, row 3
      - 60 x 416
      - 25,101
-     - 13,654
-     - 54.4%
-     - 139
+     - 13,046
+     - 52.0%
+     - 107
+     - 196
+
+.. list-table:: Revision B, global route of flow run 18
+   :header-rows: 1
+   :widths: 30 14 14 14 10 9 9
+
+   * - Region
+     - Size (um)
+     - Area (um2)
+     - Cells (um2)
+     - Density
+     - Wires
+     - Tracks
+   * - West strip
+     - 109 x 2048
+     - 222,348
+     - 141,556
+     - 63.7%
+     - 142
+     - 354
+   * - East margin
+     - 40 x 2048
+     - 81,967
+     - 28,300
+     - 34.5%
+     - 89
+     - 130
+   * - South margin
+     - 1426 x 27
+     - 38,971
+     - 5,140
+     - 13.2%
+     - 62
+     - 120
+   * - South read channel
+     - 1426 x 122
+     - 173,543
+     - 102,847
+     - 59.3%
+     - 257
+     - 535
+   * - Middle write channel, west half
+     - 713 x 73
+     - 52,323
+     - 10,366
+     - 19.8%
+     - 156
+     - 322
+   * - Middle write channel, east end
+     - 713 x 73
+     - 52,323
+     - 31,196
+     - 59.6%
+     - 137
+     - 322
+   * - North read channel
+     - 1426 x 122
+     - 173,543
+     - 104,907
+     - 60.5%
+     - 331
+     - 535
+   * - North margin
+     - 1426 x 38
+     - 54,205
+     - 4,964
+     - 9.2%
+     - 70
+     - 166
+   * - Gap, row 0
+     - 60 x 416
+     - 25,101
+     - 14,235
+     - 56.7%
+     - 142
+     - 196
+   * - Gap, row 1
+     - 60 x 416
+     - 25,101
+     - 15,253
+     - 60.8%
+     - 175
+     - 196
+   * - Gap, row 2
+     - 60 x 416
+     - 25,101
+     - 15,844
+     - 63.1%
+     - 152
+     - 196
+   * - Gap, row 3
+     - 60 x 416
+     - 25,101
+     - 13,454
+     - 53.6%
+     - 156
      - 196
 
 We read the tables as follows.
 
-- The write channels and margins hold their write registers at 9 to 20% and carry 23 to 195 wires
-  on 93 to 354 tracks. Soft blockages keep the crosspoint out of them, and they have room.
-- The read channels hold 87,000 to 105,000 um2 each at 48 to 57%, and the west strip 199,000 um2 in
-  the base and 141,000 um2 in Revision B, so the slot banks spill from the read channels into the
-  strip. The crosspoint is 26,067 cells after synthesis, twice the planned 12,000.
+- The write channels and margins hold their write registers at 6 to 20% and carry 57 to 210 wires
+  on 120 to 322 tracks. Soft blockages keep the crosspoint out of them.
+- The read channels hold 78,000 to 105,000 um2 each at 45 to 61%, and the west strip 205,000 um2 in
+  the base and 142,000 um2 in Revision B, so the slot banks spill from the read channels into the
+  strip. The crosspoint with its slot banks is 18,224 cells, against the planned 12,000.
 - At the middle of every region fewer wires cross than there are tracks, yet global routing ends
-  with an overflow of 86,547 in the base outline and 114,955 in Revision B. The demand is made
-  inside the strip, the read channels and the gap (the congestion map shows them all near or above
-  100%) by the slot banks' selects and the egress selects, and it overflows met1 and met2.
+  with an overflow of 79,892 in the base outline and 110,155 in Revision B. The demand is made
+  inside the strip, the read channels and the gap, and 80% of the base overflow lies over the
+  SRAMs, where the router lays the routes that the full channels cannot take (runs 15 to 19).
 
 Pins
 ----
