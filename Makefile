@@ -21,8 +21,11 @@ early: $(OUTLINE_DIR)/4_place.odb
 check-floorplan: $(OUTLINE_DIR)/4_place.odb
 	$(OPENROAD) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
-scan-shift: $(OUTLINE_DIR)/4_place.odb
-	sh scripts/scan_shift.sh $< $(OUTLINE_DIR)/reports/scan_chains.txt $(OUTLINE_DIR)/scan_shift
+# The placed database in CI, the final one in make signoff (SCAN_STAGE=final)
+SCAN_STAGE ?= 4_place
+
+scan-shift: $(OUTLINE_DIR)/$(SCAN_STAGE).odb
+	sh scripts/scan_shift.sh $< $(OUTLINE_DIR)/reports/scan_chains.txt $(OUTLINE_DIR)/scan_shift_$(SCAN_STAGE)
 
 # RTL CHECKS
 reset-unknowns:

@@ -41,7 +41,7 @@ for outline in $outlines; do
 
     for check in check-floorplan scan-shift; do
         log=build/signoff/check-$check-$outline.log
-        if make --no-print-directory "$check" OUTLINE="$outline" > "$log" 2>&1; then
+        if make --no-print-directory "$check" OUTLINE="$outline" SCAN_STAGE=final > "$log" 2>&1; then
             note "PASS $check $outline"
         else
             note "FAIL $check $outline (see $log)"
