@@ -41,7 +41,7 @@ export SRAM_LEF_COPY ROUTE_PAST_OVERFLOW ROUTE_END_ITERATION
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 RUN_LOGGED := sh $(FLOW_DIR)/scripts/run_logged.sh
 
-.PHONY: synth scan floorplan pdn place grt cts route eco finish views handoff flow-all FORCE
+.PHONY: synth scan floorplan pdn place grt cts route eco finish views handoff final-images flow-all FORCE
 
 synth: $(SYNTH_DIR)/iq_crosspoint.v
 scan: $(SCAN_DIR)/1_scan.odb
@@ -154,6 +154,12 @@ $(OUTLINE_DIR)/8_eco.odb: $(OUTLINE_DIR)/eco.key
 
 $(OUTLINE_DIR)/final.odb: $(OUTLINE_DIR)/finish.key
 	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/final.log $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl
+
+# PICTURES
+# Routed layout, for the run records
+final-images: $(OUTLINE_DIR)/final.odb
+	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/final_images.log env QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -gui -threads $(NUM_THREADS) -exit $(FLOW_DIR)/scripts/final_images.tcl
 
 # HAND-OFF VIEWS
 # One session for each corner's Liberty, and the shift SDC from a third

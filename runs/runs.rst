@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow. Timing is setup and hold at ss (1.60 V, 100 C) and ff with 5%
-OCV, 0.37 ns setup uncertainty and ideal clocks (no tree yet), from the run's own report. Cell
-area is the standard-cell area of the netlist entering placement. Overflow is the global router's
-total after 30 congestion iterations. No run has reached detailed routing, so there is no DRC
-count yet. SRAM figures rest on its typical-only model.
+OCV and 0.37 ns setup uncertainty, from the run's own report, with ideal clocks up to run 19 and
+the built tree in runs 20 and 21. Cell area is the standard-cell area of the netlist entering
+placement. Overflow is the global router's total after 30 congestion iterations, after the tree
+in runs 20 and 21. DRC is the detailed router's own violation count. SRAM figures rest on its
+typical-only model.
 
 .. list-table::
    :header-rows: 1
@@ -191,12 +192,30 @@ count yet. SRAM figures rest on its typical-only model.
      - 94,460
      - 
      - 452,991
+   * - 20
+     - base, frozen RTL, scan stitched, full flow
+     - detailed route (2 iterations), finish
+     - +0.387 (place), -0.020 (tree), -4.540 (grt), -5.171 (route)
+     - 0, -0.020, -515.7, -882.5
+     - +0.047, -0.137, -0.624, -0.070
+     - 102,610
+     - 276,794
+     - 452,991
+   * - 21
+     - revb, frozen RTL, scan stitched, full flow
+     - detailed route, stopped in iteration 2
+     - +0.650 (place), +0.049 (tree), -7.017 (grt)
+     - 0, 0, -665.9
+     - +0.048, -0.242, -0.886
+     - 142,569
+     - 504,023 (iteration 1)
+     - 452,991
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
 adjustments, routability-driven placement, open channels, padding" and "Runs 11 and 12: groups read
 in turn, both outlines" "Runs 15 and 16: TX shift register" and "Runs 17 to 19: one-cell source select, spread
-placement". Runs 8 to 10 were made in a separate build
+placement" and "Runs 20 and 21: first full pass". Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
 with copies of the floorplan or placement script, as was run 19. Runs 11 and 12 are on the RTL of
 commit 0ffecf6. Pictures are copied from the

@@ -1,0 +1,67 @@
+Runs 20 and 21: first full pass
+===============================
+
+Both outlines with the frozen RTL (commit 6d0bd4d), the scan chains stitched after global
+placement, the clock tree of commit f2e3242, and a route that goes on past the global-route
+overflow (``ROUTE_PAST_OVERFLOW=1``) with the detailed router stopped early
+(``ROUTE_END_ITERATION=1``, which ran iterations 0 and 1). Antenna repair and the ECO repair are
+left out of such a trial, because their incremental global route does not finish on this much
+overflow. Threads: 6 for each outline, both side by side.
+
+Placement and tree
+------------------
+
+Stitching made eight chains, seven of 1,330 or 1,331 ``clk`` flops and one of 83 ``reg_clk``
+flops (``build/OUTLINE/reports/scan_chains.txt``), and placement still met setup with ideal
+clocks (+0.387 ns base, +0.650 ns Revision B).
+
+The tree follows the plan: a spine of ``clkbuf_16`` up the west strip from the south ``clk``
+pin, a branch for each channel band, split into the strip and the east part and into plain and
+gated sinks, and the TX port registers fed early from the root. The clock report
+(``6_cts_clock.txt``) gives::
+
+    base   clock clk, 9314 registers
+      ss  mean 5.399 ns, earliest 2.195 ns, latest 5.871 ns, spread 3.676 ns
+          without the TX port registers: earliest 5.088 ns, latest 5.871 ns, spread 0.783 ns
+      ff  mean 2.109 ns, earliest 0.863 ns, latest 2.332 ns, spread 1.469 ns
+          without the TX port registers: earliest 2.029 ns, latest 2.332 ns, spread 0.302 ns
+
+    port registers   count corner  earliest    mean  latest  worst offset  beyond 0.5 ns
+    rx                 272 ss       5.443   5.538   5.716         0.316              0
+    tx                 272 ss       2.195   2.219   2.238        -3.204            272
+    tx                 272 ff       0.863   0.880   0.895        -1.247            272
+    tim                 21 ss       5.088   5.441   5.464        -0.311              0
+    reg_in              79 ss       1.932   1.959   2.008         0.048              0
+
+The TX port registers arrive at 2.2 ns at ss, inside the 2.4 ns of the TX budget, and are listed
+under ``[[timing.offset]]`` with their reason. Every other port register lies within 0.5 ns of
+its clock's mean. The spread of the other sinks is 0.78 ns at ss in the base and 1.37 ns in
+Revision B, where the strip is 63 um narrower.
+
+================================  ===============  ===============
+Figure                            Base (run 20)    Rev. B (run 21)
+================================  ===============  ===============
+Setup WNS after the tree          -0.020 ns        +0.049 ns
+Hold WNS after the tree           -0.137 ns        -0.242 ns
+Overflow after the tree           102,610          142,569
+Setup WNS with global routes      -4.540 ns        -7.017 ns
+Detailed route, iteration 0       385,934          504,023
+Detailed route, iteration 1       276,794          stopped at 40%
+Setup WNS after detailed route    -5.171 ns        not reached
+Hold WNS after detailed route     -0.070 ns        not reached
+Time of the route stage           8,818 s          stopped at 7,800 s
+================================  ===============  ===============
+
+Cause and what follows
+----------------------
+
+The clock nets add their wire to the global route, and the overflow rose from 79,892 (run 17) to
+102,610 in the base and from 110,155 to 142,569 in Revision B. The detailed router cannot finish
+such a route: two iterations took 2 h 27 min in the base and left 276,794 violations. We stopped
+Revision B in its second iteration, because its finish and sign-off could not have run in the
+time left, and took the base alone on to the finish stage and the sign-off. The timing after
+detailed routing is that of the detours that the congestion forces.
+
+The routing target is missed in both outlines. Runs 8 to 19 give the attempts, and the
+cause is the wiring of the crosspoint in the channels between the SRAMs. No change that we found
+takes a third out of the demand, which is what routing needs.
