@@ -1,8 +1,13 @@
 # ANTENNAS
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-detailed_placement
-check_placement -verbose
-global_connect
+# Left out in a trial past overflow, where the incremental global route that
+# antenna repair runs does not finish (over 20 minutes on 100,000 of overflow)
+set repair_antennas [expr {!$overflow}]
+if {$repair_antennas} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    detailed_placement
+    check_placement -verbose
+    global_connect
+}
 
 # DETAILED ROUTE
 set drc_file $report_dir/7_route_drc.rpt
@@ -14,7 +19,7 @@ detailed_route {*}$route_args
 
 # Diodes on long rerouted nets can leave new violations, so repair and route
 # again up to twice
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+for {set round 0} {$repair_antennas && $round < 2 && [check_antennas]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     detailed_placement
     global_connect

@@ -23,8 +23,10 @@ foreach inst [$block getInsts] {
 if {[llength $floating]} { error "finish: [llength $floating] supply pins without a net, first [lindex $floating 0]" }
 
 # TAPS
-# Every cell must lie within 15 um of a tap in its own row, the kit's limit.
-# Rows are found by their y, and each cell is held to the nearest tap edge.
+# Every cell must lie within 15 um of a tap along both of its wells, the
+# kit's limit. Taps stand in a checkerboard, and each well is shared with
+# the row above or below, so a well counts as tapped by its own row's taps or
+# by those of the row that shares it.
 set tap_limit [expr {round(15.0 * $dbu)}]
 set taps {}
 set cells {}
@@ -35,23 +37,30 @@ foreach inst [$block getInsts] {
     if {[$master getType] eq "CORE_WELLTAP"} {
         dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
     } elseif {![string match sky130_fd_sc_hd__fill_* [$master getName]]} {
-        lappend cells [list [$inst getName] [$box yMin] [$box xMin] [$box xMax]]
+        lappend cells [list [$inst getName] [$box yMin] [$box getDY] [$box xMin] [$box xMax]]
     }
 }
-set far {}
-foreach cell $cells {
-    lassign $cell name y x0 x1
+proc nearest_tap {rows x0 x1} {
+    global taps
     set nearest inf
-    if {[dict exists $taps $y]} {
+    foreach y $rows {
+        if {![dict exists $taps $y]} continue
         foreach tap [dict get $taps $y] {
             lassign $tap tap_x0 tap_x1
             set distance [expr {max(0, max($tap_x0 - $x1, $x0 - $tap_x1))}]
             if {$distance < $nearest} { set nearest $distance }
         }
     }
-    if {$nearest > $tap_limit} { lappend far $name }
+    return $nearest
 }
-puts "finish: [llength $cells] cells, [llength $far] farther than 15 um from a tap in their row"
+set far {}
+foreach cell $cells {
+    lassign $cell name y height x0 x1
+    set below [nearest_tap [list $y [expr {$y - $height}]] $x0 $x1]
+    set above [nearest_tap [list $y [expr {$y + $height}]] $x0 $x1]
+    if {max($below, $above) > $tap_limit} { lappend far $name }
+}
+puts "finish: [llength $cells] cells, [llength $far] with a well farther than 15 um from a tap"
 if {[llength $far]} { error "finish: [llength $far] cells without a tap within 15 um, first [lindex $far 0]" }
 
 # VIEWS
