@@ -199,14 +199,18 @@ source $::env(FLOW_DIR)/scripts/clock_report.tcl
 
 # REPAIR
 # Slew and capacitance first, on the reset and scan enable trees above all,
-# with the delay cells barred as in placement. Then setup at ss and hold at
-# ff. Setup is repaired with scan_en held low, because shift runs at 50 ns
-# and the functional period would only size up the scan enable tree. Hold is
-# repaired with scan_en free, so that the shift paths are covered, and with
-# the delay cells free again.
+# with the delay cells barred as in placement. scan_mode is freed from its
+# case analysis for this, because repair_design leaves a constant net alone,
+# and its port alone drives the reset copies across the die (6.6 ns of slew
+# before). Then setup at ss with scan_en held low, because shift runs at
+# 50 ns and the functional period would only size up the scan enable tree,
+# and hold at ff with scan_en free, so that the shift paths are covered, and
+# with the delay cells free again.
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 set_dont_use $delay_cells
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 unset_dont_use $delay_cells
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose

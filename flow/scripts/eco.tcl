@@ -32,12 +32,14 @@ proc snapshot {} {
 lassign [snapshot] cells_before pins_before
 
 # REPAIR
-# Electrical repair without delay cells, then setup with scan_en held low and
-# hold with it free, as after the tree
+# Electrical repair without delay cells and with scan_mode free, then setup
+# with scan_en held low and hold with it free, as after the tree
 global_route -start_incremental -allow_congestion
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 set_dont_use $delay_cells
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 unset_dont_use $delay_cells
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.02 -verbose
