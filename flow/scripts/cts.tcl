@@ -149,9 +149,9 @@ estimate_parasitics -placement
 # The tree builder balances each branch on its own, and a gated branch is
 # later by its gates. Branches that come out early get clkbuf_2 stages ahead
 # of their branch buffer until they are within 100 ps of the latest at ss.
-# The TX branches stay early on purpose, but are brought up to 2.2 ns, which
-# keeps 0.2 ns of the TX budget's 2.4 ns for routing and saves hold buffers
-# on the paths into the TX port registers.
+# The TX branches stay as built, about 1.7 ns at ss. Brought up to 2.2 ns,
+# they left the TX outputs 0.15 ns (base) and -0.04 ns (Revision B) of setup
+# slack before routing.
 proc branch_means {corner} {
     global branch_of
     lassign [::clock_arrival::measure clk] name pins means
@@ -169,8 +169,8 @@ for {set round 0} {$round < 6} {incr round} {
     set band_means [dict filter $means key *_plain *_gated]
     set latest [tcl::mathfunc::max {*}[dict values $band_means]]
     set added 0
-    dict for {group mean} $means {
-        set behind [expr {([string match tx_* $group] ? 2.2 : $latest) - $mean}]
+    dict for {group mean} $band_means {
+        set behind [expr {$latest - $mean}]
         if {$behind <= 0.10} continue
         set stages [expr {max(1, int($behind / 0.16))}]
         set box [[$block findInst clk_branch_$group] getBBox]
