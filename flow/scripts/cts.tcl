@@ -66,7 +66,7 @@ proc clock_buffer {name x y input_net} {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_output]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm X] connect $net

@@ -11,6 +11,19 @@ filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 check_placement -verbose
 global_connect
 
+# NET NAMES
+# A Verilog module keeps instances and nets in one namespace, so a net that
+# shares an instance's name (the trunk buffers of older trees) gets a suffix.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_output
+        incr renamed
+    }
+}
+puts "finish: $renamed nets renamed apart from instances"
+
 # SUPPLIES
 set floating {}
 foreach inst [$block getInsts] {
