@@ -37,7 +37,8 @@ Clocks and resets
   the block through its own synchronizer. A core reset alone leaves the register port running,
   and a register-port reset alone leaves traffic running.
 - After a core reset the block clears its buffers for about 515 cycles, locks at the next
-  ``tim_strobe``, and needs 64 BFs on each link before that link carries data.
+  ``tim_strobe``. A link carries data only from 64 BFs after its first HF strobe, which gives
+  its BF number, and a link that loses its BF strobes waits for the next HF strobe again.
 
 Timing at the boundary
 ----------------------

@@ -169,9 +169,12 @@ shadow bank, and software requests a swap by writing the number of the bank to m
 the timer is locked the swap takes effect at the first aligned read of BF 0 of the next
 hyperframe, which makes a remap hitless. While it is unlocked the swap takes effect at once.
 
-After a swap the new active bank is copied into the new shadow in 64 cycles, so a one-entry remap
-leaves the other 63 entries as they are on air. A table access waits for the copy, at most 64
-cycles, and nothing else ever waits. The fields, the status bits and the outcome where
+After a swap the new active bank is copied into the new shadow in 64 cycles, starting four cycles
+after the swap so that no capture of an earlier BF still reads the bank being overwritten. A
+one-entry remap leaves the other 63 entries as they are on air. A table access waits for the
+copy, at most 67 cycles, and nothing else ever waits. No swap takes effect while a copy runs,
+and the last bank number written wins, so writing the active bank's number cancels a pending
+swap. The fields, the status bits and the outcome where
 requests collide are given in IQ crosspoint interface, Mapping banks and swap.
 
 Alignment and hazards
@@ -186,10 +189,12 @@ Alignment and hazards
 - The reader compares its index with the one that the link is writing. A distance outside 1 to 62
   BFs means the word is being written or is about to be overwritten, and such a BF reads empty and
   is counted.
-- A BF strobe off the 21-cycle point, or an HF strobe at a count that is not 0 modulo 256,
-  re-phases the link. The re-phase skips words, which could otherwise be read out as valid samples
-  64 BFs old. The link therefore reads empty for the next 64 BFs, until every word has been
-  rewritten.
+- A link's BF number is known only from its HF strobe. After a core reset, a BF strobe off the
+  21-cycle point or a missing BF strobe it is unknown, and the link reads empty until its next HF
+  strobe and for 64 BFs after it, until every word has been written with the known number. An
+  HF strobe at a count that is not 0 modulo 256 re-phases a known link, which also reads empty
+  for the next 64 BFs, because the re-phase skips words that would otherwise be read out as
+  valid samples 64 BFs old.
 - After a core reset each ingress writes empty words to all 512 addresses before it accepts
   containers, because the SRAM powers up with random contents.
 - No frames go out until the timer has locked. HFN counts 0 to 149 and wraps with BFN plus 1. A
