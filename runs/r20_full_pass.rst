@@ -65,3 +65,48 @@ detailed routing is that of the detours that the congestion forces.
 The routing target is missed in both outlines. Runs 8 to 19 give the attempts, and the
 cause is the wiring of the crosspoint in the channels between the SRAMs. No change that we found
 takes a third out of the demand, which is what routing needs.
+
+Sign-off of the base outline
+----------------------------
+
+``signoff run -D outline=base`` ran in parts, each with its own ``--out``: the layout, logic and
+timing checks on the finished database, then the checks that read its netlist again after a fix
+(below), with gate-level simulation, DRC and LVS. The bench, coverage and mutants run in CI on
+the same RTL.
+
+The first part stopped every check that reads the netlist that signoff writes from the database
+(equiv, rtl, structure, crossings, power, ir)::
+
+    final.v:42298: ERROR: Cannot add cell `\clk_branch_middle_write_east_gated' because a
+    signal with the same name was already created
+
+The tree script named each trunk net after its buffer, which Verilog does not allow. We renamed
+the 31 nets in the finish stage (by hand on this database, and in ``finish.tcl`` for later runs),
+gave the tree script distinct net names, and ran those checks again on the renamed database.
+
+==============  ========  ================================================================
+Check           Verdict   Figure (base, run 20)
+==============  ========  ================================================================
+size            pass      35,759 cells
+placement       pass      42,846 cells placed, taps in every row
+macros          pass      eight SRAMs inside the die, on the grid
+grid            pass      every supply pin on a net that can be fed
+corners         pass      12 of 12
+sdc             pass      23 of 23
+constrained     pass      19 of 19
+exceptions      pass      3 of 3
+rebuilt         pass      IR feed points as generated
+routing         fail      44,730 shorts; 23,809 router violations left in its own count
+antenna         fail      918 nets over the ratio (antenna repair left out)
+parasitics      fail      19 to 21 trunk nets without parasitics (named like their buffers)
+slack           fail      setup -5.171 ns at ss, 731 endpoints; hold -0.070 ns at ff;
+                          recovery -0.918 ns; shift output hold -1.415 ns on ``tx_data``
+clocks          fail      port skew 0.572 ns on ``u_timer/frame_sampled`` (0.5); clock slew
+                          446 ps at tt on 88 pins (150)
+electrical      fail      8,380 slew and 837 capacitance misses at ss
+==============  ========  ================================================================
+
+The worst setup path starts at the active mapping bank and ends at a slot bank's read-back
+register, 14 cells deep, and its wire follows the detours of the congested route. The slew
+misses are on the reset trees and the broadcast, whose routes take the same detours, and the
+ECO repair is left out of a trial past overflow.

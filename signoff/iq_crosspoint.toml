@@ -51,3 +51,33 @@ reason = "the TX port registers hang on an early branch of the clk trunk, becaus
 [[rebuilt]]
 committed = "signoff/power_$outline.toml"
 built = "build/$outline/power_sources.toml"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port.port_request", "u_port.core_ack"]
+reason = "the four-phase handshake: the port's request into clk and the core's acknowledge back into reg_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stages"]
+reason = "core reset, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_port_reset.stages"]
+reason = "register-port reset, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port.held_address", "u_port.held_data", "u_port.held_write"]
+to = ["u_port.command_address", "u_port.command_data", "u_port.command_write"]
+reason = "held in reg_clk from before the request rises until the acknowledge falls, and taken into clk only when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port.held_read_data"]
+to = ["u_port.reg_rdata"]
+reason = "held in clk from the access until the request falls, and taken into reg_clk only when the synchronized acknowledge arrives"
