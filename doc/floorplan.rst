@@ -380,13 +380,13 @@ feed points where the hub's ring will connect.
 Results
 -------
 
-The flow was run through global route on the RTL of this note (50,957 cells) for both outlines.
+The flow was run through global route on the RTL of this note (35,759 cells) for both outlines.
 Placement is timed at ss_100C_1v60 with ff_n40C_1v95 loaded, ideal clocks, 5% OCV and 0.37 ns
 of setup uncertainty, with parasitics from placement or global routes. Scan chains were not
-stitched yet. The SRAM timing rests on its typical-only Liberty, so every figure that involves
-an SRAM pin is an estimate.
+stitched in these runs. The SRAM timing rests on its typical-only Liberty, so every figure that
+involves an SRAM pin is an estimate.
 
-.. list-table:: Flow runs 11 (base) and 12 (Revision B), ``make grt``
+.. list-table:: Flow runs 17 (base) and 18 (Revision B), ``make grt``
    :header-rows: 1
    :widths: 44 28 28
 
@@ -394,32 +394,26 @@ an SRAM pin is an estimate.
      - Base
      - Revision B
    * - Setup WNS / TNS after placement
-     - +0.561 ns / 0
-     - +0.869 ns / 0
+     - +0.271 ns / 0
+     - -0.823 ns / -20.6 ns
    * - Hold WNS after placement
-     - +0.034 ns
+     - +0.047 ns
      - +0.048 ns
-   * - Buffers added by repair (ports, then design)
-     - 649, 1,468
-     - 649, 1,598
-   * - Utilization with taps and repair buffers
-     - 47.1%
-     - 53.5%
    * - Global route overflow (total)
-     - 86,547
-     - 114,955
+     - 79,892
+     - 110,155
    * - Routing demand over capacity, met1 to met4
-     - 83.3%
-     - 96.8%
+     - 79.1%
+     - 95.8%
    * - Global route wire length
-     - 5.33 m
-     - 5.46 m
+     - 4.80 m
+     - 5.07 m
    * - Setup WNS / TNS with global-route parasitics
-     - -7.729 ns / -511.6 ns
-     - -2.175 ns / -213.1 ns
+     - -5.443 ns / -646.1 ns
+     - -7.607 ns / -617.8 ns
 
-Placement meets its timing in both outlines, but neither outline routes yet. The two-phase
-broadcast halved the overflow of the first design (158,806 and 211,041), and the remaining demand
-sits where the crosspoint does. The next steps are in the record of runs 11 and 12.
+Neither outline routes. The demand sits where the crosspoint does, and the global router lays
+what the channels cannot hold over the SRAMs. The records of runs 15 to 21 give the analysis and
+the first full pass.
 
 The pictures of these runs are in ``runs/images``, copied from the global route stage.

@@ -82,10 +82,14 @@ The first part stopped every check that reads the netlist that signoff writes fr
 
 The tree script named each trunk net after its buffer, which Verilog does not allow. We renamed
 the 31 nets in the finish stage (by hand on this database, and in ``finish.tcl`` for later runs),
-gave the tree script distinct net names, and ran those checks again on the renamed database.
+gave the tree script distinct net names, and ran the checks again on the renamed database,
+the netlist checks with gate-level simulation, DRC and LVS in one run and the layout and timing
+checks in another. The table gives these second runs. Timing moved a little (setup -5.171 to -5.442 ns)
+because the trunk nets now have parasitics. ``runs/signoff.csv`` holds the figures of the
+layout and timing part, written with ``--record``.
 
 ==============  ========  ================================================================
-Check           Verdict   Figure (base, run 20)
+Check           Verdict   Figure (base, run 20, renamed database)
 ==============  ========  ================================================================
 size            pass      35,759 cells
 placement       pass      42,846 cells placed, taps in every row
@@ -98,15 +102,31 @@ exceptions      pass      3 of 3
 rebuilt         pass      IR feed points as generated
 routing         fail      44,730 shorts; 23,809 router violations left in its own count
 antenna         fail      918 nets over the ratio (antenna repair left out)
-parasitics      fail      19 to 21 trunk nets without parasitics (named like their buffers)
-slack           fail      setup -5.171 ns at ss, 731 endpoints; hold -0.070 ns at ff;
-                          recovery -0.918 ns; shift output hold -1.415 ns on ``tx_data``
-clocks          fail      port skew 0.572 ns on ``u_timer/frame_sampled`` (0.5); clock slew
-                          446 ps at tt on 88 pins (150)
-electrical      fail      8,380 slew and 837 capacitance misses at ss
+parasitics      pass      every loaded net at three corners, after the renaming (19 to 21
+                          trunk nets had none before it)
+structure       pass      6 of 6, after the renaming
+equiv           pass      6 of 6, final netlist against the synthesized one
+rtl             pass      6 of 6, final netlist against the RTL
+crossings       pass      7 of 7, with the five ``[[crossing]]`` entries added after the
+                          first try listed eight unlisted crossings
+gatesim         pass      24 of 24, both netlists, three random starts and all ones
+power           pass      4 of 4 (an estimate: typical SRAM model plus 1.6 mW a macro)
+ir              pass      0.14% on VDD, 0.13% on VSS, at 270 feed points a net
+lvs             fail      962 shorts, 283,775 wires touching the SRAMs' inner met1
+@@DECKS@@
+slack           fail      setup -5.442 ns at ss, 835 endpoints; TX output setup -0.250 ns;
+                          hold -0.693 ns at ss, -0.278 ns at ff; recovery -0.865 ns; shift
+                          output hold -3.191 ns on ``tx_data``
+clocks          fail      port skew 0.685 ns on 98 of 306 port registers (0.5); clock slew
+                          446 ps at tt on 156 pins (150)
+electrical      fail      8,394 slew and 838 capacitance misses at ss
 ==============  ========  ================================================================
 
-The worst setup path starts at the active mapping bank and ends at a slot bank's read-back
+.. image:: images/r20_base_ir_vdd.png
+   :width: 30%
+
+The IR map is drawn from signoff's ``VDD.voltage.csv`` by ``scripts/ir_map.py`` (blue no drop,
+red the worst, 2.58 mV, in the middle of the channels). The worst setup path starts at the active mapping bank and ends at a slot bank's read-back
 register, 14 cells deep, and its wire follows the detours of the congested route. The slew
 misses are on the reset trees and the broadcast, whose routes take the same detours, and the
 ECO repair is left out of a trial past overflow.
