@@ -113,7 +113,8 @@ gatesim         pass      24 of 24, both netlists, three random starts and all o
 power           pass      4 of 4 (an estimate: typical SRAM model plus 1.6 mW a macro)
 ir              pass      0.14% on VDD, 0.13% on VSS, at 270 feed points a net
 lvs             fail      962 shorts, 283,775 wires touching the SRAMs' inner met1
-@@DECKS@@
+drc             fail      115,925 markers of the kit's KLayout deck (signoff's verdict had not
+                          come out when this record was written)
 slack           fail      setup -5.442 ns at ss, 835 endpoints; TX output setup -0.250 ns;
                           hold -0.693 ns at ss, -0.278 ns at ff; recovery -0.865 ns; shift
                           output hold -3.191 ns on ``tx_data``

@@ -15,7 +15,7 @@ The design is not signed off. Both outlines have been through placement, scan st
 clock tree and global routing, and the base outline through detailed routing, finish, GDS and a
 `signoff run` of every check, in parts. The global route overflows in both outlines, so the
 detailed route was stopped after its second iteration, with 276,794 violations in the base, and
-routing, antenna, slack, clocks, electrical and LVS fail there. These pass on the base
+routing, antenna, slack, clocks, electrical, DRC and LVS fail there. These pass on the base
 outline: size, equiv, rtl, structure, crossings, gatesim, placement, macros, grid, power, ir,
 corners, parasitics, sdc, constrained, exceptions and rebuilt, and in CI the bench, coverage and
 mutants. The project's own scan, four-state, latency, floorplan and pin-rule checks pass.
@@ -59,11 +59,21 @@ The rows of `signoff/pending`, all from the base outline's sign-off (run 20):
 | electrical | 8,394 slew and 838 capacitance misses at ss | reset trees and broadcast on detours; no ECO repair |
 | lvs | 962 shorts, 283,775 wires touching the SRAMs' inner met1 | the unfinished detailed route |
 
-@@DRC@@
+DRC is in `signoff/pending` too. The kit's KLayout deck gave 115,925 markers on the base GDS, and
+signoff's own verdict on it had not come out when this was written.
 
-Revision B has not been through its finish stage or `signoff run`: its detailed route was
-stopped in the second iteration (504,023 violations after the first) so that the base could
-finish in the time of the run.
+Other open work:
+
+- Revision B has not been through its finish stage or `signoff run`. Its detailed route was
+  stopped in the second iteration (504,023 violations after the first) so that the base could
+  finish in the time of the run.
+- The base sign-off ran in parts, each with its own `--out`, and the bench, coverage and mutants
+  come from CI on the same RTL. There is no single run of every check yet, and
+  `runs/signoff.csv` holds the figures of the layout and timing part.
+- The tree script changed after run 20 (slew repair with `scan_mode` free, the TX branches as
+  built, net names apart from the buffers' names). These changes have not been run. Run 20's
+  finish stage was run again by hand on its ECO database to rename 31 trunk nets, which
+  `finish.tcl` now does in every run.
 
 Known weaknesses of the verification, each seen in a run or found by reasoning:
 
@@ -71,8 +81,7 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
   registers behind a closed clock gate keep their power-up value through the core reset in RTL
   simulation, for example a `MAP_ACTIVE` entry. Their reset is asynchronous and, in that
   simulation, gets no falling edge when a local reset copy powers up asserted. Every run passes
-  from a zero and an all-ones start.
-  signoff's `gatesim` passed on the synthesized and the final netlist of run 20 from three
+  from a zero and an all-ones start. signoff's `gatesim` passed on the synthesized and the final netlist of run 20 from three
   random starts and from all ones.
 - Three mutants survive (CI run of commit 49f39d7): `shift_count != 0` held true in the
   crosspoint, which only keeps the shift-register clocks running past the eighth slot and
@@ -102,7 +111,7 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
 | Revision B utilization | at most 48% | 47.70% | 18, 21 |
 | Revision B pin rule | west, north, south fixed; east moved with the edge | pass | `make check-floorplan` on run 21 |
 | Routing layers | signals met1 to met4, power met4 and met5 | global route overflows (102,610 base, 142,569 Revision B after the tree) | 20, 21 |
-| DRC | clean | 276,794 router violations after two iterations (base); @@DRCROW@@ | 20 |
+| DRC | clean | 276,794 router violations after two iterations, 115,925 markers of the kit's KLayout deck (base) | 20 |
 | Static IR drop | 3% per rail | 0.14% VDD, 0.13% VSS, fed at the strap ends, 1.6 mW added per SRAM (an estimate on the SRAM's typical model) | 20 |
 | Size | about 37,000 cells | 35,759 cells (specification's limit 74,000) | synthesis of runs 17 to 21 |
 | SRAM area | at least 2,276,000 um2 | 2,276,308 um2 | floorplan |
