@@ -2,10 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow. Timing is setup and hold at ss (1.60 V, 100 C) and ff with 5%
-OCV and 0.37 ns setup uncertainty, from the run's own report, with ideal clocks up to run 19 and
-the built tree in runs 20 and 21. Cell area is the standard-cell area of the netlist entering
+OCV and 0.37 ns setup uncertainty, from the run's own report, with ideal clocks up to run 19 and in
+runs 24 and 25, and the built tree in runs 20 to 23. Cell area is the standard-cell area of the netlist entering
 placement. Overflow is the global router's total after 30 congestion iterations, after the tree
-in runs 20 and 21. DRC is the detailed router's own violation count. SRAM figures rest on its
+in runs 20 to 23. DRC is the detailed router's own violation count. SRAM figures rest on its
 typical-only model.
 
 .. list-table::
@@ -210,14 +210,51 @@ typical-only model.
      - 142,569
      - 504,023 (iteration 1)
      - 452,991
+   * - 22
+     - base, frozen RTL, second full pass
+     - detailed route (iteration 0), finish, sign-off
+     - +0.387 (place), -0.020 (tree), -5.408 (grt), -7.153 (route)
+     - 0, -0.020, -553.8, -1,180.7
+     - +0.047, -0.071, -0.263, -0.555
+     - 102,486
+     - 373,987
+     - 452,991
+   * - 23
+     - revb, frozen RTL, second full pass
+     - detailed route (iteration 0), finish, sign-off
+     - +0.650 (place), +0.073 (tree), -6.140 (grt), -8.620 (route)
+     - 0, 0, -406.3, -1,298.7
+     - +0.048, -0.137, -1.094, -1.719
+     - 143,070
+     - 499,529
+     - 452,991
+   * - 24
+     - base, run 22 netlist, read channels taller
+     - global route
+     - +0.688 (place), -1.601 (grt)
+     - 0, -143.7
+     - +0.048
+     - 87,242
+     - 
+     - 452,991
+   * - 25
+     - base, run 22 netlist, one region per slot bank, density 0.70
+     - global route
+     - +1.455 (place), -0.412 (grt)
+     - 0, -2.6
+     - +0.047
+     - 116,507
+     - 
+     - 452,991
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
 adjustments, routability-driven placement, open channels, padding" and "Runs 11 and 12: groups read
 in turn, both outlines" "Runs 15 and 16: TX shift register" and "Runs 17 to 19: one-cell source select, spread
-placement" and "Runs 20 and 21: first full pass". Runs 8 to 10 were made in a separate build
+placement", "Runs 20 and 21: first full pass" and "Runs 22 to 25: second full pass, and where the
+wire goes". Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
-with copies of the floorplan or placement script, as was run 19. Runs 11 and 12 are on the RTL of
+with copies of the floorplan or placement script, as were runs 19, 24 and 25. Runs 11 and 12 are on the RTL of
 commit 0ffecf6. Pictures are copied from the
 global route stage by ``scripts/record_images.sh``.
 
