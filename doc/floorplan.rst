@@ -118,6 +118,13 @@ rows (10.88 um) beside each SRAM's port-0 edge for its write registers and the e
 middle write channel, which belongs to the east region. Global placement keeps out of a soft
 blockage, and repair buffers may still be legalized into it.
 
+The read channels are too small for what the plan puts in them. A slot bank has 30,941 um2 of
+cells after scan replacement, so the four banks of a channel need 124,000 um2, which is 71% of
+the channel's 173,500 um2 before the capture and broadcast registers. At the placement density
+of 0.65 the placer moves about half of each bank into the west strip (run 22). Holding each bank
+to a quarter of its channel keeps it whole but packs the channel to 70% and raises the overflow
+(run 25). The runs record "Runs 22 to 25" gives the figures.
+
 Region table
 ------------
 

@@ -7,28 +7,30 @@ delay, and a crosspoint with double-buffered slot registers sends any input slot
 slot of eight TX links. Mapping tables in two banks are swapped at a hyperframe boundary, so a
 remap is hitless. A request/acknowledge register port runs on its own 25 MHz clock.
 
-![Routed base outline, run 20](runs/images/r20_base_routed.png)
+![Routed base outline, run 22](runs/images/r22_base_routed.png)
 
 ## Status
 
 The design is not signed off. Both outlines have been through placement, scan stitching, the
-clock tree and global routing, and the base outline through detailed routing, finish, GDS and a
-`signoff run` of every check, in parts. The global route overflows in both outlines, so the
-detailed route was stopped after its second iteration, with 276,794 violations in the base, and
-routing, antenna, slack, clocks, electrical, DRC and LVS fail there. These pass on the base
-outline: size, equiv, rtl, structure, crossings, gatesim, placement, macros, grid, power, ir,
-corners, parasitics, sdc, constrained, exceptions and rebuilt, and in CI the bench, coverage and
-mutants. The project's own scan, four-state, latency, floorplan and pin-rule checks pass.
-Revision B was stopped in its detailed route, so its finish stage and sign-off have not run.
+clock tree, global and detailed routing, finish, GDS and one `signoff run` of every check, in
+every mode and at every corner (runs 22 and 23, `build/signoff/run-OUTLINE.log`). The global
+route overflows in both outlines, so the detailed route is a trial stopped after its first
+iteration, and routing, antenna, slack, clocks, electrical, LVS and DRC fail. The other checks
+pass in both outlines: lock, rebuilt, design, size, structure, equiv, rtl, crossings, bench,
+coverage, mutants, gatesim, placement, macros, grid, parasitics, corners, sdc, constrained,
+exceptions, power and ir. The project's own scan, four-state, latency, floorplan and pin-rule
+checks pass.
 
-The routing target has been missed by every attempt of runs 8 to 19, each judged at global route:
-halving the broadcast, reading the link groups in turn, router layer settings,
+The routing target has been missed by every attempt of runs 8 to 19, 24 and 25, each judged at
+global route: halving the broadcast, reading the link groups in turn, router layer settings,
 routability-driven placement, opening the write channels, padding the select cells, a TX shift
-register in place of the egress select, a one-cell 4:1 source select, and a spread placement.
-The best base figure is 79,892 of overflow at 79% of the capacity of met1 to met4 (run 17). The
-wiring of the crosspoint (the broadcast to 64 slot registers and their selects) fills the
-channels between the SRAMs, which block every signal layer, and the global router lays the rest
-over the SRAMs. The records in `runs/` give the analysis.
+register in place of the egress select, a one-cell 4:1 source select, a spread placement,
+taller read channels, and one placement region per slot bank. The best base figure is 79,892 of
+overflow at 79% of the capacity of met1 to met4 (run 17, before scan stitching). The record of
+runs 22 to 25 gives the cause. The four slot banks of a read channel need 71% of its area, so
+the placer spreads each bank into the west strip and its nets grow long, while packing the
+banks into their channel overflows the channel. In run 22, 85% of the overflow lies in GCells
+over the SRAMs, which block every signal layer.
 
 The RTL is frozen at commit 6d0bd4d (below). Every miss stands in `signoff/pending` with its
 figure.
@@ -48,32 +50,30 @@ From now on an RTL change needs a reason from a report, a review or a failing te
 
 ## Open items
 
-The rows of `signoff/pending`, all from the base outline's sign-off (run 20):
+The rows of `signoff/pending`, from the sign-off of runs 22 (base) and 23 (Revision B):
 
-| Check | Figure | Cause |
-|---|---|---|
-| routing | overflow 102,610 base, 142,569 Revision B after the tree; 276,794 router violations after two iterations, 44,730 shorts | the crosspoint's wiring fills the channels between the SRAMs |
-| antenna | 918 nets over the ratio | antenna repair is left out of a route past overflow |
-| slack | setup -5.442 ns at ss on 835 endpoints, TX output setup -0.250 ns, hold -0.693 ns at ss and -0.278 ns at ff, recovery -0.865 ns, shift-mode output hold -3.191 ns on `tx_data` | the detours of the congested route; no ECO repair |
-| clocks | port skew 0.685 ns on 98 of 306 port registers (limit 0.5), clock slew 446 ps at tt on 156 pins (limit 150) | tree of run 20 on the congested route |
-| electrical | 8,394 slew and 838 capacitance misses at ss | reset trees and broadcast on detours; no ECO repair |
-| lvs | 962 shorts, 283,775 wires touching the SRAMs' inner met1 | the unfinished detailed route |
-
-DRC is in `signoff/pending` too. The kit's KLayout deck gave 115,925 markers on the base GDS, and
-signoff's own verdict on it had not come out when this was written.
+| Check | Base | Revision B | Cause |
+|---|---|---|---|
+| routing | overflow 102,486 after the tree, 373,987 router violations after one iteration; signoff reads 53,538 shorts | 143,070, 499,529; 77,987 shorts | the crosspoint's wiring needs more than met1 to met4 give in the free area |
+| antenna | 882 nets over the ratio | 901 | antenna repair is left out of a route past overflow |
+| slack | setup -7.153 ns at ss, hold -0.555 ns at ss and -0.204 ns at ff, recovery -2.825 ns, shift-mode output hold -3.646 ns on `tx_data` | -8.620, -1.719, -0.671, -1.352, -4.305 ns | the detours of the congested route, no ECO repair; the early TX branch against the shift limits' mean arrival |
+| clocks | port skew 0.775 ns on 7 of 306 port registers (limit 0.5), clock slew 524 ps at tt (limit 150) | 0.818 ns on 153, 2,346 ps | the clock nets' detours |
+| electrical | 8,635 slew and 872 capacitance misses at ss | 10,635 and 915 | broadcast, reset and select fanout on detours, no ECO repair |
+| lvs | 1,031 shorts, 296,375 wires touching the SRAMs' inner met1 | 927, 378,432 | the unfinished detailed route |
+| drc | 145,887 markers of the kit's KLayout deck, 21 rules | 170,108, 24 rules | the unfinished detailed route |
 
 Other open work:
 
-- Revision B has not been through its finish stage or `signoff run`. Its detailed route was
-  stopped in the second iteration (504,023 violations after the first) so that the base could
-  finish in the time of the run.
-- The base sign-off ran in parts, each with its own `--out`, and the bench, coverage and mutants
-  come from CI on the same RTL. There is no single run of every check yet, and
-  `runs/signoff.csv` holds the figures of the layout and timing part.
-- The tree script changed after run 20 (slew repair with `scan_mode` free, the TX branches as
-  built, net names apart from the buffers' names). These changes have not been run. Run 20's
-  finish stage was run again by hand on its ECO database to rename 31 trunk nets, which
-  `finish.tcl` now does in every run.
+- The sign-off ran once for each outline through `scripts/run_signoff.sh`, the two side by side
+  with `ROUTE_PAST_OVERFLOW=1 ROUTE_END_ITERATION=0` in the environment, rather than as one
+  `make signoff`, which runs the outlines in turn.
+- Shift mode holds every port at 40% of the period against the clock's mean arrival, TX
+  included. The TX port registers hang on the early branch that the functional TX budget needs,
+  so they launch 3.7 ns before that arrival at ss and every `tx_*` output misses hold in shift.
+  A shift SDC that timed TX against the clock pin, as in func, failed signoff's `sdc` check, so
+  the SDC keeps the limits' reference and the miss stands under slack.
+- The ECO stage and antenna repair are left out of a trial past overflow, so none of the slack,
+  electrical and antenna misses has had a repair after routing.
 
 Known weaknesses of the verification, each seen in a run or found by reasoning:
 
@@ -81,9 +81,9 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
   registers behind a closed clock gate keep their power-up value through the core reset in RTL
   simulation, for example a `MAP_ACTIVE` entry. Their reset is asynchronous and, in that
   simulation, gets no falling edge when a local reset copy powers up asserted. Every run passes
-  from a zero and an all-ones start. signoff's `gatesim` passed on the synthesized and the final netlist of run 20 from three
+  from a zero and an all-ones start. signoff's `gatesim` passed on the synthesized and the final netlists of runs 22 and 23 from three
   random starts and from all ones.
-- Three mutants survive (CI run of commit 49f39d7): `shift_count != 0` held true in the
+- Three mutants survive (CI, and the sign-off of runs 22 and 23): `shift_count != 0` held true in the
   crosspoint, which only keeps the shift-register clocks running past the eighth slot and
   shifts zeros in; a lost reset on `capture_group` (reloaded every cycle); and one bit of the
   buffer-clear address inverted (every word is still cleared). No port shows any of them.
@@ -99,25 +99,25 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.4 ns | after the tree -0.020 ns base, +0.049 ns Revision B; sign-off of the routed base -5.442 ns, on the detours of the overflowing route | 20, 21 |
-| Hold at ff, 0.05 ns uncertainty | 0 ns | after the tree -0.137 ns base, -0.242 ns Revision B; sign-off of the routed base -0.278 ns at ff, -0.693 ns at ss | 20, 21 |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.4 ns | after the tree -0.020 ns base, +0.073 ns Revision B; sign-off of the routed design -7.153 ns base, -8.620 ns Revision B, on the detours of the overflowing route | 22, 23 |
+| Hold at ff, 0.05 ns uncertainty | 0 ns | after the tree -0.071 ns base, -0.137 ns Revision B (worst of ss and ff); sign-off of the routed design -0.204 ns base and -0.671 ns Revision B at ff, -0.555 ns and -1.719 ns at ss | 22, 23 |
 | Register-port clock | 25 MHz, asynchronous | crossings bounded to 12.4 ns; `signoff --early` sdc and constrained pass | CI |
-| Modes | func, shift at 20 MHz | both SDCs pass `signoff --early` | CI |
-| TX port registers within the TX budget | about 2.4 ns of insertion at ss | 2.195 to 2.238 ns, listed as a timing offset | 20 |
+| Modes | func, shift at 20 MHz | both SDCs pass signoff's `sdc` check; shift-mode output hold on `tx_*` fails (Open items) | 22, 23 |
+| TX port registers within the TX budget | about 2.4 ns of insertion at ss | 1.717 to 1.760 ns base, 1.694 to 1.761 ns Revision B, listed as a timing offset | 22, 23 |
 | Throughput | 64 containers per BF | 64 (`FIGURE containers_per_frame`) | bench `test=workload` |
 | RX port to SRAM write | at most 3 cycles | 3 cycles | `make latency` |
 | First aligned read to TX frame start | at most 27 cycles | 23 cycles | `make latency` |
-| Base utilization | 42% | 41.99% by the plan's definition | 17, 20 |
-| Revision B utilization | at most 48% | 47.70% | 18, 21 |
-| Revision B pin rule | west, north, south fixed; east moved with the edge | pass | `make check-floorplan` on run 21 |
-| Routing layers | signals met1 to met4, power met4 and met5 | global route overflows (102,610 base, 142,569 Revision B after the tree) | 20, 21 |
-| DRC | clean | 276,794 router violations after two iterations, 115,925 markers of the kit's KLayout deck (base) | 20 |
-| Static IR drop | 3% per rail | 0.14% VDD, 0.13% VSS, fed at the strap ends, 1.6 mW added per SRAM (an estimate on the SRAM's typical model) | 20 |
-| Size | about 37,000 cells | 35,759 cells (specification's limit 74,000) | synthesis of runs 17 to 21 |
+| Base utilization | 42% | 41.99% by the plan's definition | 22 |
+| Revision B utilization | at most 48% | 47.70% | 23 |
+| Revision B pin rule | west, north, south fixed; east moved with the edge | pass | `make check-floorplan` on run 23 |
+| Routing layers | signals met1 to met4, power met4 and met5 | global route overflows (102,486 base, 143,070 Revision B after the tree) | 22, 23 |
+| DRC | clean | 373,987 base and 499,529 Revision B router violations after one iteration; 145,887 and 170,108 markers of the kit's KLayout deck | 22, 23 |
+| Static IR drop | 3% per rail | 0.144% VDD and 0.128% VSS base, 0.176% and 0.156% Revision B, fed at the strap ends, 1.6 mW added per SRAM (an estimate on the SRAM's typical model) | 22, 23 |
+| Size | about 37,000 cells | 35,759 cells (specification's limit 74,000) | synthesis of runs 17 to 23 |
 | SRAM area | at least 2,276,000 um2 | 2,276,308 um2 | floorplan |
-| Scan | full scan, eight chains, `reg_clk` on its own | 7 chains of 1,330 or 1,331 `clk` flops, 1 of 83 `reg_clk` flops; shift simulation passes | `make scan-shift` on run 20 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 | CI |
-| Coverage | 90% of lines and branches | 100% and 100% | CI |
+| Scan | full scan, eight chains, `reg_clk` on its own | 7 chains of 1,330 or 1,331 `clk` flops, 1 of 83 `reg_clk` flops in both outlines; shift simulation passes | `make scan-shift` on runs 22 and 23 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 | CI, 22, 23 |
+| Coverage | 90% of lines and branches | 100% and 100% | CI, 22, 23 |
 
 Every figure that touches an SRAM pin rests on its typical-only Liberty with a 10% derate, so
 those figures are estimates.
@@ -139,14 +139,14 @@ those figures are estimates.
 | `make cases` | the project's checks on spoiled inputs, which they must fail |
 
 The route stage stops when the global route overflows. `ROUTE_PAST_OVERFLOW=1` takes it on as a
-trial, and `ROUTE_END_ITERATION=N` stops the detailed router after iteration N, as in runs 20
-and 21.
+trial, and `ROUTE_END_ITERATION=N` stops the detailed router after iteration N (1 in runs 20 and
+21, 0 in runs 22 and 23).
 
 The test command is `make check`. It runs the bench, the mutants and coverage under `signoff`,
 the four-state and latency simulations, the flow of the base outline through placement,
 `signoff run --early` on the placed database, the floorplan check on it, the scan shift
-simulation, and the project's checks on spoiled inputs, where they must fail. A clean clone
-with an empty HOME took 18 minutes with 8 threads.
+simulation, and the project's checks on spoiled inputs, where they must fail. A fresh clone
+with an empty HOME took 10.5 minutes with `NUM_THREADS=6`.
 
 Stages are redone when the content of their inputs changes, not their dates. `build/` holds every
 result and is not committed; a link from `build` to a folder under `/var/cache` keeps results
