@@ -28,7 +28,14 @@ Hold WNS after detailed route      -0.555 ns         -1.719 ns
 Antenna nets (router's check)      882               901
 =================================  ================  ================
 
-The clock report of run 22 (``6_cts_clock.txt``)::
+The clock reports (``6_cts_clock.txt``) give the insertion delay and spread of ``clk``::
+
+    base   ss  mean 5.386 ns, earliest 1.717 ns, latest 5.871 ns, without TX spread 0.783 ns
+           ff  mean 2.104 ns, earliest 0.694 ns, latest 2.332 ns, without TX spread 0.302 ns
+    revb   ss  mean 5.455 ns, earliest 1.694 ns, latest 6.388 ns, without TX spread 1.366 ns
+           ff  mean 2.137 ns, earliest 0.687 ns, latest 2.538 ns, without TX spread 0.563 ns
+
+and the port registers of run 22::
 
     port registers   count corner  earliest    mean  latest  worst offset  beyond 0.5 ns
     rx                 272 ss       5.443   5.538   5.716         0.330              0
@@ -131,11 +138,21 @@ Worst paths of run 22 (``timing/func/CORNER/setup.rpt`` and ``hold.rpt``)::
     hold  ff  -0.204  gen_output[2].u_slot_bank/gen_slot[6].shift_data[19] -> gen_slot[6].data[21]/SCD
     recovery  -2.825  u_crosspoint_reset/stages -> u_crosspoint/gen_channel[0].hf_delay[3]/RESET_B
 
-The worst setup path is the mapping read-back, from the register port's command address through
+Worst paths of run 23::
+
+    setup ss  -8.620  gen_channel[1].start_delay[15] -> gen_output[7].u_slot_bank/gen_slot[0].shift_valid
+    setup ff  +1.729  rx_hf[5] -> gen_link[5].u_ingress/port_hf
+    hold  ss  -1.719  gen_output[5].u_slot_bank/gen_slot[4].valid -> gen_slot[0].valid/SCD
+    hold  ff  -0.671  gen_output[5].u_slot_bank/gen_slot[0].gen_entry[1].entry[6] -> gen_slot[0].valid
+
+In the base, the worst setup path is the mapping read-back, from the register port's command address through
 the entry select of a slot bank on the far side of the die. The hold misses at ss are scan hops
 from a TX port register, which hangs on the early branch, into a flop of the main tree. The
 recovery miss is the crosspoint's reset tree, whose buffers follow the detours (2.4 ns in one
-wire buffer).
+wire buffer). In Revision B the worst setup path carries the TX frame start to the shift
+registers of an output at the far end of its channel, and the hold misses at ss and ff lie
+inside one slot bank, between registers behind different clock gates. We did not read the
+clock arrivals behind those two misses further.
 
 The first base run had the TX outputs of shift mode timed against the clock pin. signoff's
 ``sdc`` check then failed::

@@ -140,13 +140,14 @@ those figures are estimates.
 
 The route stage stops when the global route overflows. `ROUTE_PAST_OVERFLOW=1` takes it on as a
 trial, and `ROUTE_END_ITERATION=N` stops the detailed router after iteration N (1 in runs 20 and
-21, 0 in runs 22 and 23).
+21, 0 in runs 22 and 23). While the global route overflows, `make signoff` reaches the sign-off
+only with `ROUTE_PAST_OVERFLOW=1` in the environment.
 
 The test command is `make check`. It runs the bench, the mutants and coverage under `signoff`,
 the four-state and latency simulations, the flow of the base outline through placement,
 `signoff run --early` on the placed database, the floorplan check on it, the scan shift
 simulation, and the project's checks on spoiled inputs, where they must fail. A fresh clone
-with an empty HOME took 10.5 minutes with `NUM_THREADS=6`.
+with an empty HOME took 10 minutes with `NUM_THREADS=8`, as `.ci/run` sets it.
 
 Stages are redone when the content of their inputs changes, not their dates. `build/` holds every
 result and is not committed; a link from `build` to a folder under `/var/cache` keeps results
