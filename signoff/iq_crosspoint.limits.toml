@@ -83,6 +83,12 @@ output_pct = [0.0, 40.0]
 optional = true
 
 [[timing.port]]
+name = ["tx_*"]
+modes = ["shift"]
+output_pct = [0.0, 40.0]
+against = "pin"                    # the TX port registers keep their early branch in shift
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_pct = [0.0, 40.0]

@@ -1,4 +1,4 @@
-include = ["signoff/iq_crosspoint.limits.toml", "signoff/power_$outline.toml"]
+include = ["signoff/iq_crosspoint.limits.toml", "signoff/iq_crosspoint-$outline.limits.toml", "signoff/power_$outline.toml"]
 name = "iq_crosspoint-$outline"
 design = "design.json"
 patience = 3                       # a flat block of 35,759 cells and eight SRAMs on 3.4 mm2

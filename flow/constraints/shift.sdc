@@ -35,9 +35,16 @@ set core_inputs [get_ports {rst_n rx_* tim_* scan_en scan_mode scan_in[0] scan_i
 set_input_delay {*}$core_outside -max 20.0 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
 
-set core_outputs [get_ports {tx_* stat_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set core_outputs [get_ports {stat_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_outside -max 20.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
+
+# TX PORTS (clk, 40% of the period against the clock pin)
+# The TX port registers keep their early branch of the tree in shift, so the
+# TX outputs are timed against the clock edge at the pin, as in func.
+set tx_ports [get_ports {tx_valid[*] tx_data[*] tx_parity[*] tx_bf[*] tx_hf[*]}]
+set_output_delay -clock clk -max 20.0 $tx_ports
+set_output_delay -clock clk -min 0.0 $tx_ports
 
 # REGISTER PORTS (reg_clk, 40% of the period)
 set register_outside [at_mean_arrival reg_clk]
