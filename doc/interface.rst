@@ -252,11 +252,12 @@ wraps from 4095 to 0.
 Let edge ``T`` sample the ``tim_strobe`` that locks or relocks the timer, and count hub BFs
 ``k = 0, 1, 2, ...`` from it. The hub BF number within the hyperframe is ``h = k mod 256``.
 
-- The links are read in two groups, links 0 to 3 (group 0) and links 4 to 7 (group 1), one
-  group after the other. The read of slot ``s`` of hub BF ``k`` on a link of group
-  ``g = l div 4`` is latched by its buffer at edge ``T + 3 + 21k + g SLOTS + s``, for ``s`` from
-  0 to ``SLOTS - 1``. Each link's slots are therefore read in consecutive cycles, so a re-phase
-  after its slot-0 read can never overwrite a word of that BF before it is read.
+- The links are read in two groups, links 0, 1, 4 and 5 (group 0) and links 2, 3, 6 and 7
+  (group 1), one group after the other. The group of link ``l`` is bit 1 of ``l``. The read of
+  slot ``s`` of hub BF ``k`` on a link of group ``g`` is latched by its buffer at edge
+  ``T + 3 + 21k + g SLOTS + s``, for ``s`` from 0 to ``SLOTS - 1``. Each link's slots are
+  therefore read in consecutive cycles, so a re-phase after its slot-0 read can never overwrite
+  a word of that BF before it is read.
 - Link ``l`` is read at BF index ``r = (h - delay[l]) mod 64``, where ``delay[l]`` is
   ``LINK_CONFIG.delay``.
 - The delay and the enable of the link are sampled once per BF, when the slot-0 read is issued:

@@ -96,10 +96,11 @@ west strip follows at ``e1``, the transport stage beside the SRAM's port-0 pins 
 SRAM latches the write at ``e3``. All eight links have the same three stages.
 
 On the read side, ``t = 0`` is the edge at which the timer starts the read of slot 0 of a BF (the
-first aligned read). The links are read in two groups, one after the other: links 0 to 3 (group
-0, local to the north read channel) at ``t = 0`` to ``SLOTS - 1``, then links 4 to 7 (group 1,
-local to the south one) at ``t = SLOTS`` to ``2 SLOTS - 1``. Slot ``s`` of group ``g`` moves
-through the stages below, with ``u = g SLOTS + s``. Each link's slots are read in consecutive
+first aligned read). The links are read in two groups, one after the other: links 0, 1, 4 and 5
+(group 0) at ``t = 0`` to ``SLOTS - 1``, then links 2, 3, 6 and 7 (group 1) at ``t = SLOTS`` to
+``2 SLOTS - 1``. The group of a link is bit 1 of its number, so each group takes two links from
+each read channel. Slot ``s`` of group ``g`` moves through the stages below, with
+``u = g SLOTS + s``. Each link's slots are read in consecutive
 cycles from its own slot-0 read, as in a single group, so a link that re-phases after that read
 writes every word of the BF after it has been read.
 
@@ -123,8 +124,8 @@ later. The slot registers and the shift register are the two buffers of each out
 captured while the previous one is shifted out (edges 21 to 28), and the two never meet.
 
 The broadcast carries four links' 30-bit containers and valid bits (124 bits) in each cycle. Each
-slot register selects 4:1 by the source link's low bits and captures when the broadcast's group
-equals the source link's high bit and its slot equals the source slot. The slot index, the group
+slot register selects 4:1 by bits 2 and 0 of the source link and captures when the broadcast's
+group equals bit 1 of the source link and its slot equals the source slot. The slot index, the group
 and the mapping-bank select travel beside the data, so all captures of one BF use the same mapping
 bank.
 
@@ -136,6 +137,14 @@ halves the bus and the selects for eight more cycles of latency, well inside the
 first version read the two groups in alternate cycles, which let a link re-phase in the middle
 of its own reads and overwrite words before they were read. Reading the groups one after the
 other keeps the rule of the single group.
+
+Each group first held the four links of one read channel, so a channel sent 124 bits in 8 of the
+16 read cycles and nothing in the other 8, and the stream that crossed to the other channel was
+124 bits wide. Every routed trial of that floorplan overflowed (run 22). The second floorplan
+passes the crossing streams through the west strip between the read channels, where a 124-bit
+stream beside the RX buses and the broadcast would exceed the track budget. With two links of each
+channel in each group, a channel sends 62 bits in every read cycle, and every stream that crosses
+between the channels is 62 bits. The broadcast, the selects and the latencies stay as they were.
 
 The next version still gave each output two banks of slot registers, filled and sent in turn, and
 the egress selected the slot of each cycle 16:1 from both banks (480 bits per output). That select

@@ -119,7 +119,6 @@ module crosspoint #(
         for (channel = 0; channel < 2; channel = channel + 1) begin : gen_channel
             localparam LOCAL = 4 * channel;
             localparam REMOTE = 4 - 4 * channel;
-            localparam [0:0] LOCAL_GROUP = channel;
 
             // CROSSING AND LOCAL DELAY
 
@@ -167,9 +166,16 @@ module crosspoint #(
 
             // BROADCAST
 
-            // The broadcast carries the four streams of one group per cycle, taken from
-            // the local copy when the read belongs to this channel's own links.
-            wire local_turn = (crossing_group == LOCAL_GROUP);
+            // The broadcast carries the four streams of one group per cycle, two from each
+            // read channel, in the order of the source select {link[2], link[0]}.
+            wire [119:0] north_streams = (channel == 0) ? local_data : crossing_data;
+            wire [119:0] south_streams = (channel == 0) ? crossing_data : local_data;
+            wire [3:0]   north_valid = (channel == 0) ? local_valid : crossing_valid;
+            wire [3:0]   south_valid = (channel == 0) ? crossing_valid : local_valid;
+            wire [59:0]  north_pair = crossing_group ? north_streams[119:60] : north_streams[59:0];
+            wire [59:0]  south_pair = crossing_group ? south_streams[119:60] : south_streams[59:0];
+            wire [1:0]   north_pair_valid = crossing_group ? north_valid[3:2] : north_valid[1:0];
+            wire [1:0]   south_pair_valid = crossing_group ? south_valid[3:2] : south_valid[1:0];
 
             reg [119:0] broadcast_data;
             reg [3:0]   broadcast_valid;
@@ -182,7 +188,7 @@ module crosspoint #(
 
             (* keep *)
             always @(posedge clk) begin
-                broadcast_data <= local_turn ? local_data : crossing_data;
+                broadcast_data <= {south_pair, north_pair};
             end
 
             (* keep *)
@@ -196,7 +202,7 @@ module crosspoint #(
                     broadcast_hf <= 1'b0;
                     broadcast_map <= 1'b0;
                 end else begin
-                    broadcast_valid <= local_turn ? local_valid : crossing_valid;
+                    broadcast_valid <= {south_pair_valid, north_pair_valid};
                     broadcast_run <= crossing_run;
                     broadcast_first <= crossing_first;
                     broadcast_slot <= crossing_slot;

@@ -12,7 +12,7 @@ module frame_timer #(
     output reg         read_run,
     output reg         read_first,
     output reg  [2:0]  read_slot,
-    output reg         read_group,       // links 4 to 7 read in this cycle
+    output reg         read_group,       // links 2, 3, 6 and 7 read in this cycle
     output reg  [5:0]  read_bf,
     output reg         read_hf,
     output reg         swap_point,

@@ -237,7 +237,7 @@ module iq_crosspoint #(
             );
 
             buffer_reader #(
-                .GROUP (link / 4)
+                .GROUP ((link / 2) % 2)
             ) u_reader (
                 .clk                 (clk),
                 .rst_n               (reader_rst_n),

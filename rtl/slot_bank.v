@@ -13,7 +13,7 @@ module slot_bank #(
     input  wire                   map_bank,
     input  wire                   shift_load,
     input  wire                   shift_run,
-    input  wire [119:0]           link_data,        // four links of capture_group
+    input  wire [119:0]           link_data,        // four links of capture_group, by {link[2], link[0]}
     input  wire [3:0]             link_valid,
     input  wire                   map_write,
     input  wire                   map_copy,
@@ -79,7 +79,7 @@ module slot_bank #(
             wire       entry_enable = active_entry[6];
             wire [2:0] source_link = active_entry[5:3];
             wire [2:0] source_slot = active_entry[2:0];
-            wire       source_match = (capture_group == source_link[2]) & (capture_slot == source_slot);
+            wire       source_match = (capture_group == source_link[1]) & (capture_slot == source_slot);
 
             wire [29:0] chosen_data;
             wire        chosen_valid;
@@ -91,7 +91,7 @@ module slot_bank #(
                 .source1 ({link_valid[1], link_data[59:30]}),
                 .source2 ({link_valid[2], link_data[89:60]}),
                 .source3 ({link_valid[3], link_data[119:90]}),
-                .select  (source_link[1:0]),
+                .select  ({source_link[2], source_link[0]}),
                 .chosen  ({chosen_valid, chosen_data})
             );
 
