@@ -110,8 +110,9 @@ Edge       Stage
 ``u``      SRAM latches the port-1 read address of slot ``s``
 ``u + 1``  Capture register beside the SRAM (read data comes after the falling edge)
 ``u + 2``  Aligned stream register (parity, empty flag, alignment and distance check)
-``u + 3``  Crossing register to the other read channel, or the local delay register
-``u + 4``  Broadcast register of each read channel, 124 bits, one group at a time
+``u + 3``  Transport register of each read channel, the group's two links of that channel
+           (62 bits)
+``u + 4``  Broadcast register of each cluster, from both transport registers (124 bits)
 ``u + 5``  Slot register ``(o, j)`` of each output slot mapped to this input slot
 =========  ============================================================================
 
@@ -122,6 +123,13 @@ towards the egress. The egress select register takes the head of the shift regis
 later. The slot registers and the shift register are the two buffers of each output slot. For
 ``SLOTS = 8`` the copy is at edge 21 and the next BF's first capture at edge 26, so a BF is
 captured while the previous one is shifted out (edges 21 to 28), and the two never meet.
+
+The outputs form two clusters, outputs 0 to 3 (north, at read channel 0 of links 0 to 3) and
+outputs 4 to 7 (south, at read channel 1 of links 4 to 7). Each read channel has one transport
+register, which selects the group's two links of that channel 2:1 and carries the stream west
+with the slot index, the group, the HF flag and the bank select beside it. Each cluster has one
+broadcast register, which takes its own channel's transport register and the other channel's,
+whose stream crosses between the clusters, and takes its controls from its own channel only.
 
 The broadcast carries four links' 30-bit containers and valid bits (124 bits) in each cycle. Each
 slot register selects 4:1 by bits 2 and 0 of the source link and captures when the broadcast's
@@ -145,6 +153,11 @@ passes the crossing streams through the west strip between the read channels, wh
 stream beside the RX buses and the broadcast would exceed the track budget. With two links of each
 channel in each group, a channel sends 62 bits in every read cycle, and every stream that crosses
 between the channels is 62 bits. The broadcast, the selects and the latencies stay as they were.
+
+The first floorplan also kept a local copy and a crossing copy of the streams in each read
+channel, and built a broadcast in each channel from the two. The second floorplan places each
+cluster's slot banks whole in their own regions, so one transport register per channel and one
+broadcast register per cluster replace the copies, with the same number of stages.
 
 The next version still gave each output two banks of slot registers, filled and sent in turn, and
 the egress selected the slot of each cycle 16:1 from both banks (480 bits per output). That select
@@ -328,8 +341,8 @@ west column. Rows 0 and 2 are placed in R0 and rows 1 and 3 in MX, which gives t
      - Timer, register port and control registers, in the east margin and the east end of the
        middle write channel
 
-Each read channel builds its broadcast from its four local streams and the four that cross from
-the other read channel. Only the egress outputs, 32 bits per output link, leave a read channel
+Each cluster builds its broadcast from its own read channel's 62-bit stream and the 62 bits that
+cross from the other read channel. Only the egress outputs, 32 bits per output link, leave a read channel
 westward. Per-link counters sit with their ingress and reader.
 
 The west edge carries the RX and TX buses in link order with link 0 at the north, each link's RX

@@ -110,72 +110,75 @@ module crosspoint #(
 
     // READ CHANNELS
 
-    wire [55:0] read_entries;
+    // Channel c carries links 4c to 4c + 3, and in each read cycle the two of them that
+    // belong to the group, as {valid[1:0], data[59:0]} of links 4c + 2g and 4c + 2g + 1.
+    wire [123:0] transport_stream;
+    wire [15:0]  transport_control;
+    wire [55:0]  read_entries;
 
     genvar channel;
+    genvar cluster;
     genvar output_link;
 
     generate
         for (channel = 0; channel < 2; channel = channel + 1) begin : gen_channel
-            localparam LOCAL = 4 * channel;
-            localparam REMOTE = 4 - 4 * channel;
+            localparam FIRST = 4 * channel;
 
-            // CROSSING AND LOCAL DELAY
+            // TRANSPORT REGISTER
 
-            // Both read channels hold a copy of every stream. The keep attribute stops
-            // synthesis from merging the copies, which must sit in different channels.
-            reg [119:0] local_data;
-            reg [3:0]   local_valid;
-            reg [119:0] crossing_data;
-            reg [3:0]   crossing_valid;
-            reg         crossing_run;
-            reg         crossing_first;
-            reg [2:0]   crossing_slot;
-            reg         crossing_group;
-            reg         crossing_hf;
-            reg         crossing_map;
+            // One register per channel carries its stream west and across to the other
+            // cluster. The keep attribute stops synthesis from merging the two channels'
+            // controls, which must sit in different channels.
+            reg [59:0] transport_data;
+            reg [1:0]  transport_valid;
+            reg        transport_run;
+            reg        transport_first;
+            reg [2:0]  transport_slot;
+            reg        transport_group;
+            reg        transport_hf;
+            reg        transport_map;
 
             (* keep *)
             always @(posedge clk) begin
-                local_data <= stream_data[30 * LOCAL +: 120];
-                crossing_data <= stream_data[30 * REMOTE +: 120];
+                transport_data <= stream_group ? stream_data[30 * (FIRST + 2) +: 60] : stream_data[30 * FIRST +: 60];
             end
 
             (* keep *)
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    local_valid <= 4'd0;
-                    crossing_valid <= 4'd0;
-                    crossing_run <= 1'b0;
-                    crossing_first <= 1'b0;
-                    crossing_slot <= 3'd0;
-                    crossing_group <= 1'b0;
-                    crossing_hf <= 1'b0;
-                    crossing_map <= 1'b0;
+                    transport_valid <= 2'd0;
+                    transport_run <= 1'b0;
+                    transport_first <= 1'b0;
+                    transport_slot <= 3'd0;
+                    transport_group <= 1'b0;
+                    transport_hf <= 1'b0;
+                    transport_map <= 1'b0;
                 end else begin
-                    local_valid <= stream_valid[LOCAL +: 4];
-                    crossing_valid <= stream_valid[REMOTE +: 4];
-                    crossing_run <= stream_run;
-                    crossing_first <= stream_first;
-                    crossing_slot <= stream_slot;
-                    crossing_group <= stream_group;
-                    crossing_hf <= stream_hf;
-                    crossing_map <= stream_map;
+                    transport_valid <= stream_group ? stream_valid[FIRST + 2 +: 2] : stream_valid[FIRST +: 2];
+                    transport_run <= stream_run;
+                    transport_first <= stream_first;
+                    transport_slot <= stream_slot;
+                    transport_group <= stream_group;
+                    transport_hf <= stream_hf;
+                    transport_map <= stream_map;
                 end
             end
 
+            assign transport_stream[62 * channel +: 62] = {transport_valid, transport_data};
+            assign transport_control[8 * channel +: 8] = {transport_map, transport_hf, transport_group, transport_slot,
+                                                          transport_first, transport_run};
+        end
+
+        // CLUSTERS
+
+        // Cluster c holds outputs 4c to 4c + 3 beside read channel c. Its broadcast takes the
+        // controls from its own channel, and the stream of the other channel crosses to it.
+        for (cluster = 0; cluster < 2; cluster = cluster + 1) begin : gen_cluster
+
             // BROADCAST
 
-            // The broadcast carries the four streams of one group per cycle, two from each
-            // read channel, in the order of the source select {link[2], link[0]}.
-            wire [119:0] north_streams = (channel == 0) ? local_data : crossing_data;
-            wire [119:0] south_streams = (channel == 0) ? crossing_data : local_data;
-            wire [3:0]   north_valid = (channel == 0) ? local_valid : crossing_valid;
-            wire [3:0]   south_valid = (channel == 0) ? crossing_valid : local_valid;
-            wire [59:0]  north_pair = crossing_group ? north_streams[119:60] : north_streams[59:0];
-            wire [59:0]  south_pair = crossing_group ? south_streams[119:60] : south_streams[59:0];
-            wire [1:0]   north_pair_valid = crossing_group ? north_valid[3:2] : north_valid[1:0];
-            wire [1:0]   south_pair_valid = crossing_group ? south_valid[3:2] : south_valid[1:0];
+            // The four streams of the group, in the order of the source select {link[2], link[0]}.
+            wire [7:0] own_control = transport_control[8 * cluster +: 8];
 
             reg [119:0] broadcast_data;
             reg [3:0]   broadcast_valid;
@@ -188,7 +191,7 @@ module crosspoint #(
 
             (* keep *)
             always @(posedge clk) begin
-                broadcast_data <= {south_pair, north_pair};
+                broadcast_data <= {transport_stream[121:62], transport_stream[59:0]};
             end
 
             (* keep *)
@@ -202,13 +205,8 @@ module crosspoint #(
                     broadcast_hf <= 1'b0;
                     broadcast_map <= 1'b0;
                 end else begin
-                    broadcast_valid <= {south_pair_valid, north_pair_valid};
-                    broadcast_run <= crossing_run;
-                    broadcast_first <= crossing_first;
-                    broadcast_slot <= crossing_slot;
-                    broadcast_group <= crossing_group;
-                    broadcast_hf <= crossing_hf;
-                    broadcast_map <= crossing_map;
+                    broadcast_valid <= {transport_stream[123:122], transport_stream[61:60]};
+                    {broadcast_map, broadcast_hf, broadcast_group, broadcast_slot, broadcast_first, broadcast_run} <= own_control;
                 end
             end
 
@@ -245,7 +243,7 @@ module crosspoint #(
 
             // SLOT BANKS
 
-            for (output_link = LOCAL; output_link < LOCAL + 4; output_link = output_link + 1) begin : gen_output
+            for (output_link = 4 * cluster; output_link < 4 * cluster + 4; output_link = output_link + 1) begin : gen_output
                 slot_bank #(
                     .SLOTS  (SLOTS),
                     .OUTPUT (output_link)
