@@ -124,6 +124,13 @@ later. The slot registers and the shift register are the two buffers of each out
 ``SLOTS = 8`` the copy is at edge 21 and the next BF's first capture at edge 26, so a BF is
 captured while the previous one is shifted out (edges 21 to 28), and the two never meet.
 
+Every slot bank times the copy itself. It starts a 2 SLOTS delay line when group 0's slot 0
+leaves its cluster's broadcast, keeps that BF's HF flag, and drives the shift register and its
+output's frame start and HF flag to the egress. In run 22 one copy of these controls in each
+read channel drove four banks, and in Revision B (run 23) the worst setup path (-8.62 ns) ran
+from it to the shift registers of an output at the far end of its channel. With a copy in each
+bank, fed from the cluster's broadcast controls, no control net spans a cluster.
+
 The outputs form two clusters, outputs 0 to 3 (north, at read channel 0 of links 0 to 3) and
 outputs 4 to 7 (south, at read channel 1 of links 4 to 7). Each read channel has one transport
 register, which selects the group's two links of that channel 2:1 and carries the stream west

@@ -210,37 +210,6 @@ module crosspoint #(
                 end
             end
 
-            // FRAME START
-
-            // The last slot of a BF is in its slot register 2 * SLOTS cycles after slot 0
-            // of group 0 leaves the broadcast, and the TX BF starts from there. A new BF clears
-            // the start still in the line, which can only be that of a BF cut by a relock, so a
-            // cut BF is never sent.
-            reg [2*SLOTS-1:0] start_delay;
-            reg [2*SLOTS-1:0] hf_delay;
-            reg [2:0]         shift_count;       // shifts left after the load
-
-            wire frame_load = start_delay[2*SLOTS-1];
-            wire frame_shift = frame_load | (shift_count != 3'd0);
-
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    start_delay <= {2*SLOTS{1'b0}};
-                    hf_delay <= {2*SLOTS{1'b0}};
-                    shift_count <= 3'd0;
-                end else begin
-                    if (broadcast_run & broadcast_first)
-                        start_delay <= {{2*SLOTS-1{1'b0}}, 1'b1};
-                    else
-                        start_delay <= {start_delay[2*SLOTS-2:0], 1'b0};
-                    hf_delay <= {hf_delay[2*SLOTS-2:0], broadcast_hf};
-                    if (frame_load)
-                        shift_count <= SLOTS[2:0] - 3'd1;
-                    else if (shift_count != 3'd0)
-                        shift_count <= shift_count - 3'd1;
-                end
-            end
-
             // SLOT BANKS
 
             for (output_link = 4 * cluster; output_link < 4 * cluster + 4; output_link = output_link + 1) begin : gen_output
@@ -255,9 +224,8 @@ module crosspoint #(
                     .capture_first (broadcast_first),
                     .capture_slot  (broadcast_slot),
                     .capture_group (broadcast_group),
+                    .capture_hf    (broadcast_hf),
                     .map_bank      (broadcast_map),
-                    .shift_load    (frame_load),
-                    .shift_run     (frame_shift),
                     .link_data     (broadcast_data),
                     .link_valid    (broadcast_valid),
                     .map_write     (map_write),
@@ -269,11 +237,10 @@ module crosspoint #(
                     .read_bank     (map_read_bank),
                     .read_entry    (read_entries[output_link * 7 +: 7]),
                     .slot_data     (slot_data[output_link * 30 +: 30]),
-                    .slot_valid    (slot_valid[output_link])
+                    .slot_valid    (slot_valid[output_link]),
+                    .frame_start   (frame_start[output_link]),
+                    .frame_hf      (frame_hf[output_link])
                 );
-
-                assign frame_start[output_link] = frame_load;
-                assign frame_hf[output_link] = hf_delay[2*SLOTS-1];
             end
         end
     endgenerate

@@ -10,9 +10,8 @@ module slot_bank #(
     input  wire                   capture_first,
     input  wire [2:0]             capture_slot,
     input  wire                   capture_group,
+    input  wire                   capture_hf,
     input  wire                   map_bank,
-    input  wire                   shift_load,
-    input  wire                   shift_run,
     input  wire [119:0]           link_data,        // four links of capture_group, by {link[2], link[0]}
     input  wire [3:0]             link_valid,
     input  wire                   map_write,
@@ -24,7 +23,9 @@ module slot_bank #(
     input  wire                   read_bank,
     output reg  [6:0]             read_entry,
     output wire [29:0]            slot_data,        // slot on air, one per cycle
-    output wire                   slot_valid
+    output wire                   slot_valid,
+    output wire                   frame_start,
+    output wire                   frame_hf
 );
 
     localparam [2:0] OUTPUT_INDEX = OUTPUT[2:0];
@@ -36,6 +37,43 @@ module slot_bank #(
     wire [SLOTS-1:0]     shift_chain_valid;
     wire                 command = map_write | map_copy;
     wire                 command_here = command & (map_index[5:3] == OUTPUT_INDEX);
+
+    // FRAME START
+
+    // The last slot of a BF is in its slot register 2 * SLOTS cycles after slot 0 of group 0
+    // leaves the broadcast, and the TX BF starts from there. A new BF clears the start still
+    // in the line, which can only be that of a BF cut by a relock, so a cut BF is never sent.
+    // Every bank keeps its own copy so that no control net spans a cluster, and the keep
+    // attribute stops synthesis from merging the copies.
+    reg [2*SLOTS-1:0] start_delay;
+    reg               start_hf;          // HF flag of the BF in the line
+    reg [2:0]         shift_count;       // shifts left after the load
+
+    wire shift_load = start_delay[2*SLOTS-1];
+    wire shift_run = shift_load | (shift_count != 3'd0);
+
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_delay <= {2*SLOTS{1'b0}};
+            start_hf <= 1'b0;
+            shift_count <= 3'd0;
+        end else begin
+            if (capture_run & capture_first) begin
+                start_delay <= {{2*SLOTS-1{1'b0}}, 1'b1};
+                start_hf <= capture_hf;
+            end else begin
+                start_delay <= {start_delay[2*SLOTS-2:0], 1'b0};
+            end
+            if (shift_load)
+                shift_count <= SLOTS[2:0] - 3'd1;
+            else if (shift_count != 3'd0)
+                shift_count <= shift_count - 3'd1;
+        end
+    end
+
+    assign frame_start = shift_load;
+    assign frame_hf = start_hf;
 
     genvar bank;
     genvar slot;
