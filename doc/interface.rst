@@ -315,9 +315,12 @@ then lowers ``reg_req``, and the block lowers ``reg_ack``. For a read, ``reg_rda
 while ``reg_ack`` is high. At every other time, and for a write, ``reg_rdata`` is zero. A new
 request may be raised once ``reg_ack`` is low.
 
-Each access is executed once, in one ``clk`` cycle. The acknowledge follows within 12
-``reg_clk`` cycles of ``reg_req`` rising, plus up to 67 ``clk`` cycles when a ``MAP`` or
-``MAP_ACTIVE`` access waits for a mapping copy. The block acknowledges nothing while the core is
+Each access is executed once, in one ``clk`` cycle. A ``MAP`` or ``MAP_ACTIVE`` read returns the
+entry as it stands in that cycle, and its data reaches the register port three ``clk`` cycles
+later than that of any other access, so its acknowledge comes up to one ``reg_clk`` cycle later.
+The acknowledge follows within 12 ``reg_clk`` cycles of ``reg_req`` rising, these three cycles
+included, plus up to 67 ``clk`` cycles when a ``MAP`` or ``MAP_ACTIVE`` access waits for a
+mapping copy. The block acknowledges nothing while the core is
 in reset or clearing its buffers, and the access is executed once the core is ready.
 
 Every address can be read and written. A write to a read-only register, or to an address that
@@ -447,6 +450,8 @@ Where requests meet on one resource, the outcome is as follows.
      - Lands in the shadow, which is the bank that goes on air at the swap
    * - ``MAP`` or ``MAP_ACTIVE`` access during the copy
      - Waits until the copy has finished, then lands in or reads the new banks
+   * - ``MAP`` or ``MAP_ACTIVE`` read executed in the cycle before a swap takes effect
+     - Reads the banks as they were before the swap
    * - ``BANK`` access during the copy
      - Answered at once. A request for the other bank stays pending until the copy has
        finished. ``BANK`` reads show the copy and the pending swap

@@ -206,6 +206,26 @@ and the last bank number written wins, so writing the active bank's number cance
 swap. The fields, the status bits and the outcome where
 requests collide are given in IQ crosspoint interface, Mapping banks and swap.
 
+A ``MAP`` or ``MAP_ACTIVE`` read goes out to the slot banks and back through registers in each
+cluster. With the read executed in the cycle that ends with edge ``a``, the stages are these.
+
+=========  ============================================================================
+Edge       Stage
+=========  ============================================================================
+``a``      Read index and bank of each cluster, from the command address
+``a + 1``  Entry read register of each slot bank, 16:1 over its entries
+``a + 2``  Read-back register of each cluster, 4:1 over its slot banks
+``a + 3``  Read-data register of the control registers, 2:1 over the clusters
+``a + 4``  Read data held in the register port, which then raises its acknowledge
+=========  ============================================================================
+
+Every other register reaches the register port at ``a + 1``, so a table read is acknowledged
+three cycles later. The read-back used to run from the command address to the entry read
+register of every slot bank in one cycle, and in run 22 that was the worst setup path
+(-7.153 ns at ss, to a slot bank of output 5). Now no path between the control registers and a
+slot bank crosses the die in one cycle. The entries do not change in these cycles, because a
+copy writes its first entry four cycles after a swap and table accesses wait for it.
+
 Alignment and hazards
 ---------------------
 

@@ -66,11 +66,22 @@ module control_registers #(
     assign command_accept = command_valid & ~blocked;
     assign write_access = command_accept & command_write;
 
+    // A table read comes back through the registers of the crosspoint clusters, three cycles
+    // after the access, and is acknowledged when its data is in the read-data register.
+    wire       entry_read = command_accept & ~command_write & select_entry;
+    wire       read_load;
+    reg  [2:0] entry_wait;
+
+    assign read_load = (command_accept & ~entry_read) | entry_wait[2];
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             access_done <= 1'b0;
-        else
-            access_done <= command_accept;
+            entry_wait <= 3'd0;
+        end else begin
+            access_done <= read_load;
+            entry_wait <= {entry_wait[1:0], entry_read};
+        end
     end
 
     // LINK CONFIGURATION
@@ -273,22 +284,21 @@ module control_registers #(
             register_value = {16'd0, counters[16 * address[4:0] +: 16]};
     end
 
-    wire       read_clk;
-    reg [31:0] read_local;
-    reg        read_entry;
+    wire [31:0] entry_value = {23'd0, map_read_data[6], 1'b0, map_read_data[5:3], 1'b0, map_read_data[2:0]};
+    wire        read_clk;
+    reg  [31:0] read_value;
 
     clock_gate u_read_gate (
         .clk         (clk),
-        .enable      (command_accept),
+        .enable      (read_load),
         .test_enable (scan_en),
         .gated_clk   (read_clk)
     );
 
     always @(posedge read_clk) begin
-        read_local <= register_value;
-        read_entry <= select_entry;
+        read_value <= entry_wait[2] ? entry_value : register_value;
     end
 
-    assign read_data = read_entry ? {23'd0, map_read_data[6], 1'b0, map_read_data[5:3], 1'b0, map_read_data[2:0]} : read_local;
+    assign read_data = read_value;
 
 endmodule

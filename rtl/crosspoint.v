@@ -115,6 +115,7 @@ module crosspoint #(
     wire [123:0] transport_stream;
     wire [15:0]  transport_control;
     wire [55:0]  read_entries;
+    wire [13:0]  read_back_entries;
 
     genvar channel;
     genvar cluster;
@@ -210,6 +211,20 @@ module crosspoint #(
                 end
             end
 
+            // TABLE READ INDEX
+
+            // A table read takes a register in each cluster on the way in and on the way out, so
+            // no path between the control registers and a slot bank crosses the die in one cycle.
+            // The command address holds still through the access, so the index needs no enable.
+            reg [4:0] read_back_index;
+            reg       read_back_bank;
+
+            (* keep *)
+            always @(posedge clk) begin
+                read_back_index <= map_read_index[4:0];
+                read_back_bank <= map_read_bank;
+            end
+
             // SLOT BANKS
 
             for (output_link = 4 * cluster; output_link < 4 * cluster + 4; output_link = output_link + 1) begin : gen_output
@@ -233,8 +248,8 @@ module crosspoint #(
                     .map_index     (map_index),
                     .map_target    (map_target),
                     .map_data      (map_data),
-                    .read_slot     (map_read_index[2:0]),
-                    .read_bank     (map_read_bank),
+                    .read_slot     (read_back_index[2:0]),
+                    .read_bank     (read_back_bank),
                     .read_entry    (read_entries[output_link * 7 +: 7]),
                     .slot_data     (slot_data[output_link * 30 +: 30]),
                     .slot_valid    (slot_valid[output_link]),
@@ -242,26 +257,27 @@ module crosspoint #(
                     .frame_hf      (frame_hf[output_link])
                 );
             end
+
+            // TABLE READ DATA
+
+            wire [27:0] cluster_entries = read_entries[28 * cluster +: 28];
+            reg  [6:0]  read_back_entry;
+
+            always @(posedge clk) begin
+                case (read_back_index[4:3])
+                    2'd0: read_back_entry <= cluster_entries[6:0];
+                    2'd1: read_back_entry <= cluster_entries[13:7];
+                    2'd2: read_back_entry <= cluster_entries[20:14];
+                    default: read_back_entry <= cluster_entries[27:21];
+                endcase
+            end
+
+            assign read_back_entries[7 * cluster +: 7] = read_back_entry;
         end
     endgenerate
 
     // ENTRY READ
 
-    reg [6:0] read_choice;
-
-    always @(*) begin
-        case (map_read_index[5:3])
-            3'd0: read_choice = read_entries[6:0];
-            3'd1: read_choice = read_entries[13:7];
-            3'd2: read_choice = read_entries[20:14];
-            3'd3: read_choice = read_entries[27:21];
-            3'd4: read_choice = read_entries[34:28];
-            3'd5: read_choice = read_entries[41:35];
-            3'd6: read_choice = read_entries[48:42];
-            default: read_choice = read_entries[55:49];
-        endcase
-    end
-
-    assign map_read_data = read_choice;
+    assign map_read_data = map_read_index[5] ? read_back_entries[13:7] : read_back_entries[6:0];
 
 endmodule
