@@ -9,6 +9,7 @@
     "rtl/buffer_reader.v",
     "rtl/frame_timer.v",
     "rtl/source_select.v",
+    "rtl/frame_control.v",
     "rtl/slot_bank.v",
     "rtl/crosspoint.v",
     "rtl/link_egress.v",

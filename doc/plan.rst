@@ -69,6 +69,7 @@ Module                    Count  Planned   Measured  Job
                                                      ``clk``
 ``source_select``         512                        One ``sky130_fd_sc_hd__mux4`` per bit of a slot
                                                      register's 4:1 source select
+``frame_control``         8                          Frame start and shift controls of one slot bank
 ``clock_gate``            302                        ``sky130_fd_sc_hd__sdlclkp`` wrapper
 ``synchronizer``          2                          Two-flop synchronizer
 ``reset_synchronizer``    30                         Asynchronous assertion, synchronous release

@@ -40,40 +40,25 @@ module slot_bank #(
 
     // FRAME START
 
-    // The last slot of a BF is in its slot register 2 * SLOTS cycles after slot 0 of group 0
-    // leaves the broadcast, and the TX BF starts from there. A new BF clears the start still
-    // in the line, which can only be that of a BF cut by a relock, so a cut BF is never sent.
-    // Every bank keeps its own copy so that no control net spans a cluster, and the keep
-    // attribute stops synthesis from merging the copies.
-    reg [2*SLOTS-1:0] start_delay;
-    reg               start_hf;          // HF flag of the BF in the line
-    reg [2:0]         shift_count;       // shifts left after the load
+    // Every bank has its own copy of these controls, so that no control net spans a cluster.
+    // The copies are separate instances, which synthesis keeps apart.
+    wire shift_load;
+    wire shift_run;
 
-    wire shift_load = start_delay[2*SLOTS-1];
-    wire shift_run = shift_load | (shift_count != 3'd0);
-
-    (* keep *)
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            start_delay <= {2*SLOTS{1'b0}};
-            start_hf <= 1'b0;
-            shift_count <= 3'd0;
-        end else begin
-            if (capture_run & capture_first) begin
-                start_delay <= {{2*SLOTS-1{1'b0}}, 1'b1};
-                start_hf <= capture_hf;
-            end else begin
-                start_delay <= {start_delay[2*SLOTS-2:0], 1'b0};
-            end
-            if (shift_load)
-                shift_count <= SLOTS[2:0] - 3'd1;
-            else if (shift_count != 3'd0)
-                shift_count <= shift_count - 3'd1;
-        end
-    end
+    frame_control #(
+        .SLOTS (SLOTS)
+    ) u_frame_control (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .capture_run   (capture_run),
+        .capture_first (capture_first),
+        .capture_hf    (capture_hf),
+        .shift_load    (shift_load),
+        .shift_run     (shift_run),
+        .frame_hf      (frame_hf)
+    );
 
     assign frame_start = shift_load;
-    assign frame_hf = start_hf;
 
     genvar bank;
     genvar slot;
