@@ -85,6 +85,12 @@ shift register replaced the egress select (45,801 cells), and the ``source_selec
 maps each 4:1 select to one MUX4 cell, where ABC had used four NAND2, a NAND4 and a one-hot
 decode (35,759 cells, the same area).
 
+The RTL of the second floorplan (one transport register per read channel, one broadcast register
+per cluster, frame controls in every slot bank and a registered table read) comes to 35,773
+cells and 446,519 um2 after scan replacement (``make scan``, before placement). The crosspoint
+has 18,360 cells and the control registers 5,879, and the other units are unchanged. No run of
+the flow has placed this netlist yet.
+
 ``SLOTS`` stays at 8. At 6 a synthesis of the first RTL gave 55,886 cells against 71,078 at 8,
 still far from 37,000, and the specification's throughput goal of 64 containers per BF over the
 eight TX links needs ``8 x SLOTS = 64``.
