@@ -179,6 +179,8 @@ module crosspoint #(
             // BROADCAST
 
             // The four streams of the group, in the order of the source select {link[2], link[0]}.
+            // Both clusters' broadcast registers take the same streams, and the keep attribute
+            // holds them apart.
             wire [7:0] own_control = transport_control[8 * cluster +: 8];
 
             reg [119:0] broadcast_data;
