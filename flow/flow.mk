@@ -53,7 +53,8 @@ cts: $(OUTLINE_DIR)/6_cts.odb
 route: $(OUTLINE_DIR)/7_route.odb
 eco: $(OUTLINE_DIR)/8_eco.odb
 finish: $(OUTLINE_DIR)/final.odb
-VIEWS := $(addprefix $(OUTLINE_DIR)/,final.gds final_ss.lib final_ff.lib final_func.sdc final_shift.sdc)
+VIEWS := $(addprefix $(OUTLINE_DIR)/,final.gds final.v final_pg.v final.ss.spef final.tt.spef final.ff.spef \
+    final_abstract.lef final_ss.lib final_tt.lib final_ff.lib final_func.sdc final_shift.sdc final_pins.txt)
 views: $(VIEWS)
 flow-all: views
 
@@ -106,7 +107,7 @@ $(OUTLINE_DIR)/finish.key: $(OUTLINE_DIR)/8_eco.odb FORCE
 	$(call key,$(OUTLINE_DIR)/eco.key $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/parasitics.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stage_reports.tcl $(SETUP_SCRIPTS),$(OUTLINE))
 
 $(OUTLINE_DIR)/views.key: $(OUTLINE_DIR)/final.odb FORCE
-	$(call key,$(OUTLINE_DIR)/finish.key $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/constraints/func.sdc $(FLOW_DIR)/constraints/shift.sdc,$(OUTLINE))
+	$(call key,$(OUTLINE_DIR)/finish.key $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/constraints/func.sdc $(FLOW_DIR)/constraints/shift.sdc,$(OUTLINE))
 
 $(OUTLINE_DIR)/gds.key: $(OUTLINE_DIR)/final.odb FORCE
 	$(call key,$(OUTLINE_DIR)/finish.key $(SRAM_GDS) $(PLATFORM_DIR)/sky130hd.lyt $(wildcard $(PLATFORM_DIR)/gds/*.gds),$(OUTLINE))
@@ -162,15 +163,24 @@ final-images: $(OUTLINE_DIR)/final.odb
 	    openroad -no_init -no_splash -gui -threads $(NUM_THREADS) -exit $(FLOW_DIR)/scripts/final_images.tcl
 
 # HAND-OFF VIEWS
-# One session for each corner's Liberty, and the shift SDC from a third
-$(OUTLINE_DIR)/final_ss.lib $(OUTLINE_DIR)/final_func.sdc &: $(OUTLINE_DIR)/views.key
-	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/views_func_ss.log env VIEW_CORNER=ss VIEW_MODE=func $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl
+# finish writes the netlist and the ss and ff parasitics beside the database
+$(addprefix $(OUTLINE_DIR)/,final.v final.ss.spef final.ff.spef): $(OUTLINE_DIR)/final.odb
+	test -s $@
 
-$(OUTLINE_DIR)/final_ff.lib: $(OUTLINE_DIR)/views.key
-	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/views_func_ff.log env VIEW_CORNER=ff VIEW_MODE=func $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl
+# One session for each corner's Liberty and for each mode's SDC. The tt
+# session extracts its own parasitics.
+$(OUTLINE_DIR)/final_ss.lib $(OUTLINE_DIR)/final_ff.lib: $(OUTLINE_DIR)/final_%.lib: $(OUTLINE_DIR)/views.key
+	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/views_liberty_$*.log env VIEW=liberty VIEW_CORNER=$* $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl
 
-$(OUTLINE_DIR)/final_shift.sdc: $(OUTLINE_DIR)/views.key
-	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/views_shift_ss.log env VIEW_CORNER=ss VIEW_MODE=shift $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl
+$(OUTLINE_DIR)/final_tt.lib $(OUTLINE_DIR)/final.tt.spef &: $(OUTLINE_DIR)/views.key
+	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/views_liberty_tt.log env VIEW=liberty VIEW_CORNER=tt $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl
+
+$(OUTLINE_DIR)/final_func.sdc $(OUTLINE_DIR)/final_shift.sdc: $(OUTLINE_DIR)/final_%.sdc: $(OUTLINE_DIR)/views.key
+	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/views_sdc_$*.log env VIEW=sdc VIEW_MODE=$* VIEW_CORNER=ss $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl
+
+# LEF abstract, netlist with supplies and pin order
+$(OUTLINE_DIR)/final_abstract.lef $(OUTLINE_DIR)/final_pg.v $(OUTLINE_DIR)/final_pins.txt &: $(OUTLINE_DIR)/views.key
+	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/views_abstract.log $(OPENROAD) $(FLOW_DIR)/scripts/abstract.tcl
 
 # KLayout takes the LEF paths of its technology file relative to the DEF's
 # folder, so the file is generated for that folder. Streamed with paths that
