@@ -34,6 +34,18 @@ reset-unknowns:
 latency:
 	sh scripts/rtl_checks.sh LATENCY rtl build/rtl_checks/latency
 
+# HAND-OFF VIEWS
+# Each view of the outline read back as the chip's integration reads it, and
+# the same reading on spoiled copies, which it must fail. Both need the
+# routed database, so the cases have a target of their own.
+.PHONY: read-views read-views-cases
+
+read-views: views
+	sh scripts/read_views.sh $(OUTLINE_DIR) $(OUTLINE_DIR)/read_views
+
+read-views-cases: views
+	sh tests/cases/read_views_bad.sh $(OUTLINE_DIR)
+
 # FAILING CASES
 # Each of the project's own checks on faulty inputs, which it must fail. The
 # scan case starts from the placed base design (make place).
