@@ -52,9 +52,10 @@ close $output
 puts "abstract: [llength $pins] signal pins"
 
 # SUPPLY PINS
-# The abstract carries every met4 and met5 strap as pin shape, not only the
-# strap ends on the edges, so a parent can connect anywhere along them. This
-# changes the session's copy of the database only.
+# The abstract carries every met4 and met5 strap as a pin shape, not only the
+# strap ends on the edges, so that a parent sees where it may join the grid
+# and that met5 between the straps is free. Only the session's copy of the
+# database changes.
 foreach net_name {VDD VSS} {
     set bpin [odb::dbBPin_create [$block findBTerm $net_name]]
     set straps 0
