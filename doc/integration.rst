@@ -77,8 +77,9 @@ parent can route over the block on met5 between the straps.
      - 42,838, 8
      - 42,659, 8
 
-The plan's second floorplan sets the band at 138 sites (63.48 um), 0.46 um more than runs 22 and
-23, which predate it.
+137 sites give 11.97% of the base's free area, short of the 12% that Revision B must yield, so
+the second floorplan takes 138 sites (63.48 um), 0.46 um more than runs 22 and 23, which predate
+it.
 
 Pins
 ----
