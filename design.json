@@ -58,7 +58,7 @@
       "+test=remap,mappings",
       "+test=delays,errors",
       "+test=strobes",
-      "+test=resets",
+      "+test=resets,clear_end",
       "+test=saturate",
       "+test=rephase,relocks",
       "+test=unknown_bf",

@@ -33,10 +33,12 @@ module iq_crosspoint_model (
   localparam int CUT_DELAY = 2;           // reads of the old timing up to T' + 2 still go ahead
   localparam int COPY_CYCLES = 67;        // swap edge to the last entry of the copy
 
-  // The clear ends about 515 edges after the release. The bench drives no strobe or valid
-  // between these two edges, so the model never has to know the exact one.
+  // The clear ends about 515 edges after the release. The bench drives no valid between these
+  // two edges, and no strobe unless it sets clear_end_strobes, which counts each such strobe as
+  // a re-phase that may or may not happen. The model never has to know the exact edge.
   localparam int CLEAR_FIRST = 500;
   localparam int CLEAR_LAST = 590;
+  bit clear_end_strobes = 0;
 
   // The design may count an event, or show a status, a few edges after the model does.
   localparam int EVENT_LAG = 8;
@@ -730,7 +732,13 @@ module iq_crosspoint_model (
       hyper = rx_hf[l] && rx_bf[l];
       data = rx_data[30 * l +: 30];
       if (!accepting()) begin
-        if (!clearing() && (strobe || rx_valid[l]))
+        if (!clearing() && clear_end_strobes && !rx_valid[l]) begin
+          if (strobe) begin
+            count_event(4 * l + REPHASE, 0);
+            flag_event(FLAG_REPHASE, 0);
+          end
+        end
+        else if (!clearing() && (strobe || rx_valid[l]))
           fail($sformatf("bench: link %0d drove a strobe or valid while the clear may be ending", l));
         continue;
       end

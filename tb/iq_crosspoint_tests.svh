@@ -591,6 +591,38 @@
     wait_edges(4 * BF_CYCLES);
   endtask
 
+  // END OF THE BUFFER CLEAR
+  // Every link strobes in every cycle from well inside the clear until after it. The eight
+  // ingresses leave the same core reset together, and each writes all 512 addresses before it
+  // takes a strobe, so all of them take their first strobe at the same edge and count the same
+  // number of re-phases. A link whose clear skipped some words would start early.
+  task automatic test_clear_end();
+    longint released;
+    logic [31:0] first;
+    logic [31:0] value;
+    power_on();
+    released = model.release_edge;
+    model.clear_end_strobes = 1;
+    for (int l = 0; l < LINKS; l++) begin
+      link_start[l] = released + 300;
+      link_start_hf[l] = 1;
+      link_every_cycle[l] = 1;
+    end
+
+    // Past the first HF strobe after the clear, so the model's count follows the design's
+    wait_edge(released + 900);
+    links_off();
+    model.clear_end_strobes = 0;
+    wait_edges(2 * BF_CYCLES);
+    reg_read_word(12'h022, first);
+    for (int l = 1; l < LINKS; l++) begin
+      reg_read_word(12'h022 + 4 * l, value);
+      if (value != first)
+        error($sformatf("REPHASE[%0d] counted %0d strobes from the end of the clear and REPHASE[0] %0d", l, value, first));
+    end
+    $display("REPHASE[0] counted %0d strobes from the end of the clear", first);
+  endtask
+
   // ERRORS, COUNTERS AND ALARMS
   task automatic test_errors();
     longint released;
