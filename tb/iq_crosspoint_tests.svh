@@ -1001,13 +1001,16 @@
   // send one BF strobe early and links 3 and 5 one late, and link 7 skips three BF strobes and
   // comes back on the old 21-cycle point. Links 1 to 5 and 7 then wait for their next HF strobe.
   // A late strobe follows a missing one, so only the early ones lose the BF number by the strobe.
+  // The late ones lose it at the 21-cycle point, link_shift edges before the strobe.
   localparam int PLUGGED_BF = 100;
 
   function automatic bit unknown_bf_live(input int link, input longint t0);
     longint lost;
     longint known_from;
     known_from = link_start[link] + BF_CYCLES * link_origin[link];
-    lost = link_moved[link] >= 0 ? link_moved[link] : link_missed[link];
+    lost = link_missed[link];
+    if (link_moved[link] >= 0)
+      lost = link_moved[link] - (link_shift[link] > 0 ? link_shift[link] : 0);
     if (lost >= 0 && t0 >= lost + 3)
       known_from = link_start[link] + link_shift[link] + BF_CYCLES * 256;
     return t0 >= known_from + 64 * BF_CYCLES + 3;
