@@ -69,6 +69,7 @@ Module                    Count  Planned   Measured  Job
                                                      ``clk``
 ``source_select``         512                        One ``sky130_fd_sc_hd__mux4`` per bit of a slot
                                                      register's 4:1 source select
+``frame_control``         8                          Frame start and shift controls of one slot bank
 ``clock_gate``            302                        ``sky130_fd_sc_hd__sdlclkp`` wrapper
 ``synchronizer``          2                          Two-flop synchronizer
 ``reset_synchronizer``    30                         Asynchronous assertion, synchronous release
@@ -84,6 +85,12 @@ shift register replaced the egress select (45,801 cells), and the ``source_selec
 maps each 4:1 select to one MUX4 cell, where ABC had used four NAND2, a NAND4 and a one-hot
 decode (35,759 cells, the same area).
 
+The RTL of the second floorplan (one transport register per read channel, one broadcast register
+per cluster, frame controls in every slot bank and a registered table read) comes to 35,773
+cells and 446,519 um2 after scan replacement (``make scan``, before placement). The crosspoint
+has 18,360 cells and the control registers 5,879, and the other units are unchanged. No run of
+the flow has placed this netlist yet.
+
 ``SLOTS`` stays at 8. At 6 a synthesis of the first RTL gave 55,886 cells against 71,078 at 8,
 still far from 37,000, and the specification's throughput goal of 64 containers per BF over the
 eight TX links needs ``8 x SLOTS = 64``.
@@ -96,10 +103,11 @@ west strip follows at ``e1``, the transport stage beside the SRAM's port-0 pins 
 SRAM latches the write at ``e3``. All eight links have the same three stages.
 
 On the read side, ``t = 0`` is the edge at which the timer starts the read of slot 0 of a BF (the
-first aligned read). The links are read in two groups, one after the other: links 0 to 3 (group
-0, local to the north read channel) at ``t = 0`` to ``SLOTS - 1``, then links 4 to 7 (group 1,
-local to the south one) at ``t = SLOTS`` to ``2 SLOTS - 1``. Slot ``s`` of group ``g`` moves
-through the stages below, with ``u = g SLOTS + s``. Each link's slots are read in consecutive
+first aligned read). The links are read in two groups, one after the other: links 0, 1, 4 and 5
+(group 0) at ``t = 0`` to ``SLOTS - 1``, then links 2, 3, 6 and 7 (group 1) at ``t = SLOTS`` to
+``2 SLOTS - 1``. The group of a link is bit 1 of its number, so each group takes two links from
+each read channel. Slot ``s`` of group ``g`` moves through the stages below, with
+``u = g SLOTS + s``. Each link's slots are read in consecutive
 cycles from its own slot-0 read, as in a single group, so a link that re-phases after that read
 writes every word of the BF after it has been read.
 
@@ -109,8 +117,9 @@ Edge       Stage
 ``u``      SRAM latches the port-1 read address of slot ``s``
 ``u + 1``  Capture register beside the SRAM (read data comes after the falling edge)
 ``u + 2``  Aligned stream register (parity, empty flag, alignment and distance check)
-``u + 3``  Crossing register to the other read channel, or the local delay register
-``u + 4``  Broadcast register of each read channel, 124 bits, one group at a time
+``u + 3``  Transport register of each read channel, the group's two links of that channel
+           (62 bits)
+``u + 4``  Broadcast register of each cluster, from both transport registers (124 bits)
 ``u + 5``  Slot register ``(o, j)`` of each output slot mapped to this input slot
 =========  ============================================================================
 
@@ -122,9 +131,23 @@ later. The slot registers and the shift register are the two buffers of each out
 ``SLOTS = 8`` the copy is at edge 21 and the next BF's first capture at edge 26, so a BF is
 captured while the previous one is shifted out (edges 21 to 28), and the two never meet.
 
+Every slot bank times the copy itself. It starts a 2 SLOTS delay line when group 0's slot 0
+leaves its cluster's broadcast, keeps that BF's HF flag, and drives the shift register and its
+output's frame start and HF flag to the egress. In run 22 one copy of these controls in each
+read channel drove four banks, and in Revision B (run 23) the worst setup path (-8.62 ns) ran
+from it to the shift registers of an output at the far end of its channel. With a copy in each
+bank, fed from the cluster's broadcast controls, no control net spans a cluster.
+
+The outputs form two clusters, outputs 0 to 3 (north, at read channel 0 of links 0 to 3) and
+outputs 4 to 7 (south, at read channel 1 of links 4 to 7). Each read channel has one transport
+register, which selects the group's two links of that channel 2:1 and carries the stream west
+with the slot index, the group, the HF flag and the bank select beside it. Each cluster has one
+broadcast register, which takes its own channel's transport register and the other channel's,
+whose stream crosses between the clusters, and takes its controls from its own channel only.
+
 The broadcast carries four links' 30-bit containers and valid bits (124 bits) in each cycle. Each
-slot register selects 4:1 by the source link's low bits and captures when the broadcast's group
-equals the source link's high bit and its slot equals the source slot. The slot index, the group
+slot register selects 4:1 by bits 2 and 0 of the source link and captures when the broadcast's
+group equals bit 1 of the source link and its slot equals the source slot. The slot index, the group
 and the mapping-bank select travel beside the data, so all captures of one BF use the same mapping
 bank.
 
@@ -136,6 +159,19 @@ halves the bus and the selects for eight more cycles of latency, well inside the
 first version read the two groups in alternate cycles, which let a link re-phase in the middle
 of its own reads and overwrite words before they were read. Reading the groups one after the
 other keeps the rule of the single group.
+
+Each group first held the four links of one read channel, so a channel sent 124 bits in 8 of the
+16 read cycles and nothing in the other 8, and the stream that crossed to the other channel was
+124 bits wide. Every routed trial of that floorplan overflowed (run 22). The second floorplan
+passes the crossing streams through the west strip between the read channels, where a 124-bit
+stream beside the RX buses and the broadcast would exceed the track budget. With two links of each
+channel in each group, a channel sends 62 bits in every read cycle, and every stream that crosses
+between the channels is 62 bits. The broadcast, the selects and the latencies stay as they were.
+
+The first floorplan also kept a local copy and a crossing copy of the streams in each read
+channel, and built a broadcast in each channel from the two. The second floorplan places each
+cluster's slot banks whole in their own regions, so one transport register per channel and one
+broadcast register per cluster replace the copies, with the same number of stages.
 
 The next version still gave each output two banks of slot registers, filled and sent in turn, and
 the egress selected the slot of each cycle 16:1 from both banks (480 bits per output). That select
@@ -176,6 +212,26 @@ copy, at most 67 cycles, and nothing else ever waits. No swap takes effect while
 and the last bank number written wins, so writing the active bank's number cancels a pending
 swap. The fields, the status bits and the outcome where
 requests collide are given in IQ crosspoint interface, Mapping banks and swap.
+
+A ``MAP`` or ``MAP_ACTIVE`` read goes out to the slot banks and back through registers in each
+cluster. With the read executed in the cycle that ends with edge ``a``, the stages are these.
+
+=========  ============================================================================
+Edge       Stage
+=========  ============================================================================
+``a``      Read index and bank of each cluster, from the command address
+``a + 1``  Entry read register of each slot bank, 16:1 over its entries
+``a + 2``  Read-back register of each cluster, 4:1 over its slot banks
+``a + 3``  Read-data register of the control registers, 2:1 over the clusters
+``a + 4``  Read data held in the register port, which then raises its acknowledge
+=========  ============================================================================
+
+Every other register reaches the register port at ``a + 1``, so a table read is acknowledged
+three cycles later. The read-back used to run from the command address to the entry read
+register of every slot bank in one cycle, and in run 22 that was the worst setup path
+(-7.153 ns at ss, to a slot bank of output 5). Now no path between the control registers and a
+slot bank crosses the die in one cycle. The entries do not change in these cycles, because a
+copy writes its first entry four cycles after a swap and table accesses wait for it.
 
 Alignment and hazards
 ---------------------
@@ -319,8 +375,8 @@ west column. Rows 0 and 2 are placed in R0 and rows 1 and 3 in MX, which gives t
      - Timer, register port and control registers, in the east margin and the east end of the
        middle write channel
 
-Each read channel builds its broadcast from its four local streams and the four that cross from
-the other read channel. Only the egress outputs, 32 bits per output link, leave a read channel
+Each cluster builds its broadcast from its own read channel's 62-bit stream and the 62 bits that
+cross from the other read channel. Only the egress outputs, 32 bits per output link, leave a read channel
 westward. Per-link counters sit with their ingress and reader.
 
 The west edge carries the RX and TX buses in link order with link 0 at the north, each link's RX

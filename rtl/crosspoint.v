@@ -110,66 +110,78 @@ module crosspoint #(
 
     // READ CHANNELS
 
-    wire [55:0] read_entries;
+    // Channel c carries links 4c to 4c + 3, and in each read cycle the two of them that
+    // belong to the group, as {valid[1:0], data[59:0]} of links 4c + 2g and 4c + 2g + 1.
+    wire [123:0] transport_stream;
+    wire [15:0]  transport_control;
+    wire [55:0]  read_entries;
+    wire [13:0]  read_back_entries;
 
     genvar channel;
+    genvar cluster;
     genvar output_link;
 
     generate
         for (channel = 0; channel < 2; channel = channel + 1) begin : gen_channel
-            localparam LOCAL = 4 * channel;
-            localparam REMOTE = 4 - 4 * channel;
-            localparam [0:0] LOCAL_GROUP = channel;
+            localparam FIRST = 4 * channel;
 
-            // CROSSING AND LOCAL DELAY
+            // TRANSPORT REGISTER
 
-            // Both read channels hold a copy of every stream. The keep attribute stops
-            // synthesis from merging the copies, which must sit in different channels.
-            reg [119:0] local_data;
-            reg [3:0]   local_valid;
-            reg [119:0] crossing_data;
-            reg [3:0]   crossing_valid;
-            reg         crossing_run;
-            reg         crossing_first;
-            reg [2:0]   crossing_slot;
-            reg         crossing_group;
-            reg         crossing_hf;
-            reg         crossing_map;
+            // One register per channel carries its stream west and across to the other
+            // cluster. The keep attribute stops synthesis from merging the two channels'
+            // controls, which must sit in different channels.
+            reg [59:0] transport_data;
+            reg [1:0]  transport_valid;
+            reg        transport_run;
+            reg        transport_first;
+            reg [2:0]  transport_slot;
+            reg        transport_group;
+            reg        transport_hf;
+            reg        transport_map;
 
             (* keep *)
             always @(posedge clk) begin
-                local_data <= stream_data[30 * LOCAL +: 120];
-                crossing_data <= stream_data[30 * REMOTE +: 120];
+                transport_data <= stream_group ? stream_data[30 * (FIRST + 2) +: 60] : stream_data[30 * FIRST +: 60];
             end
 
             (* keep *)
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    local_valid <= 4'd0;
-                    crossing_valid <= 4'd0;
-                    crossing_run <= 1'b0;
-                    crossing_first <= 1'b0;
-                    crossing_slot <= 3'd0;
-                    crossing_group <= 1'b0;
-                    crossing_hf <= 1'b0;
-                    crossing_map <= 1'b0;
+                    transport_valid <= 2'd0;
+                    transport_run <= 1'b0;
+                    transport_first <= 1'b0;
+                    transport_slot <= 3'd0;
+                    transport_group <= 1'b0;
+                    transport_hf <= 1'b0;
+                    transport_map <= 1'b0;
                 end else begin
-                    local_valid <= stream_valid[LOCAL +: 4];
-                    crossing_valid <= stream_valid[REMOTE +: 4];
-                    crossing_run <= stream_run;
-                    crossing_first <= stream_first;
-                    crossing_slot <= stream_slot;
-                    crossing_group <= stream_group;
-                    crossing_hf <= stream_hf;
-                    crossing_map <= stream_map;
+                    transport_valid <= stream_group ? stream_valid[FIRST + 2 +: 2] : stream_valid[FIRST +: 2];
+                    transport_run <= stream_run;
+                    transport_first <= stream_first;
+                    transport_slot <= stream_slot;
+                    transport_group <= stream_group;
+                    transport_hf <= stream_hf;
+                    transport_map <= stream_map;
                 end
             end
 
+            assign transport_stream[62 * channel +: 62] = {transport_valid, transport_data};
+            assign transport_control[8 * channel +: 8] = {transport_map, transport_hf, transport_group, transport_slot,
+                                                          transport_first, transport_run};
+        end
+
+        // CLUSTERS
+
+        // Cluster c holds outputs 4c to 4c + 3 beside read channel c. Its broadcast takes the
+        // controls from its own channel, and the stream of the other channel crosses to it.
+        for (cluster = 0; cluster < 2; cluster = cluster + 1) begin : gen_cluster
+
             // BROADCAST
 
-            // The broadcast carries the four streams of one group per cycle, taken from
-            // the local copy when the read belongs to this channel's own links.
-            wire local_turn = (crossing_group == LOCAL_GROUP);
+            // The four streams of the group, in the order of the source select {link[2], link[0]}.
+            // Both clusters' broadcast registers take the same streams, and the keep attribute
+            // holds them apart.
+            wire [7:0] own_control = transport_control[8 * cluster +: 8];
 
             reg [119:0] broadcast_data;
             reg [3:0]   broadcast_valid;
@@ -182,7 +194,7 @@ module crosspoint #(
 
             (* keep *)
             always @(posedge clk) begin
-                broadcast_data <= local_turn ? local_data : crossing_data;
+                broadcast_data <= {transport_stream[121:62], transport_stream[59:0]};
             end
 
             (* keep *)
@@ -196,50 +208,28 @@ module crosspoint #(
                     broadcast_hf <= 1'b0;
                     broadcast_map <= 1'b0;
                 end else begin
-                    broadcast_valid <= local_turn ? local_valid : crossing_valid;
-                    broadcast_run <= crossing_run;
-                    broadcast_first <= crossing_first;
-                    broadcast_slot <= crossing_slot;
-                    broadcast_group <= crossing_group;
-                    broadcast_hf <= crossing_hf;
-                    broadcast_map <= crossing_map;
+                    broadcast_valid <= {transport_stream[123:122], transport_stream[61:60]};
+                    {broadcast_map, broadcast_hf, broadcast_group, broadcast_slot, broadcast_first, broadcast_run} <= own_control;
                 end
             end
 
-            // FRAME START
+            // TABLE READ INDEX
 
-            // The last slot of a BF is in its slot register 2 * SLOTS cycles after slot 0
-            // of group 0 leaves the broadcast, and the TX BF starts from there. A new BF clears
-            // the start still in the line, which can only be that of a BF cut by a relock, so a
-            // cut BF is never sent.
-            reg [2*SLOTS-1:0] start_delay;
-            reg [2*SLOTS-1:0] hf_delay;
-            reg [2:0]         shift_count;       // shifts left after the load
+            // A table read takes a register in each cluster on the way in and on the way out, so
+            // no path between the control registers and a slot bank crosses the die in one cycle.
+            // The command address holds still through the access, so the index needs no enable.
+            reg [4:0] read_back_index;
+            reg       read_back_bank;
 
-            wire frame_load = start_delay[2*SLOTS-1];
-            wire frame_shift = frame_load | (shift_count != 3'd0);
-
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    start_delay <= {2*SLOTS{1'b0}};
-                    hf_delay <= {2*SLOTS{1'b0}};
-                    shift_count <= 3'd0;
-                end else begin
-                    if (broadcast_run & broadcast_first)
-                        start_delay <= {{2*SLOTS-1{1'b0}}, 1'b1};
-                    else
-                        start_delay <= {start_delay[2*SLOTS-2:0], 1'b0};
-                    hf_delay <= {hf_delay[2*SLOTS-2:0], broadcast_hf};
-                    if (frame_load)
-                        shift_count <= SLOTS[2:0] - 3'd1;
-                    else if (shift_count != 3'd0)
-                        shift_count <= shift_count - 3'd1;
-                end
+            (* keep *)
+            always @(posedge clk) begin
+                read_back_index <= map_read_index[4:0];
+                read_back_bank <= map_read_bank;
             end
 
             // SLOT BANKS
 
-            for (output_link = LOCAL; output_link < LOCAL + 4; output_link = output_link + 1) begin : gen_output
+            for (output_link = 4 * cluster; output_link < 4 * cluster + 4; output_link = output_link + 1) begin : gen_output
                 slot_bank #(
                     .SLOTS  (SLOTS),
                     .OUTPUT (output_link)
@@ -251,9 +241,8 @@ module crosspoint #(
                     .capture_first (broadcast_first),
                     .capture_slot  (broadcast_slot),
                     .capture_group (broadcast_group),
+                    .capture_hf    (broadcast_hf),
                     .map_bank      (broadcast_map),
-                    .shift_load    (frame_load),
-                    .shift_run     (frame_shift),
                     .link_data     (broadcast_data),
                     .link_valid    (broadcast_valid),
                     .map_write     (map_write),
@@ -261,36 +250,36 @@ module crosspoint #(
                     .map_index     (map_index),
                     .map_target    (map_target),
                     .map_data      (map_data),
-                    .read_slot     (map_read_index[2:0]),
-                    .read_bank     (map_read_bank),
+                    .read_slot     (read_back_index[2:0]),
+                    .read_bank     (read_back_bank),
                     .read_entry    (read_entries[output_link * 7 +: 7]),
                     .slot_data     (slot_data[output_link * 30 +: 30]),
-                    .slot_valid    (slot_valid[output_link])
+                    .slot_valid    (slot_valid[output_link]),
+                    .frame_start   (frame_start[output_link]),
+                    .frame_hf      (frame_hf[output_link])
                 );
-
-                assign frame_start[output_link] = frame_load;
-                assign frame_hf[output_link] = hf_delay[2*SLOTS-1];
             end
+
+            // TABLE READ DATA
+
+            wire [27:0] cluster_entries = read_entries[28 * cluster +: 28];
+            reg  [6:0]  read_back_entry;
+
+            always @(posedge clk) begin
+                case (read_back_index[4:3])
+                    2'd0: read_back_entry <= cluster_entries[6:0];
+                    2'd1: read_back_entry <= cluster_entries[13:7];
+                    2'd2: read_back_entry <= cluster_entries[20:14];
+                    default: read_back_entry <= cluster_entries[27:21];
+                endcase
+            end
+
+            assign read_back_entries[7 * cluster +: 7] = read_back_entry;
         end
     endgenerate
 
     // ENTRY READ
 
-    reg [6:0] read_choice;
-
-    always @(*) begin
-        case (map_read_index[5:3])
-            3'd0: read_choice = read_entries[6:0];
-            3'd1: read_choice = read_entries[13:7];
-            3'd2: read_choice = read_entries[20:14];
-            3'd3: read_choice = read_entries[27:21];
-            3'd4: read_choice = read_entries[34:28];
-            3'd5: read_choice = read_entries[41:35];
-            3'd6: read_choice = read_entries[48:42];
-            default: read_choice = read_entries[55:49];
-        endcase
-    end
-
-    assign map_read_data = read_choice;
+    assign map_read_data = map_read_index[5] ? read_back_entries[13:7] : read_back_entries[6:0];
 
 endmodule

@@ -10,10 +10,9 @@ module slot_bank #(
     input  wire                   capture_first,
     input  wire [2:0]             capture_slot,
     input  wire                   capture_group,
+    input  wire                   capture_hf,
     input  wire                   map_bank,
-    input  wire                   shift_load,
-    input  wire                   shift_run,
-    input  wire [119:0]           link_data,        // four links of capture_group
+    input  wire [119:0]           link_data,        // four links of capture_group, by {link[2], link[0]}
     input  wire [3:0]             link_valid,
     input  wire                   map_write,
     input  wire                   map_copy,
@@ -24,7 +23,9 @@ module slot_bank #(
     input  wire                   read_bank,
     output reg  [6:0]             read_entry,
     output wire [29:0]            slot_data,        // slot on air, one per cycle
-    output wire                   slot_valid
+    output wire                   slot_valid,
+    output wire                   frame_start,
+    output wire                   frame_hf
 );
 
     localparam [2:0] OUTPUT_INDEX = OUTPUT[2:0];
@@ -36,6 +37,28 @@ module slot_bank #(
     wire [SLOTS-1:0]     shift_chain_valid;
     wire                 command = map_write | map_copy;
     wire                 command_here = command & (map_index[5:3] == OUTPUT_INDEX);
+
+    // FRAME START
+
+    // Every bank has its own copy of these controls, so that no control net spans a cluster.
+    // The copies are separate instances, which synthesis keeps apart.
+    wire shift_load;
+    wire shift_run;
+
+    frame_control #(
+        .SLOTS (SLOTS)
+    ) u_frame_control (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .capture_run   (capture_run),
+        .capture_first (capture_first),
+        .capture_hf    (capture_hf),
+        .shift_load    (shift_load),
+        .shift_run     (shift_run),
+        .frame_hf      (frame_hf)
+    );
+
+    assign frame_start = shift_load;
 
     genvar bank;
     genvar slot;
@@ -79,7 +102,7 @@ module slot_bank #(
             wire       entry_enable = active_entry[6];
             wire [2:0] source_link = active_entry[5:3];
             wire [2:0] source_slot = active_entry[2:0];
-            wire       source_match = (capture_group == source_link[2]) & (capture_slot == source_slot);
+            wire       source_match = (capture_group == source_link[1]) & (capture_slot == source_slot);
 
             wire [29:0] chosen_data;
             wire        chosen_valid;
@@ -91,7 +114,7 @@ module slot_bank #(
                 .source1 ({link_valid[1], link_data[59:30]}),
                 .source2 ({link_valid[2], link_data[89:60]}),
                 .source3 ({link_valid[3], link_data[119:90]}),
-                .select  (source_link[1:0]),
+                .select  ({source_link[2], source_link[0]}),
                 .chosen  ({chosen_valid, chosen_data})
             );
 
