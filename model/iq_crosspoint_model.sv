@@ -27,8 +27,7 @@ module iq_crosspoint_model (
   localparam int HF_CYCLES = BF_CYCLES * HF_BFS;
   localparam int WRITE_DELAY = 3;
   localparam int READ_DELAY = 3;
-  localparam int GROUPS = 2;              // links 0 to 3 read first, then 4 to 7
-  localparam int GROUP_LINKS = LINKS / GROUPS;
+  localparam int GROUPS = 2;              // group of a link: bit 1 of its number
   localparam int TX_DELAY = 2 * SLOTS + 10;
   localparam int CUT_DELAY = 2;           // reads of the old timing up to T' + 2 still go ahead
   localparam int COPY_CYCLES = 67;        // swap edge to the last entry of the copy
@@ -202,6 +201,10 @@ module iq_crosspoint_model (
   // COMMON FUNCTIONS
   function automatic bit odd_parity(input logic [29:0] data);
     return ~^data;
+  endfunction
+
+  function automatic int link_group(input int link);
+    return (link >> 1) & 1;
   endfunction
 
   function automatic logic [19:0] next_frame(input logic [19:0] value);
@@ -856,7 +859,9 @@ module iq_crosspoint_model (
     end
     // The reader takes delay and enable as they were two edges back, so a write that was
     // acknowledged a moment ago may still be unseen.
-    for (int l = group * GROUP_LINKS; l < (group + 1) * GROUP_LINKS; l++) begin
+    for (int l = 0; l < LINKS; l++) begin
+      if (link_group(l) != group)
+        continue;
       setting[0] = link_config[l];
       setting[1] = link_config[l];
       two = 0;
@@ -890,7 +895,9 @@ module iq_crosspoint_model (
     int address;
     ring = serial % RING;
     for (int p = 0; p < 2; p++)
-      for (int l = group * GROUP_LINKS; l < (group + 1) * GROUP_LINKS; l++) begin
+      for (int l = 0; l < LINKS; l++) begin
+        if (link_group(l) != group)
+          continue;
         if (!read_ok[p][l]) begin
           record_kind[ring][p][l][slot] = EMPTY;
           record_data[ring][p][l][slot] = '0;

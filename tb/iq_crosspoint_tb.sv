@@ -595,9 +595,15 @@ module iq_crosspoint_tb;
     return 12'h600 + 8 * output_link + slot;
   endfunction
 
-  // Edges from the slot-0 read of group 0 to that of the link's own group
+  // Edges from the slot-0 read of group 0 to that of the link's own group, which is bit 1 of
+  // the link number
   function automatic int group_lead(input int link);
-    return (link / 4) * SLOTS;
+    return ((link >> 1) & 1) * SLOTS;
+  endfunction
+
+  // Link "index" (0 to 3) of a group, in link order
+  function automatic int group_link(input int group, input int index);
+    return ((index & 2) << 1) | (group << 1) | (index & 1);
   endfunction
 
   // Framer BFs from the first strobe, rounded down, for an edge after any BF of another length

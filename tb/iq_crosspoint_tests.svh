@@ -21,7 +21,7 @@
     if (map == 0)
       return entry(output_link, slot);
     if (output_link == 0 && slot < 2)
-      return entry(4 + (map + slot) % 4, 7);
+      return entry(group_link(1, (map + slot) % 4), 7);
     return entry((output_link + slot + 3 * map) % 8, (output_link + 2 * slot + 5 * map) % 8);
   endfunction
 
@@ -856,7 +856,7 @@
   endtask
 
   // RE-PHASE AFTER THE SLOT-0 READ
-  // Links 2 and 5 start their BFs 9 edges before the slot-0 read of their own group. In hub BF
+  // Links 5 and 2 start their BFs 9 edges before the slot-0 read of their own group. In hub BF
   // "aimed" each is read at r = 0 and sends an HF strobe in cycle 10, sampled at t0 + 1, so the
   // new run writes BF index 0 while it is read. Every slot of that TX BF must carry the old BF.
   task automatic test_rephase();
@@ -864,7 +864,7 @@
     longint aimed;
     longint read_edge;
     longint frame_edge;
-    int links [2] = '{2, 5};
+    int links [2] = '{5, 2};              // group 0 first
     int written [2];
     int old_sequence [2];
     int link;
@@ -918,7 +918,7 @@
                           link, j, tx_valid[link], seen, container(link, old_sequence[i], j)));
       end
     end
-    $display("re-phase at t0 + 1 on links 2 and 5, hub BF %0d, distances %0d and %0d", aimed, written[0], written[1]);
+    $display("re-phase at t0 + 1 on links 5 and 2, hub BF %0d, distances %0d and %0d", aimed, written[0], written[1]);
 
     wait_edges(3 * BF_CYCLES);
     foreach (links[i]) begin
@@ -1201,7 +1201,7 @@
     power_on();
     released = model.release_edge;
     links_full(released + START, 5);
-    lock_edge = released + 6400;
+    lock_edge = released + 7200;
     program_delays(lock_edge, 30, 2);
     program_map(1);
     reg_expect(12'h001, 32'h0, 32'h31);
