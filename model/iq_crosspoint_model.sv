@@ -27,16 +27,17 @@ module iq_crosspoint_model (
   localparam int HF_CYCLES = BF_CYCLES * HF_BFS;
   localparam int WRITE_DELAY = 3;
   localparam int READ_DELAY = 3;
-  localparam int GROUPS = 2;              // links 0 to 3 read first, then 4 to 7
-  localparam int GROUP_LINKS = LINKS / GROUPS;
+  localparam int GROUPS = 2;              // group of a link: bit 1 of its number
   localparam int TX_DELAY = 2 * SLOTS + 10;
   localparam int CUT_DELAY = 2;           // reads of the old timing up to T' + 2 still go ahead
   localparam int COPY_CYCLES = 67;        // swap edge to the last entry of the copy
 
-  // The clear ends about 515 edges after the release. The bench drives no strobe or valid
-  // between these two edges, so the model never has to know the exact one.
+  // The clear ends about 515 edges after the release. The bench drives no valid between these
+  // two edges, and no strobe unless it sets clear_end_strobes, which counts each such strobe as
+  // a re-phase that may or may not happen. The model never has to know the exact edge.
   localparam int CLEAR_FIRST = 500;
   localparam int CLEAR_LAST = 590;
+  bit clear_end_strobes = 0;
 
   // The design may count an event, or show a status, a few edges after the model does.
   localparam int EVENT_LAG = 8;
@@ -200,6 +201,10 @@ module iq_crosspoint_model (
   // COMMON FUNCTIONS
   function automatic bit odd_parity(input logic [29:0] data);
     return ~^data;
+  endfunction
+
+  function automatic int link_group(input int link);
+    return (link >> 1) & 1;
   endfunction
 
   function automatic logic [19:0] next_frame(input logic [19:0] value);
@@ -730,7 +735,13 @@ module iq_crosspoint_model (
       hyper = rx_hf[l] && rx_bf[l];
       data = rx_data[30 * l +: 30];
       if (!accepting()) begin
-        if (!clearing() && (strobe || rx_valid[l]))
+        if (!clearing() && clear_end_strobes && !rx_valid[l]) begin
+          if (strobe) begin
+            count_event(4 * l + REPHASE, 0);
+            flag_event(FLAG_REPHASE, 0);
+          end
+        end
+        else if (!clearing() && (strobe || rx_valid[l]))
           fail($sformatf("bench: link %0d drove a strobe or valid while the clear may be ending", l));
         continue;
       end
@@ -848,7 +859,9 @@ module iq_crosspoint_model (
     end
     // The reader takes delay and enable as they were two edges back, so a write that was
     // acknowledged a moment ago may still be unseen.
-    for (int l = group * GROUP_LINKS; l < (group + 1) * GROUP_LINKS; l++) begin
+    for (int l = 0; l < LINKS; l++) begin
+      if (link_group(l) != group)
+        continue;
       setting[0] = link_config[l];
       setting[1] = link_config[l];
       two = 0;
@@ -882,7 +895,9 @@ module iq_crosspoint_model (
     int address;
     ring = serial % RING;
     for (int p = 0; p < 2; p++)
-      for (int l = group * GROUP_LINKS; l < (group + 1) * GROUP_LINKS; l++) begin
+      for (int l = 0; l < LINKS; l++) begin
+        if (link_group(l) != group)
+          continue;
         if (!read_ok[p][l]) begin
           record_kind[ring][p][l][slot] = EMPTY;
           record_data[ring][p][l][slot] = '0;

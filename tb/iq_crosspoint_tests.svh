@@ -21,7 +21,7 @@
     if (map == 0)
       return entry(output_link, slot);
     if (output_link == 0 && slot < 2)
-      return entry(4 + (map + slot) % 4, 7);
+      return entry(group_link(1, (map + slot) % 4), 7);
     return entry((output_link + slot + 3 * map) % 8, (output_link + 2 * slot + 5 * map) % 8);
   endfunction
 
@@ -591,6 +591,38 @@
     wait_edges(4 * BF_CYCLES);
   endtask
 
+  // END OF THE BUFFER CLEAR
+  // Every link strobes in every cycle from well inside the clear until after it. The eight
+  // ingresses leave the same core reset together, and each writes all 512 addresses before it
+  // takes a strobe, so all of them take their first strobe at the same edge and count the same
+  // number of re-phases. A link whose clear skipped some words would start early.
+  task automatic test_clear_end();
+    longint released;
+    logic [31:0] first;
+    logic [31:0] value;
+    power_on();
+    released = model.release_edge;
+    model.clear_end_strobes = 1;
+    for (int l = 0; l < LINKS; l++) begin
+      link_start[l] = released + 300;
+      link_start_hf[l] = 1;
+      link_every_cycle[l] = 1;
+    end
+
+    // Past the first HF strobe after the clear, so the model's count follows the design's
+    wait_edge(released + 900);
+    links_off();
+    model.clear_end_strobes = 0;
+    wait_edges(2 * BF_CYCLES);
+    reg_read_word(12'h022, first);
+    for (int l = 1; l < LINKS; l++) begin
+      reg_read_word(12'h022 + 4 * l, value);
+      if (value != first)
+        error($sformatf("REPHASE[%0d] counted %0d strobes from the end of the clear and REPHASE[0] %0d", l, value, first));
+    end
+    $display("REPHASE[0] counted %0d strobes from the end of the clear", first);
+  endtask
+
   // ERRORS, COUNTERS AND ALARMS
   task automatic test_errors();
     longint released;
@@ -824,7 +856,7 @@
   endtask
 
   // RE-PHASE AFTER THE SLOT-0 READ
-  // Links 2 and 5 start their BFs 9 edges before the slot-0 read of their own group. In hub BF
+  // Links 5 and 2 start their BFs 9 edges before the slot-0 read of their own group. In hub BF
   // "aimed" each is read at r = 0 and sends an HF strobe in cycle 10, sampled at t0 + 1, so the
   // new run writes BF index 0 while it is read. Every slot of that TX BF must carry the old BF.
   task automatic test_rephase();
@@ -832,7 +864,7 @@
     longint aimed;
     longint read_edge;
     longint frame_edge;
-    int links [2] = '{2, 5};
+    int links [2] = '{5, 2};              // group 0 first
     int written [2];
     int old_sequence [2];
     int link;
@@ -886,7 +918,7 @@
                           link, j, tx_valid[link], seen, container(link, old_sequence[i], j)));
       end
     end
-    $display("re-phase at t0 + 1 on links 2 and 5, hub BF %0d, distances %0d and %0d", aimed, written[0], written[1]);
+    $display("re-phase at t0 + 1 on links 5 and 2, hub BF %0d, distances %0d and %0d", aimed, written[0], written[1]);
 
     wait_edges(3 * BF_CYCLES);
     foreach (links[i]) begin
@@ -969,13 +1001,16 @@
   // send one BF strobe early and links 3 and 5 one late, and link 7 skips three BF strobes and
   // comes back on the old 21-cycle point. Links 1 to 5 and 7 then wait for their next HF strobe.
   // A late strobe follows a missing one, so only the early ones lose the BF number by the strobe.
+  // The late ones lose it at the 21-cycle point, link_shift edges before the strobe.
   localparam int PLUGGED_BF = 100;
 
   function automatic bit unknown_bf_live(input int link, input longint t0);
     longint lost;
     longint known_from;
     known_from = link_start[link] + BF_CYCLES * link_origin[link];
-    lost = link_moved[link] >= 0 ? link_moved[link] : link_missed[link];
+    lost = link_missed[link];
+    if (link_moved[link] >= 0)
+      lost = link_moved[link] - (link_shift[link] > 0 ? link_shift[link] : 0);
     if (lost >= 0 && t0 >= lost + 3)
       known_from = link_start[link] + link_shift[link] + BF_CYCLES * 256;
     return t0 >= known_from + 64 * BF_CYCLES + 3;
@@ -1166,7 +1201,7 @@
     power_on();
     released = model.release_edge;
     links_full(released + START, 5);
-    lock_edge = released + 6400;
+    lock_edge = released + 7200;
     program_delays(lock_edge, 30, 2);
     program_map(1);
     reg_expect(12'h001, 32'h0, 32'h31);
