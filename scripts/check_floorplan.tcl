@@ -17,6 +17,8 @@ set utilization_tolerance 0.1
 set revb_utilization_max 48.0
 set revb_band_share 0.12
 set keep_out 5.0
+set pin_lane 12.0
+set bank_density_max 60.0
 set row_orients {R0 MX R0 MX}
 set top_signal_layer met4
 
@@ -80,6 +82,36 @@ proc pin_side {bterm die} {
     return [lsort -unique $sides]
 }
 
+# Link of a west port: data bits by their 30-bit word, other buses by bit
+proc port_link {name} {
+    if {![regexp {^(rx|tx)_(\w+)\[(\d+)\]$} $name -> direction bus bit]} { return -1 }
+    expr {$bus eq "data" ? $bit / 30 : $bit}
+}
+
+# Output of a slot-bank cell, from its name with or without escaped brackets
+proc bank_output {name} {
+    if {[regexp {gen_output\\?\[(\d+)\\?\]\.u_slot_bank\M} $name -> output]} { return $output }
+    return -1
+}
+
+proc bank_cells {block} {
+    set banks [dict create]
+    foreach inst [$block getInsts] {
+        set output [bank_output [$inst getName]]
+        if {$output >= 0} { dict lappend banks $output $inst }
+    }
+    return $banks
+}
+
+proc master_area {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    return $area
+}
+
 set db [open_db $check_db]
 set block [[$db getChip] getBlock]
 set dbu [$block getDbUnitsPerMicron]
@@ -132,6 +164,34 @@ foreach inst $srams {
 }
 result [expr {[llength $bottoms] == 4 && ![llength $problems]}] sram_placement \
     [expr {[llength $problems] ? [join $problems {; }] : "two columns of four, rows R0 MX R0 MX from the south, links 0 to 3 north"}]
+
+# Rows and columns as placed, in database units
+set row_spans [lsort -integer -index 0 -unique [lmap inst $srams { list [[$inst getBBox] yMin] [[$inst getBBox] yMax] }]]
+set array_ok [expr {[llength $srams] == 8 && [llength $row_spans] == 4 && [llength $columns] == 2}]
+set no_array "no array of two columns and four rows to measure from"
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+if {$array_ok} {
+    set west_x0 [lindex $columns 0]
+    set east_x0 [lindex $columns 1]
+    set west_x1 $west_x0
+    set east_x1 $east_x0
+    foreach inst $srams {
+        set box [$inst getBBox]
+        if {[$box xMin] == $west_x0} { set west_x1 [expr {max($west_x1, [$box xMax])}] } else { set east_x1 [expr {max($east_x1, [$box xMax])}] }
+    }
+    set middle_y [expr {([lindex $row_spans 1 1] + [lindex $row_spans 2 0]) / 2.0}]
+}
+
+# Gap and east margin each pass one pin lane between two keep-outs
+set lane [expr {$pin_lane + 2 * $keep_out}]
+if {$array_ok} {
+    set gap [um [expr {$east_x0 - $west_x1}]]
+    set east_margin [um [expr {[$core xMax] - $east_x1}]]
+    result [expr {abs($gap - $lane) <= [um $site] && abs($east_margin - $lane) <= [um $site]}] sram_lanes \
+        [format "gap %.2f um, east margin %.2f um, against %.2f um within one site" $gap $east_margin $lane]
+} else {
+    result 0 sram_lanes $no_array
+}
 
 # Keep-out: no standard cell within keep_out of an SRAM
 set margin [expr {round($keep_out * $dbu) - 1}]
@@ -191,6 +251,159 @@ foreach bterm [$block getBTerms] {
     if {[[[lindex [$bterm getBPins] 0] getBBox] xMax] >= $strip_x1} { lappend outside [$bterm getName] }
 }
 result [expr {![llength $outside]}] south_pins_under_strip "[llength $outside] south pins east of the west strip $outside"
+
+# West pins at their cluster's height, split at the middle of the write channel
+if {$array_ok} {
+    set astray {}
+    set north 0
+    set south 0
+    foreach bterm [$block getBTerms] {
+        set link [port_link [$bterm getName]]
+        if {[pin_side $bterm $die] ne "west" || $link < 0} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        if {$link < 4 && [$box yMin] > $middle_y} {
+            incr north
+        } elseif {$link >= 4 && [$box yMax] < $middle_y} {
+            incr south
+        } else {
+            lappend astray [format "%s (link %d) at y %.2f" [$bterm getName] $link [um [$box yMin]]]
+        }
+    }
+    result [expr {![llength $astray]}] west_pin_clusters [format "%d pins of links 0 to 3 north and %d of links 4 to 7 south of y %.2f um %s" \
+        $north $south [um $middle_y] [join [lrange $astray 0 4] {, }]]
+} else {
+    result 0 west_pin_clusters $no_array
+}
+
+# East pins inside the channel openings, a keep-out clear of the SRAM edges
+if {$array_ok} {
+    set clearance [expr {round($keep_out * $dbu)}]
+    set openings [list \
+        south_margin [$core yMin] [expr {[lindex $row_spans 0 0] - $clearance}] \
+        south_read [expr {[lindex $row_spans 0 1] + $clearance}] [expr {[lindex $row_spans 1 0] - $clearance}] \
+        middle_write [expr {[lindex $row_spans 1 1] + $clearance}] [expr {[lindex $row_spans 2 0] - $clearance}] \
+        north_read [expr {[lindex $row_spans 2 1] + $clearance}] [expr {[lindex $row_spans 3 0] - $clearance}] \
+        north_margin [expr {[lindex $row_spans 3 1] + $clearance}] [$core yMax]]
+    set per_opening [dict create]
+    set facing {}
+    foreach bterm [$block getBTerms] {
+        if {[pin_side $bterm $die] ne "east"} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set inside ""
+        foreach {name y0 y1} $openings {
+            if {[$box yMin] >= $y0 && [$box yMax] <= $y1} { set inside $name }
+        }
+        if {$inside eq ""} {
+            lappend facing [format "%s at y %.2f" [$bterm getName] [um [$box yMin]]]
+        } else {
+            dict incr per_opening $inside
+        }
+    }
+    set opening_counts [join [lmap {name y0 y1} $openings { list $name [expr {[dict exists $per_opening $name] ? [dict get $per_opening $name] : 0}] }] {, }]
+    result [expr {![llength $facing]}] east_pin_openings \
+        "$opening_counts; [llength $facing] pins facing an SRAM or its keep-out [join [lrange $facing 0 4] {, }]"
+} else {
+    result 0 east_pin_openings $no_array
+}
+
+# SLOT BANK REGIONS
+# One region a slot bank, named bank_0 to bank_7
+set banks [bank_cells $block]
+set region_boxes [dict create]
+set problems {}
+for {set output 0} {$output < 8} {incr output} {
+    set region [$block findRegion bank_$output]
+    if {$region eq "NULL"} { lappend problems "bank_$output missing"; continue }
+    set boundaries [$region getBoundaries]
+    if {[llength $boundaries] != 1} { lappend problems "bank_$output has [llength $boundaries] boxes"; continue }
+    dict set region_boxes $output [lindex $boundaries 0]
+    if {![dict exists $banks $output]} { lappend problems "no slot-bank cells of output $output"; continue }
+    set elsewhere 0
+    foreach inst [dict get $banks $output] {
+        set group [$inst getGroup]
+        if {$group eq "NULL" || [$group getRegion] eq "NULL" || [[$group getRegion] getName] ne "bank_$output"} { incr elsewhere }
+    }
+    if {$elsewhere} { lappend problems "$elsewhere of [llength [dict get $banks $output]] cells of output $output not in bank_$output" }
+    set foreign 0
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            if {[bank_output [$inst getName]] ni [list -1 $output]} { incr foreign }
+        }
+    }
+    if {$foreign} { lappend problems "bank_$output holds $foreign cells of other slot banks" }
+}
+set sizes [lmap output [lsort -integer [dict keys $banks]] { llength [dict get $banks $output] }]
+result [expr {![llength $problems]}] bank_regions \
+    [expr {[llength $problems] ? [join $problems {; }] : "8 regions of one box, each holding its own slot bank ([tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes] cells)"}]
+
+# Outer banks of a cluster in the west strip on its side of the write
+# channel, inner banks in its read channel
+if {$array_ok} {
+    set problems {}
+    dict for {output box} $region_boxes {
+        set north_cluster [expr {$output < 4}]
+        if {$output % 4 == 0 || $output % 4 == 3} {
+            set y0 [expr {$north_cluster ? $middle_y : [$core yMin]}]
+            set y1 [expr {$north_cluster ? [$core yMax] : $middle_y}]
+            set ok [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= $west_x0 && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
+            if {!$ok} { lappend problems "bank_$output outside the west strip of its cluster" }
+        } else {
+            set lower [expr {$north_cluster ? 2 : 0}]
+            set y0 [lindex $row_spans $lower 1]
+            set y1 [lindex $row_spans [expr {$lower + 1}] 0]
+            set ok [expr {[$box xMin] >= $west_x0 && [$box xMax] <= [$core xMax] && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
+            if {!$ok} { lappend problems "bank_$output outside the [expr {$north_cluster ? "north" : "south"}] read channel" }
+        }
+    }
+    if {[dict size $region_boxes] != 8} { lappend problems "[expr {8 - [dict size $region_boxes]}] of 8 regions missing" }
+    result [expr {![llength $problems]}] bank_region_positions \
+        [expr {[llength $problems] ? [join $problems {; }] : "banks 0, 3, 4 and 7 in the west strip, 1 and 2 in the north read channel, 5 and 6 in the south one"}]
+} else {
+    result 0 bank_region_positions $no_array
+}
+
+# Planned density: netlist area of each bank over its region
+set netlist_banks [bank_cells $scan_block]
+set densities {}
+set problems {}
+for {set output 0} {$output < 8} {incr output} {
+    if {![dict exists $region_boxes $output] || ![dict exists $netlist_banks $output]} { lappend problems "bank_$output not measured"; continue }
+    set box [dict get $region_boxes $output]
+    set density [expr {100.0 * [master_area [dict get $netlist_banks $output]] / ([um [$box getDX]] * [um [$box getDY]])}]
+    if {$density > $bank_density_max} { lappend problems [format "bank_%d at %.1f%%" $output $density] }
+    lappend densities [format "bank_%d %.1f%%" $output $density]
+}
+result [expr {![llength $problems]}] bank_density \
+    "[join $densities {, }] against [format %.0f $bank_density_max]% [join $problems {; }]"
+
+# After placement every bank cell has its centre in its own region. Until
+# the bank cells are placed there is nothing to measure.
+set placed_cells 0
+dict for {output insts} $banks {
+    foreach inst $insts { if {[$inst isPlaced]} { incr placed_cells } }
+}
+if {$placed_cells} {
+    set strays {}
+    set fills {}
+    dict for {output insts} $banks {
+        if {![dict exists $region_boxes $output]} { lappend strays "output $output has no region"; continue }
+        set box [dict get $region_boxes $output]
+        foreach inst $insts {
+            set cell [$inst getBBox]
+            set x2 [expr {[$cell xMin] + [$cell xMax]}]
+            set y2 [expr {[$cell yMin] + [$cell yMax]}]
+            if {![$inst isPlaced] || $x2 < 2 * [$box xMin] || $x2 > 2 * [$box xMax] || $y2 < 2 * [$box yMin] || $y2 > 2 * [$box yMax]} {
+                lappend strays [format "%s at %.2f %.2f" [$inst getName] [um [expr {$x2 / 2.0}]] [um [expr {$y2 / 2.0}]]]
+            }
+        }
+        lappend fills [expr {100.0 * [master_area $insts] / ([um [$box getDX]] * [um [$box getDY]])}]
+    }
+    set fill [expr {[llength $fills] ? [format "bank cells fill %.1f%% to %.1f%% of their regions" [tcl::mathfunc::min {*}$fills] [tcl::mathfunc::max {*}$fills]] : ""}]
+    result [expr {![llength $strays]}] bank_placement \
+        "[llength $strays] of [expr {[llength [concat {*}[dict values $banks]]]}] slot-bank cells outside their regions [join [lrange $strays 0 4] {, }]; $fill"
+} else {
+    puts "bank_placement: judged after placement, no slot-bank cell is placed yet"
+}
 
 # SCAN
 set plain {}
@@ -372,11 +585,15 @@ if {$outline eq "revb"} {
     set base_block [[[open_db $base_db] getChip] getBlock]
     set base_die [$base_block getDieArea]
     set base_free [expr {[core_area $base_block] - [sram_area $base_block]}]
-    set band [um [expr {[$base_die xMax] - [$die xMax]}]]
-    set core_band [um [expr {[[$base_block getCoreArea] dx] - [$core dx]}]]
-    set share [expr {$band * [um [$core dy]] / $base_free}]
-    result [expr {abs($share - $revb_band_share) <= 0.46 * [um [$core dy]] / $base_free && $core_band == $band && [$die dy] == [$base_die dy]}] \
-        revb_band [format "%.2f um off the east edge, %.2f%% of the base free area" $band [expr {100 * $share}]]
+    set base_core [$base_block getCoreArea]
+    set band [expr {[$base_die xMax] - [$die xMax]}]
+    set share [expr {[um $band] * [um [$core dy]] / $base_free}]
+    set share_max [expr {$revb_band_share + [um $site] * [um [$core dy]] / $base_free}]
+    set heights_ok [expr {[$core dy] == [$base_core dy] && [$die dy] == [$base_die dy]}]
+    set ok [expr {$share >= $revb_band_share && $share < $share_max && [$base_core dx] - [$core dx] == $band && $heights_ok}]
+    result $ok revb_band [format "%g sites (%.2f um) off the east edge and the core, %.3f%% of the base free area against %.1f%% to under %.3f%%, %s" \
+        [expr {double($band) / $site}] [um $band] [expr {100 * $share}] [expr {100 * $revb_band_share}] [expr {100 * $share_max}] \
+        [expr {$heights_ok ? "core and die heights as in the base" : "core or die height differs from the base"}]]
 
     set moved {}
     set east_base {}
@@ -403,7 +620,7 @@ if {$outline eq "revb"} {
     set order_revb [lmap entry [lsort -integer -index 0 $east_revb] { lindex $entry 1 }]
     if {$order_base ne $order_revb} { lappend moved "east order differs" }
     result [expr {![llength $moved]}] revb_pins \
-        [expr {[llength $moved] ? [join [lrange $moved 0 9] {, }] : "west, north and south pins in place, [llength $east_base] east pins moved [format %.2f $band] um with the edge"}]
+        [expr {[llength $moved] ? [join [lrange $moved 0 9] {, }] : "west, north and south pins in place, [llength $east_base] east pins moved [format %.2f [um $band]] um with the edge"}]
 }
 
 puts "$passed passed, $failed failed"
