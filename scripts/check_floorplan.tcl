@@ -307,16 +307,34 @@ if {$array_ok} {
 }
 
 # SLOT BANK REGIONS
-# One region a slot bank, named bank_0 to bank_7
+# One region a slot bank, named bank_0 to bank_7. Placement removes the
+# regions after global placement and keeps each box as the block property
+# "region bank_N", so a placed database is judged by those boxes and by where
+# its bank cells stand.
 set banks [bank_cells $block]
 set region_boxes [dict create]
+set recorded 0
 set problems {}
 for {set output 0} {$output < 8} {incr output} {
     set region [$block findRegion bank_$output]
+    set record [odb::dbStringProperty_find $block "region bank_$output"]
+    if {$region eq "NULL" && $record ne "NULL"} {
+        if {![regexp {^(-?\d+) (-?\d+) (-?\d+) (-?\d+)$} [$record getValue] -> x0 y0 x1 y1]} {
+            lappend problems "unreadable record of bank_$output: [$record getValue]"
+            continue
+        }
+        dict set region_boxes $output [list $x0 $y0 $x1 $y1]
+        incr recorded
+        continue
+    }
     if {$region eq "NULL"} { lappend problems "bank_$output missing"; continue }
     set boundaries [$region getBoundaries]
     if {[llength $boundaries] != 1} { lappend problems "bank_$output has [llength $boundaries] boxes"; continue }
-    dict set region_boxes $output [lindex $boundaries 0]
+    set box [lindex $boundaries 0]
+    dict set region_boxes $output [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$record ne "NULL" && [$record getValue] ne [dict get $region_boxes $output]} {
+        lappend problems "bank_$output differs from its record [$record getValue]"
+    }
     if {![dict exists $banks $output]} { lappend problems "no slot-bank cells of output $output"; continue }
     set elsewhere 0
     foreach inst [dict get $banks $output] {
@@ -333,25 +351,31 @@ for {set output 0} {$output < 8} {incr output} {
     if {$foreign} { lappend problems "bank_$output holds $foreign cells of other slot banks" }
 }
 set sizes [lmap output [lsort -integer [dict keys $banks]] { llength [dict get $banks $output] }]
-result [expr {![llength $problems]}] bank_regions \
-    [expr {[llength $problems] ? [join $problems {; }] : "8 regions of one box, each holding its own slot bank ([tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes] cells)"}]
+if {$recorded == 8} {
+    set detail "8 regions removed after global placement, their boxes recorded on the block"
+} else {
+    set detail "[expr {8 - $recorded}] regions of one box, each holding its own slot bank ([tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes] cells)"
+    if {$recorded} { append detail ", $recorded recorded only" }
+}
+result [expr {![llength $problems]}] bank_regions [expr {[llength $problems] ? [join $problems {; }] : $detail}]
 
 # Outer banks of a cluster in the west strip on its side of the write
 # channel, inner banks in its read channel
 if {$array_ok} {
     set problems {}
     dict for {output box} $region_boxes {
+        lassign $box x0 y0 x1 y1
         set north_cluster [expr {$output < 4}]
         if {$output % 4 == 0 || $output % 4 == 3} {
-            set y0 [expr {$north_cluster ? $middle_y : [$core yMin]}]
-            set y1 [expr {$north_cluster ? [$core yMax] : $middle_y}]
-            set ok [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= $west_x0 && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
+            set south_y [expr {$north_cluster ? $middle_y : [$core yMin]}]
+            set north_y [expr {$north_cluster ? [$core yMax] : $middle_y}]
+            set ok [expr {$x0 >= [$core xMin] && $x1 <= $west_x0 && $y0 >= $south_y && $y1 <= $north_y}]
             if {!$ok} { lappend problems "bank_$output outside the west strip of its cluster" }
         } else {
             set lower [expr {$north_cluster ? 2 : 0}]
-            set y0 [lindex $row_spans $lower 1]
-            set y1 [lindex $row_spans [expr {$lower + 1}] 0]
-            set ok [expr {[$box xMin] >= $west_x0 && [$box xMax] <= [$core xMax] && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
+            set south_y [lindex $row_spans $lower 1]
+            set north_y [lindex $row_spans [expr {$lower + 1}] 0]
+            set ok [expr {$x0 >= $west_x0 && $x1 <= [$core xMax] && $y0 >= $south_y && $y1 <= $north_y}]
             if {!$ok} { lappend problems "bank_$output outside the [expr {$north_cluster ? "north" : "south"}] read channel" }
         }
     }
@@ -368,8 +392,8 @@ set densities {}
 set problems {}
 for {set output 0} {$output < 8} {incr output} {
     if {![dict exists $region_boxes $output] || ![dict exists $netlist_banks $output]} { lappend problems "bank_$output not measured"; continue }
-    set box [dict get $region_boxes $output]
-    set density [expr {100.0 * [master_area [dict get $netlist_banks $output]] / ([um [$box getDX]] * [um [$box getDY]])}]
+    lassign [dict get $region_boxes $output] x0 y0 x1 y1
+    set density [expr {100.0 * [master_area [dict get $netlist_banks $output]] / ([um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]])}]
     if {$density > $bank_density_max} { lappend problems [format "bank_%d at %.1f%%" $output $density] }
     lappend densities [format "bank_%d %.1f%%" $output $density]
 }
@@ -383,24 +407,37 @@ dict for {output insts} $banks {
     foreach inst $insts { if {[$inst isPlaced]} { incr placed_cells } }
 }
 if {$placed_cells} {
+    set in_netlist [dict create]
+    dict for {output insts} $netlist_banks {
+        foreach inst $insts { dict set in_netlist [$inst getName] 1 }
+    }
     set strays {}
+    set stray_kinds [dict create netlist {0 0.0} added {0 0.0}]
     set fills {}
     dict for {output insts} $banks {
         if {![dict exists $region_boxes $output]} { lappend strays "output $output has no region"; continue }
-        set box [dict get $region_boxes $output]
+        lassign [dict get $region_boxes $output] x0 y0 x1 y1
         foreach inst $insts {
             set cell [$inst getBBox]
             set x2 [expr {[$cell xMin] + [$cell xMax]}]
             set y2 [expr {[$cell yMin] + [$cell yMax]}]
-            if {![$inst isPlaced] || $x2 < 2 * [$box xMin] || $x2 > 2 * [$box xMax] || $y2 < 2 * [$box yMin] || $y2 > 2 * [$box yMax]} {
+            if {![$inst isPlaced] || $x2 < 2 * $x0 || $x2 > 2 * $x1 || $y2 < 2 * $y0 || $y2 > 2 * $y1} {
                 lappend strays [format "%s at %.2f %.2f" [$inst getName] [um [expr {$x2 / 2.0}]] [um [expr {$y2 / 2.0}]]]
+                set distance [um [expr {max(2 * $x0 - $x2, $x2 - 2 * $x1, 2 * $y0 - $y2, $y2 - 2 * $y1, 0) / 2.0}]]
+                set kind [expr {[dict exists $in_netlist [$inst getName]] ? "netlist" : "added"}]
+                lassign [dict get $stray_kinds $kind] count farthest
+                dict set stray_kinds $kind [list [incr count] [expr {max($farthest, $distance)}]]
             }
         }
-        lappend fills [expr {100.0 * [master_area $insts] / ([um [$box getDX]] * [um [$box getDY]])}]
+        lappend fills [expr {100.0 * [master_area $insts] / ([um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]])}]
     }
     set fill [expr {[llength $fills] ? [format "bank cells fill %.1f%% to %.1f%% of their regions" [tcl::mathfunc::min {*}$fills] [tcl::mathfunc::max {*}$fills]] : ""}]
-    result [expr {![llength $strays]}] bank_placement \
-        "[llength $strays] of [expr {[llength [concat {*}[dict values $banks]]]}] slot-bank cells outside their regions [join [lrange $strays 0 4] {, }]; $fill"
+    set detail "[llength $strays] of [llength [concat {*}[dict values $banks]]] slot-bank cells outside their regions"
+    if {[llength $strays]} {
+        append detail [format " (%d from the netlist up to %.2f um out, %d added in placement up to %.2f um out): %s" \
+            {*}[dict get $stray_kinds netlist] {*}[dict get $stray_kinds added] [join [lrange $strays 0 4] {, }]]
+    }
+    result [expr {![llength $strays]}] bank_placement "$detail; $fill"
 } else {
     puts "bank_placement: judged after placement, no slot-bank cell is placed yet"
 }
