@@ -25,9 +25,11 @@ finished() {
     grep -q "^[0-9]* passed, [0-9]* failed$" "$1" && ! grep -q "^Error" "$1"
 }
 
-# expect CASE OUTLINE SOURCE ITEM...
+# expect [SCRIPT:]CASE OUTLINE SOURCE ITEM...
+# SCRIPT names the spoiler where it writes more than one case.
 expect() {
-    case_name=$1
+    script=${1%%:*}
+    case_name=${1##*:}
     outline=$2
     source_db=$3
     shift 3
@@ -46,7 +48,7 @@ expect() {
     fi
 
     log=$BUILD_DIR/cases/$case_name.log
-    if ! openroad -no_init -no_splash -threads 1 -exit tests/cases/$case_name.tcl > "$log" 2>&1; then
+    if ! openroad -no_init -no_splash -threads 1 -exit tests/cases/$script.tcl > "$log" 2>&1; then
         cat "$log"
         status=1
         return
@@ -88,7 +90,8 @@ expect floorplan_east_pin_facing base base/2_floorplan.odb east_pin_openings
 expect floorplan_west_pin_crossing base base/2_floorplan.odb west_pin_clusters
 expect floorplan_missing_region base base/2_floorplan.odb bank_regions bank_region_positions bank_density
 expect floorplan_revb_moved_pins revb revb/2_floorplan.odb revb_pins
-expect floorplan_revb_short_band revb revb/2_floorplan.odb revb_band
+expect floorplan_revb_band:floorplan_revb_short_band revb revb/2_floorplan.odb revb_band
+expect floorplan_revb_band:floorplan_revb_wide_band revb revb/2_floorplan.odb revb_band
 expect floorplan_bank_cell_astray base base/4_place.odb bank_placement
 expect scan_broken_chains base base/4_place.odb scan_chains scan_chain_clocks scan_chain_ends scan_chain_lengths
 exit $status
