@@ -26,13 +26,20 @@ finished() {
 }
 
 # expect [SCRIPT:]CASE OUTLINE SOURCE ITEM...
-# SCRIPT names the spoiler where it writes more than one case.
+# SCRIPT names the spoiler where it writes more than one case. SOURCE lies
+# under BUILD_DIR and is checked once, after the spoiler, which may write it.
 expect() {
     script=${1%%:*}
     case_name=${1##*:}
     outline=$2
     source_db=$3
     shift 3
+    log=$BUILD_DIR/cases/$case_name.log
+    if ! openroad -no_init -no_splash -threads 1 -exit tests/cases/$script.tcl > "$log" 2>&1; then
+        cat "$log"
+        status=1
+        return
+    fi
     source_log=$BUILD_DIR/cases/source_${outline}_$(echo "$source_db" | tr / _).log
     if [ ! -f "$source_log" ]; then
         check "$outline" "$BUILD_DIR/$source_db" "$source_log"
@@ -47,12 +54,6 @@ expect() {
         fi
     fi
 
-    log=$BUILD_DIR/cases/$case_name.log
-    if ! openroad -no_init -no_splash -threads 1 -exit tests/cases/$script.tcl > "$log" 2>&1; then
-        cat "$log"
-        status=1
-        return
-    fi
     if check "$outline" "$BUILD_DIR/cases/$case_name.odb" "$log"; then
         echo "$case_name: check_floorplan passed a spoiled floorplan"
         status=1
@@ -92,6 +93,6 @@ expect floorplan_missing_region base base/2_floorplan.odb bank_regions bank_regi
 expect floorplan_revb_moved_pins revb revb/2_floorplan.odb revb_pins
 expect floorplan_revb_band:floorplan_revb_short_band revb revb/2_floorplan.odb revb_band
 expect floorplan_revb_band:floorplan_revb_wide_band revb revb/2_floorplan.odb revb_band
-expect floorplan_bank_cell_astray base base/4_place.odb bank_placement
+expect floorplan_bank_cell_astray base cases/floorplan_bank_cells_inside.odb bank_placement
 expect scan_broken_chains base base/4_place.odb scan_chains scan_chain_clocks scan_chain_ends scan_chain_lengths
 exit $status
