@@ -316,6 +316,7 @@ set region_boxes [dict create]
 set recorded 0
 set problems {}
 for {set output 0} {$output < 8} {incr output} {
+    if {![dict exists $banks $output]} { lappend problems "no slot-bank cells of output $output" }
     set region [$block findRegion bank_$output]
     set record [odb::dbStringProperty_find $block "region bank_$output"]
     if {$region eq "NULL" && $record ne "NULL"} {
@@ -335,7 +336,7 @@ for {set output 0} {$output < 8} {incr output} {
     if {$record ne "NULL" && [$record getValue] ne [dict get $region_boxes $output]} {
         lappend problems "bank_$output differs from its record [$record getValue]"
     }
-    if {![dict exists $banks $output]} { lappend problems "no slot-bank cells of output $output"; continue }
+    if {![dict exists $banks $output]} continue
     set elsewhere 0
     foreach inst [dict get $banks $output] {
         set group [$inst getGroup]
@@ -351,10 +352,11 @@ for {set output 0} {$output < 8} {incr output} {
     if {$foreign} { lappend problems "bank_$output holds $foreign cells of other slot banks" }
 }
 set sizes [lmap output [lsort -integer [dict keys $banks]] { llength [dict get $banks $output] }]
+set detail [expr {[llength $sizes] ? "slot banks of [tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes] cells, " : ""}]
 if {$recorded == 8} {
-    set detail "8 regions removed after global placement, their boxes recorded on the block"
+    append detail "8 regions removed after global placement with their boxes recorded on the block"
 } else {
-    set detail "[expr {8 - $recorded}] regions of one box, each holding its own slot bank ([tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes] cells)"
+    append detail "[expr {8 - $recorded}] regions of one box, each holding its own bank"
     if {$recorded} { append detail ", $recorded recorded only" }
 }
 result [expr {![llength $problems]}] bank_regions [expr {[llength $problems] ? [join $problems {; }] : $detail}]
