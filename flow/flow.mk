@@ -83,7 +83,7 @@ $(SCAN_DIR)/scan.key: $(SYNTH_DIR)/iq_crosspoint.v FORCE
 	$(call key,$(SYNTH_DIR)/iq_crosspoint.v $(FLOW_DIR)/scripts/scan.tcl $(FLOW_DIR)/scripts/setup.tcl)
 
 $(OUTLINE_DIR)/floorplan.key: $(SCAN_DIR)/1_scan.odb FORCE
-	$(call key,$(SCAN_DIR)/1_scan.v $(FLOW_DIR)/scripts/floorplan.tcl $(FLOW_DIR)/pin_order.txt $(FLOW_DIR)/scripts/setup.tcl,$(OUTLINE))
+	$(call key,$(SCAN_DIR)/1_scan.v $(FLOW_DIR)/scripts/floorplan.tcl $(FLOW_DIR)/scripts/zones.tcl $(FLOW_DIR)/scripts/budget.tcl $(FLOW_DIR)/pin_order.txt $(FLOW_DIR)/scripts/setup.tcl,$(OUTLINE))
 
 $(OUTLINE_DIR)/pdn.key: $(OUTLINE_DIR)/2_floorplan.odb FORCE
 	$(call key,$(OUTLINE_DIR)/floorplan.key $(FLOW_DIR)/scripts/pdn.tcl $(FLOW_DIR)/scripts/setup.tcl,$(OUTLINE))
@@ -92,7 +92,7 @@ $(OUTLINE_DIR)/place.key: $(OUTLINE_DIR)/3_pdn.odb FORCE
 	$(call key,$(OUTLINE_DIR)/pdn.key $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(SETUP_SCRIPTS),$(OUTLINE) timing_driven=$(PLACE_TIMING_DRIVEN))
 
 $(OUTLINE_DIR)/grt.key: $(OUTLINE_DIR)/4_place.odb FORCE
-	$(call key,$(OUTLINE_DIR)/place.key $(FLOW_DIR)/scripts/grt.tcl $(FLOW_DIR)/scripts/region_table.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/images.tcl $(SETUP_SCRIPTS),$(OUTLINE))
+	$(call key,$(OUTLINE_DIR)/place.key $(FLOW_DIR)/scripts/grt.tcl $(FLOW_DIR)/scripts/zones.tcl $(FLOW_DIR)/scripts/region_table.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/images.tcl $(SETUP_SCRIPTS),$(OUTLINE))
 
 $(OUTLINE_DIR)/cts.key: $(OUTLINE_DIR)/4_place.odb FORCE
 	$(call key,$(OUTLINE_DIR)/place.key $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stage_reports.tcl $(SETUP_SCRIPTS),$(OUTLINE))

@@ -42,9 +42,9 @@ set margin_x [expr {12 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 
 # REVISION B
-# The neighbor takes 12% of the base free area as a band off the east edge.
-set band [expr {0.12 * $base_free_area / $core_height}]
-set band [snap $band $site_width]
+# The neighbor takes at least 12% of the base free area as a band off the
+# east edge, so the band is rounded up to whole sites.
+set band [expr {ceil(0.12 * $base_free_area / $core_height / $site_width - 1e-9) * $site_width}]
 if {$outline eq "revb"} {
     set core_width [expr {$core_width - $band}]
 }
@@ -61,36 +61,59 @@ initialize_floorplan -site unithd \
 source $platform_dir/make_tracks.tcl
 
 # SRAM COLUMNS
-# Two columns of four against the east side, the gap between them carrying
-# the odd links' streams and the port-1 address registers.
-set east_margin 40.0
-set column_gap 60.0
+# Two columns of four against the east side. The gap and the east margin
+# only pass the address and control wires of the SRAM pins that face them,
+# so each is a 12 um lane between two keep-outs.
 set halo 5.0
+set pin_lane 12.0
+set east_margin [expr {$pin_lane + 2 * $halo}]
+set column_gap [expr {$pin_lane + 2 * $halo}]
 set east_column_x [snap_down [expr {$core_x1 - $east_margin - $sram_width - $core_x0}] $site_width]
 set east_column_x [expr {$core_x0 + $east_column_x}]
 set west_column_x [expr {$east_column_x - $column_gap - $sram_width}]
 set west_column_x [expr {$core_x0 + [snap_down [expr {$west_column_x - $core_x0}] $site_width]}]
 
-# CHANNELS
-# Heights from the region table, as shares of the height left beside the
-# SRAM rows: south margin, read channel of links 4 to 7, middle write channel,
-# read channel of links 0 to 3, north margin.
-set channel_names {south_margin south_read middle_write north_read north_margin}
-set channel_shares {0.08 0.32 0.20 0.32 0.08}
+# CHANNEL HEIGHTS
+# Each margin carries the RX buses of two links east to their SRAMs' port-0
+# pins and the write channel those of four. They get the height at which
+# those buses take 60% of the derated horizontal tracks, and the rest of the
+# free height goes to the two read channels.
+set derated_per_um 0.0
+foreach {layer_name adjustment} {met1 0.45 met3 0.10} {
+    set pitch [expr {[[$tech findLayer $layer_name] getPitch] / double($dbu)}]
+    set derated_per_um [expr {$derated_per_um + (1.0 - $adjustment) / $pitch}]
+}
+proc port_link {name} {
+    if {![regexp {^(rx|tx)_(\w+)\[(\d+)\]$} $name -> direction bus bit]} { return -1 }
+    expr {$bus eq "data" ? $bit / 30 : $bit}
+}
+set rx_bus 0
+foreach bterm [$block getBTerms] {
+    if {[string match rx_* [$bterm getName]] && [port_link [$bterm getName]] == 0} { incr rx_bus }
+}
+set cut_budget 0.60
+set margin_height [expr {2 * $rx_bus / ($cut_budget * $derated_per_um)}]
+set write_height [expr {4 * $rx_bus / ($cut_budget * $derated_per_um)}]
 set channel_total [expr {$core_height - 4 * $sram_height}]
-set channel_heights {}
-foreach share $channel_shares { lappend channel_heights [expr {$share * $channel_total}] }
+set read_height [expr {($channel_total - 2 * $margin_height - $write_height) / 2}]
+set channel_names {south_margin south_read middle_write north_read north_margin}
+set channel_heights [list $margin_height $read_height $write_height $read_height $margin_height]
 
 # SRAM rows, counted from the south. Each top edge sits 0.8 um above a
-# multiple of 6.9 um, as the sign-off notes for sky130hd advise for SRAM pin access.
-set row_bottoms {}
-set cursor [expr {$core_y0 + [lindex $channel_heights 0]}]
-for {set row 0} {$row < 4} {incr row} {
-    set top [expr {[snap [expr {$cursor + $sram_height - 0.8}] 6.9] + 0.8}]
-    set bottom [expr {$top - $sram_height}]
-    lappend row_bottoms $bottom
-    set cursor [expr {$top + [lindex $channel_heights [expr {$row + 1}]]}]
-}
+# multiple of 6.9 um, as the sign-off notes for sky130hd advise for SRAM pin
+# access. The margins and the write channel are rounded down to that grid,
+# because the read channels carry the fullest cuts, and the pair of rows
+# around the write channel is centred between the outer rows, so the two
+# read channels differ by at most one step.
+set grid 6.9
+proc grid_down {value} { expr {floor(($value - 0.8) / $::grid + 1e-9) * $::grid + 0.8} }
+proc grid_up {value} { expr {ceil(($value - 0.8) / $::grid - 1e-9) * $::grid + 0.8} }
+set top0 [grid_down [expr {$core_y0 + $margin_height + $sram_height}]]
+set top3 [grid_up [expr {$core_y1 - $margin_height}]]
+set pair_step [expr {floor(($sram_height + $write_height) / $grid + 1e-9) * $grid}]
+set top1 [expr {$top0 + round(($top3 - $top0 - $pair_step) / 2 / $grid) * $grid}]
+set top2 [expr {$top1 + $pair_step}]
+set row_bottoms [lmap top [list $top0 $top1 $top2 $top3] {expr {$top - $sram_height}}]
 set row_orients {R0 MX R0 MX}
 
 # Link l sits in row 3 - l/2, even links in the west column
@@ -102,38 +125,84 @@ foreach inst $srams {
     set y [lindex $row_bottoms $row]
     place_macro -macro_name $name -location [list $x $y] -orientation [lindex $row_orients $row] -exact
     $inst setPlacementStatus FIRM
-    dict set sram_link $link $inst
 }
+set row_tops {}
+foreach bottom $row_bottoms { lappend row_tops [expr {$bottom + $sram_height}] }
 
 # ROWS AND TAPS
 cut_rows -halo_width_x $halo -halo_width_y $halo
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -tap_prefix TAP_
 
-# WRITE CHANNEL BLOCKAGES
-# Write channels and margins carry the port-0 buses. Only a band of write
-# registers beside each SRAM's port-0 pins is open to the placer. The east end
-# of the middle channel belongs to the east region and stays open.
-set write_band [expr {4 * $row_height}]
-set columns_x0 [expr {$west_column_x - $halo}]
-set columns_x1 [expr {$east_column_x + $sram_width + $halo}]
-set row_tops {}
-foreach bottom $row_bottoms { lappend row_tops [expr {$bottom + $sram_height}] }
-set write_blockages [list \
-    [list $columns_x0 $core_y0 $columns_x1 [expr {[lindex $row_bottoms 0] - $halo - $write_band}]] \
-    [list $columns_x0 [expr {[lindex $row_tops 1] + $halo + $write_band}] \
-          [expr {$west_column_x + $sram_width + $column_gap / 2}] [expr {[lindex $row_bottoms 2] - $halo - $write_band}]] \
-    [list $columns_x0 [expr {[lindex $row_tops 3] + $halo + $write_band}] $columns_x1 $core_y1]]
-foreach box $write_blockages {
+# CLUSTERS
+# Outputs 0 to 3 form the north cluster at the read channel of links 0 to 3,
+# outputs 4 to 7 the south one. A cluster is the west part of its read
+# channel and the west strip beside it, split at the middle of the write
+# channel. Each slot bank gets a region of its own at 60% placed density: the
+# outer two outputs of a cluster in the strip, north and south of the
+# channel mouth, and the inner two along the channel from its mouth.
+set bank_density 0.60
+set placement_growth 1.08
+set pin_band 27.0
+foreach inst [$block getInsts] {
+    if {[regexp {gen_output\\?\[(\d)\\?\]\.u_slot_bank} [$inst getName] -> output]} {
+        dict lappend bank_insts $output $inst
+    }
+}
+if {[dict size $bank_insts] != 8} { error "floorplan: found slot banks of [dict size $bank_insts] outputs, not 8" }
+
+set middle_y [expr {([lindex $row_tops 1] + [lindex $row_bottoms 2]) / 2}]
+set strip_x0 [expr {$core_x0 + $pin_band}]
+set strip_x1 [expr {$west_column_x - $halo}]
+set clusters [list \
+    [list 0 1 2 3 $middle_y $core_y1 [lindex $row_tops 2] [lindex $row_bottoms 3]] \
+    [list 4 5 6 7 $core_y0 $middle_y [lindex $row_tops 0] [lindex $row_bottoms 1]]]
+set bank_regions {}
+foreach cluster $clusters {
+    lassign $cluster outer_north inner_north inner_south outer_south span_y0 span_y1 channel_y0 channel_y1
+    foreach output [list $outer_north $inner_north $inner_south $outer_south] {
+        set area 0.0
+        foreach inst [dict get $bank_insts $output] {
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        }
+        dict set bank_area $output [expr {$area * $placement_growth / $bank_density}]
+    }
+    set strip_width [expr {$strip_x1 - $strip_x0}]
+    set north_height [expr {[dict get $bank_area $outer_north] / $strip_width}]
+    set south_height [expr {[dict get $bank_area $outer_south] / $strip_width}]
+    set north_y0 [expr {[snap [expr {$span_y1 - $north_height}] $row_height]}]
+    set south_y1 [expr {[snap [expr {$span_y0 + $south_height}] $row_height]}]
+    if {$north_y0 < $channel_y1 || $south_y1 > $channel_y0} {
+        error [format "floorplan: outer slot banks of outputs %d and %d reach into the channel mouth (%.1f to %.1f against %.1f to %.1f)" \
+            $outer_north $outer_south $south_y1 $north_y0 $channel_y0 $channel_y1]
+    }
+    dict set bank_regions $outer_north [list $strip_x0 $north_y0 $strip_x1 $span_y1]
+    dict set bank_regions $outer_south [list $strip_x0 $span_y0 $strip_x1 $south_y1]
+
+    set lane_y0 [expr {$channel_y0 + $halo}]
+    set lane_y1 [expr {$channel_y1 - $halo}]
+    set cursor $west_column_x
+    foreach output [list $inner_north $inner_south] {
+        set length [snap [expr {[dict get $bank_area $output] / ($lane_y1 - $lane_y0)}] $site_width]
+        dict set bank_regions $output [list $cursor $lane_y0 [expr {$cursor + $length}] $lane_y1]
+        set cursor [expr {$cursor + $length}]
+    }
+    if {$cursor > $core_x1 - $east_margin} { error "floorplan: the channel slot banks run past the east column" }
+}
+dict for {output box} $bank_regions {
     lassign $box x0 y0 x1 y1
-    if {$y1 - $y0 < $row_height} continue
-    set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
-    $blockage setSoft
+    set region [odb::dbRegion_create $block "bank_$output"]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+    set group [odb::dbGroup_create $region "bank_$output"]
+    foreach inst [dict get $bank_insts $output] { $group addInst $inst }
 }
 
 # PINS
-# The pin order file lists each edge's groups. West pins spread over the
-# whole edge, east pins over about 150 um around the middle write channel,
-# south pins under the west strip. Positions come from the base outline, and
+# The pin order file lists each edge's groups. The west pins of each
+# cluster's four links spread over its height, south pins sit under the west
+# strip, and each east group stands inside the opening of the channel that it
+# names, away from the SRAM edges. Positions come from the base outline, and
 # in revision B the east pins move with the edge.
 proc expand {token} {
     if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $token -> bus first last]} {
@@ -144,15 +213,15 @@ proc expand {token} {
     }
     return [list $token]
 }
-set pin_edges {WEST {} EAST {} SOUTH {}}
-set edge ""
+set pin_groups {}
+set section ""
 set pin_file [open $::env(FLOW_DIR)/pin_order.txt]
 foreach line [split [read $pin_file] "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {[dict exists $pin_edges $line]} { set edge $line; continue }
-    if {$edge eq ""} { error "pin order: group before any edge: $line" }
-    foreach token $line { dict lappend pin_edges $edge {*}[expand $token] }
+    if {[regexp {^(WEST|SOUTH|EAST \w+)$} $line]} { set section $line; continue }
+    if {$section eq ""} { error "pin order: group before any edge: $line" }
+    foreach token $line { dict lappend pin_groups $section {*}[expand $token] }
 }
 close $pin_file
 
@@ -166,39 +235,58 @@ proc put_pin {name layer x y} {
     dict set placed_pins $name 1
     dict unset unplaced $name
 }
+proc on_track {value pitch offset} { expr {[snap [expr {$value - $offset}] $pitch] + $offset} }
 
 set met3_pitch 0.68
 set met3_offset 0.34
 set met2_pitch 0.46
 set met2_offset 0.23
 
-set west_pins [dict get $pin_edges WEST]
-set west_span [expr {$core_height - 40.0}]
-set west_pitch [expr {$west_span / ([llength $west_pins] - 1)}]
-set index 0
-foreach name $west_pins {
-    set y [expr {$core_y1 - 20.0 - $index * $west_pitch}]
-    put_pin $name met3 0 [expr {[snap [expr {$y - $met3_offset}] $met3_pitch] + $met3_offset}]
-    incr index
+set west_pins [dict get $pin_groups WEST]
+set half [expr {[llength $west_pins] / 2}]
+foreach name $west_pins index [lsearch -all $west_pins *] {
+    if {([port_link $name] < 4) != ($index < $half)} { error "pin order: the west list does not split into links 0 to 3 and 4 to 7 at $name" }
+}
+foreach {first last span_y0 span_y1} [list 0 [expr {$half - 1}] [expr {$middle_y + 10.0}] [expr {$core_y1 - 20.0}] \
+                                        $half [expr {2 * $half - 1}] [expr {$core_y0 + 20.0}] [expr {$middle_y - 10.0}]] {
+    set pitch [expr {($span_y1 - $span_y0) / ($last - $first)}]
+    for {set index $first} {$index <= $last} {incr index} {
+        set y [expr {$span_y1 - ($index - $first) * $pitch}]
+        put_pin [lindex $west_pins $index] met3 0 [on_track $y $met3_pitch $met3_offset]
+    }
 }
 
-set east_pins [dict get $pin_edges EAST]
+set openings [dict create \
+    south_read [list [lindex $row_tops 0] [lindex $row_bottoms 1]] \
+    middle_write [list [lindex $row_tops 1] [lindex $row_bottoms 2]] \
+    north_read [list [lindex $row_tops 2] [lindex $row_bottoms 3]]]
 set east_pitch [expr {2 * $met3_pitch}]
-set middle_y [expr {([lindex $row_tops 1] + [lindex $row_bottoms 2]) / 2}]
-set east_top [expr {$middle_y + ([llength $east_pins] - 1) * $east_pitch / 2}]
-set east_top [expr {[snap [expr {$east_top - $met3_offset}] $met3_pitch] + $met3_offset}]
-set index 0
-foreach name $east_pins {
-    put_pin $name met3 $die_x1 [expr {$east_top - $index * $east_pitch}]
-    incr index
+foreach section [dict keys $pin_groups] {
+    if {![regexp {^EAST (\w+)$} $section -> opening]} continue
+    if {![dict exists $openings $opening]} { error "pin order: no channel opening $opening" }
+    set names [dict get $pin_groups $section]
+    lassign [dict get $openings $opening] opening_y0 opening_y1
+    set opening_y0 [expr {$opening_y0 + $halo}]
+    set opening_y1 [expr {$opening_y1 - $halo}]
+    set span [expr {([llength $names] - 1) * $east_pitch}]
+    if {$span > $opening_y1 - $opening_y0} {
+        error [format "pin order: %d pins need %.1f um, the %s opening has %.1f um" [llength $names] $span $opening [expr {$opening_y1 - $opening_y0}]]
+    }
+    set top [on_track [expr {($opening_y0 + $opening_y1 + $span) / 2}] $met3_pitch $met3_offset]
+    if {$top > $opening_y1} { set top [expr {$top - $met3_pitch}] }
+    set index 0
+    foreach name $names {
+        put_pin $name met3 $die_x1 [expr {$top - $index * $east_pitch}]
+        incr index
+    }
 }
 
-set south_pins [dict get $pin_edges SOUTH]
+set south_pins [dict get $pin_groups SOUTH]
 set south_pitch [expr {4 * $met2_pitch}]
 set index 0
 foreach name $south_pins {
     set x [expr {$core_x0 + 10.0 + $index * $south_pitch}]
-    put_pin $name met2 [expr {[snap [expr {$x - $met2_offset}] $met2_pitch] + $met2_offset}] 0
+    put_pin $name met2 [on_track $x $met2_pitch $met2_offset] 0
     incr index
 }
 if {[dict size $unplaced]} { error "pin order: ports without a place: [dict keys $unplaced]" }
@@ -217,6 +305,8 @@ puts $report [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core
 puts $report [format "free area %.0f um2 (base %.0f um2), utilization %.2f%%" $free_area $base_free_area [expr {100 * $cell_area / $free_area}]]
 puts $report [format "revision B band %.2f um" $band]
 puts $report [format "columns at x %.2f and %.2f, west strip %.2f um" $west_column_x $east_column_x [expr {$west_column_x - $core_x0}]]
+puts $report [format "gap %.2f um, east margin %.2f um" $column_gap [expr {$core_x1 - $east_column_x - $sram_width}]]
+puts $report [format "derated horizontal tracks %.3f per um, RX bus %d wires a link" $derated_per_um $rx_bus]
 foreach name $channel_names height $channel_heights { puts $report [format "channel %-13s planned %.2f um" $name $height] }
 for {set row 0} {$row < 4} {incr row} {
     puts $report [format "row %d bottom %.2f top %.2f %s" $row [lindex $row_bottoms $row] [lindex $row_tops $row] [lindex $row_orients $row]]
@@ -225,7 +315,15 @@ puts $report [format "actual channels: south %.2f, read %.2f, write %.2f, read %
     [expr {[lindex $row_bottoms 0] - $core_y0}] [expr {[lindex $row_bottoms 1] - [lindex $row_tops 0]}] \
     [expr {[lindex $row_bottoms 2] - [lindex $row_tops 1]}] [expr {[lindex $row_bottoms 3] - [lindex $row_tops 2]}] \
     [expr {$core_y1 - [lindex $row_tops 3]}]]
+dict for {output box} $bank_regions {
+    lassign $box x0 y0 x1 y1
+    puts $report [format "region bank_%d %8.2f %8.2f %8.2f %8.2f %7.0f um2, %5d cells" $output $x0 $y0 $x1 $y1 \
+        [expr {($x1 - $x0) * ($y1 - $y0)}] [llength [dict get $bank_insts $output]]]
+}
 close $report
 puts [exec cat $report_dir/floorplan.txt]
 
 write_db $outline_dir/2_floorplan.odb
+
+# BUDGETS
+source $::env(FLOW_DIR)/scripts/budget.tcl

@@ -20,6 +20,22 @@ if {$::env(PLACE_TIMING_DRIVEN)} {
 
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 
+# SLOT BANK REGIONS
+# The detailed placer crashes on the regions' boundary cells once any
+# padding is set (conb_1 below), so the regions go once global placement has
+# put each bank in its own. Their boxes stay on the block for the reports.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    odb::dbStringProperty_create $block "region [$region getName]" \
+        "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] { $group removeInst $inst }
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
