@@ -297,3 +297,75 @@ about 107,000 edges a run, and it did find a fault put into the new RTL on purpo
        interface on a cut BF, and the plan's unit table was out of date. All three are corrected.
      - Bench, all runs. Bench run relock_copy and the relocks run check the cut BF.
 
+
+
+Review of the second floorplan
+------------------------------
+
+Every routed trial of the first floorplan overflowed, so the floorplan was revised. One reviewer
+with no part in the revision read the requirements, the plan and the run records and checked the
+revision against its area and wire budgets in both outlines. The reviewed draft put the whole
+crosspoint in one column along the west edge with reads grouped by read channel. The fixes below
+are now part of the plan, and the failing cases describe that draft.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R23
+     - The west column could not pass its buses between the read channels. At y = 1,100 um,
+       inside link 3's pins, it had to carry the 132-bit broadcast with its controls, a 124-bit
+       group stream between its read channel and the broadcast register, the RX words of links 2
+       and 3 (64) and the mapping bus (30): 350 wires on 545 derated met2 and met4 tracks in the
+       base (64%) and 394 in Revision B (89%), against a budget of 60%.
+     - Serious
+     - Reads are grouped across the read channels (links 0, 1, 4 and 5, then 2, 3, 6 and 7), so
+       each channel sends 62 bits in each of 16 read cycles and every crossing stream is 62 bits.
+       The cut table covers the strip just north and south of the write channel and between the
+       clusters, and every channel at its mouth, along the west column, at the gap and at each
+       cluster's east end.
+     - Cut table of the floorplan note (``budget.txt`` of the floorplan stage) for both
+       outlines. Measured cut tables at global route of runs 27 (Revision B) and 30 (base). The
+       strip cuts hold to the budget in the plan (54% in Revision B) but measure 72 to 99% in run
+       27, and the read-channel cuts exceed it in the plan (82 to 96%) and in every run, so this
+       finding stays open.
+   * - R24
+     - Revision B could not hold the crosspoint in a column 165 um wide. Banks and ports of about
+       284,000 um2 in 164.84 x 2,048.16 um gave 84%, and four of the eight link bands touched no
+       read channel. Spilling one bank into each read channel needed 303 wires at the column
+       boundary and 416 um of channel height against 382.
+     - Serious
+     - Two T-shaped clusters, each the west part of one read channel and the strip beside it,
+       with four whole slot banks in regions of their own at 60% placed density (two in the
+       strip, two along the channel), their own broadcast register and their four links' pins at
+       their height. The gap and east margin are one pin lane each, the write channel and margins
+       are sized from their buses, and the rest of the height goes to the read channels. The RTL
+       is frozen again only after Revision B meets its budgets at global route.
+     - Region table of the floorplan note for both outlines, and global placement and global
+       route of Revision B (runs 26 to 28) ahead of the base (runs 29 and 30). The regions meet
+       their budget in the plan and hold 58 to 63% at global route, but neither outline routes,
+       so the RTL is not frozen.
+   * - R25
+     - East pins faced the SRAM edges. 104 east pins over 140 um centred on a 73 um channel put
+       about 25 on each side against rows 1 and 2, whose east edge was 17 um from the core edge,
+       and their wires took 60% of that strip.
+     - Minor
+     - The east pins stand in the channel openings: the register port's request side in the
+       north read channel, its acknowledge and read data in the write channel, timing and status
+       in the south read channel. Revision B keeps their order and heights.
+     - ``east_pin_openings`` of the floorplan check on both outlines, and its failing case with
+       a pin moved in front of row 2.
+   * - R26
+     - The Revision B band fell short of 12%. 137 sites is 63.02 um, 11.97% of the base free
+       area.
+     - Minor
+     - The band is rounded up to whole sites, at least 12% and less than one site more: 138
+       sites (63.48 um, 12.05%) on the netlist of commit 6d0bd4d and 136 sites (62.56 um, 12.02%)
+       on the current one, which gives 47.73% utilization.
+     - ``revb_band`` and ``utilization`` of the floorplan check, with failing cases one site
+       short and one site over.

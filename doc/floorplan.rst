@@ -2,11 +2,18 @@ IQ crosspoint floorplan
 =======================
 
 The block is one flat level with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` buffers in two
-columns of four against the east side, a west strip for the link ports, and five channels between
-the SRAM rows. The outline, the SRAM positions and the channel heights all follow from the area of
-the synthesized netlist, so a new netlist gets a new floorplan without a hand edit. The floorplan
-and grid are built by ``flow/scripts/floorplan.tcl`` and ``flow/scripts/pdn.tcl``, and
-``scripts/check_floorplan.tcl`` holds a placed database to the rules below.
+columns of four against the east side, a west strip for the link ports and the crosspoint, and
+five channels between the SRAM rows. The crosspoint is split into two clusters: outputs 0 to 3 at
+the north read channel and outputs 4 to 7 at the south one. The outline, the SRAM positions, the
+channel heights and the slot bank regions all follow from the synthesized netlist and the port
+list, so a new netlist gets a new floorplan without a hand edit. The floorplan is built by
+``flow/scripts/floorplan.tcl``, its budgets are written by ``flow/scripts/budget.tcl`` into
+``build/OUTLINE/reports/budget.txt``, and ``scripts/check_floorplan.tcl`` holds a database to the
+rules below.
+
+This is the second floorplan. Every routed trial of the first one overflowed, because each read
+channel had to hold four slot banks at 71% of its area and the placer tore the banks in two
+(runs 22 to 25).
 
 Outline
 -------
@@ -22,328 +29,490 @@ stage measures that area on the scan-replaced netlist and sizes the core from it
    * - Quantity
      - Base
      - Revision B
-   * - Netlist cell area ``A`` (35,759 cells)
-     - 452,991 um2
-     - 452,991 um2
+   * - Netlist cell area ``A`` (35,773 cells)
+     - 446,519 um2
+     - 446,519 um2
    * - SRAM area ``S = 8 x 683.1 x 416.54``
      - 2,276,308 um2
      - 2,276,308 um2
    * - Free area ``F``
-     - 1,078,701 um2
-     - 949,626 um2
+     - 1,063,213 um2
+     - 935,420 um2
    * - Core, width x height
-     - 1,638.06 x 2,048.16 um
-     - 1,575.04 x 2,048.16 um
+     - 1,634.84 x 2,042.72 um
+     - 1,572.28 x 2,042.72 um
    * - Die (core plus 5.52 um and 5.44 um margins)
-     - 1,649.10 x 2,059.04 um
-     - 1,586.08 x 2,059.04 um
+     - 1,645.88 x 2,053.60 um
+     - 1,583.32 x 2,053.60 um
    * - Utilization ``A / F``
-     - 41.99%
-     - 47.70%
+     - 42.00%
+     - 47.73%
 
 For the base outline ``F = A / 0.42`` and the core area is ``C = F + S``. We take the height
 ``H = sqrt(1.25 C)`` to the nearest row (2.72 um) and then the width ``W = C / H`` to the nearest
-site (0.46 um), which keeps the utilization within 0.02 points of 42% and the aspect at 1.249.
+site (0.46 um).
 
-Revision B removes a band of ``0.12 F / H`` from the east edge, 63.20 um at these figures, which
-the script rounds to 137 sites (63.02 um, 11.97% of ``F``). The band holds only free area, because
-the SRAM columns move west with it, so the same netlist reads ``42 / 0.88 = 47.7%``.
+Revision B removes a band of at least ``0.12 F / H`` from the east edge, rounded up to whole
+sites: 136 sites (62.56 um, 12.02% of ``F``) on this netlist. Rounding to the nearest site gave
+137 sites and 11.97% on the netlist of commit 6d0bd4d, short of the requirement. The band holds
+only free area, because the SRAM columns move west with it.
 
-The figures in this note are those of flow runs 17 (base) and 18 (Revision B), on the RTL with
-the TX shift register and the one-cell source select. The IQ crosspoint runs give the earlier
-runs.
+The figures are those of the floorplan stage of runs 27 (Revision B) and 30 (base), on the RTL
+of commit 10629b7. Both dies lie within the specification's ``die_area_um2`` limits of
+3,395,600 um2 (base) and 3,265,900 um2 (Revision B).
 
-SRAM columns and rows
----------------------
-
-The east column stands 40 um inside the core's east edge and the west column 60 um west of it.
-The 40 um east margin holds the east region's logic and the east pins, and its rows are wide
-enough for taps. The 60 um gap carries the odd links' crossing streams and the port-1 address
-registers. What is left at the west is the west strip, 171.58 um in the base and 108.56 um in
-Revision B.
+SRAM array
+----------
 
 Rows are counted from the south. Link ``l`` is in row ``3 - l / 2``, and even links are in the
-west column. Rows 0 and 2 are placed in R0 and rows 1 and 3 in MX, so the read ports (``dout1``
-on the top edge) of rows 0 and 1 face the south read channel and those of rows 2 and 3 the north
-read channel. The write ports face the south margin, the middle write channel and the north
-margin.
+west column. Rows 0 and 2 are placed in R0 and rows 1 and 3 in MX, so the read ports (``dout1``)
+of rows 0 and 1 face the south read channel and those of rows 2 and 3 the north read channel. The
+write ports face the south margin, the middle write channel and the north margin.
 
-Each SRAM's top edge is placed 0.8 um above a multiple of 6.9 um. The sign-off command's notes
-on closing sky130hd (``signoff help closing``) report that SRAM columns at 0.8 um above that grid
-routed and at 2.5 or 3.6 um overflowed. Rounding each row to the grid moves it by up to 3.45 um,
-which the north margin absorbs.
+The gap between the columns and the east margin each pass only the address and control wires of
+the SRAM pins that face them: the west column's port-1 address pins and the east column's port-0
+address and control pins in the gap, and the east column's port-1 address pins at the east edge.
+Each is a 12 um lane between two 5 um keep-outs, 22 um in all. The west strip is what is left,
+224.48 um wide in the base and 161.92 um in Revision B.
 
-Every SRAM has a keep-out of 5 um on all sides. The rows are cut around it and no cell may be
-placed there. The SRAMs are ``FIRM``, so no later step moves them.
+Each SRAM's top edge is placed 0.8 um above a multiple of 6.9 um, because the sign-off command's
+notes on closing sky130hd (``signoff help closing``) report that SRAMs on that grid routed and
+others overflowed. Every SRAM has a keep-out of 5 um, the rows are cut around it, and the SRAMs
+are ``FIRM``.
 
 Channels
 --------
 
-The channel heights share the 382.00 um left beside the four SRAM rows. They are set as shares of
-that height, not evenly, and the snapping of each SRAM row to the routing grid moves them by a
-few micrometres. The heights below are those of run 17.
+Each margin carries the RX buses of two links east to their SRAMs' port-0 pins, and the write
+channel those of four. An RX bus is 34 wires (valid, BF and HF strobes, parity and 30 data bits).
+The horizontal layers give ``(1 - 0.45) / 0.34 + (1 - 0.10) / 0.68 = 2.94`` derated tracks per
+micrometre of height (met1 and met3 with the global router's adjustments), so a margin needs
+``68 / (0.6 x 2.94) = 38.5`` um and the write channel 77.1 um to hold its buses to 60%. The two
+read channels share the rest of the 382.0 um of free height.
+
+The rows then snap to the 6.9 um grid. The margins and the write channel are rounded down,
+because the read channels carry the fullest cuts, and the pair of rows around the write channel
+is centred between the outer rows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 16 36
+   :widths: 30 16 16 38
 
    * - Channel
-     - Share
-     - Height
+     - Planned
+     - Placed
      - Holds
-   * - South margin
-     - 0.08
-     - 27.32 um
-     - write registers of links 6 and 7, port-0 buses
-   * - South read channel
-     - 0.32
-     - 121.66 um
-     - capture and stream registers of links 4 to 7, slot banks of outputs 4 to 7
-   * - Middle write channel
-     - 0.20
+   * - North margin
+     - 38.53 um
+     - 32.56 um
+     - write registers of links 0 and 1, RX buses of links 0 and 1
+   * - North read channel
+     - 111.21 um
+     - 114.76 um
+     - slot banks of outputs 1 and 2 from the mouth, readers of links 0 to 3 east of them
+   * - Write channel
+     - 77.07 um
      - 73.36 um
-     - write registers of links 2 to 5, port-0 buses, east region at its east end
-   * - North read channel
-     - 0.32
+     - write registers of links 2 to 5, RX buses of links 2 to 5
+   * - South read channel
+     - 111.21 um
      - 121.66 um
-     - capture and stream registers of links 0 to 3, slot banks of outputs 0 to 3
-   * - North margin
-     - 0.08
-     - 38.00 um
-     - write registers of links 0 and 1, port-0 buses
-
-The write channels and margins must not fill with crosspoint logic, because their wires are the
-port-0 buses. Soft placement blockages cover them over the SRAM columns, except a band of four
-rows (10.88 um) beside each SRAM's port-0 edge for its write registers and the east half of the
-middle write channel, which belongs to the east region. Global placement keeps out of a soft
-blockage, and repair buffers may still be legalized into it.
-
-The read channels are too small for what the plan puts in them. A slot bank has 30,941 um2 of
-cells after scan replacement, so the four banks of a channel need 124,000 um2, which is 71% of
-the channel's 173,500 um2 before the capture and broadcast registers. At the placement density
-of 0.65 the placer moves about half of each bank into the west strip (run 22). Holding each bank
-to a quarter of its channel keeps it whole but packs the channel to 70% and raises the overflow
-(run 25). The runs record "Runs 22 to 25" gives the figures.
-
-Region table
-------------
-
-The region table is written by ``flow/scripts/region_table.tcl`` at the end of the global route
-stage, into ``build/OUTLINE/reports/region_table.txt``. A cell counts in the region that holds its
-centre (taps left out). Wires are the nets whose global routes cross the middle of a region on a
-layer of its direction: across a vertical cut on met1 and met3 for the channels, across a
-horizontal cut on met2 and met4 for the strips and the gap. Tracks are those layers' tracks
-across the region's height or width, before any derating.
-
-.. list-table:: Base outline, global route of flow run 17
-   :header-rows: 1
-   :widths: 30 14 14 14 10 9 9
-
-   * - Region
-     - Size (um)
-     - Area (um2)
-     - Cells (um2)
-     - Density
-     - Wires
-     - Tracks
-   * - West strip
-     - 172 x 2048
-     - 351,423
-     - 205,268
-     - 58.4%
-     - 198
-     - 559
-   * - East margin
-     - 40 x 2048
-     - 81,967
-     - 22,309
-     - 27.2%
-     - 107
-     - 130
+     - slot banks of outputs 5 and 6 from the mouth, readers of links 4 to 7 east of them
    * - South margin
-     - 1426 x 27
-     - 38,971
-     - 3,886
-     - 10.0%
-     - 57
-     - 120
-   * - South read channel
-     - 1426 x 122
-     - 173,543
-     - 78,197
-     - 45.1%
-     - 275
-     - 535
-   * - Middle write channel, west half
-     - 713 x 73
-     - 52,323
-     - 10,241
-     - 19.6%
+     - 38.53 um
+     - 34.22 um
+     - write registers of links 6 and 7, RX buses of links 6 and 7
+
+Clusters and slot bank regions
+------------------------------
+
+A cluster is T-shaped: the west part of its read channel and the west strip beside it, from the
+middle of the write channel to the core edge. Its four slot banks each get an exclusive placement
+region sized for 60% placed density (netlist area times 1.08 over 0.60):
+
+- the outer two outputs (0 and 3, 4 and 7) in the strip, at the north and south ends of the
+  cluster's span, clear of the channel mouth;
+- the inner two (1 and 2, 5 and 6) along the read channel from its mouth, between the keep-outs
+  of the SRAM rows.
+
+A band of 27 um along the west edge stays outside the regions for the port registers and the
+egress units. In Revision B the outer regions are 129.9 um wide and 440.6 um tall, and they end 8.5 and
+12.8 um short of the channel mouth. The broadcast registers, the transport
+registers, the readers, the ingress units and the control logic are placed freely.
+
+This OpenROAD's detailed placer crashes in its padding check on the boundary cells of a region
+once any placement padding is set (``conb_1`` is padded against npc.2). The placement stage
+therefore removes the regions after global placement and keeps their boxes on the block as the
+property ``region bank_N``. Legalization and repair then move a few bank cells out of their
+regions (112 of 17,917 in run 31), which the floorplan check reports.
+
+We tried two further kinds of region in runs 28 and 29: the broadcast, transport and read-back
+registers of each cluster in the strip in front of the channel mouth, and each ingress unit
+without its RX port registers in a band beside its SRAM's port-0 data pins. Both lengthened the
+wiring (5.86 m against 4.99 m in Revision B) and were taken out. The run record "Runs 26 to 30:
+second floorplan" gives the figures.
+
+Budgets
+-------
+
+The floorplan stage writes both tables into ``build/OUTLINE/reports/budget.txt`` before any
+placement. A zone's placed area is the netlist area of the units planned for it times 1.08, the
+growth from netlist to global placement that the runs measured. The slot banks go to their
+regions, the egress units and broadcast registers to their cluster's strip, each ingress unit to
+the channel that faces its SRAM's port-0 pins, the readers and transport registers to the east
+part of their read channel, and the rest (control registers, register port, timer, resets, port
+buffers) is spread over the open zones to one common density. The budget is 60% for a slot bank
+region and 65% elsewhere. The free area of a zone excludes the slot bank regions inside it.
+
+.. list-table:: Region table, planned, floorplan stage of runs 31 and 30
+   :header-rows: 1
+   :widths: 22 11 11 9 11 11 9 8
+
+   * - Zone
+     - Area, Revision B (um2)
+     - Placed, Revision B (um2)
+     - Density
+     - Area, base (um2)
+     - Placed, base (um2)
+     - Density
+     - Budget
+   * - Slot bank 0
+     - 57,248
+     - 34,405
+     - 60.1%
+     - 57,590
+     - 34,405
+     - 59.7%
+     - 60%
+   * - Slot bank 1
+     - 57,394
+     - 34,430
+     - 60.0%
+     - 57,394
+     - 34,430
+     - 60.0%
+     - 60%
+   * - Slot bank 2
+     - 57,394
+     - 34,430
+     - 60.0%
+     - 57,394
+     - 34,430
+     - 60.0%
+     - 60%
+   * - Slot bank 3
+     - 57,222
+     - 34,418
+     - 60.1%
+     - 57,552
+     - 34,418
+     - 59.8%
+     - 60%
+   * - Slot bank 4
+     - 57,274
+     - 34,413
+     - 60.1%
+     - 57,105
+     - 34,413
+     - 60.3%
+     - 60%
+   * - Slot bank 5
+     - 57,373
+     - 34,426
+     - 60.0%
+     - 57,373
+     - 34,426
+     - 60.0%
+     - 60%
+   * - Slot bank 6
+     - 57,373
+     - 34,426
+     - 60.0%
+     - 57,373
+     - 34,426
+     - 60.0%
+     - 60%
+   * - Slot bank 7
+     - 57,248
+     - 34,423
+     - 60.1%
+     - 57,590
+     - 34,423
+     - 59.8%
+     - 60%
+   * - Strip, north cluster
+     - 50,216
+     - 27,556
+     - 54.9%
+     - 113,173
+     - 44,517
+     - 39.3%
+     - 65%
+   * - Strip, south cluster
+     - 51,550
+     - 28,288
+     - 54.9%
+     - 115,541
+     - 45,449
+     - 39.3%
+     - 65%
+   * - North read channel, east part
+     - 33,574
+     - 20,188
+     - 60.1%
+     - 33,574
+     - 20,188
+     - 60.1%
+     - 65%
+   * - South read channel, east part
+     - 43,875
+     - 24,077
+     - 54.9%
+     - 43,875
+     - 20,188
+     - 46.0%
+     - 65%
+   * - North margin
+     - 45,202
+     - 24,805
+     - 54.9%
+     - 45,202
+     - 17,781
+     - 39.3%
+     - 65%
+   * - Write channel
+     - 101,844
+     - 55,887
+     - 54.9%
+     - 101,844
+     - 40,061
+     - 39.3%
+     - 65%
+   * - South margin
+     - 47,507
+     - 26,070
+     - 54.9%
+     - 47,507
+     - 18,687
+     - 39.3%
+     - 65%
+   * - East margin
+     - 45,103
+     - 0
+     - 0.0%
+     - 45,103
+     - 0
+     - 0.0%
+     - 65%
+   * - Gap, row 0
+     - 9,197
+     - 0
+     - 0.0%
+     - 9,197
+     - 0
+     - 0.0%
+     - 65%
+   * - Gap, row 1
+     - 9,197
+     - 0
+     - 0.0%
+     - 9,197
+     - 0
+     - 0.0%
+     - 65%
+   * - Gap, row 2
+     - 9,197
+     - 0
+     - 0.0%
+     - 9,197
+     - 0
+     - 0.0%
+     - 65%
+   * - Gap, row 3
+     - 9,197
+     - 0
+     - 0.0%
+     - 9,197
+     - 0
+     - 0.0%
+     - 65%
+
+Every zone meets its budget in the plan, Revision B at a common density of 54.9% and the base at
+39.3%.
+
+A cut counts the wires that the plan sends across it, on the layers that run across it: met2 and
+met4 for a cut across the strip, met1 and met3 for a cut across a channel. Tracks are derated by
+the global router's adjustments (0.45, 0.35, 0.10 and 0.10 on met1 to met4). A link word is 30
+data bits and valid, a channel's stream two link words with 8 controls, the broadcast four link
+words with the same controls, and the mapping bus with its read-back 23 wires.
+
+.. list-table:: Cut table, planned, floorplan stage of runs 31 and 30
+   :header-rows: 1
+   :widths: 26 9 10 8 10 8 29
+
+   * - Cut
+     - Planned wires
+     - Derated tracks, Revision B
+     - Share
+     - Derated tracks, base
+     - Share
+     - Buses
+   * - Strip, north of the write channel
+     - 208
+     - 387
+     - 53.7%
+     - 537
+     - 38.7%
+     - two crossing streams, RX of links 2 and 3
+   * - Strip, between the clusters
      - 140
-     - 322
-   * - Middle write channel, east end
-     - 713 x 73
-     - 52,323
-     - 28,176
-     - 53.9%
-     - 210
-     - 322
-   * - North read channel
-     - 1426 x 122
-     - 173,543
-     - 82,025
-     - 47.3%
-     - 287
-     - 535
-   * - North margin
-     - 1426 x 38
-     - 54,205
-     - 3,251
-     - 6.0%
-     - 68
-     - 166
-   * - Gap, row 0
-     - 60 x 416
-     - 25,101
-     - 12,979
-     - 51.7%
-     - 106
-     - 196
-   * - Gap, row 1
-     - 60 x 416
-     - 25,101
-     - 14,941
-     - 59.5%
-     - 158
-     - 196
-   * - Gap, row 2
-     - 60 x 416
-     - 25,101
-     - 15,819
-     - 63.0%
-     - 155
-     - 196
-   * - Gap, row 3
-     - 60 x 416
-     - 25,101
-     - 13,046
-     - 52.0%
-     - 107
-     - 196
-
-.. list-table:: Revision B, global route of flow run 18
-   :header-rows: 1
-   :widths: 30 14 14 14 10 9 9
-
-   * - Region
-     - Size (um)
-     - Area (um2)
-     - Cells (um2)
-     - Density
-     - Wires
-     - Tracks
-   * - West strip
-     - 109 x 2048
-     - 222,348
-     - 141,556
-     - 63.7%
-     - 142
-     - 354
-   * - East margin
-     - 40 x 2048
-     - 81,967
-     - 28,300
-     - 34.5%
-     - 89
-     - 130
-   * - South margin
-     - 1426 x 27
-     - 38,971
-     - 5,140
-     - 13.2%
-     - 62
-     - 120
-   * - South read channel
-     - 1426 x 122
-     - 173,543
-     - 102,847
-     - 59.3%
-     - 257
-     - 535
-   * - Middle write channel, west half
-     - 713 x 73
-     - 52,323
-     - 10,366
-     - 19.8%
-     - 156
-     - 322
-   * - Middle write channel, east end
-     - 713 x 73
-     - 52,323
-     - 31,196
-     - 59.6%
-     - 137
-     - 322
-   * - North read channel
-     - 1426 x 122
-     - 173,543
-     - 104,907
-     - 60.5%
-     - 331
-     - 535
-   * - North margin
-     - 1426 x 38
-     - 54,205
-     - 4,964
-     - 9.2%
-     - 70
-     - 166
-   * - Gap, row 0
-     - 60 x 416
-     - 25,101
-     - 14,235
-     - 56.7%
-     - 142
-     - 196
-   * - Gap, row 1
-     - 60 x 416
-     - 25,101
-     - 15,253
-     - 60.8%
-     - 175
-     - 196
-   * - Gap, row 2
-     - 60 x 416
-     - 25,101
-     - 15,844
-     - 63.1%
+     - 387
+     - 36.2%
+     - 537
+     - 26.1%
+     - two crossing streams
+   * - Strip, south of the write channel
+     - 208
+     - 387
+     - 53.7%
+     - 537
+     - 38.7%
+     - two crossing streams, RX of links 4 and 5
+   * - North margin, mouth
+     - 76
+     - 96
+     - 79.4%
+     - 96
+     - 79.4%
+     - RX of two links, ingress events
+   * - North margin, west column
+     - 76
+     - 96
+     - 79.4%
+     - 96
+     - 79.4%
+     - RX of two links, ingress events
+   * - North margin, gap
+     - 38
+     - 96
+     - 39.7%
+     - 96
+     - 39.7%
+     - RX of one link, ingress events
+   * - North read channel, mouth
+     - 293
+     - 338
+     - 86.8%
+     - 338
+     - 86.8%
+     - stream out, broadcast in, TX of two banks, mapping
+   * - North read channel, west column
+     - 323
+     - 338
+     - 95.7%
+     - 338
+     - 95.7%
+     - stream, broadcast and TX of the far bank, mapping, west SRAM data
+   * - North read channel, gap
+     - 157
+     - 338
+     - 46.5%
+     - 338
+     - 46.5%
+     - stream, mapping, west SRAM data
+   * - North read channel, cluster end
+     - 185
+     - 338
+     - 54.8%
+     - 338
+     - 54.8%
+     - stream, mapping, west SRAM data, reader controls
+   * - Write channel, mouth
      - 152
-     - 196
-   * - Gap, row 3
-     - 60 x 416
-     - 25,101
-     - 13,454
-     - 53.6%
-     - 156
-     - 196
+     - 216
+     - 70.4%
+     - 216
+     - 70.4%
+     - RX of four links, ingress events
+   * - Write channel, west column
+     - 152
+     - 216
+     - 70.4%
+     - 216
+     - 70.4%
+     - RX of four links, ingress events
+   * - Write channel, gap
+     - 76
+     - 216
+     - 35.2%
+     - 216
+     - 35.2%
+     - RX of two links, ingress events
+   * - South read channel, mouth
+     - 293
+     - 358
+     - 81.9%
+     - 358
+     - 81.9%
+     - stream out, broadcast in, TX of two banks, mapping
+   * - South read channel, west column
+     - 323
+     - 358
+     - 90.3%
+     - 358
+     - 90.3%
+     - stream, broadcast and TX of the far bank, mapping, west SRAM data
+   * - South read channel, gap
+     - 157
+     - 358
+     - 43.9%
+     - 358
+     - 43.9%
+     - stream, mapping, west SRAM data
+   * - South read channel, cluster end
+     - 185
+     - 358
+     - 51.7%
+     - 358
+     - 51.7%
+     - stream, mapping, west SRAM data, reader controls
+   * - South margin, mouth
+     - 76
+     - 101
+     - 75.5%
+     - 101
+     - 75.5%
+     - RX of two links, ingress events
+   * - South margin, west column
+     - 76
+     - 101
+     - 75.5%
+     - 101
+     - 75.5%
+     - RX of two links, ingress events
+   * - South margin, gap
+     - 38
+     - 101
+     - 37.8%
+     - 101
+     - 37.8%
+     - RX of one link, ingress events
 
-We read the tables as follows.
-
-- The write channels and margins hold their write registers at 6 to 20% and carry 57 to 210 wires
-  on 120 to 322 tracks. Soft blockages keep the crosspoint out of them.
-- The read channels hold 78,000 to 105,000 um2 each at 45 to 61%, and the west strip 205,000 um2 in
-  the base and 142,000 um2 in Revision B, so the slot banks spill from the read channels into the
-  strip. The crosspoint with its slot banks is 18,224 cells, against the planned 12,000.
-- At the middle of every region fewer wires cross than there are tracks, yet global routing ends
-  with an overflow of 79,892 in the base outline and 110,155 in Revision B. The demand is made
-  inside the strip, the read channels and the gap, and 80% of the base overflow lies over the
-  SRAMs, where the router lays the routes that the full channels cannot take (runs 15 to 19).
+The strip cuts and the channel gaps meet the 60% budget in the plan. The read channels do not:
+at the mouth each carries its stream out, the broadcast in to its two slot banks, their TX words
+and the mapping bus, 293 wires on 338 derated tracks (87%), and along the west column the far
+bank's broadcast and TX and the west SRAMs' read data as well (96%). The margins (75 to 79%) and
+the write channel (70%) miss it by the rounding of their heights to the SRAM grid. No
+arrangement that we found within the 382 um of free height meets the budget at the read channel
+mouths. Taller read channels take the height from the margins and the write channel, whose RX
+buses then miss it, and fewer slot banks in the channels overfill the strip of Revision B
+(74% with three banks there).
 
 Pins
 ----
 
-The pin order is ``flow/pin_order.txt``, which lists each edge's groups in order. West and east
-run from north to south and south runs from west to east.
+The pin order is ``flow/pin_order.txt``, which lists each edge's groups. West and east run from
+north to south and south runs from west to east.
 
 .. list-table::
    :header-rows: 1
@@ -354,11 +523,15 @@ run from north to south and south runs from west to east.
      - Placement
    * - West
      - RX and TX buses, 544 pins
-     - link 0 at the north, each link's RX group followed by its TX group, spread evenly over the
-       core height less 20 um at each end, on met3 tracks (3.8 um pitch)
+     - link 0 at the north, each link's RX group followed by its TX group, on met3 tracks. Links 0
+       to 3 spread over the north cluster, from 10 um north of the middle of the write channel to
+       20 um short of the core's north edge, and links 4 to 7 over the south cluster likewise.
    * - East
      - register port with ``reg_clk`` and ``reg_rst_n``, timing inputs, status, 104 pins
-     - two met3 tracks apart (1.36 um), 140 um centred on the middle write channel
+     - two met3 tracks apart (1.36 um), each group centred in the channel opening that the pin
+       order names, at least 5 um from the SRAM rows: the request side of the register port (48
+       pins) in the north read channel, its acknowledge and read data (33) in the write channel,
+       status and timing (23) in the south read channel
    * - South
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, 20 pins
      - four met2 tracks apart (1.84 um), from 10 um east of the core's west edge, under the west
@@ -380,47 +553,338 @@ SRAM obstructions, and the met5 straps cross each SRAM and drop via4 onto its me
 (``vccd1``, ``vssd1``). The SRAM supply pins join ``VDD`` and ``VSS``.
 
 Both strap layers run out to the die edge, and the supply pins lie only at the strap ends: met5
-on the west and east edges (75 or 76 pins for each net on each edge) and met4 on the north and
-south edges (60 or 61 for each net on each edge in the base, 58 in Revision B). These are the
-feed points where the hub's ring will connect.
+on the west and east edges and met4 on the north and south edges. These are the feed points
+where the hub's ring will connect.
 
-Results
--------
+Results at global route
+-----------------------
 
-The flow was run through global route on the RTL of this note (35,759 cells) for both outlines.
-Placement is timed at ss_100C_1v60 with ff_n40C_1v95 loaded, ideal clocks, 5% OCV and 0.37 ns
-of setup uncertainty, with parasitics from placement or global routes. Scan chains were not
-stitched in these runs. The SRAM timing rests on its typical-only Liberty, so every figure that
-involves an SRAM pin is an estimate.
+Runs 30 (base) and 31 (Revision B) placed and routed the committed floorplan globally on the RTL
+of commit 10629b7, before the tree, with ideal clocks and scan chains stitched by location.
+Timing is at ss_100C_1v60 with ff_n40C_1v95 loaded, 5% OCV and 0.37 ns of setup uncertainty.
+SRAM figures rest on its typical-only Liberty.
 
-.. list-table:: Flow runs 17 (base) and 18 (Revision B), ``make grt``
+.. list-table:: Runs 30 and 31, ``make grt``
    :header-rows: 1
    :widths: 44 28 28
 
    * - Figure
-     - Base
-     - Revision B
-   * - Setup WNS / TNS after placement
-     - +0.271 ns / 0
-     - -0.823 ns / -20.6 ns
-   * - Hold WNS after placement
-     - +0.047 ns
-     - +0.048 ns
+     - Base (run 30)
+     - Revision B (run 31)
+   * - Setup WNS after placement
+     - +0.113 ns
+     - +1.042 ns
    * - Global route overflow (total)
-     - 79,892
-     - 110,155
+     - 107,956
+     - 106,635
    * - Routing demand over capacity, met1 to met4
-     - 79.1%
-     - 95.8%
+     - 90.0%
+     - 94.5%
    * - Global route wire length
-     - 4.80 m
-     - 5.07 m
+     - 5.37 m
+     - 4.99 m
    * - Setup WNS / TNS with global-route parasitics
-     - -5.443 ns / -646.1 ns
-     - -7.607 ns / -617.8 ns
+     - -1.021 ns / -42.3 ns
+     - -2.019 ns / -56.3 ns
+   * - Hold WNS with global-route parasitics
+     - +0.049 ns
+     - +0.049 ns
 
-Neither outline routes. The demand sits where the crosspoint does, and the global router lays
-what the channels cannot hold over the SRAMs. The records of runs 15 to 21 give the analysis and
-the first full pass.
+.. list-table:: Region table, measured at global route of runs 31 and 30
+   :header-rows: 1
+   :widths: 22 11 11 9 11 11 9 8
 
-The pictures of these runs are in ``runs/images``, copied from the global route stage.
+   * - Zone
+     - Area, Revision B (um2)
+     - Cells, Revision B (um2)
+     - Density
+     - Area, base (um2)
+     - Cells, base (um2)
+     - Density
+     - Budget
+   * - Slot bank 0
+     - 57,248
+     - 33,247
+     - 58.1%
+     - 57,590
+     - 33,298
+     - 57.8%
+     - 60%
+   * - Slot bank 1
+     - 57,394
+     - 35,165
+     - 61.3%
+     - 57,394
+     - 36,670
+     - 63.9%
+     - 60%
+   * - Slot bank 2
+     - 57,394
+     - 36,000
+     - 62.7%
+     - 57,394
+     - 35,340
+     - 61.6%
+     - 60%
+   * - Slot bank 3
+     - 57,222
+     - 34,816
+     - 60.8%
+     - 57,552
+     - 35,000
+     - 60.8%
+     - 60%
+   * - Slot bank 4
+     - 57,274
+     - 34,456
+     - 60.2%
+     - 57,105
+     - 34,905
+     - 61.1%
+     - 60%
+   * - Slot bank 5
+     - 57,373
+     - 35,393
+     - 61.7%
+     - 57,373
+     - 36,212
+     - 63.1%
+     - 60%
+   * - Slot bank 6
+     - 57,373
+     - 35,700
+     - 62.2%
+     - 57,373
+     - 36,073
+     - 62.9%
+     - 60%
+   * - Slot bank 7
+     - 57,248
+     - 33,634
+     - 58.8%
+     - 57,590
+     - 33,178
+     - 57.6%
+     - 60%
+   * - Strip, north cluster
+     - 50,216
+     - 27,483
+     - 54.7%
+     - 113,173
+     - 40,941
+     - 36.2%
+     - 65%
+   * - Strip, south cluster
+     - 51,550
+     - 26,442
+     - 51.3%
+     - 115,541
+     - 39,517
+     - 34.2%
+     - 65%
+   * - North read channel, east part
+     - 33,574
+     - 18,371
+     - 54.7%
+     - 33,574
+     - 11,781
+     - 35.1%
+     - 65%
+   * - South read channel, east part
+     - 43,875
+     - 24,001
+     - 54.7%
+     - 43,875
+     - 14,361
+     - 32.7%
+     - 65%
+   * - North margin
+     - 45,202
+     - 14,620
+     - 32.3%
+     - 45,202
+     - 11,420
+     - 25.3%
+     - 65%
+   * - Write channel
+     - 101,844
+     - 55,055
+     - 54.1%
+     - 101,844
+     - 54,243
+     - 53.3%
+     - 65%
+   * - South margin
+     - 47,507
+     - 13,281
+     - 28.0%
+     - 47,507
+     - 11,236
+     - 23.7%
+     - 65%
+   * - East margin
+     - 45,103
+     - 18,181
+     - 40.3%
+     - 45,103
+     - 15,824
+     - 35.1%
+     - 65%
+   * - Gap, row 0
+     - 9,197
+     - 2,728
+     - 29.7%
+     - 9,197
+     - 3,216
+     - 35.0%
+     - 65%
+   * - Gap, row 1
+     - 9,197
+     - 4,200
+     - 45.7%
+     - 9,197
+     - 3,585
+     - 39.0%
+     - 65%
+   * - Gap, row 2
+     - 9,197
+     - 4,294
+     - 46.7%
+     - 9,197
+     - 3,408
+     - 37.1%
+     - 65%
+   * - Gap, row 3
+     - 9,197
+     - 3,124
+     - 34.0%
+     - 9,197
+     - 3,552
+     - 38.6%
+     - 65%
+
+.. list-table:: Cut table, measured at global route of runs 31 and 30
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Cut
+     - Wires, Revision B
+     - Share
+     - Wires, base
+     - Share
+   * - Strip, north of the write channel
+     - 381
+     - 98.4%
+     - 469
+     - 87.4%
+   * - Strip, between the clusters
+     - 281
+     - 72.6%
+     - 320
+     - 59.6%
+   * - Strip, south of the write channel
+     - 384
+     - 99.2%
+     - 616
+     - 114.8%
+   * - North margin, mouth
+     - 145
+     - 151.4%
+     - 179
+     - 186.9%
+   * - North margin, west column
+     - 151
+     - 157.7%
+     - 168
+     - 175.4%
+   * - North margin, gap
+     - 163
+     - 170.2%
+     - 158
+     - 165.0%
+   * - North read channel, mouth
+     - 478
+     - 141.6%
+     - 566
+     - 167.7%
+   * - North read channel, west column
+     - 542
+     - 160.6%
+     - 591
+     - 175.1%
+   * - North read channel, gap
+     - 513
+     - 152.0%
+     - 506
+     - 149.9%
+   * - North read channel, cluster end
+     - 256
+     - 75.8%
+     - 265
+     - 78.5%
+   * - Write channel, mouth
+     - 342
+     - 158.5%
+     - 333
+     - 154.3%
+   * - Write channel, west column
+     - 294
+     - 136.3%
+     - 368
+     - 170.6%
+   * - Write channel, gap
+     - 344
+     - 159.4%
+     - 386
+     - 178.9%
+   * - South read channel, mouth
+     - 548
+     - 153.1%
+     - 607
+     - 169.6%
+   * - South read channel, west column
+     - 565
+     - 157.9%
+     - 546
+     - 152.6%
+   * - South read channel, gap
+     - 525
+     - 146.7%
+     - 564
+     - 157.6%
+   * - South read channel, cluster end
+     - 259
+     - 72.4%
+     - 243
+     - 67.9%
+   * - South margin, mouth
+     - 136
+     - 135.1%
+     - 202
+     - 200.7%
+   * - South margin, west column
+     - 117
+     - 116.2%
+     - 167
+     - 165.9%
+   * - South margin, gap
+     - 192
+     - 190.8%
+     - 173
+     - 171.9%
+
+We read the tables as follows.
+
+- The slot bank regions hold 58 to 64%, the other zones 24 to 55%, so the area budget holds.
+- Every channel cut carries 1.5 to 2 times the wires of the plan. The broadcast of each cluster
+  fans out to banks 900 um apart in the strip and 1,100 um along the channel, the readers of the
+  west SRAMs move towards the broadcast, and the ingress and control logic spread along the
+  channels.
+- The router lays what the channels cannot hold over the SRAMs: 86% of the overflow that the
+  congestion report lists for run 30 and 85% for run 31 lies in GCells with no capacity.
+- Neither outline routes, so the RTL is not frozen again and no detailed route was started.
+  Against the first floorplan, Revision B improved (run 23, 119,980 before the tree) and the
+  base did not (run 22, 88,358).
+
+The pictures of runs 30 and 31 are in ``runs/images``, and the record "Runs 26 to 31: second
+floorplan at global route" gives the trials.

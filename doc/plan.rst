@@ -352,6 +352,11 @@ west column. Rows 0 and 2 are placed in R0 and rows 1 and 3 in MX, which gives t
 - Because the SRAM obstructions cover met1 to met4, wires between regions run through a channel,
   the west strip, the gap between the columns or the east margin.
 
+The crosspoint is split into two clusters. Outputs 0 to 3 form the north cluster at the north
+read channel, outputs 4 to 7 the south cluster at the south one. A cluster is the west part of
+its read channel and the west strip beside it, from the middle of the write channel to the core
+edge, and each of its four slot banks is placed whole in a region of its own.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 72
@@ -359,36 +364,33 @@ west column. Rows 0 and 2 are placed in R0 and rows 1 and 3 in MX, which gives t
    * - Region
      - Contents
    * - West strip
-     - RX and TX port registers, first ingress stage and last egress stage, link by link from north
-       to south. Crossing streams of the even links. The ``clk`` trunk.
+     - RX and TX port registers and the egress units along the west edge. The slot banks of
+       outputs 0 and 3 in the north half and 4 and 7 in the south half. Each cluster's broadcast
+       register and the streams that cross between the clusters. The ``clk`` trunk.
    * - North read channel
-     - Capture and aligned stream registers of links 0 to 3, the broadcast register, and the slot
-       banks and egress selects of outputs 0 to 3
+     - The slot banks of outputs 1 and 2 from the mouth eastwards, then the readers of links 0 to
+       3 and the transport register that carries the channel's stream west
    * - South read channel
-     - The same for links 4 to 7 and outputs 4 to 7
+     - The same for outputs 5 and 6 and links 4 to 7
    * - Middle write channel, margins
-     - Write registers beside each SRAM's port-0 pins. No broadcast.
-   * - Gap between columns
-     - Port-1 address registers of the west column, port-0 controls of the east column, crossing
-       streams of the odd links
-   * - East region
-     - Timer, register port and control registers, in the east margin and the east end of the
-       middle write channel
+     - Ingress and write registers beside each SRAM's port-0 pins, and the RX buses
+   * - Gap between columns, east margin
+     - One 12 um lane each for the address and control wires of the SRAM pins that face them
+   * - East ends of the channels
+     - Timer, register port and control registers, with the east pins in the channel openings
 
 Each cluster builds its broadcast from its own read channel's 62-bit stream and the 62 bits that
-cross from the other read channel. Only the egress outputs, 32 bits per output link, leave a read channel
-westward. Per-link counters sit with their ingress and reader.
+cross from the other read channel through the strip.
 
 The west edge carries the RX and TX buses in link order with link 0 at the north, each link's RX
-bus beside its TX bus. The east pins (register port with ``reg_clk``, timing inputs, status) are
-spread on met3 over about 150 um around the middle write channel. The south pins (``clk``,
-``rst_n``, scan) lie under the west strip, where Revision B's band never reaches them.
+bus beside its TX bus, and each cluster's four links at its height. The east pins stand in the
+channel openings, away from the SRAM edges. The south pins (``clk``, ``rst_n``, scan) lie under
+the west strip, where Revision B's band never reaches them.
 
 In Revision B the band is taken from the east edge and the SRAM columns move west by the band's
 width. East pins keep their order and heights and move with the edge. All other pins keep their
-positions. The Revision B outline is placed at the first milestone, before RTL freeze, to show that
-the floorplan fits. The floorplan note holds the region table for both outlines and the final
-numbers.
+positions. The floorplan note derives the channel heights and regions and holds the region and
+cut budgets for both outlines and the measured tables.
 
 Power plan
 ----------
@@ -419,9 +421,9 @@ of 1.25 gives a core width ``W = sqrt(C / 1.25)`` and height ``H = 1.25 W``.
 As an example, an estimated cell area of ``A = 360,000 um2`` (not a synthesized figure) gives a
 free area of 857,100 um2 and a core of 3.13 mm2, about 1,583 x 1,979 um. That leaves
 ``W - 2 x 683.1 = 217 um`` of width beside the SRAM columns and ``H - 4 x 416.54 = 313 um`` of
-height for the five channels. Less the gap (about 60 um) and the east margin (about
-40 um), the west strip is about 117 um wide. The floorplan note gives the outline from the
-measured netlist area.
+height for the five channels. Less the gap and the east margin (22 um each, a pin lane between
+two keep-outs), the west strip is about 173 um wide. The floorplan note gives the outline from
+the measured netlist area.
 
 Sign-off's ``utilisation_pct`` counts the SRAMs and taps as well. The utilization and pin-rule
 script therefore computes the definition above and reports the final figure beside it.
@@ -430,20 +432,18 @@ Revision B
 ~~~~~~~~~~
 
 The band spans the core height and holds only free area, because the SRAMs move with it. Its width
-is ``0.12 F / H``, about 52 um at the estimate. Revision B places the same netlist in ``0.88 F``,
-so its utilization is ``42 / 0.88 = 47.7%`` by construction, under the 48% allowed. The width
-beside the SRAM columns drops to about 165 um at the estimate and the west strip to about 65 um.
-The logic placed in the strip is sized for this Revision B width.
+is at least ``0.12 F / H``, rounded up to whole sites, about 52 um at the estimate. Revision B places the same netlist in ``0.88 F``,
+so its utilization is about ``42 / 0.88 = 47.7%``, under the 48% allowed. The width beside the
+SRAM columns drops to about 165 um at the estimate and the west strip to about 121 um. The slot
+bank regions in the strip are sized for this Revision B width.
 
 Channels
 ~~~~~~~~
 
-The five channels share the height left over, and they are sized from the region table, not
-evenly. Each channel must hold its cells at a local density of about 65% and carry the wires that
-run along it on its horizontal tracks, in both outlines. The read channels take most of the
-height, because they hold the slot banks and the broadcast. The write channels and margins need
-room only for the write registers and the port-0 buses. The heights are given in the floorplan
-note.
+The five channels share the height left over. The margins and the write channel are sized so
+that their RX buses take 60% of the derated horizontal tracks, and the two read channels take the
+rest, because they hold two slot banks each, the readers and the streams. The heights and their
+derivation are given in the floorplan note.
 
 Link budgets
 ~~~~~~~~~~~~
