@@ -130,7 +130,12 @@ set row_tops {}
 foreach bottom $row_bottoms { lappend row_tops [expr {$bottom + $sram_height}] }
 
 # ROWS AND TAPS
+# The tap cell gets no place in a row under 14 um, which leaves the rows of
+# the pin lanes untapped, so those rows are removed and the lanes carry wires only.
 cut_rows -halo_width_x $halo -halo_width_y $halo
+foreach row [$block getRows] {
+    if {[[$row getBBox] dx] < [to_dbu 14.0]} { odb::dbRow_destroy $row }
+}
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -tap_prefix TAP_
 
 # CLUSTERS
