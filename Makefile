@@ -36,10 +36,12 @@ latency:
 
 # FAILING CASES
 # Each of the project's own checks on faulty inputs, which it must fail. The
-# scan case starts from the placed base design (make place).
+# scan case starts from the placed base design (make place). The ECO's
+# ranking is also checked on a small path of known order.
 cases:
 	sh tests/cases/scan_shift_bad.sh
 	sh tests/cases/rtl_checks_bad.sh
+	$(OPENROAD) tests/cases/eco_ranking_bad.tcl
 
 # CI
 check:
