@@ -32,12 +32,14 @@ SETUP_SCRIPTS := $(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/constraints/flow.sdc 
 # Detailed routing starts only on a global route without overflow. For a
 # trial of the stage on a congested database, ROUTE_PAST_OVERFLOW=1 goes on
 # regardless, and ROUTE_END_ITERATION stops the detailed router early in the
-# route and ECO stages.
+# route and ECO stages. The ECO leaves such a trial unrepaired unless
+# ECO_TRIAL_REPAIR=1, which repairs and legalizes it without routing.
 ROUTE_PAST_OVERFLOW ?= 0
 ROUTE_END_ITERATION ?=
+ECO_TRIAL_REPAIR ?= 0
 
 export PROJECT_ROOT FLOW_DIR BUILD_DIR OUTLINE NUM_THREADS SRAM_LIB_COPY PLACE_TIMING_DRIVEN
-export SRAM_LEF_COPY ROUTE_PAST_OVERFLOW ROUTE_END_ITERATION
+export SRAM_LEF_COPY ROUTE_PAST_OVERFLOW ROUTE_END_ITERATION ECO_TRIAL_REPAIR
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 RUN_LOGGED := sh $(FLOW_DIR)/scripts/run_logged.sh
 
@@ -100,7 +102,7 @@ $(OUTLINE_DIR)/route.key: $(OUTLINE_DIR)/6_cts.odb FORCE
 	$(call key,$(OUTLINE_DIR)/cts.key $(FLOW_DIR)/scripts/route.tcl $(FLOW_DIR)/scripts/detail_route.tcl $(FLOW_DIR)/scripts/sram_lef.sh $(SRAM_LEF) $(FLOW_DIR)/scripts/parasitics.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stage_reports.tcl $(SETUP_SCRIPTS),$(OUTLINE) past_overflow=$(ROUTE_PAST_OVERFLOW) end_iteration=$(ROUTE_END_ITERATION))
 
 $(OUTLINE_DIR)/eco.key: $(OUTLINE_DIR)/7_route.odb FORCE
-	$(call key,$(OUTLINE_DIR)/route.key $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/parasitics.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stage_reports.tcl $(SETUP_SCRIPTS),$(OUTLINE) end_iteration=$(ROUTE_END_ITERATION))
+	$(call key,$(OUTLINE_DIR)/route.key $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_ranking.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stage_reports.tcl $(FLOW_DIR)/constraints/flow.sdc $(FLOW_DIR)/constraints/func.sdc,$(OUTLINE) end_iteration=$(ROUTE_END_ITERATION) trial_repair=$(ECO_TRIAL_REPAIR))
 
 $(OUTLINE_DIR)/finish.key: $(OUTLINE_DIR)/8_eco.odb FORCE
 	$(call key,$(OUTLINE_DIR)/eco.key $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/parasitics.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stage_reports.tcl $(SETUP_SCRIPTS),$(OUTLINE))
