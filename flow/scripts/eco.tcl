@@ -177,9 +177,10 @@ if {!$repair} {
     # SIZING
     # Rounds of ranking and resizing, each on the violating setup paths of
     # every corner (the worst path to each endpoint, up to 300 a path group),
-    # until a round sizes nothing. The temperature follows the ranking's
-    # reference default, so a corner with more violations weighs more but
-    # no corner is left out. An instance is tried once in the stage.
+    # until a round sizes nothing. The temperature is the default of the
+    # ranking's paper (its appendix G.1), so a corner with more violations
+    # weighs more but no corner is left out. An instance is tried once in the
+    # stage.
     set sizing_rounds 4
     set tried_count 40
     set temperature 0.5

@@ -86,12 +86,15 @@ proc eco_corner_weights {ratios tau} {
 }
 
 # RANKING
-# Score of an instance: the sum over corners of weight times its share of
-# the path delay times its headroom, the best effort among its equivalent
-# cells (effort_command returns candidate and effort pairs, the current cell
-# having 0). Of several violating paths through one instance at one corner,
-# the one with the largest product counts. Returns the count best instances
-# with a positive score, each with its score and its candidates in order.
+# Critical instance selection after Algorithm 1 of "ECOpilot: A Circuit-Aware
+# Multimodal LLM Representation Learning Framework for Timing Reasoning and
+# Optimization", section 3.4.1. Score of an instance: the sum over corners of
+# weight times its share of the path delay times its headroom, the best
+# effort among its equivalent cells (effort_command returns candidate and
+# effort pairs, the current cell having 0). Of several violating paths
+# through one instance at one corner, the one with the largest product
+# counts. Returns the count best instances with a positive score, each with
+# its score and its candidates in order.
 proc eco_rank {ratios tau stages_by_corner effort_command count} {
     set weights [eco_corner_weights $ratios $tau]
     if {![dict size $stages_by_corner]} {
