@@ -330,10 +330,10 @@ are now part of the plan, and the failing cases describe that draft.
        clusters, and every channel at its mouth, along the west column, at the gap and at each
        cluster's east end.
      - Cut table of the floorplan note (``budget.txt`` of the floorplan stage) for both
-       outlines. Measured cut tables at global route of runs 27 (Revision B) and 30 (base). The
-       strip cuts hold to the budget in the plan (54% in Revision B) but measure 72 to 99% in run
-       27, and the read-channel cuts exceed it in the plan (82 to 96%) and in every run, so this
-       finding stays open.
+       outlines. Measured cut tables at global route of runs 33 (Revision B) and 32 (base). The
+       strip cuts hold to the budget in the plan (54% in Revision B) but measure 81 to 105% in
+       run 33, and the read-channel cuts exceed it in the plan (82 to 96%) and in every run, so
+       this finding stays open.
    * - R24
      - Revision B could not hold the crosspoint in a column 165 um wide. Banks and ports of about
        284,000 um2 in 164.84 x 2,048.16 um gave 84%, and four of the eight link bands touched no
@@ -347,9 +347,9 @@ are now part of the plan, and the failing cases describe that draft.
        are sized from their buses, and the rest of the height goes to the read channels. The RTL
        is frozen again only after Revision B meets its budgets at global route.
      - Region table of the floorplan note for both outlines, and global placement and global
-       route of Revision B (runs 26 to 28) ahead of the base (runs 29 and 30). The regions meet
-       their budget in the plan and hold 58 to 63% at global route, but neither outline routes,
-       so the RTL is not frozen.
+       route of Revision B (runs 26 to 28) ahead of the base (runs 29 and 30), and of both with
+       the committed floorplan (runs 32 and 33). The regions meet their budget in the plan and
+       hold 57 to 65% at global route, but neither outline routes, so the RTL is not frozen.
    * - R25
      - East pins faced the SRAM edges. 104 east pins over 140 um centred on a 73 um channel put
        about 25 on each side against rows 1 and 2, whose east edge was 17 um from the core edge,

@@ -57,7 +57,7 @@ sites: 136 sites (62.56 um, 12.02% of ``F``) on this netlist. Rounding to the ne
 137 sites and 11.97% on the netlist of commit 6d0bd4d, short of the requirement. The band holds
 only free area, because the SRAM columns move west with it.
 
-The figures are those of the floorplan stage of runs 27 (Revision B) and 30 (base), on the RTL
+The figures are those of the floorplan stage of runs 33 (Revision B) and 32 (base), on the RTL
 of commit 10629b7. Both dies lie within the specification's ``die_area_um2`` limits of
 3,395,600 um2 (base) and 3,265,900 um2 (Revision B).
 
@@ -72,7 +72,9 @@ write ports face the south margin, the middle write channel and the north margin
 The gap between the columns and the east margin each pass only the address and control wires of
 the SRAM pins that face them: the west column's port-1 address pins and the east column's port-0
 address and control pins in the gap, and the east column's port-1 address pins at the east edge.
-Each is a 12 um lane between two 5 um keep-outs, 22 um in all. The west strip is what is left,
+Each is a 12 um lane between two 5 um keep-outs, 22 um in all. The lanes carry wires only: the
+tap cell gets no place in a row under 14 um, so the gap's rows are removed after the rows are
+cut around the SRAMs (the east margin's 17 um rows keep theirs). The west strip is what is left,
 224.48 um wide in the base and 161.92 um in Revision B.
 
 Each SRAM's top edge is placed 0.8 um above a multiple of 6.9 um, because the sign-off command's
@@ -144,13 +146,13 @@ This OpenROAD's detailed placer crashes in its padding check on the boundary cel
 once any placement padding is set (``conb_1`` is padded against npc.2). The placement stage
 therefore removes the regions after global placement and keeps their boxes on the block as the
 property ``region bank_N``. Legalization and repair then move a few bank cells out of their
-regions (112 of 17,917 in run 31), which the floorplan check reports.
+regions (107 of 17,913 in run 33), which the floorplan check reports.
 
 We tried two further kinds of region in runs 28 and 29: the broadcast, transport and read-back
 registers of each cluster in the strip in front of the channel mouth, and each ingress unit
 without its RX port registers in a band beside its SRAM's port-0 data pins. Both lengthened the
-wiring (5.86 m against 4.99 m in Revision B) and were taken out. The run record "Runs 26 to 30:
-second floorplan" gives the figures.
+wiring (5.86 m against 4.99 m in Revision B) and were taken out. The run record "Runs 26 to 33:
+second floorplan at global route" gives the figures.
 
 Budgets
 -------
@@ -164,7 +166,7 @@ part of their read channel, and the rest (control registers, register port, time
 buffers) is spread over the open zones to one common density. The budget is 60% for a slot bank
 region and 65% elsewhere. The free area of a zone excludes the slot bank regions inside it.
 
-.. list-table:: Region table, planned, floorplan stage of runs 31 and 30
+.. list-table:: Region table, planned, floorplan stage of runs 33 and 32
    :header-rows: 1
    :widths: 22 11 11 9 11 11 9 8
 
@@ -346,7 +348,7 @@ the global router's adjustments (0.45, 0.35, 0.10 and 0.10 on met1 to met4). A l
 data bits and valid, a channel's stream two link words with 8 controls, the broadcast four link
 words with the same controls, and the mapping bus with its read-back 23 wires.
 
-.. list-table:: Cut table, planned, floorplan stage of runs 31 and 30
+.. list-table:: Cut table, planned, floorplan stage of runs 33 and 32
    :header-rows: 1
    :widths: 26 9 10 8 10 8 29
 
@@ -559,38 +561,38 @@ where the hub's ring will connect.
 Results at global route
 -----------------------
 
-Runs 30 (base) and 31 (Revision B) placed and routed the committed floorplan globally on the RTL
+Runs 32 (base) and 33 (Revision B) placed and routed the committed floorplan globally on the RTL
 of commit 10629b7, before the tree, with ideal clocks and scan chains stitched by location.
 Timing is at ss_100C_1v60 with ff_n40C_1v95 loaded, 5% OCV and 0.37 ns of setup uncertainty.
 SRAM figures rest on its typical-only Liberty.
 
-.. list-table:: Runs 30 and 31, ``make grt``
+.. list-table:: Runs 32 and 33, ``make grt``
    :header-rows: 1
    :widths: 44 28 28
 
    * - Figure
-     - Base (run 30)
-     - Revision B (run 31)
+     - Base (run 32)
+     - Revision B (run 33)
    * - Setup WNS after placement
-     - +0.113 ns
-     - +1.042 ns
+     - +0.542 ns
+     - +0.918 ns
    * - Global route overflow (total)
-     - 107,956
-     - 106,635
+     - 101,529
+     - 111,185
    * - Routing demand over capacity, met1 to met4
-     - 90.0%
-     - 94.5%
+     - 89.1%
+     - 96.4%
    * - Global route wire length
-     - 5.37 m
-     - 4.99 m
+     - 5.35 m
+     - 5.12 m
    * - Setup WNS / TNS with global-route parasitics
-     - -1.021 ns / -42.3 ns
-     - -2.019 ns / -56.3 ns
+     - -1.087 ns / -56.4 ns
+     - -2.605 ns / -87.0 ns
    * - Hold WNS with global-route parasitics
-     - +0.049 ns
-     - +0.049 ns
+     - +0.048 ns
+     - +0.051 ns
 
-.. list-table:: Region table, measured at global route of runs 31 and 30
+.. list-table:: Region table, measured at global route of runs 33 and 32
    :header-rows: 1
    :widths: 22 11 11 9 11 11 9 8
 
@@ -604,166 +606,166 @@ SRAM figures rest on its typical-only Liberty.
      - Budget
    * - Slot bank 0
      - 57,248
-     - 33,247
-     - 58.1%
+     - 33,401
+     - 58.3%
      - 57,590
-     - 33,298
-     - 57.8%
+     - 32,992
+     - 57.3%
      - 60%
    * - Slot bank 1
      - 57,394
-     - 35,165
-     - 61.3%
+     - 35,359
+     - 61.6%
      - 57,394
-     - 36,670
-     - 63.9%
+     - 37,386
+     - 65.1%
      - 60%
    * - Slot bank 2
      - 57,394
-     - 36,000
-     - 62.7%
+     - 36,729
+     - 64.0%
      - 57,394
-     - 35,340
-     - 61.6%
+     - 35,762
+     - 62.3%
      - 60%
    * - Slot bank 3
      - 57,222
-     - 34,816
-     - 60.8%
+     - 34,935
+     - 61.1%
      - 57,552
-     - 35,000
+     - 35,002
      - 60.8%
      - 60%
    * - Slot bank 4
      - 57,274
-     - 34,456
-     - 60.2%
+     - 33,700
+     - 58.8%
      - 57,105
-     - 34,905
-     - 61.1%
+     - 34,672
+     - 60.7%
      - 60%
    * - Slot bank 5
      - 57,373
-     - 35,393
-     - 61.7%
+     - 35,508
+     - 61.9%
      - 57,373
-     - 36,212
-     - 63.1%
+     - 36,823
+     - 64.2%
      - 60%
    * - Slot bank 6
      - 57,373
-     - 35,700
-     - 62.2%
+     - 36,829
+     - 64.2%
      - 57,373
-     - 36,073
+     - 36,091
      - 62.9%
      - 60%
    * - Slot bank 7
      - 57,248
-     - 33,634
-     - 58.8%
+     - 33,571
+     - 58.6%
      - 57,590
-     - 33,178
+     - 33,164
      - 57.6%
      - 60%
    * - Strip, north cluster
      - 50,216
-     - 27,483
-     - 54.7%
+     - 29,274
+     - 58.3%
      - 113,173
-     - 40,941
-     - 36.2%
+     - 44,560
+     - 39.4%
      - 65%
    * - Strip, south cluster
      - 51,550
-     - 26,442
-     - 51.3%
+     - 27,923
+     - 54.2%
      - 115,541
-     - 39,517
-     - 34.2%
+     - 43,385
+     - 37.5%
      - 65%
    * - North read channel, east part
      - 33,574
-     - 18,371
-     - 54.7%
+     - 18,554
+     - 55.3%
      - 33,574
-     - 11,781
-     - 35.1%
+     - 14,894
+     - 44.4%
      - 65%
    * - South read channel, east part
      - 43,875
-     - 24,001
+     - 23,984
      - 54.7%
      - 43,875
-     - 14,361
-     - 32.7%
+     - 16,875
+     - 38.5%
      - 65%
    * - North margin
      - 45,202
-     - 14,620
-     - 32.3%
+     - 16,004
+     - 35.4%
      - 45,202
-     - 11,420
-     - 25.3%
+     - 11,306
+     - 25.0%
      - 65%
    * - Write channel
      - 101,844
-     - 55,055
-     - 54.1%
+     - 58,188
+     - 57.1%
      - 101,844
-     - 54,243
-     - 53.3%
+     - 55,675
+     - 54.7%
      - 65%
    * - South margin
      - 47,507
-     - 13,281
-     - 28.0%
+     - 14,767
+     - 31.1%
      - 47,507
-     - 11,236
-     - 23.7%
+     - 11,013
+     - 23.2%
      - 65%
    * - East margin
      - 45,103
-     - 18,181
-     - 40.3%
+     - 23,779
+     - 52.7%
      - 45,103
-     - 15,824
-     - 35.1%
+     - 16,028
+     - 35.5%
      - 65%
    * - Gap, row 0
      - 9,197
-     - 2,728
-     - 29.7%
+     - 0
+     - 0.0%
      - 9,197
-     - 3,216
-     - 35.0%
+     - 0
+     - 0.0%
      - 65%
    * - Gap, row 1
      - 9,197
-     - 4,200
-     - 45.7%
+     - 0
+     - 0.0%
      - 9,197
-     - 3,585
-     - 39.0%
+     - 0
+     - 0.0%
      - 65%
    * - Gap, row 2
      - 9,197
-     - 4,294
-     - 46.7%
+     - 0
+     - 0.0%
      - 9,197
-     - 3,408
-     - 37.1%
+     - 0
+     - 0.0%
      - 65%
    * - Gap, row 3
      - 9,197
-     - 3,124
-     - 34.0%
+     - 0
+     - 0.0%
      - 9,197
-     - 3,552
-     - 38.6%
+     - 0
+     - 0.0%
      - 65%
 
-.. list-table:: Cut table, measured at global route of runs 31 and 30
+.. list-table:: Cut table, measured at global route of runs 33 and 32
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -773,118 +775,118 @@ SRAM figures rest on its typical-only Liberty.
      - Wires, base
      - Share
    * - Strip, north of the write channel
-     - 381
-     - 98.4%
-     - 469
-     - 87.4%
+     - 405
+     - 104.6%
+     - 475
+     - 88.5%
    * - Strip, between the clusters
-     - 281
-     - 72.6%
-     - 320
-     - 59.6%
+     - 313
+     - 80.8%
+     - 371
+     - 69.1%
    * - Strip, south of the write channel
-     - 384
-     - 99.2%
-     - 616
-     - 114.8%
+     - 374
+     - 96.6%
+     - 657
+     - 122.4%
    * - North margin, mouth
-     - 145
-     - 151.4%
-     - 179
-     - 186.9%
+     - 154
+     - 160.8%
+     - 198
+     - 206.8%
    * - North margin, west column
-     - 151
-     - 157.7%
-     - 168
-     - 175.4%
+     - 130
+     - 135.7%
+     - 160
+     - 167.1%
    * - North margin, gap
-     - 163
-     - 170.2%
-     - 158
-     - 165.0%
+     - 124
+     - 129.5%
+     - 170
+     - 177.5%
    * - North read channel, mouth
-     - 478
-     - 141.6%
-     - 566
-     - 167.7%
+     - 487
+     - 144.3%
+     - 554
+     - 164.1%
    * - North read channel, west column
-     - 542
-     - 160.6%
-     - 591
-     - 175.1%
-   * - North read channel, gap
-     - 513
-     - 152.0%
-     - 506
-     - 149.9%
-   * - North read channel, cluster end
-     - 256
-     - 75.8%
-     - 265
-     - 78.5%
-   * - Write channel, mouth
-     - 342
-     - 158.5%
-     - 333
-     - 154.3%
-   * - Write channel, west column
-     - 294
-     - 136.3%
-     - 368
-     - 170.6%
-   * - Write channel, gap
-     - 344
-     - 159.4%
-     - 386
-     - 178.9%
-   * - South read channel, mouth
-     - 548
-     - 153.1%
-     - 607
-     - 169.6%
-   * - South read channel, west column
+     - 519
+     - 153.8%
      - 565
-     - 157.9%
-     - 546
-     - 152.6%
+     - 167.4%
+   * - North read channel, gap
+     - 489
+     - 144.9%
+     - 529
+     - 156.7%
+   * - North read channel, cluster end
+     - 308
+     - 91.3%
+     - 289
+     - 85.6%
+   * - Write channel, mouth
+     - 320
+     - 148.3%
+     - 395
+     - 183.1%
+   * - Write channel, west column
+     - 363
+     - 168.2%
+     - 380
+     - 176.1%
+   * - Write channel, gap
+     - 320
+     - 148.3%
+     - 353
+     - 163.6%
+   * - South read channel, mouth
+     - 572
+     - 159.9%
+     - 619
+     - 173.0%
+   * - South read channel, west column
+     - 600
+     - 167.7%
+     - 558
+     - 155.9%
    * - South read channel, gap
-     - 525
-     - 146.7%
-     - 564
-     - 157.6%
+     - 598
+     - 167.1%
+     - 631
+     - 176.3%
    * - South read channel, cluster end
-     - 259
-     - 72.4%
-     - 243
-     - 67.9%
+     - 275
+     - 76.9%
+     - 212
+     - 59.2%
    * - South margin, mouth
-     - 136
-     - 135.1%
-     - 202
-     - 200.7%
+     - 147
+     - 146.1%
+     - 199
+     - 197.7%
    * - South margin, west column
-     - 117
-     - 116.2%
+     - 126
+     - 125.2%
+     - 211
+     - 209.6%
+   * - South margin, gap
+     - 165
+     - 163.9%
      - 167
      - 165.9%
-   * - South margin, gap
-     - 192
-     - 190.8%
-     - 173
-     - 171.9%
 
 We read the tables as follows.
 
-- The slot bank regions hold 58 to 64%, the other zones 24 to 55%, so the area budget holds.
+- The slot bank regions hold 58 to 65%, the other zones 23 to 58%, so the area budget holds.
 - Every channel cut carries 1.5 to 2 times the wires of the plan. The broadcast of each cluster
   fans out to banks 900 um apart in the strip and 1,100 um along the channel, the readers of the
   west SRAMs move towards the broadcast, and the ingress and control logic spread along the
   channels.
-- The router lays what the channels cannot hold over the SRAMs: 86% of the overflow that the
-  congestion report lists for run 30 and 85% for run 31 lies in GCells with no capacity.
+- The router lays what the channels cannot hold over the SRAMs: 84% of the overflow that the
+  congestion report lists for run 32 and 86% for run 33 lies in GCells with no capacity.
 - Neither outline routes, so the RTL is not frozen again and no detailed route was started.
   Against the first floorplan, Revision B improved (run 23, 119,980 before the tree) and the
   base did not (run 22, 88,358).
 
-The pictures of runs 30 and 31 are in ``runs/images``, and the record "Runs 26 to 31: second
+The pictures of runs 32 and 33 are in ``runs/images``, and the record "Runs 26 to 33: second
 floorplan at global route" gives the trials.

@@ -1,4 +1,4 @@
-Runs 26 to 31: second floorplan at global route
+Runs 26 to 33: second floorplan at global route
 ===============================================
 
 The second floorplan puts the crosspoint in two clusters, each the west part of one read channel
@@ -24,6 +24,8 @@ Run    Outline      Change                                                 Overf
 29     base         as run 28                                              161,292    6.26
 30     base         as run 27 (the committed floorplan)                    107,956    5.37
 31     Revision B   as run 27, in a clean build folder                     106,635    4.99
+32     base         run 30 without the rows of the pin lanes               101,529    5.35
+33     Revision B   run 31 without the rows of the pin lanes               111,185    5.12
 =====  ===========  =====================================================  =========  ==========
 
 =================================  ==========  ==========  ==========  ==========  ==========
@@ -35,7 +37,12 @@ met2 usage                         134.6%      122.0%      140.5%      125.3%   
 Setup WNS with global routes       -3.587 ns   -2.019 ns   -2.575 ns   -3.832 ns   -1.021 ns
 =================================  ==========  ==========  ==========  ==========  ==========
 
-Run 31 repeats run 27 to the last figure.
+Run 31 repeats run 27 to the last figure. ``signoff run --early`` on the placed base of a fresh clone, with run 30's
+floorplan, then found 2.14% of the rows and 1,177 cells more than 15 um from a tap, all in the gap, whose 12 um rows
+get no tap. The floorplan now removes the rows of the pin lanes, and runs 32 and 33 are the
+committed flow: setup after placement +0.542 ns and +0.918 ns, demand 89.1% and 96.4%, setup
+with global routes -1.087 ns and -2.605 ns. Revision B's overflow rose by 4% and the base's fell by
+6%. The cells that sat in the gap (about 14,000 um2 in run 31) now sit in the channels.
 
 Run 26 was the first draft on the old netlist, with a 30 um pin band and the SRAM rows rounded
 to the nearest grid step. Its first placement stopped with signal 11 in the detailed placer's
@@ -74,7 +81,7 @@ Egress units (8)                       113 mm
 The measured cut table of run 27 shows the read channels at 142 to 161% of their derated tracks
 at the mouth and along the west column (planned 87 to 96%), the margins at 151 to 170% (planned
 75 to 79%) and the write channel at 136 to 159% (planned 70%). Of the overflow that the
-congestion report lists, 85% (run 31) and 86% (run 30) lies in GCells with no capacity, over the
+congestion report lists, 84 to 86% (runs 30 to 33) lies in GCells with no capacity, over the
 SRAMs, as in run 22.
 
 Runs 28 and 29 tried to shorten the two largest items. The broadcast, transport and read-back
@@ -87,8 +94,8 @@ were taken out.
 Measured tables
 ---------------
 
-The region and cut tables of runs 30 and 31, planned and measured, are in the floorplan note
-("Budgets" and "Results at global route"). Run 31 gave the same figures as run 27, to the
+The region and cut tables of runs 32 and 33, planned and measured, are in the floorplan note
+("Budgets" and "Results at global route"). The table below is from runs 30 and 31. Run 31 gave the same figures as run 27, to the
 overflow and the wire length, so the flow repeats at a pinned thread count.
 
 =================================  ================  ================
@@ -112,7 +119,7 @@ What failed or went unchecked
 - Neither outline meets its cut budget, in the plan or at global route, so detailed routing did
   not start and the RTL is not frozen again.
 - Runs 28 and 29 overwrote run 27's reports in the same build folder. Run 31 repeats run 27 in a
-  clean folder for the pictures and tables.
+  clean folder. The pictures are those of runs 32 and 33.
 - The region table counts a cell in the first zone that holds its centre, so cells that
   legalization moved out of a slot bank region count in the zone around it.
 - No run here has a clock tree, scan-aware timing of the new RTL after routing, or a sign-off.

@@ -19,10 +19,10 @@ slot bank, and the RTL has the mixed read groups, one broadcast register per clu
 controls in every slot bank and a registered table read (commit 10629b7, 35,773 cells,
 446,519 um2). The floorplan stage writes the region and cut budgets, and the global-route stage
 measures the same zones and cuts. Both outlines still overflow at global route before the tree:
-106,635 in Revision B (run 31) and 107,956 in the base (run 30), against 119,980 and 88,358 for
+111,185 in Revision B (run 33) and 101,529 in the base (run 32), against 119,980 and 88,358 for
 the first floorplan (runs 23 and 22, also before the tree). The read-channel cuts miss the 60% budget already in the
 plan (82 to 96% of the derated tracks), so detailed routing was not started on the second
-floorplan. The record "Runs 26 to 31: second floorplan at global route" gives the cause and the
+floorplan. The record "Runs 26 to 33: second floorplan at global route" gives the cause and the
 trials.
 
 The last full sign-off is that of runs 22 (base) and 23 (Revision B), on the first floorplan and
@@ -44,7 +44,7 @@ branches, and the mutants are caught 30 of 30 and 19 of 20 (`make function`).
 | Outline | SRAMs in two columns of four against the east edge, 22 um east margin and gap | band of 136 sites (62.56 um, 12.02% of the base free area) taken from the east edge |
 
 The previous freeze, commit 6d0bd4d (35,759 cells, 452,991 um2), served runs 17 to 26. Runs 27 to
-31 use commit 10629b7. The RTL is frozen again once both outlines meet their budgets at global
+33 use commit 10629b7. The RTL is frozen again once both outlines meet their budgets at global
 route.
 
 ## Open items
@@ -70,16 +70,22 @@ The floorplan check's `bank_placement` item is open under a `tool:` row of `sign
 This OpenROAD's detailed placer stops with signal 11 in its padding check on a region's boundary
 cells once any padding is set, and `conb_1` must be padded against npc.2. The placement stage
 therefore removes the slot bank regions after global placement, and legalization and repair
-leave about 110 bank cells outside their boxes (runs 30 and 31). The check itself stands in for
+leave 107 to 129 bank cells outside their boxes (runs 32 and 33). The check itself stands in for
 the region constraint and reports them.
 
 Other open work:
 
 - Detailed routing, the clock tree, the ECO stage, the views and the sign-off have not run on the
   second floorplan.
-- The ECO stage (`flow/scripts/eco.tcl`) re-times every corner, ranks the instances on violating
-  paths and sizes them before any buffering. It has been tried only on a copy of run 22's
-  routed database.
+- The ECO stage (`flow/scripts/eco.tcl`) re-extracts and re-times ss, tt and ff, ranks the
+  instances on violating paths by their share of the path delay and their headroom to a stronger
+  equivalent cell (the reference document "ECOpilot: A Circuit-Aware Multimodal LLM
+  Representation Learning Framework for Timing Reasoning and Optimization", section 3.4.1),
+  sizes them before any buffering, then repairs slew, setup and hold. It has been tried only on
+  a copy of run 22's routed database with `ECO_TRIAL_REPAIR=1`, which repairs a trial past
+  overflow without rerouting or re-extracting it: sizing alone took setup at ss from -7.153 to
+  -0.786 ns (77 cells), and the repairs after it cleared hold at every corner. Those figures are
+  estimates, and the stage's reroute has not run to its end.
 - The hand-off views (`make views`) and their read-back (`make read-views`, with its spoiled
   cases in `make read-views-cases`) were built and read on copies of runs 22 and 23.
 - No single `make signoff` of both outlines in turn has run. The last sign-off ran each outline
@@ -128,15 +134,15 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
 | Throughput | 64 containers per BF | 64 (`FIGURE containers_per_frame`) | bench `test=workload` |
 | RX port to SRAM write | at most 3 cycles | 3 cycles | `make latency` |
 | First aligned read to TX frame start | at most 27 cycles | 23 cycles | `make latency` |
-| Base utilization | 42% | 42.00% by the plan's definition | 30 |
-| Revision B utilization | at most 48% | 47.73%, band of 136 sites, 12.02% of the base free area | 31 |
-| Revision B pin rule | west, north, south fixed; east moved with the edge | pass | floorplan check on run 31 |
-| Routing layers | signals met1 to met4, power met4 and met5 | global route overflows: first floorplan 102,486 base and 143,070 Revision B after the tree; second floorplan 107,956 base and 106,635 Revision B before the tree | 22, 23; 30, 31 |
+| Base utilization | 42% | 42.00% by the plan's definition | 32 |
+| Revision B utilization | at most 48% | 47.73%, band of 136 sites, 12.02% of the base free area | 33 |
+| Revision B pin rule | west, north, south fixed; east moved with the edge | pass | floorplan check on run 33 |
+| Routing layers | signals met1 to met4, power met4 and met5 | global route overflows: first floorplan 102,486 base and 143,070 Revision B after the tree; second floorplan 101,529 base and 111,185 Revision B before the tree | 22, 23; 32, 33 |
 | DRC | clean | 373,987 base and 499,529 Revision B router violations after one iteration; 145,887 and 170,108 markers of the kit's KLayout deck | 22, 23 |
 | Static IR drop | 3% per rail | 0.144% VDD and 0.128% VSS base, 0.176% and 0.156% Revision B, fed at the strap ends, 1.6 mW added per SRAM (an estimate on the SRAM's typical model) | 22, 23 |
-| Size | about 37,000 cells | 35,773 cells (specification's limit 74,000) | synthesis of runs 27 to 31 |
+| Size | about 37,000 cells | 35,773 cells (specification's limit 74,000) | synthesis of runs 27 to 33 |
 | SRAM area | at least 2,276,000 um2 | 2,276,308 um2 | floorplan |
-| Scan | full scan, eight chains, `reg_clk` on its own | 7 chains of 1,294 or 1,295 `clk` flops, 1 of 83 `reg_clk` flops (runs 30, 31); shift simulation passed on runs 22 and 23 | floorplan check, `make scan-shift` |
+| Scan | full scan, eight chains, `reg_clk` on its own | 7 chains of 1,294 or 1,295 `clk` flops, 1 of 83 `reg_clk` flops (runs 32, 33); shift simulation passed on runs 22 and 23 | floorplan check, `make scan-shift` |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | `make function` on commit f61f8f5 |
 | Coverage | 90% of lines and branches | 100% and 100% | `make function` on commit f61f8f5 |
 
@@ -153,7 +159,8 @@ those figures are estimates.
 | `make synth`, `make scan` | ORFS synthesis and scan replacement, shared by both outlines |
 | `make place OUTLINE=base` | floorplan, power grid and placement with scan stitching, for `base` or `revb` |
 | `make grt OUTLINE=base` | the global route of the placed design with its congestion map and region table |
-| `make views OUTLINE=base` | clock tree, route, ECO, finish, GDS, Liberty and SDC views |
+| `make views OUTLINE=base` | clock tree, route, ECO, finish, and the hand-off views: GDS, netlists, SPEF, LEF abstract, Liberty at ss, tt and ff, SDC, pin order |
+| `make read-views OUTLINE=base`, `make read-views-cases` | the views read back as an integrator would, and the same on spoiled views, which it must fail |
 | `make signoff` | every result of both outlines from a clean checkout, `signoff run` on each, and the project's own checks; writes `build/signoff/summary.txt` |
 | `make early`, `make check-floorplan`, `make scan-shift` | `signoff run --early`, the floorplan, pin and chain check, and the scan shift simulation, on the placed database |
 | `make reset-unknowns`, `make latency` | the four-state reset simulation and the latency measurement on the RTL |
@@ -168,7 +175,8 @@ The test command is `make check`. It runs the bench, the mutants and coverage un
 the four-state and latency simulations, the flow of the base outline through placement,
 `signoff run --early` on the placed database, the floorplan check on it, the scan shift
 simulation, and the project's checks on spoiled inputs, where they must fail. A fresh clone
-with an empty HOME took 10 minutes with `NUM_THREADS=8`, as `.ci/run` sets it.
+with an empty HOME took 15 minutes with `NUM_THREADS=8`, as `.ci/run` sets it, beside other
+runs on the same machine.
 
 Stages are redone when the content of their inputs changes, not their dates. `build/` holds every
 result and is not committed; a link from `build` to a folder under `/var/cache` keeps results
@@ -179,8 +187,8 @@ between sessions.
 The project needs the machine's `signoff` command, which signs off every check it makes,
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout and
 the sky130A kit with its SRAM macros (`$PDK_ROOT`). ImageMagick scales the run pictures
-(`scripts/record_images.sh`). `.ci/run` installs the few Debian packages that the scripts call on
-top of them.
+(`scripts/record_images.sh`), and the ECO ranking reads JSON with tcllib. `.ci/run` installs
+the few Debian packages that the scripts call on top of them.
 
 ## Repository
 
