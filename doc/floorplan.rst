@@ -151,7 +151,7 @@ regions (107 of 17,913 in run 33), which the floorplan check reports.
 We tried two further kinds of region in runs 28 and 29: the broadcast, transport and read-back
 registers of each cluster in the strip in front of the channel mouth, and each ingress unit
 without its RX port registers in a band beside its SRAM's port-0 data pins. Both lengthened the
-wiring (5.86 m against 4.99 m in Revision B) and were taken out. The run record "Runs 26 to 33:
+wiring (5.86 m against 4.99 m in Revision B) and were taken out. The run record "Runs 26 to 34:
 second floorplan at global route" gives the figures.
 
 Budgets
@@ -508,7 +508,9 @@ the write channel (70%) miss it by the rounding of their heights to the SRAM gri
 arrangement that we found within the 382 um of free height meets the budget at the read channel
 mouths. Taller read channels take the height from the margins and the write channel, whose RX
 buses then miss it, and fewer slot banks in the channels overfill the strip of Revision B
-(74% with three banks there).
+(74% with three banks there). A broadcast copy on each side of the mouth takes 62 wires off
+the plan's mouth cut, but at global route it moved more wire into the strip than it took from
+the mouths (run 34).
 
 Pins
 ----
@@ -888,5 +890,5 @@ We read the tables as follows.
   Against the first floorplan, Revision B improved (run 23, 119,980 before the tree) and the
   base did not (run 22, 88,358).
 
-The pictures of runs 32 and 33 are in ``runs/images``, and the record "Runs 26 to 33: second
+The pictures of runs 32 and 33 are in ``runs/images``, and the record "Runs 26 to 34: second
 floorplan at global route" gives the trials.

@@ -1,4 +1,4 @@
-Runs 26 to 33: second floorplan at global route
+Runs 26 to 34: second floorplan at global route
 ===============================================
 
 The second floorplan puts the crosspoint in two clusters, each the west part of one read channel
@@ -26,6 +26,7 @@ Run    Outline      Change                                                 Overf
 31     Revision B   as run 27, in a clean build folder                     106,635    4.99
 32     base         run 30 without the rows of the pin lanes               101,529    5.35
 33     Revision B   run 31 without the rows of the pin lanes               111,185    5.12
+34     Revision B   run 33 with a broadcast copy for each pair of banks    116,858    5.41
 =====  ===========  =====================================================  =========  ==========
 
 =================================  ==========  ==========  ==========  ==========  ==========
@@ -112,6 +113,30 @@ Strip cuts                         60 to 115%        73 to 99%
 The base's wider strip did not help it: its overflow is 1% above Revision B's, and above its
 own first floorplan before the tree (88,358 in run 22), while Revision B's fell from 119,980
 (run 23).
+
+A broadcast copy on each side of the mouth
+------------------------------------------
+
+Run 34 tested the largest item of the over-SRAM wiring. We read the guides of run 31 that lie
+more than 10 um inside an SRAM (744 mm): the crosspoint's fanout and long-wire buffers carry
+194 mm of them and the broadcast registers 33 mm, the control registers 172 mm and the readers
+74 mm. On a scratch branch, each cluster got a second broadcast register, one feeding the two
+banks in the strip and one the two along the channel, so that only the two 62-bit streams cross
+the mouth. The netlist grew by 204 cells and 6,652 um2.
+
+=================================  ==========  ==========
+Figure                             Run 33      Run 34
+=================================  ==========  ==========
+Setup WNS after placement          +0.918 ns   -0.714 ns
+Overflow                           111,185     116,858
+Wire length                        5.12 m      5.41 m
+North and south read mouths        487, 572    472, 533
+Strip north of the write channel   405         512
+Strip between the clusters         313         408
+=================================  ==========  ==========
+
+The mouths lost 15 and 39 wires, but the strip gained about 100 at each cut and the wire grew by
+6%, so the change was not kept. The RTL of main keeps one broadcast register per cluster.
 
 What failed or went unchecked
 -----------------------------

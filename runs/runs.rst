@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. Timing is setup and hold at ss (1.60 V, 100 C) and ff with 5%
 OCV and 0.37 ns setup uncertainty, from the run's own report, with ideal clocks up to run 19 and in
-runs 24 to 33, and the built tree in runs 20 to 23. Cell area is the standard-cell area of the netlist entering
+runs 24 to 34, and the built tree in runs 20 to 23. Cell area is the standard-cell area of the netlist entering
 placement. Overflow is the global router's total after 30 congestion iterations, after the tree
 in runs 20 to 23. DRC is the detailed router's own violation count. SRAM figures rest on its
 typical-only model.
@@ -318,13 +318,22 @@ typical-only model.
      - 111,185
      - 
      - 446,519
+   * - 34
+     - Revision B, as 33 with two broadcast copies per cluster (scratch branch)
+     - global route
+     - -0.714 (place), -4.060 (grt)
+     - -3.0, -36.6
+     - 
+     - 116,858
+     - 
+     - 453,171
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
 adjustments, routability-driven placement, open channels, padding" and "Runs 11 and 12: groups read
 in turn, both outlines" "Runs 15 and 16: TX shift register" and "Runs 17 to 19: one-cell source select, spread
 placement", "Runs 20 and 21: first full pass" and "Runs 22 to 25: second full pass, and where the
-wire goes", and "Runs 26 to 33: second floorplan at global route", whose runs ran in build
+wire goes", and "Runs 26 to 34: second floorplan at global route", whose runs ran in build
 folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
 with copies of the floorplan or placement script, as were runs 19, 24 and 25. Runs 11 and 12 are on the RTL of

@@ -22,7 +22,7 @@ measures the same zones and cuts. Both outlines still overflow at global route b
 111,185 in Revision B (run 33) and 101,529 in the base (run 32), against 119,980 and 88,358 for
 the first floorplan (runs 23 and 22, also before the tree). The read-channel cuts miss the 60% budget already in the
 plan (82 to 96% of the derated tracks), so detailed routing was not started on the second
-floorplan. The record "Runs 26 to 33: second floorplan at global route" gives the cause and the
+floorplan. The record "Runs 26 to 34: second floorplan at global route" gives the cause and the
 trials.
 
 The last full sign-off is that of runs 22 (base) and 23 (Revision B), on the first floorplan and
