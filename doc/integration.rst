@@ -46,8 +46,8 @@ views is committed, except the pin order (below).
        arrival resolved to a reference register
    * - ``final_pins.txt``
      - Pin order: edge, centre, layer and direction of every signal pin, generated from the
-       database. The copies of runs 22 and 23 are ``doc/pin_order_base.txt`` and
-       ``doc/pin_order_revb.txt``
+       database. No final database of the second floorplan exists yet, so no copy is committed;
+       the floorplan note gives the pin rules, and ``flow/pin_order.txt`` the order
 
 The Liberty abstracts take the SRAM from its typical view under a 10% derate at every corner. Each
 library's ``comment`` says so, and any arc through an SRAM is an estimate. They model functional
@@ -77,9 +77,10 @@ parent can route over the block on met5 between the straps.
      - 42,838, 8
      - 42,659, 8
 
-137 sites give 11.97% of the base's free area, short of the 12% that Revision B must yield, so
-the second floorplan takes 138 sites (63.48 um), 0.46 um more than runs 22 and 23, which predate
-it.
+137 sites give 11.97% of the base's free area, short of the 12% that Revision B must yield. The
+second floorplan rounds the band up to whole sites. On the current netlist (commit 10629b7) it
+gives a base die of 1,645.88 x 2,053.60 um and a Revision B die of 1,583.32 x 2,053.60 um, with a
+band of 136 sites (62.56 um, 12.02%), in runs 32 and 33, which stop at global route.
 
 Pins
 ----
@@ -101,9 +102,10 @@ order gives the positions.
        ``parity``, then its 30 data bits) is followed by its TX group. The pins of links 0 to 3
        stand at the height of the north cluster, those of links 4 to 7 at the south cluster's
    * - East
-     - ``stat_*``, ``tim_*``, ``reg_*``, 104 pins
-     - In that order from north to south, within the openings of the read channels, so that no
-       pin faces an SRAM edge
+     - ``reg_*``, ``stat_*``, ``tim_*``, 104 pins
+     - Within the channel openings, so that no pin faces an SRAM edge: the register port's
+       clock, reset, request, address and write data in the north read channel, its acknowledge
+       and read data in the write channel, status and timing in the south read channel
    * - South
      - ``scan_in``, ``scan_en``, ``scan_mode``, ``rst_n``, ``clk``, ``scan_out``, 20 pins
      - In that order from west to east, under the west strip
