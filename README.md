@@ -13,16 +13,16 @@ remap is hitless. A request/acknowledge register port runs on its own 25 MHz clo
 
 The design is not signed off, and the RTL is not frozen again.
 
-The second floorplan is in place (commit d3b8521): the crosspoint is split into two clusters, each
+The second floorplan is in place (commits d3b8521 and b12c3ef): the crosspoint is split into two clusters, each
 the west part of one read channel and the strip beside it, with a placement region for every
 slot bank, and the RTL has the mixed read groups, one broadcast register per cluster, frame
 controls in every slot bank and a registered table read (commit 10629b7, 35,773 cells,
 446,519 um2). The floorplan stage writes the region and cut budgets, and the global-route stage
 measures the same zones and cuts. Both outlines still overflow at global route before the tree:
 111,185 in Revision B (run 33) and 101,529 in the base (run 32), against 119,980 and 88,358 for
-the first floorplan (runs 23 and 22, also before the tree). The read-channel cuts miss the 60% budget already in the
-plan (82 to 96% of the derated tracks), so detailed routing was not started on the second
-floorplan. The record "Runs 26 to 34: second floorplan at global route" gives the cause and the
+the first floorplan (runs 23 and 22, also before the tree). The read-channel cuts miss the 60%
+budget already in the plan (82 to 96% of the derated tracks), so detailed routing was not
+started on the second floorplan. The record "Runs 26 to 34: second floorplan at global route" gives the cause and the
 trials.
 
 The last full sign-off is that of runs 22 (base) and 23 (Revision B), on the first floorplan and
@@ -44,7 +44,7 @@ branches, and the mutants are caught 30 of 30 and 19 of 20 (`make function`).
 | Outline | SRAMs in two columns of four against the east edge, 22 um east margin and gap | band of 136 sites (62.56 um, 12.02% of the base free area) taken from the east edge |
 
 The previous freeze, commit 6d0bd4d (35,759 cells, 452,991 um2), served runs 17 to 26. Runs 27 to
-33 use commit 10629b7. The RTL is frozen again once both outlines meet their budgets at global
+33 use commit 10629b7, and run 34 a trial RTL on a scratch branch. The RTL is frozen again once both outlines meet their budgets at global
 route.
 
 ## Open items
