@@ -67,8 +67,9 @@ $(OUTLINE_DIR)/power_sources.toml: $(OUTLINE_DIR)/3_pdn.odb $(FLOW_DIR)/scripts/
 	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/power_sources.log $(OPENROAD) $(FLOW_DIR)/scripts/power_sources.tcl
 
 # SIGN-OFF
-# Builds both outlines to their hand-off views, runs signoff on each and then
-# the project's own checks, and writes build/signoff/summary.txt. The floorplan
+# Builds both outlines to their hand-off views side by side, each with
+# NUM_THREADS threads, runs signoff on each and then the project's own checks,
+# and writes build/signoff/summary.txt. The floorplan
 # check and the scan shift run for each outline, the other checks once, as the
 # make targets listed in PROJECT_CHECKS. SIGNOFF_RECORD=1 writes the
 # figures to runs/signoff.csv.

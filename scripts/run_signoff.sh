@@ -13,18 +13,37 @@ note() {
     echo "$1" | tee -a "$summary.tmp"
 }
 
+# SHARED STAGES
+# Synthesis and scan serve both outlines, so they are built once before the
+# outlines start side by side.
+log=build/signoff/make-shared.log
+if ! make --no-print-directory synth scan > "$log" 2>&1; then
+    note "FAIL flow synth and scan (see $log)"
+    for outline in $outlines; do
+        note "FAIL signoff $outline: not run, since the flow stopped"
+    done
+    outlines=""
+    failed=1
+fi
+
 # FLOW AND SIGN-OFF BY OUTLINE
-# A step that fails is recorded and the others still run, so that one pass
-# gives every result.
-for outline in $outlines; do
+# Each outline runs in a subshell of its own and writes its own part of the
+# summary. A step that fails is recorded and the others still run, so that one
+# pass gives every result.
+run_outline() {
+    outline=$1
+    part=$2
+    status_file=$3
+    outline_failed=0
+    : > "$part"
     log=build/signoff/make-views-$outline.log
     if make --no-print-directory views power-sources OUTLINE="$outline" > "$log" 2>&1; then
-        note "PASS flow $outline (views built)"
+        echo "PASS flow $outline (views built)" >> "$part"
     else
-        note "FAIL flow $outline (see $log)"
-        note "FAIL signoff $outline: not run, since the flow stopped"
-        failed=1
-        continue
+        echo "FAIL flow $outline (see $log)" >> "$part"
+        echo "FAIL signoff $outline: not run, since the flow stopped" >> "$part"
+        echo 1 > "$status_file"
+        return
     fi
 
     log=build/signoff/run-$outline.log
@@ -33,21 +52,38 @@ for outline in $outlines; do
     verdict=$(grep '^SIGNOFF ' "$log" | tail -n 1)
     [ -n "$verdict" ] || verdict="no verdict"
     if [ "$status" -eq 0 ]; then
-        note "PASS signoff $outline: $verdict"
+        echo "PASS signoff $outline: $verdict" >> "$part"
     else
-        note "FAIL signoff $outline: $verdict (see $log)"
-        failed=1
+        echo "FAIL signoff $outline: $verdict (see $log)" >> "$part"
+        outline_failed=1
     fi
 
     for check in check-floorplan scan-shift; do
         log=build/signoff/check-$check-$outline.log
         if make --no-print-directory "$check" OUTLINE="$outline" SCAN_STAGE=final > "$log" 2>&1; then
-            note "PASS $check $outline"
+            echo "PASS $check $outline" >> "$part"
         else
-            note "FAIL $check $outline (see $log)"
-            failed=1
+            echo "FAIL $check $outline (see $log)" >> "$part"
+            outline_failed=1
         fi
     done
+    echo "$outline_failed" > "$status_file"
+}
+
+for outline in $outlines; do
+    rm -f "$summary.$outline.status"
+    run_outline "$outline" "$summary.$outline" "$summary.$outline.status" "$@" &
+done
+wait
+
+for outline in $outlines; do
+    cat "$summary.$outline" 2>/dev/null | tee -a "$summary.tmp"
+    outline_status=$(cat "$summary.$outline.status" 2>/dev/null)
+    if [ "$outline_status" != 0 ]; then
+        [ -n "$outline_status" ] || note "FAIL $outline: the outline's run left no status"
+        failed=1
+    fi
+    rm -f "$summary.$outline" "$summary.$outline.status"
 done
 
 # PROJECT CHECKS
