@@ -8,6 +8,7 @@ shift 3
 mkdir -p "$(dirname "$summary")"
 failed=0
 : > "$summary.tmp"
+. scripts/floorplan_status.sh
 
 note() {
     echo "$1" | tee -a "$summary.tmp"
@@ -34,6 +35,7 @@ run_outline() {
     outline=$1
     part=$2
     status_file=$3
+    shift 3
     outline_failed=0
     : > "$part"
     log=build/signoff/make-views-$outline.log
@@ -58,15 +60,30 @@ run_outline() {
         outline_failed=1
     fi
 
-    for check in check-floorplan scan-shift; do
-        log=build/signoff/check-$check-$outline.log
-        if make --no-print-directory "$check" OUTLINE="$outline" SCAN_STAGE=final > "$log" 2>&1; then
-            echo "PASS $check $outline" >> "$part"
-        else
-            echo "FAIL $check $outline (see $log)" >> "$part"
+    # The floorplan, pin and chain check on the final database, where an item
+    # listed in signoff/pending counts as open
+    log=build/signoff/check-check-floorplan-$outline.log
+    make --no-print-directory check-floorplan OUTLINE="$outline" CHECK_DB="$PWD/build/$outline/final.odb" > "$log" 2>&1
+    if floorplan_status "$log" > "$log.open"; then
+        if [ -s "$log.open" ]; then
+            echo "OPEN check-floorplan $outline: $(paste -sd, "$log.open")" >> "$part"
             outline_failed=1
+        else
+            echo "PASS check-floorplan $outline" >> "$part"
         fi
-    done
+    else
+        echo "FAIL check-floorplan $outline (see $log)" >> "$part"
+        outline_failed=1
+    fi
+    rm -f "$log.open"
+
+    log=build/signoff/check-scan-shift-$outline.log
+    if make --no-print-directory scan-shift OUTLINE="$outline" SCAN_STAGE=final > "$log" 2>&1; then
+        echo "PASS scan-shift $outline" >> "$part"
+    else
+        echo "FAIL scan-shift $outline (see $log)" >> "$part"
+        outline_failed=1
+    fi
     echo "$outline_failed" > "$status_file"
 }
 

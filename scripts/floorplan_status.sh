@@ -1,0 +1,14 @@
+# Sourced by the check drivers. A floorplan item that fails counts as open
+# only while signoff/pending lists it.
+floorplan_status() {
+    log=$1
+    grep -q "^[0-9]* passed, [0-9]* failed" "$log" || return 1
+    for item in $(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' "$log"); do
+        if grep -q "^floorplan\.$item " signoff/pending; then
+            echo "open floorplan.$item (signoff/pending)"
+        else
+            return 1
+        fi
+    done
+    return 0
+}
