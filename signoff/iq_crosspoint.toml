@@ -52,6 +52,11 @@ reason = "the TX port registers hang on an early branch of the clk trunk, becaus
 committed = "signoff/power_$outline.toml"
 built = "build/$outline/power_sources.toml"
 
+# PIN ORDER
+[[rebuilt]]
+committed = "doc/pins_$outline.txt"
+built = "build/$outline/final_pins.txt"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
