@@ -8,10 +8,12 @@ two outlines from one netlist: the base and Revision B, which gives a band of th
 timing and management block. Ports and registers are specified in the IQ crosspoint interface
 note. This note gives what a parent needs to place, connect, time and power the block.
 
-The block is not signed off. The views and figures below come from runs 22 (base) and 23
-(Revision B), whose route is an unfinished trial (see Open items), so they serve to set up the
-parent and will change with the next full run. A figure that rests on the SRAM's typical-only
-model is an estimate.
+The block is not signed off. The views and figures below come from runs 35 (base) and 36
+(Revision B), one ``make signoff`` from a clean checkout of commit d6d42f1, which is the second
+floorplan on the RTL of commit 10629b7. Their route is a trial past the global-route overflow,
+stopped after the detailed router's first iteration, and no ECO repair ran on it (see Open
+items). The figures serve to set up the parent and will change with the next full run. A figure
+that rests on the SRAM's typical-only model is an estimate.
 
 Hand-off views
 --------------
@@ -19,8 +21,9 @@ Hand-off views
 ``make views OUTLINE=base`` (or ``revb``) builds the views of one outline from its final database
 into ``build/OUTLINE/``, and ``make handoff`` builds both. ``make read-views OUTLINE=...`` reads
 every view back as a parent would and fails on a view that a tool cannot read, a pin set that
-differs from the pin order, a loaded net without parasitics or an unexpected warning. None of the
-views is committed, except the pin order (below).
+differs from the pin order, a loaded net without parasitics or an unexpected warning. On the
+views of runs 35 and 36 it passed 58 of 58 checks in each outline. None of the views is
+committed, except the pin order (below).
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +48,9 @@ views is committed, except the pin order (below).
      - The block's constraints of each mode as the sign-off reads them, with the mean clock
        arrival resolved to a reference register
    * - ``final_pins.txt``
-     - Pin order: edge, centre, layer and direction of every signal pin, generated from the
-       database. No final database of the second floorplan exists yet, so no copy is committed;
-       the floorplan note gives the pin rules, and ``flow/pin_order.txt`` the order
+     - Pin order: edge, centre, layer and direction of every signal pin, written from the final
+       database by ``flow/scripts/abstract.tcl``. The copies of runs 35 and 36 are committed as
+       ``doc/pins_base.txt`` and ``doc/pins_revb.txt``
 
 The Liberty abstracts take the SRAM from its typical view under a 10% derate at every corner. Each
 library's ``comment`` says so, and any arc through an SRAM is an estimate. They model functional
@@ -64,23 +67,25 @@ parent can route over the block on met5 between the straps.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (runs 22 and 23)
-     - Base
-     - Revision B
+   * - Figure
+     - Base (run 35)
+     - Revision B (run 36)
    * - Die (LEF ``SIZE``)
-     - 1,649.10 x 2,059.04 um
-     - 1,586.08 x 2,059.04 um
+     - 1,645.88 x 2,053.60 um
+     - 1,583.32 x 2,053.60 um
    * - Band given to the east neighbour
      -
-     - 63.02 um (137 sites)
-   * - Standard cells placed, SRAMs
-     - 42,838, 8
-     - 42,659, 8
+     - 62.56 um (136 sites)
+   * - Utilization by the plan's definition
+     - 42.00%
+     - 47.73%
+   * - Standard cells placed (``final.v``), SRAMs
+     - 42,964, 8
+     - 42,820, 8
 
-137 sites give 11.97% of the base's free area, short of the 12% that Revision B must yield. The
-second floorplan rounds the band up to whole sites. On the current netlist (commit 10629b7) it
-gives a base die of 1,645.88 x 2,053.60 um and a Revision B die of 1,583.32 x 2,053.60 um, with a
-band of 136 sites (62.56 um, 12.02%), in runs 32 and 33, which stop at global route.
+The band is 12.02% of the base's free area, the smallest whole number of sites that reaches the
+12% that Revision B must yield. Die, band and utilization come from the LEF abstract and the
+floorplan report (``reports/floorplan.txt``) of each run. Tap and fill cells are not counted.
 
 Pins
 ----
@@ -110,36 +115,73 @@ order gives the positions.
      - ``scan_in``, ``scan_en``, ``scan_mode``, ``rst_n``, ``clk``, ``scan_out``, 20 pins
      - In that order from west to east, under the west strip
 
-In Revision B every west and south pin keeps its exact position. The east pins keep their order and
-north-south positions and move west with the edge by the band's width. ``make check-floorplan``
-checks this on the placed database of each outline, and the pin orders of runs 22 and 23 differ in
-exactly that way (63.02 um).
+In Revision B every west and south pin keeps its exact position. The east pins keep their order
+and north-south positions and move west with the edge by the band's width. ``make check-floorplan``
+checks this on each outline's database, and it passed on the final database of run 36. The pin
+orders of runs 35 and 36 differ in exactly that way: the same 668 pins in the same order, every
+west and south pin at the same centre, and every east pin at the same height and 62.56 um further
+west.
 
-Runs 22 and 23 still place the pins by the first floorplan's rule: the west pins evenly over the
-core height and the east pins around the middle write channel. Their positions are as follows.
+``doc/pins_base.txt`` and ``doc/pins_revb.txt`` are the pin orders of runs 35 and 36, copied
+unchanged from ``build/OUTLINE/final_pins.txt``. signoff's ``rebuilt`` check compares each with the
+one that the flow has just written, so a committed copy that no longer matches the layout fails
+the sign-off. The tables below summarize them.
 
-.. list-table:: Pin positions of runs 22 and 23 (``final_pins.txt``), pin centres in um
+.. list-table:: West pins of runs 35 and 36, x = 0.40 um, pin centres in um from north to south
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 16 42 42
+
+   * - Link
+     - RX group, 34 pins
+     - TX group, 34 pins
+   * - 0
+     - 2,028.10 to 1,907.74
+     - 1,904.34 to 1,783.98
+   * - 1
+     - 1,780.58 to 1,660.22
+     - 1,656.82 to 1,536.46
+   * - 2
+     - 1,533.06 to 1,412.70
+     - 1,408.62 to 1,288.94
+   * - 3
+     - 1,284.86 to 1,165.18
+     - 1,161.10 to 1,041.42
+   * - 4
+     - 1,021.02 to 899.98
+     - 895.90 to 774.86
+   * - 5
+     - 771.46 to 649.74
+     - 646.34 to 525.30
+   * - 6
+     - 521.22 to 400.18
+     - 396.78 to 275.06
+   * - 7
+     - 271.66 to 150.62
+     - 146.54 to 25.50
+
+.. list-table:: East and south pins of runs 35 and 36, pin centres in um
+   :header-rows: 1
+   :widths: 30 30 40
 
    * - Group
      - Edge
      - Position
-   * - Link ``l``, RX group
-     - West, x = 0.40
-     - y from ``2,033.54 - 251.50 l`` down to ``1,911.82 - 251.50 l``, 34 pins
-   * - Link ``l``, TX group
-     - West, x = 0.40
-     - y from ``1,907.74 - 251.50 l`` down to ``1,786.02 - 251.50 l``, 34 pins
-   * - ``stat_locked`` to ``reg_rdata[0]``
-     - East, x = 1,648.70 (base), 1,585.68 (Revision B)
-     - y from 1,094.46 down to 954.38 at a 1.36 um pitch
-   * - ``scan_in[0]`` to ``scan_out[7]``
+   * - ``reg_clk`` to ``reg_wdata[0]``, 48 pins
+     - East, x = 1,645.48 (base), 1,582.92 (Revision B)
+     - y from 1,573.86 down to 1,509.94, north read channel
+   * - ``reg_ack`` to ``reg_rdata[0]``, 33 pins
+     - East, same x
+     - y from 1,052.98 down to 1,009.46, write channel
+   * - ``stat_locked`` to ``tim_frame[0]``, 23 pins
+     - East, same x
+     - y from 532.10 down to 502.18, south read channel
+   * - ``scan_in[0]`` to ``scan_out[7]``, 20 pins
      - South, y = 0.245
      - x from 15.41 to 50.37 at a 1.84 um pitch, ``clk`` at 35.65
 
-Pins snap to the met3 tracks, so the pitch within a group is 3.40 or 4.08 um and the ends of a
-group lie within 0.5 um of the formula. The pin order file gives every pin exactly.
+The west pins snap to the met3 tracks, so their pitch within a link is 3.40 or 4.08 um. A gap of
+20.40 um between links 3 and 4 separates the north cluster's pins from the south cluster's. The
+east pins stand at a 1.36 um pitch.
 
 Clocks
 ------
@@ -152,7 +194,7 @@ arrival at the block's registers, and the parent must clock the framers' RX laun
 and management block accordingly. ``reg_clk`` enters on the east edge beside the register port and
 has a small local tree.
 
-.. list-table:: Clock arrival from the pin, finish stage of runs 22 and 23 (``reports/final_clock.txt``)
+.. list-table:: Clock arrival from the pin, finish stage of runs 35 and 36 (``reports/final_clock.txt``)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -162,29 +204,35 @@ has a small local tree.
      - Rev. B ss
      - Rev. B ff
    * - TX port registers, earliest to latest (ns)
-     - 1.896 to 2.048
-     - 0.692 to 0.750
-     - 1.950 to 2.048
-     - 0.708 to 0.753
+     - 1.937 to 2.117
+     - 0.704 to 0.779
+     - 1.911 to 1.947
+     - 0.699 to 0.721
+   * - RX port registers, earliest to latest (ns)
+     - 5.968 to 6.593
+     - 2.074 to 2.339
+     - 5.913 to 6.605
+     - 2.073 to 2.361
    * - All ``clk`` registers, mean (ns)
-     - 6.700
-     - 2.353
-     - 7.468
-     - 2.616
+     - 6.351
+     - 2.229
+     - 6.382
+     - 2.251
    * - All ``clk`` registers, latest (ns)
-     - 7.776
-     - 2.799
-     - 10.043
-     - 3.758
+     - 7.646
+     - 2.712
+     - 7.718
+     - 2.715
    * - ``reg_clk`` registers, mean (ns)
-     - 2.352
-     - 0.831
-     - 1.973
-     - 0.697
+     - 2.087
+     - 0.726
+     - 1.776
+     - 0.654
 
-The plan's target for the TX port registers is 2.4 ns at ss, which both outlines meet. In the base
-the mean arrival of ``clk`` at ss rose from 5.386 ns after the tree to 6.700 ns after the route,
-because the tree's wires follow the detours of the unfinished route. The Liberty abstracts carry the same tree as
+The plan's target for the TX port registers is 2.4 ns at ss, which both outlines meet. The mean
+arrival of ``clk`` at ss rose from 5.178 ns after the tree to 6.351 ns after the route in the base,
+and from 5.259 ns to 6.382 ns in Revision B (``reports/6_cts_clock.txt``), because the tree's wires
+follow the detours of the unfinished route. The Liberty abstracts carry the same tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``reg_clk``.
 
 Timing at the boundary
@@ -239,7 +287,7 @@ inside the block and need nothing at the top, since every crossing is synchroniz
 The TX budget leaves 4.3 ns from the clock edge at our pin, or 3.93 ns after the uncertainty. The
 Liberty abstracts give the port's side of each budget at the pin.
 
-.. list-table:: Liberty abstracts of runs 22 and 23 at 24 fF, times from the ``clk`` pin in ns
+.. list-table:: Liberty abstracts of runs 35 and 36 at 24 fF, times from the ``clk`` pin in ns
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -249,29 +297,36 @@ Liberty abstracts give the port's side of each budget at the pin.
      - Rev. B ss
      - Rev. B ff
    * - ``tx_*`` clock to output
-     - 2.854 to 3.584
-     - 0.990 to 1.210
-     - 2.921 to 3.496
-     - 1.009 to 1.192
+     - 2.943 to 4.049
+     - 1.025 to 1.352
+     - 2.895 to 3.801
+     - 1.009 to 1.280
    * - ``rx_*`` worst setup
-     - -1.733
-     - -0.550
-     - -2.284
-     - -0.714
+     - -3.641
+     - -1.355
+     - -3.655
+     - -1.368
    * - ``rx_*`` worst hold
-     - 5.615
-     - 1.954
-     - 5.605
-     - 1.931
+     - 4.991
+     - 1.757
+     - 5.259
+     - 1.905
    * - ``stat_*`` clock to output
-     - 8.052 to 8.224
-     - 2.763 to 2.818
-     - 8.122 to 8.288
-     - 2.788 to 2.839
+     - 7.502 to 7.640
+     - 2.643 to 2.682
+     - 7.628 to 7.771
+     - 2.681 to 2.721
 
-The RX hold of 5.6 ns at ss is the other face of the mean-arrival budget: the RX registers see the
-clock 6.6 to 6.9 ns after our pin at ss, so the framers must launch RX from a clock that arrives
-about as late. The TX outputs leave at least 0.35 ns of the 3.93 ns at ss in both outlines.
+Each figure is the extreme over the rising and falling arcs of every pin of the group,
+interpolated linearly to 24 fF between the tables' points (6.68 and 24.42 fF at ss, 19.26 and
+65.03 fF at ff). The RX hold of about 5 ns at ss is the other face of the mean-arrival budget:
+the RX registers see the clock 5.9 to 6.6 ns after our pin at ss, so the framers must launch RX
+from a clock that arrives about as late.
+
+At 24 fF the slowest TX output leaves 3.801 ns after the clock edge in Revision B. In the base
+three outputs of link 3 take longer than the 3.93 ns (``tx_data[92]`` 4.049 ns, ``tx_bf[3]``
+4.024 ns and ``tx_data[95]`` 3.966 ns). signoff's timing of the ports finds TX outputs over the
+budget in both outlines (see Open items).
 
 Register port
 -------------
@@ -318,7 +373,7 @@ Test
 to ``rst_n`` and ``reg_rst_n``. ``scan_en`` selects shift and opens every clock gate. Shift runs at
 20 MHz (50 ns on both clocks), and ``final_shift.sdc`` is its constraint set.
 
-.. list-table:: Scan chains of runs 22 and 23
+.. list-table:: Scan chains of runs 35 and 36 (``reports/scan_chains.txt``)
    :header-rows: 1
    :widths: 20 20 60
 
@@ -327,7 +382,7 @@ to ``rst_n`` and ``reg_rst_n``. ``scan_en`` selects shift and opens every clock 
      - Length
    * - 0 to 6
      - ``clk``
-     - 1,330 or 1,331 flops each
+     - 1,294 flops each, 1,295 on chains 3 and 6
    * - 7
      - ``reg_clk``
      - 83 flops
@@ -348,23 +403,44 @@ which are the block's feed points.
    :widths: 30 35 35
 
    * - Feed points, each net
-     - Base
-     - Revision B
+     - Base (run 35)
+     - Revision B (run 36)
    * - met5, west and east edges
      - 75 on each edge
      - 75 on each edge
    * - met4, north and south edges
      - 60 on each edge
-     - 58 on each edge
+     - 57 (``VDD``) and 58 (``VSS``) on each edge
 
 ``signoff/power_base.toml`` and ``signoff/power_revb.toml`` list every feed point. The block's IR
 analysis feeds the grid at exactly these points, with its static drop held to 3% on each rail
 and 6 mW per SRAM with both ports busy (the SRAM Liberty's 4.45 mW plus 1.6 mW). The drop in the
-hub's grid adds to the block's, so the chip's budget must be shared between the two levels. Runs
-22 and 23 gave a worst drop of 0.144% on ``VDD`` and 0.128% on ``VSS`` in the base and 0.176% and
-0.156% in Revision B, at a total of 98.4 mW (base) and 100.9 mW (Revision B) by signoff's power
-check on the bench's workload, of which 48.6 mW are the SRAMs. Both power figures are estimates,
-because the SRAM figure is.
+hub's grid adds to the block's, so the chip's budget must be shared between the two levels.
+
+.. list-table:: Power and static IR drop, estimates (signoff's ``power`` and ``ir`` checks)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base (run 35)
+     - Revision B (run 36)
+   * - Total power, bench workload at tt
+     - 96.56 mW
+     - 96.58 mW
+   * - of which the eight SRAMs
+     - 48.67 mW
+     - 48.66 mW
+   * - Worst drop on ``VDD``
+     - 0.140% (2.52 mV)
+     - 0.449% (8.07 mV)
+   * - Worst drop on ``VSS``
+     - 0.185% (3.32 mV)
+     - 0.195% (3.50 mV)
+
+Every figure in the table is an estimate, because the SRAM's power is its typical figure plus
+1.6 mW. The activity comes from a simulation without cell delays, so glitch power is left out.
+The worst drop of each rail lies at a clock buffer in the middle write channel. The drop on
+``VDD`` in Revision B is three times the base's, and we have not traced why.
 
 SRAM model
 ----------
@@ -376,18 +452,50 @@ per instance. Every timing figure through an SRAM, in the Liberty abstracts too,
 Open items
 ----------
 
-The block is not signed off. The README lists every open check with its figures. In short:
+The block is not signed off. signoff gives runs 35 and 36 the verdict OPEN, with 22 checks passed
+in each and these seven open.
 
-- The global route overflows in both outlines, and the detailed route of runs 22 and 23 is a trial
-  stopped after its first iteration, so the GDS has shorts and opens. Routing, antenna, LVS and DRC
-  fail.
-- Setup misses by 7.153 ns (base) and 8.620 ns (Revision B) at ss, hold by up to 1.719 ns, on the
-  detours of that route. The ECO stage has not run. Every Liberty figure above carries those
-  detours.
-- Runs 22 and 23 timed the ``tx_*`` outputs in shift against the mean clock arrival, and every one
-  missed hold by up to 4.3 ns, because the TX port registers stay on their early branch. The shift
-  SDC now times them against the ``clk`` pin, as in func, and has not yet had a sign-off run.
-- The tree's port skew and clock slew exceed their limits, and 8,635 (base) and 10,635 (Revision B)
-  slew misses remain at ss.
-- The LEF abstract carries no antenna figures for its pins, so a parent's antenna check does not
-  see the gates behind them.
+.. list-table:: Open checks of runs 35 and 36
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Check
+     - Base (run 35)
+     - Revision B (run 36)
+   * - ``routing``
+     - 56,341 shorts, 30,900 violations of the router's rules
+     - 55,633 shorts, 30,820 violations
+   * - ``antenna``
+     - 900 nets over the ratio
+     - 817 nets
+   * - ``drc``
+     - 169,510 markers of the kit's KLayout deck in 25 rules
+     - 165,563 markers in 26 rules
+   * - ``lvs``
+     - 1,040 shorts, 379,940 wires touching the SRAMs' inner met1
+     - 992 shorts, 391,510 wires
+   * - ``slack``
+     - Setup -3.638 ns at ss on 339 endpoints, ``tx_*`` outputs -0.390 ns at ss on 19 ports (17
+       of them in link 3), hold -0.960 ns at ss, removal in shift -1.175 ns from ``rst_n``
+     - Setup -4.764 ns on 259 endpoints, ``tx_*`` outputs -0.129 ns on 6 ports (links 0, 2 and
+       3), hold -0.452 ns, removal in shift -1.332 ns from ``reg_rst_n``, output hold on
+       ``scan_out[2]`` -0.074 ns at tt
+   * - ``clocks``
+     - Port skew 0.967 ns on 2 of 304 port registers at ss (limit 0.5 ns), clock slew 579 ps at
+       tt (limit 150 ps)
+     - Clock slew 844 ps at tt
+   * - ``electrical``
+     - 10,779 slew and 995 capacitance misses at ss
+     - 10,260 and 936
+
+The global route overflows in both outlines, the detailed route stops after its first iteration,
+and antenna and ECO repair are left out of a route past overflow. The shorts, spacing markers
+(mostly met1 and met2 spacing and holes) and LVS faults come from that unfinished route, and every
+timing figure above, in the Liberty abstracts too, carries its detours.
+
+Of the project's own checks in the same ``make signoff``, the scan shift through all eight chains
+of each outline, the four-state reset check, the latency check and the failing cases passed. The
+floorplan check's ``bank_placement`` item stays open in both outlines (163 and 210 slot-bank cells
+outside their regions). The regions are removed after global placement, because this OpenROAD's
+detailed placer crashes on their boundary cells once cell padding is set. The LEF abstract carries
+no antenna figures for its pins, so a parent's antenna check does not see the gates behind them.
