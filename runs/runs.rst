@@ -3,9 +3,9 @@ Runs
 
 Each row is one run of the flow. Timing is setup and hold at ss (1.60 V, 100 C) and ff with 5%
 OCV and 0.37 ns setup uncertainty, from the run's own report, with ideal clocks up to run 19 and in
-runs 24 to 34, and the built tree in runs 20 to 23. Cell area is the standard-cell area of the netlist entering
+runs 24 to 34, and the built tree in runs 20 to 23, 35 and 36. Cell area is the standard-cell area of the netlist entering
 placement. Overflow is the global router's total after 30 congestion iterations, after the tree
-in runs 20 to 23. DRC is the detailed router's own violation count. SRAM figures rest on its
+in runs 20 to 23, 35 and 36. DRC is the detailed router's own violation count. SRAM figures rest on its
 typical-only model.
 
 .. list-table::
@@ -327,13 +327,32 @@ typical-only model.
      - 116,858
      - 
      - 453,171
+   * - 35
+     - base, RTL 10629b7, ``make signoff`` from a clean clone
+     - detailed route (iteration 0), finish, views, sign-off
+     - +0.542 (place), +0.326 (tree), -1.995 (grt), -3.638 (route)
+     - 0, 0, -78.4, -358.0
+     - +0.047, -0.117, -0.315, -0.960
+     - 120,207
+     - 399,032
+     - 446,519
+   * - 36
+     - revb, RTL 10629b7, ``make signoff`` from a clean clone
+     - detailed route (iteration 0), finish, views, sign-off
+     - +0.918 (place), +0.201 (tree), -3.310 (grt), -4.764 (route)
+     - 0, 0, -109.0, -318.1
+     - +0.048, -0.058, -0.335, -0.452
+     - 127,606
+     - 399,628
+     - 446,519
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
 adjustments, routability-driven placement, open channels, padding" and "Runs 11 and 12: groups read
 in turn, both outlines" "Runs 15 and 16: TX shift register" and "Runs 17 to 19: one-cell source select, spread
 placement", "Runs 20 and 21: first full pass" and "Runs 22 to 25: second full pass, and where the
-wire goes", and "Runs 26 to 34: second floorplan at global route", whose runs ran in build
+wire goes", "Runs 26 to 34: second floorplan at global route" and "Runs 35 and 36: the second floorplan
+through sign-off", whose runs ran in build
 folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
 with copies of the floorplan or placement script, as were runs 19, 24 and 25. Runs 11 and 12 are on the RTL of
