@@ -886,9 +886,12 @@ We read the tables as follows.
   channels.
 - The router lays what the channels cannot hold over the SRAMs: 84% of the overflow that the
   congestion report lists for run 32 and 86% for run 33 lies in GCells with no capacity.
-- Neither outline routes, so the RTL is not frozen again and no detailed route was started.
-  Against the first floorplan, Revision B improved (run 23, 119,980 before the tree) and the
-  base did not (run 22, 88,358).
+- Neither outline routes. Against the first floorplan, Revision B improved (run 23, 119,980
+  before the tree) and the base did not (run 22, 88,358). After the tree the overflow is 120,207
+  in the base (run 35) and 127,606 in Revision B (run 36), at 95% and 103% of the derated
+  capacity. Those runs took both outlines through a trial route to sign-off on the RTL frozen
+  for release 1.0.
 
-The pictures of runs 32 and 33 are in ``runs/images``, and the record "Runs 26 to 34: second
-floorplan at global route" gives the trials.
+The pictures of runs 32 and 33 are in ``runs/images``, the record "Runs 26 to 34: second
+floorplan at global route" gives the trials, and "Runs 35 and 36: the second floorplan through
+sign-off" the full pass.

@@ -6,8 +6,9 @@ with an empty HOME, on the RTL of commit 10629b7 and the second floorplan. Synth
 once, and the two outlines then ran side by side with 7 threads each. The route is a trial past
 overflow (``ROUTE_PAST_OVERFLOW=1``) stopped after the detailed router's iteration 0
 (``ROUTE_END_ITERATION=0``), as in runs 22 and 23, so the ECO stage makes no repair and only
-carries the database on. ``SIGNOFF_RECORD=1`` wrote the figures to ``runs/signoff.csv``. The run
-started at 19:18 and its summary was written at 22:34.
+carries the database on. ``SIGNOFF_RECORD=1`` wrote the figures to ``runs/signoff.csv``. The flow
+took 1 h 56 min to the views of both outlines, and the two sign-off runs 1 h 13 min side by side
+(65 min of it the DRC deck).
 
 The driver stopped twice before the flow was through, and each time it was fixed and started
 again in the same clone. Stages are redone only when their inputs change, so the flow stages of

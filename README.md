@@ -7,90 +7,88 @@ delay, and a crosspoint with double-buffered slot registers sends any input slot
 slot of eight TX links. Mapping tables in two banks are swapped at a hyperframe boundary, so a
 remap is hitless. A request/acknowledge register port runs on its own 25 MHz clock.
 
-![Routed base outline, run 22](runs/images/r22_base_routed.png)
+![Routed base outline, run 35](runs/images/r35_base_routed.png)
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen again.
+The design is not signed off. Release 1.0 hands over both outlines as they stand: their views
+build from `make views`, read back cleanly, and carry the figures below, but the routing target
+is missed and seven of signoff's checks stay open in each outline.
 
-The second floorplan is in place (commits d3b8521 and b12c3ef): the crosspoint is split into two clusters, each
-the west part of one read channel and the strip beside it, with a placement region for every
-slot bank, and the RTL has the mixed read groups, one broadcast register per cluster, frame
-controls in every slot bank and a registered table read (commit 10629b7, 35,773 cells,
-446,519 um2). The floorplan stage writes the region and cut budgets, and the global-route stage
-measures the same zones and cuts. Both outlines still overflow at global route before the tree:
-111,185 in Revision B (run 33) and 101,529 in the base (run 32), against 119,980 and 88,358 for
-the first floorplan (runs 23 and 22, also before the tree). The read-channel cuts miss the 60%
-budget already in the plan (82 to 96% of the derated tracks), so detailed routing was not
-started on the second floorplan. The record "Runs 26 to 34: second floorplan at global route" gives the cause and the
-trials.
+The figures come from runs 35 (base) and 36 (Revision B), one `make signoff` from a fresh clone
+of commit d6d42f1 with `ROUTE_PAST_OVERFLOW=1 ROUTE_END_ITERATION=0`. Later commits change only
+documents, run records, the committed pin orders and the `[[rebuilt]]` entry that holds them to
+the built ones (`signoff run --only rebuilt` passes on both outlines). signoff gives each outline
+SIGNOFF OPEN: 22 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical are
+open. The project's own checks pass, except the floorplan check's `bank_placement` item, which is
+open under a `tool:` row. The record "Runs 35 and 36: the second floorplan through sign-off" gives
+the run.
 
-The last full sign-off is that of runs 22 (base) and 23 (Revision B), on the first floorplan and
-the RTL of commit 6d0bd4d: every check of every mode and corner, with the route a trial past
-overflow. Routing, antenna, slack, clocks, electrical, LVS and DRC failed there, and the other
-checks passed. Those figures stand in `signoff/pending` until a full run replaces them. Since
-then, on the current RTL: the bench passes 16 of 16 items, coverage is 100% of lines and
-branches, and the mutants are caught 30 of 30 and 19 of 20 (`make function`).
+The cause of every open check is the route. After the clock tree the global route needs 95% of
+the derated met1 to met4 capacity of the free area in the base and 103% in Revision B (120,207
+and 127,606 of overflow), and the detailed router cannot finish it. Runs 8 to 19 and 24 to 34
+tried placement settings, layer adjustments, regions, broadcast copies, channel heights and two
+floorplans, and none came near the third less wire that routing needs. The antenna, slack,
+clock, electrical, LVS and DRC misses follow from the unfinished route, on which the ECO stage
+makes no repair. Closing them needs a change to the plan that takes about a third of the wire
+out of the channels, or more free area than the outline rule gives.
 
 ## RTL
 
+The RTL is frozen at commit 10629b7 for release 1.0. The freeze does not meet the plan's
+condition, which asked that both outlines meet their budgets at global route first. One netlist
+serves both outlines.
+
 | | Base | Revision B |
 |---|---|---|
-| RTL commit | 10629b7, not frozen | same |
+| RTL commit | 10629b7 | same |
 | Netlist entering placement | 35,773 cells, 446,519 um2 | same netlist |
 | Core (width x height) | 1,634.84 x 2,042.72 um | 1,572.28 x 2,042.72 um |
-| Die | 1,645.88 x 2,053.60 um | 1,583.32 x 2,053.60 um |
+| Die | 1,645.88 x 2,053.60 um (3,379,979 um2) | 1,583.32 x 2,053.60 um (3,251,506 um2) |
 | Utilization by the plan's definition | 42.00% | 47.73% |
 | Outline | SRAMs in two columns of four against the east edge, 22 um east margin and gap | band of 136 sites (62.56 um, 12.02% of the base free area) taken from the east edge |
+| Runs on this RTL | 29, 30, 32, 35 | 27, 28, 31, 33, 36 |
 
-The previous freeze, commit 6d0bd4d (35,759 cells, 452,991 um2), served runs 17 to 26. Runs 27 to
-33 use commit 10629b7, and run 34 a trial RTL on a scratch branch. The RTL is frozen again once both outlines meet their budgets at global
-route.
+The previous freeze, commit 6d0bd4d (35,759 cells, 452,991 um2), served runs 17 to 26, and run
+34 used a trial RTL on a scratch branch.
 
 ## Open items
 
-The check rows of `signoff/pending` hold the figures of the last sign-off, runs 22 (base) and 23
-(Revision B), on the first floorplan:
+Each check row of `signoff/pending` holds the figures of runs 35 (base) and 36 (Revision B):
 
 | Check | Base | Revision B | Cause |
 |---|---|---|---|
-| routing | overflow 102,486 after the tree, 373,987 router violations after one iteration; signoff reads 53,538 shorts | 143,070, 499,529; 77,987 shorts | the crosspoint's wiring needs more than met1 to met4 give in the free area; the second floorplan still overflows at global route (Status) |
-| antenna | 882 nets over the ratio | 901 | antenna repair is left out of a route past overflow |
-| slack | setup -7.153 ns at ss, hold -0.555 ns at ss and -0.204 ns at ff, recovery -2.825 ns, removal in shift -0.784 ns, output hold on `scan_out[3]` -0.026 ns at tt | -8.620, -1.719, -0.671, -1.352 ns | the detours of the congested route, no ECO repair |
-| clocks | port skew 0.775 ns on 7 of 306 port registers (limit 0.5), clock slew 524 ps at tt (limit 150) | 0.818 ns on 153, 2,346 ps | the clock nets' detours |
-| electrical | 8,635 slew and 872 capacitance misses at ss | 10,635 and 915 | broadcast, reset and select fanout on detours, no ECO repair |
-| lvs | 1,031 shorts, 296,375 wires touching the SRAMs' inner met1 | 927, 378,432 | the unfinished detailed route |
-| drc | 145,887 markers of the kit's KLayout deck, 21 rules | 170,108, 24 rules | the unfinished detailed route |
-
-`tx_*` is now timed in shift against the clock pin, as the specification's limits ask. A
-`signoff run --only slack` on run 22's database with that SDC no longer shows the shift-mode
-output hold on `tx_data` (-3.646 ns before), so that part of the slack row is gone.
+| routing | overflow 120,207 after the tree, 399,032 router violations after one iteration; signoff reads 56,341 shorts and 30,900 other violations | 127,606, 399,628; 55,633 and 30,820 | the crosspoint's wiring needs more than met1 to met4 give in the free area (Status) |
+| antenna | 900 nets over the ratio | 817 | antenna repair is left out of a route past overflow |
+| slack | setup -3.638 ns at ss on 339 endpoints, TX output setup -0.390 ns, hold -0.960 ns at ss and -0.448 ns at ff, removal in shift -1.175 ns, removal in func -0.065 ns | -4.764 ns on 259, -0.129 ns, -0.452 and -0.282 ns, -1.332 ns, -0.038 ns, output hold on `scan_out[2]` -0.074 ns at tt | the detours of the congested route, no ECO repair |
+| clocks | port skew 0.967 ns on 2 of 304 port registers (limit 0.5), clock slew 579 ps at tt (limit 150) | port skew passes, 844 ps | the clock nets' detours and shorts |
+| electrical | 10,779 slew and 995 capacitance misses at ss | 10,260 and 936 | broadcast, reset and select fanout on detours, no ECO repair |
+| lvs | 1,040 shorts, 379,940 wires touching the SRAMs' inner met1 | 992, 391,510 | the unfinished detailed route |
+| drc | 169,510 markers of the kit's KLayout deck, 25 rules | 165,563, 26 rules | the unfinished detailed route |
 
 The floorplan check's `bank_placement` item is open under a `tool:` row of `signoff/pending`.
 This OpenROAD's detailed placer stops with signal 11 in its padding check on a region's boundary
 cells once any padding is set, and `conb_1` must be padded against npc.2. The placement stage
 therefore removes the slot bank regions after global placement, and legalization and repair
-leave 107 to 129 bank cells outside their boxes (runs 32 and 33). The check itself stands in for
-the region constraint and reports them.
+leave 163 (base) and 210 (Revision B) bank cells outside their boxes on the final databases. The
+check itself stands in for the region constraint and reports them.
 
 Other open work:
 
-- Detailed routing, the clock tree, the ECO stage, the views and the sign-off have not run on the
-  second floorplan.
 - The ECO stage (`flow/scripts/eco.tcl`) re-extracts and re-times ss, tt and ff, ranks the
   instances on violating paths by their share of the path delay and their headroom to a stronger
   equivalent cell (the reference document "ECOpilot: A Circuit-Aware Multimodal LLM
   Representation Learning Framework for Timing Reasoning and Optimization", section 3.4.1),
-  sizes them before any buffering, then repairs slew, setup and hold. It has been tried only on
-  a copy of run 22's routed database with `ECO_TRIAL_REPAIR=1`, which repairs a trial past
+  sizes them before any buffering, then repairs slew, setup and hold. It repairs only a route
+  that has finished, so in runs 35 and 36 it carried the databases on unchanged. It has been tried
+  only on a copy of run 22's routed database with `ECO_TRIAL_REPAIR=1`, which repairs a trial past
   overflow without rerouting or re-extracting it: sizing alone took setup at ss from -7.153 to
   -0.786 ns (77 cells), and the repairs after it cleared hold at every corner. Those figures are
   estimates, and the stage's reroute has not run to its end.
-- The hand-off views (`make views`) and their read-back (`make read-views`, with its spoiled
-  cases in `make read-views-cases`) were built and read on copies of runs 22 and 23.
-- No single `make signoff` of both outlines in turn has run. The last sign-off ran each outline
-  through `scripts/run_signoff.sh`, side by side, with `ROUTE_PAST_OVERFLOW=1
-  ROUTE_END_ITERATION=0` in the environment.
+- `signoff run --release` is not claimed for either outline.
+- Runs 35 and 36 were not compared with the locked limits by `signoff run`, because a fresh
+  clone has no lock folder beside it. The limits files in `signoff/` are the locked ones, and
+  the lock check passes in the working copy.
 
 Known weaknesses of the verification, each seen in a run or found by reasoning:
 
@@ -99,13 +97,13 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
   `TIMER_EVENTS`. With Verilator's random initial values, 5 of 12 bench runs fail on the current
   RTL as on the old. Their reset is asynchronous and, in that simulation, gets no falling edge
   when a local reset copy powers up asserted. Every run passes from a zero and an all-ones
-  start. signoff's `gatesim` passed on the synthesized and the final netlists of runs 22 and 23
-  from three random starts and from all ones, and has not run on the current RTL.
-- One mutant of signoff's draw survives on the current RTL: `capture_group` without its reset.
+  start. signoff's `gatesim` passed 24 of 24 on the synthesized and final netlists of runs 35
+  and 36.
+- One mutant of signoff's draw survives (runs 35 and 36): `capture_group` without its reset.
   It reloads from `sram_group` at every edge, and `sram_group` is held at 0 until the third edge
   after `rst_n` rises, so it leaves reset at 0 as if it had been reset, and its only load is
   itself held in reset until then. No port can show it, and the argument stands in the design
-  review. The buffer-clear address mutant is now caught by the bench run `clear_end`, which
+  review. The buffer-clear address mutant is caught by the bench run `clear_end`, which
   makes every link strobe across the end of the clear and compares the re-phase counters. The
   `shift_count != 0` mutant, now in `frame_control`, was not drawn on the current RTL. It only
   shifts zeros in after the eighth slot, outside the window in which the egress reads, so no
@@ -124,30 +122,45 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+Figures are from runs 35 (base) and 36 (Revision B) unless the row names another run.
+
+| Target | Specification | Base | Revision B |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.4 ns | after the tree -0.020 ns base, +0.073 ns Revision B; sign-off of the routed design -7.153 ns base, -8.620 ns Revision B, on the detours of the overflowing route | 22, 23 |
-| Hold at ff, 0.05 ns uncertainty | 0 ns | after the tree -0.071 ns base, -0.137 ns Revision B (worst of ss and ff); sign-off of the routed design -0.204 ns base and -0.671 ns Revision B at ff, -0.555 ns and -1.719 ns at ss | 22, 23 |
-| Register-port clock | 25 MHz, asynchronous | crossings bounded to 12.4 ns; `signoff --early` sdc and constrained pass | CI |
-| Modes | func, shift at 20 MHz | both SDCs pass signoff's `sdc` check, `tx_*` in shift against the clock pin; the shift-mode output hold on `tx_*` passes on run 22's database | 22, slack run on 22 |
-| TX port registers within the TX budget | about 2.4 ns of insertion at ss | 1.717 to 1.760 ns base, 1.694 to 1.761 ns Revision B, listed as a timing offset | 22, 23 |
-| Throughput | 64 containers per BF | 64 (`FIGURE containers_per_frame`) | bench `test=workload` |
-| RX port to SRAM write | at most 3 cycles | 3 cycles | `make latency` |
-| First aligned read to TX frame start | at most 27 cycles | 23 cycles | `make latency` |
-| Base utilization | 42% | 42.00% by the plan's definition | 32 |
-| Revision B utilization | at most 48% | 47.73%, band of 136 sites, 12.02% of the base free area | 33 |
-| Revision B pin rule | west, north, south fixed; east moved with the edge | pass | floorplan check on run 33 |
-| Routing layers | signals met1 to met4, power met4 and met5 | global route overflows: first floorplan 102,486 base and 143,070 Revision B after the tree; second floorplan 101,529 base and 111,185 Revision B before the tree | 22, 23; 32, 33 |
-| DRC | clean | 373,987 base and 499,529 Revision B router violations after one iteration; 145,887 and 170,108 markers of the kit's KLayout deck | 22, 23 |
-| Static IR drop | 3% per rail | 0.144% VDD and 0.128% VSS base, 0.176% and 0.156% Revision B, fed at the strap ends, 1.6 mW added per SRAM (an estimate on the SRAM's typical model) | 22, 23 |
-| Size | about 37,000 cells | 35,773 cells (specification's limit 74,000) | synthesis of runs 27 to 33 |
-| SRAM area | at least 2,276,000 um2 | 2,276,308 um2 | floorplan |
-| Scan | full scan, eight chains, `reg_clk` on its own | 7 chains of 1,294 or 1,295 `clk` flops, 1 of 83 `reg_clk` flops (runs 32, 33); shift simulation passed on runs 22 and 23 | floorplan check, `make scan-shift` |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | `make function` on commit f61f8f5 |
-| Coverage | 90% of lines and branches | 100% and 100% | `make function` on commit f61f8f5 |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.4 ns | +0.326 ns after the tree; -3.638 ns signed off on the detours of the overflowing route | +0.201 ns; -4.764 ns |
+| Hold at ss and ff | 0 ns | -0.960 ns at ss, -0.448 ns at ff | -0.452 ns, -0.282 ns |
+| Register-port clock | 25 MHz, asynchronous | `crossings` passes | passes |
+| Modes | func, shift at 20 MHz | `sdc`, `constrained` and `exceptions` pass; removal in shift -1.175 ns | pass; -1.332 ns |
+| TX port registers within the TX budget | about 2.4 ns of insertion at ss | 1.937 to 2.117 ns, listed as a timing offset | 1.911 to 1.947 ns |
+| Port skew | 0.5 ns | 0.967 ns on 2 of 304 | passes |
+| Clock slew at tt | 150 ps | 579 ps | 844 ps |
+| Throughput | 64 containers per BF | 64 (`FIGURE containers_per_frame`) | 64 |
+| RX port to SRAM write | at most 3 cycles | 3 cycles (`make latency`) | same RTL |
+| First aligned read to TX frame start | at most 27 cycles | 23 cycles (`make latency`) | same RTL |
+| Utilization | 42% base, at most 48% Revision B | 42.00% | 47.73%, band of 136 sites, 12.02% of the base free area |
+| Die area | 3,395,600 and 3,265,900 um2 at most | 3,379,979 um2 | 3,251,506 um2 |
+| Revision B pin rule | west, north, south fixed; east moved with the edge | | passes on the final databases (floorplan check) |
+| Routing layers | signals met1 to met4, power met4 and met5 | no signal above met4; overflow 120,207 after the tree | 127,606 |
+| DRC | clean | 169,510 markers of the kit's KLayout deck | 165,563 |
+| LVS | clean | 1,040 shorts | 992 shorts |
+| Static IR drop | 3% per rail | 0.140% VDD, 0.185% VSS | 0.449%, 0.195% |
+| Size | about 37,000 cells | 35,773 cells (specification's limit 74,000) | same netlist |
+| SRAM area | at least 2,276,000 um2 | 2,276,308 um2 | same |
+| Scan | full scan, eight chains, `reg_clk` on its own | 7 chains of 1,294 or 1,295 `clk` flops, 1 of 83 `reg_clk` flops; shift simulation passes on the final database | same |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | same |
+| Coverage | 90% of lines and branches | 100% and 100% | same |
+| Power, bench workload | | 96.6 mW, 48.7 mW of it in the SRAMs (an estimate) | 96.6 mW |
 
 Every figure that touches an SRAM pin rests on its typical-only Liberty with a 10% derate, so
 those figures are estimates.
+
+## Closed and open
+
+Release 1.0 is tagged `v1.0`. Its figures come from the `make signoff` of commit d6d42f1 (runs
+35 and 36). Closed in it: the RTL with its bench, coverage, mutants, equivalence, gate-level
+simulation and crossings; the outlines, pin rules and utilization of both revisions; the power
+grid and IR drop; the scan chains; the hand-off views and their read-back. Open in both outlines:
+routing, antenna, slack, clocks, electrical, LVS and DRC, all from the route that the plan's
+floorplans cannot fit (Status and Open items). The design is not signed off.
 
 ## Using the repository
 
@@ -161,22 +174,24 @@ those figures are estimates.
 | `make grt OUTLINE=base` | the global route of the placed design with its congestion map and region table |
 | `make views OUTLINE=base` | clock tree, route, ECO, finish, and the hand-off views: GDS, netlists, SPEF, LEF abstract, Liberty at ss, tt and ff, SDC, pin order |
 | `make read-views OUTLINE=base`, `make read-views-cases` | the views read back as an integrator would, and the same on spoiled views, which it must fail |
-| `make signoff` | every result of both outlines from a clean checkout, `signoff run` on each, and the project's own checks; writes `build/signoff/summary.txt` |
+| `make signoff` | every result of both outlines from a clean checkout, side by side, `signoff run` on each, the floorplan check and scan shift on the final databases, and the project's own checks; writes `build/signoff/summary.txt` |
 | `make early`, `make check-floorplan`, `make scan-shift` | `signoff run --early`, the floorplan, pin and chain check, and the scan shift simulation, on the placed database |
 | `make reset-unknowns`, `make latency` | the four-state reset simulation and the latency measurement on the RTL |
 | `make cases` | the project's checks on spoiled inputs, which they must fail |
 
 The route stage stops when the global route overflows. `ROUTE_PAST_OVERFLOW=1` takes it on as a
 trial, and `ROUTE_END_ITERATION=N` stops the detailed router after iteration N (1 in runs 20 and
-21, 0 in runs 22 and 23). While the global route overflows, `make signoff` reaches the sign-off
-only with `ROUTE_PAST_OVERFLOW=1` in the environment.
+21, 0 in runs 22, 23, 35 and 36). While the global route overflows, `make signoff` reaches the
+sign-off only with `ROUTE_PAST_OVERFLOW=1`, and every later `make` in that build folder needs the
+same settings, or the route stage is run again. `make signoff` builds the two outlines side by
+side with `NUM_THREADS` threads each (7 in runs 35 and 36). There the flow took 1 h 56 min to the views of both outlines and the
+sign-off 1 h 13 min.
 
 The test command is `make check`. It runs the bench, the mutants and coverage under `signoff`,
 the four-state and latency simulations, the flow of the base outline through placement,
 `signoff run --early` on the placed database, the floorplan check on it, the scan shift
 simulation, and the project's checks on spoiled inputs, where they must fail. A fresh clone
-with an empty HOME took 15 minutes with `NUM_THREADS=8`, as `.ci/run` sets it, beside other
-runs on the same machine.
+with an empty HOME took 14 minutes with `NUM_THREADS=8`, as `.ci/run` sets it, on commit d6d42f1.
 
 Stages are redone when the content of their inputs changes, not their dates. `build/` holds every
 result and is not committed; a link from `build` to a folder under `/var/cache` keeps results
