@@ -94,6 +94,38 @@ databases passed every item except ``bank_placement``, which is open under its `
 (163 bank cells outside their regions in the base, 210 in Revision B). The views of both outlines
 were read back by ``scripts/read_views.sh``, 58 items passed and none failed in each.
 
+Where the wire goes after the tree
+----------------------------------
+
+We summed the global-route guides of the base after the tree (``7_grt.odb`` of run 35, read in a
+copy) by the first cell ahead of each net that is not a buffer, so that repair buffers count with
+the cell whose net they carry. Guides count whole GCells, so their total (8.68 m) is longer than
+the router's 5.73 m, and only the shares are meant.
+
+=================================================  ==========  ======
+Source of the net                                  Guides      Share
+=================================================  ==========  ======
+Slot banks, with their gated clocks                2,118 mm    24%
+Broadcast registers                                1,872 mm    22%
+Control block (event counters and read-back)       1,153 mm    13%
+Link ingress units                                 998 mm      12%
+Link readers                                       486 mm      6%
+Scan enable                                        414 mm      5%
+Crosspoint, other                                  303 mm      3%
+Clock tree above the gates                         286 mm      3%
+All others                                         1,046 mm    12%
+=================================================  ==========  ======
+
+Each of the 248 broadcast bits reaches 32 select inputs in four slot banks that lie up to
+1,100 um apart, and takes about 7.5 mm of guides. The reads already take 16 of the 21 core
+cycles of a BF, so the broadcast cannot narrow without a change to the read scheme. The control
+block's share comes mostly from its 32 event counters (four per link, 512 count bits) and the
+logic that reads them back. The placer strings the counters along the write channel from
+x = 480 um to the east edge, and the block's other logic lies anywhere from x = 252 um and
+y = 478 um to the north-east corner. A plan that takes a third of the wire out would have to
+shorten the broadcast's reach inside and between the banks and keep the counters beside one
+short read-back bus. No run has tried either.
+
 Cause and what follows
 ----------------------
 

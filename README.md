@@ -31,7 +31,9 @@ tried placement settings, layer adjustments, regions, broadcast copies, channel 
 floorplans, and none came near the third less wire that routing needs. The antenna, slack,
 clock, electrical, LVS and DRC misses follow from the unfinished route, on which the ECO stage
 makes no repair. Closing them needs a change to the plan that takes about a third of the wire
-out of the channels, or more free area than the outline rule gives.
+out of the channels, or more free area than the outline rule gives. In the base after the tree,
+the slot banks and the broadcast that feeds them carry 46% of the global-route guides and the
+control block's event counters 13% (run 35).
 
 ## RTL
 
