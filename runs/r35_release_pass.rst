@@ -97,8 +97,8 @@ were read back by ``scripts/read_views.sh``, 58 items passed and none failed in 
 Where the wire goes after the tree
 ----------------------------------
 
-We summed the global-route guides of the base after the tree (``7_grt.odb`` of run 35, read in a
-copy) by the first cell ahead of each net that is not a buffer, so that repair buffers count with
+``scripts/wire_by_source.tcl`` sums the global-route guides of the base after the tree
+(``7_grt.odb`` of run 35, read in a copy) by the first cell ahead of each net that is not a buffer, so that repair buffers count with
 the cell whose net they carry. Guides count whole GCells, so their total (8.68 m) is longer than
 the router's 5.73 m, and only the shares are meant.
 
