@@ -157,13 +157,21 @@ those figures are estimates.
 
 ## Closed and open
 
-Release 1.0 is commit 3950b55, tagged `v1.0`. Its figures come from the `make signoff` of
-commit d6d42f1 (runs 35 and 36), and the commits between the two change no input of the flow. They add the committed pin
-orders with their `[[rebuilt]]` entry, an analysis script and documents. Closed in it: the RTL with its bench, coverage, mutants, equivalence, gate-level
-simulation and crossings; the outlines, pin rules and utilization of both revisions; the power
-grid and IR drop; the scan chains; the hand-off views and their read-back. Open in both outlines:
-routing, antenna, slack, clocks, electrical, LVS and DRC, all from the route that the plan's
-floorplans cannot fit (Status and Open items). The design is not signed off.
+Release 1.0 is commit 3950b55, tagged `v1.0`. Its figures come from the `make signoff` of commit
+d6d42f1 (runs 35 and 36). The commits between the two change no input of the flow. They add the
+committed pin orders with their `[[rebuilt]]` entry, an analysis script and documents.
+
+Closed in release 1.0, for both outlines:
+
+- the RTL with its bench, coverage, mutants, equivalence, gate-level simulation and crossings
+- the outlines, pin rules and utilization
+- the power grid and static IR drop
+- the scan chains and their shift simulation
+- the hand-off views and their read-back
+
+Open in both outlines are routing, antenna, slack, clocks, electrical, LVS and DRC, all from the
+route that the plan's floorplans cannot fit (Status and Open items). The design is not signed
+off.
 
 ## Using the repository
 
