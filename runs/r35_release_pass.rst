@@ -143,7 +143,22 @@ rule gives.
 Not run or not kept
 -------------------
 
-- No ECO repair ran. The stage repairs only a route that has finished.
+- No ECO repair ran in the runs. The stage repairs only a route that has finished. Afterwards
+  the ECO stage ran with ``ECO_TRIAL_REPAIR=1`` on copies of both routed databases, in a clone of
+  its own with 4 threads an outline. It repairs and legalizes without rerouting, so the nets keep
+  their old wires and the figures are estimates:
+
+  ==========================  ==================  ==================
+  ECO trial, setup WNS at ss  Base                Rev. B
+  ==========================  ==================  ==================
+  Before                      -3.638 ns           -4.764 ns
+  After sizing                -0.158 ns (70)      -0.001 ns (65)
+  After repair                -0.127 ns           -0.001 ns
+  Hold, worst corner, after   +0.020 ns           +0.020 ns
+  Cells resized, added        1,064, 360          946, 329
+  ==========================  ==================  ==================
+
+  The numbers in brackets are the cells that the ranking sized. Each trial took 12 to 14 minutes.
 - After the sign-off, a ``make final-images`` without ``ROUTE_PAST_OVERFLOW=1`` changed the route
   stage's key. The base's route stage was run again, and it stopped at the overflow check as it
   must. Revision B's was stopped by hand within four minutes. The rerun overwrote the route logs

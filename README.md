@@ -82,11 +82,12 @@ Other open work:
   equivalent cell (the reference document "ECOpilot: A Circuit-Aware Multimodal LLM
   Representation Learning Framework for Timing Reasoning and Optimization", section 3.4.1),
   sizes them before any buffering, then repairs slew, setup and hold. It repairs only a route
-  that has finished, so in runs 35 and 36 it carried the databases on unchanged. It has been tried
-  only on a copy of run 22's routed database with `ECO_TRIAL_REPAIR=1`, which repairs a trial past
-  overflow without rerouting or re-extracting it: sizing alone took setup at ss from -7.153 to
-  -0.786 ns (77 cells), and the repairs after it cleared hold at every corner. Those figures are
-  estimates, and the stage's reroute has not run to its end.
+  that has finished, so in runs 35 and 36 it carried the databases on unchanged. On copies of
+  those databases, `ECO_TRIAL_REPAIR=1` repairs the trial without rerouting or re-extracting it.
+  Sizing by the ranking (70 cells base, 65 Revision B) took setup at ss from -3.638 to -0.158 ns
+  in the base and from -4.764 to -0.001 ns in Revision B. The repairs after it left -0.127 ns in
+  the base and cleared hold at every corner in both. Those figures are estimates on the old wires,
+  and the stage's reroute has not run to its end.
 - `signoff run --release` is not claimed for either outline.
 - Runs 35 and 36 were not compared with the locked limits by `signoff run`, because a fresh
   clone has no lock folder beside it. The limits files in `signoff/` are the locked ones, and
