@@ -892,6 +892,43 @@ We read the tables as follows.
   capacity. Those runs took both outlines through a trial route to sign-off on the RTL frozen
   for release 1.0.
 
-The pictures of runs 32 and 33 are in ``runs/images``, the record "Runs 26 to 34: second
-floorplan at global route" gives the trials, and "Runs 35 and 36: the second floorplan through
-sign-off" the full pass.
+Since commit 31dc87e the flow holds fanout to 40 instead of 16, so that repair_design keeps each
+32-sink broadcast bit one net instead of splitting it into parts that each ran the whole cluster.
+Runs 45 and 46 repeat runs 32 and 33 with that limit.
+
+.. list-table:: Runs 45 and 46, ``make grt`` at commit 31dc87e
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Base (run 45)
+     - Revision B (run 46)
+   * - Setup WNS after placement
+     - +0.541 ns
+     - +0.921 ns
+   * - Global route overflow (total)
+     - 85,544
+     - 98,082
+   * - Routing demand over capacity, met1 to met4
+     - 83.2%
+     - 93.5%
+   * - Global route wire length
+     - 4.99 m
+     - 5.00 m
+   * - Setup WNS / TNS with global-route parasitics
+     - -1.329 ns / -73.1 ns
+     - -8.273 ns / -828.8 ns
+   * - Hold WNS with global-route parasitics
+     - +0.048 ns
+     - +0.051
+
+The overflow fell by 16% in the base and 12% in Revision B against runs 32 and 33, but the channel cuts still carry 1.5 to 1.9 times their derated
+tracks (north and south read mouths 172% and 166% in run 45), so neither outline routes. The
+setup figure with global routes now misses on the register port's address into the control
+block's read-back, whose buffer trees take up to 40 sinks a stage. The placement stage does no
+timing repair.
+
+The pictures of runs 32, 33 and 45 are in ``runs/images``, the record "Runs 26 to 34: second
+floorplan at global route" gives the trials, "Runs 35 and 36: the second floorplan through
+sign-off" the full pass, and "Runs 37 to 46: slot bank tiles, mouth registers and the fanout
+limit" the attempts on the slot banks and the broadcast.

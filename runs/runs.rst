@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. Timing is setup and hold at ss (1.60 V, 100 C) and ff with 5%
 OCV and 0.37 ns setup uncertainty, from the run's own report, with ideal clocks up to run 19 and in
-runs 24 to 34, and the built tree in runs 20 to 23, 35 and 36. Cell area is the standard-cell area of the netlist entering
+runs 24 to 34 and 37 to 46, and the built tree in runs 20 to 23, 35 and 36. Cell area is the standard-cell area of the netlist entering
 placement. Overflow is the global router's total after 30 congestion iterations, after the tree
 in runs 20 to 23, 35 and 36. DRC is the detailed router's own violation count. SRAM figures rest on its
 typical-only model.
@@ -345,17 +345,107 @@ typical-only model.
      - 127,606
      - 399,628
      - 446,519
+   * - 37
+     - Revision B, slot bank tiles fixed before global placement (scratch folder)
+     - global route
+     - +0.296 (place), -1.897 (grt)
+     - 0, -39.8
+     - +0.049
+     - 161,371
+     - 
+     - 446,519
+   * - 38
+     - base, as 37
+     - global route
+     - +0.350 (place), -1.315 (grt)
+     - 0, -51.7
+     - +0.049
+     - 157,074
+     - 
+     - 446,519
+   * - 39
+     - Revision B, tiles as bit rows and columns, mouth regions
+     - global route
+     - +1.063 (place), -4.798 (grt)
+     - 0, -244.5
+     - +0.048
+     - 203,451
+     - 
+     - 446,519
+   * - 40
+     - Revision B, mouth regions only
+     - global route
+     - +0.202 (place), -5.582 (grt)
+     - 0, -323.8
+     - +0.049
+     - 154,110
+     - 
+     - 446,519
+   * - 41
+     - Revision B, fanout limit 40
+     - global route
+     - +0.921 (place), -8.273 (grt)
+     - 0, -828.8
+     - +0.051
+     - 98,082
+     - 
+     - 446,519
+   * - 42
+     - Revision B, as 41 with the mouth regions
+     - global route
+     - +0.199 (place), -5.298 (grt)
+     - 0, -175.3
+     - +0.049
+     - 115,558
+     - 
+     - 446,519
+   * - 43
+     - Revision B, as 42 with the tiles of 39
+     - stopped in global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 446,519
+   * - 44
+     - Revision B, fanout limit 100
+     - global route
+     - +0.922 (place), -8.044 (grt)
+     - 0, -594.8
+     - +0.051
+     - 97,323
+     - 
+     - 446,519
+   * - 45
+     - base, fanout limit 40, commit 31dc87e
+     - global route
+     - +0.541 (place), -1.329 (grt)
+     - 0, -73.1
+     - +0.048
+     - 85,544
+     - 
+     - 446,519
+   * - 46
+     - Revision B, fanout limit 40, commit 31dc87e
+     - global route
+     - +0.921 (place), -8.273 (grt)
+     - 0, -828.8
+     - +0.051
+     - 98,082
+     - 
+     - 446,519
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
 adjustments, routability-driven placement, open channels, padding" and "Runs 11 and 12: groups read
 in turn, both outlines" "Runs 15 and 16: TX shift register" and "Runs 17 to 19: one-cell source select, spread
 placement", "Runs 20 and 21: first full pass" and "Runs 22 to 25: second full pass, and where the
-wire goes", "Runs 26 to 34: second floorplan at global route" and "Runs 35 and 36: the second floorplan
-through sign-off", whose runs ran in build
+wire goes", "Runs 26 to 34: second floorplan at global route", "Runs 35 and 36: the second floorplan
+through sign-off" and "Runs 37 to 46: slot bank tiles, mouth registers and the fanout limit", whose runs ran in build
 folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
-with copies of the floorplan or placement script, as were runs 19, 24 and 25. Runs 11 and 12 are on the RTL of
+with copies of the floorplan or placement script, as were runs 19, 24, 25 and 37 to 44. Runs 11 and 12 are on the RTL of
 commit 0ffecf6. Pictures are copied from the
 global route stage by ``scripts/record_images.sh``.
 

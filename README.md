@@ -16,9 +16,11 @@ build from `make views`, read back cleanly, and carry the figures below, but the
 is missed and seven of signoff's checks stay open in each outline.
 
 The figures come from runs 35 (base) and 36 (Revision B), one `make signoff` from a fresh clone
-of commit d6d42f1 with `ROUTE_PAST_OVERFLOW=1 ROUTE_END_ITERATION=0`. Later commits change only
-documents, run records, the committed pin orders and the `[[rebuilt]]` entry that holds them to
-the built ones (`signoff run --only rebuilt` passes on both outlines). signoff gives each outline
+of commit d6d42f1 with `ROUTE_PAST_OVERFLOW=1 ROUTE_END_ITERATION=0`. Up to release 1.0 the later
+commits change only documents, run records, the committed pin orders and the `[[rebuilt]]` entry
+that holds them to the built ones (`signoff run --only rebuilt` passes on both outlines). After
+the release, commit 31dc87e raises the flow's fanout limit (below), which no sign-off run has
+used yet. signoff gives each outline
 SIGNOFF OPEN: 22 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical are
 open. The project's own checks pass, except the floorplan check's `bank_placement` item, which is
 open under a `tool:` row. The record "Runs 35 and 36: the second floorplan through sign-off" gives
@@ -34,6 +36,13 @@ makes no repair. Closing them needs a change to the plan that takes about a thir
 out of the channels, or more free area than the outline rule gives. In the base after the tree,
 the slot banks and the broadcast that feeds them carry 46% of the global-route guides and the
 control block's event counters 13% (run 35).
+
+Runs 37 to 46 went after the slot banks and the broadcast. Fixed crossbar layouts of the banks
+and regions for the broadcast registers at the channel mouths both lengthened the wire. Raising
+the flow's fanout limit from 16 to 40 (commit 31dc87e), so that each 32-sink broadcast bit stays
+one net, cut the global route's overflow before the tree from 101,529 to 85,544 in the base and
+from 111,185 to 98,082 in Revision B (runs 45 and 46). That is far from a routable design. The
+record "Runs 37 to 46: slot bank tiles, mouth registers and the fanout limit" gives the runs.
 
 ## RTL
 
@@ -160,7 +169,8 @@ those figures are estimates.
 
 Release 1.0 is commit 3950b55, tagged `v1.0`. Its figures come from the `make signoff` of commit
 d6d42f1 (runs 35 and 36). The commits between the two change no input of the flow. They add the
-committed pin orders with their `[[rebuilt]]` entry, an analysis script and documents.
+committed pin orders with their `[[rebuilt]]` entry, an analysis script and documents. Commit
+31dc87e, after the release, changes the flow's fanout limit, and its runs stop at global route.
 
 Closed in release 1.0, for both outlines:
 
