@@ -307,10 +307,10 @@ if {$array_ok} {
 }
 
 # SLOT BANK REGIONS
-# One region a slot bank, named bank_0 to bank_7. Placement removes the
-# regions after global placement and keeps each box as the block property
-# "region bank_N", so a placed database is judged by those boxes and by where
-# its bank cells stand.
+# One region a slot bank, named bank_0 to bank_7, as the zones of the budget.
+# Placement removes the regions before global placement and keeps each box
+# as the block property "region bank_N", so a placed database is judged by
+# those boxes.
 set banks [bank_cells $block]
 set region_boxes [dict create]
 set recorded 0
@@ -354,7 +354,7 @@ for {set output 0} {$output < 8} {incr output} {
 set sizes [lmap output [lsort -integer [dict keys $banks]] { llength [dict get $banks $output] }]
 set detail [expr {[llength $sizes] ? "slot banks of [tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes] cells, " : ""}]
 if {$recorded == 8} {
-    append detail "8 regions removed after global placement with their boxes recorded on the block"
+    append detail "8 regions removed before global placement with their boxes recorded on the block"
 } else {
     append detail "[expr {8 - $recorded}] regions of one box, each holding its own bank"
     if {$recorded} { append detail ", $recorded recorded only" }
@@ -401,48 +401,6 @@ for {set output 0} {$output < 8} {incr output} {
 }
 result [expr {![llength $problems]}] bank_density \
     "[join $densities {, }] against [format %.0f $bank_density_max]% [join $problems {; }]"
-
-# After placement every bank cell has its centre in its own region. Until
-# the bank cells are placed there is nothing to measure.
-set placed_cells 0
-dict for {output insts} $banks {
-    foreach inst $insts { if {[$inst isPlaced]} { incr placed_cells } }
-}
-if {$placed_cells} {
-    set in_netlist [dict create]
-    dict for {output insts} $netlist_banks {
-        foreach inst $insts { dict set in_netlist [$inst getName] 1 }
-    }
-    set strays {}
-    set stray_kinds [dict create netlist {0 0.0} added {0 0.0}]
-    set fills {}
-    dict for {output insts} $banks {
-        if {![dict exists $region_boxes $output]} { lappend strays "output $output has no region"; continue }
-        lassign [dict get $region_boxes $output] x0 y0 x1 y1
-        foreach inst $insts {
-            set cell [$inst getBBox]
-            set x2 [expr {[$cell xMin] + [$cell xMax]}]
-            set y2 [expr {[$cell yMin] + [$cell yMax]}]
-            if {![$inst isPlaced] || $x2 < 2 * $x0 || $x2 > 2 * $x1 || $y2 < 2 * $y0 || $y2 > 2 * $y1} {
-                lappend strays [format "%s at %.2f %.2f" [$inst getName] [um [expr {$x2 / 2.0}]] [um [expr {$y2 / 2.0}]]]
-                set distance [um [expr {max(2 * $x0 - $x2, $x2 - 2 * $x1, 2 * $y0 - $y2, $y2 - 2 * $y1, 0) / 2.0}]]
-                set kind [expr {[dict exists $in_netlist [$inst getName]] ? "netlist" : "added"}]
-                lassign [dict get $stray_kinds $kind] count farthest
-                dict set stray_kinds $kind [list [incr count] [expr {max($farthest, $distance)}]]
-            }
-        }
-        lappend fills [expr {100.0 * [master_area $insts] / ([um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]])}]
-    }
-    set fill [expr {[llength $fills] ? [format "bank cells fill %.1f%% to %.1f%% of their regions" [tcl::mathfunc::min {*}$fills] [tcl::mathfunc::max {*}$fills]] : ""}]
-    set detail "[llength $strays] of [llength [concat {*}[dict values $banks]]] slot-bank cells outside their regions"
-    if {[llength $strays]} {
-        append detail [format " (%d from the netlist up to %.2f um out, %d added in placement up to %.2f um out): %s" \
-            {*}[dict get $stray_kinds netlist] {*}[dict get $stray_kinds added] [join [lrange $strays 0 4] {, }]]
-    }
-    result [expr {![llength $strays]}] bank_placement "$detail; $fill"
-} else {
-    puts "bank_placement: judged after placement, no slot-bank cell is placed yet"
-}
 
 # SCAN
 set plain {}

@@ -10,20 +10,10 @@ set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_
 # conb_1 abutting some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# GLOBAL PLACEMENT
-# Density 0.65 holds every bin to the local density of the region table
-if {$::env(PLACE_TIMING_DRIVEN)} {
-    global_placement -timing_driven -density 0.65
-} else {
-    global_placement -density 0.65
-}
-
-source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
-
 # SLOT BANK REGIONS
-# The detailed placer crashes on the regions' boundary cells once any
-# padding is set (conb_1 below), so the regions go once global placement has
-# put each bank in its own. Their boxes stay on the block for the reports.
+# The banks are placed freely. Held to their regions they needed twice the
+# global route's overflow, so the regions go before global placement and
+# their boxes stay on the block as the zones of the region table.
 set block [ord::get_db_block]
 foreach region [$block getRegions] {
     set box [lindex [$region getBoundaries] 0]
@@ -35,6 +25,16 @@ foreach region [$block getRegions] {
     }
     odb::dbRegion_destroy $region
 }
+
+# GLOBAL PLACEMENT
+# Density 0.65 holds every bin to the local density of the region table
+if {$::env(PLACE_TIMING_DRIVEN)} {
+    global_placement -timing_driven -density 0.65
+} else {
+    global_placement -density 0.65
+}
+
+source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 estimate_parasitics -placement

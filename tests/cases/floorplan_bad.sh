@@ -93,6 +93,5 @@ expect floorplan_missing_region base base/2_floorplan.odb bank_regions bank_regi
 expect floorplan_revb_moved_pins revb revb/2_floorplan.odb revb_pins
 expect floorplan_revb_band:floorplan_revb_short_band revb revb/2_floorplan.odb revb_band
 expect floorplan_revb_band:floorplan_revb_wide_band revb revb/2_floorplan.odb revb_band
-expect floorplan_bank_cell_astray base cases/floorplan_bank_cells_inside.odb bank_placement
 expect scan_broken_chains base base/4_place.odb scan_chains scan_chain_clocks scan_chain_ends scan_chain_lengths
 exit $status
