@@ -351,7 +351,9 @@ are now part of the plan, and the failing cases describe that draft.
        the committed floorplan (runs 32 and 33). The regions meet their budget in the plan and
        hold 57 to 65% at global route, but neither outline routes. Runs 35 and 36 took both
        through the tree to sign-off with 120,207 and 127,606 of overflow after the tree, and the
-       RTL was frozen for release 1.0 without meeting this condition.
+       RTL was frozen for release 1.0 without meeting this condition. Placed freely, with the
+       boxes kept as budget zones, the banks halved the overflow before the tree (runs 50 and
+       51), and neither outline routes yet.
    * - R25
      - East pins faced the SRAM edges. 104 east pins over 140 um centred on a 73 um channel put
        about 25 on each side against rows 1 and 2, whose east edge was 17 um from the core edge,

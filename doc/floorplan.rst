@@ -129,8 +129,9 @@ Clusters and slot bank regions
 ------------------------------
 
 A cluster is T-shaped: the west part of its read channel and the west strip beside it, from the
-middle of the write channel to the core edge. Its four slot banks each get an exclusive placement
-region sized for 60% placed density (netlist area times 1.08 over 0.60):
+middle of the write channel to the core edge. Its four slot banks each get a box sized for 60%
+placed density (netlist area times 1.08 over 0.60), which the budget below takes as the bank's
+zone:
 
 - the outer two outputs (0 and 3, 4 and 7) in the strip, at the north and south ends of the
   cluster's span, clear of the channel mouth;
@@ -142,11 +143,14 @@ egress units. In Revision B the outer regions are 129.9 um wide and 440.6 um tal
 12.8 um short of the channel mouth. The broadcast registers, the transport
 registers, the readers, the ingress units and the control logic are placed freely.
 
-This OpenROAD's detailed placer crashes in its padding check on the boundary cells of a region
-once any placement padding is set (``conb_1`` is padded against npc.2). The placement stage
-therefore removes the regions after global placement and keeps their boxes on the block as the
-property ``region bank_N``. Legalization and repair then move a few bank cells out of their
-regions (107 of 17,913 in run 33), which the floorplan check reports.
+The floorplan stage draws each box as an exclusive placement region. Up to run 46 the regions held
+the banks through global placement and were removed after it, because this OpenROAD's detailed
+placer crashes in its padding check on a region's boundary cells once any placement padding is
+set (``conb_1`` is padded against npc.2). In runs 50 and 51 the banks were placed freely, and the
+global route's overflow fell by about half in both outlines (53,127 against 98,082 in Revision B,
+39,746 against 85,544 in the base). The placement stage has therefore removed the regions before
+global placement since then. Their boxes stay on the block as the property ``region bank_N``,
+where the region table and the floorplan check read them.
 
 We tried two further kinds of region in runs 28 and 29: the broadcast, transport and read-back
 registers of each cluster in the strip in front of the channel mouth, and each ingress unit
@@ -928,7 +932,42 @@ setup figure with global routes now misses on the register port's address into t
 block's read-back, whose buffer trees take up to 40 sinks a stage. The placement stage does no
 timing repair.
 
-The pictures of runs 32, 33 and 45 are in ``runs/images``, the record "Runs 26 to 34: second
+Since commit dff33b2 the banks are placed freely, with their boxes kept only as the zones of the
+budget. Runs 51 and 50 repeat runs 45 and 46 that way.
+
+.. list-table:: Runs 51 and 50, ``make grt`` with the banks placed freely
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Base (run 51)
+     - Revision B (run 50)
+   * - Setup WNS after placement
+     - +0.532 ns
+     - +0.850 ns
+   * - Global route overflow (total)
+     - 39,746
+     - 53,127
+   * - Routing demand over capacity, met1 to met4
+     - 68.1%
+     - 80.6%
+   * - Global route wire length
+     - 4.14 m
+     - 4.35 m
+   * - Setup WNS / TNS with global-route parasitics
+     - -6.526 ns / -458.5 ns
+     - -3.657 ns / -3,577 ns
+   * - Hold WNS with global-route parasitics
+     - +0.049 ns
+     - +0.051 ns
+
+The overflow halved in both outlines, and 88% and 87% of what the congestion report lists still
+lies over the SRAMs. The control block's nets now carry the largest share of it (40% and 36%),
+because its cells spread over the write channel and the middle of both read channels.
+After the tree the overflow is 47,397 (base) and 69,441 (Revision B), at 73.9% and 88.1% of the
+capacity (runs 51 and 50, route stage), against 120,207 and 127,606 in runs 35 and 36.
+
+The pictures of runs 32, 33, 45, 50 and 51 are in ``runs/images``, the record "Runs 26 to 34: second
 floorplan at global route" gives the trials, "Runs 35 and 36: the second floorplan through
-sign-off" the full pass, and "Runs 37 to 46: slot bank tiles, mouth registers and the fanout
-limit" the attempts on the slot banks and the broadcast.
+sign-off" the full pass, and "Runs 37 to 51: the slot banks' placement and the fanout limit" the
+attempts on the slot banks and the broadcast.

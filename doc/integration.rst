@@ -495,7 +495,8 @@ timing figure above, in the Liberty abstracts too, carries its detours.
 
 Of the project's own checks in the same ``make signoff``, the scan shift through all eight chains
 of each outline, the four-state reset check, the latency check and the failing cases passed. The
-floorplan check's ``bank_placement`` item stays open in both outlines (163 and 210 slot-bank cells
-outside their regions). The regions are removed after global placement, because this OpenROAD's
-detailed placer crashes on their boundary cells once cell padding is set. The LEF abstract carries
+floorplan check's ``bank_placement`` item stayed open in both outlines (163 and 210 slot-bank cells
+outside their regions). The regions were removed after global placement, because this OpenROAD's
+detailed placer crashes on their boundary cells once cell padding is set. Since runs 50 and 51
+the banks are placed freely, and that item is gone from the check. The LEF abstract carries
 no antenna figures for its pins, so a parent's antenna check does not see the gates behind them.

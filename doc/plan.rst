@@ -355,7 +355,9 @@ west column. Rows 0 and 2 are placed in R0 and rows 1 and 3 in MX, which gives t
 The crosspoint is split into two clusters. Outputs 0 to 3 form the north cluster at the north
 read channel, outputs 4 to 7 the south cluster at the south one. A cluster is the west part of
 its read channel and the west strip beside it, from the middle of the write channel to the core
-edge, and each of its four slot banks is placed whole in a region of its own.
+edge, and each of its four slot banks has a box of its own in the floorplan's budget. The placer
+places the banks freely, because held to those boxes they needed twice the global route's
+overflow (runs 50 and 51).
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. Timing is setup and hold at ss (1.60 V, 100 C) and ff with 5%
 OCV and 0.37 ns setup uncertainty, from the run's own report, with ideal clocks up to run 19 and in
-runs 24 to 34 and 37 to 46, and the built tree in runs 20 to 23, 35 and 36. Cell area is the standard-cell area of the netlist entering
+runs 24 to 34 and 37 to 51, and the built tree in runs 20 to 23, 35 and 36. Cell area is the standard-cell area of the netlist entering
 placement. Overflow is the global router's total after 30 congestion iterations, after the tree
 in runs 20 to 23, 35 and 36. DRC is the detailed router's own violation count. SRAM figures rest on its
 typical-only model.
@@ -435,6 +435,51 @@ typical-only model.
      - 98,082
      - 
      - 446,519
+   * - 47
+     - Revision B, as 46 with the ingress units in bands beside their SRAMs
+     - global route
+     - +0.519 (place), -3.047 (grt)
+     - 0, -93.8
+     - +0.051
+     - 100,536
+     - 
+     - 446,519
+   * - 48
+     - Revision B, as 46 with the broadcast registers at the mouths
+     - global route
+     - +1.212 (place), -6.576 (grt)
+     - 0, -206.8
+     - +0.049
+     - 102,730
+     - 
+     - 446,519
+   * - 49
+     - Revision B, as 46 with placement density 0.75
+     - global route
+     - +1.117 (place), -4.480 (grt)
+     - 0, -451.8
+     - +0.048
+     - 98,133
+     - 
+     - 446,519
+   * - 50
+     - Revision B, as 46 with the banks placed without their regions
+     - global route after the tree
+     - +0.850 (place), -3.657 (grt), +0.634 (tree), -2.493 (grt after the tree)
+     - 0, -3,577, 0, -374.0
+     - +0.051, -0.123, -0.177
+     - 53,127, 69,441 after the tree
+     - 
+     - 446,519
+   * - 51
+     - base, as 45 with the banks placed without their regions
+     - global route after the tree
+     - +0.532 (place), -6.526 (grt), +0.518 (tree), -6.308 (grt after the tree)
+     - 0, -458.5, 0, -46.8
+     - +0.049, -0.084, -0.244
+     - 39,746, 47,397 after the tree
+     - 
+     - 446,519
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
@@ -442,10 +487,10 @@ adjustments, routability-driven placement, open channels, padding" and "Runs 11 
 in turn, both outlines" "Runs 15 and 16: TX shift register" and "Runs 17 to 19: one-cell source select, spread
 placement", "Runs 20 and 21: first full pass" and "Runs 22 to 25: second full pass, and where the
 wire goes", "Runs 26 to 34: second floorplan at global route", "Runs 35 and 36: the second floorplan
-through sign-off" and "Runs 37 to 46: slot bank tiles, mouth registers and the fanout limit", whose runs ran in build
+through sign-off" and "Runs 37 to 51: the slot banks' placement and the fanout limit", whose runs ran in build
 folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
-with copies of the floorplan or placement script, as were runs 19, 24, 25 and 37 to 44. Runs 11 and 12 are on the RTL of
+with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44 and 47 to 51. Runs 11 and 12 are on the RTL of
 commit 0ffecf6. Pictures are copied from the
 global route stage by ``scripts/record_images.sh``.
 

@@ -1,12 +1,12 @@
-Runs 37 to 46: slot bank tiles, mouth registers and the fanout limit
-====================================================================
+Runs 37 to 51: the slot banks' placement and the fanout limit
+=============================================================
 
 Runs 35 and 36 left the slot banks and the broadcast that feeds them with 46% of the global
-route's guides. Runs 37 to 46 went after that share on the committed floorplan and the RTL of
+route's guides. Runs 37 to 51 went after that share on the committed floorplan and the RTL of
 commit 10629b7, all stopped at global route before the tree with 30 congestion iterations and
 ideal clocks, each in a build folder of its own under ``/var/cache`` that started from the
 synthesis, scan and floorplan of runs 35 and 36. Revision B was the judge, because it has the
-less free area. Threads: 7 in runs 37 to 40, 5 from run 41 on.
+less free area. Threads: 7 in runs 37 to 40 and 50 to 51, 5 in runs 41 to 49.
 
 Runs
 ----
@@ -24,6 +24,11 @@ Run    Outline      Change against run 33 (or run 32 in the base)   Overflow  Us
 44     Revision B   fanout limit 100                                97,323    92.9%  4.97 m  -8.044 ns
 45     base         fanout limit 40 (commit 31dc87e)                85,544    83.2%  4.99 m  -1.329 ns
 46     Revision B   fanout limit 40 (commit 31dc87e)                98,082    93.5%  5.00 m  -8.273 ns
+47     Revision B   as 46, ingress units in bands by their SRAMs    100,536   94.3%  5.05 m  -3.047 ns
+48     Revision B   as 46, broadcast registers at the mouths        102,730   98.0%  5.24 m  -6.576 ns
+49     Revision B   as 46, placement density 0.75                   98,133    91.7%  4.91 m  -4.480 ns
+50     Revision B   as 46, banks placed without their regions       53,127    80.6%  4.35 m  -3.657 ns
+51     base         as 45, banks placed without their regions       39,746    68.1%  4.14 m  -6.526 ns
 =====  ===========  ==============================================  ========  =====  ======  =========
 
 Runs 32 and 33, the reference, had 101,529 and 111,185 of overflow at 89.1% and 96.4% of the
@@ -130,28 +135,96 @@ register port at -0.389 ns).
 Run 44 raised the limit to 100 and gained under 1% more (97,323 of overflow, 4.97 m), so the
 limit stays at 40, the first round figure above the broadcast's 32 sinks.
 
+Three more attempts on the commit
+---------------------------------
+
+Runs 47 to 49 each tried one cause that the cut tables of run 46 point to. Each ingress unit
+without its RX port registers went into a band beside its SRAM's port-0 pins (run 47), the two
+broadcast registers alone went into a region in front of their channel mouths (run 48), and the
+global placer packed to a target density of 0.75 in place of 0.65 (run 49). None moved the
+overflow by more than 5%, and runs 47 and 48 raised it.
+
+The banks placed freely
+-----------------------
+
+Every run so far held each slot bank in its own exclusive region through global placement, as
+the second floorplan plans, and took the regions away after it. Runs 50 and 51 removed the
+regions before global placement and left everything else as in runs 46 and 45.
+
+=================================  ==========  ==========  ==========  ==========
+Figure                             Run 45      Run 51      Run 46      Run 50
+=================================  ==========  ==========  ==========  ==========
+Outline                            base        base        Rev. B      Rev. B
+HPWL after legalization            2.66 m      2.12 m      2.57 m      2.21 m
+Global route overflow              85,544      39,746      98,082      53,127
+Usage of met1 to met4              83.2%       68.1%       93.5%       80.6%
+Wire length                        4.99 m      4.14 m      5.00 m      4.35 m
+Setup WNS after placement          +0.541 ns   +0.532 ns   +0.921 ns   +0.850 ns
+Setup WNS with global routes       -1.329 ns   -6.526 ns   -8.273 ns   -3.657 ns
+=================================  ==========  ==========  ==========  ==========
+
+The HPWL fell by a fifth in the base and by a seventh in Revision B, and the overflow by about
+half in both. The placer now builds each cluster where its nets pull it. Of the overflow that the
+congestion report lists, 88% (base) and 87% (Revision B) still lies in GCells over the SRAMs. By
+the nets named there, the control block now carries 40% and 36% of it, the SRAM wrappers' nets
+18% and 4%, the crosspoint's other nets (broadcast trees, transport and read-back) 10% and 20% and
+the ingress units 9% and 10%. Most of the control block's share is on its own synthesized logic
+and repair buffer nets. In the base the placer spreads its cells along the write channel from
+x = 200 um to the east edge and over the middle of both read channels, so that its internal nets
+cross the SRAM rows between them. The slot banks themselves now carry under 5% of it.
+
+The setup figures with global routes miss on the control block (``map_copy`` into the link delay
+registers, -3.657 ns in Revision B) and on ``scan_en`` into the control block's counters, which the
+flow leaves free for repair (-3.5 ns). In the base they miss on the RX parity path of link 1, from
+its port register at the west pins into the ingress stage beside its east-column SRAM (-6.526
+ns), and on the register port's address into the read-back (-4.371 ns). None of them is repaired
+before the tree.
+
+Both runs then went on through the tree to the route stage, which stops at the global route's
+overflow check. After the tree the overflow is 47,397 in the base and 69,441 in Revision B, at
+73.9% and 88.1% of the derated capacity, against 120,207 and 127,606 (95.1% and 102.8%) in runs 35
+and 36::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            147702        117473           79.53%             7 /  2 / 13850
+    met2            170629        155424           91.09%             2 /  7 / 25211
+    met3            187286        121622           64.94%             8 /  2 / 4201
+    met4            116142         64743           55.74%             2 /  4 / 4135
+    Total           621759        459262           73.86%            19 / 15 / 47397
+
+    route: global route leaves overflow (.../7_grt_congestion.rpt), so detailed routing is not started
+
+That is the base. The wire after the tree is 4.55 m (base) and 4.79 m (Revision B), from 5.73
+and 5.49 m. Setup after the tree is +0.518 ns and +0.634 ns, hold -0.084 and -0.123 ns, before any
+route. With global routes setup is -6.308 ns in the base, on two RX parity paths of links 1 and 7
+from the port register at the west pins into the ingress stage by the east-column SRAM, and
+-2.493 ns in Revision B, in the control block.
+
 Cause and what follows
 ----------------------
 
-The fanout limit is kept (commit 31dc87e), and the tiles and the mouth regions are not: their
-scripts stay out of the repository. The overflow after the change is still about nine tenths of
-run 33's, so neither outline routes. A crossbar of these proportions costs its wire whichever way
-it is sliced, and the placer's own arrangement of each bank beat both fixed layouts. The next
-large items are the broadcast register's place between the two channels, which a region moves
-only at the cost of the readers, and the control block (1,221 mm of guides in run 41, 16%), most
-of it the read-back select of the 32 event counters.
+The fanout limit is kept (commit 31dc87e), and so is the free placement of the banks (commit
+dff33b2). The tiles, the mouth regions, the ingress bands and the higher density are not: their
+scripts stay out of the repository. The banks' regions stay in the floorplan as the zones of the
+budget, and the floorplan check no longer asks that the banks stand in them. A crossbar of these
+proportions costs its wire whichever way it is sliced, and the placer's own arrangement of the
+banks beat both fixed layouts and the regions. Neither outline routes yet. The next large item
+is the control block, whose cells spread over three channels. Keeping them together needs either
+room for about 74,000 um2 in one channel near the register port, which no channel has beside its
+other cells, or a read-back of the event counters that does not gather 512 count bits into one
+select. Neither was tried.
 
 Not run
 -------
 
-- No run went past global route, so the tree's and the detailed router's figures on the new
-  limit are not known.
+- No run went past the global route after the tree, so the detailed router's figures on the
+  new placement are not known.
 - The tiles were not tried with the fanout limit of 40 (run 43 was stopped when run 41 had shown
   the limit's gain, to free its threads).
 - The base outline was not tried with the mouth regions or the second tile layout.
 
-.. image:: images/r45_base_congestion.png
+.. image:: images/r51_base_congestion.png
    :width: 45%
 
-.. image:: images/r46_revb_congestion.png
+.. image:: images/r50_revb_congestion.png
    :width: 45%

@@ -19,11 +19,11 @@ The figures come from runs 35 (base) and 36 (Revision B), one `make signoff` fro
 of commit d6d42f1 with `ROUTE_PAST_OVERFLOW=1 ROUTE_END_ITERATION=0`. Up to release 1.0 the later
 commits change only documents, run records, the committed pin orders and the `[[rebuilt]]` entry
 that holds them to the built ones (`signoff run --only rebuilt` passes on both outlines). After
-the release, commit 31dc87e raises the flow's fanout limit (below), which no sign-off run has
-used yet. signoff gives each outline
+the release, commits 31dc87e and dff33b2 change the flow's fanout limit and the placement of the
+slot banks (below), which no sign-off run has used yet. signoff gives each outline
 SIGNOFF OPEN: 22 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical are
-open. The project's own checks pass, except the floorplan check's `bank_placement` item, which is
-open under a `tool:` row. The record "Runs 35 and 36: the second floorplan through sign-off" gives
+open. The project's own checks pass, except the floorplan check's `bank_placement` item, which was
+open under a `tool:` row and has since gone with the regions' hold on placement (below). The record "Runs 35 and 36: the second floorplan through sign-off" gives
 the run.
 
 The cause of every open check is the route. After the clock tree the global route needs 95% of
@@ -37,12 +37,16 @@ out of the channels, or more free area than the outline rule gives. In the base 
 the slot banks and the broadcast that feeds them carry 46% of the global-route guides and the
 control block's event counters 13% (run 35).
 
-Runs 37 to 46 went after the slot banks and the broadcast. Fixed crossbar layouts of the banks
+Runs 37 to 51 went after the slot banks and the broadcast. Fixed crossbar layouts of the banks
 and regions for the broadcast registers at the channel mouths both lengthened the wire. Raising
 the flow's fanout limit from 16 to 40 (commit 31dc87e), so that each 32-sink broadcast bit stays
-one net, cut the global route's overflow before the tree from 101,529 to 85,544 in the base and
-from 111,185 to 98,082 in Revision B (runs 45 and 46). That is far from a routable design. The
-record "Runs 37 to 46: slot bank tiles, mouth registers and the fanout limit" gives the runs.
+one net, and then placing the slot banks freely instead of in their regions (commit dff33b2) cut
+the global route's overflow before the tree from 101,529 to 39,746 in the base and from 111,185
+to 53,127 in Revision B (runs 51 and 50), at 68% and 81% of the derated capacity. After the
+tree it is 47,397 and 69,441, at 74% and 88% (against 120,207 and 127,606 in runs 35 and 36).
+Neither outline routes yet, and the largest share of what overflows is now the control block's
+own wiring. The record "Runs 37 to 51: the slot banks' placement and the fanout limit" gives the
+runs.
 
 ## RTL
 
@@ -76,13 +80,6 @@ Each check row of `signoff/pending` holds the figures of runs 35 (base) and 36 (
 | electrical | 10,779 slew and 995 capacitance misses at ss | 10,260 and 936 | broadcast, reset and select fanout on detours, no ECO repair |
 | lvs | 1,040 shorts, 379,940 wires touching the SRAMs' inner met1 | 992, 391,510 | the unfinished detailed route |
 | drc | 169,510 markers of the kit's KLayout deck, 25 rules | 165,563, 26 rules | the unfinished detailed route |
-
-The floorplan check's `bank_placement` item is open under a `tool:` row of `signoff/pending`.
-This OpenROAD's detailed placer stops with signal 11 in its padding check on a region's boundary
-cells once any padding is set, and `conb_1` must be padded against npc.2. The placement stage
-therefore removes the slot bank regions after global placement, and legalization and repair
-leave 163 (base) and 210 (Revision B) bank cells outside their boxes on the final databases. The
-check itself stands in for the region constraint and reports them.
 
 Other open work:
 
@@ -170,7 +167,8 @@ those figures are estimates.
 Release 1.0 is commit 3950b55, tagged `v1.0`. Its figures come from the `make signoff` of commit
 d6d42f1 (runs 35 and 36). The commits between the two change no input of the flow. They add the
 committed pin orders with their `[[rebuilt]]` entry, an analysis script and documents. Commit
-31dc87e, after the release, changes the flow's fanout limit, and its runs stop at global route.
+31dc87e and dff33b2, after the release, change the flow's fanout limit and the placement of the
+slot banks, and their runs stop at the global route after the tree.
 
 Closed in release 1.0, for both outlines:
 
