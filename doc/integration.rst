@@ -439,8 +439,13 @@ hub's grid adds to the block's, so the chip's budget must be shared between the 
 
 Every figure in the table is an estimate, because the SRAM's power is its typical figure plus
 1.6 mW. The activity comes from a simulation without cell delays, so glitch power is left out.
-The worst drop of each rail lies at a clock buffer in the middle write channel. The drop on
-``VDD`` in Revision B is three times the base's, and we have not traced why.
+The worst drop of each rail lies at a clock buffer in the middle write channel, about halfway
+between the west and east feed points. The drop on ``VDD`` in Revision B is three times the
+base's because more power sits there. We summed the cell powers that signoff's IR check was given
+within 120 um of the worst ``VDD`` node: 2.60 mW in Revision B against 1.27 mW in the base, of which
+the broadcast registers of both clusters, which the placer put in the write channel between the
+two read channels, draw 0.54 and 0.24 mW. Placement since runs 50 and 51 differs, and no IR run
+has been made on it.
 
 SRAM model
 ----------
