@@ -969,5 +969,5 @@ capacity (runs 51 and 50, route stage), against 120,207 and 127,606 in runs 35 a
 
 The pictures of runs 32, 33, 45, 50 and 51 are in ``runs/images``, the record "Runs 26 to 34: second
 floorplan at global route" gives the trials, "Runs 35 and 36: the second floorplan through
-sign-off" the full pass, and "Runs 37 to 51: the slot banks' placement and the fanout limit" the
+sign-off" the full pass, and "Runs 37 to 53: the slot banks' placement and the fanout limit" the
 attempts on the slot banks and the broadcast.

@@ -1,12 +1,13 @@
-Runs 37 to 51: the slot banks' placement and the fanout limit
+Runs 37 to 53: the slot banks' placement and the fanout limit
 =============================================================
 
 Runs 35 and 36 left the slot banks and the broadcast that feeds them with 46% of the global
-route's guides. Runs 37 to 51 went after that share on the committed floorplan and the RTL of
-commit 10629b7, all stopped at global route before the tree with 30 congestion iterations and
-ideal clocks, each in a build folder of its own under ``/var/cache`` that started from the
-synthesis, scan and floorplan of runs 35 and 36. Revision B was the judge, because it has the
-less free area. Threads: 7 in runs 37 to 40 and 50 to 51, 5 in runs 41 to 49.
+route's guides. Runs 37 to 53 went after that share on the committed floorplan and the RTL of
+commit 10629b7, with 30 congestion iterations and ideal clocks. All stopped at global route before
+the tree, except runs 50 and 51, which went on to the route stage's overflow check, and run 52,
+which stopped in placement. Each ran in a build folder of its own under ``/var/cache`` that
+started from the synthesis, scan and floorplan of runs 35 and 36. Revision B was the judge,
+because it has the less free area. Threads: 7 in runs 37 to 40 and 50 to 51, 5 in runs 41 to 49, 3 in runs 52 and 53.
 
 Runs
 ----
@@ -29,6 +30,8 @@ Run    Outline      Change against run 33 (or run 32 in the base)   Overflow  Us
 49     Revision B   as 46, placement density 0.75                   98,133    91.7%  4.91 m  -4.480 ns
 50     Revision B   as 46, banks placed without their regions       53,127    80.6%  4.35 m  -3.657 ns
 51     base         as 45, banks placed without their regions       39,746    68.1%  4.14 m  -6.526 ns
+52     Revision B   as 50, event counters in the write channel      stopped
+53     base         as 51, event counters in the write channel      103,930   79.5%  4.68 m  -14.83 ns
 =====  ===========  ==============================================  ========  =====  ======  =========
 
 Runs 32 and 33, the reference, had 101,529 and 111,185 of overflow at 89.1% and 96.4% of the
@@ -200,6 +203,18 @@ route. With global routes setup is -6.308 ns in the base, on two RX parity paths
 from the port register at the west pins into the ingress stage by the east-column SRAM, and
 -2.493 ns in Revision B, in the control block.
 
+The control block's counters in one channel
+-------------------------------------------
+
+Runs 52 and 53 tried the first of those on the flow of commit 132f961. The 34 event counters
+(4,148 cells, 36,202 um2) went into a region of the write channel, east of the west SRAMs' port-0
+data pins and clear of the east SRAMs' (55,336 um2, 65.4% planned), for global placement only.
+In Revision B the detailed placer could not legalize six cells of the crowded write channel
+(``DPL-0036``), so run 52 stopped in placement. In the base (run 53) the HPWL rose from 2.12 to
+2.36 m and the overflow from 39,746 to 103,930, with setup at -14.83 ns with global routes,
+because the read-back and the cells around the counters now crowd a channel that also carries
+four RX buses. The region is not kept.
+
 Cause and what follows
 ----------------------
 
@@ -211,8 +226,9 @@ proportions costs its wire whichever way it is sliced, and the placer's own arra
 banks beat both fixed layouts and the regions. Neither outline routes yet. The next large item
 is the control block, whose cells spread over three channels. Keeping them together needs either
 room for about 74,000 um2 in one channel near the register port, which no channel has beside its
-other cells, or a read-back of the event counters that does not gather 512 count bits into one
-select. Neither was tried.
+other cells (runs 52 and 53 tried the counters alone in the write channel, and lost), or a
+read-back of the event counters that does not gather 512 count bits into one select, which is
+an RTL change that no run has tried.
 
 Not run
 -------

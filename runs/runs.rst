@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. Timing is setup and hold at ss (1.60 V, 100 C) and ff with 5%
 OCV and 0.37 ns setup uncertainty, from the run's own report, with ideal clocks up to run 19 and in
-runs 24 to 34 and 37 to 51, and the built tree in runs 20 to 23, 35 and 36. Cell area is the standard-cell area of the netlist entering
+runs 24 to 34 and 37 to 53, and the built tree in runs 20 to 23, 35 and 36. Cell area is the standard-cell area of the netlist entering
 placement. Overflow is the global router's total after 30 congestion iterations, after the tree
 in runs 20 to 23, 35 and 36. DRC is the detailed router's own violation count. SRAM figures rest on its
 typical-only model.
@@ -480,6 +480,24 @@ typical-only model.
      - 39,746, 47,397 after the tree
      - 
      - 446,519
+   * - 52
+     - Revision B, as 50 with the event counters in a region of the write channel
+     - placement (legalization failed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 446,519
+   * - 53
+     - base, as 51 with the event counters in a region of the write channel
+     - global route
+     - -1.086 (place), -14.828 (grt)
+     - -5.1, -3,122
+     - +0.050
+     - 103,930
+     - 
+     - 446,519
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
@@ -487,10 +505,10 @@ adjustments, routability-driven placement, open channels, padding" and "Runs 11 
 in turn, both outlines" "Runs 15 and 16: TX shift register" and "Runs 17 to 19: one-cell source select, spread
 placement", "Runs 20 and 21: first full pass" and "Runs 22 to 25: second full pass, and where the
 wire goes", "Runs 26 to 34: second floorplan at global route", "Runs 35 and 36: the second floorplan
-through sign-off" and "Runs 37 to 51: the slot banks' placement and the fanout limit", whose runs ran in build
+through sign-off" and "Runs 37 to 53: the slot banks' placement and the fanout limit", whose runs ran in build
 folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
-with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44 and 47 to 51. Runs 11 and 12 are on the RTL of
+with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44 and 47 to 53. Runs 11 and 12 are on the RTL of
 commit 0ffecf6. Pictures are copied from the
 global route stage by ``scripts/record_images.sh``.
 

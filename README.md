@@ -37,15 +37,16 @@ out of the channels, or more free area than the outline rule gives. In the base 
 the slot banks and the broadcast that feeds them carry 46% of the global-route guides and the
 control block's event counters 13% (run 35).
 
-Runs 37 to 51 went after the slot banks and the broadcast. Fixed crossbar layouts of the banks
-and regions for the broadcast registers at the channel mouths both lengthened the wire. Raising
+Runs 37 to 53 went after the slot banks, the broadcast and the control block. Fixed crossbar
+layouts of the banks, regions for the broadcast registers at the channel mouths and a region for
+the event counters in the write channel all lengthened the wire. Raising
 the flow's fanout limit from 16 to 40 (commit 31dc87e), so that each 32-sink broadcast bit stays
 one net, and then placing the slot banks freely instead of in their regions (commit dff33b2) cut
 the global route's overflow before the tree from 101,529 to 39,746 in the base and from 111,185
 to 53,127 in Revision B (runs 51 and 50), at 68% and 81% of the derated capacity. After the
 tree it is 47,397 and 69,441, at 74% and 88% (against 120,207 and 127,606 in runs 35 and 36).
 Neither outline routes yet, and the largest share of what overflows is now the control block's
-own wiring. The record "Runs 37 to 51: the slot banks' placement and the fanout limit" gives the
+own wiring. The record "Runs 37 to 53: the slot banks' placement and the fanout limit" gives the
 runs.
 
 ## RTL
