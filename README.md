@@ -15,16 +15,16 @@ The design is not signed off. Release 1.0 hands over both outlines as they stand
 build from `make views`, read back cleanly, and carry the figures below, but the routing target
 is missed and seven of signoff's checks stay open in each outline.
 
-The figures come from runs 35 (base) and 36 (Revision B), one `make signoff` from a fresh clone
-of commit d6d42f1 with `ROUTE_PAST_OVERFLOW=1 ROUTE_END_ITERATION=0`. Up to release 1.0 the later
+The figures come from runs 35 (base) and 36 (Revision B), one `make signoff` from a fresh clone of
+commit d6d42f1 with `ROUTE_PAST_OVERFLOW=1 ROUTE_END_ITERATION=0`. Up to release 1.0 the later
 commits change only documents, run records, the committed pin orders and the `[[rebuilt]]` entry
-that holds them to the built ones (`signoff run --only rebuilt` passes on both outlines). After
-the release, commits 31dc87e and dff33b2 change the flow's fanout limit and the placement of the
-slot banks (below), which no sign-off run has used yet. signoff gives each outline
-SIGNOFF OPEN: 22 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical are
-open. The project's own checks pass, except the floorplan check's `bank_placement` item, which was
-open under a `tool:` row and has since gone with the regions' hold on placement (below). The record "Runs 35 and 36: the second floorplan through sign-off" gives
-the run.
+that holds them to the built ones (`signoff run --only rebuilt` passes on both outlines). After the
+release, commits 31dc87e and dff33b2 change the flow's fanout limit and the placement of the slot
+banks (below), which no sign-off run has used yet. signoff gives each outline SIGNOFF OPEN: 22
+checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical are open. The project's
+own checks pass, except the floorplan check's `bank_placement` item, which was open under a `tool:`
+row and has since gone with the regions' hold on placement (below). The record "Runs 35 and 36: the
+second floorplan through sign-off" gives the run.
 
 The cause of every open check is the route. After the clock tree the global route needs 95% of
 the derated met1 to met4 capacity of the free area in the base and 103% in Revision B (120,207
@@ -39,15 +39,14 @@ control block's event counters 13% (run 35).
 
 Runs 37 to 53 went after the slot banks, the broadcast and the control block. Fixed crossbar
 layouts of the banks, regions for the broadcast registers at the channel mouths and a region for
-the event counters in the write channel all lengthened the wire. Raising
-the flow's fanout limit from 16 to 40 (commit 31dc87e), so that each 32-sink broadcast bit stays
-one net, and then placing the slot banks freely instead of in their regions (commit dff33b2) cut
-the global route's overflow before the tree from 101,529 to 39,746 in the base and from 111,185
-to 53,127 in Revision B (runs 51 and 50), at 68% and 81% of the derated capacity. After the
-tree it is 47,397 and 69,441, at 74% and 88% (against 120,207 and 127,606 in runs 35 and 36).
-Neither outline routes yet, and the largest share of what overflows is now the control block's
-own wiring. The record "Runs 37 to 53: the slot banks' placement and the fanout limit" gives the
-runs.
+the event counters in the write channel all lengthened the wire. Raising the flow's fanout limit
+from 16 to 40 (commit 31dc87e), so that each 32-sink broadcast bit stays one net, and then placing
+the slot banks freely instead of in their regions (commit dff33b2) cut the global route's overflow
+before the tree from 101,529 to 39,746 in the base and from 111,185 to 53,127 in Revision B (runs
+51 and 50), at 68% and 81% of the derated capacity. After the tree it is 47,397 and 69,441, at 74%
+and 88% (against 120,207 and 127,606 in runs 35 and 36). Neither outline routes yet, and the
+largest share of what overflows is now the control block's own wiring. The record "Runs 37 to 53:
+the slot banks' placement and the fanout limit" gives the runs.
 
 ## RTL
 
