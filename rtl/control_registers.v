@@ -1,4 +1,4 @@
-// Register map, link configuration, event counters and mapping bank control.
+// Register map, link configuration, timer counters and mapping bank control.
 module control_registers #(
     parameter SLOTS = 8
 ) (
@@ -23,6 +23,10 @@ module control_registers #(
     input  wire [7:0]  rephase_events,
     input  wire [7:0]  hazard_events,
     input  wire [7:0]  buffer_parity_events,
+    output reg         counter_clear,
+    output reg         counter_read,
+    output reg  [4:0]  counter_address,
+    input  wire [127:0] counter_read_back,
     output wire [47:0] link_delay,
     output wire [7:0]  link_enable,
     output reg         active_bank,
@@ -55,6 +59,7 @@ module control_registers #(
     wire        select_map_region = (address[11:10] == 2'b01);
     wire        select_entry = select_map_region & (address[8:6] == 3'd0) & ({1'b0, address[2:0]} < SLOT_COUNT);
     wire [2:0]  link = address[2:0];
+    wire [2:0]  counter_link = address[4:2];
 
     // ACCESS CONTROL
 
@@ -66,13 +71,15 @@ module control_registers #(
     assign command_accept = command_valid & ~blocked;
     assign write_access = command_accept & command_write;
 
-    // A table read comes back through the registers of the crosspoint clusters, three cycles
-    // after the access, and is acknowledged when its data is in the read-data register.
-    wire       entry_read = command_accept & ~command_write & select_entry;
+    // Table and link counter reads come back through registers in the crosspoint clusters and
+    // in the links, three cycles after the access, and are acknowledged when their data is in
+    // the read-data register.
+    wire       read_access = command_accept & ~command_write;
+    wire       late_read = read_access & (select_entry | select_counter);
     wire       read_load;
     reg  [2:0] entry_wait;
 
-    assign read_load = (command_accept & ~entry_read) | entry_wait[2];
+    assign read_load = (command_accept & ~late_read) | entry_wait[2];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -80,7 +87,7 @@ module control_registers #(
             entry_wait <= 3'd0;
         end else begin
             access_done <= read_load;
-            entry_wait <= {entry_wait[1:0], entry_read};
+            entry_wait <= {entry_wait[1:0], late_read};
         end
     end
 
@@ -109,35 +116,22 @@ module control_registers #(
         end
     endgenerate
 
-    // EVENT COUNTERS
+    // LINK COUNTERS
 
-    // Counter n counts event kind n % 4 of link n / 4: RX parity, RX dropped, re-phase, hazard.
-    wire [31:0] counter_events;
-    wire [511:0] counters;
-
-    genvar number;
-
-    generate
-        for (number = 0; number < 8; number = number + 1) begin : gen_link_events
-            assign counter_events[4 * number + 0] = parity_events[number];
-            assign counter_events[4 * number + 1] = dropped_events[number];
-            assign counter_events[4 * number + 2] = rephase_events[number];
-            assign counter_events[4 * number + 3] = hazard_events[number];
+    // Strobes and address to the links
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            counter_clear <= 1'b0;
+            counter_read <= 1'b0;
+        end else begin
+            counter_clear <= write_access & select_counter;
+            counter_read <= read_access & select_counter;
         end
+    end
 
-        for (number = 0; number < 32; number = number + 1) begin : gen_counter
-            wire clear = write_access & select_counter & (address[4:0] == number);
-
-            event_counter u_counter (
-                .clk      (clk),
-                .rst_n    (rst_n),
-                .scan_en  (scan_en),
-                .event_in (counter_events[number]),
-                .clear    (clear),
-                .count    (counters[16 * number +: 16])
-            );
-        end
-    endgenerate
+    always @(posedge clk) begin
+        counter_address <= address[4:0];
+    end
 
     // TIMER EVENTS
 
@@ -280,11 +274,13 @@ module control_registers #(
             register_value = {23'd0, link_enable[link], 2'd0, link_delay[6 * link +: 6]};
         if (select_status)
             register_value = {31'd0, aligned[link]};
-        if (select_counter)
-            register_value = {16'd0, counters[16 * address[4:0] +: 16]};
     end
 
+    // The late data is selected by the command address, which holds still until the access is
+    // acknowledged.
     wire [31:0] entry_value = {23'd0, map_read_data[6], 1'b0, map_read_data[5:3], 1'b0, map_read_data[2:0]};
+    wire [31:0] counter_value = {16'd0, counter_read_back[16 * counter_link +: 16]};
+    wire [31:0] late_value = select_counter ? counter_value : entry_value;
     wire        read_clk;
     reg  [31:0] read_value;
 
@@ -296,7 +292,7 @@ module control_registers #(
     );
 
     always @(posedge read_clk) begin
-        read_value <= entry_wait[2] ? entry_value : register_value;
+        read_value <= entry_wait[2] ? late_value : register_value;
     end
 
     assign read_data = read_value;

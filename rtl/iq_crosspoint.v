@@ -120,6 +120,10 @@ module iq_crosspoint #(
     wire [7:0]   rephase_events;
     wire [7:0]   hazard_events;
     wire [7:0]   buffer_parity_events;
+    wire         counter_clear;
+    wire         counter_read;
+    wire [4:0]   counter_address;
+    wire [127:0] counter_read_back;
     wire [239:0] stream_data;
     wire [7:0]   stream_valid;
     wire [47:0]  link_delay;
@@ -224,6 +228,22 @@ module iq_crosspoint #(
                 .parity_event  (parity_events[link]),
                 .dropped_event (dropped_events[link]),
                 .rephase_event (rephase_events[link])
+            );
+
+            link_counters #(
+                .LINK (link)
+            ) u_counters (
+                .clk             (clk),
+                .rst_n           (ingress_rst_n),
+                .scan_en         (scan_en),
+                .parity_event    (parity_events[link]),
+                .dropped_event   (dropped_events[link]),
+                .rephase_event   (rephase_events[link]),
+                .hazard_event    (hazard_events[link]),
+                .counter_clear   (counter_clear),
+                .counter_read    (counter_read),
+                .counter_address (counter_address),
+                .read_back       (counter_read_back[16 * link +: 16])
             );
 
             buffer_sram u_buffer (
@@ -357,6 +377,10 @@ module iq_crosspoint #(
         .rephase_events       (rephase_events),
         .hazard_events        (hazard_events),
         .buffer_parity_events (buffer_parity_events),
+        .counter_clear        (counter_clear),
+        .counter_read         (counter_read),
+        .counter_address      (counter_address),
+        .counter_read_back    (counter_read_back),
         .link_delay           (link_delay),
         .link_enable          (link_enable),
         .active_bank          (active_bank),
