@@ -51,7 +51,6 @@ module crosspoint #(
     reg       stream_run;
     reg       stream_first;
     reg [2:0] stream_slot;
-    reg       stream_group;
     reg       stream_hf;
     reg       stream_map;
 
@@ -76,7 +75,6 @@ module crosspoint #(
             stream_run <= 1'b0;
             stream_first <= 1'b0;
             stream_slot <= 3'd0;
-            stream_group <= 1'b0;
             stream_hf <= 1'b0;
             stream_map <= 1'b0;
         end else begin
@@ -102,7 +100,6 @@ module crosspoint #(
             stream_run <= capture_run;
             stream_first <= capture_first;
             stream_slot <= capture_slot;
-            stream_group <= capture_group;
             stream_hf <= capture_hf;
             stream_map <= capture_map;
         end
@@ -124,6 +121,21 @@ module crosspoint #(
     generate
         for (channel = 0; channel < 2; channel = channel + 1) begin : gen_channel
             localparam FIRST = 4 * channel;
+
+            // GROUP SELECT
+
+            // Each channel has its own copy of the aligned stream's group, which selects its
+            // transport register, so that no select net runs across the SRAM rows between the
+            // channels. The keep attribute stops synthesis from merging the two copies.
+            reg stream_group;
+
+            (* keep *)
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    stream_group <= 1'b0;
+                else
+                    stream_group <= capture_group;
+            end
 
             // TRANSPORT REGISTER
 
