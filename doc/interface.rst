@@ -316,12 +316,14 @@ while ``reg_ack`` is high. At every other time, and for a write, ``reg_rdata`` i
 request may be raised once ``reg_ack`` is low.
 
 Each access is executed once, in one ``clk`` cycle. A ``MAP`` or ``MAP_ACTIVE`` read returns the
-entry as it stands in that cycle, and its data reaches the register port three ``clk`` cycles
-later than that of any other access, so its acknowledge comes up to one ``reg_clk`` cycle later.
-The acknowledge follows within 12 ``reg_clk`` cycles of ``reg_req`` rising, these three cycles
-included, plus up to 67 ``clk`` cycles when a ``MAP`` or ``MAP_ACTIVE`` access waits for a
-mapping copy. The block acknowledges nothing while the core is
-in reset or clearing its buffers, and the access is executed once the core is ready.
+entry as it stands in that cycle, and a read of ``RX_PARITY``, ``RX_DROPPED``, ``REPHASE`` or
+``HAZARD`` returns the count that the counter rules give for that cycle. The data of these reads
+reaches the register port three ``clk`` cycles later than that of any other access, so their
+acknowledge comes up to one ``reg_clk`` cycle later. The acknowledge follows within 12
+``reg_clk`` cycles of ``reg_req`` rising, these three cycles included, plus up to 67 ``clk``
+cycles when a ``MAP`` or ``MAP_ACTIVE`` access waits for a mapping copy. The block acknowledges
+nothing while the core is in reset or clearing its buffers, and the access is executed once the
+core is ready.
 
 Every address can be read and written. A write to a read-only register, or to an address that
 is not listed, is acknowledged and has no effect. A read of an unlisted address returns zero.
@@ -409,7 +411,8 @@ Counters
 
 All counters are 16 bits and stop at 0xFFFF. A read returns the count before any event of the
 same cycle. A write clears the counter, and an event in the same cycle as the clear is kept, so
-the counter reads 1 afterwards. ``TIMER_EVENTS`` follows the same rule for each half.
+the counter reads 1 afterwards. The cycle meant is the ``clk`` cycle in which the access is
+executed. ``TIMER_EVENTS`` follows the same rule for each half.
 
 Mapping banks and swap
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -64,13 +64,15 @@ Module                    Count  Planned   Measured  Job
 ``link_egress``           8      2,400     2,536     Sequencer, TX parity, TX port register, TX
                                                      strobes
 ``control_registers``     1      3,500     6,001     Register map, delay and enable per link,
-                                                     counters, status
+                                                     timer counters, alarms, status
+``link_counters``         8                          Event counters of one link and their read-back
+                                                     register, beside the link's ingress
 ``register_port``         1      200       291       Four-phase handshake on ``reg_clk``, crossing to
                                                      ``clk``
 ``source_select``         512                        One ``sky130_fd_sc_hd__mux4`` per bit of a slot
                                                      register's 4:1 source select
 ``frame_control``         8                          Frame start and shift controls of one slot bank
-``clock_gate``            302                        ``sky130_fd_sc_hd__sdlclkp`` wrapper
+``clock_gate``            310                        ``sky130_fd_sc_hd__sdlclkp`` wrapper
 ``synchronizer``          2                          Two-flop synchronizer
 ``reset_synchronizer``    30                         Asynchronous assertion, synchronous release
 ========================  =====  ========  ========  ==================================================
@@ -141,9 +143,11 @@ bank, fed from the cluster's broadcast controls, no control net spans a cluster.
 The outputs form two clusters, outputs 0 to 3 (north, at read channel 0 of links 0 to 3) and
 outputs 4 to 7 (south, at read channel 1 of links 4 to 7). Each read channel has one transport
 register, which selects the group's two links of that channel 2:1 and carries the stream west
-with the slot index, the group, the HF flag and the bank select beside it. Each cluster has one
-broadcast register, which takes its own channel's transport register and the other channel's,
-whose stream crosses between the clusters, and takes its controls from its own channel only.
+with the slot index, the group, the HF flag and the bank select beside it. The channel drives
+that select from a group register of its own, because one register for both channels put its
+buffered select net across two SRAM rows (runs 50 and 51). Each cluster has one broadcast
+register, which takes its own channel's transport register and the other channel's, whose stream
+crosses between the clusters, and takes its controls from its own channel only.
 
 The broadcast carries four links' 30-bit containers and valid bits (124 bits) in each cycle. Each
 slot register selects 4:1 by bits 2 and 0 of the source link and captures when the broadcast's
@@ -226,12 +230,46 @@ Edge       Stage
 ``a + 4``  Read data held in the register port, which then raises its acknowledge
 =========  ============================================================================
 
-Every other register reaches the register port at ``a + 1``, so a table read is acknowledged
-three cycles later. The read-back used to run from the command address to the entry read
-register of every slot bank in one cycle, and in run 22 that was the worst setup path
-(-7.153 ns at ss, to a slot bank of output 5). Now no path between the control registers and a
-slot bank crosses the die in one cycle. The entries do not change in these cycles, because a
-copy writes its first entry four cycles after a swap and table accesses wait for it.
+Every register other than the tables and the link counters reaches the register port at ``a + 1``,
+so a table read is acknowledged three cycles later. The read-back used to run from the command
+address to the entry read register of every slot bank in one cycle, and in run 22 that was the
+worst setup path (-7.153 ns at ss, to a slot bank of output 5). Now no path between the control
+registers and a slot bank crosses the die in one cycle. The entries do not change in these cycles,
+because a copy writes its first entry four cycles after a swap and table accesses wait for it.
+
+Event counters
+--------------
+
+Each link has four counters (RX parity, RX dropped, re-phase and hazard) in its own
+``link_counters`` unit, which takes the ingress unit's reset copy and is placed with the link's
+ingress. The control registers keep the two ``TIMER_EVENTS`` counters and the alarms, which
+still take every event directly. In runs 50 and 51 the 32 link counters sat in the control block
+with a 512-bit read select, and placement spread that block along the write channel and over
+both read channels. Its own nets then crossed the SRAM rows and carried about 30% of the
+global-route overflow. Now only a clear strobe, a read strobe and five address bits go out to
+the links, and each link returns one 16-bit word.
+
+The strobes and the address leave the control registers one cycle after the access, so each
+link also delays its events by one cycle. A link counter then holds at every edge what a counter
+in the control registers would have held one edge earlier, and the read and clear rules of IQ
+crosspoint interface, Counters, hold exactly. With the access executed in the cycle that ends
+with edge ``a``, a counter access goes through these stages.
+
+=========  ============================================================================
+Edge       Stage
+=========  ============================================================================
+``a``      Clear strobe, read strobe and counter address in the control registers.
+           Event register of each link
+``a + 1``  Addressed counter cleared to the delayed event, or counted up by it. Read-back
+           register of each link, 4:1 over its counters
+``a + 3``  Read-data register of the control registers, 8:1 over the links
+``a + 4``  Read data held in the register port, which then raises its acknowledge
+=========  ============================================================================
+
+A counter read therefore takes the delayed path of the table reads, and its data reaches the
+register port three cycles after that of other registers. The read-back register is loaded only
+by the read strobe, so it holds its word until the read-data register takes it. The 8:1 select at
+``a + 3`` uses the command address, which holds still until the access is acknowledged.
 
 Alignment and hazards
 ---------------------
@@ -375,7 +413,8 @@ overflow (runs 50 and 51).
    * - South read channel
      - The same for outputs 5 and 6 and links 4 to 7
    * - Middle write channel, margins
-     - Ingress and write registers beside each SRAM's port-0 pins, and the RX buses
+     - Ingress, event counters and write registers beside each SRAM's port-0 pins, and the RX
+       buses
    * - Gap between columns, east margin
      - One 12 um lane each for the address and control wires of the SRAM pins that face them
    * - East ends of the channels
