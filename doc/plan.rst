@@ -93,6 +93,13 @@ cells and 446,519 um2 after scan replacement (``make scan``, before placement). 
 has 18,360 cells and the control registers 5,879, and the other units are unchanged. No run of
 the flow has placed this netlist yet.
 
+With the link counters moved into the links, the netlist comes to 36,572 cells and 453,435 um2
+after scan replacement. The control registers fall to 1,279 cells (10,907 um2), and the eight
+``link_counters`` units take 5,399 cells (44,186 um2), 675 cells and 5,523 um2 for each link. The
+799 cells added are mostly the 4:1 read-back select and the read-back register of every link,
+which replace the single 32:1 select of the control block. No run of the flow has placed this
+netlist yet.
+
 ``SLOTS`` stays at 8. At 6 a synthesis of the first RTL gave 55,886 cells against 71,078 at 8,
 still far from 37,000, and the specification's throughput goal of 64 containers per BF over the
 eight TX links needs ``8 x SLOTS = 64``.
