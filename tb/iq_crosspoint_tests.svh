@@ -1023,6 +1023,7 @@
     longint known_edge [LINKS];
     longint first_known;
     longint last_known;
+    longint last_fault;
     logic [7:0] live;
     int lengths [LINKS] = '{0, 20, 5, BF_CYCLES + 3, 13, BF_CYCLES + 9, 0, 0};
     int rephases [LINKS] = '{1, 2, 2, 3, 2, 3, 2, 1};
@@ -1083,22 +1084,34 @@
             last_known = known_edge[lost[i]];
         end
 
-        // Still without BF numbers 66 BFs on
-        wait_edges(66 * BF_CYCLES);
-        foreach (lost[i])
-          reg_expect(12'h010 + lost[i], 0);
-
-        // Link 6 after its HF strobe, which re-phases
+        // Link 6 after its HF strobe, which re-phases. The link is aligned from edge
+        // known + 64 BFs + 3. Each check waits for a fixed edge, and a read raised 2 BFs (42
+        // clk cycles) before that edge is executed in time, because its acknowledge comes
+        // within 12 reg_clk cycles (39 clk cycles).
+        if (now() > known_edge[6] + 62 * BF_CYCLES)
+          bench_fail("the strobe fault checks ran past the check of link 6");
         wait_edge(known_edge[6] + 62 * BF_CYCLES);
         reg_expect(12'h016, 0);
         wait_edge(known_edge[6] + 66 * BF_CYCLES);
         reg_expect(12'h016, 1);
         reg_expect(12'h03a, 2);
 
-        // The others after their HF strobes, on the point
-        wait_edge(first_known + 56 * BF_CYCLES);
+        // Still without BF numbers 66 BFs after the last fault
+        last_fault = link_missed[7];
+        for (int l = 1; l < 6; l++)
+          if (link_moved[l] > last_fault)
+            last_fault = link_moved[l];
+        wait_edge(last_fault + 66 * BF_CYCLES);
         foreach (lost[i])
           reg_expect(12'h010 + lost[i], 0);
+
+        // The others after their HF strobes, on the point
+        wait_edge(first_known + 40 * BF_CYCLES);
+        foreach (lost[i]) begin
+          if (now() > known_edge[lost[i]] + 62 * BF_CYCLES)
+            bench_fail($sformatf("the status reads ran past the alignment of link %0d", lost[i]));
+          reg_expect(12'h010 + lost[i], 0);
+        end
         wait_edge(last_known + 66 * BF_CYCLES);
         foreach (lost[i])
           reg_expect(12'h010 + lost[i], 1);
