@@ -15,6 +15,7 @@
     "rtl/link_egress.v",
     "rtl/event_counter.v",
     "rtl/link_counters.v",
+    "rtl/counter_read_back.v",
     "rtl/control_registers.v",
     "rtl/register_port.v",
     "rtl/iq_crosspoint.v"

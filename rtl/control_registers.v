@@ -26,7 +26,7 @@ module control_registers #(
     output reg         counter_clear,
     output reg         counter_read,
     output reg  [4:0]  counter_address,
-    input  wire [127:0] counter_read_back,
+    input  wire [63:0] counter_read_back,
     output wire [47:0] link_delay,
     output wire [7:0]  link_enable,
     output reg         active_bank,
@@ -59,7 +59,7 @@ module control_registers #(
     wire        select_map_region = (address[11:10] == 2'b01);
     wire        select_entry = select_map_region & (address[8:6] == 3'd0) & ({1'b0, address[2:0]} < SLOT_COUNT);
     wire [2:0]  link = address[2:0];
-    wire [2:0]  counter_link = address[4:2];
+    wire [1:0]  counter_pair = address[4:3];
 
     // ACCESS CONTROL
 
@@ -72,8 +72,8 @@ module control_registers #(
     assign write_access = command_accept & command_write;
 
     // Table and link counter reads come back through registers in the crosspoint clusters and
-    // in the links, three cycles after the access, and are acknowledged when their data is in
-    // the read-data register.
+    // beside each pair of links, three cycles after the access, and are acknowledged when
+    // their data is in the read-data register.
     wire       read_access = command_accept & ~command_write;
     wire       late_read = read_access & (select_entry | select_counter);
     wire       read_load;
@@ -279,7 +279,7 @@ module control_registers #(
     // The late data is selected by the command address, which holds still until the access is
     // acknowledged.
     wire [31:0] entry_value = {23'd0, map_read_data[6], 1'b0, map_read_data[5:3], 1'b0, map_read_data[2:0]};
-    wire [31:0] counter_value = {16'd0, counter_read_back[16 * counter_link +: 16]};
+    wire [31:0] counter_value = {16'd0, counter_read_back[16 * counter_pair +: 16]};
     wire [31:0] late_value = select_counter ? counter_value : entry_value;
     wire        read_clk;
     reg  [31:0] read_value;

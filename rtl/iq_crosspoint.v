@@ -123,7 +123,8 @@ module iq_crosspoint #(
     wire         counter_clear;
     wire         counter_read;
     wire [4:0]   counter_address;
-    wire [127:0] counter_read_back;
+    wire [127:0] counter_counts;
+    wire [63:0]  counter_read_back;
     wire [239:0] stream_data;
     wire [7:0]   stream_valid;
     wire [47:0]  link_delay;
@@ -241,9 +242,8 @@ module iq_crosspoint #(
                 .rephase_event   (rephase_events[link]),
                 .hazard_event    (hazard_events[link]),
                 .counter_clear   (counter_clear),
-                .counter_read    (counter_read),
                 .counter_address (counter_address),
-                .read_back       (counter_read_back[16 * link +: 16])
+                .selected_count  (counter_counts[16 * link +: 16])
             );
 
             buffer_sram u_buffer (
@@ -294,6 +294,26 @@ module iq_crosspoint #(
                 .tx_parity   (tx_parity[link]),
                 .tx_bf       (tx_bf[link]),
                 .tx_hf       (tx_hf[link])
+            );
+        end
+    endgenerate
+
+    // COUNTER READ-BACK
+
+    // Links 2k and 2k + 1 share an SRAM row, so their counters sit in the same margin or
+    // channel. One register per pair sends a single word across the cuts to the control block.
+    genvar pair;
+
+    generate
+        for (pair = 0; pair < 4; pair = pair + 1) begin : gen_pair
+            counter_read_back u_read_back (
+                .clk          (clk),
+                .scan_en      (scan_en),
+                .counter_read (counter_read),
+                .odd_link     (counter_address[2]),
+                .even_count   (counter_counts[32 * pair +: 16]),
+                .odd_count    (counter_counts[32 * pair + 16 +: 16]),
+                .read_back    (counter_read_back[16 * pair +: 16])
             );
         end
     endgenerate

@@ -1,4 +1,4 @@
-// Event counters of one link, placed with the link and read back through one register.
+// Event counters of one link, placed with the link's ingress.
 module link_counters #(
     parameter LINK = 0
 ) (
@@ -10,9 +10,8 @@ module link_counters #(
     input  wire        rephase_event,
     input  wire        hazard_event,
     input  wire        counter_clear,
-    input  wire        counter_read,
     input  wire [4:0]  counter_address,  // address bits [4:0] of the access
-    output reg  [15:0] read_back
+    output wire [15:0] selected_count
 );
 
     localparam [2:0] LINK_INDEX = LINK[2:0];
@@ -54,19 +53,8 @@ module link_counters #(
         end
     endgenerate
 
-    // READ-BACK
+    // READ SELECT
 
-    wire read_clk;
-
-    clock_gate u_read_gate (
-        .clk         (clk),
-        .enable      (counter_read),
-        .test_enable (scan_en),
-        .gated_clk   (read_clk)
-    );
-
-    always @(posedge read_clk) begin
-        read_back <= counts[16 * counter_address[1:0] +: 16];
-    end
+    assign selected_count = counts[16 * counter_address[1:0] +: 16];
 
 endmodule

@@ -44,6 +44,7 @@ proc group_of {source} {
     if {[regexp {^u_crosspoint} $source]} { return "crosspoint, other" }
     if {[regexp {^u_control} $source]} { return "control block" }
     if {[regexp {^gen_link\[\d\]\.(u_\w+)} $source -> unit]} { return "link $unit" }
+    if {[regexp {^gen_pair\[\d\]\.(u_\w+)} $source -> unit]} { return "link pair $unit" }
     if {[regexp {^(u_\w+)} $source -> unit]} { return $unit }
     return "other"
 }

@@ -11,13 +11,15 @@ read_sdc $::env(FLOW_DIR)/constraints/flow.sdc
 set_dont_use $dont_use_cells
 
 # CELLS BY UNIT
-# Links' units are summed over the eight links
+# Units of the links and of the link pairs are summed over their copies
 proc unit_table {} {
     set table {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[regexp {^gen_link\\?\[\d+\\?\]\.(\w+)} $name -> unit]} {
             set unit "$unit (8 links)"
+        } elseif {[regexp {^gen_pair\\?\[\d+\\?\]\.(\w+)} $name -> unit]} {
+            set unit "$unit (4 pairs)"
         } elseif {![regexp {^(\w+)/} $name -> unit]} {
             set unit top
         }
