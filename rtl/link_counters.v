@@ -55,6 +55,16 @@ module link_counters #(
 
     // READ SELECT
 
-    assign selected_count = counts[16 * counter_address[1:0] +: 16];
+    // ABC maps this select to about nine cells a bit, so it goes through the MUX4 wrapper.
+    source_select #(
+        .WIDTH (16)
+    ) u_read_select (
+        .source0 (counts[15:0]),
+        .source1 (counts[31:16]),
+        .source2 (counts[47:32]),
+        .source3 (counts[63:48]),
+        .select  (counter_address[1:0]),
+        .chosen  (selected_count)
+    );
 
 endmodule

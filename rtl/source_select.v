@@ -1,4 +1,4 @@
-// Four-way select of one slot register's source, one MUX4 cell per bit.
+// Four-way select, one MUX4 cell per bit.
 module source_select #(
     parameter WIDTH = 31
 ) (
