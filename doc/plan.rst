@@ -65,14 +65,15 @@ Module                    Count  Planned   Measured  Job
                                                      strobes
 ``control_registers``     1      3,500     6,001     Register map, delay and enable per link,
                                                      timer counters, alarms, status
-``link_counters``         8                          Event counters of one link and their read-back
-                                                     register, beside the link's ingress
+``link_counters``         8                          Event counters of one link and their 4:1 read
+                                                     select, beside the link's ingress
+``counter_read_back``     4                          Read-back register shared by links 2k and 2k + 1
 ``register_port``         1      200       291       Four-phase handshake on ``reg_clk``, crossing to
                                                      ``clk``
-``source_select``         512                        One ``sky130_fd_sc_hd__mux4`` per bit of a slot
-                                                     register's 4:1 source select
+``source_select``         72                         One ``sky130_fd_sc_hd__mux4`` per bit of a 4:1
+                                                     select, in the slot banks and the link counters
 ``frame_control``         8                          Frame start and shift controls of one slot bank
-``clock_gate``            310                        ``sky130_fd_sc_hd__sdlclkp`` wrapper
+``clock_gate``            306                        ``sky130_fd_sc_hd__sdlclkp`` wrapper
 ``synchronizer``          2                          Two-flop synchronizer
 ``reset_synchronizer``    30                         Asynchronous assertion, synchronous release
 ========================  =====  ========  ========  ==================================================
@@ -97,8 +98,18 @@ With the link counters moved into the links, the netlist comes to 36,572 cells a
 after scan replacement. The control registers fall to 1,279 cells (10,907 um2), and the eight
 ``link_counters`` units take 5,399 cells (44,186 um2), 675 cells and 5,523 um2 for each link. The
 799 cells added are mostly the 4:1 read-back select and the read-back register of every link,
-which replace the single 32:1 select of the control block. No run of the flow has placed this
-netlist yet.
+which replace the single 32:1 select of the control block. In global routing this netlist cut
+the overflow from 39,746 to 22,669 in the base and from 53,127 to 35,775 in Revision B. Its area
+gave a base die of 3,396,510 um2, over the specification's limit of 3,395,600 um2.
+
+Two changes then took the area back under that limit. The links of each pair share one
+read-back register (``counter_read_back``), and the 4:1 select over a link's counts goes through
+``source_select``, where ABC had used about nine cells a bit. The netlist comes to 35,556 cells
+and 450,917 um2 after scan replacement. The eight ``link_counters`` units take 4,180 cells
+(39,032 um2), the four ``counter_read_back`` units 276 cells (2,738 um2) and the control
+registers 1,126 cells (10,375 um2). Sized as in Outline below, the base die is 1,648.64 x
+2,056.32 um (3,390,131 um2) and Revision B, with a band of 137 sites, 1,585.62 x 2,056.32 um
+(3,260,542 um2 against 3,265,900 um2). No run of the flow has placed this netlist yet.
 
 ``SLOTS`` stays at 8. At 6 a synthesis of the first RTL gave 55,886 cells against 71,078 at 8,
 still far from 37,000, and the specification's throughput goal of 64 containers per BF over the
@@ -254,7 +265,16 @@ still take every event directly. In runs 50 and 51 the 32 link counters sat in t
 with a 512-bit read select, and placement spread that block along the write channel and over
 both read channels. Its own nets then crossed the SRAM rows and carried about 30% of the
 global-route overflow. Now only a clear strobe, a read strobe and five address bits go out to
-the links, and each link returns one 16-bit word.
+the links, and each pair of links returns one 16-bit word.
+
+Links 2k and 2k + 1 share an SRAM row, so their counters sit in the same margin or channel
+(links 0 and 1 in the north margin, 2 to 5 in the write channel, 6 and 7 in the south margin).
+A word from every link would take 32 wires out of each margin through cuts that are already
+full. Each link therefore passes the count selected by address bits 1 and 0 to a
+``counter_read_back`` unit shared with its partner, which takes one of the two counts on address
+bit 2 into its register. Four words (64 wires) reach the control registers. The register has no
+reset and all 32 of its data inputs come from its two links, so we expect the placer to put it
+beside them.
 
 The strobes and the address leave the control registers one cycle after the access, so each
 link also delays its events by one cycle. A link counter then holds at every edge what a counter
@@ -268,14 +288,15 @@ Edge       Stage
 ``a``      Clear strobe, read strobe and counter address in the control registers.
            Event register of each link
 ``a + 1``  Addressed counter cleared to the delayed event, or counted up by it. Read-back
-           register of each link, 4:1 over its counters
-``a + 3``  Read-data register of the control registers, 8:1 over the links
+           register of each pair of links, 4:1 over each link's counters and 2:1 over the
+           two links
+``a + 3``  Read-data register of the control registers, 4:1 over the pairs
 ``a + 4``  Read data held in the register port, which then raises its acknowledge
 =========  ============================================================================
 
 A counter read therefore takes the delayed path of the table reads, and its data reaches the
 register port three cycles after that of other registers. The read-back register is loaded only
-by the read strobe, so it holds its word until the read-data register takes it. The 8:1 select at
+by the read strobe, so it holds its word until the read-data register takes it. The 4:1 select at
 ``a + 3`` uses the command address, which holds still until the access is acknowledged.
 
 Alignment and hazards
