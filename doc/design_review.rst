@@ -373,3 +373,46 @@ are now part of the plan, and the failing cases describe that draft.
        on the current one, which gives 47.73% utilization.
      - ``revb_band`` and ``utilization`` of the floorplan check, with failing cases one site
        short and one site over.
+
+Review of the link counters
+---------------------------
+
+The event counters moved from the control block into the links (runs 60 and 61). One reviewer
+with no part in the change read the requirements, the plan and the interface note as changed,
+worked the counter rules, the resets and the acknowledge bound through the new pipeline edge by
+edge, and found them to hold. The faults below describe the reviewed draft, in which every link
+had its own read-back register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R27
+     - The base die went over its limit. The netlist grew to 453,435 um2, which at 42%
+       utilization gives a core of 1,638.52 x 2,048.16 um and a die of 3,396,510 um2 against
+       3,395,600 um2. Keeping the old die instead gives 42.65%.
+     - Serious
+     - One read-back register for the two links of each SRAM row, and the count selected by
+       MUX4 cells: 450,917 um2, a base die of 3,390,131 um2 and a Revision B die of
+       3,260,542 um2 (limit 3,265,900 um2).
+     - Floorplan stage of runs 66 and 67, and ``die_area_um2`` in signoff's ``size`` check.
+   * - R28
+     - The counters' words had no route in the cut table. Links 0 and 1 count in the north
+       margin, so 32 read-back wires and 7 strobe and address wires left the margin through a
+       mouth cut planned at 76 of 96 derated tracks (120% with them), or through the pin lanes
+       that are kept for SRAM wires.
+     - Medium
+     - The shared register of R27 sends one 16-bit word a row, 23 wires a margin.
+     - Global route of runs 66 and 67. The floorplan's cut table does not count these wires.
+   * - R29
+     - The per-channel group select was justified by a net that no record showed, and both
+       copies still load from one ``capture_group`` register.
+     - Minor
+     - The run record "Runs 54 to 67: counters in the links" gives the net of run 51. What
+       crosses between the read channels is now a two-sink net with a whole cycle.
+     - The same record.

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. Timing is setup and hold at ss (1.60 V, 100 C) and ff with 5%
 OCV and 0.37 ns setup uncertainty, from the run's own report, with ideal clocks up to run 19 and in
-runs 24 to 34 and 37 to 53, and the built tree in runs 20 to 23, 35 and 36. Cell area is the standard-cell area of the netlist entering
+runs 24 to 34 and 37 to 67, and the built tree in runs 20 to 23, 35 and 36. Cell area is the standard-cell area of the netlist entering
 placement. Overflow is the global router's total after 30 congestion iterations, after the tree
 in runs 20 to 23, 35 and 36. DRC is the detailed router's own violation count. SRAM figures rest on its
 typical-only model.
@@ -498,6 +498,132 @@ typical-only model.
      - 103,930
      - 
      - 446,519
+   * - 54
+     - base, as 51 with a column gap of 60 um, rows kept in it
+     - global route
+     - +0.761 (place), -6.424 (grt)
+     - 0.0, -95
+     - +0.048
+     - 40,413
+     - 
+     - 446,519
+   * - 55
+     - base, as 54 without rows in the gap
+     - global route
+     - +0.525 (place), -4.877 (grt)
+     - 0.0, -117
+     - +0.049
+     - 42,083
+     - 
+     - 446,519
+   * - 56
+     - Revision B, as 50 with a column gap of 60 um, rows kept in it
+     - global route
+     - +1.440 (place), -1.733 (grt)
+     - 0.0, -58
+     - +0.049
+     - 76,787
+     - 
+     - 446,519
+   * - 57
+     - base, as 51 with the ingress units in bands by their port-0 pins
+     - global route
+     - +0.281 (place), -3.962 (grt)
+     - 0.0, -116
+     - +0.049
+     - 39,618
+     - 
+     - 446,519
+   * - 58
+     - Revision B, as 50 with the ingress bands of run 57
+     - global route
+     - +0.183 (place), -6.418 (grt)
+     - 0.0, -269
+     - +0.053
+     - 61,709
+     - 
+     - 446,519
+   * - 59
+     - base, as 51 with the SRAM columns apart and the west strip split in two
+     - global route
+     - +0.602 (place), -4.405 (grt)
+     - 0.0, -74
+     - +0.049
+     - 64,531
+     - 
+     - 446,519
+   * - 60
+     - base, commit 2ceb24b (counters in the links)
+     - global route
+     - +0.693 (place), -5.392 (grt)
+     - 0.0, -394
+     - +0.049
+     - 22,669
+     - 
+     - 453,435
+   * - 61
+     - Revision B, commit 2ceb24b
+     - global route
+     - +1.019 (place), -1.285 (grt)
+     - 0.0, -37
+     - +0.050
+     - 35,775
+     - 
+     - 453,435
+   * - 62
+     - base, as 60 with the ingress bands of run 57
+     - global route
+     - +0.976 (place), -2.572 (grt)
+     - 0.0, -13
+     - +0.049
+     - 23,561
+     - 
+     - 453,435
+   * - 63
+     - Revision B, as 61 with the ingress bands
+     - global route
+     - -0.042 (place), -1.838 (grt)
+     - -0.2, -91
+     - +0.050
+     - 46,284
+     - 
+     - 453,435
+   * - 64
+     - base, as 60 with every register port pin in the north read opening
+     - global route
+     - +0.411 (place), -2.194 (grt)
+     - 0.0, -148
+     - +0.049
+     - 23,008
+     - 
+     - 453,435
+   * - 65
+     - Revision B, as 61 with the register port pins of run 64
+     - global route
+     - +0.828 (place), -1.265 (grt)
+     - 0.0, -626
+     - +0.050
+     - 36,546
+     - 
+     - 453,435
+   * - 66
+     - base, commit 0358f06 (one read-back word a link pair)
+     - global route
+     - +0.451 (place), -3.936 (grt)
+     - 0.0, -257
+     - +0.051
+     - 21,292
+     - 
+     - 450,917
+   * - 67
+     - Revision B, commit 0358f06
+     - global route
+     - +1.386 (place), -7.562 (grt)
+     - 0.0, -122
+     - +0.049
+     - 37,168
+     - 
+     - 450,917
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
@@ -505,10 +631,11 @@ adjustments, routability-driven placement, open channels, padding" and "Runs 11 
 in turn, both outlines" "Runs 15 and 16: TX shift register" and "Runs 17 to 19: one-cell source select, spread
 placement", "Runs 20 and 21: first full pass" and "Runs 22 to 25: second full pass, and where the
 wire goes", "Runs 26 to 34: second floorplan at global route", "Runs 35 and 36: the second floorplan
-through sign-off" and "Runs 37 to 53: the slot banks' placement and the fanout limit", whose runs ran in build
+through sign-off" and "Runs 37 to 53: the slot banks' placement and the fanout limit" and "Runs 54 to 67: counters in the
+links", whose runs ran in build
 folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
-with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44 and 47 to 53. Runs 11 and 12 are on the RTL of
+with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44, 47 to 59 and 62 to 65. Runs 11 and 12 are on the RTL of
 commit 0ffecf6. Pictures are copied from the
 global route stage by ``scripts/record_images.sh``.
 

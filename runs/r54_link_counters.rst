@@ -1,0 +1,130 @@
+Runs 54 to 67: counters in the links
+====================================
+
+Runs 50 and 51 left 53,127 (Revision B) and 39,746 (base) of global-route overflow before the tree,
+87 to 88% of it in GCells over the SRAMs. The SRAMs obstruct met1 to met4 almost whole (met4 for
+98% of the macro), so those GCells have no capacity, and every wire there is overflow. Reading the
+guides shows how wires get there. A net whose channel is full leaves it and runs through the
+macro. In run 51, ``u_control/net691`` joins a ``buf_16`` at (1463, 1010) to two sinks at
+(394, 1016), both in the write channel, but its guides drop into SRAM row 1 at x = 393 um and
+climb back in steps at x = 1414 um. The listed overflow is spread through the macros' interiors,
+not along their edges, and it comes from about 300 nets that cross a macro whole.
+
+All runs below stopped at global route before the tree, with 30 congestion iterations and ideal
+clocks, in build folders of their own under ``/var/cache`` that started from the synthesis and
+scan of runs 50 and 51 (runs 54 to 59) or of the RTL under test (runs 60 to 67). Runs 54 to 59
+and 62 to 65 used copies of the floorplan or placement script, which are not committed. Threads:
+4 in runs 54 to 56 and 59, 5 in runs 57 and 58, 3 in runs 60 to 67.
+
+Runs
+----
+
+=====  ===========  ==================================================  ========  =====  ======  =========
+Run    Outline      Change against run 51 (base) or 50 (Revision B)     Overflow  Usage  Wire    Setup grt
+=====  ===========  ==================================================  ========  =====  ======  =========
+54     base         column gap of 60 um, rows kept in it                40,413    68.7%  4.18 m  -6.424 ns
+55     base         column gap of 60 um, no rows in it                  42,083    70.5%  4.33 m  -4.877 ns
+56     Revision B   column gap of 60 um, rows kept in it                76,787    86.5%  4.62 m  -1.733 ns
+57     base         ingress units in bands by their port-0 pins         39,618    67.6%  4.12 m  -3.962 ns
+58     Revision B   as run 57                                           61,709    84.5%  4.56 m  -6.418 ns
+59     base         SRAM columns apart, west strip split in two         64,531    77.9%  4.78 m  -4.405 ns
+60     base         RTL: counters in the links (commit 2ceb24b)         22,669    61.6%  3.87 m  -5.392 ns
+61     Revision B   as run 60                                           35,775    74.4%  4.07 m  -1.285 ns
+62     base         as run 60 with the ingress bands of run 57          23,561    61.5%  3.87 m  -2.572 ns
+63     Revision B   as run 62                                           46,284    78.4%  4.29 m  -1.838 ns
+64     base         as run 60, register port pins in one opening        23,008    62.0%  3.89 m  -2.194 ns
+65     Revision B   as run 64                                           36,546    74.8%  4.09 m  -1.265 ns
+66     base         RTL: one read-back word a link pair (0358f06)       21,292    60.6%  3.76 m  -3.936 ns
+67     Revision B   as run 66                                           37,168    76.1%  4.14 m  -7.562 ns
+=====  ===========  ==================================================  ========  =====  ======  =========
+
+Usage is demand over the derated met1 to met4 capacity. Setup is at ss with global-route
+parasitics, before any repair.
+
+Corridors and bands
+-------------------
+
+The cut table of run 51 put the read channels' mouths and the cuts at the column gap at 145 to
+183% of their derated tracks, and the pairs of zones joined by the nets that cross a macro were
+mostly a read channel's east part and the write channel's east part. We tried three changes of
+the floorplan against that.
+
+- A column gap of 60 um in place of 22 um gives a vertical corridor of about 140 derated tracks
+  between the columns. Whether the placer may use the gap's rows (run 54) or not (run 55), the
+  base did not gain, and in Revision B, whose west strip falls to 124 um, the overflow rose by
+  45% (run 56).
+- Each ingress unit without its RX port registers was held in a band beside its SRAM's port-0
+  pins, as in run 47. The base stayed where it was (run 57), and Revision B lost 16% (run 58).
+- With the west SRAM column moved to the middle of the free width, the strip split into a west
+  and a central one of 112 um each, so that each read channel has two mouths. The crosspoint then
+  spread over both strips, and the wire grew by 15% (run 59).
+
+None is kept. The cuts that they relieved were not the cause, because the overflow stayed in
+the same nets.
+
+Counters in the links
+---------------------
+
+Run 51's cut table counted 406 wires across the write channel at the column gap, 327 of them the
+control block's. Its 34 event counters (4,148 cells) and one 512-bit read select make it the
+largest unit outside the crosspoint, and its cells spread along the whole write channel and into
+both read channels, where the register port's pins and the timer sit. Commits 0a6c499 and
+57b0066 move each link's four counters into a ``link_counters`` unit beside the link, with a
+registered read-back word, and give each read channel its own copy of the group select of its
+transport register. Run 51 had that select on one net: ``u_crosspoint/_0319_``, a ``buf_4`` at
+(653, 1514) in the north read channel with ten ``nand2`` sinks at (474 to 487, 532 to 559) in the
+south one, selecting link 6's stream. The control block fell from 5,879 cells (48,291 um2) to
+1,279 (10,907 um2).
+
+=================================  ==========  ==========  ==========  ==========
+Figure                             Run 51      Run 60      Run 50      Run 61
+=================================  ==========  ==========  ==========  ==========
+Outline                            base        base        Rev. B      Rev. B
+Netlist cell area                  446,519     453,435     446,519     453,435
+HPWL after legalization            2.09 m      1.99 m      2.18 m      2.06 m
+Global route overflow              39,746      22,669      53,127      35,775
+Usage of met1 to met4              68.1%       61.6%       80.6%       74.4%
+Wire length                        4.14 m      3.87 m      4.35 m      4.07 m
+Setup WNS after placement          +0.532 ns   +0.693 ns   +0.850 ns   +1.019 ns
+Setup WNS with global routes       -6.526 ns   -5.392 ns   -3.657 ns   -1.285 ns
+=================================  ==========  ==========  ==========  ==========
+
+The overflow fell by 43% in the base and by 33% in Revision B. In the base the worst path with
+global routes is still the RX parity path of link 5, from its port register at the west pins
+through the 13-level parity tree into the ingress stage by its east-column SRAM. Of the overflow
+that the congestion report of run 60 lists, the ingress units now carry 20%, the crosspoint's
+nets outside the banks 13%, the control block 13% and the counters' read-back 6%.
+
+The netlist grew to 453,435 um2, and at 42% utilization that gave a base die of 3,396,510 um2,
+over the limit of 3,395,600 um2. A review of the change also showed that each margin now sent two
+16-bit words out through cuts that were already full. Commits 04a1b16 and 0358f06 therefore share
+one read-back register between the two links of each SRAM row and select the count with MUX4
+cells, which brings the netlist to 450,917 um2 and the base die to 3,390,131 um2 (runs 66 and 67).
+
+The shared register changed the overflow by less than the runs' spread (21,292 against 22,669 in
+the base, 37,168 against 35,775 in Revision B). With global routes, Revision B misses on the RX
+parity path of link 1 (-7.562 ns) and the base on ``scan_en`` into link 5's ingress (-3.936 ns),
+which the flow leaves free for repair.
+
+Of the overflow that the congestion report of run 67 lists, the ingress units carry 27%, the
+crosspoint's nets outside the banks 19% and the control block 4%. The ingress nets that cross a
+macro mostly join a link's port registers at the west pins to its parity tree and stage
+registers, which the placer puts in the read channel beside the pins' height (link 5 at
+y = 570 um in the south read channel, with its SRAM's port-0 pins in the write channel), and
+those registers to the write registers in the right channel across the SRAM row.
+
+Ingress bands (runs 62 and 63) and all register port pins in the north read channel's opening
+(runs 64 and 65, 81 pins at 0.68 to 1.36 um) were tried again on the new RTL and lost in both
+outlines.
+
+Not run
+-------
+
+- No run on the new RTL went past global route before the tree.
+- The timing of the RX parity paths was not repaired in any of these runs.
+
+.. image:: images/r66_base_congestion.png
+   :width: 45%
+
+.. image:: images/r67_revb_congestion.png
+   :width: 45%
