@@ -48,6 +48,15 @@ and 88% (against 120,207 and 127,606 in runs 35 and 36). Neither outline routes 
 largest share of what overflows is now the control block's own wiring. The record "Runs 37 to 53:
 the slot banks' placement and the fanout limit" gives the runs.
 
+Runs 54 to 67 took that share away. The 32 per-link event counters moved out of the control block
+into a unit beside each link, read back through one registered word for each SRAM row (commits
+0a6c499 to 0358f06). Before the tree the overflow fell to 21,292 in the base and 37,168 in
+Revision B (runs 66 and 67), at 61% and 76% of the derated capacity, with 3.76 and 4.14 m of
+wire. Wider column gaps, a split west strip, ingress bands and one opening for the register
+port's pins did not help. Neither outline routes yet. The ingress units' nets, which cross an SRAM
+row between the port registers' height and their SRAM's write port, now carry the largest share.
+The record "Runs 54 to 67: counters in the links" gives the runs.
+
 ## RTL
 
 The RTL is frozen at commit 10629b7 for release 1.0. The freeze does not meet the plan's
@@ -66,6 +75,17 @@ serves both outlines.
 
 The previous freeze, commit 6d0bd4d (35,759 cells, 452,991 um2), served runs 17 to 26, and run
 34 used a trial RTL on a scratch branch.
+
+After release 1.0 the event counters moved into the links (above). That RTL is not frozen, since
+neither outline meets its budgets at global route yet, and no sign-off run has used it.
+
+| | Base | Revision B |
+|---|---|---|
+| RTL commit | 0358f06 | same |
+| Netlist entering placement | 35,556 cells, 450,917 um2 | same netlist |
+| Die | 1,648.64 x 2,056.32 um (3,390,131 um2) | 1,585.62 x 2,056.32 um (3,260,542 um2) |
+| Utilization by the plan's definition | 42.01% | 47.75%, band of 137 sites (63.02 um, 12.01% of the base free area) |
+| Runs on this RTL | 66 | 67 |
 
 ## Open items
 
