@@ -126,6 +126,8 @@ module iq_crosspoint_model (
   bit          count_clearing [COUNTERS];
   int          count_since [COUNTERS];
   longint      count_last [COUNTERS];
+  longint      event_total [COUNTERS];   // events since the core reset, at the edge that makes them
+  longint      event_unsure [COUNTERS];  // events that the design may or may not count
 
   bit          flag_lo [FLAGS];
   bit          flag_hi [FLAGS];
@@ -263,6 +265,10 @@ module iq_crosspoint_model (
 
   // EVENTS
   function automatic void count_event(input int counter, input bit certain);
+    if (certain)
+      event_total[counter]++;
+    else
+      event_unsure[counter]++;
     if (count_hi[counter] < 16'hffff)
       count_hi[counter]++;
     count_last[counter] = edge_count;
@@ -383,6 +389,8 @@ module iq_crosspoint_model (
       count_hi[c] = 0;
       count_since[c] = 0;
       count_last[c] = -1000;
+      event_total[c] = 0;
+      event_unsure[c] = 0;
       for (int i = 0; i < EVENT_LAG; i++)
         count_lag[c][i] = 0;
     end

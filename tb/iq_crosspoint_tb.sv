@@ -122,6 +122,8 @@ module iq_crosspoint_tb;
   int          jobs_finished = 0;
   int          ack_wait_most = 0;       // reg_clk cycles, outside resets
   realtime     last_job_end = -1.0;
+  realtime     job_raise_time = 0;
+  longint      job_raise_edge = 0;
   bit          ready_at_raise = 0;
 
   // VERDICT
@@ -202,6 +204,11 @@ module iq_crosspoint_tb;
   longint link_missed [LINKS];  // edge that sampled the first skipped strobe
   longint link_moved [LINKS];   // edge that sampled the first strobe off the 21-cycle point
   int     link_shift [LINKS];   // edges that BFs of other lengths moved the later BF starts by
+  longint link_last_strobe [LINKS];
+  longint pulse_setup [LINKS];  // edges that sample a lone BF strobe, a second one and a lone valid
+  longint pulse_strobe [LINKS];
+  longint pulse_valid [LINKS];
+  bit     pulse_bad [LINKS];    // that valid with bad parity
   bit     noise = 1;            // junk on inputs that the design must ignore
 
   always @(negedge clk) begin
@@ -258,6 +265,20 @@ module iq_crosspoint_tb;
         rx_parity[l] = ~^data;
       else
         rx_parity[l] = noise ? random32() % 2 : 0;
+
+      // Lone events of the counter test
+      if (next_edge == pulse_setup[l] || next_edge == pulse_strobe[l]) begin
+        rx_bf[l] = 1;
+        rx_hf[l] = 0;
+      end
+      if (next_edge == pulse_valid[l]) begin
+        rx_valid[l] = 1;
+        rx_data[30 * l +: 30] = container(l, int'(next_edge), 1);
+        rx_parity[l] = pulse_bad[l] ^ ~^rx_data[30 * l +: 30];
+      end
+      if (rx_bf[l])
+        link_last_strobe[l] = next_edge;
+
       if (link_on[l]) begin
         link_cycle[l]++;
         if (link_cycle[l] >= link_length[l]) begin
@@ -338,6 +359,12 @@ module iq_crosspoint_tb;
     end
   end
 
+  // A core reset between two clk edges is seen by no edge.
+  always @(negedge rst_n) begin
+    ready_seen = 0;
+    ready_at_raise = 0;
+  end
+
   always @(posedge reg_clk)
     core_down = !rst_n || model.in_reset || model.clearing();
 
@@ -378,6 +405,8 @@ module iq_crosspoint_tb;
       reg_captured = 0;
       model.access_begin(job_write, job_address, job_wdata);
       raised = $realtime;
+      job_raise_time = raised;
+      job_raise_edge = model.edge_count;
       ready_at_raise = ready_seen;
       extra = 0;
       forever begin
@@ -463,6 +492,75 @@ module iq_crosspoint_tb;
       bench_fail("read ended by reg_rst_n");
   endtask
 
+  // PHASE-LOCKED REQUESTS
+  // Both clocks return to the same phase every 31 reg_clk cycles (100 clk cycles). A request
+  // raised at a reg_clk fall of one such phase is executed the same number of clk edges after
+  // its raise every time, so the counter test can place events against the execution cycle.
+  localparam int SLOT_EDGES = 100;
+  localparam realtime SLOT_TIME = 31 * REG_PERIOD;
+  realtime slot_time = -1;              // raise of slot 0
+  longint  slot_edge = -1;              // clk edge count at that raise
+
+  task automatic slots_start();
+    logic [31:0] value;
+    @(negedge reg_clk);
+    #1;
+    slot_time = $realtime - 1.0 + 2 * REG_PERIOD;
+    slot_edge = -1;
+    slot_access(0, 0, 12'h000, 0, value);
+  endtask
+
+  function automatic longint slot_raise_edge(input longint slot);
+    return slot_edge + SLOT_EDGES * slot;
+  endfunction
+
+  // First slot whose raise is at least "margin" clk edges ahead
+  function automatic longint next_slot(input int margin);
+    longint slot;
+    slot = longint'(($realtime - slot_time) / SLOT_TIME);
+    while (slot_time + slot * SLOT_TIME - REG_PERIOD < $realtime + margin * clk_period)
+      slot++;
+    return slot;
+  endfunction
+
+  task automatic slot_access(input longint slot, input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                             output logic [31:0] rdata);
+    realtime raise;
+    raise = slot_time + slot * SLOT_TIME;
+    if ($realtime > raise - REG_PERIOD + 0.5)
+      bench_fail($sformatf("slot %0d of the phase-locked requests missed", slot));
+    #(raise - REG_PERIOD + 1.0 - $realtime);
+    post_job(write, address, wdata, 0, 0, 0);
+    rdata = job_rdata;
+    if (!job_done)
+      bench_fail("phase-locked access ended by reg_rst_n");
+    if (job_raise_time < raise - 0.01 || job_raise_time > raise + 0.01)
+      bench_fail($sformatf("phase-locked request raised at %0.3f ns, not at %0.3f ns", job_raise_time, raise));
+    if (slot_edge < 0)
+      slot_edge = job_raise_edge - SLOT_EDGES * slot;
+    else if (job_raise_edge != slot_raise_edge(slot))
+      bench_fail("the clocks lost their phase; the counter test needs clk at 12.4 ns");
+  endtask
+
+  // EVENT HISTORY
+  // The model's certain events of each counter, totalled at every edge, for the exact checks
+  localparam int HISTORY = 1024;
+  longint total_history [34][HISTORY];
+
+  always @(posedge clk) begin
+    #1;
+    for (int c = 0; c < 34; c++)
+      total_history[c][model.edge_count % HISTORY] = model.event_total[c];
+  end
+
+  function automatic longint events_by(input int counter, input longint edge_number);
+    if (edge_number > now() || edge_number <= now() - HISTORY + 8) begin
+      $display("BENCH FAIL event history asked for edge %0d at edge %0d", edge_number, now());
+      $finish;
+    end
+    return total_history[counter][edge_number % HISTORY];
+  endfunction
+
   // REGISTER PORT CHECKS
   bit reg_checking = 0;
 
@@ -517,6 +615,11 @@ module iq_crosspoint_tb;
       link_shift[l] = 0;
       link_origin[l] = 0;
       link_delay[l] = 0;
+      link_last_strobe[l] = -1;
+      pulse_setup[l] = -1;
+      pulse_strobe[l] = -1;
+      pulse_valid[l] = -1;
+      pulse_bad[l] = 0;
     end
     hub_on = 0;
     hub_skip = 0;
@@ -674,6 +777,7 @@ module iq_crosspoint_tb;
       "clear_end": return 40;
       "errors": return 170;
       "saturate": return 1300;
+      "counter_cycles": return 900;
       "mappings": return 600;
       "rephase": return 80;
       "relocks": return 150;
@@ -696,6 +800,7 @@ module iq_crosspoint_tb;
       "clear_end": test_clear_end();
       "errors": test_errors();
       "saturate": test_saturate();
+      "counter_cycles": test_counter_cycles();
       "mappings": test_mappings();
       "rephase": test_rephase();
       "relocks": test_relocks();

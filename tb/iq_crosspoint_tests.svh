@@ -806,6 +806,339 @@
     reg_expect(12'h022, 0);
   endtask
 
+  // COUNTER CYCLES
+  // Counter c is RX_PARITY, RX_DROPPED, REPHASE or HAZARD (kind c % 4) of link c / 4 for c below
+  // 32, and TIMER_EVENTS.relocks for c = 32. Every access is raised at the phase-locked slots,
+  // so it is executed a fixed number of edges after its raise. Reads with one event at several
+  // distances from the raise find the first distance whose event a read no longer returns, and
+  // a clear must then lose an event one edge before that distance and keep one at it.
+  localparam int CYCLE_COUNTERS = 33;
+  localparam int NO_DELTA = 1000;
+  localparam int DELTA_LEAST = -10;
+  localparam int DELTA_MOST = 40;
+  localparam int DONE = 5;
+
+  int     cycle_step [CYCLE_COUNTERS];
+  int     cycle_seen [CYCLE_COUNTERS];      // largest distance whose event a read returned
+  int     cycle_missed [CYCLE_COUNTERS];    // smallest distance whose event a read did not return
+  int     cycle_boundary [CYCLE_COUNTERS];
+  longint cycle_base [CYCLE_COUNTERS];      // model events up to the boundary of the last clear
+  int     kind_guess [5] = '{4, 4, 4, 4, 4};
+
+  function automatic logic [11:0] counter_at(input int counter);
+    return counter == 32 ? 12'h003 : 12'h020 + counter;
+  endfunction
+
+  function automatic int counter_kind(input int counter);
+    return counter == 32 ? 4 : counter % 4;
+  endfunction
+
+  function automatic int trial_delta(input int counter);
+    if (cycle_step[counter] == 1)
+      return cycle_boundary[counter] - 1;
+    if (cycle_step[counter] == 3)
+      return cycle_boundary[counter];
+    if (cycle_seen[counter] == NO_DELTA && cycle_missed[counter] == NO_DELTA)
+      return kind_guess[counter_kind(counter)];
+    if (cycle_missed[counter] == NO_DELTA || cycle_seen[counter] != NO_DELTA)
+      return cycle_seen[counter] + 1;
+    return cycle_missed[counter] - 1;
+  endfunction
+
+  // Whether an event of the counter can be made at the edge, and makes it
+  function automatic bit event_possible(input int counter, input longint at_edge);
+    int link;
+    link = counter / 4;
+    case (counter_kind(counter))
+      3: return ((at_edge - lock_edge - 3 - group_lead(link)) % BF_CYCLES) == 0;
+      4: return at_edge != model.next_start;
+      default: return at_edge - 31 > now() + 2;
+    endcase
+  endfunction
+
+  task automatic make_event(input int counter, input longint at_edge);
+    int link;
+    link = counter / 4;
+    case (counter_kind(counter))
+      0: begin
+        pulse_setup[link] = at_edge - 3;
+        pulse_valid[link] = at_edge;
+        pulse_bad[link] = 1;
+      end
+      1: begin
+        pulse_setup[link] = at_edge - 10;
+        pulse_valid[link] = at_edge;
+        pulse_bad[link] = 0;
+      end
+      2: begin
+        // A strobe on the 21-cycle point of the last one would be no re-phase.
+        if (link_last_strobe[link] >= 0 && (at_edge - link_last_strobe[link]) % BF_CYCLES == 0)
+          pulse_setup[link] = at_edge - 30;
+        pulse_strobe[link] = at_edge;
+      end
+      4: hub_lock(at_edge, {12'd1, 8'd0});
+      default: ;
+    endcase
+  endtask
+
+  // The event made for a trial must be the only one of its counter within a BF.
+  task automatic check_trial_event(input int counter, input longint at_edge);
+    wait_edge(at_edge + BF_CYCLES - 1);
+    if (events_by(counter, at_edge) - events_by(counter, at_edge - 1) != 1)
+      bench_fail($sformatf("%s: no event at edge %0d", model.counter_name(counter), at_edge));
+    if (events_by(counter, at_edge + BF_CYCLES - 1) - events_by(counter, at_edge - BF_CYCLES) != 1)
+      bench_fail($sformatf("%s: other events near edge %0d", model.counter_name(counter), at_edge));
+    if (model.event_unsure[counter] != 0)
+      bench_fail($sformatf("%s: the model is unsure of an event", model.counter_name(counter)));
+  endtask
+
+  task automatic cycle_action(input int counter, input longint slot);
+    longint raise;
+    longint at_edge;
+    longint expected;
+    int delta;
+    logic [31:0] value;
+    string name;
+    raise = slot_raise_edge(slot);
+    delta = trial_delta(counter);
+    at_edge = raise + delta;
+    name = model.counter_name(counter);
+
+    // Search: one event at the trial distance
+    if (cycle_step[counter] == 0) begin
+      make_event(counter, at_edge);
+      slot_access(slot, 0, counter_at(counter), 0, value);
+      check_trial_event(counter, at_edge);
+      expected = events_by(counter, at_edge - 1) - cycle_base[counter];
+      if (value[31:16] != 0)
+        error($sformatf("%s: read 0x%08h has upper bits set", name, value));
+      if (value[15:0] == expected + 1) begin
+        if (delta >= cycle_missed[counter] && cycle_missed[counter] != NO_DELTA)
+          error($sformatf("%s: a read raised at edge %0d returned the event at edge %0d, but a read missed one %0d edges after its raise",
+                          name, raise, at_edge, cycle_missed[counter]));
+        if (cycle_seen[counter] == NO_DELTA || delta > cycle_seen[counter])
+          cycle_seen[counter] = delta;
+      end
+      else if (value[15:0] == expected) begin
+        if (delta <= cycle_seen[counter] && cycle_seen[counter] != NO_DELTA)
+          error($sformatf("%s: a read raised at edge %0d missed the event at edge %0d, but a read returned one %0d edges after its raise",
+                          name, raise, at_edge, cycle_seen[counter]));
+        if (cycle_missed[counter] == NO_DELTA || delta < cycle_missed[counter])
+          cycle_missed[counter] = delta;
+      end
+      else begin
+        error($sformatf("%s: a read raised at edge %0d returned %0d, expected %0d or %0d with the event at edge %0d",
+                        name, raise, value[15:0], expected, expected + 1, at_edge));
+        cycle_step[counter] = DONE;
+        return;
+      end
+      if (cycle_seen[counter] != NO_DELTA && cycle_missed[counter] == cycle_seen[counter] + 1) begin
+        cycle_boundary[counter] = cycle_missed[counter];
+        kind_guess[counter_kind(counter)] = cycle_boundary[counter] - 1;
+        cycle_step[counter] = 1;
+      end
+      else if (trial_delta(counter) < DELTA_LEAST || trial_delta(counter) > DELTA_MOST) begin
+        error($sformatf("%s: no distance from %0d to %0d edges separates the events that reads return", name, DELTA_LEAST, DELTA_MOST));
+        cycle_step[counter] = DONE;
+      end
+      return;
+    end
+
+    // Clear with one event one edge before the boundary, then at it
+    if (cycle_step[counter] == 1 || cycle_step[counter] == 3) begin
+      make_event(counter, at_edge);
+      slot_access(slot, 1, counter_at(counter), 0, value);
+      check_trial_event(counter, at_edge);
+      cycle_base[counter] = events_by(counter, raise + cycle_boundary[counter] - 1);
+      cycle_step[counter]++;
+      return;
+    end
+
+    // Read after the clear
+    slot_access(slot, 0, counter_at(counter), 0, value);
+    wait_edge(raise + cycle_boundary[counter]);
+    expected = events_by(counter, raise + cycle_boundary[counter] - 1) - cycle_base[counter];
+    if (value !== expected[31:0])
+      error($sformatf("%s: read %0d after a clear with an event %0d edges after its raise, expected %0d, because reads return the events up to %0d edges after their raise",
+                      name, value, cycle_boundary[counter] - (cycle_step[counter] == 2), expected, cycle_boundary[counter] - 1));
+    if (cycle_step[counter] == 4)
+      $display("%s: reads return and clears drop the events up to %0d edges after the raise", name, cycle_boundary[counter] - 1);
+    cycle_step[counter]++;
+  endtask
+
+  // Serves the counters in turn, each at the first slot where its next event can be made
+  task automatic run_cycles(input int counters [$], input int most_slots);
+    longint slot;
+    int turn;
+    int chosen;
+    int used;
+    int counter;
+    foreach (counters[i]) begin
+      cycle_step[counters[i]] = 0;
+      cycle_seen[counters[i]] = NO_DELTA;
+      cycle_missed[counters[i]] = NO_DELTA;
+    end
+    turn = 0;
+    used = 0;
+    forever begin
+      chosen = -1;
+      slot = next_slot(45);
+      for (int i = 0; i < counters.size() && chosen < 0; i++) begin
+        counter = counters[(turn + i) % counters.size()];
+        if (cycle_step[counter] == DONE)
+          continue;
+        if (cycle_step[counter] % 2 == 0 && cycle_step[counter] != 0)
+          chosen = counter;
+        else if (event_possible(counter, slot_raise_edge(slot) + trial_delta(counter)))
+          chosen = counter;
+        if (chosen >= 0)
+          turn = (turn + i + 1) % counters.size();
+      end
+      if (chosen < 0) begin
+        chosen = 0;
+        foreach (counters[i])
+          if (cycle_step[counters[i]] != DONE)
+            chosen = 1;
+        if (!chosen)
+          break;
+        wait_edge(slot_raise_edge(slot) + 1);
+        continue;
+      end
+      cycle_action(chosen, slot);
+      used++;
+      if (used > most_slots)
+        bench_fail($sformatf("the counter cycle checks took more than %0d accesses", most_slots));
+    end
+  endtask
+
+  task automatic test_counter_cycles();
+    longint released;
+    longint slot;
+    longint raise;
+    longint expected;
+    int counters [$];
+    int counter;
+    logic [31:0] value;
+    bit done;
+    power_on();
+    released = model.release_edge;
+    foreach (cycle_base[c])
+      cycle_base[c] = 0;
+
+    // Hazards: every link aligned, enabled and read at distance 0, so each counts at every t0
+    links_full(released + START, 5);
+    for (int l = 0; l < LINKS; l++)
+      link_fill[l] = 0;
+    lock_edge = released + 2600;
+    for (int l = 0; l < LINKS; l++)
+      reg_write_word(12'h008 + l, 32'h100 | delay_for(l, lock_edge, 0));
+    if (now() > lock_edge - 40)
+      bench_fail("set-up ran past the lock");
+    hub_lock(lock_edge, {12'd6, 8'd0});
+    wait_aligned();
+    slots_start();
+    for (int l = 0; l < LINKS; l++)
+      counters.push_back(4 * l + 3);
+    run_cycles(counters, 200);
+
+    // Lone RX events, strobes and relocks on quiet links
+    links_off();
+    wait_edges(4 * BF_CYCLES);
+    counters.delete();
+    for (int c = 0; c < 32; c++)
+      if (c % 4 != 3)
+        counters.push_back(c);
+    counters.push_back(32);
+    run_cycles(counters, 400);
+
+    // reg_rst_n from before the execution of a counter read until after its acknowledge
+    for (int k = 1; k <= 16; k++) begin
+      counter = 4 * (k % LINKS) + 2;
+      slot = next_slot(45);
+      raise = slot_raise_edge(slot);
+      fork
+        begin
+          #(slot_time + slot * SLOT_TIME - REG_PERIOD + 1.0 - $realtime);
+          reg_access(0, counter_at(counter), 0, value, done);
+        end
+        begin
+          wait_edge(raise + k);
+          #3;
+          reg_rst_n = 0;
+          #(2 * REG_PERIOD);
+          @(posedge reg_clk);
+          #3;
+          reg_rst_n = 1;
+        end
+      join
+      expected = model.event_total[counter] - cycle_base[counter];
+      if (done && value !== expected[31:0])
+        error($sformatf("%s read %0d across reg_rst_n, expected %0d", model.counter_name(counter), value, expected));
+      reg_expect(12'h000, 32'h0808);
+      reg_expect(counter_at(counter), expected[31:0]);
+    end
+
+    // rst_n in the same window: the read is executed again once the core is ready
+    for (int k = 0; k < 10; k++) begin
+      counter = 4 * (k % LINKS) + 2;
+      while (!model.core_ready())
+        wait_edges(BF_CYCLES);
+      pulse_setup[counter / 4] = now() + 5;
+      pulse_strobe[counter / 4] = now() + 35;
+      wait_edges(50);
+      if (model.event_total[counter] == 0)
+        bench_fail("no re-phase before the core reset");
+      slot = next_slot(45);
+      raise = slot_raise_edge(slot);
+      fork
+        begin
+          #(slot_time + slot * SLOT_TIME - REG_PERIOD + 1.0 - $realtime);
+          reg_access(0, counter_at(counter), 0, value, done);
+        end
+        begin
+          wait_edge(raise + k);
+          core_reset(2);
+        end
+      join
+      if (!done)
+        bench_fail("the read across rst_n was not acknowledged");
+      if (value !== model.event_total[counter])
+        error($sformatf("%s read %0d across a core reset %0d edges after the request, expected %0d",
+                        model.counter_name(counter), value, k + 1, model.event_total[counter]));
+    end
+
+    // A core reset between two clk edges, taken straight from the pin, while every link and the
+    // timer make events in every cycle. No count may survive it.
+    scan_mode = 1;
+    while (!model.core_ready())
+      wait_edges(BF_CYCLES);
+    for (int l = 0; l < LINKS; l++) begin
+      link_start[l] = now() + 10;
+      link_start_hf[l] = 1;
+      link_fill[l] = 100;
+      link_bad_parity[l] = 1000;
+      link_every_cycle[l] = 1;
+    end
+    hub_lock(now() + 10, {12'd2, 8'd0});
+    hub_every_cycle = 1;
+    wait_edges(100);
+    @(posedge clk);
+    #2;
+    rst_n = 0;
+    links_off();
+    hub_on = 0;
+    hub_every_cycle = 0;
+    #5;
+    rst_n = 1;
+    wait_edges(1);
+    while (!model.core_ready())
+      wait_edges(BF_CYCLES);
+    for (int c = 0; c < 32; c++)
+      reg_expect(counter_at(c), 0);
+    reg_expect(12'h003, 0);
+    scan_mode = 0;
+  endtask
+
   // MAPPINGS
   // Full mappings put on air one after another by relocking the timer, which brings the next
   // h=0 read at once. Rounds 1 to 4 broadcast one input slot to every output with all entry
