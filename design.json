@@ -59,7 +59,7 @@
       "+test=workload",
       "+test=remap,mappings",
       "+test=delays,errors",
-      "+test=strobes",
+      "+test=strobes,saturate_dropped",
       "+test=resets,clear_end",
       "+test=saturate",
       "+test=rephase,relocks",

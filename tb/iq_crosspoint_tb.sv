@@ -204,6 +204,7 @@ module iq_crosspoint_tb;
   longint link_missed [LINKS];  // edge that sampled the first skipped strobe
   longint link_moved [LINKS];   // edge that sampled the first strobe off the 21-cycle point
   int     link_shift [LINKS];   // edges that BFs of other lengths moved the later BF starts by
+  bit     link_late_full [LINKS]; // valid in every cycle from SLOTS to 20
   longint link_last_strobe [LINKS];
   longint pulse_setup [LINKS];  // edges that sample a lone BF strobe, a second one and a lone valid
   longint pulse_strobe [LINKS];
@@ -244,6 +245,8 @@ module iq_crosspoint_tb;
         end
         if (link_cycle[l] < SLOTS)
           valid = (random32() % 100) < link_fill[l];
+        else if (link_late_full[l])
+          valid = 1;
         else if (link_late_valid[l] > 0 && random32() % 3 == 0) begin
           valid = 1;
           link_late_valid[l]--;
@@ -615,6 +618,7 @@ module iq_crosspoint_tb;
       link_shift[l] = 0;
       link_origin[l] = 0;
       link_delay[l] = 0;
+      link_late_full[l] = 0;
       link_last_strobe[l] = -1;
       pulse_setup[l] = -1;
       pulse_strobe[l] = -1;
@@ -777,6 +781,7 @@ module iq_crosspoint_tb;
       "clear_end": return 40;
       "errors": return 170;
       "saturate": return 1300;
+      "saturate_dropped": return 2000;
       "counter_cycles": return 900;
       "mappings": return 600;
       "rephase": return 80;
@@ -800,6 +805,7 @@ module iq_crosspoint_tb;
       "clear_end": test_clear_end();
       "errors": test_errors();
       "saturate": test_saturate();
+      "saturate_dropped": test_saturate_dropped();
       "counter_cycles": test_counter_cycles();
       "mappings": test_mappings();
       "rephase": test_rephase();

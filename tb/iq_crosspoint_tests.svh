@@ -766,8 +766,9 @@
   endtask
 
   // COUNTER SATURATION
-  // Strobes in every cycle on every link and on the timing input: each one re-phases its link
-  // or relocks the timer, so REPHASE and TIMER_EVENTS.relocks reach 0xFFFF.
+  // Strobes in every cycle on every link and on the timing input, each with a container of bad
+  // parity: every strobe re-phases its link or relocks the timer, so RX_PARITY, REPHASE and
+  // TIMER_EVENTS.relocks pass 0xFFFF by 65 events.
   task automatic test_saturate();
     longint released;
     logic [31:0] value;
@@ -776,7 +777,8 @@
     for (int l = 0; l < LINKS; l++) begin
       link_start[l] = released + START;
       link_start_hf[l] = 1;
-      link_fill[l] = 0;
+      link_fill[l] = 100;
+      link_bad_parity[l] = 100000;
       link_every_cycle[l] = 1;
       link_length[l] = 1;
     end
@@ -785,10 +787,14 @@
     hub_every_cycle = 1;
     wait_edge(released + START + 30000);
     reg_write_word(12'h026, 0);
-    reg_expect(12'h004, 32'h11, 32'h13);
+    reg_expect(12'h004, 32'h15, 32'h17);
     wait_edge(released + START + 65600);
-    for (int l = 0; l < LINKS; l++)
+    for (int l = 0; l < LINKS; l++) begin
+      reg_expect(12'h020 + 4 * l, 32'hffff);
+      reg_expect(12'h021 + 4 * l, 0);
       reg_expect(12'h022 + 4 * l, l == 1 ? 0 : 32'hffff, l == 1 ? 32'h0 : 32'hffffffff);
+      reg_expect(12'h023 + 4 * l, 0);
+    end
     reg_expect(12'h003, 32'h0000_ffff);
 
     // Clear under a stream of events, then stop the events
@@ -796,14 +802,48 @@
     reg_read_word(12'h003, value);
     if (value[15:0] == 0 || value[15:0] > 100)
       error($sformatf("TIMER_EVENTS read 0x%08h just after its clear", value));
+    reg_write_word(12'h020, 0);
+    reg_read_word(12'h020, value);
+    if (value == 0 || value > 100)
+      error($sformatf("RX_PARITY[0] read 0x%08h just after its clear", value));
     hub_every_cycle = 0;
     hub_on = 0;
-    for (int l = 0; l < LINKS; l++)
+    for (int l = 0; l < LINKS; l++) begin
       link_every_cycle[l] = 0;
+      link_bad_parity[l] = 0;
+    end
     wait_edges(4 * BF_CYCLES);
     reg_read_word(12'h003, value);
     reg_write_word(12'h022, 0);
     reg_expect(12'h022, 0);
+  endtask
+
+  // Valid in every cycle from SLOTS to 20 on every link: 13 dropped containers per BF, so
+  // RX_DROPPED passes 0xFFFF after 5,042 BFs.
+  task automatic test_saturate_dropped();
+    longint released;
+    logic [31:0] value;
+    power_on();
+    released = model.release_edge;
+    links_full(released + START, 0);
+    for (int l = 0; l < LINKS; l++) begin
+      link_fill[l] = 0;
+      link_late_full[l] = 1;
+    end
+    wait_edge(released + START + 5060 * BF_CYCLES);
+    for (int l = 0; l < LINKS; l++) begin
+      reg_expect(12'h020 + 4 * l, 0);
+      reg_expect(12'h021 + 4 * l, 32'hffff);
+      reg_expect(12'h022 + 4 * l, 1);
+      reg_expect(12'h023 + 4 * l, 0);
+    end
+    reg_expect(12'h003, 0);
+    reg_expect(12'h004, 32'h18, 32'h7f);
+
+    reg_write_word(12'h03d, 0);
+    reg_read_word(12'h03d, value);
+    if (value == 0 || value > 13 * 3)
+      error($sformatf("RX_DROPPED[7] read 0x%08h just after its clear", value));
   endtask
 
   // COUNTER CYCLES
