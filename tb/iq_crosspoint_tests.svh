@@ -846,6 +846,32 @@
       error($sformatf("RX_DROPPED[7] read 0x%08h just after its clear", value));
   endtask
 
+  // HAZARD counts once per BF, so it takes 65,536 BFs (about 100 s of simulation) to pass 0xFFFF.
+  // This test is therefore left out of the regular runs.
+  task automatic test_saturate_hazard();
+    longint released;
+    power_on();
+    released = model.release_edge;
+    links_full(released + START, 5);
+    for (int l = 0; l < LINKS; l++)
+      link_fill[l] = 0;
+    lock_edge = released + 2600;
+    for (int l = 0; l < LINKS; l++)
+      reg_write_word(12'h008 + l, 32'h100 | delay_for(l, lock_edge, 63));
+    if (now() > lock_edge - 40)
+      bench_fail("set-up ran past the lock");
+    hub_lock(lock_edge, {12'd6, 8'd0});
+    wait_aligned();
+    wait_edges(65540 * BF_CYCLES);
+    for (int l = 0; l < LINKS; l++) begin
+      reg_expect(12'h020 + 4 * l, 0);
+      reg_expect(12'h021 + 4 * l, 0);
+      reg_expect(12'h022 + 4 * l, 1);
+      reg_expect(12'h023 + 4 * l, 32'hffff);
+    end
+    reg_expect(12'h003, 0);
+  endtask
+
   // COUNTER CYCLES
   // Counter c is RX_PARITY, RX_DROPPED, REPHASE or HAZARD (kind c % 4) of link c / 4 for c below
   // 32, and TIMER_EVENTS.relocks for c = 32. Every access is raised at the phase-locked slots,
@@ -1065,13 +1091,14 @@
     foreach (cycle_base[c])
       cycle_base[c] = 0;
 
-    // Hazards: every link aligned, enabled and read at distance 0, so each counts at every t0
+    // Hazards: every link aligned, enabled and read at distance 63, so each counts at every t0.
+    // Distance 0 would do as well, but meets the SRAM model's warning on every read.
     links_full(released + START, 5);
     for (int l = 0; l < LINKS; l++)
       link_fill[l] = 0;
     lock_edge = released + 2600;
     for (int l = 0; l < LINKS; l++)
-      reg_write_word(12'h008 + l, 32'h100 | delay_for(l, lock_edge, 0));
+      reg_write_word(12'h008 + l, 32'h100 | delay_for(l, lock_edge, 63));
     if (now() > lock_edge - 40)
       bench_fail("set-up ran past the lock");
     hub_lock(lock_edge, {12'd6, 8'd0});
