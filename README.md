@@ -108,15 +108,38 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
   when a local reset copy powers up asserted. Every run passes from a zero and an all-ones
   start. signoff's `gatesim` passed 24 of 24 on the synthesized and final netlists of runs 35
   and 36.
-- One mutant of signoff's draw survives (runs 35 and 36): `capture_group` without its reset.
-  It reloads from `sram_group` at every edge, and `sram_group` is held at 0 until the third edge
-  after `rst_n` rises, so it leaves reset at 0 as if it had been reset, and its only load is
-  itself held in reset until then. No port can show it, and the argument stands in the design
-  review. The buffer-clear address mutant is caught by the bench run `clear_end`, which
-  makes every link strobe across the end of the clear and compares the re-phase counters. The
-  `shift_count != 0` mutant, now in `frame_control`, was not drawn on the current RTL. It only
-  shifts zeros in after the eighth slot, outside the window in which the egress reads, so no
-  port can show it either.
+- Two mutants of signoff's draw survive on the current RTL. The first is `capture_group`
+  without its reset. It reloads from `sram_group` at every edge, and `sram_group` is held at 0
+  until the third edge after `rst_n` rises, so it leaves reset at 0 as if it had been reset, and
+  its only loads, the two channels' group selects, are held in reset until then. A core reset
+  between two clk edges in scan mode can leave it stale for one edge, but the readers behind the
+  selects are empty then and the TX outputs stay low until the timer locks, at least 512 cycles
+  later. No port can show it, and the argument stands in the design review. The buffer-clear
+  address mutant is caught by the bench run `clear_end`, which makes every link strobe across
+  the end of the clear and compares the re-phase counters. The `shift_count != 0` mutant, now in
+  `frame_control`, was not drawn on the current RTL. It only shifts zeros in after the eighth
+  slot, outside the window in which the egress reads, so no port can show it either.
+- The second survivor is `~&count` stuck at 1 in link 6's `HAZARD` counter, which wraps to 0
+  instead of stopping at 0xFFFF. `HAZARD` counts at most once per BF in steady timing, so it
+  needs 65,536 BFs (1.38 million cycles, about 100 s of simulation) to show, against a budget of
+  40 s for all runs together. The test `saturate_hazard` does this and is left out of the
+  regular runs. The other three kinds saturate on every link in the runs `saturate` and
+  `saturate_dropped`, and `TIMER_EVENTS.relocks` in `saturate`, through the same counter module.
+- The run `counter_cycles` raises every counter access at one fixed phase of `reg_clk` against
+  `clk`, so each access is executed a fixed number of edges after its raise, but that number is
+  not known at the ports. The run finds the first edge whose event a read no longer returns, and
+  then holds clears to the same edge: a clear must drop an event one edge earlier and keep the
+  event at that edge. This checks the read rule and the clear rule against each other exactly,
+  on all 32 link counters and on `TIMER_EVENTS.relocks`. It assumes that a read and a write
+  raised at the same phase are executed in the same `clk` cycle, which the interface note does
+  not state. A design that breaks both rules in the same direction passes, because at the ports
+  it cannot be told from one that counts every event a cycle later. Only one of the 31 phases is
+  used.
+- `TIMER_EVENTS.mismatches` is not checked at its cycle boundary, because a mismatch comes at
+  most once per hyperframe. Its reads are held to the model's window.
+- The core reset between two clk edges in `counter_cycles` is applied with `scan_mode` high, as
+  the run `resets` already does for its last resets, because only then does a reset reach the
+  counters without a clock edge.
 - `clear_end` assumes that all eight ingress units end their buffer clear at the same edge, which
   follows from one shared reset and 512 writes each but is not written in the interface note.
 - A table read executed in the cycle before a swap may return either bank's entry in the model,
