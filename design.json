@@ -64,7 +64,7 @@
       "+test=saturate",
       "+test=rephase,relocks",
       "+test=unknown_bf",
-      "+test=port_reset_wait,counter_cycles",
+      "+test=port_reset_wait,counter_cycles,read_core_reset",
       "+test=swap_during_copy",
       "+test=swap_cancel",
       "+test=relock_copy"

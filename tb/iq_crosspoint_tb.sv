@@ -588,12 +588,16 @@ module iq_crosspoint_tb;
           end
           else if (reg_reading && reg_rdata !== reg_captured_value)
             error("reg_rdata changed while reg_ack was high");
-          if (core_down && reg_phase == 1)
-            error("reg_ack rose while the core was in reset or clearing its buffers");
         end
       end
     end
   end
+
+  // The master lowers its request at the fall of reg_clk that shows reg_ack, before the check
+  // above runs, so the rise is judged here.
+  always @(posedge reg_ack)
+    if (reg_checking && reg_rst_n && core_down)
+      error("reg_ack rose while the core was in reset or clearing its buffers");
 
   // LINK AND HUB DEFAULTS
   task automatic links_idle();
@@ -784,6 +788,7 @@ module iq_crosspoint_tb;
       "saturate_dropped": return 2000;
       "saturate_hazard": return 26000;
       "counter_cycles": return 900;
+      "read_core_reset": return 250;
       "mappings": return 600;
       "rephase": return 80;
       "relocks": return 150;
@@ -809,6 +814,7 @@ module iq_crosspoint_tb;
       "saturate_dropped": test_saturate_dropped();
       "saturate_hazard": test_saturate_hazard();
       "counter_cycles": test_counter_cycles();
+      "read_core_reset": test_read_core_reset();
       "mappings": test_mappings();
       "rephase": test_rephase();
       "relocks": test_relocks();

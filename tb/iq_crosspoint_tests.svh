@@ -911,7 +911,7 @@
     return cycle_missed[counter] - 1;
   endfunction
 
-  // Whether an event of the counter can be made at the edge, and makes it
+  // Whether an event of the counter can be made at the edge
   function automatic bit event_possible(input int counter, input longint at_edge);
     int link;
     link = counter / 4;
@@ -1145,35 +1145,6 @@
       reg_expect(counter_at(counter), expected[31:0]);
     end
 
-    // rst_n in the same window: the read is executed again once the core is ready
-    for (int k = 0; k < 10; k++) begin
-      counter = 4 * (k % LINKS) + 2;
-      while (!model.core_ready())
-        wait_edges(BF_CYCLES);
-      pulse_setup[counter / 4] = now() + 5;
-      pulse_strobe[counter / 4] = now() + 35;
-      wait_edges(50);
-      if (model.event_total[counter] == 0)
-        bench_fail("no re-phase before the core reset");
-      slot = next_slot(45);
-      raise = slot_raise_edge(slot);
-      fork
-        begin
-          #(slot_time + slot * SLOT_TIME - REG_PERIOD + 1.0 - $realtime);
-          reg_access(0, counter_at(counter), 0, value, done);
-        end
-        begin
-          wait_edge(raise + k);
-          core_reset(2);
-        end
-      join
-      if (!done)
-        bench_fail("the read across rst_n was not acknowledged");
-      if (value !== model.event_total[counter])
-        error($sformatf("%s read %0d across a core reset %0d edges after the request, expected %0d",
-                        model.counter_name(counter), value, k + 1, model.event_total[counter]));
-    end
-
     // A core reset between two clk edges, taken straight from the pin, while every link and the
     // timer make events in every cycle. No count may survive it.
     scan_mode = 1;
@@ -1204,6 +1175,47 @@
       reg_expect(counter_at(c), 0);
     reg_expect(12'h003, 0);
     scan_mode = 0;
+  endtask
+
+  // CORE RESET ACROSS A READ
+  // rst_n at every edge from the raise of a counter read until after its acknowledge. The read
+  // is in flight throughout, so it must be executed again once the core is ready and return the
+  // count of the new core, which is 0 with the links quiet.
+  task automatic test_read_core_reset();
+    longint slot;
+    longint raise;
+    int counter;
+    logic [31:0] value;
+    bit done;
+    power_on();
+    slots_start();
+    for (int k = 0; k < 20; k++) begin
+      counter = 4 * (k % LINKS) + 2;
+      while (!model.core_ready())
+        wait_edges(BF_CYCLES);
+      pulse_setup[counter / 4] = now() + 5;
+      pulse_strobe[counter / 4] = now() + 35;
+      wait_edges(50);
+      if (model.event_total[counter] == 0)
+        bench_fail("no re-phase before the core reset");
+      slot = next_slot(45);
+      raise = slot_raise_edge(slot);
+      fork
+        begin
+          #(slot_time + slot * SLOT_TIME - REG_PERIOD + 1.0 - $realtime);
+          reg_access(0, counter_at(counter), 0, value, done);
+        end
+        begin
+          wait_edge(raise + k);
+          core_reset(2);
+        end
+      join
+      if (!done)
+        bench_fail("the read across rst_n was not acknowledged");
+      if (value !== model.event_total[counter])
+        error($sformatf("%s read %0d across a core reset %0d edges after the request, expected %0d",
+                        model.counter_name(counter), value, k + 1, model.event_total[counter]));
+    end
   endtask
 
   // MAPPINGS
