@@ -130,7 +130,8 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
   instead of stopping at 0xFFFF. `HAZARD` counts at most once per BF in steady timing, so it
   needs 65,536 BFs (1.38 million cycles, about 100 s of simulation) to show, against a budget of
   40 s for all runs together. The test `saturate_hazard` does this and is left out of the
-  regular runs. The other three kinds saturate on every link in the runs `saturate` and
+  regular runs. Run by hand on signoff's mutant build, it passes with no mutant and fails with
+  this one, where `HAZARD[6]` reads 0x0033 instead of 0xFFFF. The other three kinds saturate on every link in the runs `saturate` and
   `saturate_dropped`, and `TIMER_EVENTS.relocks` in `saturate`, through the same counter module.
 - The run `counter_cycles` raises every counter access at one fixed phase of `reg_clk` against
   `clk`, so each access is executed a fixed number of edges after its raise, but that number is
