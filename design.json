@@ -60,12 +60,12 @@
       "+test=workload",
       "+test=remap,mappings",
       "+test=delays,errors",
-      "+test=strobes",
+      "+test=strobes,saturate_dropped",
       "+test=resets,clear_end",
       "+test=saturate",
       "+test=rephase,relocks",
       "+test=unknown_bf",
-      "+test=port_reset_wait",
+      "+test=port_reset_wait,counter_cycles,read_core_reset",
       "+test=swap_during_copy",
       "+test=swap_cancel",
       "+test=relock_copy"
