@@ -5,6 +5,7 @@ module register_port (
     input  wire        reg_clk,
     input  wire        reg_rst_n,
     input  wire        scan_en,
+    input  wire        scan_mode,
     input  wire        core_ready,
     input  wire        reg_req,
     input  wire        reg_write,
@@ -38,6 +39,17 @@ module register_port (
     // REGISTER CLOCK SIDE
 
     wire accept_request = reg_req & ~port_request & ~reg_ack & ~ack_seen;
+    wire core_running;
+
+    // A core reset clears the core's acknowledge while it may still be crossing to reg_clk.
+    // No acknowledge is taken while the core is in reset, so the request stays up, is executed
+    // again once the core is ready, and is acknowledged with the data of that execution.
+    reset_synchronizer u_core_running (
+        .clk        (reg_clk),
+        .rst_n      (rst_n),
+        .scan_mode  (scan_mode),
+        .rst_sync_n (core_running)
+    );
 
     // The acknowledge synchronizer leaves reset reading high, so after a reset the request
     // stays low for at least two reg_clk cycles and until the core shows its acknowledge low.
@@ -72,7 +84,7 @@ module register_port (
             reg_rdata <= 32'd0;
         end else if (accept_request) begin
             port_request <= 1'b1;
-        end else if (port_request & ack_seen) begin
+        end else if (port_request & ack_seen & core_running) begin
             port_request <= 1'b0;
             reg_ack <= 1'b1;
             reg_rdata <= held_write ? 32'd0 : held_read_data;

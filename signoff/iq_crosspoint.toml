@@ -76,6 +76,12 @@ to = ["u_port_reset.stages"]
 reason = "register-port reset, asserted asynchronously and released through its reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_port_core_reset.stages"]
+to = ["u_port.u_core_running.stages"]
+reason = "the core reset into reg_clk, asserted asynchronously and released through a reset synchronizer, so that the port takes no acknowledge while the core is in reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_port.held_address", "u_port.held_data", "u_port.held_write"]
 to = ["u_port.command_address", "u_port.command_data", "u_port.command_write"]
