@@ -185,6 +185,8 @@ module iq_crosspoint_model (
   int          access_number = 0;
   longint      access_first_edge;
   bit          commit_due;
+  bit          access_acknowledged;    // reg_ack seen high for the open access
+  bit          read_after_reset;       // a core reset came between that acknowledge and the end
 
   logic [31:0] config_before [LINKS];
   logic [31:0] config_after [LINKS];
@@ -199,6 +201,8 @@ module iq_crosspoint_model (
   longint      read_begin_edge;
   bit          read_flag_lo [FLAGS];
   int          read_lo_begin [2];
+  int          read_hi [2];
+  bit          read_flag_hi [FLAGS];
 
   // COMMON FUNCTIONS
   function automatic bit odd_parity(input logic [29:0] data);
@@ -349,6 +353,20 @@ module iq_crosspoint_model (
 
   // CORE RESET
   function automatic void core_reset();
+    // A read acknowledged before the reset has its data at the port already, so its window is
+    // kept as it stood and checked at the end of the handshake.
+    if (access_open && !access_write && access_acknowledged && !read_after_reset) begin
+      read_after_reset = 1;
+      if (counter_of(access_address) >= 0)
+        read_hi[0] = count_hi[counter_of(access_address)];
+      else if (access_address == 12'h003) begin
+        read_hi[0] = count_hi[RELOCKS];
+        read_hi[1] = count_hi[MISMATCHES];
+      end
+      for (int f = 0; f < FLAGS; f++)
+        read_flag_hi[f] = flag_hi[f];
+    end
+
     for (int l = 0; l < LINKS; l++) begin
       has_phase[l] = 0;
       known[l] = 0;
@@ -407,7 +425,7 @@ module iq_crosspoint_model (
     in_reset = 1;
 
     // A read in flight is executed after the core is ready, so only later values count.
-    if (access_open && !access_write) begin
+    if (access_open && !access_write && !access_acknowledged) begin
       read_set_size = 0;
       read_lo_begin[0] = 0;
       read_lo_begin[1] = 0;
@@ -505,6 +523,8 @@ module iq_crosspoint_model (
     access_wdata = wdata;
     access_number++;
     commit_due = 0;
+    access_acknowledged = 0;
+    read_after_reset = 0;
     access_first_edge = edge_count + 1;
     counter = counter_of(address);
     if (write) begin
@@ -561,14 +581,20 @@ module iq_crosspoint_model (
       access_open = 0;
   endfunction
 
+  // Called at the rise of reg_ack, which ends the execution of the open access.
+  function automatic void acknowledge_seen();
+    if (access_open)
+      access_acknowledged = 1;
+  endfunction
+
   // Once a read has met no event, the design's count is known, and the model takes it as exact.
-  function automatic bit counter_read_ok(input int counter, input int lo_begin, input logic [15:0] value);
+  function automatic bit counter_read_ok(input int counter, input int lo_begin, input int hi_end, input logic [15:0] value);
     bit quiet;
-    if (value < lo_begin || value > count_hi[counter]) begin
-      fail($sformatf("%s read 0x%04h, expected 0x%04h to 0x%04h", counter_name(counter), value, lo_begin, count_hi[counter]));
+    if (value < lo_begin || value > hi_end) begin
+      fail($sformatf("%s read 0x%04h, expected 0x%04h to 0x%04h", counter_name(counter), value, lo_begin, hi_end));
       return 0;
     end
-    quiet = count_last[counter] < read_begin_edge - EVENT_LAG && !count_clearing[counter];
+    quiet = count_last[counter] < read_begin_edge - EVENT_LAG && !count_clearing[counter] && !read_after_reset;
     if (quiet) begin
       count_lo[counter] = value;
       count_hi[counter] = value;
@@ -588,23 +614,36 @@ module iq_crosspoint_model (
       commit_due = 1;
       return;
     end
+
+    // Upper bounds of the window
     counter = counter_of(access_address);
+    if (!read_after_reset) begin
+      if (counter >= 0)
+        read_hi[0] = count_hi[counter];
+      else if (access_address == 12'h003) begin
+        read_hi[0] = count_hi[RELOCKS];
+        read_hi[1] = count_hi[MISMATCHES];
+      end
+      for (int f = 0; f < FLAGS; f++)
+        read_flag_hi[f] = flag_hi[f];
+    end
+
     if (counter >= 0) begin
       if (rdata[31:16] != 0)
         fail($sformatf("read of 0x%03h: upper bits 0x%04h", access_address, rdata[31:16]));
-      void'(counter_read_ok(counter, read_lo_begin[0], rdata[15:0]));
+      void'(counter_read_ok(counter, read_lo_begin[0], read_hi[0], rdata[15:0]));
     end
     else if (access_address == 12'h003) begin
-      void'(counter_read_ok(RELOCKS, read_lo_begin[0], rdata[15:0]));
-      void'(counter_read_ok(MISMATCHES, read_lo_begin[1], rdata[31:16]));
+      void'(counter_read_ok(RELOCKS, read_lo_begin[0], read_hi[0], rdata[15:0]));
+      void'(counter_read_ok(MISMATCHES, read_lo_begin[1], read_hi[1], rdata[31:16]));
     end
     else if (access_address == 12'h004) begin
       if (rdata[31:FLAGS] != 0)
         fail($sformatf("ALARM read 0x%08h has unlisted bits set", rdata));
       for (int f = 0; f < FLAGS; f++) begin
-        if (rdata[f] < read_flag_lo[f] || rdata[f] > flag_hi[f])
-          fail($sformatf("ALARM read 0x%02h: flag %0d expected %0d to %0d", rdata, f, read_flag_lo[f], flag_hi[f]));
-        else if (flag_last[f] < read_begin_edge - EVENT_LAG && !flag_clearing[f]) begin
+        if (rdata[f] < read_flag_lo[f] || rdata[f] > read_flag_hi[f])
+          fail($sformatf("ALARM read 0x%02h: flag %0d expected %0d to %0d", rdata, f, read_flag_lo[f], read_flag_hi[f]));
+        else if (flag_last[f] < read_begin_edge - EVENT_LAG && !flag_clearing[f] && !read_after_reset) begin
           flag_lo[f] = rdata[f];
           flag_hi[f] = rdata[f];
         end
@@ -1098,7 +1137,7 @@ module iq_crosspoint_model (
       timer();
       ingress_sample();
     end
-    if (access_open && !access_write && counter_of(access_address) < 0 && access_address != 12'h003 && access_address != 12'h004)
+    if (access_open && !access_write && !read_after_reset && counter_of(access_address) < 0 && access_address != 12'h003 && access_address != 12'h004)
       read_set_collect(access_address, 0);
     push_history();
   end

@@ -349,6 +349,8 @@ module iq_crosspoint_tb;
   bit          reg_captured = 0;
   logic [31:0] reg_captured_value = 0;
   bit          core_down = 1;           // core in reset or clearing at the last reg_clk edge
+  realtime     ack_rise_time = -1;
+  realtime     reset_fall_time = -1;
   realtime     ready_time = 0;
   bit          ready_seen = 0;
 
@@ -366,6 +368,7 @@ module iq_crosspoint_tb;
   always @(negedge rst_n) begin
     ready_seen = 0;
     ready_at_raise = 0;
+    reset_fall_time = $realtime;
   end
 
   always @(posedge reg_clk)
@@ -595,9 +598,12 @@ module iq_crosspoint_tb;
 
   // The master lowers its request at the fall of reg_clk that shows reg_ack, before the check
   // above runs, so the rise is judged here.
-  always @(posedge reg_ack)
-    if (reg_checking && reg_rst_n && core_down)
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    model.acknowledge_seen();
+    if (reg_checking && reg_rst_n && (core_down || !rst_n))
       error("reg_ack rose while the core was in reset or clearing its buffers");
+  end
 
   // LINK AND HUB DEFAULTS
   task automatic links_idle();

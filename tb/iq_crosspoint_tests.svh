@@ -1178,17 +1178,25 @@
   endtask
 
   // CORE RESET ACROSS A READ
-  // rst_n at every edge from the raise of a counter read until after its acknowledge. The read
-  // is in flight throughout, so it must be executed again once the core is ready and return the
-  // count of the new core, which is 0 with the links quiet.
+  // rst_n at every edge from the raise of a counter read until after its acknowledge. A read
+  // whose acknowledge reached the port before rst_n fell has completed, and returns the count
+  // before the reset. Any later read is still in flight, so it is executed once the core is
+  // ready and returns the count of the new core, which is 0 with the links quiet.
   task automatic test_read_core_reset();
     longint slot;
     longint raise;
+    longint count_before;
+    longint expected;
     int counter;
+    int completed;
+    int first_completed;
+    bit acknowledged;
     logic [31:0] value;
     bit done;
     power_on();
     slots_start();
+    completed = 0;
+    first_completed = 0;
     for (int k = 0; k < 20; k++) begin
       counter = 4 * (k % LINKS) + 2;
       while (!model.core_ready())
@@ -1207,15 +1215,35 @@
         end
         begin
           wait_edge(raise + k);
+          count_before = model.event_total[counter];
           core_reset(2);
         end
       join
       if (!done)
         bench_fail("the read across rst_n was not acknowledged");
-      if (value !== model.event_total[counter])
+      if (events_by(counter, raise) != count_before)
+        bench_fail("re-phase between the raise of the read and the core reset");
+
+      // Completed before the reset, or still in flight
+      acknowledged = ack_rise_time > job_raise_time && ack_rise_time < reset_fall_time;
+      expected = acknowledged ? count_before : model.event_total[counter];
+      if (acknowledged) begin
+        if (completed == 0)
+          first_completed = k + 1;
+        completed++;
+      end
+      if (value !== expected[31:0] && acknowledged)
+        error($sformatf("%s read %0d, acknowledged before a core reset %0d edges after the request, expected %0d from before the reset",
+                        model.counter_name(counter), value, k + 1, expected));
+      else if (value !== expected[31:0])
         error($sformatf("%s read %0d across a core reset %0d edges after the request, expected %0d",
-                        model.counter_name(counter), value, k + 1, model.event_total[counter]));
+                        model.counter_name(counter), value, k + 1, expected));
     end
+
+    // The sweep must reach past the acknowledge.
+    if (completed == 0)
+      bench_fail("every read was still in flight at its core reset");
+    $display("%0d of 20 reads acknowledged before their core reset, from %0d edges after the request", completed, first_completed);
   endtask
 
   // MAPPINGS
