@@ -535,9 +535,11 @@ north to south and south runs from west to east.
      - Placement
    * - West
      - RX and TX buses, 544 pins
-     - link 0 at the north, each link's RX group followed by its TX group, on met3 tracks. Links 0
-       to 3 spread over the north cluster, from 10 um north of the middle of the write channel to
-       20 um short of the core's north edge, and links 4 to 7 over the south cluster likewise.
+     - link 0 at the north, each link's RX group followed by its TX group, two met3 tracks apart
+       (1.36 um). Each link stands at the height of the channel that its SRAM's write port faces:
+       links 0 and 1 from 20 um short of the core's north edge, links 2 to 5 centred on the write
+       channel, links 6 and 7 up to 20 um from the south edge. Links 0 to 3 stay north of the
+       middle of the write channel and links 4 to 7 south of it, at their clusters' heights.
    * - East
      - register port with ``reg_clk`` and ``reg_rst_n``, timing inputs, status, 104 pins
      - two met3 tracks apart (1.36 um), each group centred in the channel opening that the pin

@@ -452,7 +452,9 @@ Each cluster builds its broadcast from its own read channel's 62-bit stream and 
 cross from the other read channel through the strip.
 
 The west edge carries the RX and TX buses in link order with link 0 at the north, each link's RX
-bus beside its TX bus, and each cluster's four links at its height. The east pins stand in the
+bus beside its TX bus, and each cluster's four links at its height. Within that, each link's pins
+stand at the height of the channel that its SRAM's write port faces, so that its RX bus runs
+straight east to that port. The east pins stand in the
 channel openings, away from the SRAM edges. The south pins (``clk``, ``rst_n``, scan) lie under
 the west strip, where Revision B's band never reaches them.
 

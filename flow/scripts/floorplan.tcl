@@ -252,12 +252,31 @@ set half [expr {[llength $west_pins] / 2}]
 foreach name $west_pins index [lsearch -all $west_pins *] {
     if {([port_link $name] < 4) != ($index < $half)} { error "pin order: the west list does not split into links 0 to 3 and 4 to 7 at $name" }
 }
-foreach {first last span_y0 span_y1} [list 0 [expr {$half - 1}] [expr {$middle_y + 10.0}] [expr {$core_y1 - 20.0}] \
-                                        $half [expr {2 * $half - 1}] [expr {$core_y0 + 20.0}] [expr {$middle_y - 10.0}]] {
-    set pitch [expr {($span_y1 - $span_y0) / ($last - $first)}]
-    for {set index $first} {$index <= $last} {incr index} {
-        set y [expr {$span_y1 - ($index - $first) * $pitch}]
-        put_pin [lindex $west_pins $index] met3 0 [on_track $y $met3_pitch $met3_offset]
+
+# Each link's pins stand at the height of the channel that its SRAM's write
+# port faces (R0 rows face south, MX rows north), so its RX bus runs straight
+# east to that port. The links of one channel are packed at twice the met3
+# pitch around the channel's middle, and kept 20 um inside the core.
+set west_pitch [expr {2 * $met3_pitch}]
+foreach name $west_pins {
+    set link [port_link $name]
+    set row [expr {3 - $link / 2}]
+    if {[lindex $row_orients $row] eq "R0"} {
+        set channel_y0 [expr {$row == 0 ? $core_y0 : [lindex $row_tops [expr {$row - 1}]]}]
+        set channel_y1 [lindex $row_bottoms $row]
+    } else {
+        set channel_y0 [lindex $row_tops $row]
+        set channel_y1 [expr {$row == 3 ? $core_y1 : [lindex $row_bottoms [expr {$row + 1}]]}]
+    }
+    dict lappend channel_pins [expr {($channel_y0 + $channel_y1) / 2}] $name
+}
+dict for {middle names} $channel_pins {
+    set span [expr {([llength $names] - 1) * $west_pitch}]
+    set top [expr {min(max($middle + $span / 2, $core_y0 + 20.0 + $span), $core_y1 - 20.0)}]
+    set index 0
+    foreach name $names {
+        put_pin $name met3 0 [on_track [expr {$top - $index * $west_pitch}] $met3_pitch $met3_offset]
+        incr index
     }
 }
 

@@ -114,13 +114,14 @@ Other open work:
   in the base and from -4.764 to -0.001 ns in Revision B. The repairs after it left -0.127 ns in
   the base and cleared hold at every corner in both. Those figures are estimates on the old wires,
   and the stage's reroute has not run to its end.
-- The bench test `read_core_reset` fails on the current RTL. When `rst_n` falls 12 to 20 clk
-  edges after a read request rises, after the core has raised its acknowledge but before
-  `reg_clk` has seen it, `reg_ack` rises during the core reset or the buffer clear with the count
-  from before the reset (`REPHASE[3]` read 2 at 667,767 ns, expected 0). The interface note asks
-  that such a request be executed once after the core is ready again, and that nothing be
-  acknowledged while the core is in reset or clearing. The same window sits three cycles
-  earlier on the RTL before the link counters moved.
+- The bench test `read_core_reset` found that `reg_ack` could rise during a core reset, with the
+  count from before it, when `rst_n` fell 12 to 17 clk edges after a read was raised: the core's
+  acknowledge was cleared while it was still crossing to `reg_clk`. The same window sat three
+  cycles earlier before the link counters moved. Commit 289b2b4 holds the acknowledge back while
+  the core is in reset, through a reset synchronizer of the core reset on `reg_clk`, so the
+  request is executed again once the core is ready. Resets after `reg_ack` has risen leave the
+  completed read with its count from before the reset, which the test checks. No gate-level
+  simulation, crossing check or layout has run on this RTL yet.
 - `signoff run --release` is not claimed for either outline.
 - Runs 35 and 36 were not compared with the locked limits by `signoff run`, because a fresh
   clone has no lock folder beside it. The limits files in `signoff/` are the locked ones, and
