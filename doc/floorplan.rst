@@ -29,37 +29,38 @@ stage measures that area on the scan-replaced netlist and sizes the core from it
    * - Quantity
      - Base
      - Revision B
-   * - Netlist cell area ``A`` (35,556 cells)
-     - 450,917 um2
-     - 450,917 um2
+   * - Netlist cell area ``A`` (35,568 cells)
+     - 451,135 um2
+     - 451,135 um2
    * - SRAM area ``S = 8 x 683.1 x 416.54``
      - 2,276,308 um2
      - 2,276,308 um2
    * - Free area ``F``
-     - 1,073,305 um2
+     - 1,074,246 um2
      - 944,401 um2
    * - Core, width x height
-     - 1,637.60 x 2,045.44 um
+     - 1,638.06 x 2,045.44 um
      - 1,574.58 x 2,045.44 um
    * - Die (core plus 5.52 um and 5.44 um margins)
-     - 1,648.64 x 2,056.32 um (3,390,131 um2)
+     - 1,649.10 x 2,056.32 um (3,391,077 um2)
      - 1,585.62 x 2,056.32 um (3,260,542 um2)
    * - Utilization ``A / F``
-     - 42.01%
-     - 47.75%
+     - 42.00%
+     - 47.77%
 
 For the base outline ``F = A / 0.42`` and the core area is ``C = F + S``. We take the height
 ``H = sqrt(1.25 C)`` to the nearest row (2.72 um) and then the width ``W = C / H`` to the nearest
 site (0.46 um).
 
 Revision B removes a band of at least ``0.12 F / H`` from the east edge, rounded up to whole
-sites: 137 sites (63.02 um, 12.01% of ``F``) on this netlist, and 136 sites on that of release
-1.0. Rounding to the nearest site gave 137 sites and 11.97% on the netlist of commit 6d0bd4d,
+sites: 138 sites (63.48 um, 12.09% of ``F``) on this netlist, 137 sites on that of commit
+0358f06 and 136 sites on that of release 1.0. Rounding to the nearest site gave 137 sites and 11.97% on the netlist of commit 6d0bd4d,
 short of the requirement. The band holds
 only free area, because the SRAM columns move west with it.
 
-The figures are those of the floorplan stage of runs 66 (base) and 67 (Revision B), on the RTL
-with the event counters in the links (run record "Runs 54 to 67: counters in the links"). The
+The figures are those of the floorplan stage of runs 72 (base) and 73 (Revision B), on the RTL
+of commit 289b2b4 with the event counters in the links (run record "Runs 54 to 73: counters in
+the links"). The
 release 1.0 netlist of commit 10629b7 (446,519 um2) gave a base die of 3,379,979 um2 and a
 Revision B die of 3,251,506 um2. The region and cut tables below are still those of the
 floorplan stage of runs 33 and 32 on that netlist. Both dies lie within the specification's ``die_area_um2`` limits of

@@ -1,4 +1,4 @@
-Runs 54 to 67: counters in the links
+Runs 54 to 73: counters in the links
 ====================================
 
 Runs 50 and 51 left 53,127 (Revision B) and 39,746 (base) of global-route overflow before the tree,
@@ -12,9 +12,11 @@ not along their edges, and it comes from about 300 nets that cross a macro whole
 
 All runs below stopped at global route before the tree, with 30 congestion iterations and ideal
 clocks, in build folders of their own under ``/var/cache`` that started from the synthesis and
-scan of runs 50 and 51 (runs 54 to 59) or of the RTL under test (runs 60 to 67). Runs 54 to 59
-and 62 to 65 used copies of the floorplan or placement script, which are not committed. Threads:
-4 in runs 54 to 56 and 59, 5 in runs 57 and 58, 3 in runs 60 to 67.
+scan of runs 50 and 51 (runs 54 to 59) or of the RTL under test (runs 60 to 73). Runs 54 to 59,
+62 to 65, 70 and 71 used copies of the floorplan or placement script, which are not committed.
+Threads: 4 in runs 54 to 56 and 59, 5 in runs 57 and 58, 3 in runs 60 to 73. Runs 68 and 69
+are the sign-off run of commit 024bda5 (record "Runs 68 and 69: the free bank placement through
+sign-off").
 
 Runs
 ----
@@ -36,6 +38,10 @@ Run    Outline      Change against run 51 (base) or 50 (Revision B)     Overflow
 65     Revision B   as run 64                                           36,546    74.8%  4.09 m  -1.265 ns
 66     base         RTL: one read-back word a link pair (0358f06)       21,292    60.6%  3.76 m  -3.936 ns
 67     Revision B   as run 66                                           37,168    76.1%  4.14 m  -7.562 ns
+70     base         as run 66, west pins by the write channels          19,404    58.4%  3.64 m  -5.434 ns
+71     Revision B   as run 70                                           34,526    72.3%  3.94 m  -2.342 ns
+72     base         commit a4437aa (run 70's pins, acknowledge fix)     18,688    58.8%  3.69 m  -2.528 ns
+73     Revision B   as run 72                                           33,214    72.0%  3.92 m  -0.772 ns
 =====  ===========  ==================================================  ========  =====  ======  =========
 
 Usage is demand over the derated met1 to met4 capacity. Setup is at ss with global-route
@@ -117,14 +123,51 @@ Ingress bands (runs 62 and 63) and all register port pins in the north read chan
 (runs 64 and 65, 81 pins at 0.68 to 1.36 um) were tried again on the new RTL and lost in both
 outlines.
 
+Pins at the write channels
+--------------------------
+
+The congestion report of run 67 shows where the ingress units' wires go. Each link's west pins
+stood at its cluster's height in link order, so links 1, 2, 5 and 6 faced an SRAM row or a read
+channel instead of the channel that takes their SRAM's write port. Runs 70 and 71 put each
+link's pins at the height of that channel, packed at two met3 tracks: links 0 and 1 at the north
+margin, 2 to 5 around the write channel, 6 and 7 at the south margin. Links 0 to 3 stay north of
+the middle of the write channel, so each cluster keeps its links. The overflow fell by 9% in the
+base and 7% in Revision B, and the wire by 3% and 5%. Commit a4437aa makes this the floorplan's
+rule, and the floorplan check passes on it in both outlines, the Revision B pin rule included.
+Runs 72 and 73 are that commit, which also carries the register port's fix of the acknowledge
+during a core reset (451,135 um2). Against release 1.0's flow (runs 51 and 50) the overflow before
+the tree is now 53% lower in the base (18,688 against 39,746) and 37% lower in Revision B (33,214
+against 53,127), and the wire 11% and 10% shorter.
+
+After the tree
+--------------
+
+Runs 66 and 67 went on through the tree to the route stage, which stops at the global route's
+overflow check:
+
+=================================  ==========  ==========  ==========  ==========
+Figure                             Run 51      Run 66      Run 50      Run 67
+=================================  ==========  ==========  ==========  ==========
+Outline                            base        base        Rev. B      Rev. B
+Overflow after the tree            47,397      30,944      69,441      53,566
+Usage of met1 to met4              73.9%       67.3%       88.1%       83.7%
+Wire length                        4.55 m      4.24 m      4.79 m      4.60 m
+Setup WNS after the tree           +0.518 ns   +0.545 ns   +0.634 ns   +0.560 ns
+Setup WNS with global routes       -6.308 ns   -1.542 ns   -2.493 ns   -5.753 ns
+Hold WNS with global routes        -0.244 ns   -0.342 ns   -0.177 ns   -0.160 ns
+=================================  ==========  ==========  ==========  ==========
+
+Of the overflow that the congestion reports of runs 72 and 73 list, the ingress units carry 20%
+in the base and 9% in Revision B, and the crosspoint's nets outside the banks 10% and 26%.
+
 Not run
 -------
 
-- No run on the new RTL went past global route before the tree.
+- No run on the new RTL went past global route after the tree.
 - The timing of the RX parity paths was not repaired in any of these runs.
 
-.. image:: images/r66_base_congestion.png
+.. image:: images/r72_base_congestion.png
    :width: 45%
 
-.. image:: images/r67_revb_congestion.png
+.. image:: images/r73_revb_congestion.png
    :width: 45%

@@ -3,9 +3,9 @@ Runs
 
 Each row is one run of the flow. Timing is setup and hold at ss (1.60 V, 100 C) and ff with 5%
 OCV and 0.37 ns setup uncertainty, from the run's own report, with ideal clocks up to run 19 and in
-runs 24 to 34 and 37 to 67, and the built tree in runs 20 to 23, 35 and 36. Cell area is the standard-cell area of the netlist entering
-placement. Overflow is the global router's total after 30 congestion iterations, after the tree
-in runs 20 to 23, 35 and 36. DRC is the detailed router's own violation count. SRAM figures rest on its
+runs 24 to 34, 37 to 67 and 70 to 73, and the built tree in runs 20 to 23, 35, 36, 68 and 69. Cell
+area is the standard-cell area of the netlist entering placement. Overflow is the global router's
+total after 30 congestion iterations, after the tree in runs 20 to 23, 35, 36, 68 and 69. DRC is the detailed router's own violation count. SRAM figures rest on its
 typical-only model.
 
 .. list-table::
@@ -624,6 +624,60 @@ typical-only model.
      - 37,168
      - 
      - 450,917
+   * - 68
+     - base, commit 024bda5 (RTL 10629b7), ``make signoff`` from a clean clone
+     - detailed route (iteration 0), finish, views, sign-off
+     - +0.532 (place), +0.518 (tree), -6.308 (grt), -8.326 (route)
+     - 0, 0, -46.8, -90.9
+     - +0.047, -0.084, -0.244, -0.263
+     - 47,397
+     - 150,783
+     - 446,519
+   * - 69
+     - revb, commit 024bda5 (RTL 10629b7), ``make signoff`` from a clean clone
+     - detailed route (iteration 0), finish, views, sign-off
+     - +0.850 (place), +0.634 (tree), -2.493 (grt), -3.328 (route)
+     - 0, 0, -374.0, -634.0
+     - +0.048, -0.123, -0.177, -0.364
+     - 69,441
+     - 192,433
+     - 446,519
+   * - 70
+     - base, as 66 with each link's west pins at its write channel (trial script)
+     - global route
+     - +0.761 (place), -5.434 (grt)
+     - 0.0, -2,915
+     - +0.051
+     - 19,404
+     - 
+     - 450,917
+   * - 71
+     - Revision B, as 67 with the pins of run 70
+     - global route
+     - +0.939 (place), -2.342 (grt)
+     - 0.0, -172
+     - +0.049
+     - 34,526
+     - 
+     - 450,917
+   * - 72
+     - base, commit a4437aa (pins of run 70, acknowledge fix)
+     - global route
+     - +1.457 (place), -2.528 (grt)
+     - 0.0, -598
+     - +0.051
+     - 18,688
+     - 
+     - 451,135
+   * - 73
+     - Revision B, commit a4437aa
+     - global route
+     - +1.337 (place), -0.772 (grt)
+     - 0.0, -14
+     - +0.054
+     - 33,214
+     - 
+     - 451,135
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
@@ -631,8 +685,8 @@ adjustments, routability-driven placement, open channels, padding" and "Runs 11 
 in turn, both outlines" "Runs 15 and 16: TX shift register" and "Runs 17 to 19: one-cell source select, spread
 placement", "Runs 20 and 21: first full pass" and "Runs 22 to 25: second full pass, and where the
 wire goes", "Runs 26 to 34: second floorplan at global route", "Runs 35 and 36: the second floorplan
-through sign-off" and "Runs 37 to 53: the slot banks' placement and the fanout limit" and "Runs 54 to 67: counters in the
-links", whose runs ran in build
+through sign-off" and "Runs 37 to 53: the slot banks' placement and the fanout limit", "Runs 54 to 73: counters in the
+links" and "Runs 68 and 69: the free bank placement through sign-off", whose runs ran in build
 folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
 with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44, 47 to 59 and 62 to 65. Runs 11 and 12 are on the RTL of

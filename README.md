@@ -7,35 +7,28 @@ delay, and a crosspoint with double-buffered slot registers sends any input slot
 slot of eight TX links. Mapping tables in two banks are swapped at a hyperframe boundary, so a
 remap is hitless. A request/acknowledge register port runs on its own 25 MHz clock.
 
-![Routed base outline, run 35](runs/images/r35_base_routed.png)
+![Routed base outline, run 68](runs/images/r68_base_routed.png)
 
 ## Status
 
-The design is not signed off. Release 1.0 hands over both outlines as they stand: their views
-build from `make views`, read back cleanly, and carry the figures below, but the routing target
-is missed and seven of signoff's checks stay open in each outline.
+The design is not signed off. Release 1.0 handed over both outlines as they stood. The routing
+target is still missed, and seven of signoff's checks stay open in each outline.
 
-The figures come from runs 35 (base) and 36 (Revision B), one `make signoff` from a fresh clone of
-commit d6d42f1 with `ROUTE_PAST_OVERFLOW=1 ROUTE_END_ITERATION=0`. Up to release 1.0 the later
-commits change only documents, run records, the committed pin orders and the `[[rebuilt]]` entry
-that holds them to the built ones (`signoff run --only rebuilt` passes on both outlines). After the
-release, commits 31dc87e and dff33b2 change the flow's fanout limit and the placement of the slot
-banks (below), which no sign-off run has used yet. signoff gives each outline SIGNOFF OPEN: 22
-checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical are open. The project's
-own checks pass, except the floorplan check's `bank_placement` item, which was open under a `tool:`
-row and has since gone with the regions' hold on placement (below). The record "Runs 35 and 36: the
-second floorplan through sign-off" gives the run.
+The sign-off figures below come from runs 68 (base) and 69 (Revision B), one `make signoff` from
+a fresh clone of commit 024bda5 with `ROUTE_PAST_OVERFLOW=1 ROUTE_END_ITERATION=0`. That commit
+is the RTL of release 1.0 with the flow's fanout limit of 40 and the slot banks placed freely.
+signoff gives each outline SIGNOFF OPEN: 22 checks pass, and routing, antenna, drc, lvs, slack,
+clocks and electrical are open. The project's own checks pass. The record "Runs 68 and 69: the
+free bank placement through sign-off" gives the run and compares it with runs 35 and 36, the
+sign-off of release 1.0. The commits after 024bda5 change the RTL, the pin placement and the
+bench (below), and no sign-off run has used them yet.
 
-The cause of every open check is the route. After the clock tree the global route needs 95% of
-the derated met1 to met4 capacity of the free area in the base and 103% in Revision B (120,207
-and 127,606 of overflow), and the detailed router cannot finish it. Runs 8 to 19 and 24 to 34
-tried placement settings, layer adjustments, regions, broadcast copies, channel heights and two
-floorplans, and none came near the third less wire that routing needs. The antenna, slack,
-clock, electrical, LVS and DRC misses follow from the unfinished route, on which the ECO stage
-makes no repair. Closing them needs a change to the plan that takes about a third of the wire
-out of the channels, or more free area than the outline rule gives. In the base after the tree,
-the slot banks and the broadcast that feeds them carry 46% of the global-route guides and the
-control block's event counters 13% (run 35).
+The cause of every open check is the route. After the clock tree the global route needs 74% of
+the derated met1 to met4 capacity of the free area in the base and 88% in Revision B (47,397 and
+69,441 of overflow, against 120,207 and 127,606 in runs 35 and 36), and the detailed router cannot
+finish it. The antenna, slack, clock, electrical, LVS and DRC misses follow from the unfinished
+route, on which the ECO stage makes no repair. Runs 8 to 19 and 24 to 34 tried placement
+settings, layer adjustments, regions, broadcast copies, channel heights and two floorplans.
 
 Runs 37 to 53 went after the slot banks, the broadcast and the control block. Fixed crossbar
 layouts of the banks, regions for the broadcast registers at the channel mouths and a region for
@@ -48,14 +41,15 @@ and 88% (against 120,207 and 127,606 in runs 35 and 36). Neither outline routes 
 largest share of what overflows is now the control block's own wiring. The record "Runs 37 to 53:
 the slot banks' placement and the fanout limit" gives the runs.
 
-Runs 54 to 67 took that share away. The 32 per-link event counters moved out of the control block
+Runs 54 to 73 took that share away. The 32 per-link event counters moved out of the control block
 into a unit beside each link, read back through one registered word for each SRAM row (commits
-0a6c499 to 0358f06). Before the tree the overflow fell to 21,292 in the base and 37,168 in
-Revision B (runs 66 and 67), at 61% and 76% of the derated capacity, with 3.76 and 4.14 m of
-wire. Wider column gaps, a split west strip, ingress bands and one opening for the register
-port's pins did not help. Neither outline routes yet. The ingress units' nets, which cross an SRAM
-row between the port registers' height and their SRAM's write port, now carry the largest share.
-The record "Runs 54 to 67: counters in the links" gives the runs.
+0a6c499 to 0358f06), and each link's west pins now stand at the height of the channel that takes
+its SRAM's write port (commit a4437aa). Before the tree the overflow fell to 18,688 in the base
+and 33,214 in Revision B (runs 72 and 73), at 59% and 72% of the derated capacity, with 3.69 and
+3.92 m of wire. Wider column gaps, a split west strip, ingress bands and one opening for the
+register port's pins did not help. Neither outline routes yet. Of the overflow that the
+congestion reports of runs 72 and 73 list, the largest shares are the ingress units' nets in the
+base (20%) and the crosspoint's nets outside the banks in Revision B (26%). The record "Runs 54 to 73: counters in the links" gives the runs.
 
 ## RTL
 
@@ -76,30 +70,34 @@ serves both outlines.
 The previous freeze, commit 6d0bd4d (35,759 cells, 452,991 um2), served runs 17 to 26, and run
 34 used a trial RTL on a scratch branch.
 
-After release 1.0 the event counters moved into the links (above). That RTL is not frozen, since
-neither outline meets its budgets at global route yet, and no sign-off run has used it.
+After release 1.0 the event counters moved into the links (above), and the register port holds
+its acknowledge back during a core reset. That RTL is not frozen, since neither outline meets its
+budgets at global route yet, and no sign-off run has used it.
 
 | | Base | Revision B |
 |---|---|---|
-| RTL commit | 0358f06 | same |
-| Netlist entering placement | 35,556 cells, 450,917 um2 | same netlist |
-| Die | 1,648.64 x 2,056.32 um (3,390,131 um2) | 1,585.62 x 2,056.32 um (3,260,542 um2) |
-| Utilization by the plan's definition | 42.01% | 47.75%, band of 137 sites (63.02 um, 12.01% of the base free area) |
-| Runs on this RTL | 66 | 67 |
+| RTL commit | 289b2b4 | same |
+| Netlist entering placement | 35,568 cells, 451,135 um2 | same netlist |
+| Die | 1,649.10 x 2,056.32 um (3,391,077 um2) | 1,585.62 x 2,056.32 um (3,260,542 um2) |
+| Utilization by the plan's definition | 42.00% | 47.77%, band of 138 sites (63.48 um, 12.09% of the base free area) |
+| Runs on this RTL | 72 | 73 |
+
+Runs 66 and 67 used commit 0358f06 (35,556 cells, 450,917 um2), the same RTL without the
+register port's fix.
 
 ## Open items
 
-Each check row of `signoff/pending` holds the figures of runs 35 (base) and 36 (Revision B):
+Each check row of `signoff/pending` holds the figures of runs 68 (base) and 69 (Revision B):
 
 | Check | Base | Revision B | Cause |
 |---|---|---|---|
-| routing | overflow 120,207 after the tree, 399,032 router violations after one iteration; signoff reads 56,341 shorts and 30,900 other violations | 127,606, 399,628; 55,633 and 30,820 | the crosspoint's wiring needs more than met1 to met4 give in the free area (Status) |
-| antenna | 900 nets over the ratio | 817 | antenna repair is left out of a route past overflow |
-| slack | setup -3.638 ns at ss on 339 endpoints, TX output setup -0.390 ns, hold -0.960 ns at ss and -0.448 ns at ff, removal in shift -1.175 ns, removal in func -0.065 ns | -4.764 ns on 259, -0.129 ns, -0.452 and -0.282 ns, -1.332 ns, -0.038 ns, output hold on `scan_out[2]` -0.074 ns at tt | the detours of the congested route, no ECO repair |
-| clocks | port skew 0.967 ns on 2 of 304 port registers (limit 0.5), clock slew 579 ps at tt (limit 150) | port skew passes, 844 ps | the clock nets' detours and shorts |
-| electrical | 10,779 slew and 995 capacitance misses at ss | 10,260 and 936 | broadcast, reset and select fanout on detours, no ECO repair |
-| lvs | 1,040 shorts, 379,940 wires touching the SRAMs' inner met1 | 992, 391,510 | the unfinished detailed route |
-| drc | 169,510 markers of the kit's KLayout deck, 25 rules | 165,563, 26 rules | the unfinished detailed route |
+| routing | overflow 47,397 after the tree, 150,783 router violations after one iteration; signoff reads 10,179 shorts and 13,205 other violations | 69,441, 192,433; 10,120 and 13,817 | the crosspoint's wiring needs more than met1 to met4 give in the free area (Status) |
+| antenna | 783 nets over the ratio | 673 | antenna repair is left out of a route past overflow |
+| slack | setup -8.326 ns at ss on 78 endpoints (RX parity of link 1), hold -0.263 ns at ss and -0.205 ns at ff, removal in shift -1.055 ns, removal in func -0.101 ns | -3.328 ns on 591 (`map_copy` into the counters' clock gates), -0.364 and -0.175 ns, -1.181 ns | the detours of the congested route, no ECO repair |
+| clocks | port skew 0.767 ns on 55 of 306 port registers at ss (limit 0.5), clock slew 268 ps at tt (limit 150) | port skew passes, 224 ps | the clock nets' detours and shorts |
+| electrical | 2,312 slew and 373 capacitance misses at ss | 2,689 and 429 | reset and RX port nets on detours, no ECO repair |
+| lvs | 1,197 shorts, 141,989 wires touching the SRAMs' inner met1 | 1,115, 216,850 | the unfinished detailed route |
+| drc | 63,316 markers of the kit's KLayout deck, 24 rules | 99,185, 23 rules | the unfinished detailed route |
 
 Other open work:
 
@@ -108,8 +106,8 @@ Other open work:
   equivalent cell (the reference document "ECOpilot: A Circuit-Aware Multimodal LLM
   Representation Learning Framework for Timing Reasoning and Optimization", section 3.4.1),
   sizes them before any buffering, then repairs slew, setup and hold. It repairs only a route
-  that has finished, so in runs 35 and 36 it carried the databases on unchanged. On copies of
-  those databases, `ECO_TRIAL_REPAIR=1` repairs the trial without rerouting or re-extracting it.
+  that has finished, so in runs 35, 36, 68 and 69 it carried the databases on unchanged. On
+  copies of the databases of runs 35 and 36, `ECO_TRIAL_REPAIR=1` repairs the trial without rerouting or re-extracting it.
   Sizing by the ranking (70 cells base, 65 Revision B) took setup at ss from -3.638 to -0.158 ns
   in the base and from -4.764 to -0.001 ns in Revision B. The repairs after it left -0.127 ns in
   the base and cleared hold at every corner in both. Those figures are estimates on the old wires,
@@ -123,8 +121,8 @@ Other open work:
   completed read with its count from before the reset, which the test checks. No gate-level
   simulation, crossing check or layout has run on this RTL yet.
 - `signoff run --release` is not claimed for either outline.
-- Runs 35 and 36 were not compared with the locked limits by `signoff run`, because a fresh
-  clone has no lock folder beside it. The limits files in `signoff/` are the locked ones, and
+- Runs 35, 36, 68 and 69 were not compared with the locked limits by `signoff run`, because a
+  fresh clone has no lock folder beside it. The limits files in `signoff/` are the locked ones, and
   the lock check passes in the working copy.
 
 Known weaknesses of the verification, each seen in a run or found by reasoning:
@@ -183,33 +181,34 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
 
 ## Targets and results
 
-Figures are from runs 35 (base) and 36 (Revision B) unless the row names another run.
+Figures are from runs 68 (base) and 69 (Revision B), on the RTL of release 1.0, unless the row
+names another run.
 
 | Target | Specification | Base | Revision B |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.4 ns | +0.326 ns after the tree; -3.638 ns signed off on the detours of the overflowing route | +0.201 ns; -4.764 ns |
-| Hold at ss and ff | 0 ns | -0.960 ns at ss, -0.448 ns at ff | -0.452 ns, -0.282 ns |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.4 ns | +0.518 ns after the tree; -8.326 ns signed off on the detours of the overflowing route | +0.634 ns; -3.328 ns |
+| Hold at ss and ff | 0 ns | -0.263 ns at ss, -0.205 ns at ff | -0.364 ns, -0.175 ns |
 | Register-port clock | 25 MHz, asynchronous | `crossings` passes | passes |
-| Modes | func, shift at 20 MHz | `sdc`, `constrained` and `exceptions` pass; removal in shift -1.175 ns | pass; -1.332 ns |
-| TX port registers within the TX budget | about 2.4 ns of insertion at ss | 1.937 to 2.117 ns, listed as a timing offset | 1.911 to 1.947 ns |
-| Port skew | 0.5 ns | 0.967 ns on 2 of 304 | passes |
-| Clock slew at tt | 150 ps | 579 ps | 844 ps |
+| Modes | func, shift at 20 MHz | `sdc`, `constrained` and `exceptions` pass; removal in shift -1.055 ns | pass; -1.181 ns |
+| TX port registers within the TX budget | about 2.4 ns of insertion at ss | 1.937 to 2.117 ns, listed as a timing offset (run 35) | 1.911 to 1.947 ns (run 36) |
+| Port skew | 0.5 ns | 0.767 ns on 55 of 306 at ss | passes (0.376 ns) |
+| Clock slew at tt | 150 ps | 268 ps | 224 ps |
 | Throughput | 64 containers per BF | 64 (`FIGURE containers_per_frame`) | 64 |
 | RX port to SRAM write | at most 3 cycles | 3 cycles (`make latency`) | same RTL |
 | First aligned read to TX frame start | at most 27 cycles | 23 cycles (`make latency`) | same RTL |
 | Utilization | 42% base, at most 48% Revision B | 42.00% | 47.73%, band of 136 sites, 12.02% of the base free area |
 | Die area | 3,395,600 and 3,265,900 um2 at most | 3,379,979 um2 | 3,251,506 um2 |
 | Revision B pin rule | west, north, south fixed; east moved with the edge | | passes on the final databases (floorplan check) |
-| Routing layers | signals met1 to met4, power met4 and met5 | no signal above met4; overflow 120,207 after the tree | 127,606 |
-| DRC | clean | 169,510 markers of the kit's KLayout deck | 165,563 |
-| LVS | clean | 1,040 shorts | 992 shorts |
-| Static IR drop | 3% per rail | 0.140% VDD, 0.185% VSS | 0.449%, 0.195% |
+| Routing layers | signals met1 to met4, power met4 and met5 | no signal above met4; overflow 47,397 after the tree | 69,441 |
+| DRC | clean | 63,316 markers of the kit's KLayout deck | 99,185 |
+| LVS | clean | 1,197 shorts | 1,115 shorts |
+| Static IR drop | 3% per rail | 0.159% VDD, 0.225% VSS | 0.271%, 0.134% |
 | Size | about 37,000 cells | 35,773 cells (specification's limit 74,000) | same netlist |
 | SRAM area | at least 2,276,000 um2 | 2,276,308 um2 | same |
 | Scan | full scan, eight chains, `reg_clk` on its own | 7 chains of 1,294 or 1,295 `clk` flops, 1 of 83 `reg_clk` flops; shift simulation passes on the final database | same |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | same |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; 29 of 30 and 19 of 20 on the RTL of commit 551c639 (`make function`) | same |
 | Coverage | 90% of lines and branches | 100% and 100% | same |
-| Power, bench workload | | 96.6 mW, 48.7 mW of it in the SRAMs (an estimate) | 96.6 mW |
+| Power, bench workload | | 95.6 mW, 48.7 mW of it in the SRAMs (an estimate) | 95.6 mW |
 
 Every figure that touches an SRAM pin rests on its typical-only Liberty with a 10% derate, so
 those figures are estimates.
@@ -218,9 +217,14 @@ those figures are estimates.
 
 Release 1.0 is commit 3950b55, tagged `v1.0`. Its figures come from the `make signoff` of commit
 d6d42f1 (runs 35 and 36). The commits between the two change no input of the flow. They add the
-committed pin orders with their `[[rebuilt]]` entry, an analysis script and documents. Commit
-31dc87e and dff33b2, after the release, change the flow's fanout limit and the placement of the
-slot banks, and their runs stop at the global route after the tree.
+committed pin orders with their `[[rebuilt]]` entry, an analysis script and documents. After the
+release, commits 31dc87e and dff33b2 change the flow's fanout limit and the placement of the slot
+banks, and runs 68 and 69 took them through sign-off. The commits after 024bda5 move the event
+counters into the links, fix the acknowledge during a core reset, and place each link's west pins
+at its write channel. Their runs stop at the global route, and the pin orders and power feed
+points in `doc/` and `signoff/` are still those of release 1.0, which the new outline (one row
+taller) no longer matches, so a sign-off run on them must rebuild both and will fail `rebuilt`
+until they are committed again.
 
 Closed in release 1.0, for both outlines:
 
@@ -253,11 +257,11 @@ off.
 
 The route stage stops when the global route overflows. `ROUTE_PAST_OVERFLOW=1` takes it on as a
 trial, and `ROUTE_END_ITERATION=N` stops the detailed router after iteration N (1 in runs 20 and
-21, 0 in runs 22, 23, 35 and 36). While the global route overflows, `make signoff` reaches the
+21, 0 in runs 22, 23, 35, 36, 68 and 69). While the global route overflows, `make signoff` reaches the
 sign-off only with `ROUTE_PAST_OVERFLOW=1`, and every later `make` in that build folder needs the
 same settings, or the route stage is run again. `make signoff` builds the two outlines side by
-side with `NUM_THREADS` threads each (7 in runs 35 and 36). There the flow took 1 h 56 min to the views of both outlines and the
-sign-off 1 h 13 min.
+side with `NUM_THREADS` threads each (7 in runs 35 and 36, 4 in runs 68 and 69). In runs 68 and
+69 the flow took 2 h 15 min to the views of both outlines, and the whole run 3 h 0 min.
 
 The test command is `make check`. It runs the bench, the mutants and coverage under `signoff`,
 the four-state and latency simulations, the flow of the base outline through placement,
