@@ -352,19 +352,24 @@ module iq_crosspoint_model (
   endfunction
 
   // CORE RESET
+  // Upper bounds of a read's window, from the counts and flags as they stand
+  function automatic void take_read_bounds();
+    if (counter_of(access_address) >= 0)
+      read_hi[0] = count_hi[counter_of(access_address)];
+    else if (access_address == 12'h003) begin
+      read_hi[0] = count_hi[RELOCKS];
+      read_hi[1] = count_hi[MISMATCHES];
+    end
+    for (int f = 0; f < FLAGS; f++)
+      read_flag_hi[f] = flag_hi[f];
+  endfunction
+
   function automatic void core_reset();
     // A read acknowledged before the reset has its data at the port already, so its window is
     // kept as it stood and checked at the end of the handshake.
     if (access_open && !access_write && access_acknowledged && !read_after_reset) begin
       read_after_reset = 1;
-      if (counter_of(access_address) >= 0)
-        read_hi[0] = count_hi[counter_of(access_address)];
-      else if (access_address == 12'h003) begin
-        read_hi[0] = count_hi[RELOCKS];
-        read_hi[1] = count_hi[MISMATCHES];
-      end
-      for (int f = 0; f < FLAGS; f++)
-        read_flag_hi[f] = flag_hi[f];
+      take_read_bounds();
     end
 
     for (int l = 0; l < LINKS; l++) begin
@@ -617,16 +622,8 @@ module iq_crosspoint_model (
 
     // Upper bounds of the window
     counter = counter_of(access_address);
-    if (!read_after_reset) begin
-      if (counter >= 0)
-        read_hi[0] = count_hi[counter];
-      else if (access_address == 12'h003) begin
-        read_hi[0] = count_hi[RELOCKS];
-        read_hi[1] = count_hi[MISMATCHES];
-      end
-      for (int f = 0; f < FLAGS; f++)
-        read_flag_hi[f] = flag_hi[f];
-    end
+    if (!read_after_reset)
+      take_read_bounds();
 
     if (counter >= 0) begin
       if (rdata[31:16] != 0)
