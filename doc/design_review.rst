@@ -413,6 +413,6 @@ had its own read-back register.
      - The per-channel group select was justified by a net that no record showed, and both
        copies still load from one ``capture_group`` register.
      - Minor
-     - The run record "Runs 54 to 73: counters in the links" gives the net of run 51. What
+     - The run record "Runs 54 to 75: counters in the links" gives the net of run 51. What
        crosses between the read channels is now a two-sink net with a whole cycle.
      - The same record.

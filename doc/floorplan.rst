@@ -59,7 +59,7 @@ short of the requirement. The band holds
 only free area, because the SRAM columns move west with it.
 
 The figures are those of the floorplan stage of runs 72 (base) and 73 (Revision B), on the RTL
-of commit 289b2b4 with the event counters in the links (run record "Runs 54 to 73: counters in
+of commit 289b2b4 with the event counters in the links (run record "Runs 54 to 75: counters in
 the links"). The
 release 1.0 netlist of commit 10629b7 (446,519 um2) gave a base die of 3,379,979 um2 and a
 Revision B die of 3,251,506 um2. The region and cut tables below are still those of the

@@ -1,4 +1,4 @@
-Runs 54 to 73: counters in the links
+Runs 54 to 75: counters in the links
 ====================================
 
 Runs 50 and 51 left 53,127 (Revision B) and 39,746 (base) of global-route overflow before the tree,
@@ -12,9 +12,9 @@ not along their edges, and it comes from about 300 nets that cross a macro whole
 
 All runs below stopped at global route before the tree, with 30 congestion iterations and ideal
 clocks, in build folders of their own under ``/var/cache`` that started from the synthesis and
-scan of runs 50 and 51 (runs 54 to 59) or of the RTL under test (runs 60 to 73). Runs 54 to 59,
-62 to 65, 70 and 71 used copies of the floorplan or placement script, which are not committed.
-Threads: 4 in runs 54 to 56 and 59, 5 in runs 57 and 58, 3 in runs 60 to 73. Runs 68 and 69
+scan of runs 50 and 51 (runs 54 to 59) or of the RTL under test (runs 60 to 75). Runs 54 to 59,
+62 to 65, 70, 71, 74 and 75 used copies of the floorplan or placement script, which are not
+committed. Threads: 4 in runs 54 to 56 and 59, 5 in runs 57 and 58, 3 in runs 60 to 75. Runs 68 and 69
 are the sign-off run of commit 024bda5 (record "Runs 68 and 69: the free bank placement through
 sign-off").
 
@@ -42,6 +42,8 @@ Run    Outline      Change against run 51 (base) or 50 (Revision B)     Overflow
 71     Revision B   as run 70                                           34,526    72.3%  3.94 m  -2.342 ns
 72     base         commit a4437aa (run 70's pins, acknowledge fix)     18,688    58.8%  3.69 m  -2.528 ns
 73     Revision B   as run 72                                           33,214    72.0%  3.92 m  -0.772 ns
+74     base         as run 72, transport registers at the mouths        24,804    61.1%  3.82 m  -0.821 ns
+75     Revision B   as run 74                                           64,597    82.2%  4.47 m  -1.725 ns
 =====  ===========  ==================================================  ========  =====  ======  =========
 
 Usage is demand over the derated met1 to met4 capacity. Setup is at ss with global-route
@@ -142,23 +144,35 @@ against 53,127), and the wire 11% and 10% shorter.
 After the tree
 --------------
 
-Runs 66 and 67 went on through the tree to the route stage, which stops at the global route's
-overflow check:
+Runs 66, 67, 72 and 73 went on through the tree to the route stage, which stops at the global
+route's overflow check:
 
-=================================  ==========  ==========  ==========  ==========
-Figure                             Run 51      Run 66      Run 50      Run 67
-=================================  ==========  ==========  ==========  ==========
-Outline                            base        base        Rev. B      Rev. B
-Overflow after the tree            47,397      30,944      69,441      53,566
-Usage of met1 to met4              73.9%       67.3%       88.1%       83.7%
-Wire length                        4.55 m      4.24 m      4.79 m      4.60 m
-Setup WNS after the tree           +0.518 ns   +0.545 ns   +0.634 ns   +0.560 ns
-Setup WNS with global routes       -6.308 ns   -1.542 ns   -2.493 ns   -5.753 ns
-Hold WNS with global routes        -0.244 ns   -0.342 ns   -0.177 ns   -0.160 ns
-=================================  ==========  ==========  ==========  ==========
+=================================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                             Run 51      Run 66      Run 72      Run 50      Run 67      Run 73
+=================================  ==========  ==========  ==========  ==========  ==========  ==========
+Outline                            base        base        base        Rev. B      Rev. B      Rev. B
+Overflow after the tree            47,397      30,944      26,541      69,441      53,566      49,541
+Usage of met1 to met4              73.9%       67.3%       65.3%       88.1%       83.7%       81.1%
+Wire length                        4.55 m      4.24 m      4.14 m      4.79 m      4.60 m      4.46 m
+Setup WNS after the tree           +0.518 ns   +0.545 ns   +0.276 ns   +0.634 ns   +0.560 ns   +0.295 ns
+Setup WNS with global routes       -6.308 ns   -1.542 ns   -5.313 ns   -2.493 ns   -5.753 ns   -2.707 ns
+Hold WNS with global routes        -0.244 ns   -0.342 ns   -2.085 ns   -0.177 ns   -0.160 ns   -0.530 ns
+=================================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The hold figures are the flow's own, at ss and ff with global-route parasitics before any hold
+repair after the tree. In run 72 the worst hold at ff is removal from the reset copies of link 4's
+reader and of the timer (-0.596 ns); the -2.085 ns of the summary line was not traced.
 
 Of the overflow that the congestion reports of runs 72 and 73 list, the ingress units carry 20%
 in the base and 9% in Revision B, and the crosspoint's nets outside the banks 10% and 26%.
+
+In Revision B the transport registers of the north read channel sit at its east end (run 73,
+``gen_channel[0].transport_data`` at x = 1,033 to 1,094 um), and their outputs cross the SRAM rows
+to the south cluster's broadcast register. Runs 74 and 75 held each channel's 70 transport
+registers in a 60 um box at the channel's west mouth during global placement. The overflow rose
+by a third in the base and nearly doubled in Revision B. Their inputs come from the readers and
+the group muxes, which were left free, so the likely cause is that those wires now run the
+channel's length, but this was not traced. The box is not kept.
 
 Not run
 -------

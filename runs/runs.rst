@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. Timing is setup and hold at ss (1.60 V, 100 C) and ff with 5%
 OCV and 0.37 ns setup uncertainty, from the run's own report, with ideal clocks up to run 19 and in
-runs 24 to 34, 37 to 67 and 70 to 73, and the built tree in runs 20 to 23, 35, 36, 68 and 69. Cell
+runs 24 to 34, 37 to 67 and 70 to 75, and the built tree in runs 20 to 23, 35, 36, 68 and 69. Cell
 area is the standard-cell area of the netlist entering placement. Overflow is the global router's
 total after 30 congestion iterations, after the tree in runs 20 to 23, 35, 36, 68 and 69. DRC is the detailed router's own violation count. SRAM figures rest on its
 typical-only model.
@@ -678,6 +678,24 @@ typical-only model.
      - 33,214
      - 
      - 451,135
+   * - 74
+     - base, as 72 with the transport registers at the channel mouths (trial script)
+     - global route
+     - +1.201 (place), -0.821 (grt)
+     - 0.0, -7
+     - +0.051
+     - 24,804
+     - 
+     - 451,135
+   * - 75
+     - Revision B, as 73 with the transport registers of run 74
+     - global route
+     - +0.721 (place), -1.725 (grt)
+     - 0.0, -55
+     - +0.053
+     - 64,597
+     - 
+     - 451,135
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
@@ -685,11 +703,11 @@ adjustments, routability-driven placement, open channels, padding" and "Runs 11 
 in turn, both outlines" "Runs 15 and 16: TX shift register" and "Runs 17 to 19: one-cell source select, spread
 placement", "Runs 20 and 21: first full pass" and "Runs 22 to 25: second full pass, and where the
 wire goes", "Runs 26 to 34: second floorplan at global route", "Runs 35 and 36: the second floorplan
-through sign-off" and "Runs 37 to 53: the slot banks' placement and the fanout limit", "Runs 54 to 73: counters in the
+through sign-off" and "Runs 37 to 53: the slot banks' placement and the fanout limit", "Runs 54 to 75: counters in the
 links" and "Runs 68 and 69: the free bank placement through sign-off", whose runs ran in build
 folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
-with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44, 47 to 59 and 62 to 65. Runs 11 and 12 are on the RTL of
+with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44, 47 to 59, 62 to 65, 70, 71, 74 and 75. Runs 11 and 12 are on the RTL of
 commit 0ffecf6. Pictures are copied from the
 global route stage by ``scripts/record_images.sh``.
 

@@ -41,7 +41,7 @@ and 88% (against 120,207 and 127,606 in runs 35 and 36). Neither outline routes 
 largest share of what overflows is now the control block's own wiring. The record "Runs 37 to 53:
 the slot banks' placement and the fanout limit" gives the runs.
 
-Runs 54 to 73 took that share away. The 32 per-link event counters moved out of the control block
+Runs 54 to 75 took that share away. The 32 per-link event counters moved out of the control block
 into a unit beside each link, read back through one registered word for each SRAM row (commits
 0a6c499 to 0358f06), and each link's west pins now stand at the height of the channel that takes
 its SRAM's write port (commit a4437aa). Before the tree the overflow fell to 18,688 in the base
@@ -49,7 +49,7 @@ and 33,214 in Revision B (runs 72 and 73), at 59% and 72% of the derated capacit
 3.92 m of wire. Wider column gaps, a split west strip, ingress bands and one opening for the
 register port's pins did not help. Neither outline routes yet. Of the overflow that the
 congestion reports of runs 72 and 73 list, the largest shares are the ingress units' nets in the
-base (20%) and the crosspoint's nets outside the banks in Revision B (26%). The record "Runs 54 to 73: counters in the links" gives the runs.
+base (20%) and the crosspoint's nets outside the banks in Revision B (26%). The record "Runs 54 to 75: counters in the links" gives the runs.
 
 ## RTL
 
