@@ -80,7 +80,7 @@ budgets at global route yet, and no sign-off run has used it.
 | Netlist entering placement | 35,568 cells, 451,135 um2 | same netlist |
 | Die | 1,649.10 x 2,056.32 um (3,391,077 um2) | 1,585.62 x 2,056.32 um (3,260,542 um2) |
 | Utilization by the plan's definition | 42.00% | 47.77%, band of 138 sites (63.48 um, 12.09% of the base free area) |
-| Runs on this RTL | 72 | 73 |
+| Runs on this RTL | 72, 74 | 73, 75 |
 
 Runs 66 and 67 used commit 0358f06 (35,556 cells, 450,917 um2), the same RTL without the
 register port's fix.
