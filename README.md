@@ -65,7 +65,7 @@ serves both outlines.
 | Die | 1,645.88 x 2,053.60 um (3,379,979 um2) | 1,583.32 x 2,053.60 um (3,251,506 um2) |
 | Utilization by the plan's definition | 42.00% | 47.73% |
 | Outline | SRAMs in two columns of four against the east edge, 22 um east margin and gap | band of 136 sites (62.56 um, 12.02% of the base free area) taken from the east edge |
-| Runs on this RTL | 29, 30, 32, 35 | 27, 28, 31, 33, 36 |
+| Runs on this RTL | 29, 30, 32, 35, 68, and the base runs of 37 to 59 | 27, 28, 31, 33, 36, 69, and the Revision B runs of 37 to 59 |
 
 The previous freeze, commit 6d0bd4d (35,759 cells, 452,991 um2), served runs 17 to 26, and run
 34 used a trial RTL on a scratch branch.
