@@ -3,7 +3,8 @@ source $::env(FLOW_DIR)/scripts/zones.tcl
 # UNITS BY ZONE
 # Placed area is the netlist area times the growth from netlist to global
 # placement that the runs have measured. Slot banks go to their regions,
-# egress units and broadcast registers to their cluster's strip, ingress units
+# egress units and broadcast registers to their cluster's strip, ingress units,
+# the event counters of their link and the counter read-back of their SRAM row
 # to the channel that faces their SRAM's port-0 pins, readers and transport
 # registers to the east part of their read channel. The rest (control
 # registers, register port, timer, resets, port buffers) is spread over the
@@ -23,8 +24,10 @@ foreach inst [$block getInsts] {
         set zone bank_$output
     } elseif {[regexp {^gen_link\[(\d)\]\.u_egress} $name -> link]} {
         set zone [expr {$link < 4 ? "strip_north" : "strip_south"}]
-    } elseif {[regexp {^gen_link\[(\d)\]\.u_ingress} $name -> link]} {
+    } elseif {[regexp {^gen_link\[(\d)\]\.u_(ingress|counters)/} $name -> link]} {
         set zone [dict get $ingress_zone $link]
+    } elseif {[regexp {^gen_pair\[(\d)\]\.u_read_back/} $name -> pair]} {
+        set zone [dict get $ingress_zone [expr {2 * $pair}]]
     } elseif {[regexp {^gen_link\[(\d)\]\.u_reader} $name -> link]} {
         set zone [expr {$link < 4 ? "north_read_east" : "south_read_east"}]
     } elseif {[regexp {^u_crosspoint/gen_cluster\[(\d)\]} $name -> cluster]} {
