@@ -120,14 +120,54 @@ proc nearest_path {insts start} {
     return $path
 }
 
+# ZONES
+# The SRAMs block met1 to met4, so a wire between two channels, or between a
+# channel and the west strip of another row, has to run round a row. Run 72
+# and 73's global routes put 4,648 and 6,409 gcells of scan-chain hops inside
+# SRAMs, because the nearest flop was often across a row. Each zone is one
+# band of the core, cut at the middle of each SRAM row as the clock tree's
+# bands are, and split at the west SRAM column into its strip part and its
+# channel part. A path visits the zones from the south, the strip part of a
+# band before its channel, so a hop crosses a zone edge only from one zone to
+# the next, and never a row.
+set sram_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master_name} { lappend sram_boxes [$inst getBBox] }
+}
+if {[llength $sram_boxes] != 8} { error "scan_stitch: expected 8 SRAMs, found [llength $sram_boxes]" }
+set west_column_x [tcl::mathfunc::min {*}[lmap box $sram_boxes {$box xMin}]]
+set row_middles [lsort -integer -unique [lmap box $sram_boxes {expr {([$box yMin] + [$box yMax]) / 2}}]]
+if {[llength $row_middles] != 4} { error "scan_stitch: expected 4 SRAM rows, found [llength $row_middles]" }
+
+proc zone_of {inst} {
+    lassign [center $inst] x y
+    set band 0
+    foreach middle $::row_middles { if {$y >= $middle} { incr band } }
+    expr {$x < $::west_column_x ? 2 * $band : 2 * $band + 1}
+}
+
+# Nearest path inside each zone in turn, each from where the last one ended
+proc zone_path {insts start} {
+    set zones {}
+    foreach inst $insts { dict lappend zones [zone_of $inst] $inst }
+    set path {}
+    set point $start
+    foreach zone [lsort -integer [dict keys $zones]] {
+        set part [nearest_path [dict get $zones $zone] $point]
+        lappend path {*}$part
+        set point [center [lindex $part end]]
+    }
+    return $path
+}
+
 # CHAINS
-# Chains 0 to 6 take the clk flops in seven horizontal strips from the south,
-# whose counts differ by one at most. Chain 7 takes the reg_clk flops.
-set by_height [lmap entry [lsort -integer -index 1 [lmap inst [dict get $clocks clk] { list $inst [lindex [center $inst] 1] }]] { lindex $entry 0 }]
-set count [llength $by_height]
+# One zone path through all clk flops from the scan pins, cut into chains 0
+# to 6 whose counts differ by one at most. Chain 7 takes the reg_clk flops.
+set clk_path [zone_path [dict get $clocks clk] [pin_center [$block findBTerm "scan_in\[0\]"]]]
+set count [llength $clk_path]
 set strips {}
 for {set chain 0} {$chain < 7} {incr chain} {
-    lappend strips [lrange $by_height [expr {$chain * $count / 7}] [expr {($chain + 1) * $count / 7 - 1}]]
+    lappend strips [lrange $clk_path [expr {$chain * $count / 7}] [expr {($chain + 1) * $count / 7 - 1}]]
 }
 lappend strips [dict get $clocks reg_clk]
 
@@ -157,7 +197,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set entry [pin_center $scan_in]
-    set order [nearest_path [lindex $strips $chain] $entry]
+    if {$chain < 7} {
+        set order [lindex $strips $chain]
+    } else {
+        set order [nearest_path [lindex $strips $chain] $entry]
+    }
 
     # End on the last flop outside a synchronizer
     for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
@@ -206,31 +250,38 @@ if {$stitched != [llength $flops]} { error "scan_stitch: [expr {[llength $flops]
 
 # SCAN ENABLE TREE
 # Scan flops and clock gates take scan_en through a tree of buffers, each
-# driving 16 neighbours along a nearest path. Left to repair_design, the flat
-# net of 9,700 pins was still being repaired after 24 minutes, and with leaf
-# buffers alone the rest came out 10 buffers deep, 11.7 ns from the port at ss.
+# driving up to 16 neighbours along a nearest path inside one zone, so that no
+# group spans an SRAM row. Left to repair_design, the flat net of 9,700 pins
+# was still being repaired after 24 minutes, and with leaf buffers alone the
+# rest came out 10 buffers deep, 11.7 ns from the port at ss.
 proc drive_group {sinks pin master level} {
-    set order [nearest_path $sinks $::scan_en_entry]
+    set zones {}
+    foreach sink $sinks { dict lappend zones [zone_of $sink] $sink }
     set buffers {}
-    for {set first 0} {$first < [llength $order]} {incr first 16} {
-        set group [lrange $order $first [expr {$first + 15}]]
-        set name "scan_enable_${level}_[llength $buffers]"
-        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] "${name}_buffer"]
-        set net [odb::dbNet_create $::block $name]
-        [$buffer findITerm X] connect $net
-        set x 0
-        set y 0
-        foreach sink $group {
-            set iterm [$sink findITerm $pin]
-            if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-            $iterm connect $net
-            lassign [center $sink] sink_x sink_y
-            incr x $sink_x
-            incr y $sink_y
+    set point $::scan_en_entry
+    foreach zone [lsort -integer [dict keys $zones]] {
+        set order [nearest_path [dict get $zones $zone] $point]
+        set point [center [lindex $order end]]
+        for {set first 0} {$first < [llength $order]} {incr first 16} {
+            set group [lrange $order $first [expr {$first + 15}]]
+            set name "scan_enable_${level}_[llength $buffers]"
+            set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] "${name}_buffer"]
+            set net [odb::dbNet_create $::block $name]
+            [$buffer findITerm X] connect $net
+            set x 0
+            set y 0
+            foreach sink $group {
+                set iterm [$sink findITerm $pin]
+                if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+                $iterm connect $net
+                lassign [center $sink] sink_x sink_y
+                incr x $sink_x
+                incr y $sink_y
+            }
+            $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            lappend buffers $buffer
         }
-        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-        $buffer setPlacementStatus PLACED
-        lappend buffers $buffer
     }
     return $buffers
 }
