@@ -21,6 +21,9 @@ global_route -congestion_iterations 30 -skip_large_fanout_nets 200 -allow_conges
     -congestion_report_file $report_dir/5_grt_congestion.rpt
 
 # REPORTS
+set congestion_file $report_dir/5_grt_congestion.rpt
+set overflow_report $report_dir/5_grt_overflow_split.txt
+source $::env(FLOW_DIR)/scripts/overflow_split.tcl
 estimate_parasitics -global_routing
 set stage 5_grt
 source $::env(FLOW_DIR)/scripts/timing_report.tcl

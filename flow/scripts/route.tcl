@@ -47,6 +47,8 @@ set congestion_file $report_dir/7_grt_congestion.rpt
 file delete -force $congestion_file
 global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $congestion_file
 set overflow [expr {[file exists $congestion_file] && [file size $congestion_file] > 0}]
+set overflow_report $report_dir/7_grt_overflow_split.txt
+source $::env(FLOW_DIR)/scripts/overflow_split.tcl
 estimate_parasitics -global_routing
 set stage 7_grt
 source $::env(FLOW_DIR)/scripts/stage_reports.tcl
