@@ -64,12 +64,3 @@ set_max_delay 12.4 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 12.4 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-
-# CORE RESET INTO THE REGISTER PORT
-# scan_mode bypasses every reset synchronizer, so in shift rst_n reaches the
-# register port's reg_clk flops through the bypass of u_core_running, whose
-# input is the register port's copy of the core reset. rst_n is a clk input
-# here, 20 ns after the edge, which the one-period crossing bound above cannot
-# hold. This crossing is bound to one shift period instead; its hold stays
-# dropped with the clk to reg_clk crossings.
-set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks reg_clk]
