@@ -521,6 +521,20 @@ buses then miss it, and fewer slot banks in the channels overfill the strip of R
 the plan's mouth cut, but at global route it moved more wire into the strip than it took from
 the mouths (run 34).
 
+At the planned 60%, the cut table's buses alone need about 538 um of free height: 183 um for each
+read channel (323 wires), 86 um for the write channel (152) and 43 um for each margin (76),
+against the 379 um that the five channels have in both outlines (run 83). The control block's
+wires to the links are not in the table, and they run along the write channel. The global route
+after the tree shows where that height is missing: in the sign-off run of commit 1bab667 (run
+83), 15,094 of the 17,711 overflow inside the SRAMs lies in rows 1 and 2, on either side of the
+write channel. The largest of those nets that were read (in run 85) have all their pins in that
+channel, and the router takes them through the SRAM beside it once the channel's tracks are
+full. With a core
+sized for 32% (run 85) the usage fell from 64.7% to 47.7% and that overflow stayed (15,016); with
+the write channel at 160 um in the same core (run 87) it fell to 5,494 and the total to 6,505.
+The record "Runs 76 to 89: sign-off of the link counters, scan chains by zone, and the write
+channel" gives these runs.
+
 Pins
 ----
 

@@ -15,6 +15,12 @@ stopped after the detailed router's first iteration, and no ECO repair ran on it
 items). The figures serve to set up the parent and will change with the next full run. A figure
 that rests on the SRAM's typical-only model is an estimate.
 
+The later sign-off run of commit 1bab667 (runs 83 and 84), with the link counters, the west pins
+at the write channels and a core one row taller (2,045.44 um), was not written into this note:
+its pin orders are committed in ``doc/`` (below), and the run record "Runs 76 to 89: sign-off of
+the link counters, scan chains by zone, and the write channel" gives its figures. The tables here
+stay those of runs 35 and 36.
+
 Hand-off views
 --------------
 
@@ -122,10 +128,11 @@ orders of runs 35 and 36 differ in exactly that way: the same 668 pins in the sa
 west and south pin at the same centre, and every east pin at the same height and 62.56 um further
 west.
 
-``doc/pins_base.txt`` and ``doc/pins_revb.txt`` are the pin orders of runs 35 and 36, copied
+``doc/pins_base.txt`` and ``doc/pins_revb.txt`` are the pin orders of runs 83 and 84, copied
 unchanged from ``build/OUTLINE/final_pins.txt``. signoff's ``rebuilt`` check compares each with the
 one that the flow has just written, so a committed copy that no longer matches the layout fails
-the sign-off. The tables below summarize them.
+the sign-off. The tables below summarize the pin orders of runs 35 and 36, before each link's west
+pins moved to the height of its write channel; they were not redrawn from the files.
 
 .. list-table:: West pins of runs 35 and 36, x = 0.40 um, pin centres in um from north to south
    :header-rows: 1

@@ -3,10 +3,12 @@ Runs
 
 Each row is one run of the flow. Timing is setup and hold at ss (1.60 V, 100 C) and ff with 5%
 OCV and 0.37 ns setup uncertainty, from the run's own report, with ideal clocks up to run 19 and in
-runs 24 to 34, 37 to 67 and 70 to 75, and the built tree in runs 20 to 23, 35, 36, 68 and 69. Cell
-area is the standard-cell area of the netlist entering placement. Overflow is the global router's
-total after 30 congestion iterations, after the tree in runs 20 to 23, 35, 36, 68 and 69. DRC is the detailed router's own violation count. SRAM figures rest on its
-typical-only model.
+runs 24 to 34, 37 to 67, 70 to 75, 81 and 82, and the built tree in runs 20 to 23, 35, 36, 68, 69,
+76 to 80 and 83 to 89; from run 76 on, "grt" is the route stage's global route after the tree,
+with ``scan_en`` held low, and "sign-off" is signoff's own figure. Cell area is the standard-cell
+area of the netlist entering placement. Overflow is the global router's total after 30 congestion
+iterations, after the tree in runs 20 to 23, 35, 36, 68, 69, 76 to 80 and 83 to 89. DRC is the
+detailed router's own violation count. SRAM figures rest on its typical-only model.
 
 .. list-table::
    :header-rows: 1
@@ -696,6 +698,132 @@ typical-only model.
      - 64,597
      - 
      - 451,135
+   * - 76
+     - base, commit 2ca4164, ``make signoff`` from a clean clone
+     - detailed route (iteration 0), finish, views, sign-off
+     - -7.690 (route)
+     - -36.3 (sign-off)
+     - -2.083 (sign-off)
+     - not read
+     - not read
+     - 451,135
+   * - 77
+     - revb, commit 2ca4164, ``make signoff`` from a clean clone
+     - sign-off not finished (machine replaced)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 451,135
+   * - 78
+     - base, run 72 with scan chains by zone (commit 5bcaace)
+     - route stage, overflow check
+     - +0.296 (tree), -6.444 (grt after tree)
+     - 
+     - -0.324 (tree), -1.810 (grt after tree)
+     - 17,998 before, 25,662 after the tree
+     - 
+     - 451,135
+   * - 79
+     - revb, run 73 with scan chains by zone (commit 5bcaace)
+     - route stage, overflow check
+     - +0.307 (tree), -2.103 (grt after tree)
+     - 
+     - -0.334 (tree), -0.333 (grt after tree)
+     - 31,984 before, 49,277 after the tree
+     - 
+     - 451,135
+   * - 80
+     - base, detailed route past run 78's overflow, last iteration 12
+     - detailed route, iteration 3 (machine replaced)
+     - 
+     - 
+     - 
+     - 25,662
+     - 50,745 (iteration 2)
+     - 451,135
+   * - 81
+     - base, run 78 with the write side's units in bands (trial scripts)
+     - global route
+     - 
+     - 
+     - 
+     - 30,158
+     - 
+     - 451,135
+   * - 82
+     - revb, run 79 with the write side's units in bands (trial scripts)
+     - global route
+     - 
+     - 
+     - 
+     - 42,476
+     - 
+     - 451,135
+   * - 83
+     - base, commit 1bab667, ``make signoff`` from a clean clone
+     - detailed route (iteration 0), finish, views, sign-off
+     - +2.127 (place), +0.296 (tree), -6.444 (grt), -9.289 (sign-off)
+     - 0, 0, -30.3, -109.5
+     - +0.050, -1.810 (grt), -2.153 (sign-off)
+     - 25,662
+     - 80,742
+     - 451,135
+   * - 84
+     - revb, commit 1bab667, ``make signoff`` from a clean clone
+     - detailed route (iteration 0), finish, views, sign-off
+     - +1.486 (place), +0.307 (tree), -2.103 (grt), -3.638 (sign-off)
+     - 0, 0, -5.3, -19.6
+     - +0.050, -0.333 (grt), -0.372 (sign-off)
+     - 49,277
+     - 135,081
+     - 451,135
+   * - 85
+     - base, commit 1bab667, core sized for 32% (trial script)
+     - route stage, overflow check
+     - +1.236 (place), +0.350 (tree), -3.149 (grt)
+     - 0, 0, -81.7
+     - +0.049, -0.166 (grt)
+     - 18,620
+     - 
+     - 451,135
+   * - 86
+     - base, commit 1bab667, control block fenced in the west strip (trial script)
+     - route stage, overflow check
+     - +1.641 (place), +0.295 (tree), -1.860 (grt)
+     - 0, 0, -12.4
+     - +0.051, -0.233 (grt)
+     - 61,344
+     - 
+     - 451,135
+   * - 87
+     - base, as 85 with the write channel at 160 um (trial script)
+     - route stage, overflow check
+     - +1.565 (place), +0.256 (tree), +0.067 (grt)
+     - 0, 0, 0
+     - +0.050, -0.203 (grt)
+     - 6,505
+     - 
+     - 451,135
+   * - 88
+     - base, commit 1bab667, write channel at 120 um (trial script)
+     - route stage, overflow check
+     - +1.524 (place), +0.301 (tree), -1.748 (grt)
+     - 0, 0, -5.9
+     - +0.051, -0.428 (grt)
+     - 20,742
+     - 
+     - 451,135
+   * - 89
+     - revb, commit 1bab667, write channel at 120 um (trial script)
+     - route stage, overflow check
+     - +1.855 (place), +0.184 (tree), -2.519 (grt)
+     - 0, 0, -4.0
+     - +0.051, -0.318 (grt)
+     - 45,046
+     - 
+     - 451,135
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
@@ -704,10 +832,11 @@ in turn, both outlines" "Runs 15 and 16: TX shift register" and "Runs 17 to 19: 
 placement", "Runs 20 and 21: first full pass" and "Runs 22 to 25: second full pass, and where the
 wire goes", "Runs 26 to 34: second floorplan at global route", "Runs 35 and 36: the second floorplan
 through sign-off" and "Runs 37 to 53: the slot banks' placement and the fanout limit", "Runs 54 to 75: counters in the
-links" and "Runs 68 and 69: the free bank placement through sign-off", whose runs ran in build
+links", "Runs 68 and 69: the free bank placement through sign-off" and "Runs 76 to 89: sign-off
+of the link counters, scan chains by zone, and the write channel", whose runs ran in build
 folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
-with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44, 47 to 59, 62 to 65, 70, 71, 74 and 75. Runs 11 and 12 are on the RTL of
+with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44, 47 to 59, 62 to 65, 70, 71, 74, 75, 81, 82 and 85 to 89. Runs 11 and 12 are on the RTL of
 commit 0ffecf6. Pictures are copied from the
 global route stage by ``scripts/record_images.sh``.
 

@@ -7,49 +7,47 @@ delay, and a crosspoint with double-buffered slot registers sends any input slot
 slot of eight TX links. Mapping tables in two banks are swapped at a hyperframe boundary, so a
 remap is hitless. A request/acknowledge register port runs on its own 25 MHz clock.
 
-![Routed base outline, run 68](runs/images/r68_base_routed.png)
+![Routed base outline, run 83](runs/images/r83_base_routed.png)
 
 ## Status
 
 The design is not signed off. Release 1.0 handed over both outlines as they stood. The routing
 target is still missed, and seven of signoff's checks stay open in each outline.
 
-The sign-off figures below come from runs 68 (base) and 69 (Revision B), one `make signoff` from
-a fresh clone of commit 024bda5 with `ROUTE_PAST_OVERFLOW=1 ROUTE_END_ITERATION=0`. That commit
-is the RTL of release 1.0 with the flow's fanout limit of 40 and the slot banks placed freely.
-signoff gives each outline SIGNOFF OPEN: 22 checks pass, and routing, antenna, drc, lvs, slack,
-clocks and electrical are open. The project's own checks pass. The record "Runs 68 and 69: the
-free bank placement through sign-off" gives the run and compares it with runs 35 and 36, the
-sign-off of release 1.0. The commits after 024bda5 change the RTL, the pin placement and the
-bench (below), and no sign-off run has used them yet.
+The sign-off figures below come from runs 83 (base) and 84 (Revision B), one `make signoff` from
+a fresh clone of commit 1bab667 with `ROUTE_PAST_OVERFLOW=1 ROUTE_END_ITERATION=0`. That commit
+carries the RTL of commit 289b2b4 (the event counters in the links and the register port's
+acknowledge fix), each link's west pins at its write channel, and the scan chains stitched by
+zone. signoff gives each outline SIGNOFF FAIL with 20 checks passed: `rebuilt` failed on the pin
+orders and feed points committed before the run (commit 41c541e commits the run's own), and
+`sdc` on a 50 ns shift bound that commit 1bab667 had added against the specification's limit of
+12.4 ns. Commit 0f6456f takes that bound back, and `signoff run --only
+sdc,constrained,exceptions,slack` on the same layouts then passes sdc, constrained and
+exceptions. Routing, antenna, drc, lvs, slack, clocks and electrical stay open. The project's own
+checks pass. The record "Runs 76 to 89: sign-off of the link counters, scan chains by zone, and
+the write channel" gives the runs.
 
-The cause of every open check is the route. After the clock tree the global route needs 74% of
-the derated met1 to met4 capacity of the free area in the base and 88% in Revision B (47,397 and
-69,441 of overflow, against 120,207 and 127,606 in runs 35 and 36), and the detailed router cannot
-finish it. The antenna, slack, clock, electrical, LVS and DRC misses follow from the unfinished
-route, on which the ECO stage makes no repair. Runs 8 to 19 and 24 to 34 tried placement
-settings, layer adjustments, regions, broadcast copies, channel heights and two floorplans.
+The cause of every open check is the route. After the clock tree the global route overflows by
+25,662 in the base and 49,277 in Revision B, at 64.7% and 81.3% of the derated met1 to met4
+capacity, and the detailed router cannot finish it. Of the overflow that the base's report lists
+inside the SRAMs (17,711), 15,094 lies in the two SRAM rows on either side of the write channel:
+nets of the control block, the ingress units and the crosspoint that run along that 73 um
+channel and, with its tracks full, through the SRAMs beside it. With a core sized for 32% instead
+of 42% the usage fell to 47.7% and that overflow stayed (run 85); with the write channel raised to
+160 um in that core, it fell to 5,494 and the total to 6,505 (run 87). At the planned 60% of their
+tracks the plan's buses need about 538 um of free height between the SRAM rows, and both outlines
+have 379 um. Within the locked outlines, a 120 um write channel taken from the read channels
+lowered the overflow to 20,742 and 45,046 (runs 88 and 89), and neither outline comes near a clean
+global route. The antenna, slack, clock, electrical, LVS and DRC misses follow from the
+unfinished route, on which the ECO stage makes no repair.
 
-Runs 37 to 53 went after the slot banks, the broadcast and the control block. Fixed crossbar
-layouts of the banks, regions for the broadcast registers at the channel mouths and a region for
-the event counters in the write channel all lengthened the wire. Raising the flow's fanout limit
-from 16 to 40 (commit 31dc87e), so that each 32-sink broadcast bit stays one net, and then placing
-the slot banks freely instead of in their regions (commit dff33b2) cut the global route's overflow
-before the tree from 101,529 to 39,746 in the base and from 111,185 to 53,127 in Revision B (runs
-51 and 50), at 68% and 81% of the derated capacity. After the tree it is 47,397 and 69,441, at 74%
-and 88% (against 120,207 and 127,606 in runs 35 and 36). Neither outline routes yet, and the
-largest share of what overflows is now the control block's own wiring. The record "Runs 37 to 53:
-the slot banks' placement and the fanout limit" gives the runs.
-
-Runs 54 to 75 took that share away. The 32 per-link event counters moved out of the control block
-into a unit beside each link, read back through one registered word for each SRAM row (commits
-0a6c499 to 0358f06), and each link's west pins now stand at the height of the channel that takes
-its SRAM's write port (commit a4437aa). Before the tree the overflow fell to 18,688 in the base
-and 33,214 in Revision B (runs 72 and 73), at 59% and 72% of the derated capacity, with 3.69 and
-3.92 m of wire. Wider column gaps, a split west strip, ingress bands and one opening for the
-register port's pins did not help. Neither outline routes yet. Of the overflow that the
-congestion reports of runs 72 and 73 list, the largest shares are the ingress units' nets in the
-base (20%) and the crosspoint's nets outside the banks in Revision B (26%). The record "Runs 54 to 75: counters in the links" gives the runs.
+Earlier attempts: runs 8 to 19 and 24 to 34 tried placement settings, layer adjustments, regions,
+broadcast copies, channel heights and two floorplans; runs 37 to 53 the slot banks' placement,
+the broadcast and the fanout limit (record "Runs 37 to 53: the slot banks' placement and the
+fanout limit"); runs 54 to 75 the event counters, the west pins, column gaps, ingress bands and
+transport registers (record "Runs 54 to 75: counters in the links"); runs 78 to 82 scan chains by
+zone and bands for the write side's units, and run 86 a fence for the control block in the west
+strip, which more than doubled the overflow.
 
 ## RTL
 
@@ -72,7 +70,7 @@ The previous freeze, commit 6d0bd4d (35,759 cells, 452,991 um2), served runs 17 
 
 After release 1.0 the event counters moved into the links (above), and the register port holds
 its acknowledge back during a core reset. That RTL is not frozen, since neither outline meets its
-budgets at global route yet, and no sign-off run has used it.
+budgets at global route, and runs 76, 83 and 84 took it through sign-off.
 
 | | Base | Revision B |
 |---|---|---|
@@ -80,24 +78,31 @@ budgets at global route yet, and no sign-off run has used it.
 | Netlist entering placement | 35,568 cells, 451,135 um2 | same netlist |
 | Die | 1,649.10 x 2,056.32 um (3,391,077 um2) | 1,585.62 x 2,056.32 um (3,260,542 um2) |
 | Utilization by the plan's definition | 42.00% | 47.77%, band of 138 sites (63.48 um, 12.09% of the base free area) |
-| Runs on this RTL | 72, 74 | 73, 75 |
+| Runs on this RTL | 72, 74, 76, 78, 80, 81, 83, 85 to 88 | 73, 75, 77, 79, 82, 84, 89 |
 
 Runs 66 and 67 used commit 0358f06 (35,556 cells, 450,917 um2), the same RTL without the
 register port's fix.
 
 ## Open items
 
-Each check row of `signoff/pending` holds the figures of runs 68 (base) and 69 (Revision B):
+Each check row of `signoff/pending` holds the figures of runs 83 (base) and 84 (Revision B):
 
 | Check | Base | Revision B | Cause |
 |---|---|---|---|
-| routing | overflow 47,397 after the tree, 150,783 router violations after one iteration; signoff reads 10,179 shorts and 13,205 other violations | 69,441, 192,433; 10,120 and 13,817 | the crosspoint's wiring needs more than met1 to met4 give in the free area (Status) |
-| antenna | 783 nets over the ratio | 673 | antenna repair is left out of a route past overflow |
-| slack | setup -8.326 ns at ss on 78 endpoints (RX parity of link 1), hold -0.263 ns at ss and -0.205 ns at ff, removal in shift -1.055 ns, removal in func -0.101 ns | -3.328 ns on 591 (`map_copy` into the counters' clock gates), -0.364 and -0.175 ns, -1.181 ns | the detours of the congested route, no ECO repair |
-| clocks | port skew 0.767 ns on 55 of 306 port registers at ss (limit 0.5), clock slew 268 ps at tt (limit 150) | port skew passes, 224 ps | the clock nets' detours and shorts |
-| electrical | 2,312 slew and 373 capacitance misses at ss | 2,689 and 429 | reset and RX port nets on detours, no ECO repair |
-| lvs | 1,197 shorts, 141,989 wires touching the SRAMs' inner met1 | 1,115, 216,850 | the unfinished detailed route |
-| drc | 63,316 markers of the kit's KLayout deck, 24 rules | 99,185, 23 rules | the unfinished detailed route |
+| routing | overflow 25,662 after the tree, 80,742 router violations after one iteration; signoff reads 37,780 markers, 9,249 of them shorts | 49,277, 135,081; 46,796 and 9,456 | the channels between the SRAM rows are too low for the plan's wiring (Status) |
+| antenna | 665 nets over the ratio | 641 | antenna repair is left out of a route past overflow |
+| slack | setup -9.289 ns at ss on 86 endpoints (broadcast group into a slot bank's clock gate), hold -2.153 ns at ss, -1.388 ns at tt, -0.785 ns at ff, removal in func -1.706 ns; in shift setup -23.824 ns and recovery -21.014 ns on `rst_n` through the register port's `u_core_running`, removal -0.378 ns | -3.638 ns on 25, hold -0.372, -0.443 and -0.259 ns; in shift -24.870 and -19.708 ns, removal -1.372 ns | the detours of the congested route, no ECO repair; the shift misses need an RTL change (below) |
+| clocks | port skew 1.462 ns on 155 of 307 port registers at ss (limit 0.5), clock slew 204 ps at tt (limit 150) | 0.621 ns on 42, 611 ps | the clock nets' detours and shorts |
+| electrical | 2,218 slew and 400 capacitance misses at ss | 2,878 and 434 | slot bank and ingress nets on detours, no ECO repair |
+| lvs | 1,369 shorts, 75,230 wires touching the SRAMs' inner met1 | 1,235, 143,936 | the unfinished detailed route |
+| drc | 29,371 markers of the kit's KLayout deck, 24 rules | 57,847, 24 rules | the unfinished detailed route |
+
+The shift misses are a crossing: `rst_n` is timed from the clk edge at 40% of the 50 ns shift
+period, and in scan mode it reaches reg_clk flops through the bypass of the register port's
+`u_core_running` synchronizer, a path that the specification bounds by 12.4 ns. A bound of one
+shift period passed slack but failed the `sdc` check against that limit (runs 83 and 84), and was
+taken back. Resetting `u_core_running` from `reg_rst_n` in scan mode would remove the crossing;
+that RTL change was not made.
 
 Other open work:
 
@@ -118,11 +123,11 @@ Other open work:
   cycles earlier before the link counters moved. Commit 289b2b4 holds the acknowledge back while
   the core is in reset, through a reset synchronizer of the core reset on `reg_clk`, so the
   request is executed again once the core is ready. Resets after `reg_ack` has risen leave the
-  completed read with its count from before the reset, which the test checks. No gate-level
-  simulation, crossing check or layout has run on this RTL yet.
+  completed read with its count from before the reset, which the test checks. signoff's
+  gate-level simulation (24 of 24) and crossings (8 of 8) passed on it in runs 83 and 84.
 - `signoff run --release` is not claimed for either outline.
-- Runs 35, 36, 68 and 69 were not compared with the locked limits by `signoff run`, because a
-  fresh clone has no lock folder beside it. The limits files in `signoff/` are the locked ones, and
+- Runs 35, 36, 68, 69, 76, 83 and 84 were not compared with the locked limits by `signoff run`,
+  because a fresh clone has no lock folder beside it. The limits files in `signoff/` are the locked ones, and
   the lock check passes in the working copy.
 
 Known weaknesses of the verification, each seen in a run or found by reasoning:
@@ -181,34 +186,35 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
 
 ## Targets and results
 
-Figures are from runs 68 (base) and 69 (Revision B), on the RTL of release 1.0, unless the row
-names another run.
+Figures are from runs 83 (base) and 84 (Revision B), on commit 1bab667 with the RTL of commit
+289b2b4, unless the row names another run. The shift figures are those of the check with the
+shift.sdc of commit 0f6456f on the same layouts.
 
 | Target | Specification | Base | Revision B |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.4 ns | +0.518 ns after the tree; -8.326 ns signed off on the detours of the overflowing route | +0.634 ns; -3.328 ns |
-| Hold at ss and ff | 0 ns | -0.263 ns at ss, -0.205 ns at ff | -0.364 ns, -0.175 ns |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.4 ns | +0.296 ns after the tree; -9.289 ns signed off on the detours of the overflowing route | +0.307 ns; -3.638 ns |
+| Hold at ss and ff | 0 ns | -2.153 ns at ss, -0.785 ns at ff | -0.372 ns, -0.259 ns |
 | Register-port clock | 25 MHz, asynchronous | `crossings` passes | passes |
-| Modes | func, shift at 20 MHz | `sdc`, `constrained` and `exceptions` pass; removal in shift -1.055 ns | pass; -1.181 ns |
+| Modes | func, shift at 20 MHz | `sdc`, `constrained` and `exceptions` pass; in shift setup -23.824 ns, recovery -21.014 ns, removal -0.378 ns | pass; -24.870 ns, -19.708 ns, -1.372 ns |
 | TX port registers within the TX budget | about 2.4 ns of insertion at ss | 1.937 to 2.117 ns, listed as a timing offset (run 35) | 1.911 to 1.947 ns (run 36) |
-| Port skew | 0.5 ns | 0.767 ns on 55 of 306 at ss | passes (0.376 ns) |
-| Clock slew at tt | 150 ps | 268 ps | 224 ps |
+| Port skew | 0.5 ns | 1.462 ns on 155 of 307 at ss | 0.621 ns on 42 |
+| Clock slew at tt | 150 ps | 204 ps | 611 ps |
 | Throughput | 64 containers per BF | 64 (`FIGURE containers_per_frame`) | 64 |
 | RX port to SRAM write | at most 3 cycles | 3 cycles (`make latency`) | same RTL |
 | First aligned read to TX frame start | at most 27 cycles | 23 cycles (`make latency`) | same RTL |
-| Utilization | 42% base, at most 48% Revision B | 42.00% | 47.73%, band of 136 sites, 12.02% of the base free area |
-| Die area | 3,395,600 and 3,265,900 um2 at most | 3,379,979 um2 | 3,251,506 um2 |
+| Utilization | 42% base, at most 48% Revision B | 42.00% | 47.77%, band of 138 sites, 12.09% of the base free area |
+| Die area | 3,395,600 and 3,265,900 um2 at most | 3,391,077 um2 | 3,260,542 um2 |
 | Revision B pin rule | west, north, south fixed; east moved with the edge | | passes on the final databases (floorplan check) |
-| Routing layers | signals met1 to met4, power met4 and met5 | no signal above met4; overflow 47,397 after the tree | 69,441 |
-| DRC | clean | 63,316 markers of the kit's KLayout deck | 99,185 |
-| LVS | clean | 1,197 shorts | 1,115 shorts |
-| Static IR drop | 3% per rail | 0.159% VDD, 0.225% VSS | 0.271%, 0.134% |
-| Size | about 37,000 cells | 35,773 cells (specification's limit 74,000) | same netlist |
+| Routing layers | signals met1 to met4, power met4 and met5 | no signal wire on met5; overflow 25,662 after the tree | 49,277 |
+| DRC | clean | 29,371 markers of the kit's KLayout deck | 57,847 |
+| LVS | clean | 1,369 shorts | 1,235 shorts |
+| Static IR drop | 3% per rail | 0.186% VDD, 0.231% VSS | 0.331%, 0.163% |
+| Size | about 37,000 cells | 35,568 cells (specification's limit 74,000) | same netlist |
 | SRAM area | at least 2,276,000 um2 | 2,276,308 um2 | same |
-| Scan | full scan, eight chains, `reg_clk` on its own | 7 chains of 1,294 or 1,295 `clk` flops, 1 of 83 `reg_clk` flops; shift simulation passes on the final database | same |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; 29 of 30 and 19 of 20 on the RTL of commit 551c639 (`make function`) | same |
+| Scan | full scan, eight chains, `reg_clk` on its own | 7 chains of 1,309 or 1,310 `clk` flops, 1 of 85 `reg_clk` flops; shift simulation passes on the final database | shift simulation passes |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | same |
 | Coverage | 90% of lines and branches | 100% and 100% | same |
-| Power, bench workload | | 95.6 mW, 48.7 mW of it in the SRAMs (an estimate) | 95.6 mW |
+| Power, bench workload | | 95.0 mW, 48.6 mW of it in the SRAMs (an estimate) | 94.9 mW |
 
 Every figure that touches an SRAM pin rests on its typical-only Liberty with a 10% derate, so
 those figures are estimates.
@@ -220,11 +226,11 @@ d6d42f1 (runs 35 and 36). The commits between the two change no input of the flo
 committed pin orders with their `[[rebuilt]]` entry, an analysis script and documents. After the
 release, commits 31dc87e and dff33b2 change the flow's fanout limit and the placement of the slot
 banks, and runs 68 and 69 took them through sign-off. The commits after 024bda5 move the event
-counters into the links, fix the acknowledge during a core reset, and place each link's west pins
-at its write channel. Their runs stop at the global route, and the pin orders and power feed
-points in `doc/` and `signoff/` are still those of release 1.0, which the new outline (one row
-taller) no longer matches, so a sign-off run on them must rebuild both and will fail `rebuilt`
-until they are committed again.
+counters into the links, fix the acknowledge during a core reset, place each link's west pins at
+its write channel and stitch the scan chains by zone; runs 83 and 84 took them through sign-off
+on commit 1bab667. Commit 41c541e commits the pin orders in `doc/` and the power feed points in
+`signoff/` that those runs wrote, so `rebuilt` should pass on the next sign-off run; no run has
+shown it yet. The commits after 41c541e change only documents and the run record.
 
 Closed in release 1.0, for both outlines:
 
@@ -257,11 +263,12 @@ off.
 
 The route stage stops when the global route overflows. `ROUTE_PAST_OVERFLOW=1` takes it on as a
 trial, and `ROUTE_END_ITERATION=N` stops the detailed router after iteration N (1 in runs 20 and
-21, 0 in runs 22, 23, 35, 36, 68 and 69). While the global route overflows, `make signoff` reaches the
+21, 0 in runs 22, 23, 35, 36, 68, 69, 76, 77, 83 and 84). While the global route overflows, `make signoff` reaches the
 sign-off only with `ROUTE_PAST_OVERFLOW=1`, and every later `make` in that build folder needs the
 same settings, or the route stage is run again. `make signoff` builds the two outlines side by
-side with `NUM_THREADS` threads each (7 in runs 35 and 36, 4 in runs 68 and 69). In runs 68 and
-69 the flow took 2 h 15 min to the views of both outlines, and the whole run 3 h 0 min.
+side with `NUM_THREADS` threads each (7 in runs 35 and 36, 4 in runs 68 and 69, 6 in runs 83 and
+84). In runs 83 and 84 the flow took 1 h 19 min to the final databases of both outlines, and the
+whole run 2 h 5 min.
 
 The test command is `make check`. It runs the bench, the mutants and coverage under `signoff`,
 the four-state and latency simulations, the flow of the base outline through placement,
