@@ -325,6 +325,20 @@ height given to the write channel moves part of the overflow into the read chann
 neither outline comes near a clean global route. The change is not kept; the floorplan
 document's budget section gives the heights that the plan's buses need.
 
+Global router trials on run 85's database
+-----------------------------------------
+
+Two global routes of run 85's tree database were run by a script outside the flow (not
+committed), with the flow's layers and adjustments, 3 threads:
+
+- ``global_route -use_cugr`` (CUGR in place of FastRoute) finished in 18 s and reported a total
+  wire overflow of 55,886 in its own measure, with 28,076 nets over capacity after its maze stage;
+  its worst GCell was in the write channel beside the column gap. It writes no congestion
+  report, so the overflow split cannot read it. Not kept.
+- FastRoute with 100 congestion iterations in place of 30 was stopped at its sixth extra
+  iteration to free the cores for run 86, so whether more iterations reduce the overflow inside
+  the SRAMs was not measured.
+
 Not run
 -------
 
@@ -333,6 +347,8 @@ Not run
   router's fourth iteration; both were lost with the machine.
 - Runs 81 and 82 stopped at global route before the tree, and the base's long nets round a row
   were not counted for run 81.
+- Runs 85 to 89 stopped at the route stage's overflow check. None of their changes was taken
+  through sign-off, and no trial changed the outline's aspect ratio or the SRAM arrangement.
 
 .. image:: images/r79_revb_congestion.png
    :width: 45%
