@@ -532,7 +532,7 @@ channel, and the router takes them through the SRAM beside it once the channel's
 full. With a core
 sized for 32% (run 85) the usage fell from 64.7% to 47.7% and that overflow stayed (15,016); with
 the write channel at 160 um in the same core (run 87) it fell to 5,494 and the total to 6,505.
-The record "Runs 76 to 89: sign-off of the link counters, scan chains by zone, and the write
+The record "Runs 76 to 91: sign-off of the link counters, scan chains by zone, and the write
 channel" gives these runs.
 
 Pins

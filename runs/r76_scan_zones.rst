@@ -1,4 +1,4 @@
-Runs 76 to 89: sign-off of the link counters, scan chains by zone, and the write channel
+Runs 76 to 91: sign-off of the link counters, scan chains by zone, and the write channel
 =========================================================================================
 
 Runs 76 (base) and 77 (Revision B) are one ``make signoff`` from a fresh clone of commit 2ca4164,
@@ -10,7 +10,8 @@ B) are one ``make signoff`` from a fresh clone of commit 1bab667, which adds the
 zone and a bound on the core reset's path into the register port in shift. Run 85 places and
 routes the base with a core sized for 32% in place of 42%, to measure how much free area the
 wiring needs; run 86 holds the control block in the west strip, and runs 87 to 89 give the write
-channel more height.
+channel more height. Run 90 takes run 87 through the detailed router, and run 91 is run 87's
+outline with Revision B's band.
 
 The machine that ran runs 76 to 82 was replaced while run 77's sign-off was still running, and
 its build folders were lost with it. What stands below for those runs was read from their reports
@@ -325,6 +326,28 @@ height given to the write channel moves part of the overflow into the read chann
 neither outline comes near a clean global route. The change is not kept; the floorplan
 document's budget section gives the heights that the plan's buses need.
 
+Runs 90 and 91: the taller write channel further on
+---------------------------------------------------
+
+Run 90 runs the route stage of run 87 again in its folder with ``ROUTE_PAST_OVERFLOW=1
+ROUTE_END_ITERATION=10`` and 8 threads, so that the detailed router goes on past the global
+route's overflow of 6,505. The global route repeated run 87's figures. The detailed router's violation
+counts after iterations 0 to 8 were 42,514, 24,766, 24,773, 13,819, 9,784, 8,091, 7,191, 6,474
+and 6,011 (run 80, on the base at 42% with the 73 um write channel, had 80,742, 53,382 and 50,745
+after its first three). After iteration 8, 4,959 of the 6,011 were shorts (met1 1,590, met2
+1,537, met3 1,445, met4 387), and the count fell by 7 to 10% an iteration over the last three. The run was
+stopped during iteration 9 so that this record could land; it did not reach antenna repair,
+extraction or sign-off.
+
+Run 91 builds Revision B from run 87's floorplan script (the base core at 32%, the write channel
+at 160 um), 3 threads, to the route stage's overflow check. Its core is 1,638.52 x 2,146.08 um,
+36.38% by the plan's definition, with a west strip of 228.16 um, as wide as the base's at 42%.
+After the tree the global route overflows by 14,966 at 56.7% usage (4.10 m of wire), 11,317 of it
+inside the SRAMs on 215 nets, 8,694 of that in rows 1 and 2, and 3,431 in the free area, most of
+it in the strip beside rows 1 and 2 and in the write channel. Functional setup with global routes
+is -2.141 ns. Revision B's narrower strip keeps more than twice the base's overflow even with the
+taller write channel.
+
 Global router trials on run 85's database
 -----------------------------------------
 
@@ -347,7 +370,7 @@ Not run
   router's fourth iteration; both were lost with the machine.
 - Runs 81 and 82 stopped at global route before the tree, and the base's long nets round a row
   were not counted for run 81.
-- Runs 85 to 89 stopped at the route stage's overflow check. None of their changes was taken
+- Runs 85 to 89 and 91 stopped at the route stage's overflow check. None of their changes was taken
   through sign-off, and no trial changed the outline's aspect ratio or the SRAM arrangement.
 
 .. image:: images/r79_revb_congestion.png

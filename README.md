@@ -24,7 +24,7 @@ orders and feed points committed before the run (commit 41c541e commits the run'
 12.4 ns. Commit 0f6456f takes that bound back, and `signoff run --only
 sdc,constrained,exceptions,slack` on the same layouts then passes sdc, constrained and
 exceptions. Routing, antenna, drc, lvs, slack, clocks and electrical stay open. The project's own
-checks pass. The record "Runs 76 to 89: sign-off of the link counters, scan chains by zone, and
+checks pass. The record "Runs 76 to 91: sign-off of the link counters, scan chains by zone, and
 the write channel" gives the runs.
 
 The cause of every open check is the route. After the clock tree the global route overflows by
@@ -38,8 +38,11 @@ of 42% the usage fell to 47.7% and that overflow stayed (run 85); with the write
 tracks the plan's buses need about 538 um of free height between the SRAM rows, and both outlines
 have 379 um. Within the locked outlines, a 120 um write channel taken from the read channels
 lowered the overflow to 20,742 and 45,046 (runs 88 and 89), and neither outline comes near a clean
-global route. The antenna, slack, clock, electrical, LVS and DRC misses follow from the
-unfinished route, on which the ECO stage makes no repair.
+global route. On the 32% core with the 160 um write channel the detailed router came down to
+6,011 violations after nine iterations (run 90, stopped there), where the base at 42% had 50,745
+after three (run 80); Revision B on that core still overflows by 14,966 (run 91). The antenna,
+slack, clock, electrical, LVS and DRC misses follow from the unfinished route, on which the ECO
+stage makes no repair.
 
 Earlier attempts: runs 8 to 19 and 24 to 34 tried placement settings, layer adjustments, regions,
 broadcast copies, channel heights and two floorplans; runs 37 to 53 the slot banks' placement,
