@@ -378,7 +378,9 @@ Test
 
 ``scan_mode`` must be low in functional mode and high in test, where it hands the internal resets
 to ``rst_n`` and ``reg_rst_n``. ``scan_en`` selects shift and opens every clock gate. Shift runs at
-20 MHz (50 ns on both clocks), and ``final_shift.sdc`` is its constraint set.
+20 MHz (50 ns on both clocks), and ``final_shift.sdc`` is its constraint set. Both reset pins must
+be held high for the whole shift, since that constraint set holds them at 1 and times no reset
+edge in this mode.
 
 .. list-table:: Scan chains of runs 35 and 36 (``reports/scan_chains.txt``)
    :header-rows: 1

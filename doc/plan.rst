@@ -391,7 +391,8 @@ Modes, scan and clock gating
 The block has two modes. In ``func`` both scan controls are held low. In ``shift`` the chains
 shift at 20 MHz (50 ns on both clocks), and the scan ports have 40% of that period outside.
 ``scan_mode`` puts the internal resets under pin control and ``scan_en`` selects shift and opens
-every clock gate.
+every clock gate. Both reset pins are held high through a shift, so no reset edge is timed in
+``shift``.
 
 Scan is full. There are eight chains, chains 0 to 6 for the ``clk`` flops and chain 7 for the
 ``reg_clk`` flops alone, so no chain mixes clocks and none needs a lockup latch. No chain ends on

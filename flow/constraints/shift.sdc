@@ -15,6 +15,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# RESETS
+# The tester holds both reset pins high for the whole shift, so no reset
+# edge is timed in this mode. In scan mode they reach every reset pin
+# directly, and rst_n would otherwise reach reg_clk flops through the
+# register port's u_core_running bypass.
+set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
+
 # ELECTRICAL
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
