@@ -535,6 +535,13 @@ the write channel at 160 um in the same core (run 87) it fell to 5,494 and the t
 The record "Runs 76 to 91: sign-off of the link counters, scan chains by zone, and the write
 channel" gives these runs.
 
+A taller outline of the same area does not find that height. At 1.30 times the width the five
+channels gain 42 um and the west strip loses 29 um. With the write channel at 120 um the base
+overflowed by 26,956 after the tree (run 94, against 20,742 at 1.25 in run 88), and in Revision
+B's 133.6 um strip the outer slot bank regions reach into the channel mouth, so its floorplan
+stage stops (run 95). The record "Runs 92 to 95: the reset pins in shift, and a taller outline"
+gives the figures.
+
 Pins
 ----
 
