@@ -18,8 +18,10 @@ that rests on the SRAM's typical-only model is an estimate.
 The later sign-off run of commit 1bab667 (runs 83 and 84), with the link counters, the west pins
 at the write channels and a core one row taller (2,045.44 um), was not written into this note:
 its pin orders are committed in ``doc/`` (below), and the run record "Runs 76 to 91: sign-off of
-the link counters, scan chains by zone, and the write channel" gives its figures. The tables here
-stay those of runs 35 and 36.
+the link counters, scan chains by zone, and the write channel" gives its figures. Runs 92 and 93,
+one ``make signoff`` of commit 701cc74, repeated those layouts with both reset pins held high in
+shift, and ``rebuilt`` passed on the committed pin orders. The tables here stay those of runs 35
+and 36.
 
 Hand-off views
 --------------

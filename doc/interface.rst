@@ -539,5 +539,5 @@ Test modes
 
 ``scan_mode`` high puts both internal resets under direct control of ``rst_n`` and ``reg_rst_n``.
 ``scan_en`` high shifts every scan chain and opens every clock gate, with ``rst_n`` and
-``reg_rst_n`` held high. There are eight chains, and
-chain 7 holds the ``reg_clk`` flops alone, so no chain mixes clocks.
+``reg_rst_n`` held high. There are eight chains, and chain 7 holds the ``reg_clk`` flops alone,
+so no chain mixes clocks.

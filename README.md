@@ -14,18 +14,16 @@ remap is hitless. A request/acknowledge register port runs on its own 25 MHz clo
 The design is not signed off. Release 1.0 handed over both outlines as they stood. The routing
 target is still missed, and seven of signoff's checks stay open in each outline.
 
-The sign-off figures below come from runs 83 (base) and 84 (Revision B), one `make signoff` from
-a fresh clone of commit 1bab667 with `ROUTE_PAST_OVERFLOW=1 ROUTE_END_ITERATION=0`. That commit
-carries the RTL of commit 289b2b4 (the event counters in the links and the register port's
-acknowledge fix), each link's west pins at its write channel, and the scan chains stitched by
-zone. signoff gives each outline SIGNOFF FAIL with 20 checks passed: `rebuilt` failed on the pin
-orders and feed points committed before the run (commit 41c541e commits the run's own), and
-`sdc` on a 50 ns shift bound that commit 1bab667 had added against the specification's limit of
-12.4 ns. Commit 0f6456f takes that bound back, and `signoff run --only
-sdc,constrained,exceptions,slack` on the same layouts then passes sdc, constrained and
-exceptions. Routing, antenna, drc, lvs, slack, clocks and electrical stay open. The project's own
-checks pass. The record "Runs 76 to 91: sign-off of the link counters, scan chains by zone, and
-the write channel" gives the runs.
+The sign-off figures below come from runs 92 (base) and 93 (Revision B), one `make signoff
+SIGNOFF_RECORD=1` from a fresh clone of commit 701cc74 with `ROUTE_PAST_OVERFLOW=1
+ROUTE_END_ITERATION=0`. That commit carries the RTL of commit 289b2b4 (the event counters in the
+links and the register port's acknowledge fix), each link's west pins at its write channel, the
+scan chains stitched by zone, and both reset pins held high in shift. Its flow inputs are those
+of runs 83 and 84, whose layouts it repeated exactly. signoff gives each outline SIGNOFF OPEN with
+22 checks passed: every check that fails is listed in `signoff/pending`. Routing, antenna, drc,
+lvs, slack, clocks and electrical stay open. The project's own checks pass. The records "Runs 76
+to 91: sign-off of the link counters, scan chains by zone, and the write channel" and "Runs 92 to
+95: the reset pins in shift, and a taller outline" give the runs.
 
 The cause of every open check is the route. After the clock tree the global route overflows by
 25,662 in the base and 49,277 in Revision B, at 64.7% and 81.3% of the derated met1 to met4
@@ -40,7 +38,10 @@ have 379 um. Within the locked outlines, a 120 um write channel taken from the r
 lowered the overflow to 20,742 and 45,046 (runs 88 and 89), and neither outline comes near a clean
 global route. On the 32% core with the 160 um write channel the detailed router came down to
 6,011 violations after nine iterations (run 90, stopped there), where the base at 42% had 50,745
-after three (run 80); Revision B on that core still overflows by 14,966 (run 91). The antenna,
+after three (run 80); Revision B on that core still overflows by 14,966 (run 91). A height of
+1.30 times the width at the same area, with the 120 um write channel, overflowed by 26,956 in the
+base (run 94), and Revision B's outer slot banks no longer fit its west strip at that aspect (run
+95). The antenna,
 slack, clock, electrical, LVS and DRC misses follow from the unfinished route, on which the ECO
 stage makes no repair.
 
@@ -73,7 +74,7 @@ The previous freeze, commit 6d0bd4d (35,759 cells, 452,991 um2), served runs 17 
 
 After release 1.0 the event counters moved into the links (above), and the register port holds
 its acknowledge back during a core reset. That RTL is not frozen, since neither outline meets its
-budgets at global route, and runs 76, 83 and 84 took it through sign-off.
+budgets at global route, and runs 76, 83, 84, 92 and 93 took it through sign-off.
 
 | | Base | Revision B |
 |---|---|---|
@@ -81,31 +82,31 @@ budgets at global route, and runs 76, 83 and 84 took it through sign-off.
 | Netlist entering placement | 35,568 cells, 451,135 um2 | same netlist |
 | Die | 1,649.10 x 2,056.32 um (3,391,077 um2) | 1,585.62 x 2,056.32 um (3,260,542 um2) |
 | Utilization by the plan's definition | 42.00% | 47.77%, band of 138 sites (63.48 um, 12.09% of the base free area) |
-| Runs on this RTL | 72, 74, 76, 78, 80, 81, 83, 85 to 88 | 73, 75, 77, 79, 82, 84, 89 |
+| Runs on this RTL | 72, 74, 76, 78, 80, 81, 83, 85 to 88, 90, 92, 94 | 73, 75, 77, 79, 82, 84, 89, 91, 93, 95 |
 
 Runs 66 and 67 used commit 0358f06 (35,556 cells, 450,917 um2), the same RTL without the
 register port's fix.
 
 ## Open items
 
-Each check row of `signoff/pending` holds the figures of runs 83 (base) and 84 (Revision B):
+Each check row of `signoff/pending` holds the figures of runs 92 (base) and 93 (Revision B),
+which repeat those of runs 83 and 84 outside shift mode:
 
 | Check | Base | Revision B | Cause |
 |---|---|---|---|
-| routing | overflow 25,662 after the tree, 80,742 router violations after one iteration; signoff reads 37,780 markers, 9,249 of them shorts | 49,277, 135,081; 46,796 and 9,456 | the channels between the SRAM rows are too low for the plan's wiring (Status) |
+| routing | overflow 25,662 after the tree, 80,742 router violations after one iteration; signoff reads 21,819 router markers, 9,249 of them shorts, and finds 15,961 shorts between nets | 49,277, 135,081; 23,062, 9,456 and 23,734 | the channels between the SRAM rows are too low for the plan's wiring (Status) |
 | antenna | 665 nets over the ratio | 641 | antenna repair is left out of a route past overflow |
-| slack | setup -9.289 ns at ss on 86 endpoints (broadcast group into a slot bank's clock gate), hold -2.153 ns at ss, -1.388 ns at tt, -0.785 ns at ff, removal in func -1.706 ns; in shift setup -23.824 ns and recovery -21.014 ns on `rst_n` through the register port's `u_core_running`, removal -0.378 ns | -3.638 ns on 25, hold -0.372, -0.443 and -0.259 ns; in shift -24.870 and -19.708 ns, removal -1.372 ns | the detours of the congested route, no ECO repair; the shift misses need an RTL change (below) |
+| slack | setup -9.289 ns at ss on 86 endpoints (broadcast group into a slot bank's clock gate), hold -2.153 ns at ss, -1.388 ns at tt, -0.785 ns at ff in func and shift, removal in func -1.706 ns, output setup -0.254 ns | -3.638 ns on 25, hold -0.372, -0.443 and -0.259 ns, output setup -0.440 ns | the detours of the congested route, no ECO repair |
 | clocks | port skew 1.462 ns on 155 of 307 port registers at ss (limit 0.5), clock slew 204 ps at tt (limit 150) | 0.621 ns on 42, 611 ps | the clock nets' detours and shorts |
 | electrical | 2,218 slew and 400 capacitance misses at ss | 2,878 and 434 | slot bank and ingress nets on detours, no ECO repair |
 | lvs | 1,369 shorts, 75,230 wires touching the SRAMs' inner met1 | 1,235, 143,936 | the unfinished detailed route |
 | drc | 29,371 markers of the kit's KLayout deck, 24 rules | 57,847, 24 rules | the unfinished detailed route |
 
-The shift misses are a crossing: `rst_n` is timed from the clk edge at 40% of the 50 ns shift
-period, and in scan mode it reaches reg_clk flops through the bypass of the register port's
-`u_core_running` synchronizer, a path that the specification bounds by 12.4 ns. A bound of one
-shift period passed slack but failed the `sdc` check against that limit (runs 83 and 84), and was
-taken back. Resetting `u_core_running` from `reg_rst_n` in scan mode would remove the crossing;
-that RTL change was not made.
+In runs 83 and 84 shift mode also missed setup by about 24 ns and recovery by about 20 ns, on
+`rst_n` through the scan bypass of the register port's `u_core_running` into reg_clk flops. The
+tester holds both reset pins high through a shift, so shift.sdc now sets them to 1 (commit
+701cc74), and in runs 92 and 93 setup in shift passes at every corner (+9.978 ns base, +9.245 ns
+Revision B at ss). The hold misses in shift are those of func.
 
 Other open work:
 
@@ -127,19 +128,21 @@ Other open work:
   the core is in reset, through a reset synchronizer of the core reset on `reg_clk`, so the
   request is executed again once the core is ready. Resets after `reg_ack` has risen leave the
   completed read with its count from before the reset, which the test checks. signoff's
-  gate-level simulation (24 of 24) and crossings (8 of 8) passed on it in runs 83 and 84.
+  gate-level simulation (24 of 24) and crossings (8 of 8) passed on it in runs 83, 84, 92 and
+  93.
 - `signoff run --release` is not claimed for either outline.
-- Runs 35, 36, 68, 69, 76, 83 and 84 were not compared with the locked limits by `signoff run`,
+- Runs 35, 36, 68, 69, 76, 83, 84, 92 and 93 were not compared with the locked limits by `signoff run`,
   because a fresh clone has no lock folder beside it. The limits files in `signoff/` are the locked ones, and
   the lock check passes in the working copy.
 
 Known weaknesses of the verification, each seen in a run or found by reasoning:
 
 - From some random power-up states a few registers behind a closed clock gate keep their
-  power-up value through the core reset in RTL simulation, for example a `MAP_ACTIVE` entry or
-  `TIMER_EVENTS`. With Verilator's random initial values, 5 of 12 bench runs fail on the current
-  RTL as on the old. Their reset is asynchronous and, in that simulation, gets no falling edge
-  when a local reset copy powers up asserted. Every run passes from a zero and an all-ones
+  power-up value through the core reset in RTL simulation, for example a `MAP_ACTIVE` entry, an
+  `RX_PARITY` counter or `TIMER_EVENTS`. signoff's bench build of the RTL of commit 289b2b4, run
+  by hand with `+verilator+rand+reset+2`, failed 5 of its 12 runs with seed 1 and 6 with seed 2.
+  Their reset is asynchronous and, in that simulation, gets no falling edge when a local reset
+  copy powers up asserted. Every run passes from a zero and an all-ones
   start. signoff's `gatesim` passed 24 of 24 on the synthesized and final netlists of runs 35
   and 36.
 - Two mutants of signoff's draw survive on the current RTL. The first is `capture_group`
@@ -189,16 +192,15 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
 
 ## Targets and results
 
-Figures are from runs 83 (base) and 84 (Revision B), on commit 1bab667 with the RTL of commit
-289b2b4, unless the row names another run. The shift figures are those of the check with the
-shift.sdc of commit 0f6456f on the same layouts.
+Figures are from runs 92 (base) and 93 (Revision B), on commit 701cc74 with the RTL of commit
+289b2b4, unless the row names another run.
 
 | Target | Specification | Base | Revision B |
 |---|---|---|---|
 | Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.4 ns | +0.296 ns after the tree; -9.289 ns signed off on the detours of the overflowing route | +0.307 ns; -3.638 ns |
-| Hold at ss and ff | 0 ns | -2.153 ns at ss, -0.785 ns at ff | -0.372 ns, -0.259 ns |
+| Hold at ss and ff | 0 ns | -2.153 ns at ss, -0.785 ns at ff, in func and shift | -0.372 ns, -0.259 ns |
 | Register-port clock | 25 MHz, asynchronous | `crossings` passes | passes |
-| Modes | func, shift at 20 MHz | `sdc`, `constrained` and `exceptions` pass; in shift setup -23.824 ns, recovery -21.014 ns, removal -0.378 ns | pass; -24.870 ns, -19.708 ns, -1.372 ns |
+| Modes | func, shift at 20 MHz | `sdc`, `constrained` and `exceptions` pass; setup in shift +9.978 ns at ss, with both reset pins held high | pass; +9.245 ns |
 | TX port registers within the TX budget | about 2.4 ns of insertion at ss | 1.937 to 2.117 ns, listed as a timing offset (run 35) | 1.911 to 1.947 ns (run 36) |
 | Port skew | 0.5 ns | 1.462 ns on 155 of 307 at ss | 0.621 ns on 42 |
 | Clock slew at tt | 150 ps | 204 ps | 611 ps |
@@ -232,8 +234,8 @@ banks, and runs 68 and 69 took them through sign-off. The commits after 024bda5 
 counters into the links, fix the acknowledge during a core reset, place each link's west pins at
 its write channel and stitch the scan chains by zone; runs 83 and 84 took them through sign-off
 on commit 1bab667. Commit 41c541e commits the pin orders in `doc/` and the power feed points in
-`signoff/` that those runs wrote, so `rebuilt` should pass on the next sign-off run; no run has
-shown it yet. The commits after 41c541e change only documents and the run record.
+`signoff/` that those runs wrote, and commit 701cc74 holds both reset pins high in shift. Runs 92
+and 93 took commit 701cc74 through sign-off, and `rebuilt` and `sdc` passed there.
 
 Closed in release 1.0, for both outlines:
 
@@ -266,12 +268,12 @@ off.
 
 The route stage stops when the global route overflows. `ROUTE_PAST_OVERFLOW=1` takes it on as a
 trial, and `ROUTE_END_ITERATION=N` stops the detailed router after iteration N (1 in runs 20 and
-21, 0 in runs 22, 23, 35, 36, 68, 69, 76, 77, 83 and 84). While the global route overflows, `make signoff` reaches the
+21, 0 in runs 22, 23, 35, 36, 68, 69, 76, 77, 83, 84, 92 and 93). While the global route overflows, `make signoff` reaches the
 sign-off only with `ROUTE_PAST_OVERFLOW=1`, and every later `make` in that build folder needs the
 same settings, or the route stage is run again. `make signoff` builds the two outlines side by
 side with `NUM_THREADS` threads each (7 in runs 35 and 36, 4 in runs 68 and 69, 6 in runs 83 and
-84). In runs 83 and 84 the flow took 1 h 19 min to the final databases of both outlines, and the
-whole run 2 h 5 min.
+84, 7 in runs 92 and 93). In runs 92 and 93 the flow took 1 h 22 min to the final databases of
+both outlines, and the whole run 2 h 19 min.
 
 The test command is `make check`. It runs the bench, the mutants and coverage under `signoff`,
 the four-state and latency simulations, the flow of the base outline through placement,
