@@ -539,8 +539,8 @@ A taller outline of the same area does not find that height. At 1.30 times the w
 channels gain 42 um and the west strip loses 29 um. With the write channel at 120 um the base
 overflowed by 26,956 after the tree (run 94, against 20,742 at 1.25 in run 88), and in Revision
 B's 133.6 um strip the outer slot bank regions reach into the channel mouth, so its floorplan
-stage stops (run 95). The record "Runs 92 to 95: the reset pins in shift, and a taller outline"
-gives the figures.
+stage stops (run 95). The record "Runs 92 to 96: the reset pins in shift, a taller outline, repair at
+global route" gives the figures.
 
 Pins
 ----

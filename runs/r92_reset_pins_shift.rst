@@ -1,10 +1,11 @@
-Runs 92 to 95: the reset pins in shift, and a taller outline
-============================================================
+Runs 92 to 96: the reset pins in shift, a taller outline, repair at global route
+=================================================================================
 
 Runs 92 (base) and 93 (Revision B) are one ``make signoff`` from a fresh clone of commit 701cc74.
 That commit changes only shift.sdc and the documents against commit 1bab667 of runs 83 and 84,
 so the flow repeated those runs' layouts exactly. Runs 94 and 95 try a taller outline of the same
-area, with the write channel raised to 120 um.
+area, with the write channel raised to 120 um, and run 96 repairs the design with global-route
+parasitics.
 
 The reset pins in shift (runs 92 and 93)
 ----------------------------------------
@@ -77,10 +78,25 @@ bank regions of outputs 0 and 3 grow taller and reach into the channel mouth, so
 arrangement does not fit Revision B at that aspect. A taller outline therefore helps neither
 outline, and neither change is kept.
 
+Repair with global-route parasitics (run 96)
+--------------------------------------------
+
+The route stage repairs nothing after its global route, so every slew, capacitance and hold
+miss that the detours add reaches sign-off. Run 96 runs the route stage on run 92's tree
+database (copies of its folders, a copy of the route script, 6 threads) with the tree stage's
+repair steps after the global route: ``repair_design``, an incremental global route around a
+``detailed_placement``, then ``repair_timing`` for setup and hold and a second incremental route.
+``repair_design`` found 325 slew and 63 capacitance violations and fixed them with 265 resized
+cells and 256 buffers (0.2% of the area). ``detailed_placement`` then moved one cell by 214.9 um
+(0.3 um on average). The incremental global route that followed ran for an hour on one thread
+without a line of output, and the run was stopped there, so its effect on timing and overflow was
+not measured.
+
 Not run
 -------
 
-- Runs 94 and 95 stopped at the route stage's overflow check and in the floorplan stage.
+- Runs 94 and 95 stopped at the route stage's overflow check and in the floorplan stage, and run
+  96 in its first incremental global route.
 - No ECO repair ran in runs 92 and 93, because the route did not finish.
 - Runs 92 and 93 were not compared with the locked limits by ``signoff run`` (``lock`` is N/A
   in a fresh clone); the limits files in ``signoff/`` are the locked ones.

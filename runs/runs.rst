@@ -4,10 +4,10 @@ Runs
 Each row is one run of the flow. Timing is setup and hold at ss (1.60 V, 100 C) and ff with 5%
 OCV and 0.37 ns setup uncertainty, from the run's own report, with ideal clocks up to run 19 and in
 runs 24 to 34, 37 to 67, 70 to 75, 81 and 82, and the built tree in runs 20 to 23, 35, 36, 68, 69,
-76 to 80 and 83 to 94; from run 76 on, "grt" is the route stage's global route after the tree,
+76 to 80 and 83 to 96; from run 76 on, "grt" is the route stage's global route after the tree,
 with ``scan_en`` held low, and "sign-off" is signoff's own figure. Cell area is the standard-cell
 area of the netlist entering placement. Overflow is the global router's total after 30 congestion
-iterations, after the tree in runs 20 to 23, 35, 36, 68, 69, 76 to 80 and 83 to 94. DRC is the
+iterations, after the tree in runs 20 to 23, 35, 36, 68, 69, 76 to 80 and 83 to 96. DRC is the
 detailed router's own violation count. SRAM figures rest on its typical-only model.
 
 .. list-table::
@@ -878,6 +878,15 @@ detailed router's own violation count. SRAM figures rest on its typical-only mod
      - 
      - 
      - 451,135
+   * - 96
+     - base, run 92's tree with repair after the global route (trial script)
+     - route stage, incremental global route (stopped)
+     - -6.444 (grt, before repair)
+     - -30.3 (grt, before repair)
+     - -1.810 (grt, before repair)
+     - 25,662 (before repair)
+     - 
+     - 451,135
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
@@ -887,11 +896,11 @@ placement", "Runs 20 and 21: first full pass" and "Runs 22 to 25: second full pa
 wire goes", "Runs 26 to 34: second floorplan at global route", "Runs 35 and 36: the second floorplan
 through sign-off" and "Runs 37 to 53: the slot banks' placement and the fanout limit", "Runs 54 to 75: counters in the
 links", "Runs 68 and 69: the free bank placement through sign-off" and "Runs 76 to 91: sign-off
-of the link counters, scan chains by zone, and the write channel" and "Runs 92 to 95: the reset
-pins in shift, and a taller outline", whose runs ran in build
+of the link counters, scan chains by zone, and the write channel" and "Runs 92 to 96: the reset
+pins in shift, a taller outline, repair at global route", whose runs ran in build
 folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
-with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44, 47 to 59, 62 to 65, 70, 71, 74, 75, 81, 82, 85 to 91, 94 and 95. Runs 11 and 12 are on the RTL of
+with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44, 47 to 59, 62 to 65, 70, 71, 74, 75, 81, 82, 85 to 91 and 94 to 96. Runs 11 and 12 are on the RTL of
 commit 0ffecf6. Pictures are copied from the
 global route stage by ``scripts/record_images.sh``.
 

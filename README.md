@@ -23,7 +23,7 @@ of runs 83 and 84, whose layouts it repeated exactly. signoff gives each outline
 22 checks passed: every check that fails is listed in `signoff/pending`. Routing, antenna, drc,
 lvs, slack, clocks and electrical stay open. The project's own checks pass. The records "Runs 76
 to 91: sign-off of the link counters, scan chains by zone, and the write channel" and "Runs 92 to
-95: the reset pins in shift, and a taller outline" give the runs.
+96: the reset pins in shift, a taller outline, repair at global route" give the runs.
 
 The cause of every open check is the route. After the clock tree the global route overflows by
 25,662 in the base and 49,277 in Revision B, at 64.7% and 81.3% of the derated met1 to met4
@@ -130,6 +130,10 @@ Other open work:
   completed read with its count from before the reset, which the test checks. signoff's
   gate-level simulation (24 of 24) and crossings (8 of 8) passed on it in runs 83, 84, 92 and
   93.
+- The route stage makes no repair after its global route, so the slew, capacitance and hold
+  misses that the detours add reach sign-off. Run 96 tried the tree stage's repair steps there:
+  `repair_design` fixed 325 slew and 63 capacitance violations, and the incremental global route
+  after it had not finished after an hour, so the run was stopped and its gain is not known.
 - `signoff run --release` is not claimed for either outline.
 - Runs 35, 36, 68, 69, 76, 83, 84, 92 and 93 were not compared with the locked limits by `signoff run`,
   because a fresh clone has no lock folder beside it. The limits files in `signoff/` are the locked ones, and
@@ -279,9 +283,8 @@ The test command is `make check`. It runs the bench, the mutants and coverage un
 the four-state and latency simulations, the flow of the base outline through placement,
 `signoff run --early` on the placed database, the floorplan check on it, the scan shift
 simulation, and the project's checks on spoiled inputs, where they must fail. A fresh clone
-with an empty HOME passed 8 of 8 checks in 14.2 minutes with `NUM_THREADS=8`, as `.ci/run` sets
-it, on commit 84181dd; the commits after it change only the README, documents and the run
-record.
+with an empty HOME passed 8 of 8 checks in 16.6 minutes with `NUM_THREADS=8`, as `.ci/run` sets
+it, on commit e6e86b6.
 
 Stages are redone when the content of their inputs changes, not their dates. `build/` holds every
 result and is not committed; a link from `build` to a folder under `/var/cache` keeps results
