@@ -91,13 +91,13 @@ $(OUTLINE_DIR)/pdn.key: $(OUTLINE_DIR)/2_floorplan.odb FORCE
 	$(call key,$(OUTLINE_DIR)/floorplan.key $(FLOW_DIR)/scripts/pdn.tcl $(FLOW_DIR)/scripts/setup.tcl,$(OUTLINE))
 
 $(OUTLINE_DIR)/place.key: $(OUTLINE_DIR)/3_pdn.odb FORCE
-	$(call key,$(OUTLINE_DIR)/pdn.key $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(SETUP_SCRIPTS),$(OUTLINE) timing_driven=$(PLACE_TIMING_DRIVEN))
+	$(call key,$(OUTLINE_DIR)/pdn.key $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/tiles.tcl $(FLOW_DIR)/scripts/legalize.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(SETUP_SCRIPTS),$(OUTLINE) timing_driven=$(PLACE_TIMING_DRIVEN))
 
 $(OUTLINE_DIR)/grt.key: $(OUTLINE_DIR)/4_place.odb FORCE
 	$(call key,$(OUTLINE_DIR)/place.key $(FLOW_DIR)/scripts/grt.tcl $(FLOW_DIR)/scripts/overflow_split.tcl $(FLOW_DIR)/scripts/zones.tcl $(FLOW_DIR)/scripts/region_table.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/images.tcl $(SETUP_SCRIPTS),$(OUTLINE))
 
 $(OUTLINE_DIR)/cts.key: $(OUTLINE_DIR)/4_place.odb FORCE
-	$(call key,$(OUTLINE_DIR)/place.key $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stage_reports.tcl $(SETUP_SCRIPTS),$(OUTLINE))
+	$(call key,$(OUTLINE_DIR)/place.key $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/legalize.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stage_reports.tcl $(SETUP_SCRIPTS),$(OUTLINE))
 
 $(OUTLINE_DIR)/route.key: $(OUTLINE_DIR)/6_cts.odb FORCE
 	$(call key,$(OUTLINE_DIR)/cts.key $(FLOW_DIR)/scripts/route.tcl $(FLOW_DIR)/scripts/overflow_split.tcl $(FLOW_DIR)/scripts/detail_route.tcl $(FLOW_DIR)/scripts/sram_lef.sh $(SRAM_LEF) $(FLOW_DIR)/scripts/parasitics.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stage_reports.tcl $(SETUP_SCRIPTS),$(OUTLINE) past_overflow=$(ROUTE_PAST_OVERFLOW) end_iteration=$(ROUTE_END_ITERATION))

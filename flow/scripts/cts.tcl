@@ -218,7 +218,8 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # DETAILED PLACEMENT
-detailed_placement
+source $::env(FLOW_DIR)/scripts/legalize.tcl
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -61,23 +61,35 @@ initialize_floorplan -site unithd \
 source $platform_dir/make_tracks.tcl
 
 # SRAM COLUMNS
-# Two columns of four against the east side. The gap and the east margin
-# only pass the address and control wires of the SRAM pins that face them,
-# so each is a 12 um lane between two keep-outs.
+# Two columns of four against the east side. The gap carries the side pins of
+# both SRAMs of a row and the wires that an east-column link sends from its
+# ingress to its reader, which cross the row there; the east margin only
+# carries side pins. Each lane is sized to hold its wires at 60% of the
+# derated vertical tracks, and rows under 14 um are removed, so the lanes
+# hold no cells.
 set halo 5.0
-set pin_lane 12.0
-set east_margin [expr {$pin_lane + 2 * $halo}]
-set column_gap [expr {$pin_lane + 2 * $halo}]
+set cut_budget 0.60
+set vertical_per_um 0.0
+foreach {layer_name adjustment} {met2 0.35 met4 0.10} {
+    set pitch [expr {[[$tech findLayer $layer_name] getPitch] / double($dbu)}]
+    set vertical_per_um [expr {$vertical_per_um + (1.0 - $adjustment) / $pitch}]
+}
+set gap_wires 23
+set east_wires 14
+set column_gap [expr {ceil($gap_wires / ($cut_budget * $vertical_per_um) / $site_width) * $site_width}]
+set east_margin [expr {ceil($east_wires / ($cut_budget * $vertical_per_um) / $site_width) * $site_width}]
 set east_column_x [snap_down [expr {$core_x1 - $east_margin - $sram_width - $core_x0}] $site_width]
 set east_column_x [expr {$core_x0 + $east_column_x}]
 set west_column_x [expr {$east_column_x - $column_gap - $sram_width}]
 set west_column_x [expr {$core_x0 + [snap_down [expr {$west_column_x - $core_x0}] $site_width]}]
 
 # CHANNEL HEIGHTS
-# Each margin carries the RX buses of two links east to their SRAMs' port-0
-# pins and the write channel those of four. They get the height at which
-# those buses take 60% of the derated horizontal tracks, and the rest of the
-# free height goes to the two read channels.
+# A margin carries the RX buses of its two links east to their port-0 pins,
+# and back west to the strip the pair's counter read-back and the wires of
+# its west-column link to that link's reader. The write channel carries the
+# same for four links. Each gets the height at which those wires take 60% of
+# the derated horizontal tracks, and the rest of the free height goes to the
+# two read channels, which carry only their streams and the readers' controls.
 set derated_per_um 0.0
 foreach {layer_name adjustment} {met1 0.45 met3 0.10} {
     set pitch [expr {[[$tech findLayer $layer_name] getPitch] / double($dbu)}]
@@ -91,9 +103,12 @@ set rx_bus 0
 foreach bterm [$block getBTerms] {
     if {[string match rx_* [$bterm getName]] && [port_link [$bterm getName]] == 0} { incr rx_bus }
 }
-set cut_budget 0.60
-set margin_height [expr {2 * $rx_bus / ($cut_budget * $derated_per_um)}]
-set write_height [expr {4 * $rx_bus / ($cut_budget * $derated_per_um)}]
+set read_back 18
+set crossing 9
+set link_controls 3
+set pair_wires [expr {2 * $rx_bus + $read_back + $crossing + 2 * $link_controls}]
+set margin_height [expr {$pair_wires / ($cut_budget * $derated_per_um)}]
+set write_height [expr {2 * $pair_wires / ($cut_budget * $derated_per_um)}]
 set channel_total [expr {$core_height - 4 * $sram_height}]
 set read_height [expr {($channel_total - 2 * $margin_height - $write_height) / 2}]
 set channel_names {south_margin south_read middle_write north_read north_margin}
@@ -138,70 +153,30 @@ foreach row [$block getRows] {
 }
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -tap_prefix TAP_
 
-# CLUSTERS
-# Outputs 0 to 3 form the north cluster at the read channel of links 0 to 3,
-# outputs 4 to 7 the south one. A cluster is the west part of its read
-# channel and the west strip beside it, split at the middle of the write
-# channel. Each slot bank gets a region of its own at 60% placed density: the
-# outer two outputs of a cluster in the strip, north and south of the
-# channel mouth, and the inner two along the channel from its mouth.
-set bank_density 0.60
-set placement_growth 1.08
+# SLOT BANK STACK
+# The eight slot banks stand in the west strip in output order from the
+# north, each over an eighth of the core height. A pin band along the west
+# edge keeps each link's port registers and egress beside its bank. The
+# boxes are kept on the block for the tile stage, the zones and the checks.
 set pin_band 27.0
+set stack_x0 [expr {$core_x0 + $pin_band}]
+set stack_x1 [expr {$west_column_x - $halo}]
+set bank_rows [expr {int(floor($core_height / $row_height / 8))}]
+set bank_regions {}
+for {set output 0} {$output < 8} {incr output} {
+    set y1 [expr {$core_y1 - $output * $core_height / 8}]
+    set y1 [expr {$core_y0 + [snap [expr {$y1 - $core_y0}] $row_height]}]
+    set y0 [expr {$core_y0 + [snap [expr {$core_y1 - ($output + 1) * $core_height / 8 - $core_y0}] $row_height]}]
+    dict set bank_regions $output [list $stack_x0 $y0 $stack_x1 $y1]
+    odb::dbStringProperty_create $block "region bank_$output" \
+        "[to_dbu $stack_x0] [to_dbu $y0] [to_dbu $stack_x1] [to_dbu $y1]"
+}
 foreach inst [$block getInsts] {
     if {[regexp {gen_output\\?\[(\d)\\?\]\.u_slot_bank} [$inst getName] -> output]} {
         dict lappend bank_insts $output $inst
     }
 }
 if {[dict size $bank_insts] != 8} { error "floorplan: found slot banks of [dict size $bank_insts] outputs, not 8" }
-
-set middle_y [expr {([lindex $row_tops 1] + [lindex $row_bottoms 2]) / 2}]
-set strip_x0 [expr {$core_x0 + $pin_band}]
-set strip_x1 [expr {$west_column_x - $halo}]
-set clusters [list \
-    [list 0 1 2 3 $middle_y $core_y1 [lindex $row_tops 2] [lindex $row_bottoms 3]] \
-    [list 4 5 6 7 $core_y0 $middle_y [lindex $row_tops 0] [lindex $row_bottoms 1]]]
-set bank_regions {}
-foreach cluster $clusters {
-    lassign $cluster outer_north inner_north inner_south outer_south span_y0 span_y1 channel_y0 channel_y1
-    foreach output [list $outer_north $inner_north $inner_south $outer_south] {
-        set area 0.0
-        foreach inst [dict get $bank_insts $output] {
-            set master [$inst getMaster]
-            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-        }
-        dict set bank_area $output [expr {$area * $placement_growth / $bank_density}]
-    }
-    set strip_width [expr {$strip_x1 - $strip_x0}]
-    set north_height [expr {[dict get $bank_area $outer_north] / $strip_width}]
-    set south_height [expr {[dict get $bank_area $outer_south] / $strip_width}]
-    set north_y0 [expr {[snap [expr {$span_y1 - $north_height}] $row_height]}]
-    set south_y1 [expr {[snap [expr {$span_y0 + $south_height}] $row_height]}]
-    if {$north_y0 < $channel_y1 || $south_y1 > $channel_y0} {
-        error [format "floorplan: outer slot banks of outputs %d and %d reach into the channel mouth (%.1f to %.1f against %.1f to %.1f)" \
-            $outer_north $outer_south $south_y1 $north_y0 $channel_y0 $channel_y1]
-    }
-    dict set bank_regions $outer_north [list $strip_x0 $north_y0 $strip_x1 $span_y1]
-    dict set bank_regions $outer_south [list $strip_x0 $span_y0 $strip_x1 $south_y1]
-
-    set lane_y0 [expr {$channel_y0 + $halo}]
-    set lane_y1 [expr {$channel_y1 - $halo}]
-    set cursor $west_column_x
-    foreach output [list $inner_north $inner_south] {
-        set length [snap [expr {[dict get $bank_area $output] / ($lane_y1 - $lane_y0)}] $site_width]
-        dict set bank_regions $output [list $cursor $lane_y0 [expr {$cursor + $length}] $lane_y1]
-        set cursor [expr {$cursor + $length}]
-    }
-    if {$cursor > $core_x1 - $east_margin} { error "floorplan: the channel slot banks run past the east column" }
-}
-dict for {output box} $bank_regions {
-    lassign $box x0 y0 x1 y1
-    set region [odb::dbRegion_create $block "bank_$output"]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
-    set group [odb::dbGroup_create $region "bank_$output"]
-    foreach inst [dict get $bank_insts $output] { $group addInst $inst }
-}
 
 # PINS
 # The pin order file lists each edge's groups. The west pins of each
@@ -247,35 +222,23 @@ set met3_offset 0.34
 set met2_pitch 0.46
 set met2_offset 0.23
 
+# Each link's RX and TX pins stand at the middle of its slot bank, packed at
+# twice the met3 pitch in the order of the pin file, link 0 north.
 set west_pins [dict get $pin_groups WEST]
-set half [expr {[llength $west_pins] / 2}]
-foreach name $west_pins index [lsearch -all $west_pins *] {
-    if {([port_link $name] < 4) != ($index < $half)} { error "pin order: the west list does not split into links 0 to 3 and 4 to 7 at $name" }
-}
-
-# Each link's pins stand at the height of the channel that its SRAM's write
-# port faces (R0 rows face south, MX rows north), so its RX bus runs straight
-# east to that port. The links of one channel are packed at twice the met3
-# pitch around the channel's middle, and kept 20 um inside the core.
 set west_pitch [expr {2 * $met3_pitch}]
 foreach name $west_pins {
     set link [port_link $name]
-    set row [expr {3 - $link / 2}]
-    if {[lindex $row_orients $row] eq "R0"} {
-        set channel_y0 [expr {$row == 0 ? $core_y0 : [lindex $row_tops [expr {$row - 1}]]}]
-        set channel_y1 [lindex $row_bottoms $row]
-    } else {
-        set channel_y0 [lindex $row_tops $row]
-        set channel_y1 [expr {$row == 3 ? $core_y1 : [lindex $row_bottoms [expr {$row + 1}]]}]
-    }
-    dict lappend channel_pins [expr {($channel_y0 + $channel_y1) / 2}] $name
+    if {$link < 0} { error "pin order: $name on the west edge belongs to no link" }
+    dict lappend link_pins $link $name
 }
-dict for {middle names} $channel_pins {
+dict for {link names} $link_pins {
+    lassign [dict get $bank_regions $link] x0 y0 x1 y1
     set span [expr {([llength $names] - 1) * $west_pitch}]
-    set top [expr {min(max($middle + $span / 2, $core_y0 + 20.0 + $span), $core_y1 - 20.0)}]
+    if {$span > $y1 - $y0} { error [format "pin order: link %d needs %.1f um of pins beside a bank of %.1f um" $link $span [expr {$y1 - $y0}]] }
+    set top [on_track [expr {($y0 + $y1 + $span) / 2}] $met3_pitch $met3_offset]
     set index 0
     foreach name $names {
-        put_pin $name met3 0 [on_track [expr {$top - $index * $west_pitch}] $met3_pitch $met3_offset]
+        put_pin $name met3 0 [expr {$top - $index * $west_pitch}]
         incr index
     }
 }
@@ -330,7 +293,8 @@ puts $report [format "free area %.0f um2 (base %.0f um2), utilization %.2f%%" $f
 puts $report [format "revision B band %.2f um" $band]
 puts $report [format "columns at x %.2f and %.2f, west strip %.2f um" $west_column_x $east_column_x [expr {$west_column_x - $core_x0}]]
 puts $report [format "gap %.2f um, east margin %.2f um" $column_gap [expr {$core_x1 - $east_column_x - $sram_width}]]
-puts $report [format "derated horizontal tracks %.3f per um, RX bus %d wires a link" $derated_per_um $rx_bus]
+puts $report [format "derated vertical tracks %.3f per um, gap %d wires, east margin %d wires" $vertical_per_um $gap_wires $east_wires]
+puts $report [format "derated horizontal tracks %.3f per um, RX bus %d wires a link, %d wires a pair" $derated_per_um $rx_bus $pair_wires]
 foreach name $channel_names height $channel_heights { puts $report [format "channel %-13s planned %.2f um" $name $height] }
 for {set row 0} {$row < 4} {incr row} {
     puts $report [format "row %d bottom %.2f top %.2f %s" $row [lindex $row_bottoms $row] [lindex $row_tops $row] [lindex $row_orients $row]]

@@ -10,21 +10,8 @@ set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_
 # conb_1 abutting some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# SLOT BANK REGIONS
-# The banks are placed freely. Held to their regions they needed twice the
-# global route's overflow, so the regions go before global placement and
-# their boxes stay on the block as the zones of the region table.
-set block [ord::get_db_block]
-foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    odb::dbStringProperty_create $block "region [$region getName]" \
-        "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-    foreach group [$region getGroups] {
-        foreach inst [$group getInsts] { $group removeInst $inst }
-        odb::dbGroup_destroy $group
-    }
-    odb::dbRegion_destroy $region
-}
+# SLOT BANK TILES
+source $::env(FLOW_DIR)/scripts/tiles.tcl
 
 # GLOBAL PLACEMENT
 # Density 0.65 holds every bin to the local density of the region table
@@ -44,7 +31,8 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 
 # DETAILED PLACEMENT
-detailed_placement
+source $::env(FLOW_DIR)/scripts/legalize.tcl
+legalize
 optimize_mirroring
 check_placement -verbose
 

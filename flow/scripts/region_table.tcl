@@ -23,7 +23,7 @@ foreach zone $zones {
     set free [expr {[free_area $zone] / double([$tech getDbUnitsPerMicron]) ** 2}]
     set cells [expr {([dict exists $area $name] ? [dict get $area $name] : 0) / double([$tech getDbUnitsPerMicron]) ** 2}]
     puts $table [format "%-16s %10.0f %10.0f %7.1f%% %6.0f%%" $name $free $cells [expr {100 * $cells / $free}] \
-        [expr {[string match bank_* $name] ? 60 : 65}]]
+        [expr {[string match bank_* $name] ? 70 : 65}]]
 }
 
 

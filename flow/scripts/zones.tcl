@@ -20,42 +20,34 @@ set row_bottoms $ys
 set row_tops [lmap y $ys {expr {$y + $sram_height}}]
 set middle_y [expr {([lindex $row_tops 1] + [lindex $row_bottoms 2]) / 2}]
 
-# BANK REGIONS
-# From the placement regions up to global placement, and from the block's
-# record of them after it
+# SLOT BANK STACK
+# The floorplan keeps each bank's box in the stack on the block
 set banks {}
-foreach region [$block getRegions] {
-    if {![regexp {^bank_(\d)$} [$region getName] -> output]} continue
-    set box [lindex [$region getBoundaries] 0]
-    dict set banks $output [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
 for {set output 0} {$output < 8} {incr output} {
     set record [odb::dbStringProperty_find $block "region bank_$output"]
-    if {![dict exists $banks $output] && $record ne "NULL"} { dict set banks $output [$record getValue] }
+    if {$record ne "NULL"} { dict set banks $output [$record getValue] }
 }
-if {[dict size $banks] != 8} { error "zones: [dict size $banks] slot bank regions, not 8" }
-set channel_end(north) [lindex [dict get $banks 2] 2]
-set channel_end(south) [lindex [dict get $banks 6] 2]
+if {[dict size $banks] != 8} { error "zones: [dict size $banks] slot bank boxes, not 8" }
 
 # ZONES
-# Cells count in the first zone that holds their centre, so the slot bank
-# regions come first and the zones around them hold what is left.
+# Cells count in the first zone that holds their centre, so the banks come
+# first and the zones around them hold what is left.
 set zones {}
 foreach output [lsort [dict keys $banks]] { lappend zones [list bank_$output {*}[dict get $banks $output]] }
 lappend zones \
     [list strip_north [$core xMin] $middle_y $west_x [$core yMax]] \
     [list strip_south [$core xMin] [$core yMin] $west_x $middle_y] \
-    [list north_read_east $channel_end(north) [lindex $row_tops 2] $east_x1 [lindex $row_bottoms 3]] \
-    [list south_read_east $channel_end(south) [lindex $row_tops 0] $east_x1 [lindex $row_bottoms 1]] \
     [list north_margin $west_x [lindex $row_tops 3] $east_x1 [$core yMax]] \
+    [list north_read $west_x [lindex $row_tops 2] $east_x1 [lindex $row_bottoms 3]] \
     [list middle_write $west_x [lindex $row_tops 1] $east_x1 [lindex $row_bottoms 2]] \
+    [list south_read $west_x [lindex $row_tops 0] $east_x1 [lindex $row_bottoms 1]] \
     [list south_margin $west_x [$core yMin] $east_x1 [lindex $row_bottoms 0]] \
     [list east_margin $east_x1 [$core yMin] [$core xMax] [$core yMax]]
 for {set row 0} {$row < 4} {incr row} {
     lappend zones [list gap_row$row $west_x1 [lindex $row_bottoms $row] $east_x [lindex $row_tops $row]]
 }
 
-# Free area of a zone: its box less the slot bank regions inside it
+# Free area of a zone: its box less the bank boxes inside it
 proc free_area {zone} {
     global banks
     lassign $zone name x0 y0 x1 y1
@@ -76,8 +68,8 @@ proc free_area {zone} {
 set adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set across {horizontal {met2 met4} vertical {met1 met3}}
 set mouth_x [expr {$west_x + 1}]
-set column_x [expr {($west_x + $west_x1) / 2}]
-set gap_x [expr {($west_x1 + $east_x) / 2}]
+set west_column_x [expr {($west_x + $west_x1) / 2}]
+set east_column_x [expr {($east_x + $east_x1) / 2}]
 set channels [list \
     north_margin [lindex $row_tops 3] [$core yMax] \
     north_read [lindex $row_tops 2] [lindex $row_bottoms 3] \
@@ -86,17 +78,27 @@ set channels [list \
     south_margin [$core yMin] [lindex $row_bottoms 0]]
 
 # Cuts as {name direction position from to}: a horizontal cut lies at y
-# from x to x, a vertical one at x from y to y
-set cuts [list \
-    [list strip_north_of_write horizontal [expr {[lindex $row_bottoms 2] + 1}] [$core xMin] $west_x] \
-    [list strip_middle horizontal $middle_y [$core xMin] $west_x] \
-    [list strip_south_of_write horizontal [expr {[lindex $row_tops 1] - 1}] [$core xMin] $west_x]]
+# from x to x, a vertical one at x from y to y. The lanes are cut at the
+# height of the side pins of port 0 (a quarter up an R0 row), where both
+# SRAMs' address wires pass.
+set cuts {}
 foreach {channel y0 y1} $channels {
     lappend cuts [list ${channel}_mouth vertical $mouth_x $y0 $y1] \
-        [list ${channel}_west_column vertical $column_x $y0 $y1] \
-        [list ${channel}_gap vertical $gap_x $y0 $y1]
-    if {[regexp {^(north|south)_read$} $channel -> side]} {
-        lappend cuts [list ${channel}_cluster_end vertical [expr {$channel_end($side) + 1}] $y0 $y1]
+        [list ${channel}_west_column vertical $west_column_x $y0 $y1] \
+        [list ${channel}_east_column vertical $east_column_x $y0 $y1]
+}
+for {set row 0} {$row < 4} {incr row} {
+    set y [expr {([lindex $row_bottoms $row] * 3 + [lindex $row_tops $row]) / 4}]
+    lappend cuts [list gap_row$row horizontal $y $west_x1 $east_x] \
+        [list east_margin_row$row horizontal $y $east_x1 [$core xMax]]
+}
+for {set output 1} {$output < 8} {incr output} {
+    set y [lindex [dict get $banks $output] 3]
+    lappend cuts [list strip_bank[expr {$output - 1}]_$output horizontal $y [$core xMin] $west_x]
+}
+foreach {channel y0 y1} $channels {
+    if {[string match *read $channel] || $channel eq "middle_write"} {
+        lappend cuts [list strip_${channel}_mouth horizontal [expr {($y0 + $y1) / 2}] [$core xMin] $west_x]
     }
 }
 

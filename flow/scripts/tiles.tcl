@@ -1,0 +1,155 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {$value / double($::dbu)} }
+
+# TILE CELLS
+# Each slot bit is one tile: source select, slot register, shift select and
+# shift register. Bit 30 is the valid bit. A netlist whose shift select has no
+# name of its own gives the single cell that drives the shift register.
+set tiles {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {gen_output\[(\d)\]\.u_slot_bank/gen_slot\[(\d)\]\.(.+)$} $name -> output slot rest]} continue
+    set bit -1
+    if {[regexp {^u_source_select/gen_bit\[(\d+)\]\.u_cell$} $rest -> bit]} {
+        set part select
+    } elseif {[regexp {^u_shift_select/gen_bit\[(\d+)\]\.u_cell$} $rest -> bit]} {
+        set part shift_select
+    } elseif {[regexp {^data\[(\d+)\]\$} $rest -> bit]} {
+        set part register
+    } elseif {[regexp {^valid\$} $rest]} {
+        set bit 30
+        set part register
+    } elseif {[regexp {^shift_data\[(\d+)\]\$} $rest -> bit]} {
+        set part shift
+    } elseif {[regexp {^shift_valid\$} $rest]} {
+        set bit 30
+        set part shift
+    } else {
+        continue
+    }
+    dict set tiles [list $output $slot $bit] $part $inst
+}
+
+proc driver_of {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+set missing {}
+dict for {key parts} $tiles {
+    if {![dict exists $parts shift_select] && [dict exists $parts shift]} {
+        set driver [driver_of [dict get $parts shift] D]
+        if {$driver ne "" && ![string match *df* [[$driver getMaster] getName]]} { dict set tiles $key shift_select $driver }
+    }
+    foreach part {select register shift_select shift} {
+        if {![dict exists [dict get $tiles $key] $part]} { lappend missing "$key $part" }
+    }
+}
+set tile_count [dict size $tiles]
+if {$tile_count != 8 * 8 * 31 || [llength $missing]} {
+    error "tiles: $tile_count tiles, [llength $missing] cells not found, first [lindex $missing 0]"
+}
+
+# GRID
+# A tile is one row high, with a tap ahead of each half: taps then stand at
+# most 20 um apart, as the tap rule asks. The tapcell taps in the tile rows
+# are replaced by these, and a closing tap ends each row of tiles.
+set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set tap_width [$tap_master getWidth]
+set first_key [lindex [dict keys $tiles] 0]
+set half_a [expr {$tap_width + [[[dict get $tiles $first_key select] getMaster] getWidth] + [[[dict get $tiles $first_key register] getMaster] getWidth]}]
+set half_b [expr {$tap_width + [[[dict get $tiles $first_key shift_select] getMaster] getWidth] + [[[dict get $tiles $first_key shift] getMaster] getWidth]}]
+set tile_pitch [expr {$half_a + $half_b}]
+
+# The east end of each row keeps 40 um for the slot's entries, match logic
+# and clock gates.
+set end_room [expr {round(40.0 * $dbu)}]
+set first_box [odb::dbStringProperty_find $block "region bank_0"]
+if {$first_box eq "NULL"} { error "tiles: the floorplan left no bank boxes" }
+lassign [$first_box getValue] stack_x0 - stack_x1 -
+set tiles_per_row [expr {($stack_x1 - $stack_x0 - $end_room) / $tile_pitch}]
+if {$tiles_per_row < 1} { error "tiles: the stack is [um [expr {$stack_x1 - $stack_x0}]] um wide, too narrow for a tile" }
+set rows_per_slot [expr {(31 + $tiles_per_row - 1) / $tiles_per_row}]
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_origin [[$block getCoreArea] xMin]
+set tile_x0 [expr {$row_origin + (($stack_x0 - $row_origin + $site - 1) / $site) * $site}]
+set tile_x1 [expr {$tile_x0 + $tiles_per_row * $tile_pitch}]
+set rows_by_y {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $tile_x0 && [$box xMax] >= $tile_x1 + $tap_width} { dict set rows_by_y [$box yMin] $row }
+}
+
+# PLACEMENT
+# Slots run from the north in each bank, and within a slot bit b takes column
+# b mod tiles_per_row, so every trunk line runs straight down its column.
+proc put {inst x row} {
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+}
+set tap_index 0
+proc put_tap {x row} {
+    global block tap_master tap_index
+    set tap [odb::dbInst_create $block $tap_master "TILE_TAP_$tap_index"]
+    incr tap_index
+    $tap setOrient [$row getOrient]
+    $tap setLocation $x [[$row getBBox] yMin]
+    $tap setPlacementStatus LOCKED
+}
+
+set removed 0
+for {set output 0} {$output < 8} {incr output} {
+    lassign [[odb::dbStringProperty_find $block "region bank_$output"] getValue] x0 y0 x1 y1
+    set block_rows [expr {8 * $rows_per_slot}]
+    set bank_rows [expr {($y1 - $y0) / $row_height}]
+    if {$block_rows > $bank_rows} { error "tiles: bank $output needs $block_rows rows and has $bank_rows" }
+    set top [expr {$y1 - (($bank_rows - $block_rows) / 2) * $row_height}]
+    for {set index 0} {$index < $block_rows} {incr index} {
+        set y [expr {$top - ($index + 1) * $row_height}]
+        if {![dict exists $rows_by_y $y]} { error "tiles: no full row at y [um $y] for bank $output" }
+        dict set tile_rows $y [dict get $rows_by_y $y]
+    }
+    for {set slot 0} {$slot < 8} {incr slot} {
+        for {set bit 0} {$bit < 31} {incr bit} {
+            set parts [dict get $tiles [list $output $slot $bit]]
+            set row_index [expr {$slot * $rows_per_slot + $bit / $tiles_per_row}]
+            set row [dict get $rows_by_y [expr {$top - ($row_index + 1) * $row_height}]]
+            set x [expr {$tile_x0 + ($bit % $tiles_per_row) * $tile_pitch}]
+            set x [expr {$x + $tap_width}]
+            put [dict get $parts select] $x $row
+            set x [expr {$x + [[[dict get $parts select] getMaster] getWidth]}]
+            put [dict get $parts register] $x $row
+            set x [expr {$tile_x0 + ($bit % $tiles_per_row) * $tile_pitch + $half_a + $tap_width}]
+            put [dict get $parts shift_select] $x $row
+            set x [expr {$x + [[[dict get $parts shift_select] getMaster] getWidth]}]
+            put [dict get $parts shift] $x $row
+        }
+    }
+}
+
+# TAPS
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP" || [string match TILE_TAP_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[dict exists $tile_rows [$box yMin]] && [$box xMax] > $tile_x0 && [$box xMin] < $tile_x1 + $tap_width} {
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+dict for {y row} $tile_rows {
+    for {set column 0} {$column < $tiles_per_row} {incr column} {
+        put_tap [expr {$tile_x0 + $column * $tile_pitch}] $row
+        put_tap [expr {$tile_x0 + $column * $tile_pitch + $half_a}] $row
+    }
+    put_tap $tile_x1 $row
+}
+puts [format "tiles: %d tiles of %.2f um, %d a row, %d rows a slot, %d rows a bank from x %.2f to %.2f, %d tapcell taps replaced by %d" \
+    $tile_count [um $tile_pitch] $tiles_per_row $rows_per_slot [expr {8 * $rows_per_slot}] [um $tile_x0] [um $tile_x1] $removed $tap_index]
