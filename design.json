@@ -7,6 +7,7 @@
     "rtl/buffer_sram.v",
     "rtl/link_ingress.v",
     "rtl/buffer_reader.v",
+    "rtl/stream_merge.v",
     "rtl/frame_timer.v",
     "rtl/source_select.v",
     "rtl/frame_control.v",

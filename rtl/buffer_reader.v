@@ -1,4 +1,4 @@
-// Read side of one alignment buffer, producing the link's aligned stream.
+// Read side of one alignment buffer, up to the checked word of each read.
 module buffer_reader #(
     parameter GROUP = 0
 ) (
@@ -17,8 +17,9 @@ module buffer_reader #(
     output reg         read_enable,
     output reg  [8:0]  read_address,
     input  wire [31:0] read_data,
-    output reg  [29:0] stream_data,
-    output reg         stream_valid,
+    output reg  [29:0] word_data,
+    output wire        word_read,        // a word was captured in the last cycle
+    output wire        word_valid,
     output reg         hazard_event,
     output reg         buffer_parity_event
 );
@@ -89,7 +90,7 @@ module buffer_reader #(
     wire       in_range = (distance != 6'd0) & (distance != 6'd63);
     wire       frame_usable = sampled_enable & sampled_aligned;
 
-    reg [31:0] captured;
+    reg [1:0]  captured_check;           // empty flag and parity
     reg        captured_valid;
     reg        frame_qualified;
 
@@ -101,7 +102,7 @@ module buffer_reader #(
     );
 
     always @(posedge capture_clk) begin
-        captured <= read_data;
+        {captured_check, word_data} <= read_data;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -117,24 +118,22 @@ module buffer_reader #(
         end
     end
 
-    // ALIGNED STREAM
+    // CHECKED WORD
 
-    wire word_empty = captured[31];
-    wire parity_good = ^captured[30:0];
+    // The aligned stream register is shared with the other reader of this SRAM column and
+    // read channel, so the qualifiers leave here unregistered, beside the captured word.
+    wire word_empty = captured_check[1];
+    wire parity_good = ^{captured_check[0], word_data};
     wire word_usable = captured_valid & frame_qualified & ~word_empty;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stream_valid <= 1'b0;
-            buffer_parity_event <= 1'b0;
-        end else begin
-            stream_valid <= word_usable & parity_good;
-            buffer_parity_event <= word_usable & ~parity_good;
-        end
-    end
+    assign word_read = captured_valid;
+    assign word_valid = word_usable & parity_good;
 
-    always @(posedge clk) begin
-        stream_data <= captured[29:0];
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            buffer_parity_event <= 1'b0;
+        else
+            buffer_parity_event <= word_usable & ~parity_good;
     end
 
 endmodule

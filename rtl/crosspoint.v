@@ -11,8 +11,8 @@ module crosspoint #(
     input  wire                    read_group,
     input  wire                    read_hf,
     input  wire                    active_bank,
-    input  wire [239:0]            stream_data,
-    input  wire [7:0]              stream_valid,
+    input  wire [119:0]            stream_data,      // column streams, by {link[2], link[0]}
+    input  wire [3:0]              stream_valid,
     input  wire                    map_write,
     input  wire                    map_copy,
     input  wire [5:0]              map_index,
@@ -51,6 +51,7 @@ module crosspoint #(
     reg       stream_run;
     reg       stream_first;
     reg [2:0] stream_slot;
+    reg       stream_group;
     reg       stream_hf;
     reg       stream_map;
 
@@ -75,6 +76,7 @@ module crosspoint #(
             stream_run <= 1'b0;
             stream_first <= 1'b0;
             stream_slot <= 3'd0;
+            stream_group <= 1'b0;
             stream_hf <= 1'b0;
             stream_map <= 1'b0;
         end else begin
@@ -100,6 +102,7 @@ module crosspoint #(
             stream_run <= capture_run;
             stream_first <= capture_first;
             stream_slot <= capture_slot;
+            stream_group <= capture_group;
             stream_hf <= capture_hf;
             stream_map <= capture_map;
         end
@@ -107,8 +110,7 @@ module crosspoint #(
 
     // READ CHANNELS
 
-    // Channel c carries links 4c to 4c + 3, and in each read cycle the two of them that
-    // belong to the group, as {valid[1:0], data[59:0]} of links 4c + 2g and 4c + 2g + 1.
+    // Channel c carries links 4c to 4c + 3 as its two column streams, the even links' first.
     wire [123:0] transport_stream;
     wire [15:0]  transport_control;
     wire [55:0]  read_entries;
@@ -120,22 +122,6 @@ module crosspoint #(
 
     generate
         for (channel = 0; channel < 2; channel = channel + 1) begin : gen_channel
-            localparam FIRST = 4 * channel;
-
-            // GROUP SELECT
-
-            // Each channel has its own copy of the aligned stream's group, which selects its
-            // transport register, so that no select net runs across the SRAM rows between the
-            // channels. The keep attribute stops synthesis from merging the two copies.
-            reg stream_group;
-
-            (* keep *)
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n)
-                    stream_group <= 1'b0;
-                else
-                    stream_group <= capture_group;
-            end
 
             // TRANSPORT REGISTER
 
@@ -153,7 +139,7 @@ module crosspoint #(
 
             (* keep *)
             always @(posedge clk) begin
-                transport_data <= stream_group ? stream_data[30 * (FIRST + 2) +: 60] : stream_data[30 * FIRST +: 60];
+                transport_data <= stream_data[60 * channel +: 60];
             end
 
             (* keep *)
@@ -167,7 +153,7 @@ module crosspoint #(
                     transport_hf <= 1'b0;
                     transport_map <= 1'b0;
                 end else begin
-                    transport_valid <= stream_group ? stream_valid[FIRST + 2 +: 2] : stream_valid[FIRST +: 2];
+                    transport_valid <= stream_valid[2 * channel +: 2];
                     transport_run <= stream_run;
                     transport_first <= stream_first;
                     transport_slot <= stream_slot;

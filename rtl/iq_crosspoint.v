@@ -125,8 +125,12 @@ module iq_crosspoint #(
     wire [4:0]   counter_address;
     wire [127:0] counter_counts;
     wire [63:0]  counter_read_back;
-    wire [239:0] stream_data;
-    wire [7:0]   stream_valid;
+    wire [239:0] word_data;
+    wire [7:0]   word_read;
+    wire [7:0]   word_valid;
+    wire [7:0]   reader_resets;
+    wire [119:0] stream_data;
+    wire [3:0]   stream_valid;
     wire [47:0]  link_delay;
     wire [7:0]   link_enable;
 
@@ -274,11 +278,14 @@ module iq_crosspoint #(
                 .read_enable         (read_enable),
                 .read_address        (read_address),
                 .read_data           (buffer_data),
-                .stream_data         (stream_data[30 * link +: 30]),
-                .stream_valid        (stream_valid[link]),
+                .word_data           (word_data[30 * link +: 30]),
+                .word_read           (word_read[link]),
+                .word_valid          (word_valid[link]),
                 .hazard_event        (hazard_events[link]),
                 .buffer_parity_event (buffer_parity_events[link])
             );
+
+            assign reader_resets[link] = reader_rst_n;
 
             link_egress #(
                 .SLOTS (SLOTS)
@@ -294,6 +301,32 @@ module iq_crosspoint #(
                 .tx_parity   (tx_parity[link]),
                 .tx_bf       (tx_bf[link]),
                 .tx_hf       (tx_hf[link])
+            );
+        end
+    endgenerate
+
+    // COLUMN STREAMS
+
+    // Stream k carries links 4(k / 2) + k % 2 and the one two above it, which stand in the same
+    // SRAM column on either side of a read channel. The order k = {link[2], link[0]} is that of
+    // the source select in the slot banks.
+    genvar column_stream;
+
+    generate
+        for (column_stream = 0; column_stream < 4; column_stream = column_stream + 1) begin : gen_stream
+            localparam FIRST = 4 * (column_stream / 2) + column_stream % 2;
+            localparam SECOND = FIRST + 2;
+
+            stream_merge u_stream_merge (
+                .clk          (clk),
+                .rst_n        (reader_resets[FIRST]),
+                .first_data   (word_data[30 * FIRST +: 30]),
+                .first_read   (word_read[FIRST]),
+                .first_valid  (word_valid[FIRST]),
+                .second_data  (word_data[30 * SECOND +: 30]),
+                .second_valid (word_valid[SECOND]),
+                .stream_data  (stream_data[30 * column_stream +: 30]),
+                .stream_valid (stream_valid[column_stream])
             );
         end
     endgenerate

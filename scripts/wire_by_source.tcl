@@ -43,6 +43,7 @@ proc group_of {source} {
     if {[regexp {gen_channel\[\d\]\.transport} $source]} { return "transport registers" }
     if {[regexp {^u_crosspoint} $source]} { return "crosspoint, other" }
     if {[regexp {^u_control} $source]} { return "control block" }
+    if {[regexp {^gen_stream\[\d\]\.u_stream_merge} $source]} { return "column stream registers" }
     if {[regexp {^gen_link\[\d\]\.(u_\w+)} $source -> unit]} { return "link $unit" }
     if {[regexp {^gen_pair\[\d\]\.(u_\w+)} $source -> unit]} { return "link pair $unit" }
     if {[regexp {^(u_\w+)} $source -> unit]} { return $unit }

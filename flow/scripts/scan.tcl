@@ -11,7 +11,7 @@ read_sdc $::env(FLOW_DIR)/constraints/flow.sdc
 set_dont_use $dont_use_cells
 
 # CELLS BY UNIT
-# Units of the links and of the link pairs are summed over their copies
+# Units of the links, the link pairs and the column streams are summed over their copies
 proc unit_table {} {
     set table {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -20,6 +20,8 @@ proc unit_table {} {
             set unit "$unit (8 links)"
         } elseif {[regexp {^gen_pair\\?\[\d+\\?\]\.(\w+)} $name -> unit]} {
             set unit "$unit (4 pairs)"
+        } elseif {[regexp {^gen_stream\\?\[\d+\\?\]\.(\w+)} $name -> unit]} {
+            set unit "$unit (4 streams)"
         } elseif {![regexp {^(\w+)/} $name -> unit]} {
             set unit top
         }
