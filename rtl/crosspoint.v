@@ -108,97 +108,79 @@ module crosspoint #(
         end
     end
 
-    // READ CHANNELS
+    // READ CHANNEL MOUTHS
 
     // Channel c carries links 4c to 4c + 3 as its two column streams, the even links' first.
-    wire [123:0] transport_stream;
-    wire [15:0]  transport_control;
-    wire [55:0]  read_entries;
-    wire [13:0]  read_back_entries;
+    // Its mouth register and broadcast register stand at the west end of the channel, and
+    // the broadcast drives the trunk north and south to every slot bank. The keep attribute
+    // stops synthesis from merging the two channels' equal controls, which must sit at
+    // different mouths.
+    wire [119:0] trunk_data;
+    wire [3:0]   trunk_valid;
+    wire [15:0]  trunk_control;
 
     genvar channel;
-    genvar cluster;
-    genvar output_link;
 
     generate
         for (channel = 0; channel < 2; channel = channel + 1) begin : gen_channel
 
-            // TRANSPORT REGISTER
+            // MOUTH REGISTER
 
-            // One register per channel carries its stream west and across to the other
-            // cluster. The keep attribute stops synthesis from merging the two channels'
-            // controls, which must sit in different channels.
-            reg [59:0] transport_data;
-            reg [1:0]  transport_valid;
-            reg        transport_run;
-            reg        transport_first;
-            reg [2:0]  transport_slot;
-            reg        transport_group;
-            reg        transport_hf;
-            reg        transport_map;
+            reg [59:0] mouth_data;
+            reg [1:0]  mouth_valid;
+            reg        mouth_run;
+            reg        mouth_first;
+            reg [2:0]  mouth_slot;
+            reg        mouth_group;
+            reg        mouth_hf;
+            reg        mouth_map;
 
             (* keep *)
             always @(posedge clk) begin
-                transport_data <= stream_data[60 * channel +: 60];
+                mouth_data <= stream_data[60 * channel +: 60];
             end
 
             (* keep *)
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    transport_valid <= 2'd0;
-                    transport_run <= 1'b0;
-                    transport_first <= 1'b0;
-                    transport_slot <= 3'd0;
-                    transport_group <= 1'b0;
-                    transport_hf <= 1'b0;
-                    transport_map <= 1'b0;
+                    mouth_valid <= 2'd0;
+                    mouth_run <= 1'b0;
+                    mouth_first <= 1'b0;
+                    mouth_slot <= 3'd0;
+                    mouth_group <= 1'b0;
+                    mouth_hf <= 1'b0;
+                    mouth_map <= 1'b0;
                 end else begin
-                    transport_valid <= stream_valid[2 * channel +: 2];
-                    transport_run <= stream_run;
-                    transport_first <= stream_first;
-                    transport_slot <= stream_slot;
-                    transport_group <= stream_group;
-                    transport_hf <= stream_hf;
-                    transport_map <= stream_map;
+                    mouth_valid <= stream_valid[2 * channel +: 2];
+                    mouth_run <= stream_run;
+                    mouth_first <= stream_first;
+                    mouth_slot <= stream_slot;
+                    mouth_group <= stream_group;
+                    mouth_hf <= stream_hf;
+                    mouth_map <= stream_map;
                 end
             end
 
-            assign transport_stream[62 * channel +: 62] = {transport_valid, transport_data};
-            assign transport_control[8 * channel +: 8] = {transport_map, transport_hf, transport_group, transport_slot,
-                                                          transport_first, transport_run};
-        end
+            // BROADCAST REGISTER
 
-        // CLUSTERS
-
-        // Cluster c holds outputs 4c to 4c + 3 beside read channel c. Its broadcast takes the
-        // controls from its own channel, and the stream of the other channel crosses to it.
-        for (cluster = 0; cluster < 2; cluster = cluster + 1) begin : gen_cluster
-
-            // BROADCAST
-
-            // The four streams of the group, in the order of the source select {link[2], link[0]}.
-            // Both clusters' broadcast registers take the same streams, and the keep attribute
-            // holds them apart.
-            wire [7:0] own_control = transport_control[8 * cluster +: 8];
-
-            reg [119:0] broadcast_data;
-            reg [3:0]   broadcast_valid;
-            reg         broadcast_run;
-            reg         broadcast_first;
-            reg [2:0]   broadcast_slot;
-            reg         broadcast_group;
-            reg         broadcast_hf;
-            reg         broadcast_map;
+            reg [59:0] broadcast_data;
+            reg [1:0]  broadcast_valid;
+            reg        broadcast_run;
+            reg        broadcast_first;
+            reg [2:0]  broadcast_slot;
+            reg        broadcast_group;
+            reg        broadcast_hf;
+            reg        broadcast_map;
 
             (* keep *)
             always @(posedge clk) begin
-                broadcast_data <= {transport_stream[121:62], transport_stream[59:0]};
+                broadcast_data <= mouth_data;
             end
 
             (* keep *)
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    broadcast_valid <= 4'd0;
+                    broadcast_valid <= 2'd0;
                     broadcast_run <= 1'b0;
                     broadcast_first <= 1'b0;
                     broadcast_slot <= 3'd0;
@@ -206,16 +188,38 @@ module crosspoint #(
                     broadcast_hf <= 1'b0;
                     broadcast_map <= 1'b0;
                 end else begin
-                    broadcast_valid <= {transport_stream[123:122], transport_stream[61:60]};
-                    {broadcast_map, broadcast_hf, broadcast_group, broadcast_slot, broadcast_first, broadcast_run} <= own_control;
+                    broadcast_valid <= mouth_valid;
+                    broadcast_run <= mouth_run;
+                    broadcast_first <= mouth_first;
+                    broadcast_slot <= mouth_slot;
+                    broadcast_group <= mouth_group;
+                    broadcast_hf <= mouth_hf;
+                    broadcast_map <= mouth_map;
                 end
             end
 
-            // TABLE READ INDEX
+            assign trunk_data[60 * channel +: 60] = broadcast_data;
+            assign trunk_valid[2 * channel +: 2] = broadcast_valid;
+            assign trunk_control[8 * channel +: 8] = {broadcast_map, broadcast_hf, broadcast_group, broadcast_slot,
+                                                          broadcast_first, broadcast_run};
+        end
+    endgenerate
 
-            // A table read takes a register in each cluster on the way in and on the way out, so
-            // no path between the control registers and a slot bank crosses the die in one cycle.
-            // The command address holds still through the access, so the index needs no enable.
+    // TABLE READ INDEX
+
+    // A table read takes a register for each half of the stack (outputs 0 to 3 and 4 to 7) on
+    // the way in and on the way out, so no path between the control registers and a slot bank
+    // crosses the die in one cycle. The command address holds still through the access, so
+    // the index needs no enable.
+    wire [5:0]  read_back_slots;
+    wire [1:0]  read_back_banks;
+    wire [55:0] read_entries;
+    wire [13:0] read_back_entries;
+
+    genvar half;
+
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : gen_table_read
             reg [4:0] read_back_index;
             reg       read_back_bank;
 
@@ -225,54 +229,65 @@ module crosspoint #(
                 read_back_bank <= map_read_bank;
             end
 
-            // SLOT BANKS
-
-            for (output_link = 4 * cluster; output_link < 4 * cluster + 4; output_link = output_link + 1) begin : gen_output
-                slot_bank #(
-                    .SLOTS  (SLOTS),
-                    .OUTPUT (output_link)
-                ) u_slot_bank (
-                    .clk           (clk),
-                    .rst_n         (rst_n),
-                    .scan_en       (scan_en),
-                    .capture_run   (broadcast_run),
-                    .capture_first (broadcast_first),
-                    .capture_slot  (broadcast_slot),
-                    .capture_group (broadcast_group),
-                    .capture_hf    (broadcast_hf),
-                    .map_bank      (broadcast_map),
-                    .link_data     (broadcast_data),
-                    .link_valid    (broadcast_valid),
-                    .map_write     (map_write),
-                    .map_copy      (map_copy),
-                    .map_index     (map_index),
-                    .map_target    (map_target),
-                    .map_data      (map_data),
-                    .read_slot     (read_back_index[2:0]),
-                    .read_bank     (read_back_bank),
-                    .read_entry    (read_entries[output_link * 7 +: 7]),
-                    .slot_data     (slot_data[output_link * 30 +: 30]),
-                    .slot_valid    (slot_valid[output_link]),
-                    .frame_start   (frame_start[output_link]),
-                    .frame_hf      (frame_hf[output_link])
-                );
-            end
+            assign read_back_slots[3 * half +: 3] = read_back_index[2:0];
+            assign read_back_banks[half] = read_back_bank;
 
             // TABLE READ DATA
 
-            wire [27:0] cluster_entries = read_entries[28 * cluster +: 28];
+            wire [27:0] half_entries = read_entries[28 * half +: 28];
             reg  [6:0]  read_back_entry;
 
             always @(posedge clk) begin
                 case (read_back_index[4:3])
-                    2'd0: read_back_entry <= cluster_entries[6:0];
-                    2'd1: read_back_entry <= cluster_entries[13:7];
-                    2'd2: read_back_entry <= cluster_entries[20:14];
-                    default: read_back_entry <= cluster_entries[27:21];
+                    2'd0: read_back_entry <= half_entries[6:0];
+                    2'd1: read_back_entry <= half_entries[13:7];
+                    2'd2: read_back_entry <= half_entries[20:14];
+                    default: read_back_entry <= half_entries[27:21];
                 endcase
             end
 
-            assign read_back_entries[7 * cluster +: 7] = read_back_entry;
+            assign read_back_entries[7 * half +: 7] = read_back_entry;
+        end
+    endgenerate
+
+    // SLOT BANKS
+
+    // Every bank takes both channels' streams, and its controls from the broadcast register
+    // of its own half of the stack.
+    genvar output_link;
+
+    generate
+        for (output_link = 0; output_link < 8; output_link = output_link + 1) begin : gen_output
+            localparam HALF = output_link / 4;
+
+            slot_bank #(
+                .SLOTS  (SLOTS),
+                .OUTPUT (output_link)
+            ) u_slot_bank (
+                .clk           (clk),
+                .rst_n         (rst_n),
+                .scan_en       (scan_en),
+                .capture_run   (trunk_control[8 * HALF]),
+                .capture_first (trunk_control[8 * HALF + 1]),
+                .capture_slot  (trunk_control[8 * HALF + 2 +: 3]),
+                .capture_group (trunk_control[8 * HALF + 5]),
+                .capture_hf    (trunk_control[8 * HALF + 6]),
+                .map_bank      (trunk_control[8 * HALF + 7]),
+                .link_data     (trunk_data),
+                .link_valid    (trunk_valid),
+                .map_write     (map_write),
+                .map_copy      (map_copy),
+                .map_index     (map_index),
+                .map_target    (map_target),
+                .map_data      (map_data),
+                .read_slot     (read_back_slots[3 * HALF +: 3]),
+                .read_bank     (read_back_banks[HALF]),
+                .read_entry    (read_entries[output_link * 7 +: 7]),
+                .slot_data     (slot_data[output_link * 30 +: 30]),
+                .slot_valid    (slot_valid[output_link]),
+                .frame_start   (frame_start[output_link]),
+                .frame_hf      (frame_hf[output_link])
+            );
         end
     endgenerate
 

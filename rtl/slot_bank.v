@@ -40,7 +40,7 @@ module slot_bank #(
 
     // FRAME START
 
-    // Every bank has its own copy of these controls, so that no control net spans a cluster.
+    // Every bank has its own copy of these controls, so that no control net leaves its bank.
     // The copies are separate instances, which synthesis keeps apart.
     wire shift_load;
     wire shift_run;

@@ -38,9 +38,11 @@ proc group_of {source} {
     if {[string match "port:scan_en*" $source]} { return "scan enable" }
     if {[string match "port:clk*" $source] || [string match "port:reg_clk*" $source] || [string match "clk_*" $source]} { return "clock tree" }
     if {[string match "port:*" $source]} { return "input ports" }
-    if {[regexp {gen_cluster\[\d\]\.broadcast} $source]} { return "broadcast registers" }
+    # The second floorplan's names (cluster broadcasts, transport registers) still
+    # count, so that the run 92 database reads into the same groups
+    if {[regexp {gen_(channel|cluster)\[\d\]\.broadcast} $source]} { return "broadcast registers" }
     if {[regexp {u_slot_bank} $source]} { return "slot banks" }
-    if {[regexp {gen_channel\[\d\]\.transport} $source]} { return "transport registers" }
+    if {[regexp {gen_channel\[\d\]\.(mouth|transport)} $source]} { return "mouth registers" }
     if {[regexp {^u_crosspoint} $source]} { return "crosspoint, other" }
     if {[regexp {^u_control} $source]} { return "control block" }
     if {[regexp {^gen_stream\[\d\]\.u_stream_merge} $source]} { return "column stream registers" }
