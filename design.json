@@ -10,6 +10,7 @@
     "rtl/stream_merge.v",
     "rtl/frame_timer.v",
     "rtl/source_select.v",
+    "rtl/shift_select.v",
     "rtl/frame_control.v",
     "rtl/slot_bank.v",
     "rtl/crosspoint.v",

@@ -33,8 +33,7 @@ module slot_bank #(
     // Entry fields: [6] enable, [5:3] source link, [2:0] source slot.
     wire [2*SLOTS*7-1:0] entries;
     wire [2*SLOTS*7-1:0] read_terms;
-    wire [SLOTS*30-1:0]  shift_chain_data;
-    wire [SLOTS-1:0]     shift_chain_valid;
+    wire [SLOTS*31-1:0]  shift_chain;       // {valid, data} of each stage
     wire                 command = map_write | map_copy;
     wire                 command_here = command & (map_index[5:3] == OUTPUT_INDEX);
 
@@ -104,8 +103,7 @@ module slot_bank #(
             wire [2:0] source_slot = active_entry[2:0];
             wire       source_match = (capture_group == source_link[1]) & (capture_slot == source_slot);
 
-            wire [29:0] chosen_data;
-            wire        chosen_valid;
+            wire [30:0] chosen;
 
             source_select #(
                 .WIDTH (31)
@@ -115,7 +113,7 @@ module slot_bank #(
                 .source2 ({link_valid[2], link_data[89:60]}),
                 .source3 ({link_valid[3], link_data[119:90]}),
                 .select  ({source_link[2], source_link[0]}),
-                .chosen  ({chosen_valid, chosen_data})
+                .chosen  (chosen)
             );
 
             // SLOT REGISTER
@@ -124,8 +122,7 @@ module slot_bank #(
             // entry whose source never arrives (a source slot at or above SLOTS) reads invalid.
             wire       register_clk;
             wire       capture = capture_run & (capture_first | source_match);
-            reg [29:0] data;
-            reg        valid;
+            reg [30:0] slot_word;                 // {valid, data}
 
             clock_gate u_slot_gate (
                 .clk         (clk),
@@ -135,8 +132,7 @@ module slot_bank #(
             );
 
             always @(posedge register_clk) begin
-                data <= chosen_data;
-                valid <= source_match & entry_enable & chosen_valid;
+                slot_word <= {source_match & entry_enable & chosen[30], chosen[29:0]};
             end
 
             // SHIFT REGISTER
@@ -144,10 +140,9 @@ module slot_bank #(
             // The slot registers are copied here when the TX BF starts, and the copy moves
             // one slot towards the egress per cycle, so the next BF can be captured at once.
             wire        shift_clk;
-            wire [29:0] next_data;
-            wire        next_valid;
-            reg  [29:0] shift_data;
-            reg         shift_valid;
+            wire [30:0] next_word;
+            wire [30:0] shift_input;
+            reg  [30:0] shift_word;               // {valid, data}
 
             clock_gate u_shift_gate (
                 .clk         (clk),
@@ -156,26 +151,34 @@ module slot_bank #(
                 .gated_clk   (shift_clk)
             );
 
+            // The last stage shifts in zeros. Its select takes the load signal in place of a
+            // constant, because the load is low whenever that input is chosen and the flow
+            // would otherwise place a tie cell for every bit.
             if (slot == SLOTS - 1) begin : gen_last
-                assign next_data = 30'd0;
-                assign next_valid = 1'b0;
+                assign next_word = {31{shift_load}};
             end else begin : gen_inner
-                assign next_data = shift_chain_data[(slot + 1) * 30 +: 30];
-                assign next_valid = shift_chain_valid[slot + 1];
+                assign next_word = shift_chain[(slot + 1) * 31 +: 31];
             end
+
+            shift_select #(
+                .WIDTH (31)
+            ) u_shift_select (
+                .loaded (slot_word),
+                .next   (next_word),
+                .load   (shift_load),
+                .chosen (shift_input)
+            );
 
             always @(posedge shift_clk) begin
-                shift_data <= shift_load ? data : next_data;
-                shift_valid <= shift_load ? valid : next_valid;
+                shift_word <= shift_input;
             end
 
-            assign shift_chain_data[slot * 30 +: 30] = shift_data;
-            assign shift_chain_valid[slot] = shift_valid;
+            assign shift_chain[slot * 31 +: 31] = shift_word;
         end
     endgenerate
 
-    assign slot_data = shift_chain_data[29:0];
-    assign slot_valid = shift_chain_valid[0];
+    assign slot_data = shift_chain[29:0];
+    assign slot_valid = shift_chain[30];
 
     // ENTRY READ
 
