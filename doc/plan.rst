@@ -55,11 +55,14 @@ Module                    Count  Planned   Measured  Job
                                                      buffer clear after reset, buffer write
 ``buffer_sram``           8      macro     macro     SRAM wrapper. Port 0 writes, port 1 reads
 ``buffer_reader``         8      1,200     3,136     Read address, capture after the falling edge,
-                                                     parity and empty check, aligned stream register
+                                                     parity and empty check
+``stream_merge``          4                          Aligned stream register of the two readers in one
+                                                     SRAM column of a read channel
 ``frame_timer``           1      300       496       Lock to the timing strobe and frame number, BF and
                                                      HF count, read schedule, bank swap point
-``crosspoint``            1      12,000    18,224    Broadcast pipeline, mapping tables in two banks,
-                                                     one ``slot_bank`` per output with its slot
+``crosspoint``            1      12,000    18,224    Mouth and broadcast registers of each read
+                                                     channel, mapping tables in two banks, one
+                                                     ``slot_bank`` per output with its slot
                                                      registers and TX shift register
 ``link_egress``           8      2,400     2,536     Sequencer, TX parity, TX port register, TX
                                                      strobes
@@ -72,6 +75,8 @@ Module                    Count  Planned   Measured  Job
                                                      ``clk``
 ``source_select``         72                         One ``sky130_fd_sc_hd__mux4`` per bit of a 4:1
                                                      select, in the slot banks and the link counters
+``shift_select``          64                         One ``sky130_fd_sc_hd__mux2`` per bit of a TX
+                                                     shift register stage's load or shift select
 ``frame_control``         8                          Frame start and shift controls of one slot bank
 ``clock_gate``            306                        ``sky130_fd_sc_hd__sdlclkp`` wrapper
 ``synchronizer``          2                          Two-flop synchronizer
@@ -111,6 +116,14 @@ registers 1,126 cells (10,375 um2). Sized as in Outline below, the base die is 1
 2,056.32 um (3,390,131 um2) and Revision B, with a band of 137 sites, 1,585.62 x 2,056.32 um
 (3,260,542 um2 against 3,265,900 um2). No run of the flow has placed this netlist yet.
 
+The RTL of the third floorplan (column streams, a broadcast register at each channel mouth and
+a named MUX2 cell for every bit of the shift selects) comes to 34,822 cells and 443,920 um2 after
+scan replacement, against 35,568 cells and 451,135 um2 for the RTL before it (``make scan`` on
+both). The readers fall to 2,888 cells and the crosspoint to 17,356, and the four
+``stream_merge`` units take 524 cells (4,825 um2). Synthesis no longer buffers each slot bank's
+load net, which now drives the shift select cells, so repair after placement will add those
+buffers. No run of the flow has placed this netlist yet.
+
 ``SLOTS`` stays at 8. At 6 a synthesis of the first RTL gave 55,886 cells against 71,078 at 8,
 still far from 37,000, and the specification's throughput goal of 64 containers per BF over the
 eight TX links needs ``8 x SLOTS = 64``.
@@ -136,10 +149,12 @@ Edge       Stage
 =========  ============================================================================
 ``u``      SRAM latches the port-1 read address of slot ``s``
 ``u + 1``  Capture register beside the SRAM (read data comes after the falling edge)
-``u + 2``  Aligned stream register (parity, empty flag, alignment and distance check)
-``u + 3``  Transport register of each read channel, the group's two links of that channel
-           (62 bits)
-``u + 4``  Broadcast register of each cluster, from both transport registers (124 bits)
+``u + 2``  Aligned stream register of each SRAM column in each read channel (parity, empty
+           flag, alignment and distance check), 31 bits
+``u + 3``  Mouth register of each read channel, its two column streams (62 bits) and the
+           schedule controls
+``u + 4``  Broadcast register at each read channel's mouth, which drives the stack's trunk
+           (62 bits, 124 over both channels)
 ``u + 5``  Slot register ``(o, j)`` of each output slot mapped to this input slot
 =========  ============================================================================
 
@@ -152,20 +167,26 @@ later. The slot registers and the shift register are the two buffers of each out
 captured while the previous one is shifted out (edges 21 to 28), and the two never meet.
 
 Every slot bank times the copy itself. It starts a 2 SLOTS delay line when group 0's slot 0
-leaves its cluster's broadcast, keeps that BF's HF flag, and drives the shift register and its
+leaves the broadcast register, keeps that BF's HF flag, and drives the shift register and its
 output's frame start and HF flag to the egress. In run 22 one copy of these controls in each
 read channel drove four banks, and in Revision B (run 23) the worst setup path (-8.62 ns) ran
 from it to the shift registers of an output at the far end of its channel. With a copy in each
-bank, fed from the cluster's broadcast controls, no control net spans a cluster.
+bank, no control net of the copy leaves its bank.
 
-The outputs form two clusters, outputs 0 to 3 (north, at read channel 0 of links 0 to 3) and
-outputs 4 to 7 (south, at read channel 1 of links 4 to 7). Each read channel has one transport
-register, which selects the group's two links of that channel 2:1 and carries the stream west
-with the slot index, the group, the HF flag and the bank select beside it. The channel drives
-that select from a group register of its own, because one register for both channels put its
-buffered select net across two SRAM rows (runs 50 and 51). Each cluster has one broadcast
-register, which takes its own channel's transport register and the other channel's, whose stream
-crosses between the clusters, and takes its controls from its own channel only.
+The slot banks stand as one stack in the west strip, outputs 0 to 7 from the north. In each read
+channel the two readers of an SRAM column face each other across the channel and belong to
+different groups, so at most one of them captures a word in any cycle. One aligned stream
+register per column takes the word of the reader that captured, with its valid bit, and each
+reader keeps its own hazard and buffer parity events. The column streams follow the order of the
+source select, ``{link[2], link[0]}``, so no stage after the readers selects by group.
+
+Each read channel has a mouth register at its west end, which takes the channel's two column
+streams with the slot index, the group, the HF flag and the bank select beside them. The
+broadcast register after it holds the 62 stream bits and its own copy of the eight controls, and
+drives the trunk north and south through the stack. Every bank takes both channels' streams.
+Banks 0 to 3 take their controls from read channel 0's broadcast register and banks 4 to 7 from
+read channel 1's. The two channels' equal control registers carry the keep attribute, because
+synthesis would otherwise merge them into one register far from both mouths.
 
 The broadcast carries four links' 30-bit containers and valid bits (124 bits) in each cycle. Each
 slot register selects 4:1 by bits 2 and 0 of the source link and captures when the broadcast's
@@ -191,15 +212,35 @@ channel in each group, a channel sends 62 bits in every read cycle, and every st
 between the channels is 62 bits. The broadcast, the selects and the latencies stay as they were.
 
 The first floorplan also kept a local copy and a crossing copy of the streams in each read
-channel, and built a broadcast in each channel from the two. The second floorplan places each
+channel, and built a broadcast in each channel from the two. The second floorplan placed each
 cluster's slot banks whole in their own regions, so one transport register per channel and one
-broadcast register per cluster replace the copies, with the same number of stages.
+broadcast register per cluster replaced the copies, with the same number of stages. In the
+third floorplan every bank stands in the one stack, so the broadcast is built once, at the two
+channel mouths, and the stages and latencies are again unchanged.
 
 The next version still gave each output two banks of slot registers, filled and sent in turn, and
 the egress selected the slot of each cycle 16:1 from both banks (480 bits per output). That select
 and the nets into it were about 16% of the global-route wire length in run 11. A shift register in
 each slot bank now takes the place of the second bank, so only 31 bits per output leave the slot
 bank, and the egress keeps its sequencer, parity and port registers.
+
+Bit ``i`` of slot ``s`` of output ``o`` is one tile of four cells, which the placement stage finds
+by name under ``u_crosspoint/gen_output[o].u_slot_bank/gen_slot[s]``. The slot register and the
+shift register are 31-bit words with the valid bit at 30, so ``i`` runs from 0 to 30 in all four
+cells.
+
+==============  =====================================  ===========================
+Cell            Instance                               Master
+==============  =====================================  ===========================
+Source select   ``u_source_select/gen_bit[i].u_cell``  ``sky130_fd_sc_hd__mux4_1``
+Slot register   ``slot_word[i]``                       flip-flop
+Shift select    ``u_shift_select/gen_bit[i].u_cell``   ``sky130_fd_sc_hd__mux2_1``
+Shift register  ``shift_word[i]``                      flip-flop
+==============  =====================================  ===========================
+
+The shift select of the last slot shifts in zeros. Its shift input takes the load signal, which
+is low whenever that input is chosen, so the last slot keeps the same cell and no tie cell is
+needed.
 
 .. list-table::
    :header-rows: 1
@@ -235,16 +276,17 @@ and the last bank number written wins, so writing the active bank's number cance
 swap. The fields, the status bits and the outcome where
 requests collide are given in IQ crosspoint interface, Mapping banks and swap.
 
-A ``MAP`` or ``MAP_ACTIVE`` read goes out to the slot banks and back through registers in each
-cluster. With the read executed in the cycle that ends with edge ``a``, the stages are these.
+A ``MAP`` or ``MAP_ACTIVE`` read goes out to the slot banks and back through registers for each
+half of the stack (outputs 0 to 3 and 4 to 7). With the read executed in the cycle that ends with
+edge ``a``, the stages are these.
 
 =========  ============================================================================
 Edge       Stage
 =========  ============================================================================
-``a``      Read index and bank of each cluster, from the command address
+``a``      Read index and bank of each half, from the command address
 ``a + 1``  Entry read register of each slot bank, 16:1 over its entries
-``a + 2``  Read-back register of each cluster, 4:1 over its slot banks
-``a + 3``  Read-data register of the control registers, 2:1 over the clusters
+``a + 2``  Read-back register of each half, 4:1 over its slot banks
+``a + 3``  Read-data register of the control registers, 2:1 over the halves
 ``a + 4``  Read data held in the register port, which then raises its acknowledge
 =========  ============================================================================
 
