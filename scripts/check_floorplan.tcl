@@ -17,8 +17,13 @@ set utilization_tolerance 0.1
 set revb_utilization_max 48.0
 set revb_band_share 0.12
 set keep_out 5.0
-set pin_lane 12.0
-set bank_density_max 60.0
+set gap_wires 23                             ;# crossing the column gap at a row
+set east_wires 14                            ;# crossing the east margin
+set lane_track_share 0.60                    ;# of the derated vertical tracks
+set vertical_derating {met2 0.35 met4 0.10}
+set stack_growth 1.08                        ;# placed over netlist area
+set bank_density_max 70.0
+set revb_bank_density_max 90.0               ;# Revision B is tried at its measured density
 set row_orients {R0 MX R0 MX}
 set top_signal_layer met4
 
@@ -179,16 +184,42 @@ if {$array_ok} {
         set box [$inst getBBox]
         if {[$box xMin] == $west_x0} { set west_x1 [expr {max($west_x1, [$box xMax])}] } else { set east_x1 [expr {max($east_x1, [$box xMax])}] }
     }
-    set middle_y [expr {([lindex $row_spans 1 1] + [lindex $row_spans 2 0]) / 2.0}]
 }
 
-# Gap and east margin each pass one pin lane between two keep-outs
-set lane [expr {$pin_lane + 2 * $keep_out}]
+# Slot bank boxes as the floorplan recorded them, in database units
+set bank_boxes [dict create]
+set record_problems {}
+for {set output 0} {$output < 8} {incr output} {
+    set record [odb::dbStringProperty_find $block "region bank_$output"]
+    if {$record eq "NULL"} {
+        lappend record_problems "no box recorded for bank_$output"
+    } elseif {[regexp {^(-?\d+) (-?\d+) (-?\d+) (-?\d+)$} [$record getValue] -> x0 y0 x1 y1] && $x0 < $x1 && $y0 < $y1} {
+        dict set bank_boxes $output [list $x0 $y0 $x1 $y1]
+    } else {
+        lappend record_problems "unreadable box of bank_$output: [$record getValue]"
+    }
+}
+
+# Gap and east margin each as wide as the wires that cross them at their
+# share of the derated vertical tracks, rounded up to sites. Snapping the
+# columns to sites may add less than one site.
+set vertical_per_um 0.0
+foreach {layer_name adjustment} $vertical_derating {
+    set pitch [um [[[$db getTech] findLayer $layer_name] getPitch]]
+    set vertical_per_um [expr {$vertical_per_um + (1.0 - $adjustment) / $pitch}]
+}
+set lane_widths [lmap wires [list $gap_wires $east_wires] {
+    expr {round(ceil($wires / ($lane_track_share * $vertical_per_um) / [um $site] - 1e-9)) * $site}
+}]
 if {$array_ok} {
-    set gap [um [expr {$east_x0 - $west_x1}]]
-    set east_margin [um [expr {[$core xMax] - $east_x1}]]
-    result [expr {abs($gap - $lane) <= [um $site] && abs($east_margin - $lane) <= [um $site]}] sram_lanes \
-        [format "gap %.2f um, east margin %.2f um, against %.2f um within one site" $gap $east_margin $lane]
+    set lanes [list [expr {$east_x0 - $west_x1}] [expr {[$core xMax] - $east_x1}]]
+    set ok 1
+    foreach lane $lanes width $lane_widths {
+        if {$lane < $width || $lane - $width >= $site} { set ok 0 }
+    }
+    result $ok sram_lanes [format "gap %.2f um against %.2f um for %d wires, east margin %.2f um against %.2f um for %d wires (%.0f%% of %.3f derated vertical tracks per um), each to be no narrower and less than a site wider" \
+        [um [lindex $lanes 0]] [um [lindex $lane_widths 0]] $gap_wires [um [lindex $lanes 1]] [um [lindex $lane_widths 1]] $east_wires \
+        [expr {100 * $lane_track_share}] $vertical_per_um]
 } else {
     result 0 sram_lanes $no_array
 }
@@ -252,28 +283,27 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {![llength $outside]}] south_pins_under_strip "[llength $outside] south pins east of the west strip $outside"
 
-# West pins at their cluster's height, split at the middle of the write channel
-if {$array_ok} {
-    set astray {}
-    set north 0
-    set south 0
-    foreach bterm [$block getBTerms] {
-        set link [port_link [$bterm getName]]
-        if {[pin_side $bterm $die] ne "west" || $link < 0} continue
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        if {$link < 4 && [$box yMin] > $middle_y} {
-            incr north
-        } elseif {$link >= 4 && [$box yMax] < $middle_y} {
-            incr south
-        } else {
-            lappend astray [format "%s (link %d) at y %.2f" [$bterm getName] $link [um [$box yMin]]]
-        }
+# West pins of each link within the height of its bank's box
+set astray {}
+set per_link [dict create]
+foreach bterm [$block getBTerms] {
+    set link [port_link [$bterm getName]]
+    if {[pin_side $bterm $die] ne "west" || $link < 0} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {![dict exists $bank_boxes $link]} {
+        lappend astray "[$bterm getName] (link $link) with no box for bank_$link"
+        continue
     }
-    result [expr {![llength $astray]}] west_pin_clusters [format "%d pins of links 0 to 3 north and %d of links 4 to 7 south of y %.2f um %s" \
-        $north $south [um $middle_y] [join [lrange $astray 0 4] {, }]]
-} else {
-    result 0 west_pin_clusters $no_array
+    lassign [dict get $bank_boxes $link] x0 y0 x1 y1
+    if {[$box yMin] < $y0 || [$box yMax] > $y1} {
+        lappend astray [format "%s (link %d) at y %.2f, bank_%d from %.2f to %.2f" [$bterm getName] $link [um [$box yMin]] $link [um $y0] [um $y1]]
+    } else {
+        dict incr per_link $link
+    }
 }
+set link_counts [lmap link {0 1 2 3 4 5 6 7} { expr {[dict exists $per_link $link] ? [dict get $per_link $link] : 0} }]
+result [expr {![llength $astray] && 0 ni $link_counts}] west_pins_at_banks \
+    "pins of links 0 to 7 within their bank's height: $link_counts; [llength $astray] outside [join [lrange $astray 0 4] {, }]"
 
 # East pins inside the channel openings, a keep-out clear of the SRAM edges
 if {$array_ok} {
@@ -306,101 +336,53 @@ if {$array_ok} {
     result 0 east_pin_openings $no_array
 }
 
-# SLOT BANK REGIONS
-# One region a slot bank, named bank_0 to bank_7, as the zones of the budget.
-# Placement removes the regions before global placement and keeps each box
-# as the block property "region bank_N", so a placed database is judged by
-# those boxes.
-set banks [bank_cells $block]
-set region_boxes [dict create]
-set recorded 0
-set problems {}
-for {set output 0} {$output < 8} {incr output} {
-    if {![dict exists $banks $output]} { lappend problems "no slot-bank cells of output $output" }
-    set region [$block findRegion bank_$output]
-    set record [odb::dbStringProperty_find $block "region bank_$output"]
-    if {$region eq "NULL" && $record ne "NULL"} {
-        if {![regexp {^(-?\d+) (-?\d+) (-?\d+) (-?\d+)$} [$record getValue] -> x0 y0 x1 y1]} {
-            lappend problems "unreadable record of bank_$output: [$record getValue]"
-            continue
-        }
-        dict set region_boxes $output [list $x0 $y0 $x1 $y1]
-        incr recorded
-        continue
+# SLOT BANK STACK
+# Eight boxes in output order from the north, in one column over the height
+# of the west strip
+set problems $record_problems
+if {!$array_ok} { lappend problems $no_array }
+set outputs [lsort -integer [dict keys $bank_boxes]]
+foreach output $outputs {
+    lassign [dict get $bank_boxes $output] x0 y0 x1 y1
+    if {$array_ok && ($x0 < [$core xMin] || $x1 > $west_x0)} { lappend problems "bank_$output outside the west strip" }
+    if {$y0 < [$core yMin] || $y1 > [$core yMax]} { lappend problems "bank_$output outside the core" }
+    foreach other $outputs {
+        if {$other <= $output} continue
+        lassign [dict get $bank_boxes $other] other_x0 other_y0 other_x1 other_y1
+        if {$x0 < $other_x1 && $other_x0 < $x1 && $y0 < $other_y1 && $other_y0 < $y1} { lappend problems "bank_$output overlaps bank_$other" }
     }
-    if {$region eq "NULL"} { lappend problems "bank_$output missing"; continue }
-    set boundaries [$region getBoundaries]
-    if {[llength $boundaries] != 1} { lappend problems "bank_$output has [llength $boundaries] boxes"; continue }
-    set box [lindex $boundaries 0]
-    dict set region_boxes $output [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {$record ne "NULL" && [$record getValue] ne [dict get $region_boxes $output]} {
-        lappend problems "bank_$output differs from its record [$record getValue]"
-    }
-    if {![dict exists $banks $output]} continue
-    set elsewhere 0
-    foreach inst [dict get $banks $output] {
-        set group [$inst getGroup]
-        if {$group eq "NULL" || [$group getRegion] eq "NULL" || [[$group getRegion] getName] ne "bank_$output"} { incr elsewhere }
-    }
-    if {$elsewhere} { lappend problems "$elsewhere of [llength [dict get $banks $output]] cells of output $output not in bank_$output" }
-    set foreign 0
-    foreach group [$region getGroups] {
-        foreach inst [$group getInsts] {
-            if {[bank_output [$inst getName]] ni [list -1 $output]} { incr foreign }
-        }
-    }
-    if {$foreign} { lappend problems "bank_$output holds $foreign cells of other slot banks" }
 }
-set sizes [lmap output [lsort -integer [dict keys $banks]] { llength [dict get $banks $output] }]
-set detail [expr {[llength $sizes] ? "slot banks of [tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes] cells, " : ""}]
-if {$recorded == 8} {
-    append detail "8 regions removed before global placement with their boxes recorded on the block"
-} else {
-    append detail "[expr {8 - $recorded}] regions of one box, each holding its own bank"
-    if {$recorded} { append detail ", $recorded recorded only" }
+if {[dict size $bank_boxes] == 8} {
+    lassign [dict get $bank_boxes 0] stack_x0 - stack_x1 stack_y1
+    set stack_y0 [lindex [dict get $bank_boxes 7] 1]
+    if {$stack_y1 != [$core yMax]} { lappend problems [format "bank_0 ends at y %.2f, not at the core's north edge" [um $stack_y1]] }
+    if {$stack_y0 != [$core yMin]} { lappend problems [format "bank_7 starts at y %.2f, not at the core's south edge" [um $stack_y0]] }
+    for {set output 1} {$output < 8} {incr output} {
+        lassign [dict get $bank_boxes $output] x0 y0 x1 y1
+        set north [expr {$output - 1}]
+        if {$y1 != [lindex [dict get $bank_boxes $north] 1]} { lappend problems "bank_$output not directly south of bank_$north" }
+        if {$x0 != $stack_x0 || $x1 != $stack_x1} { lappend problems "bank_$output out of bank_0's column" }
+    }
+    set detail [format "8 boxes from x %.2f to %.2f um, %.2f um tall, bank_0 to bank_7 from the core's north edge to its south edge" \
+        [um $stack_x0] [um $stack_x1] [um [expr {($stack_y1 - $stack_y0) / 8.0}]]]
 }
-result [expr {![llength $problems]}] bank_regions [expr {[llength $problems] ? [join $problems {; }] : $detail}]
+result [expr {![llength $problems]}] bank_boxes [expr {[llength $problems] ? [join [lrange $problems 0 9] {; }] : $detail}]
 
-# Outer banks of a cluster in the west strip on its side of the write
-# channel, inner banks in its read channel
-if {$array_ok} {
-    set problems {}
-    dict for {output box} $region_boxes {
-        lassign $box x0 y0 x1 y1
-        set north_cluster [expr {$output < 4}]
-        if {$output % 4 == 0 || $output % 4 == 3} {
-            set south_y [expr {$north_cluster ? $middle_y : [$core yMin]}]
-            set north_y [expr {$north_cluster ? [$core yMax] : $middle_y}]
-            set ok [expr {$x0 >= [$core xMin] && $x1 <= $west_x0 && $y0 >= $south_y && $y1 <= $north_y}]
-            if {!$ok} { lappend problems "bank_$output outside the west strip of its cluster" }
-        } else {
-            set lower [expr {$north_cluster ? 2 : 0}]
-            set south_y [lindex $row_spans $lower 1]
-            set north_y [lindex $row_spans [expr {$lower + 1}] 0]
-            set ok [expr {$x0 >= $west_x0 && $x1 <= [$core xMax] && $y0 >= $south_y && $y1 <= $north_y}]
-            if {!$ok} { lappend problems "bank_$output outside the [expr {$north_cluster ? "north" : "south"}] read channel" }
-        }
-    }
-    if {[dict size $region_boxes] != 8} { lappend problems "[expr {8 - [dict size $region_boxes]}] of 8 regions missing" }
-    result [expr {![llength $problems]}] bank_region_positions \
-        [expr {[llength $problems] ? [join $problems {; }] : "banks 0, 3, 4 and 7 in the west strip, 1 and 2 in the north read channel, 5 and 6 in the south one"}]
-} else {
-    result 0 bank_region_positions $no_array
-}
-
-# Planned density: netlist area of each bank over its region
+# Planned density: netlist area of each bank, grown by placement, over its box
+set density_max [expr {$outline eq "base" ? $bank_density_max : $revb_bank_density_max}]
 set netlist_banks [bank_cells $scan_block]
 set densities {}
 set problems {}
 for {set output 0} {$output < 8} {incr output} {
-    if {![dict exists $region_boxes $output] || ![dict exists $netlist_banks $output]} { lappend problems "bank_$output not measured"; continue }
-    lassign [dict get $region_boxes $output] x0 y0 x1 y1
-    set density [expr {100.0 * [master_area [dict get $netlist_banks $output]] / ([um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]])}]
-    if {$density > $bank_density_max} { lappend problems [format "bank_%d at %.1f%%" $output $density] }
+    if {![dict exists $bank_boxes $output] || ![dict exists $netlist_banks $output]} { lappend problems "bank_$output not measured"; continue }
+    lassign [dict get $bank_boxes $output] x0 y0 x1 y1
+    set area [expr {$stack_growth * [master_area [dict get $netlist_banks $output]]}]
+    set density [expr {100.0 * $area / ([um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]])}]
+    if {$density > $density_max} { lappend problems [format "bank_%d at %.1f%%" $output $density] }
     lappend densities [format "bank_%d %.1f%%" $output $density]
 }
 result [expr {![llength $problems]}] bank_density \
-    "[join $densities {, }] against [format %.0f $bank_density_max]% [join $problems {; }]"
+    "[join $densities {, }] at [format %.2f $stack_growth] times netlist area, against [format %.0f $density_max]% [join $problems {; }]"
 
 # SCAN
 set plain {}

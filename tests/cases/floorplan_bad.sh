@@ -88,8 +88,10 @@ expect() {
 
 expect floorplan_flipped_sram base base/2_floorplan.odb sram_placement sram_keep_out pin_sides east_pin_openings
 expect floorplan_east_pin_facing base base/2_floorplan.odb east_pin_openings
-expect floorplan_west_pin_crossing base base/2_floorplan.odb west_pin_clusters
-expect floorplan_missing_region base base/2_floorplan.odb bank_regions bank_region_positions bank_density
+expect floorplan_west_pin_crossing base base/2_floorplan.odb west_pins_at_banks
+expect floorplan_narrow_gap base base/2_floorplan.odb sram_lanes
+expect floorplan_bank_box:floorplan_bank_box_swapped base base/2_floorplan.odb bank_boxes west_pins_at_banks
+expect floorplan_bank_box:floorplan_bank_box_missing base base/2_floorplan.odb bank_boxes west_pins_at_banks bank_density
 expect floorplan_revb_moved_pins revb revb/2_floorplan.odb revb_pins
 expect floorplan_revb_band:floorplan_revb_short_band revb revb/2_floorplan.odb revb_band
 expect floorplan_revb_band:floorplan_revb_wide_band revb revb/2_floorplan.odb revb_band
