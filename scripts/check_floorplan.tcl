@@ -384,6 +384,105 @@ for {set output 0} {$output < 8} {incr output} {
 result [expr {![llength $problems]}] bank_density \
     "[join $densities {, }] at [format %.2f $stack_growth] times netlist area, against [format %.0f $density_max]% [join $problems {; }]"
 
+# SLOT BANK TILES
+# A floorplan database has only its well taps placed, so the tiles are
+# judged on a placed one.
+set placed_cells 0
+set well_taps 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} continue
+    if {[$master getType] eq "CORE_WELLTAP"} { incr well_taps } else { incr placed_cells }
+}
+
+if {!$placed_cells} {
+    result 1 bank_tiles "not applicable, no standard cell placed beyond $well_taps well taps: the tiles are judged on a placed database"
+} else {
+    # Cells of each slot bit by name. A shift select without a name of its
+    # own is the single cell that drives the shift register's D pin.
+    set tiles [dict create]
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {gen_output\[(\d)\]\.u_slot_bank/gen_slot\[(\d)\]\.(.+)$} $name -> output slot rest]} continue
+        if {[regexp {^u_source_select/gen_bit\[(\d+)\]\.u_cell$} $rest -> bit]} {
+            dict set tiles [list $output $slot $bit] select $inst
+        } elseif {[regexp {^u_shift_select/gen_bit\[(\d+)\]\.u_cell$} $rest -> bit]} {
+            dict set tiles [list $output $slot $bit] shift_select $inst
+        } elseif {[regexp {^data\[(\d+)\]\$} $rest -> bit]} {
+            dict set tiles [list $output $slot $bit] register $inst
+        } elseif {[regexp {^valid\$} $rest]} {
+            dict set tiles [list $output $slot 30] register $inst
+        } elseif {[regexp {^shift_data\[(\d+)\]\$} $rest -> bit]} {
+            dict set tiles [list $output $slot $bit] shift $inst
+        } elseif {[regexp {^shift_valid\$} $rest]} {
+            dict set tiles [list $output $slot 30] shift $inst
+        }
+    }
+    dict for {key parts} $tiles {
+        if {[dict exists $parts shift_select] || ![dict exists $parts shift]} continue
+        set net [[[dict get $parts shift] findITerm D] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && ![string match *df* [[[$iterm getInst] getMaster] getName]]} {
+                dict set tiles $key shift_select [$iterm getInst]
+            }
+        }
+    }
+
+    set tap_width [[$db findMaster sky130_fd_sc_hd__tapvpwrvgnd_1] getWidth]
+    set tile_taps [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match TILE_TAP_* [$inst getName]]} { dict set tile_taps "[[$inst getBBox] xMin] [[$inst getBBox] yMin]" 1 }
+    }
+
+    # Source select, slot register, tap, shift select, shift register, west to east
+    set labels {select "source select" register "slot register" shift_select "shift select" shift "shift register"}
+    set tile_count 0
+    set offenders {}
+    for {set output 0} {$output < 8} {incr output} {
+        for {set slot 0} {$slot < 8} {incr slot} {
+            for {set bit 0} {$bit < 31} {incr bit} {
+                incr tile_count
+                set key [list $output $slot $bit]
+                set parts [expr {[dict exists $tiles $key] ? [dict get $tiles $key] : {}}]
+                set faults {}
+                set boxes [dict create]
+                foreach {part label} $labels {
+                    if {![dict exists $parts $part]} { lappend faults "no $label"; continue }
+                    set inst [dict get $parts $part]
+                    if {[$inst getPlacementStatus] ne "FIRM"} { lappend faults "$label [$inst getPlacementStatus]" }
+                    set box [$inst getBBox]
+                    dict set boxes $part [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    if {![dict exists $bank_boxes $output]} continue
+                    lassign [dict get $bank_boxes $output] x0 y0 x1 y1
+                    if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} { lappend faults "$label outside bank_$output" }
+                }
+                if {![dict exists $bank_boxes $output]} { lappend faults "no box for bank_$output" }
+                if {[dict size $boxes] == 4} {
+                    lassign [dict get $boxes select] - select_y select_x1
+                    lassign [dict get $boxes register] register_x0 register_y register_x1
+                    lassign [dict get $boxes shift_select] shift_select_x0 shift_select_y shift_select_x1
+                    lassign [dict get $boxes shift] shift_x0 shift_y
+                    if {[llength [lsort -unique [list $select_y $register_y $shift_select_y $shift_y]]] != 1} {
+                        lappend faults "not in one row"
+                    } else {
+                        if {$register_x0 != $select_x1} { lappend faults "slot register not against its source select" }
+                        if {$shift_select_x0 - $register_x1 != $tap_width} {
+                            lappend faults [format "%.2f um from slot register to shift select" [um [expr {$shift_select_x0 - $register_x1}]]]
+                        } elseif {![dict exists $tile_taps "$register_x1 $register_y"]} {
+                            lappend faults "no tile tap before the shift select"
+                        }
+                        if {$shift_x0 != $shift_select_x1} { lappend faults "shift register not against its shift select" }
+                    }
+                }
+                if {[llength $faults]} { lappend offenders "bank $output slot $slot bit $bit: [join $faults {, }]" }
+            }
+        }
+    }
+    result [expr {![llength $offenders]}] bank_tiles \
+        "[expr {$tile_count - [llength $offenders]}] of $tile_count tiles FIRM and abutted in one row inside their bank's box with [dict size $tile_taps] tile taps, [llength $offenders] out of place [join [lrange $offenders 0 4] {; }]"
+}
+
 # SCAN
 set plain {}
 set scan_flops {}

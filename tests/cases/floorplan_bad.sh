@@ -1,8 +1,9 @@
 #!/bin/sh
-# Runs check_floorplan on spoiled copies of both floorplans and of the placed
-# base design. Each copy must fail exactly the items that its fault breaks, on
-# top of whatever its source fails on its own. Each of those items must pass
-# on the source, or fail there with another report.
+# Runs check_floorplan on spoiled copies of both floorplans, of the base with
+# its slot bank tiles placed and of the placed base design. Each copy must
+# fail exactly the items that its fault breaks, on top of whatever its source
+# fails on its own. Each of those items must pass on the source, or fail there
+# with another report.
 set -u
 export BUILD_DIR=${BUILD_DIR:-build}
 export FLOW_DIR=${FLOW_DIR:-flow}
@@ -92,6 +93,8 @@ expect floorplan_west_pin_crossing base base/2_floorplan.odb west_pins_at_banks
 expect floorplan_narrow_gap base base/2_floorplan.odb sram_lanes
 expect floorplan_bank_box:floorplan_bank_box_swapped base base/2_floorplan.odb bank_boxes west_pins_at_banks
 expect floorplan_bank_box:floorplan_bank_box_missing base base/2_floorplan.odb bank_boxes west_pins_at_banks bank_density
+expect floorplan_tile_moved:floorplan_tile_site base cases/floorplan_tiles.odb bank_tiles
+expect floorplan_tile_moved:floorplan_tile_row base cases/floorplan_tiles.odb bank_tiles
 expect floorplan_revb_moved_pins revb revb/2_floorplan.odb revb_pins
 expect floorplan_revb_band:floorplan_revb_short_band revb revb/2_floorplan.odb revb_band
 expect floorplan_revb_band:floorplan_revb_wide_band revb revb/2_floorplan.odb revb_band

@@ -1,7 +1,9 @@
 # Writes BUILD_DIR/cases/floorplan_flipped_sram.odb from the base floorplan, with
-# link 0's SRAM in R0 on an MX row, a cell inside its keep-out, and tx_valid[0]
-# on the east edge. check_floorplan must fail sram_placement, sram_keep_out and
-# pin_sides on it.
+# link 0's SRAM in R0 on an MX row, a well tap inside its keep-out, and
+# tx_valid[0] on the east edge. check_floorplan must fail sram_placement,
+# sram_keep_out, pin_sides and east_pin_openings on it. A tap is moved rather
+# than a logic cell, whose placement would bring bank_tiles to bear on the
+# floorplan.
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/base/2_floorplan.odb
 set block [ord::get_db_block]
@@ -21,9 +23,10 @@ set box [$sram getBBox]
 $sram setPlacementStatus FIRM
 
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        $inst setLocation [expr {[$box xMin] - 1000}] [$box yMin]
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
         $inst setPlacementStatus PLACED
+        $inst setLocation [expr {[$box xMin] - 1000}] [$box yMin]
+        $inst setPlacementStatus LOCKED
         break
     }
 }
