@@ -91,7 +91,7 @@ $(OUTLINE_DIR)/pdn.key: $(OUTLINE_DIR)/2_floorplan.odb FORCE
 	$(call key,$(OUTLINE_DIR)/floorplan.key $(FLOW_DIR)/scripts/pdn.tcl $(FLOW_DIR)/scripts/setup.tcl,$(OUTLINE))
 
 $(OUTLINE_DIR)/place.key: $(OUTLINE_DIR)/3_pdn.odb FORCE
-	$(call key,$(OUTLINE_DIR)/pdn.key $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/tiles.tcl $(FLOW_DIR)/scripts/legalize.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(SETUP_SCRIPTS),$(OUTLINE) timing_driven=$(PLACE_TIMING_DRIVEN))
+	$(call key,$(OUTLINE_DIR)/pdn.key $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/tiles.tcl $(FLOW_DIR)/scripts/fences.tcl $(FLOW_DIR)/scripts/legalize.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(SETUP_SCRIPTS),$(OUTLINE) timing_driven=$(PLACE_TIMING_DRIVEN))
 
 $(OUTLINE_DIR)/grt.key: $(OUTLINE_DIR)/4_place.odb FORCE
 	$(call key,$(OUTLINE_DIR)/place.key $(FLOW_DIR)/scripts/grt.tcl $(FLOW_DIR)/scripts/overflow_split.tcl $(FLOW_DIR)/scripts/zones.tcl $(FLOW_DIR)/scripts/region_table.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/images.tcl $(SETUP_SCRIPTS),$(OUTLINE))

@@ -7,7 +7,7 @@ unset_case_analysis [get_ports scan_en]
 
 # Flow only: a fanout limit makes repair_design build buffer trees on the
 # reset nets (thousands of sinks each), where it otherwise strings a chain of
-# 25 buffers. The limit stays above the 32 select inputs of a broadcast bit,
-# because repair_design splits a net by fanout without regard to where the
-# sinks lie, and each part of a split broadcast bit ran the whole cluster.
-set_max_fanout 40 [current_design]
+# 25 buffers. The limit stays above the 64 source-select inputs of a trunk
+# line, because repair_design splits a net by fanout without regard to where
+# the sinks lie, and each part of a split line would run the whole stack.
+set_max_fanout 80 [current_design]

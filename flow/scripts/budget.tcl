@@ -30,8 +30,10 @@ foreach inst [$block getInsts] {
         set zone [dict get $ingress_zone [expr {2 * $pair}]]
     } elseif {[regexp {^gen_link\[(\d)\]\.u_reader} $name -> link]} {
         set zone [expr {$link < 4 ? "north_read" : "south_read"}]
-    } elseif {[regexp {^u_crosspoint/gen_(channel|cluster|half)\[(\d)\]} $name -> kind index]} {
+    } elseif {[regexp {^u_crosspoint/gen_(channel|table_read)\[(\d)\]} $name -> kind index]} {
         set zone [expr {$index == 0 ? "strip_north" : "strip_south"}]
+    } elseif {[regexp {^gen_stream\[(\d)\]} $name -> stream]} {
+        set zone [expr {$stream < 2 ? "north_read" : "south_read"}]
     }
     if {$zone eq ""} {
         set pool [expr {$pool + $cell}]
@@ -88,6 +90,7 @@ set reader_controls 7
 set schedule 7
 set side_pins 14
 set east_pins 6
+set timer_schedule 23
 set stream [expr {2 * 31 + 8}]
 set trunk [expr {4 * 31 + 2 * 8}]
 set mapping [expr {7 + 6 + 3 + 7}]
@@ -102,7 +105,7 @@ set plan [dict create \
     read_west_column [list [expr {31 + $schedule + 2 * $reader_controls}] "east column stream, schedule, west readers' controls"] \
     read_east_column [list [expr {$schedule + 4 * $reader_controls}] "schedule, readers' controls"] \
     gap [list [expr {$side_pins + $crossing}] "side pins, east link's crossing"] \
-    east_margin [list $east_pins "side pins"]]
+    east_margin [list [expr {$east_pins + $timer_schedule}] "side pins, timer schedule"]]
 
 # RX buses along the strip: a link's bus runs from its pins at the middle of
 # its bank to the channel that faces its SRAM's port-0 pins

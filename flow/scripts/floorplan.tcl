@@ -63,8 +63,9 @@ source $platform_dir/make_tracks.tcl
 # SRAM COLUMNS
 # Two columns of four against the east side. The gap carries the side pins of
 # both SRAMs of a row and the wires that an east-column link sends from its
-# ingress to its reader, which cross the row there; the east margin only
-# carries side pins. Each lane is sized to hold its wires at 60% of the
+# ingress to its reader, which cross the row there. The east margin carries
+# its SRAMs' side pins and the timer's read schedule between the two read
+# channels (23 wires in run 97). Each lane is sized to hold its wires at 60% of the
 # derated vertical tracks, and rows under 14 um are removed, so the lanes
 # hold no cells.
 set halo 5.0
@@ -75,7 +76,7 @@ foreach {layer_name adjustment} {met2 0.35 met4 0.10} {
     set vertical_per_um [expr {$vertical_per_um + (1.0 - $adjustment) / $pitch}]
 }
 set gap_wires 23
-set east_wires 14
+set east_wires 29
 set column_gap [expr {ceil($gap_wires / ($cut_budget * $vertical_per_um) / $site_width) * $site_width}]
 set east_margin [expr {ceil($east_wires / ($cut_budget * $vertical_per_um) / $site_width) * $site_width}]
 set east_column_x [snap_down [expr {$core_x1 - $east_margin - $sram_width - $core_x0}] $site_width]
@@ -116,16 +117,16 @@ set channel_heights [list $margin_height $read_height $write_height $read_height
 
 # SRAM rows, counted from the south. Each top edge sits 0.8 um above a
 # multiple of 6.9 um, as the sign-off notes for sky130hd advise for SRAM pin
-# access. The margins and the write channel are rounded down to that grid,
-# because the read channels carry the fullest cuts, and the pair of rows
-# around the write channel is centred between the outer rows, so the two
-# read channels differ by at most one step.
+# access. The margins and the write channel are rounded up to that grid,
+# because the read channels now carry only their streams and controls, and
+# the pair of rows around the write channel is centred between the outer
+# rows, so the two read channels differ by at most one step.
 set grid 6.9
 proc grid_down {value} { expr {floor(($value - 0.8) / $::grid + 1e-9) * $::grid + 0.8} }
 proc grid_up {value} { expr {ceil(($value - 0.8) / $::grid - 1e-9) * $::grid + 0.8} }
-set top0 [grid_down [expr {$core_y0 + $margin_height + $sram_height}]]
-set top3 [grid_up [expr {$core_y1 - $margin_height}]]
-set pair_step [expr {floor(($sram_height + $write_height) / $grid + 1e-9) * $grid}]
+set top0 [grid_up [expr {$core_y0 + $margin_height + $sram_height}]]
+set top3 [grid_down [expr {$core_y1 - $margin_height}]]
+set pair_step [expr {ceil(($sram_height + $write_height) / $grid - 1e-9) * $grid}]
 set top1 [expr {$top0 + round(($top3 - $top0 - $pair_step) / 2 / $grid) * $grid}]
 set top2 [expr {$top1 + $pair_step}]
 set row_bottoms [lmap top [list $top0 $top1 $top2 $top3] {expr {$top - $sram_height}}]
@@ -145,11 +146,14 @@ set row_tops {}
 foreach bottom $row_bottoms { lappend row_tops [expr {$bottom + $sram_height}] }
 
 # ROWS AND TAPS
-# The tap cell gets no place in a row under 14 um, which leaves the rows of
-# the pin lanes untapped, so those rows are removed and the lanes carry wires only.
+# The lanes beside the SRAM rows carry wires only, so their rows are removed
+# after the cut, as is any row under 14 um, which would get no tap.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 foreach row [$block getRows] {
-    if {[[$row getBBox] dx] < [to_dbu 14.0]} { odb::dbRow_destroy $row }
+    set box [$row getBBox]
+    set in_lane [expr {[$box xMin] >= [to_dbu [expr {$west_column_x + $sram_width}]] && [$box xMax] <= [to_dbu $east_column_x]}]
+    set in_margin [expr {[$box xMin] >= [to_dbu [expr {$east_column_x + $sram_width}]]}]
+    if {[$box dx] < [to_dbu 14.0] || $in_lane || $in_margin} { odb::dbRow_destroy $row }
 }
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -tap_prefix TAP_
 
@@ -179,10 +183,11 @@ foreach inst [$block getInsts] {
 if {[dict size $bank_insts] != 8} { error "floorplan: found slot banks of [dict size $bank_insts] outputs, not 8" }
 
 # PINS
-# The pin order file lists each edge's groups. The west pins of each
-# cluster's four links spread over its height, south pins sit under the west
-# strip, and each east group stands inside the opening of the channel that it
-# names, away from the SRAM edges. Positions come from the base outline, and
+# The pin order file lists each edge's groups. West pins stand beside their
+# link's slot bank, south pins sit under the west strip, and each east group
+# stands inside the opening of the channel that it names, away from the SRAM
+# edges, at twice the met3 pitch where the opening has room and at the pitch
+# where it has not. Positions come from the base outline, and
 # in revision B the east pins move with the edge.
 proc expand {token} {
     if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $token -> bus first last]} {
@@ -247,7 +252,6 @@ set openings [dict create \
     south_read [list [lindex $row_tops 0] [lindex $row_bottoms 1]] \
     middle_write [list [lindex $row_tops 1] [lindex $row_bottoms 2]] \
     north_read [list [lindex $row_tops 2] [lindex $row_bottoms 3]]]
-set east_pitch [expr {2 * $met3_pitch}]
 foreach section [dict keys $pin_groups] {
     if {![regexp {^EAST (\w+)$} $section -> opening]} continue
     if {![dict exists $openings $opening]} { error "pin order: no channel opening $opening" }
@@ -255,6 +259,8 @@ foreach section [dict keys $pin_groups] {
     lassign [dict get $openings $opening] opening_y0 opening_y1
     set opening_y0 [expr {$opening_y0 + $halo}]
     set opening_y1 [expr {$opening_y1 - $halo}]
+    set east_pitch [expr {2 * $met3_pitch}]
+    if {([llength $names] - 1) * $east_pitch > $opening_y1 - $opening_y0} { set east_pitch $met3_pitch }
     set span [expr {([llength $names] - 1) * $east_pitch}]
     if {$span > $opening_y1 - $opening_y0} {
         error [format "pin order: %d pins need %.1f um, the %s opening has %.1f um" [llength $names] $span $opening [expr {$opening_y1 - $opening_y0}]]

@@ -1,14 +1,15 @@
 # The slot bank tiles stand FIRM, so placement leaves them where the tile
-# stage put them. Repair can resize a tile cell, so the legalizer gets the
-# tiles as movable and they are held again after it.
+# stage put them. Repair can resize a tile cell, which would then overlap
+# its neighbour, so each tile cell gets its own master back before the
+# legalizer runs.
 proc legalize {} {
-    set held {}
+    set restored 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
-            lappend held $inst
-        }
+        set record [odb::dbStringProperty_find $inst tile_master]
+        if {$record eq "NULL" || [[$inst getMaster] getName] eq [$record getValue]} continue
+        $inst swapMaster [[ord::get_db] findMaster [$record getValue]]
+        incr restored
     }
+    puts "legalize: $restored resized tile cells given their tile masters back"
     detailed_placement
-    foreach inst $held { $inst setPlacementStatus FIRM }
 }

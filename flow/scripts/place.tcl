@@ -10,8 +10,9 @@ set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_
 # conb_1 abutting some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# SLOT BANK TILES
+# SLOT BANK TILES AND FENCES
 source $::env(FLOW_DIR)/scripts/tiles.tcl
+source $::env(FLOW_DIR)/scripts/fences.tcl
 
 # GLOBAL PLACEMENT
 # Density 0.65 holds every bin to the local density of the region table
@@ -20,6 +21,7 @@ if {$::env(PLACE_TIMING_DRIVEN)} {
 } else {
     global_placement -density 0.65
 }
+remove_fences
 
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 

@@ -4,50 +4,19 @@ proc um {value} { expr {$value / double($::dbu)} }
 
 # TILE CELLS
 # Each slot bit is one tile: source select, slot register, shift select and
-# shift register. Bit 30 is the valid bit. A netlist whose shift select has no
-# name of its own gives the single cell that drives the shift register.
+# shift register. Bit 30 is the valid bit.
+set parts {u_source_select/gen_bit select slot_word register u_shift_select/gen_bit shift_select shift_word shift}
 set tiles {}
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {![regexp {gen_output\[(\d)\]\.u_slot_bank/gen_slot\[(\d)\]\.(.+)$} $name -> output slot rest]} continue
-    set bit -1
-    if {[regexp {^u_source_select/gen_bit\[(\d+)\]\.u_cell$} $rest -> bit]} {
-        set part select
-    } elseif {[regexp {^u_shift_select/gen_bit\[(\d+)\]\.u_cell$} $rest -> bit]} {
-        set part shift_select
-    } elseif {[regexp {^data\[(\d+)\]\$} $rest -> bit]} {
-        set part register
-    } elseif {[regexp {^valid\$} $rest]} {
-        set bit 30
-        set part register
-    } elseif {[regexp {^shift_data\[(\d+)\]\$} $rest -> bit]} {
-        set part shift
-    } elseif {[regexp {^shift_valid\$} $rest]} {
-        set bit 30
-        set part shift
-    } else {
-        continue
-    }
-    dict set tiles [list $output $slot $bit] $part $inst
+    if {![regexp {gen_output\[(\d)\]\.u_slot_bank/gen_slot\[(\d)\]\.(\w+(?:/gen_bit)?)\[(\d+)\]} $name -> output slot stem bit]} continue
+    if {![dict exists $parts $stem]} continue
+    dict set tiles [list $output $slot $bit] [dict get $parts $stem] $inst
 }
-
-proc driver_of {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 2} { return "" }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-
 set missing {}
-dict for {key parts} $tiles {
-    if {![dict exists $parts shift_select] && [dict exists $parts shift]} {
-        set driver [driver_of [dict get $parts shift] D]
-        if {$driver ne "" && ![string match *df* [[$driver getMaster] getName]]} { dict set tiles $key shift_select $driver }
-    }
+dict for {key found} $tiles {
     foreach part {select register shift_select shift} {
-        if {![dict exists [dict get $tiles $key] $part]} { lappend missing "$key $part" }
+        if {![dict exists $found $part]} { lappend missing "$key $part" }
     }
 }
 set tile_count [dict size $tiles]
@@ -75,7 +44,10 @@ if {$first_box eq "NULL"} { error "tiles: the floorplan left no bank boxes" }
 lassign [$first_box getValue] stack_x0 - stack_x1 -
 set tiles_per_row [expr {($stack_x1 - $stack_x0 - $end_room) / $tile_pitch}]
 if {$tiles_per_row < 1} { error "tiles: the stack is [um [expr {$stack_x1 - $stack_x0}]] um wide, too narrow for a tile" }
-set rows_per_slot [expr {(31 + $tiles_per_row - 1) / $tiles_per_row}]
+# A free row follows each slot, where repair can put the trunk's repeaters
+# and the hold buffers of the slot on the trunk itself.
+set spare_rows 1
+set rows_per_slot [expr {(31 + $tiles_per_row - 1) / $tiles_per_row + $spare_rows}]
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set row_origin [[$block getCoreArea] xMin]
@@ -94,6 +66,7 @@ proc put {inst x row} {
     $inst setOrient [$row getOrient]
     $inst setLocation $x [[$row getBBox] yMin]
     $inst setPlacementStatus FIRM
+    odb::dbStringProperty_create $inst tile_master [[$inst getMaster] getName]
 }
 set tap_index 0
 proc put_tap {x row} {
