@@ -18,7 +18,7 @@ set revb_utilization_max 48.0
 set revb_band_share 0.12
 set keep_out 5.0
 set gap_wires 23                             ;# crossing the column gap at a row
-set east_wires 14                            ;# crossing the east margin
+set east_wires 29                            ;# crossing the east margin
 set lane_track_share 0.60                    ;# of the derated vertical tracks
 set vertical_derating {met2 0.35 met4 0.10}
 set stack_growth 1.08                        ;# placed over netlist area
@@ -398,35 +398,13 @@ foreach inst [$block getInsts] {
 if {!$placed_cells} {
     result 1 bank_tiles "not applicable, no standard cell placed beyond $well_taps well taps: the tiles are judged on a placed database"
 } else {
-    # Cells of each slot bit by name. A shift select without a name of its
-    # own is the single cell that drives the shift register's D pin.
+    # Cells of each slot bit by name, bit 30 being the valid bit
+    set parts {u_source_select/gen_bit select slot_word register u_shift_select/gen_bit shift_select shift_word shift}
     set tiles [dict create]
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
-        if {![regexp {gen_output\[(\d)\]\.u_slot_bank/gen_slot\[(\d)\]\.(.+)$} $name -> output slot rest]} continue
-        if {[regexp {^u_source_select/gen_bit\[(\d+)\]\.u_cell$} $rest -> bit]} {
-            dict set tiles [list $output $slot $bit] select $inst
-        } elseif {[regexp {^u_shift_select/gen_bit\[(\d+)\]\.u_cell$} $rest -> bit]} {
-            dict set tiles [list $output $slot $bit] shift_select $inst
-        } elseif {[regexp {^data\[(\d+)\]\$} $rest -> bit]} {
-            dict set tiles [list $output $slot $bit] register $inst
-        } elseif {[regexp {^valid\$} $rest]} {
-            dict set tiles [list $output $slot 30] register $inst
-        } elseif {[regexp {^shift_data\[(\d+)\]\$} $rest -> bit]} {
-            dict set tiles [list $output $slot $bit] shift $inst
-        } elseif {[regexp {^shift_valid\$} $rest]} {
-            dict set tiles [list $output $slot 30] shift $inst
-        }
-    }
-    dict for {key parts} $tiles {
-        if {[dict exists $parts shift_select] || ![dict exists $parts shift]} continue
-        set net [[[dict get $parts shift] findITerm D] getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && ![string match *df* [[[$iterm getInst] getMaster] getName]]} {
-                dict set tiles $key shift_select [$iterm getInst]
-            }
-        }
+        if {![regexp {gen_output\[(\d)\]\.u_slot_bank/gen_slot\[(\d)\]\.(\w+(?:/gen_bit)?)\[(\d+)\]} $name -> output slot stem bit]} continue
+        if {[dict exists $parts $stem]} { dict set tiles [list $output $slot $bit] [dict get $parts $stem] $inst }
     }
 
     set tap_width [[$db findMaster sky130_fd_sc_hd__tapvpwrvgnd_1] getWidth]

@@ -16,7 +16,7 @@ set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set flop ""
 foreach inst [$block getInsts] {
-    if {[regexp {gen_output\\?\[3\\?\]\.u_slot_bank/gen_slot\\?\[2\\?\]\.shift_data\\?\[7\\?\]\$} [$inst getName]]} { set flop $inst }
+    if {[regexp {gen_output\\?\[3\\?\]\.u_slot_bank/gen_slot\\?\[2\\?\]\.shift_word\\?\[7\\?\]\$} [$inst getName]]} { set flop $inst }
 }
 if {$flop eq ""} { error "floorplan_tile_moved: no shift register for bank 3, slot 2, bit 7" }
 lassign [$flop getLocation] x y
