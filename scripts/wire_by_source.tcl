@@ -53,6 +53,9 @@ proc group_of {source} {
 }
 
 # GUIDE LENGTH BY SOURCE
+# A guide is one gcell wide and runs over a row of gcells on one layer, so
+# its wire is its length less one gcell. A guide of a single gcell (a pin
+# or a via) adds no wire.
 set lengths {}
 set total 0
 foreach net [$block getNets] {
@@ -60,7 +63,7 @@ foreach net [$block getNets] {
     set length 0
     foreach guide [$net getGuides] {
         set box [$guide getBox]
-        set length [expr {$length + max([$box dx], [$box dy])}]
+        set length [expr {$length + max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
     }
     if {!$length} continue
     dict incr lengths [group_of [string map {\\ {}} [source_of $net]]] $length
