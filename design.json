@@ -50,6 +50,7 @@
   "bench": {
     "top": "iq_crosspoint_tb",
     "files": [
+      "tb/buffer_fault.sv",
       "model/iq_crosspoint_model.sv",
       "tb/iq_crosspoint_tb.sv"
     ],
@@ -65,10 +66,10 @@
       "+test=strobes,saturate_dropped",
       "+test=resets,clear_end",
       "+test=saturate",
-      "+test=rephase,relocks",
+      "+test=rephase,relocks,buffer_parity",
       "+test=unknown_bf",
       "+test=port_reset_wait,counter_cycles,read_core_reset",
-      "+test=swap_during_copy",
+      "+test=swap_during_copy,map_order",
       "+test=swap_cancel",
       "+test=relock_copy"
     ]

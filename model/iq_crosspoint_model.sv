@@ -59,6 +59,7 @@ module iq_crosspoint_model (
   localparam int FLAG_DROPPED = 3;
   localparam int FLAG_REPHASE = 4;
   localparam int FLAG_HAZARD = 5;
+  localparam int FLAG_BUFFER_PARITY = 6;
 
   // SLOT EXPECTATIONS
   localparam logic [1:0] EMPTY = 2'd0;
@@ -100,6 +101,7 @@ module iq_crosspoint_model (
   logic [1:0]  word_kind [LINKS][512];
   logic [29:0] word_data [LINKS][512];
   longint      word_edge [LINKS][512];
+  bit          word_bad_parity [LINKS][512];
 
   int          latest_bf [LINKS];
   int          run_length [LINKS];
@@ -383,6 +385,7 @@ module iq_crosspoint_model (
         word_kind[l][a] = EMPTY;
         word_data[l][a] = '0;
         word_edge[l][a] = -1;
+        word_bad_parity[l][a] = 0;
       end
       latest_bf[l] = 0;
       run_length[l] = 0;
@@ -748,6 +751,7 @@ module iq_crosspoint_model (
       enable = enable_at(l, pipe_sample[l][slot]);
       word_data[l][address] = pipe_data[l][slot];
       word_edge[l][address] = edge_count;
+      word_bad_parity[l][address] = pipe_good[l][slot] && buffer_fault::armed && pipe_data[l][slot] == buffer_fault::target;
       if (!pipe_good[l][slot])
         word_kind[l][address] = EMPTY;
       else if (!enable[1])
@@ -950,6 +954,12 @@ module iq_crosspoint_model (
         address = read_index[p][l] * 8 + slot;
         record_kind[ring][p][l][slot] = word_edge[l][address] == edge_count ? ANY : word_kind[l][address];
         record_data[ring][p][l][slot] = word_data[l][address];
+
+        // Word stored with bad parity
+        if (word_bad_parity[l][address] && (record_kind[ring][p][l][slot] == VALID || record_kind[ring][p][l][slot] == EITHER)) begin
+          flag_event(FLAG_BUFFER_PARITY, record_kind[ring][p][l][slot] == VALID && read_ok[0][l] && read_ok[1][l]);
+          record_kind[ring][p][l][slot] = EMPTY;
+        end
       end
   endfunction
 

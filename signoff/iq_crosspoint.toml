@@ -18,6 +18,7 @@ gds = "build/$outline/final.gds"
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/sram_model.sv"]     # the kit's timing, and a word stored with bad parity for the bench
 
 # MODES
 [[mode]]

@@ -803,6 +803,8 @@ module iq_crosspoint_tb;
       "swap_during_copy": return 150;
       "swap_cancel": return 300;
       "relock_copy": return 440;
+      "map_order": return 420;
+      "buffer_parity": return 100;
       default: return 0;
     endcase
   endfunction
@@ -829,6 +831,8 @@ module iq_crosspoint_tb;
       "swap_during_copy": test_swap_during_copy();
       "swap_cancel": test_swap_cancel();
       "relock_copy": test_relock_copy();
+      "map_order": test_map_order();
+      "buffer_parity": test_buffer_parity();
       default: bench_fail($sformatf("unknown test %s", name));
     endcase
   endtask

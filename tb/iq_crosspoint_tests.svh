@@ -1823,3 +1823,97 @@
     reg_expect(12'h001, 1 - active, 32'h31);
     reg_expect(12'h003, 4);
   endtask
+
+  // WRITE ORDER IN THE TABLES
+  // Bank 1 and then bank 0 are written in falling and then in rising address order, each pass
+  // with 64 distinct entries, and read back after each pass. A write that also lands in another
+  // entry is then seen whichever of the two is written first.
+  function automatic logic [31:0] order_entry(input int pass, input int index);
+    logic [6:0] value;
+    value = 7'(5 * index + 37 * pass);
+    return {23'd0, value[6], 1'b0, value[5:3], 1'b0, value[2:0]};
+  endfunction
+
+  task automatic test_map_order();
+    int index;
+    power_on();
+    for (int pass = 0; pass < 4; pass++) begin
+      if (pass == 2) begin
+        reg_write_word(12'h001, 1);
+        for (int i = 0; i < 64; i++) begin
+          reg_expect(12'h600 + i, order_entry(1, i));
+          reg_expect(12'h400 + i, order_entry(1, i));
+        end
+      end
+      for (int i = 0; i < 64; i++) begin
+        index = pass % 2 == 0 ? 63 - i : i;
+        reg_write_word(12'h400 + index, order_entry(pass, index));
+      end
+      for (int i = 0; i < 64; i++)
+        reg_expect(12'h400 + i, order_entry(pass, i));
+    end
+
+    // Bank 0 on air
+    reg_write_word(12'h001, 0);
+    for (int i = 0; i < 64; i++) begin
+      reg_expect(12'h600 + i, order_entry(3, i));
+      reg_expect(12'h400 + i, order_entry(3, i));
+    end
+    reg_expect(12'h001, 32'h0, 32'h31);
+  endtask
+
+  // BUFFER PARITY
+  // The SRAM model stores one chosen container of each link in turn with its parity bit
+  // inverted. The container must not reach any TX port, and ALARM.buffer_parity must be set.
+  bit          spoil_watch = 0;
+  logic [29:0] spoil_data = 0;
+
+  always @(negedge clk)
+    if (spoil_watch)
+      for (int o = 0; o < LINKS; o++)
+        if (tx_valid[o] === 1'b1 && tx_data[30 * o +: 30] === spoil_data)
+          error($sformatf("TX %0d sent the container 0x%08h that was stored with bad parity", o, spoil_data));
+
+  task automatic test_buffer_parity();
+    longint released;
+    int planted;
+    int slot;
+    power_on();
+    released = model.release_edge;
+    links_full(released + START, 5);
+    lock_edge = released + 2600;
+    program_delays(lock_edge, 2, 0);
+    program_identity_map();
+    reg_write_word(12'h001, 1);
+    if (now() > lock_edge - 40)
+      bench_fail("set-up ran past the lock");
+    hub_lock(lock_edge, {12'd40, 8'd0});
+    wait_aligned();
+    wait_edges(2 * BF_CYCLES);
+    reg_write_word(12'h004, 32'h7f);
+    reg_expect(12'h004, 0);
+
+    for (int l = 0; l < LINKS; l++) begin
+      slot = 3 * l % SLOTS;
+      planted = buffer_fault::planted;
+      spoil_data = container(l, link_sequence[l] + 2, slot);
+      spoil_watch = 1;
+      buffer_fault::target = spoil_data;
+      buffer_fault::armed = 1;
+      for (int i = 0; i < 4 * BF_CYCLES && buffer_fault::planted == planted; i++)
+        wait_edges(1);
+      buffer_fault::armed = 0;
+      if (buffer_fault::planted != planted + 1)
+        bench_fail($sformatf("link %0d: %0d words stored with bad parity, expected 1", l, buffer_fault::planted - planted));
+
+      // Read two BFs after its write, then on air
+      wait_edges(6 * BF_CYCLES);
+      spoil_watch = 0;
+      reg_expect(12'h004, 32'h40, 32'h7f);
+      if (stat_alarm !== 1'b1)
+        error($sformatf("link %0d: stat_alarm %b after a buffer parity error", l, stat_alarm));
+      reg_write_word(12'h004, 32'h40);
+      reg_expect(12'h004, 0);
+    end
+    reg_expect(12'h010, 1);
+  endtask

@@ -149,24 +149,43 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
   copy powers up asserted. Every run passes from a zero and an all-ones
   start. signoff's `gatesim` passed 24 of 24 on the synthesized and final netlists of runs 35
   and 36.
-- Two mutants of signoff's draw survive on the current RTL. The first is `capture_group`
-  without its reset. It reloads from `sram_group` at every edge, and `sram_group` is held at 0
-  until the third edge after `rst_n` rises, so it leaves reset at 0 as if it had been reset, and
-  its only loads, the two channels' group selects, are held in reset until then. A core reset
-  between two clk edges in scan mode can leave it stale for one edge, but the readers behind the
-  selects are empty then and the TX outputs stay low until the timer locks, at least 512 cycles
-  later. No port can show it, and the argument stands in the design review. The buffer-clear
-  address mutant is caught by the bench run `clear_end`, which makes every link strobe across
-  the end of the clear and compares the re-phase counters. The `shift_count != 0` mutant, now in
-  `frame_control`, was not drawn on the current RTL. It only shifts zeros in after the eighth
-  slot, outside the window in which the egress reads, so no port can show it either.
-- The second survivor is `~&count` stuck at 1 in link 6's `HAZARD` counter, which wraps to 0
-  instead of stopping at 0xFFFF. `HAZARD` counts at most once per BF in steady timing, so it
-  needs 65,536 BFs (1.38 million cycles, about 100 s of simulation) to show, against a budget of
-  40 s for all runs together. The test `saturate_hazard` does this and is left out of the
-  regular runs. Run by hand on signoff's mutant build, it passes with no mutant and fails with
-  this one, where `HAZARD[6]` reads 0x0033 instead of 0xFFFF. The other three kinds saturate on every link in the runs `saturate` and
-  `saturate_dropped`, and `TIMER_EVENTS.relocks` in `saturate`, through the same counter module.
+- `make function` on the current RTL catches 29 of the 30 mutants of signoff's draw and all 20
+  control mutants, with 100% of lines and branches covered. `capture_group` without its reset
+  is set aside by signoff's rule in this draw. It reloads from `sram_group` at every edge, and
+  `sram_group` is held at 0 until the third edge after `rst_n` rises, so it leaves reset at 0 as
+  if it had been reset, and its only loads, the two channels' group selects, are held in reset
+  until then. A core reset between two clk edges in scan mode can leave it stale for one edge,
+  but the readers behind the selects are empty then and the TX outputs stay low until the timer
+  locks, at least 512 cycles later. No port can show it, and the argument stands in the design
+  review. The buffer-clear address mutant is caught by the bench run `clear_end`, which makes
+  every link strobe across the end of the clear and compares the re-phase counters. The
+  `shift_count != 0` mutant, now in `frame_control`, was not drawn on the current RTL. It only
+  shifts zeros in after the eighth slot, outside the window in which the egress reads, so no
+  port can show it either.
+- `map_index[0]` stuck at 1 in the write compare of output 5, slot 1, bank 0 survived while
+  every test wrote the tables in rising address order, because a write to slot 0 that also
+  lands in slot 1 is then overwritten by slot 1's own write. The test `map_order` writes both
+  banks in falling and then in rising order, with 64 distinct entries in each pass, and reads
+  every entry back, so a write that also lands in another entry shows in either order.
+- `parity_good` stuck at 1 in link 4's reader survived because the ingress always writes good
+  parity, and signoff keeps the bench from reaching inside the design. The bench therefore
+  gives signoff its own model of the SRAM (`tb/sram_model.sv`), with the kit model's port
+  timing, which stores one chosen container with its parity bit inverted when the bench arms
+  it through the package `buffer_fault`. The test `buffer_parity` does this once on every link
+  and checks that the container never reaches a TX port and that `ALARM.buffer_parity` alone
+  is set. The interface note gives no count of these events per link, so the flag is cleared
+  and checked for each link in turn. Every simulation, gatesim included, now uses this model
+  in place of the kit's, and gatesim has not been run with it yet.
+- The survivor is `~&count` stuck at 1 in link 6's `HAZARD` counter, which wraps to 0
+  instead of stopping at 0xFFFF. `HAZARD` counts at most once per BF, so it needs 65,536 BFs
+  (1.38 million cycles, about 100 s of simulation) to show, against a budget of 40 s for all
+  runs together. Relocks do not shorten it, because each one starts the hub BF count at 0
+  again, so the read index stands still while the write index moves on and only 2 BFs in 64
+  read outside the distances 1 to 62. The test `saturate_hazard` does this and is left out of
+  the regular runs. Run by hand on signoff's mutant build, it passes with no mutant and fails
+  with this one, where `HAZARD[6]` reads 0x0033 instead of 0xFFFF. The other three kinds
+  saturate on every link in the runs `saturate` and `saturate_dropped`, and
+  `TIMER_EVENTS.relocks` in `saturate`, through the same counter module.
 - The run `counter_cycles` raises every counter access at one fixed phase of `reg_clk` against
   `clk`, so each access is executed a fixed number of edges after its raise, but that number is
   not known at the ports. The run finds the first edge whose event a read no longer returns, and
