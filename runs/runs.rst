@@ -4,10 +4,10 @@ Runs
 Each row is one run of the flow. Timing is setup and hold at ss (1.60 V, 100 C) and ff with 5%
 OCV and 0.37 ns setup uncertainty, from the run's own report, with ideal clocks up to run 19 and in
 runs 24 to 34, 37 to 67, 70 to 75, 81 and 82, and the built tree in runs 20 to 23, 35, 36, 68, 69,
-76 to 80 and 83 to 96; from run 76 on, "grt" is the route stage's global route after the tree,
+76 to 80 and 83 to 106; from run 76 on, "grt" is the route stage's global route after the tree,
 with ``scan_en`` held low, and "sign-off" is signoff's own figure. Cell area is the standard-cell
 area of the netlist entering placement. Overflow is the global router's total after 30 congestion
-iterations, after the tree in runs 20 to 23, 35, 36, 68, 69, 76 to 80 and 83 to 96. DRC is the
+iterations, after the tree in runs 20 to 23, 35, 36, 68, 69, 76 to 80, 83 to 97 and 99 to 106. DRC is the
 detailed router's own violation count. SRAM figures rest on its typical-only model.
 
 .. list-table::
@@ -887,6 +887,105 @@ detailed router's own violation count. SRAM figures rest on its typical-only mod
      - 25,662 (before repair)
      - 
      - 451,135
+   * - 97
+     - base, commit 701cc74's RTL, the stack with every other unit free, tiles movable in legalization (trial scripts)
+     - route stage, overflow check
+     - +1.736 (place), +0.258 (tree), -11.377 (grt)
+     - 0, 0, -631.5
+     - +0.051, -0.534 (tree), -2.327 (grt)
+     - 39,721 (15,015 before the tree)
+     - 
+     - 451,135
+   * - 98
+     - base, commit c9a1f42's RTL, fences for write stages, readers, banks and mouths (trial scripts)
+     - global route before the tree (route stage stopped)
+     - -1.886 (place), -3.256 (tree)
+     - -3.4, -27.8
+     - +0.054, -0.660 (tree)
+     - 180,820 before the tree
+     - 
+     - 443,920
+   * - 99
+     - base, as run 98 with the tiles held and the channels rounded up (trial scripts)
+     - route stage, overflow check
+     - -4.421 (tree), -7.742 (grt)
+     - -16.4, -217.3
+     - -0.823 (tree), -1.740 (grt)
+     - 242,492
+     - 
+     - 443,920
+   * - 100
+     - base, as run 99 with lanes without rows, pin-band fences and narrower channel fences (trial scripts)
+     - route stage, overflow check
+     - +1.763 (place), -0.050 (tree), -4.096 (grt)
+     - 0, -0.1, -397.2
+     - +0.055, -1.084 (tree), -3.256 (grt)
+     - 101,427 (62,129 before the tree)
+     - 
+     - 443,920
+   * - 101
+     - base, as run 100 with a free row after each slot and a fanout limit of 80 (trial scripts)
+     - route stage, overflow check
+     - +1.863 (place), -3.273 (tree), -8.873 (grt)
+     - 0, -3.3, -795.5
+     - +0.050, -0.214 (tree), -2.061 (grt)
+     - 77,756
+     - 
+     - 443,920
+   * - 102
+     - base, as run 101 with only the SRAM-face and mouth fences (trial scripts)
+     - route stage, overflow check
+     - +2.091 (place), +0.531 (tree), -4.792 (grt)
+     - 0, 0, -47.3
+     - +0.053, -0.925 (tree), -1.186 (grt)
+     - 24,368
+     - 
+     - 443,920
+   * - 103
+     - base, as run 101 with the tiles spread over the strip's width (trial scripts)
+     - route stage, overflow check
+     - +2.124 (place), +0.417 (tree), -6.877 (grt)
+     - 0, 0, -448.7
+     - +0.051, -0.007 (tree), -2.054 (grt)
+     - 76,029
+     - 
+     - 443,920
+   * - 104
+     - base, as run 102 with every east pin in the write channel (trial scripts)
+     - route stage, overflow check
+     - +1.953 (place), +0.525 (tree), -7.229 (grt)
+     - 0, 0, -51.6
+     - +0.055, -0.377 (tree), -1.342 (grt)
+     - 22,963
+     - 
+     - 443,920
+   * - 105
+     - base, as run 104 with lanes for 34 and 40 wires (trial scripts)
+     - route stage, overflow check
+     - +1.734 (place), +0.513 (tree), -5.253 (grt)
+     - 0, 0, -570.8
+     - +0.052, -0.909 (tree), -3.125 (grt)
+     - 25,751
+     - 
+     - 443,920
+   * - 106
+     - base, as run 104 with the port registers fenced in the pin band and the counter read-backs with their write stages (trial scripts)
+     - route stage, overflow check
+     - +2.070 (place), +0.457 (tree), -1.723 (grt)
+     - 0, 0, -54.4
+     - +0.051, -0.226 (tree), -0.768 (grt)
+     - 26,300
+     - 
+     - 443,920
+   * - 107
+     - base, as run 104 with the port registers fenced in the pin band (trial scripts)
+     - route stage, overflow check
+     - +2.041 (place), +0.445 (tree), -2.092 (grt)
+     - 0, 0, -101.1
+     - +0.052, -0.647 (tree), -0.879 (grt)
+     - 25,440
+     - 
+     - 443,920
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
@@ -897,10 +996,10 @@ wire goes", "Runs 26 to 34: second floorplan at global route", "Runs 35 and 36: 
 through sign-off" and "Runs 37 to 53: the slot banks' placement and the fanout limit", "Runs 54 to 75: counters in the
 links", "Runs 68 and 69: the free bank placement through sign-off" and "Runs 76 to 91: sign-off
 of the link counters, scan chains by zone, and the write channel" and "Runs 92 to 96: the reset
-pins in shift, a taller outline, repair at global route", whose runs ran in build
-folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
+pins in shift, a taller outline, repair at global route" and "Runs 97 to 108: the crosspoint
+stack at global route", whose runs ran in build folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
-with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44, 47 to 59, 62 to 65, 70, 71, 74, 75, 81, 82, 85 to 91 and 94 to 96. Runs 11 and 12 are on the RTL of
+with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44, 47 to 59, 62 to 65, 70, 71, 74, 75, 81, 82, 85 to 91 and 94 to 106. Runs 11 and 12 are on the RTL of
 commit 0ffecf6. Pictures are copied from the
 global route stage by ``scripts/record_images.sh``.
 
