@@ -416,3 +416,64 @@ had its own read-back register.
      - The run record "Runs 54 to 75: counters in the links" gives the net of run 51. What
        crosses between the read channels is now a two-sink net with a whole cycle.
      - The same record.
+
+Review of the third floorplan
+-----------------------------
+
+After runs 26 to 96 missed a clean global route with the two clusters, the plan moved the
+crosspoint into one stack in the west strip. One reviewer with no part in the revision read the
+requirements, the plan, this project's floorplan note, the run records and the slot bank RTL, and
+recomputed the revision's budgets. The reviewed draft kept about six banks in Revision B's strip
+and spilled two into one read channel, sized the lanes for the SRAM side pins alone, and took the
+crosspoint's expected wire from run 33.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R30
+     - Revision B's two spilled banks failed at the far bank. The cut between them carried that
+       bank's broadcast and tags, its TX, the east-column stream and the table bus, 227 wires on
+       323 derated tracks (70%), and sized to 60% that read channel needed 135 to 149 um, which
+       took the channels to 368 to 382 um against 379 um.
+     - Serious
+     - No bank is spilled. The base, whose strip holds the stack at about 62%, proves it first,
+       and Revision B is tried with the same tiles only if the base's tiled grid makes its density
+       credible.
+     - Runs 97 to 107 (record "Runs 97 to 108: the crosspoint stack at global route"). The base
+       missed, so Revision B was not run. At the floorplan stage its bank boxes would hold the
+       banks at 98%.
+   * - R31
+     - The wires that cross each SRAM were left out of the lanes and mouths. Each reader takes
+       its ingress's BF index and alignment and returns its events to the link's counters, and
+       the SRAM obstructs met1 to met4, so these pass a lane or the strip. With them the gap
+       reached 134% of a 10 um lane.
+     - Serious
+     - East-column links cross through the gap, sized for 23 wires (16.10 um), and west-column
+       links and the margins' read-backs through the strip. The east margin is sized for its side
+       pins and the timer's read schedule, 29 wires (20.24 um), after run 97 measured the
+       schedule there.
+     - The lane rows of the cut table in ``budget.txt`` and in the region table of the global
+       route stage (runs 97 and 100).
+   * - R32
+     - Banks 2 to 5 could not stand at their TX pins' height: with the pins at the write channel,
+       four banks at 70% would have filled 205% of the strip there.
+     - Serious
+     - The banks stand in link order over the whole strip, and each link's west pins move to the
+       middle of its bank. The RX buses then run along the strip to their write faces and are
+       counted in the strip's cuts.
+     - The floorplan check's ``west_pins_at_banks`` and ``bank_boxes`` items with their failing
+       cases, and the strip cuts of the cut table.
+   * - R33
+     - The expected wire mixed runs and left out nets, so the draft's marks sat within 10% of the
+       estimates and could not tell a working stack from a failing one.
+     - Medium
+     - The floorplan note measures the crosspoint's wire by source in run 92 (1,288 mm of
+       2,851 mm), and the marks are relative: crosspoint at most a third, total at most 80%,
+       and no overflow before detailed routing.
+     - ``scripts/wire_by_source.tcl`` on run 92 and on runs 97 to 106 (the record above).

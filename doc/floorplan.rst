@@ -3,17 +3,20 @@ IQ crosspoint floorplan
 
 The block is one flat level with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` buffers in two
 columns of four against the east side, a west strip for the link ports and the crosspoint, and
-five channels between the SRAM rows. The crosspoint is split into two clusters: outputs 0 to 3 at
-the north read channel and outputs 4 to 7 at the south one. The outline, the SRAM positions, the
-channel heights and the slot bank regions all follow from the synthesized netlist and the port
-list, so a new netlist gets a new floorplan without a hand edit. The floorplan is built by
-``flow/scripts/floorplan.tcl``, its budgets are written by ``flow/scripts/budget.tcl`` into
-``build/OUTLINE/reports/budget.txt``, and ``scripts/check_floorplan.tcl`` holds a database to the
-rules below.
+five channels between the SRAM rows. The crosspoint is one stack of eight slot banks in the west
+strip, output 0 at the north, and the channels hold only the logic at their SRAMs' faces. The
+outline, the SRAM positions, the lanes, the channel heights and the bank boxes all follow from the
+synthesized netlist and the port list, so a new netlist gets a new floorplan without a hand edit.
+The floorplan is built by ``flow/scripts/floorplan.tcl``, its budgets are written by
+``flow/scripts/budget.tcl`` into ``build/OUTLINE/reports/budget.txt``, the tiles and fences are
+placed by ``flow/scripts/tiles.tcl`` and ``flow/scripts/fences.tcl`` at the start of placement,
+and ``scripts/check_floorplan.tcl`` holds a database to the rules below.
 
-This is the second floorplan. Every routed trial of the first one overflowed, because each read
-channel had to hold four slot banks at 71% of its area and the placer tore the banks in two
-(runs 22 to 25).
+This is the third floorplan. The first put four slot banks into each read channel, and the
+placer tore them in two (runs 22 to 25). The second split the crosspoint into two clusters at
+the read-channel mouths, and no run of it reached a clean global route (runs 26 to 96): every
+mouth carried the broadcast in and the TX words out, and global placement spread the banks
+through the channels.
 
 Outline
 -------
@@ -29,21 +32,21 @@ stage measures that area on the scan-replaced netlist and sizes the core from it
    * - Quantity
      - Base
      - Revision B
-   * - Netlist cell area ``A`` (35,568 cells)
-     - 451,135 um2
-     - 451,135 um2
+   * - Netlist cell area ``A`` (34,822 cells)
+     - 443,920 um2
+     - 443,920 um2
    * - SRAM area ``S = 8 x 683.1 x 416.54``
      - 2,276,308 um2
      - 2,276,308 um2
    * - Free area ``F``
-     - 1,074,246 um2
-     - 944,401 um2
+     - 1,056,889 um2
+     - 929,267 um2
    * - Core, width x height
-     - 1,638.06 x 2,045.44 um
-     - 1,574.58 x 2,045.44 um
+     - 1,633.92 x 2,040.00 um
+     - 1,571.36 x 2,040.00 um
    * - Die (core plus 5.52 um and 5.44 um margins)
-     - 1,649.10 x 2,056.32 um (3,391,077 um2)
-     - 1,585.62 x 2,056.32 um (3,260,542 um2)
+     - 1,644.96 x 2,050.88 um (3,373,616 um2)
+     - 1,582.40 x 2,050.88 um (3,245,313 um2)
    * - Utilization ``A / F``
      - 42.00%
      - 47.77%
@@ -53,18 +56,15 @@ For the base outline ``F = A / 0.42`` and the core area is ``C = F + S``. We tak
 site (0.46 um).
 
 Revision B removes a band of at least ``0.12 F / H`` from the east edge, rounded up to whole
-sites: 138 sites (63.48 um, 12.09% of ``F``) on this netlist, 137 sites on that of commit
-0358f06 and 136 sites on that of release 1.0. Rounding to the nearest site gave 137 sites and 11.97% on the netlist of commit 6d0bd4d,
-short of the requirement. The band holds
-only free area, because the SRAM columns move west with it.
+sites: 136 sites (62.56 um, 12.08% of ``F``) on this netlist, 138 sites on that of commit
+289b2b4 and 136 sites on that of release 1.0. Rounding to the nearest site gave 137 sites and
+11.97% on the netlist of commit 6d0bd4d, short of the requirement. The band holds only free area,
+because the SRAM columns move west with it.
 
-The figures are those of the floorplan stage of runs 72 (base) and 73 (Revision B), on the RTL
-of commit 289b2b4 with the event counters in the links (run record "Runs 54 to 75: counters in
-the links"). The
-release 1.0 netlist of commit 10629b7 (446,519 um2) gave a base die of 3,379,979 um2 and a
-Revision B die of 3,251,506 um2. The region and cut tables below are still those of the
-floorplan stage of runs 33 and 32 on that netlist. Both dies lie within the specification's ``die_area_um2`` limits of
-3,395,600 um2 (base) and 3,265,900 um2 (Revision B).
+The figures are those of the floorplan stage on the RTL of the crosspoint stack (broadcast
+registers at the read-channel mouths, readers merged by column, named shift selects). Both dies
+lie within the specification's ``die_area_um2`` limits of 3,395,600 um2 (base) and 3,265,900 um2
+(Revision B).
 
 SRAM array
 ----------
@@ -74,13 +74,19 @@ west column. Rows 0 and 2 are placed in R0 and rows 1 and 3 in MX, so the read p
 of rows 0 and 1 face the south read channel and those of rows 2 and 3 the north read channel. The
 write ports face the south margin, the middle write channel and the north margin.
 
-The gap between the columns and the east margin each pass only the address and control wires of
-the SRAM pins that face them: the west column's port-1 address pins and the east column's port-0
-address and control pins in the gap, and the east column's port-1 address pins at the east edge.
-Each is a 12 um lane between two 5 um keep-outs, 22 um in all. The lanes carry wires only: the
-tap cell gets no place in a row under 14 um, so the gap's rows are removed after the rows are
-cut around the SRAMs (the east margin's 17 um rows keep theirs). The west strip is what is left,
-224.48 um wide in the base and 161.92 um in Revision B.
+The gap between the columns and the east margin are lanes that carry wires only. Their rows are
+removed after the rows are cut around the SRAMs. Each lane is sized so that its wires take 60% of
+the derated vertical tracks, ``(1 - 0.35) / 0.46 + (1 - 0.10) / 0.92 = 2.39`` per micrometre
+(met2 and met4 with the global router's adjustments), rounded up to whole sites:
+
+- The gap carries, at the height of the port-0 address pins, the west SRAM's port-1 address pins
+  and the east SRAM's port-0 address and control pins (14 wires), and the 9 wires that an
+  east-column link sends between its ingress and its reader across the row: 23 wires, 16.10 um.
+- The east margin carries the east SRAM's port-1 address pins (6 wires) and the timer's read
+  schedule between the two read channels, which run 97 measured at 23 wires: 29 wires, 20.24 um.
+  A 10 um lane for the side pins alone carried 30 to 34 wires there in run 97 (124% to 141%).
+
+The west strip is what is left, 231.38 um wide in the base and 168.82 um in Revision B.
 
 Each SRAM's top edge is placed 0.8 um above a multiple of 6.9 um, because the sign-off command's
 notes on closing sky130hd (``signoff help closing``) report that SRAMs on that grid routed and
@@ -90,18 +96,19 @@ are ``FIRM``.
 Channels
 --------
 
-Each margin carries the RX buses of two links east to their SRAMs' port-0 pins, and the write
-channel those of four. An RX bus is 34 wires (valid, BF and HF strobes, parity and 30 data bits).
-The horizontal layers give ``(1 - 0.45) / 0.34 + (1 - 0.10) / 0.68 = 2.94`` derated tracks per
-micrometre of height (met1 and met3 with the global router's adjustments), so a margin needs
-``68 / (0.6 x 2.94) = 38.5`` um and the write channel 77.1 um to hold its buses to 60%. The two
-read channels share the rest of the 382.0 um of free height.
+A margin carries the RX buses of its two links east to their SRAMs' port-0 pins (34 wires a link:
+valid, BF and HF strobes, parity and 30 data bits), and back west to the strip the pair's counter
+read-back (18 wires), the 9 crossing wires of its west-column link and 3 link controls a link:
+101 wires. The write channel carries the same for four links. The horizontal layers give
+``(1 - 0.45) / 0.34 + (1 - 0.10) / 0.68 = 2.94`` derated tracks per micrometre of height (met1
+and met3), so a margin needs ``101 / (0.6 x 2.94) = 57.2`` um and the write channel 114.5 um. The
+two read channels carry only their column streams and the readers' controls, and share the rest
+of the 379.8 um of free height.
 
-The rows then snap to the 6.9 um grid. The margins and the write channel are rounded down,
-because the read channels carry the fullest cuts, and the pair of rows around the write channel
-is centred between the outer rows.
+The rows then snap to the 6.9 um grid. The margins and the write channel are rounded up, and the
+pair of rows around the write channel is centred between the outer rows.
 
-.. list-table::
+.. list-table:: Base outline, floorplan stage of run 100
    :header-rows: 1
    :widths: 30 16 16 38
 
@@ -110,61 +117,636 @@ is centred between the outer rows.
      - Placed
      - Holds
    * - North margin
-     - 38.53 um
-     - 32.56 um
-     - write registers of links 0 and 1, RX buses of links 0 and 1
+     - 57.23 um
+     - 57.44 um
+     - write stages and counters of links 0 and 1
    * - North read channel
-     - 111.21 um
-     - 114.76 um
-     - slot banks of outputs 1 and 2 from the mouth, readers of links 0 to 3 east of them
+     - 72.45 um
+     - 66.46 um
+     - readers of links 0 to 3, the two column stream registers
    * - Write channel
-     - 77.07 um
-     - 73.36 um
-     - write registers of links 2 to 5, RX buses of links 2 to 5
+     - 114.47 um
+     - 114.76 um
+     - write stages and counters of links 2 to 5
    * - South read channel
-     - 111.21 um
-     - 121.66 um
-     - slot banks of outputs 5 and 6 from the mouth, readers of links 4 to 7 east of them
+     - 72.45 um
+     - 73.36 um
+     - readers of links 4 to 7, the two column stream registers
    * - South margin
-     - 38.53 um
-     - 34.22 um
-     - write registers of links 6 and 7, RX buses of links 6 and 7
+     - 57.23 um
+     - 61.82 um
+     - write stages and counters of links 6 and 7
 
-Clusters and slot bank regions
-------------------------------
+The control registers, the timer and the register port are placed freely in what the fences
+leave of the channels, east of the write stages and readers.
 
-A cluster is T-shaped: the west part of its read channel and the west strip beside it, from the
-middle of the write channel to the core edge. Its four slot banks each get a box sized for 60%
-placed density (netlist area times 1.08 over 0.60), which the budget below takes as the bank's
-zone:
+Slot bank stack and tiles
+-------------------------
 
-- the outer two outputs (0 and 3, 4 and 7) in the strip, at the north and south ends of the
-  cluster's span, clear of the channel mouth;
-- the inner two (1 and 2, 5 and 6) along the read channel from its mouth, between the keep-outs
-  of the SRAM rows.
+The eight slot banks stand in the west strip in output order from the north, each over an eighth
+of the core height (255 um). Banks 2 and 3 lie north of the write channel and 4 and 5 south of
+it. A band of 27 um along the west edge, beside each bank, holds that link's RX and TX port
+registers and its egress, and the link's west pins stand at the middle of its bank. The bank
+boxes are kept on the block as the property ``region bank_N``, where the tiles, the fences, the
+region table and the floorplan check read them.
 
-A band of 27 um along the west edge stays outside the regions for the port registers and the
-egress units. In Revision B the outer regions are 129.9 um wide and 440.6 um tall, and they end 8.5 and
-12.8 um short of the channel mouth. The broadcast registers, the transport
-registers, the readers, the ingress units and the control logic are placed freely.
+Before global placement the tile stage places every cell of each slot bit as one tile in one
+row: a tap, the source select (``mux4_1``), the slot register, a tap, the shift select
+(``mux2_1``) and the shift register, 34.04 um in all. The taps of the tapcell stage in the tile
+rows are replaced by these, and a closing tap ends each row of tiles, so no two taps of a row are
+more than 20 um apart. Bit ``b`` of every slot takes column ``b mod T`` of its slot's rows, so each
+trunk line runs straight down its column through the whole stack. The east end of each row keeps
+40 um for the slot's entries, match logic and clock gates, and a free row follows each slot for
+the trunk's repeaters and the slot's hold buffers. In the base ``T = 4`` tiles a row, 9 rows a
+slot and 72 rows a bank, from x 32.66 to 168.82 um, centred in the bank's 93 or 94 rows. The
+fanout limit of the flow is 80, above the 64 source-select inputs of a trunk line, so that
+repair does not split a line into parts that each run the whole stack.
 
-The floorplan stage draws each box as an exclusive placement region. Up to run 46 the regions held
-the banks through global placement and were removed after it, because this OpenROAD's detailed
-placer crashes in its padding check on a region's boundary cells once any placement padding is
-set (``conb_1`` is padded against npc.2). In runs 50 and 51 the banks were placed freely, and the
-global route's overflow fell by about half in both outlines (53,127 against 98,082 in Revision B,
-39,746 against 85,544 in the base). The placement stage has therefore removed the regions before
-global placement since then. Their boxes stay on the block as the property ``region bank_N``,
-where the region table and the floorplan check read them.
+The tiles are ``FIRM``. Repair may resize a tile cell, and the cell then overlaps its neighbour,
+so each tile cell carries its master as the property ``tile_master`` and gets it back before each
+legalization (``flow/scripts/legalize.tcl``). Runs 97 and 98 instead let the legalizer move the
+tiles, and it moved 3,209 of the 7,936 tile cells, 3,067 of them to another row.
 
-We tried two further kinds of region in runs 28 and 29: the broadcast, transport and read-back
-registers of each cluster in the strip in front of the channel mouth, and each ingress unit
-without its RX port registers in a band beside its SRAM's port-0 data pins. Both lengthened the
-wiring (5.86 m against 4.99 m in Revision B) and were taken out. The run record "Runs 26 to 34:
-second floorplan at global route" gives the figures.
+Runs 37 to 39 fixed only the flops and selects of banks that were split between the strip and a
+channel, and the placer drew the select drivers and clock gates away, so the control nets
+doubled. Here every bank is in the one column, and the bank's other cells are held in its box.
+
+Fences
+------
+
+Global placement takes the SRAMs as crossable, so the units that talk to one SRAM port are held in
+an exclusive region until global placement ends, and the regions are removed before repair and
+legalization:
+
+- each link's write stage and counters (its ingress without the RX port registers) in the half of
+  the channel at its SRAM's port-0 face, over the west half of the SRAM, where the data and mask
+  pins lie;
+- each reader in the half of the channel at its SRAM's port-1 face, over the west 82% of the
+  SRAM, which takes in the data pins; the column stream register goes with the reader of its
+  group-0 link;
+- each read channel's mouth and broadcast registers in a band 48 um high across the strip at the
+  middle of the channel's mouth, in the free rows between the two banks' tiles.
+
+The banks' other cells, the port registers and the egress units are placed freely. With the
+banks' cells fenced in their boxes and the port registers and egress in the pin band beside each
+bank, the overflow after the tree was 77,756 (run 101) against 24,368 without those fences (run
+102). Without a fence, though, the RX and TX port registers of some links stand far from their
+pins (run 104), and fencing them in the pin band brought setup with global-route parasitics from
+-7.229 to -1.723 ns but raised the overflow to 26,300 (run 106, with the counter read-backs also
+fenced). That trial is not in the flow.
 
 Budgets
 -------
+
+The floorplan stage writes the region and cut tables into ``build/OUTLINE/reports/budget.txt``
+before any placement, and the global route stage measures the same zones and cuts into
+``region_table.txt``.
+
+Wire to beat
+~~~~~~~~~~~~
+
+``scripts/wire_by_source.tcl`` sums the global route's guides by the first cell ahead of each net
+that is not a buffer. A guide is one gcell wide, so it counts a guide's length less one gcell, and
+a pin or via adds nothing. On run 92's global route after the tree (the second floorplan's last
+sign-off run) it reads:
+
+.. list-table:: Run 92 (base) and run 93 (Revision B), guides after the tree
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Source
+     - Run 92
+     - Run 93
+   * - Slot banks
+     - 648 mm
+     - 865 mm
+   * - Broadcast registers
+     - 284 mm
+     - 281 mm
+   * - Transport registers
+     - 182 mm
+     - 235 mm
+   * - Crosspoint, other (table reads, buffers)
+     - 174 mm
+     - 99 mm
+   * - Crosspoint in all
+     - 1,288 mm (45%)
+     - 1,480 mm (48%)
+   * - Ingress units
+     - 364 mm
+     - 421 mm
+   * - Everything
+     - 2,851 mm
+     - 3,094 mm
+
+The stack is judged against the base: after the tree its crosspoint must take at most 429 mm (a
+third of run 92's), its total at most 2,281 mm (80%), and its global route must leave the mouths
+clear and no overflow.
+
+Region table
+~~~~~~~~~~~~
+
+A zone's placed area is the netlist area of the units planned for it times 1.08, the growth from
+netlist to global placement that the runs measured. Each slot bank goes to its box in the stack,
+the egress units and mouth registers to the strip, each ingress unit and its counters to the
+channel that faces its SRAM's port-0 pins, the readers and column stream registers to their read
+channel, and the rest (control registers, register port, timer, resets, port buffers) is spread
+over the open zones to one common density. The budget is 70% for a bank box, which holds its
+tiles, and 65% elsewhere.
+
+.. list-table:: Region table, planned at the floorplan stage and measured on run 104's global route after the tree (base)
+   :header-rows: 1
+   :widths: 28 14 14 12 14 12 8
+
+   * - Zone
+     - Area (um2)
+     - Planned (um2)
+     - Planned density
+     - Run 104 (um2)
+     - Run 104 density
+     - Budget
+   * - Slot bank 0
+     - 50,977
+     - 34,385
+     - 67.5%
+     - 36,635
+     - 71.9%
+     - 70%
+   * - Slot bank 1
+     - 50,435
+     - 34,399
+     - 68.2%
+     - 43,035
+     - 85.3%
+     - 70%
+   * - Slot bank 2
+     - 50,977
+     - 34,399
+     - 67.5%
+     - 39,802
+     - 78.1%
+     - 70%
+   * - Slot bank 3
+     - 50,977
+     - 34,397
+     - 67.5%
+     - 41,970
+     - 82.3%
+     - 70%
+   * - Slot bank 4
+     - 50,977
+     - 34,389
+     - 67.5%
+     - 40,981
+     - 80.4%
+     - 70%
+   * - Slot bank 5
+     - 50,435
+     - 34,405
+     - 68.2%
+     - 42,785
+     - 84.8%
+     - 70%
+   * - Slot bank 6
+     - 50,977
+     - 34,405
+     - 67.5%
+     - 40,824
+     - 80.1%
+     - 70%
+   * - Slot bank 7
+     - 50,977
+     - 34,397
+     - 67.5%
+     - 37,642
+     - 73.8%
+     - 70%
+   * - Strip north of the write channel
+     - 32,460
+     - 20,622
+     - 63.5%
+     - 20,249
+     - 62.4%
+     - 65%
+   * - Strip south of the write channel
+     - 32,820
+     - 20,622
+     - 62.8%
+     - 18,473
+     - 56.3%
+     - 65%
+   * - North margin
+     - 79,399
+     - 25,919
+     - 32.6%
+     - 24,420
+     - 30.8%
+     - 65%
+   * - North read channel
+     - 91,868
+     - 28,099
+     - 30.6%
+     - 20,431
+     - 22.2%
+     - 65%
+   * - Write channel
+     - 158,633
+     - 51,841
+     - 32.7%
+     - 76,284
+     - 48.1%
+     - 65%
+   * - South read channel
+     - 101,406
+     - 31,016
+     - 30.6%
+     - 20,387
+     - 20.1%
+     - 65%
+   * - South margin
+     - 85,454
+     - 26,137
+     - 30.6%
+     - 25,244
+     - 29.5%
+     - 65%
+   * - East margin lane
+     - 41,290
+     - 0
+     - 0.0%
+     - 1,724
+     - 4.2%
+     - 65%
+
+In Revision B the bank boxes are 136.82 um wide and each bank would fill 98% of its box, so
+Revision B has no tiled floorplan that meets the budget.
+
+Cut table
+~~~~~~~~~
+
+A cut's wires are those that the plan sends across it, and its tracks are the derated tracks of
+the layers that cross it. Channels are cut at their mouth and at the middle of each SRAM column,
+the lanes at the height of the port-0 side pins of each SRAM row, and the strip at each boundary
+between banks and at the middle of each channel's mouth. A strip cut carries the 124 trunk lines
+with the 16 controls of both mouths, the 23 wires of the mapping bus, and the RX buses of the
+links whose pins lie on one side of it and whose write face lies on the other.
+
+.. list-table:: Cut table, planned at the floorplan stage and measured on run 104's global route after the tree (base)
+   :header-rows: 1
+   :widths: 24 9 9 9 9 9 31
+
+   * - Cut
+     - Planned wires
+     - Run 104 guides
+     - Derated tracks
+     - Planned share
+     - Run 104 share
+     - Planned buses
+   * - ``north_margin_mouth``
+     - 95
+     - 142
+     - 169
+     - 56.2%
+     - 84.1%
+     - RX of two links, read-back, west link's crossing
+   * - ``north_margin_west_column``
+     - 40
+     - 158
+     - 169
+     - 23.7%
+     - 93.5%
+     - RX of the east link, link controls
+   * - ``north_margin_east_column``
+     - 6
+     - 30
+     - 169
+     - 3.6%
+     - 17.8%
+     - link controls
+   * - ``north_read_mouth``
+     - 70
+     - 119
+     - 195
+     - 35.8%
+     - 60.9%
+     - two column streams with controls
+   * - ``north_read_west_column``
+     - 52
+     - 136
+     - 195
+     - 26.6%
+     - 69.6%
+     - east column stream, schedule, west readers' controls
+   * - ``north_read_east_column``
+     - 35
+     - 158
+     - 195
+     - 17.9%
+     - 80.8%
+     - schedule, readers' controls
+   * - ``middle_write_mouth``
+     - 190
+     - 351
+     - 338
+     - 56.3%
+     - 104.0%
+     - RX of four links, read-backs, west links' crossings
+   * - ``middle_write_west_column``
+     - 80
+     - 360
+     - 338
+     - 23.7%
+     - 106.7%
+     - RX of the east links, link controls
+   * - ``middle_write_east_column``
+     - 12
+     - 171
+     - 338
+     - 3.6%
+     - 50.7%
+     - link controls
+   * - ``south_read_mouth``
+     - 70
+     - 148
+     - 216
+     - 32.4%
+     - 68.6%
+     - two column streams with controls
+   * - ``south_read_west_column``
+     - 52
+     - 166
+     - 216
+     - 24.1%
+     - 76.9%
+     - east column stream, schedule, west readers' controls
+   * - ``south_read_east_column``
+     - 35
+     - 176
+     - 216
+     - 16.2%
+     - 81.6%
+     - schedule, readers' controls
+   * - ``south_margin_mouth``
+     - 95
+     - 161
+     - 182
+     - 52.2%
+     - 88.5%
+     - RX of two links, read-back, west link's crossing
+   * - ``south_margin_west_column``
+     - 40
+     - 170
+     - 182
+     - 22.0%
+     - 93.5%
+     - RX of the east link, link controls
+   * - ``south_margin_east_column``
+     - 6
+     - 38
+     - 182
+     - 3.3%
+     - 20.9%
+     - link controls
+   * - ``gap_row0``
+     - 23
+     - 30
+     - 38
+     - 59.7%
+     - 77.9%
+     - side pins, east link's crossing
+   * - ``east_margin_row0``
+     - 29
+     - 39
+     - 48
+     - 59.9%
+     - 80.6%
+     - side pins, timer schedule
+   * - ``gap_row1``
+     - 23
+     - 35
+     - 38
+     - 59.7%
+     - 90.9%
+     - side pins, east link's crossing
+   * - ``east_margin_row1``
+     - 29
+     - 33
+     - 48
+     - 59.9%
+     - 68.2%
+     - side pins, timer schedule
+   * - ``gap_row2``
+     - 23
+     - 48
+     - 38
+     - 59.7%
+     - 124.7%
+     - side pins, east link's crossing
+   * - ``east_margin_row2``
+     - 29
+     - 33
+     - 48
+     - 59.9%
+     - 68.2%
+     - side pins, timer schedule
+   * - ``gap_row3``
+     - 23
+     - 22
+     - 38
+     - 59.7%
+     - 57.1%
+     - side pins, east link's crossing
+   * - ``east_margin_row3``
+     - 29
+     - 27
+     - 48
+     - 59.9%
+     - 55.8%
+     - side pins, timer schedule
+   * - ``strip_bank0_1``
+     - 197
+     - 616
+     - 553
+     - 35.6%
+     - 111.3%
+     - trunk with controls, mapping, RX of 1 links
+   * - ``strip_bank1_2``
+     - 163
+     - 529
+     - 553
+     - 29.5%
+     - 95.6%
+     - trunk with controls, mapping, RX of 0 links
+   * - ``strip_bank2_3``
+     - 197
+     - 490
+     - 553
+     - 35.6%
+     - 88.6%
+     - trunk with controls, mapping, RX of 1 links
+   * - ``strip_bank3_4``
+     - 231
+     - 398
+     - 553
+     - 41.7%
+     - 71.9%
+     - trunk with controls, mapping, RX of 2 links
+   * - ``strip_bank4_5``
+     - 197
+     - 400
+     - 553
+     - 35.6%
+     - 72.3%
+     - trunk with controls, mapping, RX of 1 links
+   * - ``strip_bank5_6``
+     - 163
+     - 443
+     - 553
+     - 29.5%
+     - 80.1%
+     - trunk with controls, mapping, RX of 0 links
+   * - ``strip_bank6_7``
+     - 197
+     - 483
+     - 553
+     - 35.6%
+     - 87.3%
+     - trunk with controls, mapping, RX of 1 links
+   * - ``strip_north_read_mouth``
+     - 163
+     - 529
+     - 553
+     - 29.5%
+     - 95.6%
+     - trunk with controls, mapping, RX of 0 links
+   * - ``strip_middle_write_mouth``
+     - 163
+     - 390
+     - 553
+     - 29.5%
+     - 70.5%
+     - trunk with controls, mapping, RX of 0 links
+   * - ``strip_south_read_mouth``
+     - 163
+     - 440
+     - 553
+     - 29.5%
+     - 79.5%
+     - trunk with controls, mapping, RX of 0 links
+
+The measured figures count the global route's guides on the layers that cross each cut, so a net
+that crosses a cut on two layers or at two places counts twice, and they include the clock tree
+and every repair buffer. The measured densities include the tree and the buffers as well.
+
+Pins
+----
+
+The pin order is ``flow/pin_order.txt``, which lists each edge's groups. West and east run from
+north to south and south runs from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - Edge
+     - Ports
+     - Placement
+   * - West
+     - RX and TX buses, 544 pins
+     - link 0 at the north, each link's RX group followed by its TX group, two met3 tracks apart
+       (1.36 um), centred on the height of the link's slot bank, so that the 68 pins of a link
+       span 91 um of its bank's 255 um
+   * - East
+     - register port with ``reg_clk`` and ``reg_rst_n``, timing inputs, status, 104 pins
+     - each group centred in the channel opening that the pin order names, at least 5 um from
+       the SRAM rows, two met3 tracks apart where the opening has room and one track apart where
+       it has not: the request side of the register port (48 pins, one track apart) in the north
+       read channel, its acknowledge and read data (33) in the write channel, status and timing
+       (23) in the south read channel
+   * - South
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, 20 pins
+     - four met2 tracks apart (1.84 um), from 10 um east of the core's west edge, under the west
+       strip
+   * - North
+     - none
+     -
+
+Positions are computed from the base outline. In Revision B the east pins keep their order and
+heights and move west with the edge by the band's width, and every other pin stays where it was.
+``scripts/check_floorplan.tcl`` proves this against the base floorplan.
+
+Power grid
+----------
+
+The grid has met1 rails on every row, met4 straps 1.6 um wide at a 27.14 um pitch and met5 straps
+1.6 um wide at a 27.2 um pitch over the whole block, SRAMs included. The met4 straps stop at the
+SRAM obstructions, and the met5 straps cross each SRAM and drop via4 onto its met4 ring
+(``vccd1``, ``vssd1``). The SRAM supply pins join ``VDD`` and ``VSS``.
+
+Both strap layers run out to the die edge, and the supply pins lie only at the strap ends: met5
+on the west and east edges and met4 on the north and south edges. These are the feed points
+where the hub's ring will connect.
+
+Results at global route
+-----------------------
+
+The runs on the stack are given in the record "Runs 97 to 108: the crosspoint stack at global
+route". All are base runs through the global route after the tree, and none has reached a clean
+global route.
+
+.. list-table:: Global route after the tree, base
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run 92 (second floorplan)
+     - Run 104 (stack)
+     - Mark
+   * - Overflow
+     - 25,662
+     - 22,963
+     - 0
+   * - Usage of the derated met1 to met4 capacity
+     - 64.7%
+     - 67.7%
+     -
+   * - Overflow inside SRAMs
+     - 17,711
+     - 15,159
+     - 0
+   * - Guides by source, total
+     - 2,851 mm
+     - 2,922 mm
+     - 2,281 mm
+   * - Guides by source, crosspoint
+     - 1,288 mm
+     - 951 mm
+     - 429 mm
+   * - Setup at ss, global-route parasitics
+     - -6.444 ns
+     - -7.229 ns
+     - -0.62 ns (5% of the period)
+
+Three causes stand out in the runs:
+
+- The strip holds the stack and the port bands at about 68% of its area before the tree, and
+  the bank boxes at 72% to 85% after it. Fences for the banks' other cells and for the pin bands
+  tripled the overflow (runs 101 and 102), so those cells are placed freely.
+- The nets that must cross an SRAM row between two channels outnumber the lanes: 121 and 123 at
+  the rows beside the write channel in run 102, against 52 at 60% of the gap's and east margin's
+  tracks. Wider lanes took the same width from the strip and did not help (run 105).
+- The crosspoint's wire fell by a quarter, not by two thirds. The slot banks' own nets (clock
+  gates, selects, shift loads, entry reads and scan) took 544 mm in run 104 against 648 mm in
+  run 92.
+
+In the plan's terms this is the third floorplan's miss in the base outline. Revision B was not
+run, because its banks would fill 98% of their boxes.
+
+Budgets of the second floorplan
+-------------------------------
+
+The tables below are those of the second floorplan, with its clusters, and stay as the record of
+runs 26 to 96.
 
 The floorplan stage writes both tables into ``build/OUTLINE/reports/budget.txt`` before any
 placement. A zone's placed area is the netlist area of the units planned for it times 1.08, the
@@ -542,58 +1124,8 @@ B's 133.6 um strip the outer slot bank regions reach into the channel mouth, so 
 stage stops (run 95). The record "Runs 92 to 96: the reset pins in shift, a taller outline, repair at
 global route" gives the figures.
 
-Pins
-----
-
-The pin order is ``flow/pin_order.txt``, which lists each edge's groups. West and east run from
-north to south and south runs from west to east.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 34 52
-
-   * - Edge
-     - Ports
-     - Placement
-   * - West
-     - RX and TX buses, 544 pins
-     - link 0 at the north, each link's RX group followed by its TX group, two met3 tracks apart
-       (1.36 um). Each link stands at the height of the channel that its SRAM's write port faces:
-       links 0 and 1 from 20 um short of the core's north edge, links 2 to 5 centred on the write
-       channel, links 6 and 7 up to 20 um from the south edge. Links 0 to 3 stay north of the
-       middle of the write channel and links 4 to 7 south of it, at their clusters' heights.
-   * - East
-     - register port with ``reg_clk`` and ``reg_rst_n``, timing inputs, status, 104 pins
-     - two met3 tracks apart (1.36 um), each group centred in the channel opening that the pin
-       order names, at least 5 um from the SRAM rows: the request side of the register port (48
-       pins) in the north read channel, its acknowledge and read data (33) in the write channel,
-       status and timing (23) in the south read channel
-   * - South
-     - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, 20 pins
-     - four met2 tracks apart (1.84 um), from 10 um east of the core's west edge, under the west
-       strip
-   * - North
-     - none
-     -
-
-Positions are computed from the base outline. In Revision B the east pins keep their order and
-heights and move west with the edge by the band's width, and every other pin stays where it was.
-``scripts/check_floorplan.tcl`` proves this against the base floorplan.
-
-Power grid
-----------
-
-The grid has met1 rails on every row, met4 straps 1.6 um wide at a 27.14 um pitch and met5 straps
-1.6 um wide at a 27.2 um pitch over the whole block, SRAMs included. The met4 straps stop at the
-SRAM obstructions, and the met5 straps cross each SRAM and drop via4 onto its met4 ring
-(``vccd1``, ``vssd1``). The SRAM supply pins join ``VDD`` and ``VSS``.
-
-Both strap layers run out to the die edge, and the supply pins lie only at the strap ends: met5
-on the west and east edges and met4 on the north and south edges. These are the feed points
-where the hub's ring will connect.
-
-Results at global route
------------------------
+Results of the second floorplan at global route
+-----------------------------------------------
 
 Runs 32 (base) and 33 (Revision B) placed and routed the committed floorplan globally on the RTL
 of commit 10629b7, before the tree, with ideal clocks and scan chains stitched by location.

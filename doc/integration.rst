@@ -112,13 +112,17 @@ order gives the positions.
    * - West
      - ``rx_*``, ``tx_*``, 544 pins
      - Link order with link 0 at the north. Each link's RX group (``valid``, ``bf``, ``hf``,
-       ``parity``, then its 30 data bits) is followed by its TX group. The pins of links 0 to 3
-       stand at the height of the north cluster, those of links 4 to 7 at the south cluster's
+       ``parity``, then its 30 data bits) is followed by its TX group. In the present floorplan
+       each link's 68 pins are centred on the height of its slot bank, an eighth of the core
+       height each from the north; in runs 35 to 93 they stood at the height of the channel
+       that the link's SRAM writes from
    * - East
      - ``reg_*``, ``stat_*``, ``tim_*``, 104 pins
-     - Within the channel openings, so that no pin faces an SRAM edge: the register port's
-       clock, reset, request, address and write data in the north read channel, its acknowledge
-       and read data in the write channel, status and timing in the south read channel
+     - Within the channel openings, so that no pin faces an SRAM edge. In the present floorplan
+       every east pin stands in the write channel's opening, one met3 track apart; before run 104
+       the register port's clock, reset, request, address and write data stood in the north read
+       channel, its acknowledge and read data in the write channel, status and timing in the south
+       read channel
    * - South
      - ``scan_in``, ``scan_en``, ``scan_mode``, ``rst_n``, ``clk``, ``scan_out``, 20 pins
      - In that order from west to east, under the west strip

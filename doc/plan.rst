@@ -461,12 +461,11 @@ west column. Rows 0 and 2 are placed in R0 and rows 1 and 3 in MX, which gives t
 - Because the SRAM obstructions cover met1 to met4, wires between regions run through a channel,
   the west strip, the gap between the columns or the east margin.
 
-The crosspoint is split into two clusters. Outputs 0 to 3 form the north cluster at the north
-read channel, outputs 4 to 7 the south cluster at the south one. A cluster is the west part of
-its read channel and the west strip beside it, from the middle of the write channel to the core
-edge, and each of its four slot banks has a box of its own in the floorplan's budget. The placer
-places the banks freely, because held to those boxes they needed twice the global route's
-overflow (runs 50 and 51).
+The crosspoint is one stack of eight slot banks in the west strip, outputs 0 to 7 from the
+north, each over an eighth of the core height, and the channels hold only the units at their
+SRAMs' faces. Each slot bit is placed as a tile before global placement: its source select, slot
+register, shift select and shift register abutted in one row, bit ``b`` of every slot in the same
+column of its bank, so that each trunk line runs straight down its column.
 
 .. list-table::
    :header-rows: 1
@@ -475,36 +474,30 @@ overflow (runs 50 and 51).
    * - Region
      - Contents
    * - West strip
-     - RX and TX port registers and the egress units along the west edge. The slot banks of
-       outputs 0 and 3 in the north half and 4 and 7 in the south half. Each cluster's broadcast
-       register and the streams that cross between the clusters. The ``clk`` trunk.
-   * - North read channel
-     - The slot banks of outputs 1 and 2 from the mouth eastwards, then the readers of links 0 to
-       3 and the transport register that carries the channel's stream west
-   * - South read channel
-     - The same for outputs 5 and 6 and links 4 to 7
+     - The eight slot banks, each with its tiles and its entries, match logic, clock gates and
+       frame control. Along the west edge beside each bank, that link's RX and TX port registers
+       and its egress. At the middle of each read channel's mouth, that channel's mouth and
+       broadcast registers, which drive the trunk both ways. The ``clk`` trunk.
+   * - Read channels
+     - Each reader at its SRAM's port-1 face, and one column stream register for the two readers
+       of each SRAM column
    * - Middle write channel, margins
-     - Ingress, event counters and write registers beside each SRAM's port-0 pins, and the RX
-       buses
+     - Each link's write stage and event counters at its SRAM's port-0 face, and the counter
+       read-back of its SRAM row
    * - Gap between columns, east margin
-     - One 12 um lane each for the address and control wires of the SRAM pins that face them
-   * - East ends of the channels
-     - Timer, register port and control registers, with the east pins in the channel openings
+     - Lanes without rows for the SRAM side pins and the wires that cross the SRAM rows
+   * - East parts of the channels
+     - Timer, register port and control registers, with every east pin in the write channel's
+       opening
 
-Each cluster builds its broadcast from its own read channel's 62-bit stream and the 62 bits that
-cross from the other read channel through the strip.
+Global placement takes the SRAMs as crossable, so the write stages, readers, column stream
+registers and mouth registers are held in fences at their faces until global placement ends.
+The banks' other cells, the port registers and the egress units are placed freely, because with
+fences of their own the global route's overflow tripled (runs 101 and 102).
 
 The west edge carries the RX and TX buses in link order with link 0 at the north, each link's RX
-bus beside its TX bus, and each cluster's four links at its height. Within that, each link's pins
-stand at the height of the channel that its SRAM's write port faces, so that its RX bus runs
-straight east to that port. The east pins stand in the
-channel openings, away from the SRAM edges. The south pins (``clk``, ``rst_n``, scan) lie under
-the west strip, where Revision B's band never reaches them.
-
-In Revision B the band is taken from the east edge and the SRAM columns move west by the band's
-width. East pins keep their order and heights and move with the edge. All other pins keep their
-positions. The floorplan note derives the channel heights and regions and holds the region and
-cut budgets for both outlines and the measured tables.
+bus beside its TX bus, at the middle of the link's bank. Each RX bus runs along the strip from
+its port registers to the channel that its SRAM's write port faces.
 
 Power plan
 ----------
@@ -555,9 +548,9 @@ Channels
 ~~~~~~~~
 
 The five channels share the height left over. The margins and the write channel are sized so
-that their RX buses take 60% of the derated horizontal tracks, and the two read channels take the
-rest, because they hold two slot banks each, the readers and the streams. The heights and their
-derivation are given in the floorplan note.
+that their RX buses, counter read-backs and crossing wires take 60% of the derated horizontal
+tracks, and the two read channels, which carry only their column streams and the readers'
+controls, take the rest. The heights and their derivation are given in the floorplan note.
 
 Link budgets
 ~~~~~~~~~~~~
