@@ -12,46 +12,44 @@ remap is hitless. A request/acknowledge register port runs on its own 25 MHz clo
 ## Status
 
 The design is not signed off. Release 1.0 handed over both outlines as they stood. The routing
-target is still missed, and seven of signoff's checks stay open in each outline.
+target is still missed, and no sign-off run has used the present floorplan.
 
-The sign-off figures below come from runs 92 (base) and 93 (Revision B), one `make signoff
+The flow now builds the third floorplan (note "IQ crosspoint floorplan"): the crosspoint is one
+stack of eight slot banks in the west strip, each slot bit placed as a tile before global
+placement, with each link's west pins at its bank, and the channels hold only the units at their
+SRAMs' faces. Its RTL puts a broadcast register at each read-channel mouth and merges the readers
+by SRAM column. Runs 97 to 107 took the base outline to the global route after the clock tree,
+and none reached a clean global route (record "Runs 97 to 108: the crosspoint stack at global
+route"). The lowest overflow is run 104's 22,963 at 67.7% of the derated met1 to met4
+capacity, against run 92's 25,662 with the second floorplan, and its crosspoint takes 951 mm of
+guides against the plan's mark of 429 mm (run 92: 1,288 mm). Revision B was not run on the stack: at the floorplan
+stage its banks would fill 98% of their boxes. The third floorplan has therefore missed in the
+base, and Revision B's attempt is recorded as missed without a run.
+
+The sign-off figures below still come from runs 92 (base) and 93 (Revision B), one `make signoff
 SIGNOFF_RECORD=1` from a fresh clone of commit 701cc74 with `ROUTE_PAST_OVERFLOW=1
-ROUTE_END_ITERATION=0`. That commit carries the RTL of commit 289b2b4 (the event counters in the
-links and the register port's acknowledge fix), each link's west pins at its write channel, the
-scan chains stitched by zone, and both reset pins held high in shift. Its flow inputs are those
-of runs 83 and 84, whose layouts it repeated exactly. signoff gives each outline SIGNOFF OPEN with
-22 checks passed: every check that fails is listed in `signoff/pending`. Routing, antenna, drc,
-lvs, slack, clocks and electrical stay open. The project's own checks pass. The records "Runs 76
-to 91: sign-off of the link counters, scan chains by zone, and the write channel" and "Runs 92 to
-96: the reset pins in shift, a taller outline, repair at global route" give the runs.
+ROUTE_END_ITERATION=0`, on the second floorplan and the RTL of commit 289b2b4. signoff gave each
+outline SIGNOFF OPEN with 22 checks passed: every check that fails is listed in
+`signoff/pending`. Routing, antenna, drc, lvs, slack, clocks and electrical stay open, all from
+the unfinished route. The present flow and RTL have not been through `make signoff`, so those
+figures describe commit 701cc74, not this one. The records "Runs 76 to 91: sign-off of the link
+counters, scan chains by zone, and the write channel" and "Runs 92 to 96: the reset pins in
+shift, a taller outline, repair at global route" give those runs.
 
-The cause of every open check is the route. After the clock tree the global route overflows by
-25,662 in the base and 49,277 in Revision B, at 64.7% and 81.3% of the derated met1 to met4
-capacity, and the detailed router cannot finish it. Of the overflow that the base's report lists
-inside the SRAMs (17,711), 15,094 lies in the two SRAM rows on either side of the write channel:
-nets of the control block, the ingress units and the crosspoint that run along that 73 um
-channel and, with its tracks full, through the SRAMs beside it. With a core sized for 32% instead
-of 42% the usage fell to 47.7% and that overflow stayed (run 85); with the write channel raised to
-160 um in that core, it fell to 5,494 and the total to 6,505 (run 87). At the planned 60% of their
-tracks the plan's buses need about 538 um of free height between the SRAM rows, and both outlines
-have 379 um. Within the locked outlines, a 120 um write channel taken from the read channels
-lowered the overflow to 20,742 and 45,046 (runs 88 and 89), and neither outline comes near a clean
-global route. On the 32% core with the 160 um write channel the detailed router came down to
-6,011 violations after nine iterations (run 90, stopped there), where the base at 42% had 50,745
-after three (run 80); Revision B on that core still overflows by 14,966 (run 91). A height of
-1.30 times the width at the same area, with the 120 um write channel, overflowed by 26,956 in the
-base (run 94), and Revision B's outer slot banks no longer fit its west strip at that aspect (run
-95). The antenna,
-slack, clock, electrical, LVS and DRC misses follow from the unfinished route, on which the ECO
-stage makes no repair.
+With the second floorplan the global route after the tree overflowed by 25,662 in the base and
+49,277 in Revision B, at 64.7% and 81.3% of the derated capacity, mostly in the SRAM rows on
+either side of the write channel. With the stack the strip carries the crosspoint and the port
+bands at about 68% of its area, and the nets that must cross an SRAM row between the channels
+(the control registers' link delays and enables, the timer's schedule, the counters' read-backs
+and the crossing wires between each ingress and its reader) outnumber what the lanes beside the
+SRAMs carry. Run 102 counted 121 and 123 such nets at the two rows beside the write channel,
+where the gap and the east margin hold 52 at 60% of their tracks.
 
 Earlier attempts: runs 8 to 19 and 24 to 34 tried placement settings, layer adjustments, regions,
-broadcast copies, channel heights and two floorplans; runs 37 to 53 the slot banks' placement,
-the broadcast and the fanout limit (record "Runs 37 to 53: the slot banks' placement and the
-fanout limit"); runs 54 to 75 the event counters, the west pins, column gaps, ingress bands and
-transport registers (record "Runs 54 to 75: counters in the links"); runs 78 to 82 scan chains by
-zone and bands for the write side's units, and run 86 a fence for the control block in the west
-strip, which more than doubled the overflow.
+broadcast copies, channel heights and two floorplans; runs 37 to 96 the second floorplan's bank
+placement, broadcast, fanout limit, event counters, west pins, column gaps, bands, transport
+registers, scan zones, write channel heights, a taller outline and a 32% core (records "Runs 37
+to 53", "Runs 54 to 75", "Runs 76 to 91" and "Runs 92 to 96").
 
 ## RTL
 
@@ -87,6 +85,23 @@ budgets at global route, and runs 76, 83, 84, 92 and 93 took it through sign-off
 Runs 66 and 67 used commit 0358f06 (35,556 cells, 450,917 um2), the same RTL without the
 register port's fix.
 
+For the third floorplan the crosspoint takes a broadcast register at each read-channel mouth in
+place of the two cluster broadcasts (commit 4589e1f), each read channel merges its two readers of
+one SRAM column into one 31-bit stream register (commit 32eb3e2), and every shift select is a
+named cell, so that the tile stage finds each slot bit's four cells by name (commit f1ab769). The
+stage count and latencies are unchanged (`make latency`: 3 and 23 cycles). The RTL is frozen
+again at commit f1ab769, because the stack's miss in the base outline is now recorded (runs 97
+to 106), which is the plan's other condition for a freeze. The commits after it change the
+bench, the flow and the documents, not the RTL.
+
+| | Base | Revision B |
+|---|---|---|
+| RTL commit | f1ab769 | same |
+| Netlist entering placement | 34,822 cells, 443,920 um2 | same netlist |
+| Die | 1,644.96 x 2,050.88 um (3,373,616 um2) | 1,582.40 x 2,050.88 um (3,245,313 um2) |
+| Utilization by the plan's definition | 42.00% | 47.77%, band of 136 sites (62.56 um, 12.08% of the base free area) |
+| Runs on this RTL | 98 to 105 | none |
+
 ## Open items
 
 Each check row of `signoff/pending` holds the figures of runs 92 (base) and 93 (Revision B),
@@ -109,6 +124,16 @@ tester holds both reset pins high through a shift, so shift.sdc now sets them to
 Revision B at ss). The hold misses in shift are those of func.
 
 Other open work:
+
+- No sign-off run has used the third floorplan or its RTL. Gate-level simulation, equivalence
+  and the crossing check have not run on that RTL, and the committed pin orders
+  (`doc/pins_*.txt`) and power feed points (`signoff/power_*.toml`) are those of runs 92 and 93,
+  whose west pins stood at the write channels. The next sign-off run must rebuild them, and
+  until they are committed again its `rebuilt` check will fail.
+- The bench now uses an SRAM model of its own (`tb/sram_model.sv`, named under `[[macro]]` in
+  `signoff/iq_crosspoint.toml`), with the kit model's port timing, so that it can store one word
+  of bad parity. Every signoff simulation takes it in place of the kit's model. Only `make bench`
+  and `make function` have run with it.
 
 - The ECO stage (`flow/scripts/eco.tcl`) re-extracts and re-times ss, tt and ff, ranks the
   instances on violating paths by their share of the path delay and their headroom to a stronger
@@ -215,8 +240,9 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
 
 ## Targets and results
 
-Figures are from runs 92 (base) and 93 (Revision B), on commit 701cc74 with the RTL of commit
-289b2b4, unless the row names another run.
+Figures are from runs 92 (base) and 93 (Revision B), on commit 701cc74 with the second floorplan
+and the RTL of commit 289b2b4, unless the row names another run. The present floorplan and RTL
+have not been through sign-off, and their best global route is in the Status above.
 
 | Target | Specification | Base | Revision B |
 |---|---|---|---|
@@ -240,7 +266,7 @@ Figures are from runs 92 (base) and 93 (Revision B), on commit 701cc74 with the 
 | Size | about 37,000 cells | 35,568 cells (specification's limit 74,000) | same netlist |
 | SRAM area | at least 2,276,000 um2 | 2,276,308 um2 | same |
 | Scan | full scan, eight chains, `reg_clk` on its own | 7 chains of 1,309 or 1,310 `clk` flops, 1 of 85 `reg_clk` flops; shift simulation passes on the final database | shift simulation passes |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | same |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20; `make function` on the stack's RTL and the present bench: 29 of 30, 20 of 20 | same |
 | Coverage | 90% of lines and branches | 100% and 100% | same |
 | Power, bench workload | | 95.0 mW, 48.6 mW of it in the SRAMs (an estimate) | 94.9 mW |
 
