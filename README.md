@@ -315,6 +315,11 @@ off.
 | `make reset-unknowns`, `make latency` | the four-state reset simulation and the latency measurement on the RTL |
 | `make cases` | the project's checks on spoiled inputs, which they must fail |
 
+In the present flow Revision B stops in placement: its strip is too narrow for the tiles of a
+bank to fit its height ("tiles: bank 0 needs 136 rows and has 94"), so `make signoff` takes
+`SIGNOFF_OUTLINES=base` until Revision B has a floorplan of its own. `make floorplan OUTLINE=revb`
+still runs, and CI checks it.
+
 The route stage stops when the global route overflows. `ROUTE_PAST_OVERFLOW=1` takes it on as a
 trial, and `ROUTE_END_ITERATION=N` stops the detailed router after iteration N (1 in runs 20 and
 21, 0 in runs 22, 23, 35, 36, 68, 69, 76, 77, 83, 84, 92 and 93). While the global route overflows, `make signoff` reaches the
