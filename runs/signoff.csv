@@ -2,19 +2,19 @@ name,figure,value
 iq_crosspoint-base,bench_containers_per_frame,64
 iq_crosspoint-base,bench_steady_from_ns,44089.2
 iq_crosspoint-base,bench_steady_to_ns,52422
-iq_crosspoint-base,cell_area_um2,546060
-iq_crosspoint-base,core_area_um2,3.35055e+06
-iq_crosspoint-base,die_area_um2,3.39108e+06
+iq_crosspoint-base,cell_area_um2,530887
+iq_crosspoint-base,core_area_um2,3.3332e+06
+iq_crosspoint-base,die_area_um2,3.37362e+06
 iq_crosspoint-base,excepted_endpoints,332
 iq_crosspoint-base,exceptions,15
-iq_crosspoint-base,hold_slack_ns,-2.15267
+iq_crosspoint-base,hold_slack_ns,-0.956617
 iq_crosspoint-base,max_delays_ns,12.4
 iq_crosspoint-base,period_ns,12.4
-iq_crosspoint-base,power_mw,95.0342
-iq_crosspoint-base,setup_slack_ns,-9.28911
-iq_crosspoint-base,synth_cells,35568
-iq_crosspoint-base,timed_endpoints,42278
-iq_crosspoint-base,wire_length_um,2.86383e+06
+iq_crosspoint-base,power_mw,93.7376
+iq_crosspoint-base,setup_slack_ns,-10.7097
+iq_crosspoint-base,synth_cells,34822
+iq_crosspoint-base,timed_endpoints,41273
+iq_crosspoint-base,wire_length_um,2.89782e+06
 iq_crosspoint-revb,bench_containers_per_frame,64
 iq_crosspoint-revb,bench_steady_from_ns,44089.2
 iq_crosspoint-revb,bench_steady_to_ns,52422
