@@ -23,6 +23,12 @@ one ``make signoff`` of commit 701cc74, repeated those layouts with both reset p
 shift, and ``rebuilt`` passed on the committed pin orders. The tables here stay those of runs 35
 and 36.
 
+The present flow builds the third floorplan, with the crosspoint as one stack in the west strip
+and each link's west pins at the middle of its slot bank, on the RTL frozen at commit f1ab769
+(the IQ crosspoint floorplan note). It has not reached a clean global route, Revision B stops in
+its placement stage, and its pin orders and feed points are not committed, so no view of it is
+offered here.
+
 Hand-off views
 --------------
 

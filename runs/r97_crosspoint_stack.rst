@@ -107,6 +107,47 @@ What the runs showed
   900 from the read-backs. The flow keeps run 104's fences, and fencing the port registers is
   the next step for timing.
 
+Sign-off of the stack (run 108)
+-------------------------------
+
+``make signoff SIGNOFF_OUTLINES=base SIGNOFF_RECORD=1 ROUTE_PAST_OVERFLOW=1
+ROUTE_END_ITERATION=0 NUM_THREADS=7 SIGNOFF_JOBS=4`` ran from a fresh clone of commit 251184b
+under ``/work``, beside the specification's folder, so ``signoff run`` compared the lock (``lock``
+passed). Revision B stops in the tile stage of this flow and was left out. The flow reached the
+hand-off views in about 1 h 5 min and signoff took 28 min. Its placement repeated run 104's
+(design area 2,774,726 um2), and its global route after the tree overflowed by 22,807 at 67.5%
+with 7 threads against run 104's 22,963 with 6.
+
+signoff gave ``SIGNOFF FAIL iq_crosspoint-base``: 21 checks passed, ``ir`` and ``rebuilt``
+failed, and routing, antenna, drc, lvs, slack, clocks and electrical are open. ``rebuilt`` and
+``ir`` failed on the committed pin order and feed points, which were those of runs 92 and 93
+(a die 5.44 um taller, so two feed points lay on no wire); the files that run 108 wrote are now
+committed. Equivalence, crossings, gate-level simulation (24 of 24), bench, coverage and mutants
+(29 of 30, 20 of 20) passed on the stack's RTL.
+
+=======================================  ==============================  ==============================
+Figure                                   Run 108, base (stack)           Run 92, base (second floorplan)
+=======================================  ==============================  ==============================
+Detailed router violations, iteration 0  79,137                          80,742
+Setup at ss / tt / ff, func              -10.710 / -0.190 / +1.403 ns    -9.289 / +1.720 / +2.533 ns
+Setup at ss, shift                       +9.993 ns                       +9.978 ns
+Hold at ss / tt / ff, func and shift     -0.957 / -0.713 / -0.375 ns     -2.153 / -1.388 / -0.785 ns
+Output setup at ss / tt                  -3.721 / -0.190 ns              -0.254 ns / passes
+Port skew at ss, clk                     1.132 ns (85 of 307)            1.462 ns (155 of 307)
+Clock slew at tt                         237 ps (144 pins)               204 ps
+DRC markers (kit's KLayout deck)         27,939                          29,371
+LVS shorts                               1,345                           1,369
+Wires touching an SRAM's inner met1      61,765                          75,230
+Antenna nets                             819                             665
+Power, bench workload                    93.7 mW                         95.0 mW
+=======================================  ==============================  ==============================
+
+The worst setup path at ss is run 104's: an egress's select registers into its TX parity register
+(-10.710 ns), on the TX port register that global placement put away from its egress. The output
+setup misses (272 of 315 TX endpoints at ss) come from TX port registers away from their pins,
+which runs 106 and 107 fixed with a fence. ``runs/signoff.csv`` now holds run 108's base figures
+beside run 93's Revision B figures.
+
 Region and cut tables of run 104, measured on its global route after the tree, are in the
 floorplan note beside the budgets.
 
@@ -116,10 +157,12 @@ What failed or went unchecked
 - No run met the marks. The best total is run 104's 2,922 mm against 2,281 mm, and its
   crosspoint 951 mm against 429 mm. The slot banks' own wiring hardly fell with the tiles: 544 mm
   in run 104 against 648 mm in run 92.
-- Every run overflowed after the tree, and none reached detailed routing. The third floorplan has
-  missed in the base, and the best database is run 104's.
+- Every run overflowed after the tree. Only run 108 went on into the detailed route, as a trial
+  past the overflow. The third floorplan has missed in the base, and the best database is run
+  104's, which run 108 repeated through sign-off.
 - Revision B was not run. At the floorplan stage its banks fill 98% of their boxes with the
-  base's tiles, and the floorplan check fails its bank density (90% limit). The base's tiled grid
+  base's tiles, and the floorplan check fails its bank density (90% limit). The tile stage of the
+  present flow stops on it, since two tiles a row need 136 rows against a bank's 94. The base's tiled grid
   did not show growth or congestion that make the plan's 83% credible.
 - The congestion maps of runs 97, 98 and 100 show the strip at or over capacity and the mouths
   not clear. No map was made for runs 101 to 106.

@@ -986,6 +986,15 @@ detailed router's own violation count. SRAM figures rest on its typical-only mod
      - 25,440
      - 
      - 443,920
+   * - 108
+     - base, commit 251184b (the flow of run 104), ``make signoff`` of the base alone from a clean clone
+     - detailed route (iteration 0), finish, views, sign-off
+     - +1.953 (place), -10.710 (sign-off)
+     - -57.2 (sign-off, 28 endpoints)
+     - -0.957 (sign-off)
+     - 22,807
+     - 79,137
+     - 443,920
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer

@@ -12,13 +12,13 @@ remap is hitless. A request/acknowledge register port runs on its own 25 MHz clo
 ## Status
 
 The design is not signed off. Release 1.0 handed over both outlines as they stood. The routing
-target is still missed, and no sign-off run has used the present floorplan.
+target is still missed in every floorplan tried.
 
 The flow now builds the third floorplan (note "IQ crosspoint floorplan"): the crosspoint is one
 stack of eight slot banks in the west strip, each slot bit placed as a tile before global
 placement, with each link's west pins at its bank, and the channels hold only the units at their
 SRAMs' faces. Its RTL puts a broadcast register at each read-channel mouth and merges the readers
-by SRAM column. Runs 97 to 107 took the base outline to the global route after the clock tree,
+by SRAM column. Runs 97 to 108 took the base outline to the global route after the clock tree,
 and none reached a clean global route (record "Runs 97 to 108: the crosspoint stack at global
 route"). The lowest overflow is run 104's 22,963 at 67.7% of the derated met1 to met4
 capacity, against run 92's 25,662 with the second floorplan, and its crosspoint takes 951 mm of
@@ -26,13 +26,21 @@ guides against the plan's mark of 429 mm (run 92: 1,288 mm). Revision B was not 
 stage its banks would fill 98% of their boxes. The third floorplan has therefore missed in the
 base, and Revision B's attempt is recorded as missed without a run.
 
-The sign-off figures below still come from runs 92 (base) and 93 (Revision B), one `make signoff
-SIGNOFF_RECORD=1` from a fresh clone of commit 701cc74 with `ROUTE_PAST_OVERFLOW=1
+Run 108 is one `make signoff SIGNOFF_OUTLINES=base SIGNOFF_RECORD=1 ROUTE_PAST_OVERFLOW=1
+ROUTE_END_ITERATION=0` of the base alone from a fresh clone of commit 251184b beside the
+specification's folder, so `signoff run` compared the lock, which passed. signoff gave SIGNOFF
+FAIL with 21 checks passed: `ir` and `rebuilt` failed on the pin order and feed points committed
+from runs 92 and 93, whose die was 5.44 um taller, and routing, antenna, drc, lvs, slack, clocks
+and electrical are open. Run 108's pin order and feed points are committed since, so the next
+run can pass those two. Setup at ss was -10.710 ns, hold -0.957 ns at ss and -0.375 ns at ff,
+27,939 DRC markers and 1,345 LVS shorts; the record gives the rest. Equivalence, crossings,
+gate-level simulation, the bench, coverage and mutants passed on the stack's RTL.
+
+The figures in the tables below still come from runs 92 (base) and 93 (Revision B), one `make
+signoff SIGNOFF_RECORD=1` from a fresh clone of commit 701cc74 with `ROUTE_PAST_OVERFLOW=1
 ROUTE_END_ITERATION=0`, on the second floorplan and the RTL of commit 289b2b4. signoff gave each
-outline SIGNOFF OPEN with 22 checks passed: every check that fails is listed in
-`signoff/pending`. Routing, antenna, drc, lvs, slack, clocks and electrical stay open, all from
-the unfinished route. The present flow and RTL have not been through `make signoff`, so those
-figures describe commit 701cc74, not this one. The records "Runs 76 to 91: sign-off of the link
+outline SIGNOFF OPEN with 22 checks passed, and every check that fails there is listed in
+`signoff/pending`. Revision B has not been through sign-off on the present flow. The records "Runs 76 to 91: sign-off of the link
 counters, scan chains by zone, and the write channel" and "Runs 92 to 96: the reset pins in
 shift, a taller outline, repair at global route" give those runs.
 
@@ -125,11 +133,14 @@ Revision B at ss). The hold misses in shift are those of func.
 
 Other open work:
 
-- No sign-off run has used the third floorplan or its RTL. Gate-level simulation, equivalence
-  and the crossing check have not run on that RTL, and the committed pin orders
-  (`doc/pins_*.txt`) and power feed points (`signoff/power_*.toml`) are those of runs 92 and 93,
-  whose west pins stood at the write channels. The next sign-off run must rebuild them, and
-  until they are committed again its `rebuilt` check will fail.
+- Only the base has been through sign-off on the third floorplan (run 108), and Revision B has no
+  layout on it. `doc/pins_base.txt` and `signoff/power_base.toml` are run 108's; the Revision B
+  files are still those of run 93, so `rebuilt` will fail for Revision B until it has a layout.
+- The port registers are not fenced in the present flow, and in run 108 272 of the 315 TX
+  outputs missed their output setup at ss, with the TX port registers away from their pins.
+  Fencing them in the pin band fixed the worst paths in runs 106 and 107 (setup with global-route
+  parasitics -1.723 and -2.092 ns against -7.229 ns) and added about 2,500 of overflow, so it is
+  not yet in the flow.
 - The bench now uses an SRAM model of its own (`tb/sram_model.sv`, named under `[[macro]]` in
   `signoff/iq_crosspoint.toml`), with the kit model's port timing, so that it can store one word
   of bad parity. Every signoff simulation takes it in place of the kit's model. Only `make bench`
@@ -241,8 +252,8 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
 ## Targets and results
 
 Figures are from runs 92 (base) and 93 (Revision B), on commit 701cc74 with the second floorplan
-and the RTL of commit 289b2b4, unless the row names another run. The present floorplan and RTL
-have not been through sign-off, and their best global route is in the Status above.
+and the RTL of commit 289b2b4, unless the row names another run. Run 108, the base on the
+present floorplan and RTL, is in the Status above and in its run record.
 
 | Target | Specification | Base | Revision B |
 |---|---|---|---|
