@@ -7,7 +7,7 @@ delay, and a crosspoint with double-buffered slot registers sends any input slot
 slot of eight TX links. Mapping tables in two banks are swapped at a hyperframe boundary, so a
 remap is hitless. A request/acknowledge register port runs on its own 25 MHz clock.
 
-![Routed base outline, run 83](runs/images/r83_base_routed.png)
+![Routed base outline on the third floorplan, run 108](runs/images/r108_base_routed.png)
 
 ## Status
 
