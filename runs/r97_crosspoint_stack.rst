@@ -123,7 +123,9 @@ failed, and routing, antenna, drc, lvs, slack, clocks and electrical are open. `
 ``ir`` failed on the committed pin order and feed points, which were those of runs 92 and 93
 (a die 5.44 um taller, so two feed points lay on no wire); the files that run 108 wrote are now
 committed. Equivalence, crossings, gate-level simulation (24 of 24), bench, coverage and mutants
-(29 of 30, 20 of 20) passed on the stack's RTL.
+(29 of 30, 20 of 20) passed on the stack's RTL, and so did the project's own checks: the floorplan
+check and the scan shift simulation on the final database, reset-unknowns, latency and the
+failing cases.
 
 =======================================  ==============================  ==============================
 Figure                                   Run 108, base (stack)           Run 92, base (second floorplan)

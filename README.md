@@ -344,8 +344,8 @@ The test command is `make check`. It runs the bench, the mutants and coverage un
 the four-state and latency simulations, the flow of the base outline through placement,
 `signoff run --early` on the placed database, the floorplan check on it, the scan shift
 simulation, and the project's checks on spoiled inputs, where they must fail. A fresh clone
-with an empty HOME passed 8 of 8 checks in 16.6 minutes with `NUM_THREADS=8`, as `.ci/run` sets
-it, on commit e6e86b6.
+with an empty HOME passed 8 of 8 checks in 12.6 minutes with `NUM_THREADS=8`, as `.ci/run` sets
+it, on commit 3ca9cf2.
 
 Stages are redone when the content of their inputs changes, not their dates. `build/` holds every
 result and is not committed; a link from `build` to a folder under `/var/cache` keeps results
