@@ -156,10 +156,14 @@ row: a tap, the source select (``mux4_1``), the slot register, a tap, the shift 
 rows are replaced by these, and a closing tap ends each row of tiles, so no two taps of a row are
 more than 20 um apart. Bit ``b`` of every slot takes column ``b mod T`` of its slot's rows, so each
 trunk line runs straight down its column through the whole stack. The east end of each row keeps
-40 um for the slot's entries, match logic and clock gates, and a free row follows each slot for
-the trunk's repeaters and the slot's hold buffers. In the base ``T = 4`` tiles a row, 9 rows a
-slot and 72 rows a bank, from x 32.66 to 168.82 um, centred in the bank's 93 or 94 rows. The
-fanout limit of the flow is 80, above the 64 source-select inputs of a trunk line, so that
+at least 30 um for the slot's entries, match logic and clock gates, and where the bank has the
+rows a free row follows each slot for the trunk's repeaters and the slot's hold buffers. In the
+base ``T = 4`` tiles a row, 9 rows a slot and 72 rows a bank, from x 32.66 to 168.82 um, centred
+in the bank's 93 or 94 rows. In Revision B ``T = 3``, 11 rows a slot without a free row and 88
+rows a bank, from x 32.66 to 134.78 um. There the tiles of the four banks beside the two read
+mouths (banks 1, 2, 5 and 6) stand against the bank edge away from the mouth, because centred
+tiles would leave less than half of the mouth band on the mouth side. The tile stage records
+each bank's tile rows as the property ``tiles bank_N``. The fanout limit of the flow is 80, above the 64 source-select inputs of a trunk line, so that
 repair does not split a line into parts that each run the whole stack.
 
 The tiles are ``FIRM``. Repair may resize a tile cell, and the cell then overlaps its neighbour,
@@ -184,16 +188,21 @@ legalization:
 - each reader in the half of the channel at its SRAM's port-1 face, over the west 82% of the
   SRAM, which takes in the data pins; the column stream register goes with the reader of its
   group-0 link;
-- each read channel's mouth and broadcast registers in a band 48 um high across the strip at the
-  middle of the channel's mouth, in the free rows between the two banks' tiles.
+- each read channel's mouth and broadcast registers in a band across the strip at the middle of
+  the channel's mouth, 48 um high or the free rows between the two banks' tiles if those are
+  fewer. In Revision B the free rows there are 29.9 um high and the registers would fill 94% of
+  them, above the placement density of 65%, so both mouth fences are left out and global
+  placement places those registers;
+- each link's RX and TX port registers in the pin band, from the west core edge to the stack, at
+  the height of its bank.
 
-The banks' other cells, the port registers and the egress units are placed freely. With the
-banks' cells fenced in their boxes and the port registers and egress in the pin band beside each
-bank, the overflow after the tree was 77,756 (run 101) against 24,368 without those fences (run
-102). Without a fence, though, the RX and TX port registers of some links stand far from their
-pins (run 104), and fencing them in the pin band brought setup with global-route parasitics from
--7.229 to -1.723 ns but raised the overflow to 26,300 (run 106, with the counter read-backs also
-fenced). That trial is not in the flow.
+The banks' other cells and the egress units are placed freely. With the banks' cells fenced in
+their boxes and the egress in the pin band beside each bank, the overflow after the tree was
+77,756 (run 101) against 24,368 without those fences (run 102). Without their fence the RX and
+TX port registers of some links stood far from their pins (run 104), and the TX outputs missed
+their budget by up to 3.7 ns at sign-off (run 108). The port-register fence brought setup with
+global-route parasitics from -7.229 ns (run 104) to -2.092 ns (run 107) and -1.811 ns (run 109)
+at a cost of about 1,800 to 2,500 of overflow, and it is in the flow from run 109 on.
 
 Budgets
 -------

@@ -491,9 +491,11 @@ column of its bank, so that each trunk line runs straight down its column.
        opening
 
 Global placement takes the SRAMs as crossable, so the write stages, readers, column stream
-registers and mouth registers are held in fences at their faces until global placement ends.
-The banks' other cells, the port registers and the egress units are placed freely, because with
-fences of their own the global route's overflow tripled (runs 101 and 102).
+registers and mouth registers are held in fences at their faces until global placement ends, and
+each link's RX and TX port registers in the pin band beside its bank. The banks' other cells and
+the egress units are placed freely, because with fences of their own the global route's overflow
+tripled (runs 101 and 102). In Revision B the strip takes three tiles a row, and the mouth
+registers are placed freely, because the free rows at each mouth are too few for their fence.
 
 The west edge carries the RX and TX buses in link order with link 0 at the north, each link's RX
 bus beside its TX bus, at the middle of the link's bank. Each RX bus runs along the strip from

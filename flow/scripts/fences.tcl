@@ -37,9 +37,10 @@ proc face_band {inst face} {
 proc unit_of {name} {
     set name [string map {\\ {}} $name]
     if {[regexp {^gen_link\[(\d)\]\.u_(ingress|counters)/(.*)$} $name -> link unit cell]} {
-        if {[string match port_* $cell]} { return "" }
+        if {[string match port_* $cell]} { return ports_$link }
         return write_$link
     }
+    if {[regexp {^gen_link\[(\d)\]\.u_egress/tx_} $name -> link]} { return ports_$link }
     if {[regexp {^gen_link\[(\d)\]\.u_reader/} $name -> link]} { return read_$link }
     if {[regexp {^gen_stream\[(\d)\]\.u_stream_merge/} $name -> stream]} { return read_[expr {4 * ($stream / 2) + $stream % 2}] }
     if {[regexp {^u_crosspoint/gen_channel\[(\d)\]\.(mouth|broadcast)_} $name -> channel]} { return mouth_$channel }
@@ -71,15 +72,54 @@ dict for {link inst} $srams {
 # MOUTH REGISTERS
 # Each read channel's mouth and broadcast registers stand across the strip
 # at the height of the channel's middle, between the tile blocks of the two
-# banks there, so the trunk is driven from the mouth both ways.
+# banks there, so the trunk is driven from the mouth both ways. The band is
+# 48 um high or the free rows between the tiles, whichever is less. A band
+# that the registers would fill beyond the placement density is left out,
+# since global placement cannot converge in it.
 set record [odb::dbStringProperty_find $block "region bank_0"]
 if {$record eq "NULL"} { error "fences: the floorplan left no bank boxes" }
 lassign [$record getValue] stack_x0 - stack_x1 -
+set tile_blocks {}
+for {set output 0} {$output < 8} {incr output} {
+    set property [odb::dbStringProperty_find $block "tiles bank_$output"]
+    if {$property eq "NULL"} { error "fences: the tile stage left no extent for bank $output" }
+    lappend tile_blocks [$property getValue]
+}
+set mouth_density 0.65
 foreach channel {0 1} {
     set north [dict get $srams [expr {4 * $channel}]]
     set south [dict get $srams [expr {4 * $channel + 2}]]
     set middle [expr {([[$south getBBox] yMax] + [[$north getBBox] yMin]) / 2}]
-    dict set boxes mouth_$channel [list $stack_x0 [expr {$middle - [to_dbu 24]}] $stack_x1 [expr {$middle + [to_dbu 24]}]]
+    set y0 [expr {$middle - [to_dbu 24]}]
+    set y1 [expr {$middle + [to_dbu 24]}]
+    foreach extent $tile_blocks {
+        lassign $extent tiles_y0 tiles_y1
+        if {$tiles_y1 <= $middle} { set y0 [expr {max($y0, $tiles_y1)}] }
+        if {$tiles_y0 >= $middle} { set y1 [expr {min($y1, $tiles_y0)}] }
+    }
+    set area 0.0
+    foreach inst [dict get $members mouth_$channel] {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+    set band_density [expr {$area / (($stack_x1 - $stack_x0) * double(max($y1 - $y0, 1)))}]
+    if {$band_density > $mouth_density} {
+        puts [format "fences: mouth_%d left to global placement, its registers would fill %.0f%% of a %.1f um band" \
+            $channel [expr {100 * $band_density}] [expr {($y1 - $y0) / double($dbu)}]]
+        dict unset members mouth_$channel
+        continue
+    }
+    dict set boxes mouth_$channel [list $stack_x0 $y0 $stack_x1 $y1]
+}
+
+# PORT REGISTERS
+# Each link's RX and TX port registers stay in the band along the west edge
+# beside its bank, where its pins stand. Without this fence, global placement
+# drew the east column's port registers up to 800 um from their pins, across
+# the SRAM rows, and the TX outputs missed their budget.
+for {set link 0} {$link < 8} {incr link} {
+    lassign [[odb::dbStringProperty_find $block "region bank_$link"] getValue] x0 y0 x1 y1
+    dict set boxes ports_$link [list [$core xMin] $y0 $x0 $y1]
 }
 
 # FENCES

@@ -36,20 +36,27 @@ set half_a [expr {$tap_width + [[[dict get $tiles $first_key select] getMaster] 
 set half_b [expr {$tap_width + [[[dict get $tiles $first_key shift_select] getMaster] getWidth] + [[[dict get $tiles $first_key shift] getMaster] getWidth]}]
 set tile_pitch [expr {$half_a + $half_b}]
 
-# The east end of each row keeps 40 um for the slot's entries, match logic
-# and clock gates.
-set end_room [expr {round(40.0 * $dbu)}]
+# The east end of each row keeps at least 30 um for the slot's entries,
+# match logic and clock gates. Revision B's narrower strip then still takes
+# three tiles a row, and each slot keeps about the base's end area.
+set end_room [expr {round(30.0 * $dbu)}]
 set first_box [odb::dbStringProperty_find $block "region bank_0"]
 if {$first_box eq "NULL"} { error "tiles: the floorplan left no bank boxes" }
 lassign [$first_box getValue] stack_x0 - stack_x1 -
 set tiles_per_row [expr {($stack_x1 - $stack_x0 - $end_room) / $tile_pitch}]
 if {$tiles_per_row < 1} { error "tiles: the stack is [um [expr {$stack_x1 - $stack_x0}]] um wide, too narrow for a tile" }
-# A free row follows each slot, where repair can put the trunk's repeaters
-# and the hold buffers of the slot on the trunk itself.
-set spare_rows 1
-set rows_per_slot [expr {(31 + $tiles_per_row - 1) / $tiles_per_row + $spare_rows}]
-
+# A free row follows each slot where the bank has the rows, so that repair
+# can put the trunk's repeaters and the slot's hold buffers on the trunk.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fewest_rows [expr {1 << 30}]
+for {set output 0} {$output < 8} {incr output} {
+    lassign [[odb::dbStringProperty_find $block "region bank_$output"] getValue] - y0 - y1
+    set fewest_rows [expr {min($fewest_rows, ($y1 - $y0) / $row_height)}]
+}
+set tile_rows_per_slot [expr {(31 + $tiles_per_row - 1) / $tiles_per_row}]
+set spare_rows [expr {8 * ($tile_rows_per_slot + 1) <= $fewest_rows}]
+set rows_per_slot [expr {$tile_rows_per_slot + $spare_rows}]
+
 set row_origin [[$block getCoreArea] xMin]
 set tile_x0 [expr {$row_origin + (($stack_x0 - $row_origin + $site - 1) / $site) * $site}]
 set tile_x1 [expr {$tile_x0 + $tiles_per_row * $tile_pitch}]
@@ -78,6 +85,26 @@ proc put_tap {x row} {
     $tap setPlacementStatus LOCKED
 }
 
+# MOUTH ROOM
+# Each read channel's mouth registers take a band of up to 48 um across the
+# strip at the channel's middle, which falls on a bank boundary. Tiles stand
+# in the middle of their bank, unless that leaves less than half the band on
+# the mouth side (Revision B): those banks then put their tiles against the
+# far edge, and the band keeps every free row of both.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master_name} continue
+    if {![regexp {(\d+)} [$inst getName] -> link]} { error "tiles: no link number in [$inst getName]" }
+    dict set srams $link $inst
+}
+set mouth_middles {}
+foreach channel {0 1} {
+    set north [dict get $srams [expr {4 * $channel}]]
+    set south [dict get $srams [expr {4 * $channel + 2}]]
+    lappend mouth_middles [expr {([[$south getBBox] yMax] + [[$north getBBox] yMin]) / 2}]
+}
+set half_band [expr {round(24.0 * $dbu)}]
+
 set removed 0
 for {set output 0} {$output < 8} {incr output} {
     lassign [[odb::dbStringProperty_find $block "region bank_$output"] getValue] x0 y0 x1 y1
@@ -85,6 +112,16 @@ for {set output 0} {$output < 8} {incr output} {
     set bank_rows [expr {($y1 - $y0) / $row_height}]
     if {$block_rows > $bank_rows} { error "tiles: bank $output needs $block_rows rows and has $bank_rows" }
     set top [expr {$y1 - (($bank_rows - $block_rows) / 2) * $row_height}]
+    set bottom [expr {$top - $block_rows * $row_height}]
+    foreach middle $mouth_middles {
+        set near [expr {($y1 - $y0) / 4}]
+        if {abs($y0 - $middle) < $near && $bottom - $y0 < $half_band} {
+            set top $y1
+        } elseif {abs($y1 - $middle) < $near && $y1 - $top < $half_band} {
+            set top [expr {$y0 + $block_rows * $row_height}]
+        }
+    }
+    odb::dbStringProperty_create $block "tiles bank_$output" "[expr {$top - $block_rows * $row_height}] $top"
     for {set index 0} {$index < $block_rows} {incr index} {
         set y [expr {$top - ($index + 1) * $row_height}]
         if {![dict exists $rows_by_y $y]} { error "tiles: no full row at y [um $y] for bank $output" }
