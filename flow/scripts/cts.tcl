@@ -218,7 +218,13 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # DETAILED PLACEMENT
+# Legalizing the tree's buffers moved cells up to 162 um and took hold at ff
+# from +0.052 back to -0.457 ns (run 109), so hold is repaired once more on
+# the legal placement and legalized again.
 source $::env(FLOW_DIR)/scripts/legalize.tcl
+legalize
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05 -verbose
 legalize
 optimize_mirroring
 check_placement -verbose
