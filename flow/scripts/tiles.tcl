@@ -93,10 +93,11 @@ proc put_tap {x row} {
 # far edge, and the band keeps every free row of both.
 set srams {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master_name} continue
+    if {![[$inst getMaster] isBlock]} continue
     if {![regexp {(\d+)} [$inst getName] -> link]} { error "tiles: no link number in [$inst getName]" }
     dict set srams $link $inst
 }
+if {[dict size $srams] != 8} { error "tiles: found [dict size $srams] SRAMs, not 8" }
 set mouth_middles {}
 foreach channel {0 1} {
     set north [dict get $srams [expr {4 * $channel}]]
