@@ -445,9 +445,12 @@ crosspoint's expected wire from run 33.
      - No bank is spilled. The base, whose strip holds the stack at about 62%, proves it first,
        and Revision B is tried with the same tiles only if the base's tiled grid makes its density
        credible.
-     - Runs 97 to 107 (record "Runs 97 to 108: the crosspoint stack at global route"). The base
-       missed, so Revision B was not run. At the floorplan stage its bank boxes would hold the
-       banks at 98%.
+     - Runs 97 to 107 (record "Runs 97 to 108: the crosspoint stack at global route"): the base
+       missed. Runs 110, 113, 114 and 117 (record "Runs 109 to 117: port-register fences,
+       Revision B on the stack, sign-off of both outlines") placed Revision B with three tiles a
+       row, its banks at 98.3% to 99.4% of their boxes, and its global route after the tree
+       overflowed by 145,140 (run 113) and 145,385 (run 117), and by 159,512 without tiles (run
+       114): the third floorplan's miss in Revision B too. No bank is spilled in either outline.
    * - R31
      - The wires that cross each SRAM were left out of the lanes and mouths. Each reader takes
        its ingress's BF index and alignment and returns its events to the link's counters, and

@@ -388,7 +388,8 @@ tiles, and 65% elsewhere.
      - 65%
 
 In Revision B the bank boxes are 136.82 um wide and each bank would fill 98% of its box, so
-Revision B has no tiled floorplan that meets the budget.
+Revision B has no tiled floorplan that meets the budget. Runs 110 and 113 placed it all the
+same, with three tiles a row.
 
 Cut table
 ~~~~~~~~~
@@ -748,8 +749,16 @@ Three causes stand out in the runs:
   gates, selects, shift loads, entry reads and scan) took 544 mm in run 104 against 648 mm in
   run 92.
 
-In the plan's terms this is the third floorplan's miss in the base outline. Revision B was not
-run, because its banks would fill 98% of their boxes.
+In the plan's terms this is the third floorplan's miss in the base outline.
+
+Revision B was placed on the stack for its hand-off (record "Runs 109 to 117: port-register
+fences, Revision B on the stack, sign-off of both outlines"), although its banks fill 98% to 99%
+of their boxes. Global placement converged with three tiles a row and the mouth registers free,
+and the global route after the tree overflowed by 145,140 at 107.2% of the derated capacity (run
+113; run 117, the same flow on the next commit, 145,385): the wire needs more track than the
+outline has. With the banks placed freely instead of as tiles, the overflow was 159,512 at
+114.9% (run 114). Both are far above the 49,277 of the second floorplan (run 93), so this is the
+third floorplan's miss in Revision B as well.
 
 Budgets of the second floorplan
 -------------------------------
