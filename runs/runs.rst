@@ -4,10 +4,10 @@ Runs
 Each row is one run of the flow. Timing is setup and hold at ss (1.60 V, 100 C) and ff with 5%
 OCV and 0.37 ns setup uncertainty, from the run's own report, with ideal clocks up to run 19 and in
 runs 24 to 34, 37 to 67, 70 to 75, 81 and 82, and the built tree in runs 20 to 23, 35, 36, 68, 69,
-76 to 80 and 83 to 106; from run 76 on, "grt" is the route stage's global route after the tree,
+76 to 80 and 83 to 117; from run 76 on, "grt" is the route stage's global route after the tree,
 with ``scan_en`` held low, and "sign-off" is signoff's own figure. Cell area is the standard-cell
 area of the netlist entering placement. Overflow is the global router's total after 30 congestion
-iterations, after the tree in runs 20 to 23, 35, 36, 68, 69, 76 to 80, 83 to 97 and 99 to 106. DRC is the
+iterations, after the tree in runs 20 to 23, 35, 36, 68, 69, 76 to 80, 83 to 97, 99 to 109 and 112 to 117. DRC is the
 detailed router's own violation count. SRAM figures rest on its typical-only model.
 
 .. list-table::
@@ -995,6 +995,87 @@ detailed router's own violation count. SRAM figures rest on its typical-only mod
      - 22,807
      - 79,137
      - 443,920
+   * - 109
+     - base, commit 21f84ee's placement (port registers fenced in the pin band) with the tree stage of commit f4e66b4 (trial build)
+     - route stage, overflow check
+     - +2.377 (place), +0.433 (tree), -1.811 (grt)
+     - 0, 0, -56.1
+     - +0.051, -0.457 (tree), -0.669 (grt)
+     - 24,727
+     - 
+     - 443,920
+   * - 110
+     - revb, commit 21f84ee's placement (three tiles a row, mouth registers free) with the tree stage of commit f4e66b4 (trial build)
+     - tree; stopped in the route stage's global route
+     - -0.335 (place), -0.697 (tree)
+     - -0.6, -0.8
+     - +0.048, -0.186 (tree)
+     - 
+     - 
+     - 443,920
+   * - 111
+     - base, run 109's placement with the tree stage of commit d5592c5 (hold repaired again after legalization)
+     - tree
+     - +0.407 (tree)
+     - 0
+     - -0.041 (tree)
+     - 
+     - 
+     - 443,920
+   * - 112
+     - base, commit 21f84ee, ``make signoff`` of both outlines from a clean clone
+     - detailed route (iteration 0), finish, views, sign-off
+     - +0.407 (tree), -3.530 (grt), -4.335 (sign-off)
+     - -103.5 internal on 120 endpoints, -620.9 on 274 outputs (sign-off)
+     - -0.041 (tree), -0.591 (sign-off)
+     - 25,557
+     - 82,170
+     - 443,920
+   * - 113
+     - revb, commit 21f84ee, the same ``make signoff`` (three tiles a row, mouth registers free)
+     - detailed route (iteration 0), finish, views, sign-off
+     - -0.335 (place), -0.743 (tree), -13.177 (grt), -16.882 (sign-off)
+     - 
+     - +0.036 (tree), -0.097 (sign-off)
+     - 145,140
+     - 573,832
+     - 443,920
+   * - 114
+     - revb, commit 21f84ee with the slot banks placed freely, without tiles (trial scripts)
+     - route stage, overflow check
+     - +1.135 (place), -0.083 (tree), -1.996 (grt)
+     - 0, -0.7, -340.1
+     - +0.052, -0.019 (tree), -0.591 (grt)
+     - 159,512
+     - 
+     - 443,920
+   * - 115
+     - base, run 112's tree, with the clock nets allowed on met1 to met4 in the route stage's global route (trial script)
+     - route stage, global route
+     - -5.626 (grt)
+     - -1,014.7
+     - -0.270 (grt)
+     - 25,883
+     - 
+     - 443,920
+   * - 116
+     - base, commit e2a1952, ``make signoff`` of both outlines from a clean clone (repeats run 112)
+     - detailed route (iteration 0), finish, views, sign-off
+     - +0.407 (tree), -3.530 (grt), -4.335 (sign-off)
+     - -103.5 internal on 120 endpoints, -620.9 on 274 outputs (sign-off)
+     - -0.041 (tree), -0.591 (sign-off)
+     - 25,557
+     - 82,170
+     - 443,920
+   * - 117
+     - revb, commit e2a1952, the same ``make signoff``
+     - detailed route (iteration 0), finish, views, sign-off
+     - -0.743 (tree), -13.038 (grt), -16.226 (sign-off)
+     - -614.8 internal on 616 endpoints, -20.1 on 106 outputs (sign-off)
+     - +0.036 (tree), -0.161 (sign-off)
+     - 145,385
+     - 546,183
+     - 443,920
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
@@ -1006,9 +1087,10 @@ through sign-off" and "Runs 37 to 53: the slot banks' placement and the fanout l
 links", "Runs 68 and 69: the free bank placement through sign-off" and "Runs 76 to 91: sign-off
 of the link counters, scan chains by zone, and the write channel" and "Runs 92 to 96: the reset
 pins in shift, a taller outline, repair at global route" and "Runs 97 to 108: the crosspoint
-stack at global route", whose runs ran in build folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
+stack at global route" and "Runs 109 to 117: port-register fences, Revision B on the stack,
+sign-off of both outlines", whose runs ran in build folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
-with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44, 47 to 59, 62 to 65, 70, 71, 74, 75, 81, 82, 85 to 91 and 94 to 106. Runs 11 and 12 are on the RTL of
+with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44, 47 to 59, 62 to 65, 70, 71, 74, 75, 81, 82, 85 to 91 and 94 to 106, 109 to 111, 114 and 115. Runs 11 and 12 are on the RTL of
 commit 0ffecf6. Pictures are copied from the
 global route stage by ``scripts/record_images.sh``.
 
