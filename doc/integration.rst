@@ -24,10 +24,13 @@ shift, and ``rebuilt`` passed on the committed pin orders. The tables here stay 
 and 36.
 
 The present flow builds the third floorplan, with the crosspoint as one stack in the west strip
-and each link's west pins at the middle of its slot bank, on the RTL frozen at commit f1ab769
-(the IQ crosspoint floorplan note). It has not reached a clean global route, Revision B stops in
-its placement stage, and its pin orders and feed points are not committed, so no view of it is
-offered here.
+and each link's west pins and port registers at its slot bank, on the RTL frozen at commit
+f1ab769 (the IQ crosspoint floorplan note). It has not reached a clean global route in either
+outline. Runs 116 (base) and 117 (Revision B), one ``make signoff`` of commit e2a1952, built the
+views of both outlines on it, and ``rebuilt`` compared them with ``doc/pins_base.txt``,
+``doc/pins_revb.txt`` and the committed feed points (run record "Runs 109 to 117: port-register
+fences, Revision B on the stack, sign-off of both outlines"). ``make read-views`` has not run on
+those views, and the tables of this note were not redrawn from them.
 
 Hand-off views
 --------------
@@ -140,8 +143,9 @@ orders of runs 35 and 36 differ in exactly that way: the same 668 pins in the sa
 west and south pin at the same centre, and every east pin at the same height and 62.56 um further
 west.
 
-``doc/pins_base.txt`` and ``doc/pins_revb.txt`` are the pin orders of runs 83 and 84, copied
-unchanged from ``build/OUTLINE/final_pins.txt``. signoff's ``rebuilt`` check compares each with the
+``doc/pins_base.txt`` is the pin order of run 108, and ``doc/pins_revb.txt`` that of the present
+Revision B die, committed with commit 21f84ee; both were written by the flow into
+``build/OUTLINE/final_pins.txt`` and copied unchanged. signoff's ``rebuilt`` check compares each with the
 one that the flow has just written, so a committed copy that no longer matches the layout fails
 the sign-off. The tables below summarize the pin orders of runs 35 and 36, before each link's west
 pins moved to the height of its write channel; they were not redrawn from the files.

@@ -7,57 +7,54 @@ delay, and a crosspoint with double-buffered slot registers sends any input slot
 slot of eight TX links. Mapping tables in two banks are swapped at a hyperframe boundary, so a
 remap is hitless. A request/acknowledge register port runs on its own 25 MHz clock.
 
-![Routed base outline on the third floorplan, run 108](runs/images/r108_base_routed.png)
+![Routed base outline on the third floorplan, run 112](runs/images/r112_base_routed.png)
 
 ## Status
 
-The design is not signed off. Release 1.0 handed over both outlines as they stood. The routing
-target is still missed in every floorplan tried.
+The design is not signed off, and nothing is released after release 1.0. The routing target is
+missed in every floorplan tried, in both outlines.
 
-The flow now builds the third floorplan (note "IQ crosspoint floorplan"): the crosspoint is one
+The flow builds the third floorplan (note "IQ crosspoint floorplan"): the crosspoint is one
 stack of eight slot banks in the west strip, each slot bit placed as a tile before global
-placement, with each link's west pins at its bank, and the channels hold only the units at their
-SRAMs' faces. Its RTL puts a broadcast register at each read-channel mouth and merges the readers
-by SRAM column. Runs 97 to 108 took the base outline to the global route after the clock tree,
-and none reached a clean global route (record "Runs 97 to 108: the crosspoint stack at global
-route"). The lowest overflow is run 104's 22,963 at 67.7% of the derated met1 to met4
-capacity, against run 92's 25,662 with the second floorplan, and its crosspoint takes 951 mm of
-guides against the plan's mark of 429 mm (run 92: 1,288 mm). Revision B was not run on the stack: at the floorplan
-stage its banks would fill 98% of their boxes. The third floorplan has therefore missed in the
-base, and Revision B's attempt is recorded as missed without a run.
+placement, each link's west pins and port registers at its bank, and the channels hold only the
+units at their SRAMs' faces. Its RTL puts a broadcast register at each read-channel mouth and
+merges the readers by SRAM column, and is frozen at commit f1ab769. No run reached a clean global
+route after the tree. In the base the lowest overflow is run 104's 22,963 at 67.7% of the derated
+met1 to met4 capacity, against run 92's 25,662 with the second floorplan (record "Runs 97 to 108:
+the crosspoint stack at global route"). Revision B's banks fill 98% to 99% of their boxes with
+three tiles a row, and its overflow was 145,140 at 107.2% (run 113), against 49,277 with the
+second floorplan (run 93; record "Runs 109 to 117: port-register fences, Revision B on the stack,
+sign-off of both outlines"). This is the third floorplan's miss in both outlines, and every class
+after routing rests on an unfinished route.
 
-Run 108 is one `make signoff SIGNOFF_OUTLINES=base SIGNOFF_RECORD=1 ROUTE_PAST_OVERFLOW=1
-ROUTE_END_ITERATION=0` of the base alone from a fresh clone of commit 251184b beside the
-specification's folder, so `signoff run` compared the lock, which passed. signoff gave SIGNOFF
-FAIL with 21 checks passed: `ir` and `rebuilt` failed on the pin order and feed points committed
-from runs 92 and 93, whose die was 5.44 um taller, and routing, antenna, drc, lvs, slack, clocks
-and electrical are open. Run 108's pin order and feed points are committed since, so the next
-run can pass those two. Setup at ss was -10.710 ns, hold -0.957 ns at ss and -0.375 ns at ff,
-27,939 DRC markers and 1,345 LVS shorts; the record gives the rest. Equivalence, crossings,
-gate-level simulation, the bench, coverage and mutants passed on the stack's RTL.
+The figures in the tables below come from runs 116 (base) and 117 (Revision B), one `make signoff
+SIGNOFF_RECORD=1 ROUTE_PAST_OVERFLOW=1 ROUTE_END_ITERATION=0 NUM_THREADS=7 SIGNOFF_JOBS=4` from a
+fresh clone of commit e2a1952 beside the specification's folder, so `signoff run` compared the
+lock, which passed in both. The detailed router stops after its first iteration, and the ECO stage
+leaves a trial past overflow unrepaired. The commits after e2a1952 change documents only.
 
-The figures in the tables below still come from runs 92 (base) and 93 (Revision B), one `make
-signoff SIGNOFF_RECORD=1` from a fresh clone of commit 701cc74 with `ROUTE_PAST_OVERFLOW=1
-ROUTE_END_ITERATION=0`, on the second floorplan and the RTL of commit 289b2b4. signoff gave each
-outline SIGNOFF OPEN with 22 checks passed, and every check that fails there is listed in
-`signoff/pending`. Revision B has not been through sign-off on the present flow. The records "Runs 76 to 91: sign-off of the link
-counters, scan chains by zone, and the write channel" and "Runs 92 to 96: the reset pins in
-shift, a taller outline, repair at global route" give those runs.
+- Base: `SIGNOFF OPEN iq_crosspoint-base`, 23 checks passed; routing, antenna, drc, lvs, slack,
+  clocks and electrical are open, each listed in `signoff/pending`. Run 116 repeated run 112, the
+  same command on commit 21f84ee, in every figure compared.
+- Revision B: `SIGNOFF OPEN iq_crosspoint-revb`, 23 checks passed; the same seven classes are open.
+  The floorplan check is open on `bank_density` alone (listed in `signoff/pending`), and the scan
+  shift simulation passed. Run 117 did not repeat run 113 exactly: its overflow after the tree was
+  145,385 against 145,140, and its setup at ss -16.226 ns against -16.882 ns.
 
-With the second floorplan the global route after the tree overflowed by 25,662 in the base and
-49,277 in Revision B, at 64.7% and 81.3% of the derated capacity, mostly in the SRAM rows on
-either side of the write channel. With the stack the strip carries the crosspoint and the port
-bands at about 68% of its area, and the nets that must cross an SRAM row between the channels
-(the control registers' link delays and enables, the timer's schedule, the counters' read-backs
-and the crossing wires between each ingress and its reader) outnumber what the lanes beside the
-SRAMs carry. Run 102 counted 121 and 123 such nets at the two rows beside the write channel,
-where the gap and the east margin hold 52 at 60% of their tracks.
+Where the route fails: the strip carries the crosspoint and the port bands at about 68% of its
+area, and the nets that must cross an SRAM row between the channels (the control registers' link
+delays and enables, the timer's schedule, the counters' read-backs and the crossing wires between
+each ingress and its reader) outnumber what the lanes beside the SRAMs carry. Run 102 counted 121
+and 123 such nets at the two rows beside the write channel, where the gap and the east margin hold
+52 at 60% of their tracks. In run 116 14,380 of the base's 25,557 overflow after the tree lies
+inside the SRAMs, on 347 nets.
 
 Earlier attempts: runs 8 to 19 and 24 to 34 tried placement settings, layer adjustments, regions,
 broadcast copies, channel heights and two floorplans; runs 37 to 96 the second floorplan's bank
 placement, broadcast, fanout limit, event counters, west pins, column gaps, bands, transport
 registers, scan zones, write channel heights, a taller outline and a 32% core (records "Runs 37
-to 53", "Runs 54 to 75", "Runs 76 to 91" and "Runs 92 to 96").
+to 53", "Runs 54 to 75", "Runs 76 to 91" and "Runs 92 to 96"); runs 97 to 117 the stack, its
+tiles, fences at the SRAM faces, the mouths and the pin band, and Revision B on it.
 
 ## RTL
 
@@ -108,72 +105,65 @@ bench, the flow and the documents, not the RTL.
 | Netlist entering placement | 34,822 cells, 443,920 um2 | same netlist |
 | Die | 1,644.96 x 2,050.88 um (3,373,616 um2) | 1,582.40 x 2,050.88 um (3,245,313 um2) |
 | Utilization by the plan's definition | 42.00% | 47.77%, band of 136 sites (62.56 um, 12.08% of the base free area) |
-| Runs on this RTL | 98 to 105 | none |
+| Runs on this RTL | 98 to 109, 111, 112, 115 and 116 | 110, 113, 114 and 117 |
 
 ## Open items
 
-Each check row of `signoff/pending` holds the figures of runs 92 (base) and 93 (Revision B),
-which repeat those of runs 83 and 84 outside shift mode:
+Each check row of `signoff/pending` leads with the figures of runs 116 (base) and 117 (Revision
+B), and keeps those of the second floorplan's runs 92 and 93 after them:
 
-| Check | Base | Revision B | Cause |
+| Check | Base (run 116) | Revision B (run 117) | Cause |
 |---|---|---|---|
-| routing | overflow 25,662 after the tree, 80,742 router violations after one iteration; signoff reads 21,819 router markers, 9,249 of them shorts, and finds 15,961 shorts between nets | 49,277, 135,081; 23,062, 9,456 and 23,734 | the channels between the SRAM rows are too low for the plan's wiring (Status) |
-| antenna | 665 nets over the ratio | 641 | antenna repair is left out of a route past overflow |
-| slack | setup -9.289 ns at ss on 86 endpoints (broadcast group into a slot bank's clock gate), hold -2.153 ns at ss, -1.388 ns at tt, -0.785 ns at ff in func and shift, removal in func -1.706 ns, output setup -0.254 ns | -3.638 ns on 25, hold -0.372, -0.443 and -0.259 ns, output setup -0.440 ns | the detours of the congested route, no ECO repair |
-| clocks | port skew 1.462 ns on 155 of 307 port registers at ss (limit 0.5), clock slew 204 ps at tt (limit 150) | 0.621 ns on 42, 611 ps | the clock nets' detours and shorts |
-| electrical | 2,218 slew and 400 capacitance misses at ss | 2,878 and 434 | slot bank and ingress nets on detours, no ECO repair |
-| lvs | 1,369 shorts, 75,230 wires touching the SRAMs' inner met1 | 1,235, 143,936 | the unfinished detailed route |
-| drc | 29,371 markers of the kit's KLayout deck, 24 rules | 57,847, 24 rules | the unfinished detailed route |
+| routing | overflow 25,557 after the tree (14,380 inside SRAMs), 82,170 router violations after one iteration; signoff reads 22,199 router markers and finds 15,728 shorts between nets | overflow 145,385 (29,794 inside SRAMs on 1,549 nets), 546,183 router violations; 30,723 router markers, 109,460 shorts | the nets that cross the SRAM rows outnumber the lanes' tracks (Status) |
+| antenna | 796 nets over the ratio | 822 nets | antenna repair is left out of a route past overflow |
+| slack | setup at ss -4.000 ns on 120 endpoints (TNS -103.5 ns; the control registers' counter address into a read-back across an SRAM row), output setup at ss -4.335 ns on 274 of 315 TX outputs and -0.495 ns at tt, hold -0.591, -0.354 and -0.195 ns at ss, tt and ff in func and shift, removal -0.218 ns at ss on 9 | setup at ss -16.226 ns on 616 endpoints (TNS -614.8 ns; a slot entry into its slot's clock gate) and -3.311 ns at tt on 2, output setup at ss -0.737 ns on 106, hold -0.039, -0.161 and -0.118 ns at ss, tt and ff in func and shift; removal passes | the detours of the unfinished route, and the tree's early branch to the TX port registers stretched by it (4.18 to 4.48 ns at ss against 2.4 ns); no ECO repair |
+| clocks | port skew 2.045 ns at ss on 75 of 309 port registers (1.063 ns at tt, 0.637 ns at ff; limit 0.5), clock slew 267 ps at tt on 213 pins (limit 150) | port skew passes (0.470 ns at ss); clock slew 1,228 ps at tt on 473 pins | clock nets detouring through the crowded pin band |
+| electrical | 3,460 slew and 429 capacitance misses at ss | 4,513 and 467 | nets on detours, no ECO repair |
+| lvs | 1,214 shorts, 64,689 wires touching the SRAMs' inner met1 | 577 shorts, 361,129 wires | the unfinished detailed route |
+| drc | 30,704 markers of the kit's KLayout deck in 19 rules | 167,048 markers in 24 rules | the unfinished detailed route |
+| floorplan.bank_density | passes | slot banks at 98.3% to 99.4% of their boxes against 90% | three tiles a row in boxes 136.82 um wide |
 
 In runs 83 and 84 shift mode also missed setup by about 24 ns and recovery by about 20 ns, on
 `rst_n` through the scan bypass of the register port's `u_core_running` into reg_clk flops. The
-tester holds both reset pins high through a shift, so shift.sdc now sets them to 1 (commit
-701cc74), and in runs 92 and 93 setup in shift passes at every corner (+9.978 ns base, +9.245 ns
-Revision B at ss). The hold misses in shift are those of func.
+tester holds both reset pins high through a shift, so shift.sdc sets them to 1 (commit 701cc74),
+and setup in shift passes at every corner (+10.468 ns base and +10.290 ns Revision B at ss in
+runs 116 and 117). The hold misses in shift are those of func.
 
 Other open work:
 
-- Only the base has been through sign-off on the third floorplan (run 108), and Revision B has no
-  layout on it. `doc/pins_base.txt` and `signoff/power_base.toml` are run 108's; the Revision B
-  files are still those of run 93, so `rebuilt` will fail for Revision B until it has a layout.
-- The port registers are not fenced in the present flow, and in run 108 272 of the 315 TX
-  outputs missed their output setup at ss, with the TX port registers away from their pins.
-  Fencing them in the pin band fixed the worst paths in runs 106 and 107 (setup with global-route
-  parasitics -1.723 and -2.092 ns against -7.229 ns) and added about 2,500 of overflow, so it is
-  not yet in the flow.
-- The bench now uses an SRAM model of its own (`tb/sram_model.sv`, named under `[[macro]]` in
-  `signoff/iq_crosspoint.toml`), with the kit model's port timing, so that it can store one word
-  of bad parity. Every signoff simulation takes it in place of the kit's model. Only `make bench`
-  and `make function` have run with it.
-
+- The TX outputs miss their budget because the route stretches the early branch of the tree that
+  clocks the TX port registers: 1.74 ns at ss after the tree, 4.18 to 4.48 ns at sign-off in run
+  112, against the 2.4 ns that the budget leaves. Fencing the port registers in the pin band took
+  the internal setup from -10.710 ns (run 108) to -4.000 ns, but not the ports, and port skew rose
+  from 1.132 to 2.045 ns. Letting the clock nets use met1 to met4 made it worse (run 115).
+- The hand-off views of both outlines are built in runs 116 and 117, but `make read-views` has not
+  run on them, and the integration note's tables are still those of runs 35 and 36.
 - The ECO stage (`flow/scripts/eco.tcl`) re-extracts and re-times ss, tt and ff, ranks the
   instances on violating paths by their share of the path delay and their headroom to a stronger
   equivalent cell (the reference document "ECOpilot: A Circuit-Aware Multimodal LLM
   Representation Learning Framework for Timing Reasoning and Optimization", section 3.4.1),
   sizes them before any buffering, then repairs slew, setup and hold. It repairs only a route
-  that has finished, so in runs 35, 36, 68 and 69 it carried the databases on unchanged. On
-  copies of the databases of runs 35 and 36, `ECO_TRIAL_REPAIR=1` repairs the trial without rerouting or re-extracting it.
-  Sizing by the ranking (70 cells base, 65 Revision B) took setup at ss from -3.638 to -0.158 ns
-  in the base and from -4.764 to -0.001 ns in Revision B. The repairs after it left -0.127 ns in
-  the base and cleared hold at every corner in both. Those figures are estimates on the old wires,
-  and the stage's reroute has not run to its end.
-- The bench test `read_core_reset` found that `reg_ack` could rise during a core reset, with the
-  count from before it, when `rst_n` fell 12 to 17 clk edges after a read was raised: the core's
-  acknowledge was cleared while it was still crossing to `reg_clk`. The same window sat three
-  cycles earlier before the link counters moved. Commit 289b2b4 holds the acknowledge back while
-  the core is in reset, through a reset synchronizer of the core reset on `reg_clk`, so the
-  request is executed again once the core is ready. Resets after `reg_ack` has risen leave the
-  completed read with its count from before the reset, which the test checks. signoff's
-  gate-level simulation (24 of 24) and crossings (8 of 8) passed on it in runs 83, 84, 92 and
-  93.
+  that has finished, so in runs 35, 36, 68, 69, 116 and 117 it carried the databases on unchanged.
+  On copies of the databases of runs 35 and 36, `ECO_TRIAL_REPAIR=1` repairs the trial without
+  rerouting or re-extracting it. Sizing by the ranking (70 cells base, 65 Revision B) took setup
+  at ss from -3.638 to -0.158 ns in the base and from -4.764 to -0.001 ns in Revision B. The
+  repairs after it left -0.127 ns in the base and cleared hold at every corner in both. Those
+  figures are estimates on the old wires, and the stage's reroute has not run to its end.
 - The route stage makes no repair after its global route, so the slew, capacitance and hold
   misses that the detours add reach sign-off. Run 96 tried the tree stage's repair steps there:
   `repair_design` fixed 325 slew and 63 capacitance violations, and the incremental global route
   after it had not finished after an hour, so the run was stopped and its gain is not known.
+- The floorplan check's `bank_density` fails in Revision B (98.3% to 99.4% of the bank boxes
+  against 90%), listed in `signoff/pending` as `floorplan.bank_density`.
+- The bench test `read_core_reset` found that `reg_ack` could rise during a core reset, with the
+  count from before it, when `rst_n` fell 12 to 17 clk edges after a read was raised: the core's
+  acknowledge was cleared while it was still crossing to `reg_clk`. Commit 289b2b4 holds the
+  acknowledge back while the core is in reset, through a reset synchronizer of the core reset on
+  `reg_clk`, so the request is executed again once the core is ready. Resets after `reg_ack` has
+  risen leave the completed read with its count from before the reset, which the test checks.
+  signoff's gate-level simulation (24 of 24) and crossings (8 of 8) passed on it in runs 116 and
+  117.
 - `signoff run --release` is not claimed for either outline.
-- Runs 35, 36, 68, 69, 76, 83, 84, 92 and 93 were not compared with the locked limits by `signoff run`,
-  because a fresh clone has no lock folder beside it. The limits files in `signoff/` are the locked ones, and
-  the lock check passes in the working copy.
 
 Known weaknesses of the verification, each seen in a run or found by reasoning:
 
@@ -183,8 +173,8 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
   by hand with `+verilator+rand+reset+2`, failed 5 of its 12 runs with seed 1 and 6 with seed 2.
   Their reset is asynchronous and, in that simulation, gets no falling edge when a local reset
   copy powers up asserted. Every run passes from a zero and an all-ones
-  start. signoff's `gatesim` passed 24 of 24 on the synthesized and final netlists of runs 35
-  and 36.
+  start. signoff's `gatesim` passed 24 of 24 on the synthesized and final netlists of runs 116
+  and 117.
 - `make function` on the current RTL catches 29 of the 30 mutants of signoff's draw and all 20
   control mutants, with 100% of lines and branches covered. `capture_group` without its reset
   is set aside by signoff's rule in this draw. It reloads from `sram_group` at every edge, and
@@ -210,8 +200,8 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
   it through the package `buffer_fault`. The test `buffer_parity` does this once on every link
   and checks that the container never reaches a TX port and that `ALARM.buffer_parity` alone
   is set. The interface note gives no count of these events per link, so the flag is cleared
-  and checked for each link in turn. Every simulation, gatesim included, now uses this model
-  in place of the kit's, and gatesim has not been run with it yet.
+  and checked for each link in turn. Every simulation, gatesim included, uses this model
+  in place of the kit's, and gatesim passed 24 of 24 with it in runs 116 and 117.
 - The survivor is `~&count` stuck at 1 in link 6's `HAZARD` counter, which wraps to 0
   instead of stopping at 0xFFFF. `HAZARD` counts at most once per BF, so it needs 65,536 BFs
   (1.38 million cycles, about 100 s of simulation) to show, against a budget of 40 s for all
@@ -251,35 +241,36 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
 
 ## Targets and results
 
-Figures are from runs 92 (base) and 93 (Revision B), on commit 701cc74 with the second floorplan
-and the RTL of commit 289b2b4, unless the row names another run. Run 108, the base on the
-present floorplan and RTL, is in the Status above and in its run record.
+Figures are from runs 116 (base) and 117 (Revision B), on commit e2a1952 with the third floorplan
+and the RTL of commit f1ab769, unless the row names another run.
 
 | Target | Specification | Base | Revision B |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.4 ns | +0.296 ns after the tree; -9.289 ns signed off on the detours of the overflowing route | +0.307 ns; -3.638 ns |
-| Hold at ss and ff | 0 ns | -2.153 ns at ss, -0.785 ns at ff, in func and shift | -0.372 ns, -0.259 ns |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.4 ns | +0.407 ns after the tree; -4.000 ns signed off on the detours of the overflowing route (output setup -4.335 ns) | -0.743 ns after the tree; -16.226 ns signed off (output setup -0.737 ns) |
+| Setup at tt and ff | 0 ns | -0.495 ns at tt (TX outputs), +1.021 ns inside; +2.113 ns at ff | -3.311 ns at tt on 2 endpoints; +2.784 ns at ff |
+| Hold at ss and ff | 0 ns | -0.591 ns at ss, -0.195 ns at ff, in func and shift | -0.039 ns at ss, -0.118 ns at ff, in func and shift |
 | Register-port clock | 25 MHz, asynchronous | `crossings` passes | passes |
-| Modes | func, shift at 20 MHz | `sdc`, `constrained` and `exceptions` pass; setup in shift +9.978 ns at ss, with both reset pins held high | pass; +9.245 ns |
-| TX port registers within the TX budget | about 2.4 ns of insertion at ss | 1.937 to 2.117 ns, listed as a timing offset (run 35) | 1.911 to 1.947 ns (run 36) |
-| Port skew | 0.5 ns | 1.462 ns on 155 of 307 at ss | 0.621 ns on 42 |
-| Clock slew at tt | 150 ps | 204 ps | 611 ps |
+| Modes | func, shift at 20 MHz | `sdc`, `constrained` and `exceptions` pass; setup in shift +10.468 ns at ss, with both reset pins held high | pass; +10.290 ns |
+| TX port registers within the TX budget | about 2.4 ns of insertion at ss | 4.18 to 4.48 ns (run 112) | not measured |
+| Port skew | 0.5 ns | 2.045 ns on 75 of 309 at ss | 0.470 ns at ss, passes |
+| Clock slew at tt | 150 ps | 267 ps on 213 pins | 1,228 ps on 473 pins |
 | Throughput | 64 containers per BF | 64 (`FIGURE containers_per_frame`) | 64 |
 | RX port to SRAM write | at most 3 cycles | 3 cycles (`make latency`) | same RTL |
 | First aligned read to TX frame start | at most 27 cycles | 23 cycles (`make latency`) | same RTL |
-| Utilization | 42% base, at most 48% Revision B | 42.00% | 47.77%, band of 138 sites, 12.09% of the base free area |
-| Die area | 3,395,600 and 3,265,900 um2 at most | 3,391,077 um2 | 3,260,542 um2 |
-| Revision B pin rule | west, north, south fixed; east moved with the edge | | passes on the final databases (floorplan check) |
-| Routing layers | signals met1 to met4, power met4 and met5 | no signal wire on met5; overflow 25,662 after the tree | 49,277 |
-| DRC | clean | 29,371 markers of the kit's KLayout deck | 57,847 |
-| LVS | clean | 1,369 shorts | 1,235 shorts |
-| Static IR drop | 3% per rail | 0.186% VDD, 0.231% VSS | 0.331%, 0.163% |
-| Size | about 37,000 cells | 35,568 cells (specification's limit 74,000) | same netlist |
+| Utilization | 42% base, at most 48% Revision B | 42.00% | 47.77%, band of 136 sites, 12.08% of the base free area |
+| Die area | 3,395,600 and 3,265,900 um2 at most | 3,373,616 um2 | 3,245,313 um2 |
+| Revision B pin rule | west, north, south fixed; east moved with the edge | | passes on the final database (floorplan check, `revb_band` and `revb_pins`) |
+| Routing layers | signals met1 to met4, power met4 and met5 | no signal wire on met5; overflow 25,557 after the tree | no signal wire on met5; overflow 145,385 |
+| DRC | clean | 30,704 markers of the kit's KLayout deck | 167,048 |
+| LVS | clean | 1,214 shorts | 577 shorts |
+| Static IR drop | 3% per rail | 0.123% VDD, 0.173% VSS | 0.218%, 0.129% |
+| Size | about 37,000 cells | 34,822 cells from synthesis, 33,985 by signoff's count without buffers and ties (limit 111,000; 74,000 planned) | same netlist |
 | SRAM area | at least 2,276,000 um2 | 2,276,308 um2 | same |
-| Scan | full scan, eight chains, `reg_clk` on its own | 7 chains of 1,309 or 1,310 `clk` flops, 1 of 85 `reg_clk` flops; shift simulation passes on the final database | shift simulation passes |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20; `make function` on the stack's RTL and the present bench: 29 of 30, 20 of 20 | same |
+| Scan | full scan, eight chains, `reg_clk` on its own | 7 chains of `clk` flops, 1 of `reg_clk` flops; shift simulation passes on the final database | shift simulation passes |
+| Mutants | 85% of 30, 70% of 20 | `mutants` passes; `make function`: 29 of 30, 20 of 20 | same RTL |
 | Coverage | 90% of lines and branches | 100% and 100% | same |
-| Power, bench workload | | 95.0 mW, 48.6 mW of it in the SRAMs (an estimate) | 94.9 mW |
+| Wire after the final route | | 3.054 m | 4.102 m |
+| Power, bench workload | | 95.5 mW at tt (48.6 mW of it in the SRAMs in run 112, an estimate) | 95.3 mW |
 
 Every figure that touches an SRAM pin rests on its typical-only Liberty with a 10% derate, so
 those figures are estimates.
@@ -287,27 +278,17 @@ those figures are estimates.
 ## Closed and open
 
 Release 1.0 is commit 3950b55, tagged `v1.0`. Its figures come from the `make signoff` of commit
-d6d42f1 (runs 35 and 36). The commits between the two change no input of the flow. They add the
-committed pin orders with their `[[rebuilt]]` entry, an analysis script and documents. After the
-release, commits 31dc87e and dff33b2 change the flow's fanout limit and the placement of the slot
-banks, and runs 68 and 69 took them through sign-off. The commits after 024bda5 move the event
-counters into the links, fix the acknowledge during a core reset, place each link's west pins at
-its write channel and stitch the scan chains by zone; runs 83 and 84 took them through sign-off
-on commit 1bab667. Commit 41c541e commits the pin orders in `doc/` and the power feed points in
-`signoff/` that those runs wrote, and commit 701cc74 holds both reset pins high in shift. Runs 92
-and 93 took commit 701cc74 through sign-off, and `rebuilt` and `sdc` passed there.
+d6d42f1 (runs 35 and 36). Nothing is released after it.
 
-Closed in release 1.0, for both outlines:
-
-- the RTL with its bench, coverage, mutants, equivalence, gate-level simulation and crossings
-- the outlines, pin rules and utilization
-- the power grid and static IR drop
-- the scan chains and their shift simulation
-- the hand-off views and their read-back
+Closed in runs 116 and 117, as in release 1.0, for both outlines: the RTL with its bench,
+coverage, mutants, equivalence, gate-level simulation and crossings; the outlines, pin rules and
+utilization; the power grid and static IR drop; the scan chains and their shift simulation; the
+committed pin orders and feed points that `rebuilt` compares. In Revision B the floorplan check's
+`bank_density` stays open.
 
 Open in both outlines are routing, antenna, slack, clocks, electrical, LVS and DRC, all from the
-route that the plan's floorplans cannot fit (Status and Open items). The design is not signed
-off.
+route that the plan's floorplans cannot fit, and in Revision B the floorplan check's bank density
+(Status and Open items). The design is not signed off.
 
 ## Using the repository
 
@@ -326,26 +307,22 @@ off.
 | `make reset-unknowns`, `make latency` | the four-state reset simulation and the latency measurement on the RTL |
 | `make cases` | the project's checks on spoiled inputs, which they must fail |
 
-In the present flow Revision B stops in placement: its strip is too narrow for the tiles of a
-bank to fit its height ("tiles: bank 0 needs 136 rows and has 94"), so `make signoff` takes
-`SIGNOFF_OUTLINES=base` until Revision B has a floorplan of its own. `make floorplan OUTLINE=revb`
-still runs, and CI checks it.
-
 The route stage stops when the global route overflows. `ROUTE_PAST_OVERFLOW=1` takes it on as a
 trial, and `ROUTE_END_ITERATION=N` stops the detailed router after iteration N (1 in runs 20 and
-21, 0 in runs 22, 23, 35, 36, 68, 69, 76, 77, 83, 84, 92 and 93). While the global route overflows, `make signoff` reaches the
-sign-off only with `ROUTE_PAST_OVERFLOW=1`, and every later `make` in that build folder needs the
-same settings, or the route stage is run again. `make signoff` builds the two outlines side by
-side with `NUM_THREADS` threads each (7 in runs 35 and 36, 4 in runs 68 and 69, 6 in runs 83 and
-84, 7 in runs 92 and 93). In runs 92 and 93 the flow took 1 h 22 min to the final databases of
-both outlines, and the whole run 2 h 19 min.
+21, 0 in runs 22, 23, 35, 36, 68, 69, 76, 77, 83, 84, 92, 93, 108, 112, 113, 116 and 117). While
+the global route overflows, `make signoff` reaches the sign-off only with `ROUTE_PAST_OVERFLOW=1`,
+and every later `make` in that build folder needs the same settings, or the route stage is run
+again. `make signoff` builds the two outlines side by side with `NUM_THREADS` threads each (7 in
+runs 35 and 36, 4 in runs 68 and 69, 6 in runs 83 and 84, 7 in runs 92, 93, 112, 113, 116 and
+117). In runs 116 and 117 the flow took 67 minutes to the base's views and 2 h 7 min to
+Revision B's, and the whole run 3 h 30 min.
 
 The test command is `make check`. It runs the bench, the mutants and coverage under `signoff`,
 the four-state and latency simulations, the flow of the base outline through placement,
 `signoff run --early` on the placed database, the floorplan check on it, the scan shift
 simulation, and the project's checks on spoiled inputs, where they must fail. A fresh clone
-with an empty HOME passed 8 of 8 checks in 12.6 minutes with `NUM_THREADS=8`, as `.ci/run` sets
-it, on commit 3ca9cf2.
+with an empty HOME passed 8 of 8 checks in 15.0 minutes with `NUM_THREADS=8`, as `.ci/run` sets
+it, on commit e2a1952.
 
 Stages are redone when the content of their inputs changes, not their dates. `build/` holds every
 result and is not committed; a link from `build` to a folder under `/var/cache` keeps results
