@@ -596,7 +596,11 @@ A link-register access whose request falls after its launch is abandoned. Its ri
 runs to the end and is executed at its stop, but the response is discarded when it returns, and
 the core takes no new request of any kind until then. The port can raise a new request about 15
 ``clk`` cycles after its reset, before the ring's 20 cycles are over, so without this an
-abandoned read could complete the new request with its own data.
+abandoned read could complete the new request with its own data. The control block's busy flag
+clears at edge ``A + 20`` of the abandoned transfer, with its last beat, so a request waiting
+behind it is taken in the next cycle and launched at edge ``A + 21`` at the earliest. That edge
+is read from the control block's RTL; the bench case ``ring_reset_wait`` checks only that the
+waiting request is not launched before the return at ``A + 17``.
 
 .. list-table::
    :header-rows: 1

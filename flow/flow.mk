@@ -33,9 +33,9 @@ SETUP_SCRIPTS := $(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/constraints/flow.sdc 
 # ROUTE SETTINGS
 # Neither outline routes without global-route overflow, so the released
 # database is routed past it. The detailed router stops after iteration
-# ROUTE_END_ITERATION in the route stage (counted from 0), about an hour on 7
-# threads in each outline, since an iteration takes about 7 minutes in the
-# base and about 30 in Revision B. The ECO stage sets its own end iteration.
+# ROUTE_END_ITERATION in the route stage (counted from 0): nine iterations of
+# about 12 minutes each on 6 threads in the base, and two of 30 and 22 minutes
+# in Revision B (runs 133 and 135). The ECO stage sets its own end iteration.
 # ROUTE_PAST_OVERFLOW=0 stops the route stage at an overflowing global route
 # instead.
 # The end iteration is chosen here for the outline of this make, since a
@@ -45,9 +45,12 @@ ROUTE_PAST_OVERFLOW ?= 1
 ROUTE_END_ITERATION_base ?= 8
 ROUTE_END_ITERATION_revb ?= 1
 override ROUTE_END_ITERATION := $(ROUTE_END_ITERATION_$(OUTLINE))
+# ROUTE_GRT_REPAIR=1 repairs slew, capacitance, setup and hold at the global
+# route, before the detailed router (flow/scripts/grt_repair.tcl).
+ROUTE_GRT_REPAIR ?= 1
 
 export PROJECT_ROOT FLOW_DIR BUILD_DIR OUTLINE NUM_THREADS SRAM_LIB_COPY PLACE_TIMING_DRIVEN RX_REPEATERS
-export SRAM_LEF_COPY ROUTE_PAST_OVERFLOW ROUTE_END_ITERATION
+export SRAM_LEF_COPY ROUTE_PAST_OVERFLOW ROUTE_END_ITERATION ROUTE_GRT_REPAIR
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 RUN_LOGGED := sh $(FLOW_DIR)/scripts/run_logged.sh
 
@@ -108,7 +111,7 @@ $(OUTLINE_DIR)/cts.key: $(OUTLINE_DIR)/4_place.odb FORCE
 	$(call key,$(OUTLINE_DIR)/place.key $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/legalize.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stage_reports.tcl $(SETUP_SCRIPTS),$(OUTLINE))
 
 $(OUTLINE_DIR)/route.key: $(OUTLINE_DIR)/6_cts.odb FORCE
-	$(call key,$(OUTLINE_DIR)/cts.key $(FLOW_DIR)/scripts/clock_root.tcl $(FLOW_DIR)/scripts/route_layers.tcl $(FLOW_DIR)/scripts/route.tcl $(FLOW_DIR)/scripts/overflow_split.tcl $(FLOW_DIR)/scripts/detail_route.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/sram_lef.sh $(SRAM_LEF) $(FLOW_DIR)/scripts/parasitics.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stage_reports.tcl $(SETUP_SCRIPTS),$(OUTLINE) past_overflow=$(ROUTE_PAST_OVERFLOW) end_iteration=$(ROUTE_END_ITERATION))
+	$(call key,$(OUTLINE_DIR)/cts.key $(FLOW_DIR)/scripts/clock_root.tcl $(FLOW_DIR)/scripts/route_layers.tcl $(FLOW_DIR)/scripts/route.tcl $(FLOW_DIR)/scripts/grt_repair.tcl $(FLOW_DIR)/scripts/legalize.tcl $(FLOW_DIR)/scripts/overflow_split.tcl $(FLOW_DIR)/scripts/detail_route.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/sram_lef.sh $(SRAM_LEF) $(FLOW_DIR)/scripts/parasitics.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stage_reports.tcl $(SETUP_SCRIPTS),$(OUTLINE) past_overflow=$(ROUTE_PAST_OVERFLOW) end_iteration=$(ROUTE_END_ITERATION) grt_repair=$(ROUTE_GRT_REPAIR))
 
 $(OUTLINE_DIR)/eco.key: $(OUTLINE_DIR)/7_route.odb FORCE
 	$(call key,$(OUTLINE_DIR)/route.key $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_ranking.tcl $(FLOW_DIR)/scripts/legalize.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stage_reports.tcl $(FLOW_DIR)/constraints/flow.sdc $(FLOW_DIR)/constraints/func.sdc,$(OUTLINE))

@@ -54,4 +54,8 @@ if {$overflow} {
     puts "route: global route leaves overflow, detailed routing goes on"
 }
 
+if {$::env(ROUTE_GRT_REPAIR)} {
+    source $::env(FLOW_DIR)/scripts/grt_repair.tcl
+}
+
 source $::env(FLOW_DIR)/scripts/detail_route.tcl
