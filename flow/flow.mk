@@ -82,11 +82,16 @@ handoff:
 # rewritten only when they differ. Paths are taken relative to the checkout,
 # so a build folder serves another checkout of the same files. Scan and floorplan hash the netlist that
 # they read, so a rerun that writes the same netlist stops there.
+# The new key goes to a file named by the shell's process number, since the
+# two outlines' makes of make signoff check the shared synthesis and scan keys
+# at the same time: with one file name, one make compared the other's half
+# written key, found a change and synthesized again while the other make's
+# synthesis ran, which stopped Revision B (run 142).
 define key
 	@mkdir -p $(dir $@)
 	@test -n "$(strip $(1))" || { echo "no input files for $@" >&2; exit 1; }
-	@{ echo '$(strip $(2))'; sha256sum $(1) | sed 's| $(PROJECT_ROOT)/| |'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
+	@new=$@.new.$$$$; { echo '$(strip $(2))'; sha256sum $(1) | sed 's| $(PROJECT_ROOT)/| |'; } > $$new && \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "inputs changed: $(notdir $@)"; fi
 endef
 
 $(SYNTH_DIR)/synth.key: FORCE
