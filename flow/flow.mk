@@ -46,8 +46,16 @@ ROUTE_END_ITERATION_base ?= 8
 ROUTE_END_ITERATION_revb ?= 1
 override ROUTE_END_ITERATION := $(ROUTE_END_ITERATION_$(OUTLINE))
 # ROUTE_GRT_REPAIR=1 repairs slew, capacitance, setup and hold at the global
-# route, before the detailed router (flow/scripts/grt_repair.tcl).
-ROUTE_GRT_REPAIR ?= 1
+# route, before the detailed router (flow/scripts/grt_repair.tcl). Revision B
+# takes it: setup at ss at the global route went from -6.997 to -1.465 ns and
+# hold from -0.151 to -0.016 ns, for 326,398 violations after the detailed
+# router's first iteration against 282,469 (run 143). The base does not: its
+# setup went from -10.853 to -11.238 ns after the legalization and
+# incremental route that follow the repair, and the router's first iteration
+# counted 209,834 violations against 81,335 (runs 133 and 143).
+ROUTE_GRT_REPAIR_base ?= 0
+ROUTE_GRT_REPAIR_revb ?= 1
+override ROUTE_GRT_REPAIR := $(ROUTE_GRT_REPAIR_$(OUTLINE))
 
 export PROJECT_ROOT FLOW_DIR BUILD_DIR OUTLINE NUM_THREADS SRAM_LIB_COPY PLACE_TIMING_DRIVEN RX_REPEATERS
 export SRAM_LEF_COPY ROUTE_PAST_OVERFLOW ROUTE_END_ITERATION ROUTE_GRT_REPAIR
