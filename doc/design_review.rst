@@ -590,15 +590,19 @@ timer's new strobes, gave the ring no transfer rules and left Revision B's floor
      - The released database was a route stopped after one iteration and never repaired.
      - Serious
      - The route goes past the global route's overflow by default, to the router's iteration 8
-       in the base and 1 in Revision B, and the ECO stage repairs every route: sizing by the
-       ranking, buffering, hold at every corner with ``scan_en`` free, then one more pass of
-       the router to iteration 1, since its first iteration routes every net again. Antenna
-       diodes are left out, because with them the router's pass stopped (DRT-1231) on run
-       130. Release 1.1 carries the base's route on with fill only, since that pass undid the
-       route stage's gain, and repairs Revision B. Nets whose stored wires carry extensions lose them
-       before that pass, because the router misreads them as diagonal (DRT-1010).
-     - The detailed router's count by iteration (``reports/7_route_iterations.txt``) and the
-       sign-off run on that database.
+       in the base and 1 in Revision B. The ECO stage's repair of the routed database (sizing by
+       the ranking, buffering, hold at every corner with ``scan_en`` free, then a router pass)
+       is left out of the release: the router keeps an unchanged route (run 138), but the nets
+       that the repair hands back must be routed among the fixed wires of an overflowing route,
+       and it did not route them (runs 136 and 139). Revision B instead repairs slew,
+       capacitance, setup and hold at the global route, before the detailed router (runs 141
+       and 143); the base does not, since there the repair did not mend setup once its cells
+       were legalized and nearly tripled the router's first count (run 143). Antenna diodes are
+       left out, because with them the router's pass stopped (DRT-1231) on run 130. Release 1.1
+       carries both routes on with fill only.
+     - The detailed router's count by iteration (``reports/7_route_iterations.txt``), the
+       trials of runs 138 to 141, run 143, and the sign-off run 144 (record "Runs 137 to 144:
+       repair at global route, release 1.1 from one make").
    * - R44
      - One row of the register port's phase table had no test: a second ``reg_rst_n`` while a
        request waits behind an abandoned ring transfer.

@@ -8,17 +8,24 @@ two outlines from one netlist: the base and Revision B, which gives a band of th
 timing and management block. Ports and registers are specified in the IQ crosspoint interface
 note. This note gives what a parent needs to place, connect, time and power the block.
 
-The block is not signed off. The views and figures below come from runs 133 (base) and 135
-(Revision B) of release 1.1, on the RTL frozen at commit a0052dd. Each run is one
-``make signoff SIGNOFF_RECORD=1 NUM_THREADS=6 SIGNOFF_JOBS=4`` in a checkout of its own, with
-``SIGNOFF_OUTLINES=revb`` for Revision B. Run 133 began at commit c517070 and run 135 at commit
-5c2c80b. Both checkouts were brought to commit d8fc761 before their ECO stage ran. In the flow
-the three commits differ only in that stage and in the make settings, so every stage up to the
-route ran the same scripts in both runs, and both ran the ECO stage of d8fc761. The route goes on
-past the global route's overflow, and the detailed router stops after iteration 8 in the base and
-iteration 1 in Revision B. The ECO stage then carries the routed database on with fill and makes
-no repair (see Open items). The sign-off verdicts of runs 133 and 135 are given in the README. A
-figure that rests on the SRAM's typical-only model is an estimate.
+The block is not signed off. The views and figures below come from run 144, which builds release
+1.1 on the RTL frozen at commit a0052dd, except where a table names run 133. Run 144 is one
+``make signoff SIGNOFF_RECORD=1 NUM_THREADS=7 SIGNOFF_JOBS=4`` of commit 3fd0596 in a clean
+clone, and this one make builds the base and Revision B side by side. Both routes go on past the
+global route's overflow. In Revision B the route stage repairs slew, capacitance, setup and hold
+on the global route before the detailed router starts, and in the base it makes no repair. The
+detailed router stops after iteration 8 in the base and iteration 1 in Revision B. The ECO stage
+then carries both routed databases on with fill and makes no repair (see Open items). The
+sign-off verdicts of run 144 are given in the README. A figure that rests on the SRAM's
+typical-only model is an estimate.
+
+Run 144's base runs the same flow on the same netlist as run 133 and reached its views late in
+the run, so the base's tables still name run 133. We compared run 144's base files with run 133's.
+The floorplan, clock and scan reports, the detailed router's counts, the antenna count, the final
+timing reports, the Liberty abstracts at ss and ff, the pin order and the feed points are the same
+in both runs. Run 144's base sign-off report gives every figure of run 133's again (cell count,
+power and port timing among them) except the static IR drop, 0.168% against 0.165%. The base's
+views of run 144 were not read back; those of run 133 passed 58 of 58.
 
 Release 1.1 derives the outline again from the frozen netlist, which enters placement at 37,636
 cells and 467,398 um2. Against the views of runs 118 and 119, both dies are 19.04 um taller, the
@@ -34,12 +41,17 @@ Hand-off views
 ``make views OUTLINE=base`` (or ``revb``) builds the views of one outline from its final database
 into ``build/OUTLINE/``, and ``make handoff`` builds both. ``make read-views OUTLINE=...`` reads
 every view back as a parent would and fails on a view that a tool cannot read, a pin set that
-differs from the pin order, a loaded net without parasitics or an unexpected warning. It passed
-58 of 58 checks on the views of run 135. On run 133 make would have run the ECO stage again,
-because that run's make, of commit c517070, wrote the stage's key with the older settings. The
-target's own command (``sh scripts/read_views.sh`` on ``build/base``, with its work folder outside
-the build folder) was therefore run by hand on the views of run 133, and it passed 58 of 58
-checks. None of the views is committed, except the pin order (below).
+differs from the pin order, a loaded net without parasitics or an unexpected warning. Run 144's
+make was still running when we read its views back, so we ran the target's own command by hand
+from a checkout of commit 3fd0596 instead of make, with the work folder outside the build folder::
+
+   sh scripts/read_views.sh BUILD/revb WORK/revb
+   sh scripts/read_views.sh BUILD/base WORK/base
+
+Here ``BUILD`` is the build folder of run 144. The command passed 58 of 58 checks on Revision B's
+views. The base's views of run 144 came too late for this note, so only the first line was run. The same
+command passed 58 of 58 checks on the base's views of run 133. None of the views is committed,
+except the pin order (below).
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +97,7 @@ parent can route over the block on met5 between the straps.
 
    * - Figure
      - Base (run 133)
-     - Revision B (run 135)
+     - Revision B (run 144)
    * - Die (LEF ``SIZE``)
      - 1,657.38 x 2,069.92 um (3,430,644 um2)
      - 1,592.06 x 2,069.92 um (3,295,437 um2)
@@ -100,13 +112,14 @@ parent can route over the block on met5 between the straps.
      - 47.74%
    * - Standard cells placed (``final.v``), SRAMs
      - 43,755, 8
-     - 43,966, 8
+     - 44,270, 8
 
 The band is 12.08% of the base's free area, the smallest whole number of sites that reaches the
 12% that Revision B must yield (141 sites would give 11.99%). Die, band and utilization come from
-the LEF abstract and the floorplan report (``reports/floorplan.txt``) of each run, and the cell
-counts from the netlist reads of ``make read-views`` (run 135) and of its command run by hand (run
-133). Tap and fill cells are not counted.
+the LEF abstract and the floorplan report (``reports/floorplan.txt``), and the cell counts from
+the netlist reads of the read-back above. Run 144's base floorplan report gives the same die,
+band and utilization as run 133's. Tap and fill cells are not counted. Revision B's count includes the 285 buffers that its repair at the global route
+inserted.
 
 Pins
 ----
@@ -136,20 +149,19 @@ order gives the positions.
 
 In Revision B every west and south pin keeps its exact position. The east pins keep their order
 and north-south positions and move west with the edge by the band's width. ``make check-floorplan``
-checks this on each outline's database. The pin orders of runs 133 and 135 differ in exactly that
+checks this on each outline's database. The pin orders of runs 133 and 144 differ in exactly that
 way: the same 668 pins in the same order, every west and south pin at the same centre, and every
 east pin at the same height, on the same layer and 65.32 um further west (compared by a script run
 by hand).
 
 ``doc/pins_base.txt`` and ``doc/pins_revb.txt`` are copies of the flow's
-``build/OUTLINE/final_pins.txt`` from runs 133 and 135 (commit 7ab1952). signoff's ``rebuilt``
-check compares each with the one that the flow has just written, so a committed copy that no
-longer matches the layout fails the sign-off. The copies were committed after the runs, so runs
-133 and 135 compared their pin orders with those of the earlier outline and the check failed in
-both. It passed on each run's build once the copies were in (see Power). The tables below
-summarize the copies.
+``build/OUTLINE/final_pins.txt``, taken from runs 133 and 135. Run 144 wrote Revision B's pin
+order line for line as committed. signoff's ``rebuilt`` check compares each copy with the one that
+the flow has just written, so a committed copy that no longer matches the layout fails the
+sign-off. It passed on Revision B in run 144. The base's pin order of run 144 equals the
+committed copy too. The tables below summarize the copies.
 
-.. list-table:: West pins of runs 133 and 135, x = 0.40 um, pin centres in um from north to south
+.. list-table:: West pins of runs 133 and 144, x = 0.40 um, pin centres in um from north to south
    :header-rows: 1
    :widths: 16 42 42
 
@@ -181,7 +193,7 @@ summarize the copies.
      - 180.54 to 135.66
      - 134.30 to 89.42
 
-.. list-table:: East and south pins of runs 133 and 135, pin centres in um
+.. list-table:: East and south pins of runs 133 and 144, pin centres in um
    :header-rows: 1
    :widths: 30 30 40
 
@@ -219,7 +231,7 @@ budgeted against the mean clock arrival at the block's registers, and the parent
 framers' RX launch and the timing and management block accordingly. ``reg_clk`` enters on the
 east edge beside the register port and has a small local tree.
 
-.. list-table:: Clock arrival from the pin, finish stage of runs 133 and 135 (``reports/final_clock.txt``)
+.. list-table:: Clock arrival from the pin, finish stage of runs 133 (base) and 144 (Revision B) (``reports/final_clock.txt``)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -231,37 +243,37 @@ east edge beside the register port and has a small local tree.
    * - TX port registers, earliest to latest (ns)
      - 2.186 to 2.441
      - 0.770 to 0.882
-     - 1.939 to 2.004
-     - 0.688 to 0.722
+     - 1.925 to 2.118
+     - 0.691 to 0.762
    * - RX port registers, earliest to latest (ns)
      - 6.087 to 7.516
      - 2.086 to 2.668
-     - 5.831 to 6.372
-     - 2.015 to 2.233
+     - 6.000 to 6.522
+     - 2.073 to 2.284
    * - All ``clk`` registers, mean (ns)
      - 6.357
      - 2.213
-     - 6.054
-     - 2.126
+     - 6.203
+     - 2.179
    * - All ``clk`` registers, latest (ns)
      - 8.004
      - 2.894
-     - 7.099
-     - 2.555
+     - 7.334
+     - 2.638
    * - ``reg_clk`` registers, mean (ns)
      - 1.904
      - 0.714
-     - 1.397
-     - 0.517
+     - 1.445
+     - 0.533
 
 The plan's target for the TX port registers is 2.4 ns at ss. After the tree the base reaches them
 at 1.751 to 1.792 ns and Revision B at 1.725 to 1.764 ns (``reports/6_cts_clock.txt``). The root
 net, from the buffer at the ``clk`` pin to the spine and the two TX feeds, is routed alone before
 the signals and keeps its wires through the route, with 1,794 um of guides in the base and 1,760
 um in Revision B (``reports/7_root.txt``). After the route Revision B reaches the TX port
-registers at up to 2.004 ns, and the base at up to 2.441 ns, 0.041 ns over the target. The mean
+registers at up to 2.118 ns, and the base at up to 2.441 ns, 0.041 ns over the target. The mean
 arrival of ``clk`` at ss rose from 4.895 ns after the tree to 6.357 ns after the route in the
-base, and from 4.984 ns to 6.054 ns in Revision B, because the tree's wires follow the detours of
+base, and from 4.984 ns to 6.203 ns in Revision B, because the tree's wires follow the detours of
 the overflowing route. In the base 165 of the 272 RX port registers, the 21 ``tim_*`` registers
 and both ``stat_*`` registers are clocked more than 0.5 ns away from that mean at ss (up to 1.159
 ns), and in Revision B none is. The Liberty abstracts carry the same tree as
@@ -319,7 +331,7 @@ inside the block and need nothing at the top, since every crossing is synchroniz
 The TX budget leaves 4.3 ns from the clock edge at our pin, or 3.93 ns after the uncertainty. The
 Liberty abstracts give the port's side of each budget at the pin.
 
-.. list-table:: Liberty abstracts of runs 133 and 135 at 24 fF, times from the ``clk`` pin in ns
+.. list-table:: Liberty abstracts of runs 133 (base) and 144 (Revision B) at 24 fF, times from the ``clk`` pin in ns
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -331,23 +343,23 @@ Liberty abstracts give the port's side of each budget at the pin.
    * - ``tx_*`` clock to output
      - 3.166 to 5.617
      - 1.083 to 1.799
-     - 2.954 to 4.026
-     - 1.015 to 1.320
+     - 3.031 to 3.971
+     - 1.040 to 1.310
    * - ``rx_*`` worst setup
      - -3.506
      - -1.347
-     - -2.902
-     - -1.111
+     - -2.983
+     - -1.143
    * - ``rx_*`` worst hold
      - 5.985
      - 2.146
-     - 4.839
-     - 1.711
+     - 4.931
+     - 1.746
    * - ``stat_*`` clock to output
      - 8.280 to 8.849
      - 2.917 to 3.083
-     - 7.289 to 8.067
-     - 2.546 to 2.771
+     - 7.449 to 8.179
+     - 2.604 to 2.814
 
 Each figure is the extreme over the rising and falling arcs of every pin of the group,
 interpolated linearly to 24 fF between the two neighbouring points of each table, read from the
@@ -357,9 +369,9 @@ pin at ss, so the framers must launch RX from a clock that arrives about as late
 
 At 24 fF and ss, 13 of the base's 272 TX outputs leave after the 3.93 ns, up to 5.617 ns on
 ``tx_bf[7]``. They are ``tx_bf`` and ``tx_hf`` of links 6 and 7, four data bits of link 0 and
-five of link 4. In Revision B 3 do, all of link 7, up to 4.026 ns on ``tx_data[212]``. signoff's
-timing of the ports in runs 133 and 135 finds 46 and 25 of the 315 outputs over their budget at
-ss in functional mode.
+five of link 4. In Revision B 3 do, three data bits of link 7, up to 3.971 ns on
+``tx_data[212]``. signoff's timing of the ports finds 46 of the 315 outputs over their budget at
+ss in functional mode in the base of run 133, and 32 in Revision B of run 144.
 
 Register port
 -------------
@@ -411,7 +423,7 @@ to ``rst_n`` and ``reg_rst_n``. ``scan_en`` selects shift and opens every clock 
 be held high for the whole shift, since that constraint set holds them at 1 and times no reset
 edge in this mode.
 
-.. list-table:: Scan chains of runs 133 and 135 (``reports/scan_chains.txt``)
+.. list-table:: Scan chains of run 144 (``reports/scan_chains.txt``)
    :header-rows: 1
    :widths: 20 20 60
 
@@ -442,7 +454,7 @@ which are the block's feed points.
 
    * - Feed points, each net
      - Base (run 133)
-     - Revision B (run 135)
+     - Revision B (run 144)
    * - met5, west and east edges
      - 75 (``VDD``) and 76 (``VSS``) on each edge
      - 75 (``VDD``) and 76 (``VSS``) on each edge
@@ -451,42 +463,43 @@ which are the block's feed points.
      - 58 on each edge
 
 ``signoff/power_base.toml`` and ``signoff/power_revb.toml`` list every feed point, as copies of
-the ``build/OUTLINE/power_sources.toml`` that ``make power-sources`` wrote in runs 133 and 135
-(commit 7ab1952). The block's IR analysis feeds the grid at exactly these points, with its
-static drop held to 3% on each rail and 6 mW per SRAM with both ports busy (the SRAM Liberty's
+the ``build/OUTLINE/power_sources.toml`` that ``make power-sources`` wrote in runs 133 and 135.
+Run 144 wrote the same feed points in Revision B. The block's IR analysis feeds the grid at
+exactly these points, with its static drop held to 3% on each rail and 6 mW per SRAM with both ports busy (the SRAM Liberty's
 4.45 mW plus 1.6 mW). The drop in the hub's grid adds to the block's, so the chip's budget must
 be shared between the two levels.
 
-.. list-table:: Power and static IR drop of runs 133 and 135, estimates (signoff's ``power`` and ``ir`` checks)
+.. list-table:: Power and static IR drop of runs 133 (base) and 144 (Revision B), estimates (signoff's ``power`` and ``ir`` checks)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Base (run 133)
-     - Revision B (run 135)
+     - Revision B (run 144)
    * - Total power, bench workload at tt
      - 96.64 mW
-     - 97.70 mW
+     - 98.23 mW
    * - of which the eight SRAMs
      - 48.64 mW
      - 48.63 mW
    * - Worst drop on ``VDD``
      - 0.168% (3.02 mV)
-     - 0.128% (2.31 mV)
+     - 0.125% (2.26 mV)
    * - Worst drop on ``VSS``
      - 0.119% (2.14 mV)
-     - 0.245% (4.41 mV)
+     - 0.249% (4.49 mV)
 
 Every figure in the table is an estimate, because the SRAM's power is its typical figure plus 1.6
-mW. The activity comes from a simulation without cell delays, so glitch power is left out. Runs 133
-and 135 ran before the committed feed points were rewritten from them, so their ``ir`` check fed
-the grid at the points of the earlier outline, and their ``rebuilt`` check failed. The drops in the
-table come from ``signoff run --only lock,rebuilt,ir`` on each run's build once the copies were
-committed. That run fed the new points and passed all three checks, and the full runs had given
-drops within 0.06 mV of it. The worst drops lie at clock buffers east of the strip, for the base's
+mW. The activity comes from a simulation without cell delays, so glitch power is left out. In
+Revision B the committed feed points equal those that run 144 wrote, so its ``ir`` check fed the
+grid at the points in the table above (266 on ``VDD`` and 268 on ``VSS``) and its ``rebuilt``
+check passed. Run 133 ran before the base's feed points were committed, so its ``ir`` check fed
+the grid at the points of the earlier outline. The base's drops come from
+``signoff run --only lock,rebuilt,ir`` on run 133's build once the copies were committed, which
+passed all three checks. The worst drops lie at clock buffers east of the strip, for the base's
 ``VDD`` in the write channel at (994.5, 1030.9) um, and for the base's ``VSS`` and both rails of
-Revision B in the south read channel, at (718.5, 549.4) um in the base and near (688, 518) um in
-Revision B.
+Revision B in the south read channel, at (718.5, 549.4) um in the base and at (690.0, 508.6) um
+(``VDD``) and (787.1, 533.1) um (``VSS``) in Revision B.
 
 SRAM model
 ----------
@@ -498,49 +511,58 @@ per instance. Every timing figure through an SRAM, in the Liberty abstracts too,
 Open items
 ----------
 
-The block is not signed off. The sign-off verdicts of runs 133 and 135 are given in the README.
-The table below gives the state of the route and the timing that the views carry.
+The block is not signed off. The sign-off verdicts of run 144 are given in the README.
+The table below gives the state of the route and the timing that the views carry. Run 144's base
+gives the same global route overflow as run 133 and the same detailed router counts up to
+iteration 7 (81,335 at iteration 0 and 36,988 at iteration 7).
 
-.. list-table:: Route and timing of runs 133 and 135
+.. list-table:: Route and timing of runs 133 (base) and 144 (Revision B)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Base (run 133)
-     - Revision B (run 135)
+     - Revision B (run 144)
    * - Global route overflow after the tree (route stage)
      - 20,070 at 64.07% usage
      - 94,362 at 93.50% usage
    * - Detailed router violations at its end iteration
      - 36,000 after iteration 8
-     - 252,281 after iteration 1
+     - 300,592 after iteration 1
    * - Antenna violations after the ECO stage
      - 620 nets, 754 pins
-     - 777 nets, 923 pins
+     - 785 nets, 971 pins
    * - Setup / hold at ss, functional SDC
      - -14.004 / -1.147 ns
-     - -8.160 / -0.708 ns
+     - -4.212 / -0.512 ns
    * - Setup / hold at tt
      - -1.436 / -0.944 ns
-     - -0.189 / -0.600 ns
+     - +1.578 / -0.503 ns
    * - Setup / hold at ff
      - +2.006 / -0.525 ns
-     - +2.176 / -0.377 ns
+     - +2.459 / -0.318 ns
 
 The overflow comes from the route stage's log, the violations from
 ``reports/7_route_iterations.txt``, the antenna count from the ECO stage's check, and the timing
-from the read-back of the views. The ECO stage of commit d8fc761 carries the routed database on
-with fill and makes no repair, because the router's pass after the repair undid the route stage's
-work. In Revision B's first ECO pass of run 135 the violations rose from 252,281 to 591,540 after
-that pass's first iteration and to 1,183,377 halfway through its second, so that pass was stopped
-and the run was started again on the same route. Sizing, buffering, hold repair and antenna
-diodes are therefore left out in both outlines.
+from the read-back of the views. The ECO stage carries the routed database on with fill and makes
+no repair, because its router pass after a repair routes the touched nets again into a full route
+and undid the route stage's work (run 136). Revision B is therefore repaired on the global route,
+where the new and resized cells are routed with all the others. There the repair resized 266
+cells and inserted 271 buffers for slew and capacitance, then resized 71 and inserted 14 for
+setup, which took the worst setup of ss and ff at the global route's estimate from -6.997 to
+-1.465 ns. It could not meet every hold check within its margin and left -0.016 ns. The detailed
+router then counted 326,398 and 300,592 violations at iterations 0 and 1, against 282,469 and
+252,281 without the repair in run 135. The base takes no repair, because in run 143 the same
+repair worsened its setup once the new cells were legalized and routed, and its router's first
+iteration counted 209,834 violations against 81,335. No repair follows the detailed router in
+either outline, and antenna diodes are left out in both.
 
 The shorts, spacing markers and LVS faults that signoff finds come from the unfinished route, and
-every timing figure in this note, in the Liberty abstracts too, carries its detours. The base's
-worst setup paths run from an egress unit's select registers into its TX parity register (links 7
-and 4, -14.004 and -13.114 ns at ss), and Revision B's from the crosspoint's mapping-bank broadcast
-into the clock gate of a slot of output 1 (-8.160 ns). The project's own checks of the same runs
-(scan shift, four-state reset, latency, failing cases and the floorplan check) were not read for
-this note. The LEF abstract carries no antenna figures for its pins, so a parent's antenna check
-does not see the gates behind them.
+every timing figure in this note, in the Liberty abstracts too, carries its detours. In both
+outlines the worst setup paths run from an egress unit's select registers into its TX parity
+register, in the base of run 133 on links 7 and 4 (-14.004 and -13.114 ns at ss) and in Revision B on links
+5 and 3 (-4.212 and -2.461 ns). Next in Revision B come the crosspoint's mapping-bank broadcast
+registers into the slot registers and slot clock gates of the outputs (-2.248 ns). The project's
+own checks of run 144 (scan shift, four-state reset, latency, failing cases and the floorplan
+check) were not read for this note. The LEF abstract carries no antenna figures for its pins, so
+a parent's antenna check does not see the gates behind them.

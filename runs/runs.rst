@@ -1247,6 +1247,87 @@ detailed router's own violation count. SRAM figures rest on its typical-only mod
      - 20,070
      - 638,360
      - 467,398
+   * - 137
+     - base and revb, one ``make signoff`` of commit aa7fda5 (both outlines side by side)
+     - revb sign-off; base stopped after router iteration 5
+     - -12.487 (base grt), -8.181 (revb sign-off at ss)
+     - -67.7 (base grt), -493.0 (revb sign-off at ss, outputs included)
+     - -0.768 (base grt), -0.758 (revb sign-off at ss)
+     - 19,850 (base), 94,362 (revb)
+     - 39,469 (base), 16,702 (revb)
+     - 467,398
+   * - 138
+     - base, one router iteration on a copy of run 133's route with nothing changed
+     - router probe
+     -
+     -
+     -
+     - 20,070
+     - 36,024
+     - 467,398
+   * - 139
+     - base, ECO stage on a copy of run 133's route with sizing only
+     - ECO trial, stopped at 20% of router iteration 0
+     -
+     -
+     -
+     - 20,070
+     -
+     - 467,398
+   * - 140
+     - base, repair at the global route on a copy of run 133's global route
+     - global route and repair
+     - -11.583 (grt), -1.059 (after repair)
+     - -60.8 (grt), -2.75 (after repair)
+     - -0.730 (grt), -0.529 (after repair, ff)
+     - 20,055
+     -
+     - 467,398
+   * - 141
+     - revb, repair at the global route on a copy of run 135's global route
+     - global route and repair
+     - -6.997 (grt), -0.061 (after repair)
+     - -334.6 (grt), -0.06 (after repair)
+     - -0.151 (grt), -0.022 (after repair, ff)
+     - 94,362
+     -
+     - 467,398
+   * - 142
+     - base and revb, ``make signoff`` of commit 9d47e1d with the repair at the global route
+     - base detailed route, stopped; revb stopped at its start (shared key)
+     - -10.853 (grt), -11.238 (after repair)
+     - -105.5 (after repair)
+     - -0.534 (after repair)
+     - 20,070
+     -
+     - 467,398
+   * - 143
+     - base and revb, ``make signoff`` of commit 5655611 with the repair at the global route
+     - stopped in router iteration 1
+     - -11.238 (base), -1.465 (revb), after the repair at grt
+     - -105.5 (base), -2.6 (revb)
+     - -0.534 (base), -0.016 (revb)
+     - 20,070 (base), 94,362 (revb)
+     - 209,834 (base), 326,398 (revb), iteration 0
+     - 467,398
+   * - 144
+     - base, ``make signoff`` of commit 3fd0596 (RTL a0052dd), both outlines in one make, router to iteration 8, route carried on with fill
+     - sign-off
+     - -10.853 (grt), -14.065 (sign-off at ss)
+     - -157.3 (sign-off at ss, outputs included)
+     - -1.307 (sign-off at ss)
+     - 20,070
+     - 14,663
+     - 467,398
+   * - 144
+     - revb, the same make, repair at the global route, router to iteration 1, route carried on with fill
+     - sign-off
+     - -6.997 (grt), -1.465 (after the repair), -4.226 (sign-off at ss)
+     - -128.7 (sign-off at ss, outputs included)
+     - -0.558 (sign-off at ss)
+     - 94,362
+     - 13,711
+     - 467,398
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
@@ -1261,7 +1342,8 @@ pins in shift, a taller outline, repair at global route" and "Runs 97 to 108: th
 stack at global route" and "Runs 109 to 117: port-register fences, Revision B on the stack,
 sign-off of both outlines" and "Runs 118 to 122: the stack's views read back, and where its
 overflow and clock detours lie" and "Runs 123 to 129: the register ring and the read strobes, to
-global route and sign-off" and "Runs 130 to 136: release 1.1 on the frozen ring netlist", whose runs ran in build folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
+global route and sign-off" and "Runs 130 to 136: release 1.1 on the frozen ring netlist" and "Runs 137 to 144: repair at
+global route, release 1.1 from one make", whose runs ran in build folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
 with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44, 47 to 59, 62 to 65, 70, 71, 74, 75, 81, 82, 85 to 91 and 94 to 106, 109 to 111, 114, 115 and 120 to 122. Runs 11 and 12 are on the RTL of
 commit 0ffecf6. Pictures are copied from the

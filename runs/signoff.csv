@@ -18,16 +18,16 @@ iq_crosspoint-base,wire_length_um,2.8828e+06
 iq_crosspoint-revb,bench_containers_per_frame,64
 iq_crosspoint-revb,bench_steady_from_ns,53612.4
 iq_crosspoint-revb,bench_steady_to_ns,61945.2
-iq_crosspoint-revb,cell_area_um2,569537
+iq_crosspoint-revb,cell_area_um2,577621
 iq_crosspoint-revb,core_area_um2,3.25538e+06
 iq_crosspoint-revb,die_area_um2,3.29544e+06
 iq_crosspoint-revb,excepted_endpoints,332
 iq_crosspoint-revb,exceptions,15
-iq_crosspoint-revb,hold_slack_ns,-0.758305
+iq_crosspoint-revb,hold_slack_ns,-0.557691
 iq_crosspoint-revb,max_delays_ns,12.4
 iq_crosspoint-revb,period_ns,12.4
-iq_crosspoint-revb,power_mw,97.6959
-iq_crosspoint-revb,setup_slack_ns,-8.18078
+iq_crosspoint-revb,power_mw,98.227
+iq_crosspoint-revb,setup_slack_ns,-4.22546
 iq_crosspoint-revb,synth_cells,37636
 iq_crosspoint-revb,timed_endpoints,43532
-iq_crosspoint-revb,wire_length_um,3.70707e+06
+iq_crosspoint-revb,wire_length_um,3.77294e+06

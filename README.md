@@ -21,29 +21,26 @@ of their write BF index copy leaves no port or flop in the netlist, and derives 
 from that netlist at 41.97% and 47.74% (RTL). It routes the root clock net first and keeps it
 (1,642 um of guides against 4,629 um in run 128), places each base egress unit with its port
 registers at the west edge, and runs the detailed router on past the global route's overflow,
-to iteration 8 in the base and 1 in Revision B. The ECO stage's repair of the routed database
-works on a trial (setup misses at ss from 202 to 54 endpoints by sizing, 563 hold buffers), but
-its router pass routes every net again and undid the route, so the release carries both routes
-on with fill only. Record "Runs 130 to 136: release 1.1 on the frozen ring netlist".
+to iteration 8 in the base and 1 in Revision B. Revision B is repaired at the global route,
+before the detailed router. The ECO stage's repair of a routed database is left out: the router
+keeps an unchanged route, but the nets that a repair hands back could not be routed among the
+fixed wires of a route that overflows. The release carries both routes on with fill only.
+Records "Runs 130 to 136: release 1.1 on the frozen ring netlist" and "Runs 137 to 144: repair
+at global route, release 1.1 from one make".
 
-The figures below come from runs 133 (base) and 135 (Revision B), `make signoff SIGNOFF_RECORD=1
-NUM_THREADS=6 SIGNOFF_JOBS=4` of commit d8fc761 in fresh clones beside the specification's
-folder, so `signoff run` compared the lock, which passed in both. The base ran in one clone;
-its Revision B route (run 134) took the base's end iteration from the parent make and was
-stopped, and Revision B ran again in a second clone with the fix. The committed feed points
-and pin orders then differed from the new outlines, so `rebuilt` failed in both. They were
-copied in (commit 7ab1952), and `signoff run --only lock,rebuilt,ir` on each outline's build
-then passed all three checks (IR drop 0.168% base, 0.245% Revision B).
+The figures below come from run 144, one `make signoff SIGNOFF_RECORD=1 NUM_THREADS=7
+SIGNOFF_JOBS=4` of commit 3fd0596 in a fresh clone beside the specification's folder, with both
+outlines side by side, so `signoff run` compared the lock, which passed in both. Its base
+repeated run 133 (commit d8fc761) to the figure.
 
-- Base: `SIGNOFF FAIL iq_crosspoint-base`, 22 checks passed; `rebuilt` failed as above; routing,
-  antenna, drc, lvs, slack, clocks and electrical are open, each listed in `signoff/pending`.
-  The floorplan check passed every item and the scan shift simulation passed.
-- Revision B: `SIGNOFF FAIL iq_crosspoint-revb`, 22 checks passed, the same classes open and
-  `rebuilt` failed. The floorplan check is open on `bank_density` alone (listed), and the scan
-  shift simulation passed.
-- The project's own checks passed in the base's clone: the four-state reset simulation, the
-  latency measurement (3 and 23 cycles) and the failing cases. In Revision B's clone, which
-  built no base outline, `cases` failed because its scan case reads the base's placed database.
+- Base: `SIGNOFF OPEN iq_crosspoint-base`, 23 checks passed; routing, antenna, drc, lvs, slack,
+  clocks and electrical are open, each listed in `signoff/pending`. The floorplan check passed
+  every item and the scan shift simulation passed.
+- Revision B: `SIGNOFF OPEN iq_crosspoint-revb`, 23 checks passed; routing, antenna, drc, lvs,
+  slack, clocks and electrical are open, each listed in `signoff/pending`. The floorplan check
+  is open on `bank_density` alone (listed), and the scan shift simulation passed.
+- The project's own checks passed: the four-state reset simulation, the latency measurement
+  (3 and 23 cycles) and the failing cases.
 
 Runs 128 and 129 (commit 8f55ae9, the ring's first freeze at 784d6e5 in the stack's outline)
 were SIGNOFF OPEN with 23 passed and the same seven classes open, on a route stopped after one
@@ -155,31 +152,29 @@ netlist that it reads).
 
 ## Open items
 
-Each check row of `signoff/pending` leads with the figures of runs 133 (base) and 135 (Revision
-B), `make signoff` of commit d8fc761 on the RTL frozen at a0052dd, and keeps those of runs 128
-and 129 before them:
+Each check row of `signoff/pending` leads with the figures of run 144, `make signoff` of
+commit 3fd0596 on the RTL frozen at a0052dd, and keeps those of earlier runs after them:
 
-| Check | Base (run 133) | Revision B (run 135) | Cause |
+| Check | Base (run 144) | Revision B (run 144) | Cause |
 |---|---|---|---|
-| routing | overflow 20,070 after the tree; router to iteration 8, 81,335 to 36,000 violations (signoff counts 14,663); 7,824 shorts | overflow 94,362; router to iteration 1, 282,469 and 252,281 (signoff 16,702); 46,262 shorts | the west strip is full at every SRAM row, and in the base the egress units fill the pin band's channels; the hour's limit stopped the router |
-| antenna | 620 nets over the ratio | 777 nets | antenna repair is left out of a route past overflow, and in the ECO stage its diodes stopped the router (DRT-1231) |
-| slack | setup at ss -14.065 ns on 162 endpoints (TNS -137.6 ns; two egress units' select into TX parity), output setup -2.080 ns on 46 of 315; setup -1.580 ns at tt on 2, +2.001 ns at ff; hold -1.307, -1.081 and -0.679 ns at ss, tt and ff in func and shift; removal -0.203 ns at tt | setup at ss -8.181 ns on 340 (TNS -482.8 ns), output setup -5.146 ns on 25 (`scan_out[5]` without a port buffer); -0.196 ns at tt on that output, +2.167 ns at ff; hold -0.758, -0.640 and -0.404 ns; removal -0.264 ns at ss | the detours of the unfinished route, the early TX branch against the balanced tree, and no ECO repair in the release |
-| clocks | port skew 1.320 ns at ss on 190 of 308 port registers, clock slew 566 ps at tt on 352 pins | port skew 0.522 ns on 2, clock slew 332 ps on 467 pins | the spine and TX feed nets below the root still run round the strip |
-| electrical | 4,364 slew misses at ss | 4,253 slew and 550 capacitance misses | nets on detours; no ECO repair |
-| lvs | 190 shorts, 35,317 wires touching the SRAMs' inner met1 | 1,044 shorts, 216,005 wires | the unfinished detailed route |
-| drc | 12,343 markers of the kit's KLayout deck in 19 rules | 91,652 markers in 21 rules | the unfinished detailed route |
+| routing | overflow 20,070 after the tree; router to iteration 8, 81,335 to 36,000 violations (signoff counts 14,663); 7,824 shorts | overflow 94,362; repair at the global route, then router to iteration 1, 326,398 and 300,592 (signoff 13,711); 78,746 shorts | the west strip is full at every SRAM row, and in the base the egress units fill the pin band's channels; the router's iteration limit |
+| antenna | 620 nets over the ratio | 785 nets | antenna repair is left out of a route past overflow, and in the ECO stage its diodes stopped the router (DRT-1231) |
+| slack | setup at ss -14.065 ns on 162 endpoints (TNS -137.6 ns; two egress units' select into TX parity), output setup -2.080 ns on 46 of 315; setup -1.580 ns at tt on 2, +2.001 ns at ff; hold -1.307, -1.081 and -0.679 ns at ss, tt and ff in func and shift; removal -0.203 ns at tt | setup at ss -4.226 ns on 200 (TNS -123 ns; link 5's select into TX parity), output setup -0.532 ns on 32; +1.564 ns at tt, +2.449 ns at ff; hold -0.558, -0.540 and -0.345 ns; removal -0.317 ns at ss | the detours of the unfinished route, the early TX branch against the balanced tree, and no repair of the routed database |
+| clocks | port skew 1.320 ns at ss on 190 of 308 port registers, clock slew 566 ps at tt on 352 pins | port skew 0.534 ns on 4 of 307, clock slew 338 ps on 276 pins | the spine and TX feed nets below the root still run round the strip |
+| electrical | 4,364 slew and 523 capacitance misses at ss | 1,506 slew and 309 capacitance misses; `scan_out[5]` without a port buffer | nets on detours; no repair of the routed database |
+| lvs | 190 shorts, 35,317 wires touching the SRAMs' inner met1 | 721 shorts, 176,461 wires | the unfinished detailed route |
+| drc | 12,343 markers of the kit's KLayout deck in 19 rules | 83,832 markers in 22 rules | the unfinished detailed route |
 | floorplan.bank_density | passes | slot banks at 90.8% to 91.9% of their boxes against 90% | three tiles a row in Revision B's banks |
 
 Also open, and not in `signoff/pending` since no check covers them:
 
-- The ECO stage's repair of a routed database is not in the release. Its router pass rips up
-  and routes every net again in its first iteration (197,643 violations a third of the way
-  through it on run 130, 1,183,377 in Revision B's second iteration, against 81,335 and 252,281
-  after the route stage). On a copy of run 133's route the pass stood at 665,803 and 638,360
-  violations after iterations 0 and 1 against 36,000 (run 136, by hand), so a longer pass does
-  not win the route back either.
+- The ECO stage's repair of a routed database is not in the release. The router keeps an
+  unchanged routed database (36,024 violations against 36,000 on a copy of run 133's, run 138),
+  but the nets that a repair hands back must be routed among fixed wires in a route that
+  overflows: 2,681 such nets gave 665,803 violations (run 136), and 280 nets after sizing alone
+  held the router's first iteration at 20% for 45 minutes (run 139).
 - The aim for the egress groups (internal setup at ss within -0.62 ns at global route) is missed: -10.853 ns
-  in run 133 at global route, and -14.065 ns signed off.
+  in runs 133 and 144 at global route, and -14.065 ns signed off.
 - The aims for the clock at global route are missed (the root's guides within 1.3 times its
   length alone are met): RX port registers up to 0.842 ns from the mean at
   ss, the TX outputs of link 7 by 1.247 ns.
@@ -206,7 +201,7 @@ Other open work:
   118 to 122: the stack's views read back, and where its overflow and clock detours lie"). With
   the register ring the root net still took 4.53 and 4.69 mm of guides (runs 123 and 125), and
   1.62 mm when routed alone on run 128's tree (a trial by hand). Release 1.1 routes it first and
-  keeps it (1,642 um in run 133), and the TX port registers now arrive at 2.19 to 2.44 ns at ss
+  keeps it (1,642 um in runs 133 and 144), and the TX port registers now arrive at 2.19 to 2.44 ns at ss
   in the base and 1.94 to 2.00 ns in Revision B (integration note), yet 13 base TX outputs and 3
   of Revision B's still take over 3.93 ns at 24 fF, since the nets below the root run round the
   strip. Fencing the port registers in the pin band took the internal setup from -10.710
@@ -214,9 +209,9 @@ Other open work:
   Letting the clock nets use met1 to met4 made it worse (run 115).
 - Runs 118 and 119 built the views of both outlines again with the settings of runs 116 and 117,
   and `make read-views` passed 58 of 58 checks on each. The integration note's tables are now
-  drawn from runs 133 and 135, whose views also passed 58 of 58: Revision B's by `make
-  read-views`, the base's by the target's own script (`scripts/read_views.sh`), because the
-  base's ECO key was written in an earlier format and `make` would have run that stage again. The same record splits the base's overflow inside the SRAMs by the source of each
+  drawn from run 144, whose views were read back by the target's own script
+  (`scripts/read_views.sh`) outside the sign-off's build: 58 of 58 on Revision B, while the base's views, which
+  repeat run 133's, were not read back again (run 133's passed 58 of 58). The same record splits the base's overflow inside the SRAMs by the source of each
   net: the RX port registers' wires to the write stages, the register port's traffic to the link
   counters and their read-back, the wires between write stages, readers and SRAMs, and the
   readers' delays and enables make up 11,151 of its 14,738 gcells. Run 120 left the link counters
@@ -235,12 +230,16 @@ Other open work:
   at ss from -3.638 to -0.158 ns in the base and from -4.764 to -0.001 ns in Revision B. The
   repairs after it left -0.127 ns in the base and cleared hold at every corner in both. Those
   figures are estimates on the old wires, and the stage's reroute has not run to its end.
-- The route stage makes no repair after its global route, so the slew, capacitance and hold
-  misses that the detours add reach sign-off. Run 96 tried the tree stage's repair steps there:
-  `repair_design` fixed 325 slew and 63 capacitance violations, and the incremental global route
-  after it had not finished after an hour, so the run was stopped and its gain is not known.
-- The floorplan check's `bank_density` fails in Revision B (98.3% to 99.4% of the bank boxes
-  against 90%), listed in `signoff/pending` as `floorplan.bank_density`.
+- Repair at the global route (`flow/scripts/grt_repair.tcl`, `ROUTE_GRT_REPAIR`) runs in
+  Revision B only. Trials on copies of the global routes of runs 133 and 135 took setup at ss
+  from -11.583 to -1.059 ns (base, run 140) and from -6.997 to -0.061 ns (Revision B, run 141).
+  In the route stage (run 143) Revision B went from -6.997 to -1.465 ns, with 326,398
+  violations after the router's first iteration against 282,469; the base went from -10.853
+  to -11.238 ns once the repair's cells were legalized and routed, with 209,834 violations
+  against 81,335, so the base leaves it out. Why the base's trial and its route stage differ
+  is not known (record "Runs 137 to 144: repair at global route, release 1.1 from one make").
+- The floorplan check's `bank_density` fails in Revision B (90.8% to 91.9% of the bank boxes
+  against 90% in run 135), listed in `signoff/pending` as `floorplan.bank_density`.
 - The bench test `read_core_reset` found that `reg_ack` could rise during a core reset, with the
   count from before it, when `rst_n` fell 12 to 17 clk edges after a read was raised: the core's
   acknowledge was cleared while it was still crossing to `reg_clk`. Commit 289b2b4 holds the
@@ -327,20 +326,20 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
 
 ## Targets and results
 
-Figures are from runs 133 (base) and 135 (Revision B), `make signoff` of commit d8fc761 on the
+Figures are from run 144 (both outlines), `make signoff` of commit 3fd0596 on the
 RTL frozen at a0052dd, unless the row names another run. Runs 128 and 129 give the same rows on
 the ring's first freeze (record "Runs 123 to 129: the register ring and the read strobes, to
 global route and sign-off").
 
 | Target | Specification | Base | Revision B |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.4 ns | +0.402 ns after the tree (run 132); -14.065 ns signed off on the detours of the overflowing route (output setup -2.080 ns) | -8.181 ns signed off (output setup -5.146 ns) |
-| Setup at tt and ff | 0 ns | -1.580 ns at tt, +2.001 ns at ff | +1.928 ns at tt inside and -0.196 ns on one output, +2.167 ns at ff |
-| Hold at ss and ff | 0 ns | -1.307 ns at ss, -0.679 ns at ff (-1.081 ns at tt), in func and shift | -0.758 ns at ss, -0.404 ns at ff, in func and shift |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.4 ns | +0.402 ns after the tree (run 132); -14.065 ns signed off on the detours of the overflowing route (output setup -2.080 ns) | -1.465 ns at the global route after its repair; -4.226 ns signed off (output setup -0.532 ns) |
+| Setup at tt and ff | 0 ns | -1.580 ns at tt, +2.001 ns at ff | +1.564 ns at tt, +2.449 ns at ff |
+| Hold at ss and ff | 0 ns | -1.307 ns at ss, -0.679 ns at ff (-1.081 ns at tt), in func and shift | -0.558 ns at ss, -0.345 ns at ff (-0.540 ns at tt), in func and shift |
 | Register-port clock | 25 MHz, asynchronous | `crossings` passes | passes |
-| Modes | func, shift at 20 MHz | `sdc`, `constrained` and `exceptions` pass; setup in shift +9.882 ns at ss | pass; setup in shift +10.200 ns at ss |
-| Port skew | 0.5 ns | 1.320 ns on 190 of 308 at ss | 0.522 ns on 2 at ss |
-| Clock slew at tt | 150 ps | 566 ps on 352 pins | 332 ps on 467 pins |
+| Modes | func, shift at 20 MHz | `sdc`, `constrained` and `exceptions` pass; setup in shift +9.882 ns at ss | pass; setup in shift +10.171 ns at ss |
+| Port skew | 0.5 ns | 1.320 ns on 190 of 308 at ss | 0.534 ns on 4 of 307 at ss |
+| Clock slew at tt | 150 ps | 566 ps on 352 pins | 338 ps on 276 pins |
 | Throughput | 64 containers per BF | 64 (`FIGURE containers_per_frame`) | 64 |
 | RX port to SRAM write | at most 3 cycles | 3 cycles (`make latency`) | same RTL |
 | First aligned read to TX frame start | at most 27 cycles | 23 cycles (`make latency`) | same RTL |
@@ -348,16 +347,16 @@ global route and sign-off").
 | Die area | 3,436,000 and 3,301,800 um2 at most | 3,430,644 um2 | 3,295,437 um2 |
 | Revision B pin rule | west, north, south fixed; east moved with the edge | | passes (floorplan check, `revb_band` and `revb_pins`) |
 | Routing layers | signals met1 to met4, power met4 and met5 | no signal wire on met5; overflow 20,070 after the tree | no signal wire on met5; overflow 94,362 |
-| DRC | clean | 12,343 markers of the kit's KLayout deck | 91,652 |
-| LVS | clean | 190 shorts | 1,044 shorts |
-| Static IR drop | 3% per rail | 0.168% on the worse rail (`--only lock,rebuilt,ir` after the feed points were committed) | 0.245% |
+| DRC | clean | 12,343 markers of the kit's KLayout deck | 83,832 |
+| LVS | clean | 190 shorts | 721 shorts |
+| Static IR drop | 3% per rail | 0.168% on the worse rail | 0.249% |
 | Size | about 37,000 cells | 37,636 cells from synthesis, 36,682 by signoff's count without buffers and ties (74,000 planned) | same netlist |
 | SRAM area | at least 2,276,000 um2 | 2,276,308 um2 | same |
 | Scan | full scan, eight chains, `reg_clk` on its own | 7 chains of `clk` flops, 1 of `reg_clk` flops; shift simulation passes on the final database | shift simulation passes |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 | same RTL |
 | Coverage | 90% of lines and branches | 100% and 100% | same |
-| Wire after the final route | | 2.883 m | 3.707 m |
-| Power, bench workload | | 96.6 mW at tt (48.6 mW of it in the SRAMs, an estimate) | 97.7 mW |
+| Wire after the final route | | 2.883 m | 3.773 m |
+| Power, bench workload | | 96.6 mW at tt (48.6 mW of it in the SRAMs, an estimate) | 98.2 mW |
 
 Every figure that touches an SRAM pin rests on its typical-only Liberty with a 10% derate, so
 those figures are estimates.
@@ -365,18 +364,16 @@ those figures are estimates.
 ## Closed and open
 
 Release 1.0 is commit 3950b55, tagged `v1.0`. Release 1.1 is tagged `v1.1` on the commit that
-records runs 133 and 135; its databases are built by `make signoff` of commit d8fc761, and the
-commits after it change documents and the committed feed points and pin orders only. Neither
-release is signed off.
+records run 144; its databases are built by one `make signoff` of commit 3fd0596, and the
+commits after it change documents only. Neither release is signed off.
 
-Closed in runs 133 and 135, for both outlines: the RTL with its bench, coverage, mutants,
+Closed in run 144, for both outlines: the RTL with its bench, coverage, mutants,
 equivalence, gate-level simulation and crossings; the outlines, their utilization and die area,
-and the pin rules; the power grid and static IR drop (after the feed points were committed);
-the scan chains and their shift simulation.
+and the pin rules; the power grid and static IR drop; the scan chains and their shift simulation.
 
 Open in both outlines are routing, antenna, slack, clocks, electrical, LVS and DRC, all from the
-route that no floorplan or netlist tried so far can fit, and the ECO stage's repair, which the
-release leaves out; in Revision B also the floorplan check's bank density (Status and Open
+route that no floorplan or netlist tried so far can fit, and the repair of a routed database,
+which the release leaves out; in Revision B also the floorplan check's bank density (Status and Open
 items). The design is not signed off.
 
 ## Using the repository
