@@ -1165,10 +1165,12 @@ module iq_crosspoint_model (
       schedule_start(serial_next + RING);
     end
     else if (on_time) begin
+      // A renumbered hub is counted and followed, and the schedule stays.
       if (tim_frame != frame) begin
         count_event(MISMATCHES, 1);
         flag_event(FLAG_MISMATCH, 1);
       end
+      frame = tim_frame;
       return;
     end
     else begin

@@ -77,7 +77,10 @@ module frame_timer #(
             relock_event <= 1'b0;
             mismatch_event <= 1'b0;
         end else begin
-            if (lock)
+            // A strobe takes the hub's number, on the predicted start too, so the timer
+            // follows a hub that renumbers its hyperframes at the same phase. Without a
+            // strobe the number counts on at each predicted start.
+            if (strobe)
                 frame <= frame_sampled;
             else if (predicted_start)
                 frame <= frame_next;

@@ -449,7 +449,6 @@ module iq_crosspoint #(
         .reg_clk         (reg_clk),
         .reg_rst_n       (port_rst_n),
         .scan_en         (scan_en),
-        .scan_mode       (scan_mode),
         .core_ready      (core_ready),
         .reg_req         (reg_req),
         .reg_write       (reg_write),

@@ -5,7 +5,6 @@ module register_port (
     input  wire        reg_clk,
     input  wire        reg_rst_n,
     input  wire        scan_en,
-    input  wire        scan_mode,
     input  wire        core_ready,
     input  wire        reg_req,
     input  wire        reg_write,
@@ -42,14 +41,20 @@ module register_port (
     wire accept_request = reg_req & ~port_request & ~reg_ack & ~ack_seen;
     wire core_running;
 
-    // A core reset clears the core's acknowledge while it may still be crossing to reg_clk.
-    // No acknowledge is taken while the core is in reset, so the request stays up, is executed
-    // again once the core is ready, and is acknowledged with the data of that execution.
-    reset_synchronizer u_core_running (
-        .clk        (reg_clk),
-        .rst_n      (rst_n),
-        .scan_mode  (scan_mode),
-        .rst_sync_n (core_running)
+    // The core's reset copy enters reg_clk only as data, through a two-flop synchronizer on
+    // the register-port reset, so both its assertion and its release reach every flop below
+    // on one reg_clk edge. No acknowledge is taken while the synchronized copy shows the core
+    // in reset, so the request stays up, is executed again once the core is ready, and is
+    // acknowledged with the data of that execution. An acknowledge already crossing when the
+    // core reset asserts may still be taken in the next two reg_clk cycles, with the data of
+    // the access that the core executed before the reset.
+    synchronizer #(
+        .RESET_VALUE (1'b0)
+    ) u_core_running (
+        .clk   (reg_clk),
+        .rst_n (reg_rst_n),
+        .d     (rst_n),
+        .q     (core_running)
     );
 
     // The acknowledge synchronizer leaves reset reading high, so after a reset the request

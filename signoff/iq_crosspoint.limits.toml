@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 74000                      # twice the planned 37,000
+cells = 37000                      # the planned size
 
 # CORNERS
 [[corner]]

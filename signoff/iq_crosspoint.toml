@@ -77,10 +77,10 @@ to = ["u_port_reset.stages"]
 reason = "register-port reset, asserted asynchronously and released through its reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_port_core_reset.stages"]
-to = ["u_port.u_core_running.stages"]
-reason = "the core reset into reg_clk, asserted asynchronously and released through a reset synchronizer, so that the port takes no acknowledge while the core is in reset"
+to = ["u_port.u_core_running.first_stage"]
+reason = "the core reset copy into reg_clk as data, through a two-flop synchronizer on the register-port reset, so that every flop of the port sees its assertion and its release on one reg_clk edge and takes no acknowledge while the core is in reset"
 
 [[crossing]]
 scheme = "qualified"

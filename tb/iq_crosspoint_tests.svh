@@ -422,14 +422,14 @@
     reg_expect(12'h010, 1);
     reg_expect(12'h017, 1);
 
-    // On-time strobe with a wrong frame number: counted, nothing else
+    // On-time strobe with another frame number: counted, and TIMER takes the number
     boundary = lock_edge + HF_CYCLES;
     if (now() > boundary - 100)
       bench_fail("strobe cases ran into the HF boundary");
     hub_wrong = 1;
     hub_wrong_frame = {12'd17, 8'd149};
     wait_edge(boundary + 40);
-    reg_expect(12'h002, {1'b1, 11'd0, 12'd18, 8'd0});
+    reg_expect(12'h002, {1'b1, 11'd0, 12'd17, 8'd149});
     reg_expect(12'h003, 32'h0001_0000);
 
     // Late strobe: relock
