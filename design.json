@@ -65,7 +65,7 @@
       "+test=strobes,saturate_dropped",
       "+test=resets,clear_end,ring_phase_table,ring_reset_wait",
       "+test=saturate",
-      "+test=rephase,relocks,buffer_parity,bf_copy",
+      "+test=rephase,relocks,hub_renumber,buffer_parity,bf_copy",
       "+test=unknown_bf,ring_back_to_back",
       "+test=port_reset_wait,counter_cycles,read_core_reset",
       "+test=swap_during_copy,map_order",

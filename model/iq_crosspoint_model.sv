@@ -196,7 +196,7 @@ module iq_crosspoint_model (
   longint      access_first_edge;
   bit          commit_due;
   bit          access_acknowledged;    // reg_ack seen high for the open access
-  bit          read_after_reset;       // a core reset came between that acknowledge and the end
+  bit          read_after_reset;       // executed before a core reset that came before the end
 
   logic [31:0] config_before [LINKS];
   logic [31:0] config_after [LINKS];
@@ -217,6 +217,16 @@ module iq_crosspoint_model (
   int          read_lo_begin [2];
   int          read_hi [2];
   bit          read_flag_hi [FLAGS];
+
+  // Window of an access that a core reset met before its acknowledge
+  bit          kept_open;
+  logic [31:0] kept_set_value [64];
+  logic [31:0] kept_set_mask [64];
+  int          kept_set_size;
+  int          kept_lo_begin [2];
+  int          kept_hi [2];
+  bit          kept_flag_lo [FLAGS];
+  bit          kept_flag_hi [FLAGS];
 
   // COMMON FUNCTIONS
   function automatic bit odd_parity(input logic [29:0] data);
@@ -401,6 +411,21 @@ module iq_crosspoint_model (
     if (access_open && access_write && access_acknowledged)
       read_after_reset = 1;
 
+    // The core may have executed the open access and sent its acknowledge, which can still
+    // reach the port after the reset with the data of that execution. Its window is kept for
+    // that case.
+    kept_open = access_open && !access_acknowledged;
+    if (kept_open && !access_write) begin
+      take_read_bounds();
+      kept_set_value = read_set_value;
+      kept_set_mask = read_set_mask;
+      kept_set_size = read_set_size;
+      kept_lo_begin = read_lo_begin;
+      kept_hi = read_hi;
+      kept_flag_lo = read_flag_lo;
+      kept_flag_hi = read_flag_hi;
+    end
+
     for (int l = 0; l < LINKS; l++) begin
       has_phase[l] = 0;
       known[l] = 0;
@@ -569,6 +594,7 @@ module iq_crosspoint_model (
     commit_due = 0;
     access_acknowledged = 0;
     read_after_reset = 0;
+    kept_open = 0;
     access_first_edge = edge_count + 1;
     counter = counter_of(address);
     if (write) begin
@@ -703,10 +729,23 @@ module iq_crosspoint_model (
     end
   endfunction
 
-  // Called at the rise of reg_ack, which ends the execution of the open access.
-  function automatic void acknowledge_seen();
-    if (access_open)
-      access_acknowledged = 1;
+  // Called at the rise of reg_ack, which ends the execution of the open access. An acknowledge
+  // that rises after a core reset fell, before the core is ready again, belongs to an execution
+  // before that reset.
+  function automatic void acknowledge_seen(input bit after_reset);
+    if (!access_open)
+      return;
+    access_acknowledged = 1;
+    if (after_reset && kept_open) begin
+      read_after_reset = 1;
+      read_set_value = kept_set_value;
+      read_set_mask = kept_set_mask;
+      read_set_size = kept_set_size;
+      read_lo_begin = kept_lo_begin;
+      read_hi = kept_hi;
+      read_flag_lo = kept_flag_lo;
+      read_flag_hi = kept_flag_hi;
+    end
   endfunction
 
   // Once a read has met no event, the design's count is known, and the model takes it as exact.

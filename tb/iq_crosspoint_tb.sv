@@ -359,6 +359,19 @@ module iq_crosspoint_tb;
   realtime     reset_fall_time = -1;
   realtime     ready_time = 0;
   bit          ready_seen = 0;
+  int          request_number = 0;      // every raise, and a request held through reg_rst_n
+  realtime     request_time = 0;
+  int          acknowledged_number = 0; // request of the latest acknowledge
+
+  // LATE ACKNOWLEDGE
+  // A request that the core executed before rst_n fell may be acknowledged at the first or
+  // second reg_clk rise after the fall. A request reaches the core no sooner than the next
+  // reg_clk rise and two clk edges after its raise, so one raised less than that before the
+  // fall cannot have been executed, and no request can if the core was down at the last
+  // reg_clk rise.
+  int          rises_after_reset = 3;   // reg_clk rises since rst_n fell, up to 3
+  int          late_request = 0;        // request that may still be acknowledged
+  bit          ack_late = 0;            // the latest acknowledge rose after rst_n fell
 
   always @(posedge clk) begin
     #1;
@@ -375,10 +388,18 @@ module iq_crosspoint_tb;
     ready_seen = 0;
     ready_at_raise = 0;
     reset_fall_time = $realtime;
+    rises_after_reset = 0;
+    late_request = 0;
+    if (reg_phase == 1 && acknowledged_number != request_number && !core_down
+        && $realtime - request_time >= REG_PERIOD / 2.0 + 2 * clk_period)
+      late_request = request_number;
   end
 
-  always @(posedge reg_clk)
+  always @(posedge reg_clk) begin
     core_down = !rst_n || model.in_reset || model.clearing();
+    if (rises_after_reset < 3)
+      rises_after_reset++;
+  end
 
   function automatic bit waits_for_copy(input logic [11:0] address);
     return (address >= 12'h400 && address < 12'h440) || (address >= 12'h600 && address < 12'h640);
@@ -432,6 +453,8 @@ module iq_crosspoint_tb;
       reg_captured = 0;
       model.access_begin(job_write, job_address, job_wdata);
       raised = $realtime;
+      request_number++;
+      request_time = raised;
       job_raise_time = raised;
       job_raise_edge = model.edge_count;
       ready_at_raise = ready_seen;
@@ -454,6 +477,8 @@ module iq_crosspoint_tb;
           wait (reg_rst_n === 1'b1);
           model.access_begin(job_write, job_address, job_wdata);
           raised = $realtime;
+          request_number++;
+          request_time = raised;
           ring_wait = ring_abandoned;
           ring_abandoned = 0;
           reg_captured = 0;
@@ -632,10 +657,22 @@ module iq_crosspoint_tb;
   // above runs, so the rise is judged here.
   always @(posedge reg_ack) begin
     ack_rise_time = $realtime;
-    model.acknowledge_seen();
-    if (reg_checking && reg_rst_n && (core_down || !rst_n))
+    ack_late = reg_rst_n && (core_down || !rst_n);
+    model.acknowledge_seen(ack_late);
+    if (reg_checking && ack_late && rises_after_reset > 2)
       error("reg_ack rose while the core was in reset or clearing its buffers");
+    else if (reg_checking && ack_late && (reg_phase != 1 || request_number != late_request))
+      error($sformatf("reg_ack rose at reg_clk edge %0d after rst_n fell, for a request that the core cannot have executed before the fall",
+                      rises_after_reset));
+    if (ack_late)
+      late_request = 0;
+    acknowledged_number = request_number;
   end
+
+  // Whether the access just ended was executed before the latest core reset
+  function automatic bit executed_before_reset();
+    return ack_rise_time > job_raise_time && (ack_rise_time < reset_fall_time || ack_late);
+  endfunction
 
   // SLOT-0 READS
   // The reader asserts at each slot-0 read that its copy of the write BF index equals the
@@ -841,6 +878,7 @@ module iq_crosspoint_tb;
       "mappings": return 600;
       "rephase": return 80;
       "relocks": return 150;
+      "hub_renumber": return 520;
       "unknown_bf": return 160;
       "port_reset_wait": return 60;
       "swap_during_copy": return 150;
@@ -875,6 +913,7 @@ module iq_crosspoint_tb;
       "mappings": test_mappings();
       "rephase": test_rephase();
       "relocks": test_relocks();
+      "hub_renumber": test_hub_renumber();
       "unknown_bf": test_unknown_bf();
       "port_reset_wait": test_port_reset_wait();
       "swap_during_copy": test_swap_during_copy();

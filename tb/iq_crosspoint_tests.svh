@@ -1209,10 +1209,11 @@
 
   // CORE RESET ACROSS A READ
   // rst_n at every edge from the raise of a counter read until after its acknowledge. A read
-  // whose acknowledge reached the port before rst_n fell has completed, and returns the count
-  // before the reset. Any later read is still in flight, so it is executed once the core is
-  // ready and returns the count of the new core, which is 0 with the links quiet. That includes
-  // a read whose transfer was on the ring, which the reset loses.
+  // that the core executed before rst_n fell returns the count before the reset, whether its
+  // acknowledge reached the port before the fall or in the two reg_clk edges after it. Any
+  // other read is still in flight, so it is executed once the core is ready and returns the
+  // count of the new core, which is 0 with the links quiet. That includes a read whose transfer
+  // was on the ring, which the reset loses.
   task automatic test_read_core_reset();
     longint slot;
     longint raise;
@@ -1221,6 +1222,7 @@
     int counter;
     int completed;
     int first_completed;
+    int late;
     bit acknowledged;
     logic [31:0] value;
     bit done;
@@ -1228,6 +1230,7 @@
     slots_start();
     completed = 0;
     first_completed = 0;
+    late = 0;
     for (int k = 0; k < 40; k++) begin
       counter = 4 * (k % LINKS) + 2;
       while (!model.core_ready())
@@ -1255,17 +1258,19 @@
       if (events_by(counter, raise) != count_before)
         bench_fail("re-phase between the raise of the read and the core reset");
 
-      // Completed before the reset, or still in flight
-      acknowledged = ack_rise_time > job_raise_time && ack_rise_time < reset_fall_time;
+      // Executed before the reset, or still in flight
+      acknowledged = executed_before_reset();
       expected = acknowledged ? count_before : model.event_total[counter];
-      if (acknowledged) begin
+      if (acknowledged && ack_late)
+        late++;
+      else if (acknowledged) begin
         if (completed == 0)
           first_completed = k + 1;
         completed++;
       end
       if (value !== expected[31:0] && acknowledged)
-        error($sformatf("%s read %0d, acknowledged before a core reset %0d edges after the request, expected %0d from before the reset",
-                        model.counter_name(counter), value, k + 1, expected));
+        error($sformatf("%s read %0d, acknowledged %s a core reset %0d edges after the request, expected %0d from before the reset",
+                        model.counter_name(counter), value, ack_late ? "just after" : "before", k + 1, expected));
       else if (value !== expected[31:0])
         error($sformatf("%s read %0d across a core reset %0d edges after the request, expected %0d",
                         model.counter_name(counter), value, k + 1, expected));
@@ -1274,7 +1279,8 @@
     // The sweep must reach past the acknowledge.
     if (completed == 0)
       bench_fail("every read was still in flight at its core reset");
-    $display("%0d of 40 reads acknowledged before their core reset, from %0d edges after the request", completed, first_completed);
+    $display("%0d of 40 reads acknowledged before their core reset, from %0d edges after the request, and %0d just after it",
+             completed, first_completed, late);
   endtask
 
   // MAPPINGS
@@ -1464,6 +1470,60 @@
     for (int l = 0; l < LINKS; l++)
       reg_expect(12'h023 + 4 * l, 0);
     wait_edges(4 * BF_CYCLES);
+  endtask
+
+  // HUB RENUMBERING
+  // The hub sends {100, 5} and {100, 6} on the predicted starts and then renumbers its
+  // hyperframes to {2000, 0}, {2000, 1} and {2000, 2} at the same phase. TIMER follows each
+  // strobe, the first new number is the only mismatch, and the read schedule stays, so the TX
+  // BFs on both sides of every boundary go out as before.
+  task automatic test_hub_renumber();
+    longint released;
+    longint boundary;
+    logic [19:0] sent [5] = '{{12'd100, 8'd5}, {12'd100, 8'd6}, {12'd2000, 8'd0}, {12'd2000, 8'd1}, {12'd2000, 8'd2}};
+    logic [31:0] value;
+    logic [15:0] mismatches;
+    power_on();
+    released = model.release_edge;
+    links_full(released + START, 5);
+    program_map(1);
+    reg_write_word(12'h001, 1);
+    lock_edge = later(released + START + 100, 40);
+    hub_lock(lock_edge, {12'd100, 8'd4});
+    program_delays(lock_edge, 20, 3);
+    wait_aligned();
+    reg_expect(12'h002, {1'b1, 11'd0, 12'd100, 8'd4});
+
+    foreach (sent[i]) begin
+      boundary = lock_edge + (i + 1) * HF_CYCLES;
+      if (now() > boundary - 60)
+        bench_fail("hub renumbering: the checks ran into the HF boundary");
+      wait_edge(boundary - 60);
+      if (i == 2)
+        hub_frame = sent[i];
+      check_tx_bf(lock_edge, 256 * (i + 1) - 1, 1, 8'hff, "hub renumbering, before the strobe");
+      check_tx_bf(lock_edge, 256 * (i + 1), 1, 8'hff, "hub renumbering, after the strobe");
+      check_tx_bf(lock_edge, 256 * (i + 1) + 1, 1, 8'hff, "hub renumbering, after the strobe");
+
+      // Counts and flags
+      mismatches = i >= 2;
+      reg_read_word(12'h002, value);
+      if (value !== {1'b1, 11'd0, sent[i]})
+        error($sformatf("hub renumbering: TIMER read 0x%08h after the strobe with {%0d, %0d}, expected 0x%08h",
+                        value, sent[i][19:8], sent[i][7:0], {1'b1, 11'd0, sent[i]}));
+      reg_read_word(12'h003, value);
+      if (value !== {mismatches, 16'd0})
+        error($sformatf("hub renumbering: TIMER_EVENTS read 0x%08h after the strobe with {%0d, %0d}, expected 0x%08h",
+                        value, sent[i][19:8], sent[i][7:0], {mismatches, 16'd0}));
+      reg_read_word(12'h004, value);
+      if (value[1:0] !== {i == 2, 1'b0})
+        error($sformatf("hub renumbering: ALARM read 0x%02h after the strobe with {%0d, %0d}, expected mismatch %0d and no relock",
+                        value, sent[i][19:8], sent[i][7:0], i == 2));
+      if (i == 2) begin
+        reg_write_word(12'h004, 32'h2);
+        reg_expect(12'h004, 0, 32'h3);
+      end
+    end
   endtask
 
   // UNKNOWN BF NUMBER
@@ -2375,9 +2435,10 @@
   // CORE RESET DURING A RING TRANSFER
   // rst_n falls k edges after the raise of a LINK_CONFIG write to link 7 (stop 6) and of a read
   // of LINK_CONFIG[1] (stop 14), for k from before the launch until after the acknowledge. An
-  // access not acknowledged before the reset is executed once after the core is ready and
-  // answered with that execution, so the write stays and the read returns the reset value. One
-  // acknowledged before it is undone by the reset.
+  // access in flight at the reset is executed once after the core is ready and answered with
+  // that execution, so the write stays and the read returns the reset value. One executed
+  // before it, and acknowledged before the fall or in the two reg_clk edges after it, is undone
+  // by the reset, and a read returns the value written before.
   task automatic test_ring_core_reset();
     logic [31:0] value;
     logic [31:0] expected;
@@ -2386,6 +2447,7 @@
     bit done;
     bit acknowledged;
     int completed [2] = '{0, 0};
+    int late [2] = '{0, 0};
     power_on();
     slots_start();
     for (int k = 0; k < 44; k += 3)
@@ -2408,13 +2470,14 @@
         join
         if (!done)
           bench_fail("an access across rst_n was not acknowledged");
-        acknowledged = ack_rise_time > job_raise_time && ack_rise_time < reset_fall_time;
-        completed[read] += acknowledged;
+        acknowledged = executed_before_reset();
+        completed[read] += acknowledged && !ack_late;
+        late[read] += acknowledged && ack_late;
         if (read) begin
           expected = acknowledged ? 32'h120 | k : 0;
           if (value != expected)
             error($sformatf("LINK_CONFIG[1] read 0x%08h across a core reset %0d edges after the raise%s, expected 0x%08h",
-                            value, k, acknowledged ? " and after its acknowledge" : "", expected));
+                            value, k, acknowledged ? " and after its execution" : "", expected));
         end
         else begin
           expected = acknowledged ? 0 : 32'h100 | k;
@@ -2424,7 +2487,8 @@
       end
     if (completed[0] == 0 || completed[1] == 0)
       error("the sweep did not reach the acknowledge of a write and of a read");
-    $display("%0d writes and %0d reads acknowledged before their core reset", completed[0], completed[1]);
+    $display("%0d writes and %0d reads acknowledged before their core reset, %0d and %0d just after it",
+             completed[0], completed[1], late[0], late[1]);
   endtask
 
   // BACK-TO-BACK LINK REGISTERS
