@@ -5,14 +5,14 @@ SIGNOFF_JOBS   ?= 4
 
 include flow/flow.mk
 
-.PHONY: bench function early check-floorplan scan-shift reset-unknowns latency cases check signoff power-sources
+.PHONY: bench function early check-floorplan scan-shift reset-unknowns latency reset-domains cases check signoff power-sources
 
 # FUNCTION
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage,faults --out build/signoff/function
 
 # PLACED DESIGN
 early: $(OUTLINE_DIR)/4_place.odb
@@ -33,6 +33,9 @@ reset-unknowns:
 
 latency:
 	sh scripts/rtl_checks.sh LATENCY rtl build/rtl_checks/latency
+
+reset-domains:
+	sh scripts/reset_domains.sh rtl build/rtl_checks/reset_domains
 
 # HAND-OFF VIEWS
 # Each view of the outline read back as the chip's integration reads it, and
@@ -74,7 +77,7 @@ $(OUTLINE_DIR)/power_sources.toml: $(OUTLINE_DIR)/3_pdn.odb $(FLOW_DIR)/scripts/
 # make targets listed in PROJECT_CHECKS. SIGNOFF_RECORD=1 writes the
 # figures to runs/signoff.csv.
 SIGNOFF_OUTLINES ?= base revb
-PROJECT_CHECKS   ?= reset-unknowns latency cases
+PROJECT_CHECKS   ?= reset-unknowns latency reset-domains cases
 SIGNOFF_RECORD   ?= 0
 
 signoff:

@@ -23,7 +23,6 @@ set lane_track_share 0.60                    ;# of the derated vertical tracks
 set vertical_derating {met2 0.35 met4 0.10}
 set stack_growth 1.08                        ;# placed over netlist area
 set bank_density_max 70.0
-set revb_bank_density_max 90.0               ;# Revision B is tried at its measured density
 set row_orients {R0 MX R0 MX}
 set top_signal_layer met4
 
@@ -369,7 +368,7 @@ if {[dict size $bank_boxes] == 8} {
 result [expr {![llength $problems]}] bank_boxes [expr {[llength $problems] ? [join [lrange $problems 0 9] {; }] : $detail}]
 
 # Planned density: netlist area of each bank, grown by placement, over its box
-set density_max [expr {$outline eq "base" ? $bank_density_max : $revb_bank_density_max}]
+set density_max $bank_density_max
 set netlist_banks [bank_cells $scan_block]
 set densities {}
 set problems {}

@@ -25,7 +25,8 @@ record() {
 make --no-print-directory function SIGNOFF_JOBS=6 > build/checks/function.log 2>&1 &
 function_job=$!
 
-{ make --no-print-directory reset-unknowns && make --no-print-directory latency; } > build/checks/rtl.log 2>&1 &
+{ make --no-print-directory reset-unknowns && make --no-print-directory latency &&
+    make --no-print-directory reset-domains; } > build/checks/rtl.log 2>&1 &
 rtl_job=$!
 
 make --no-print-directory place OUTLINE=base > build/checks/place.log 2>&1
@@ -35,7 +36,7 @@ if [ "$place_status" -eq 0 ]; then
     make --no-print-directory early OUTLINE=base > build/checks/early.log 2>&1
     early_status=$?
     make --no-print-directory check-floorplan OUTLINE=base > build/checks/floorplan.log 2>&1
-    floorplan_status build/checks/floorplan.log
+    floorplan_status build/checks/floorplan.log base
     floorplan=$?
     make --no-print-directory scan-shift OUTLINE=base > build/checks/scan_shift.log 2>&1
     scan_status=$?

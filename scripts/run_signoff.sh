@@ -64,7 +64,7 @@ run_outline() {
     # listed in signoff/pending counts as open
     log=build/signoff/check-check-floorplan-$outline.log
     make --no-print-directory check-floorplan OUTLINE="$outline" CHECK_DB="$PWD/build/$outline/final.odb" > "$log" 2>&1
-    if floorplan_status "$log" > "$log.open"; then
+    if floorplan_status "$log" "$outline" > "$log.open"; then
         if [ -s "$log.open" ]; then
             echo "OPEN check-floorplan $outline: $(paste -sd, "$log.open")" >> "$part"
             outline_failed=1

@@ -29,6 +29,12 @@ sdc = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
+# FAULTS
+# A timer that keeps its own frame number at an on-time strobe
+[[fault]]
+patch = "tests/cases/timer_keeps_number.patch"
+fails = "bench:run/test=rephase,relocks,hub_renumber,buffer_parity,bf_copy"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

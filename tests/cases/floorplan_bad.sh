@@ -93,10 +93,31 @@ expect floorplan_west_pin_crossing base base/2_floorplan.odb west_pins_at_banks
 expect floorplan_narrow_gap base base/2_floorplan.odb sram_lanes
 expect floorplan_bank_box:floorplan_bank_box_swapped base base/2_floorplan.odb bank_boxes west_pins_at_banks
 expect floorplan_bank_box:floorplan_bank_box_missing base base/2_floorplan.odb bank_boxes west_pins_at_banks bank_density
+expect floorplan_bank_density base base/2_floorplan.odb bank_density
 expect floorplan_tile_moved:floorplan_tile_site base cases/floorplan_tiles.odb bank_tiles
 expect floorplan_tile_moved:floorplan_tile_row base cases/floorplan_tiles.odb bank_tiles
 expect floorplan_revb_moved_pins revb revb/2_floorplan.odb revb_pins
 expect floorplan_revb_band:floorplan_revb_short_band revb revb/2_floorplan.odb revb_band
 expect floorplan_revb_band:floorplan_revb_wide_band revb revb/2_floorplan.odb revb_band
 expect scan_broken_chains base base/4_place.odb scan_chains scan_chain_clocks scan_chain_ends scan_chain_lengths
+# The pending list waives bank density for Revision B alone, so the base's
+# miss must fail and the same report must count as open for Revision B. The
+# scan chains are judged only on a placed database, so their line is left out.
+. scripts/floorplan_status.sh
+log=$BUILD_DIR/cases/floorplan_bank_density.judged.log
+if ! grep -q "^FAIL bank_density:" "$BUILD_DIR/cases/floorplan_bank_density.log"; then
+    echo "floorplan_bank_density: no bank density miss to judge"
+    status=1
+elif ! grep -v "^NOT CHECKED scan_chains:" "$BUILD_DIR/cases/floorplan_bank_density.log" > "$log"; then
+    echo "floorplan_bank_density: no log to judge"
+    status=1
+elif floorplan_status "$log" base > /dev/null; then
+    echo "floorplan_bank_density: the base's bank density miss counted as open"
+    status=1
+elif ! floorplan_status "$log" revb | grep -q "^open floorplan.revb.bank_density "; then
+    echo "floorplan_bank_density: the Revision B row of signoff/pending did not cover its miss"
+    status=1
+else
+    echo "floorplan_bank_density: fails for the base and is open for Revision B"
+fi
 exit $status

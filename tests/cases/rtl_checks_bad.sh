@@ -1,6 +1,6 @@
 #!/bin/sh
-# Runs the reset and latency checks on patched copies of the RTL and expects
-# each to fail with the fault that its patch carries.
+# Runs the reset, latency and reset-domain checks on patched copies of the RTL
+# and expects each to fail with the fault that its patch carries.
 set -u
 export BUILD_DIR=${BUILD_DIR:-build}
 status=0
@@ -20,7 +20,12 @@ expect() {
         status=1
         return
     fi
-    if sh scripts/rtl_checks.sh "$check" "$work/rtl" "$work" "$@" > "$work/check.log" 2>&1; then
+    if [ "$check" = RESET_DOMAINS ]; then
+        set -- sh scripts/reset_domains.sh "$work/rtl" "$work"
+    else
+        set -- sh scripts/rtl_checks.sh "$check" "$work/rtl" "$work" "$@"
+    fi
+    if "$@" > "$work/check.log" 2>&1; then
         cat "$work/check.log"
         echo "$patch_name: $check passed a faulty design"
         status=1
@@ -35,4 +40,5 @@ expect() {
 
 expect UNKNOWN reset_unknown_alarm 'unknown output .* stat_alarm x'
 expect LATENCY latency_extra_stage '^RX port to SRAM write: 4 to 4 cycles'
+expect RESET_DOMAINS reset_as_data '^reset as data: u_port.port_request .* takes u_port.u_core_running.stages'
 exit $status
