@@ -1,14 +1,9 @@
 # REPAIR AT GLOBAL ROUTE
 # Sourced by route.tcl after the global route and its reports, before the
-# detailed router. The ECO stage's repair of the routed database is left
-# out of the release, because its router pass routes the touched nets again
-# into a full route. Repaired here, the new and resized cells are routed
-# with all the others. The repairs are those after the tree: slew and
-# capacitance with the delay cells barred and scan_mode free, setup with
-# scan_en held low, and hold with scan_en free. The margins are those of the
-# ECO stage's repair, with which a trial on run 133's global route (run 140)
-# took setup at ss from -11.583 to -1.059 ns and hold at ss from -0.730 to
-# -0.191 ns, at the global route's estimate.
+# detailed router. Repaired here, the new and resized cells are routed with
+# all the others. The repairs are those after the tree: slew and capacitance
+# with the delay cells barred and scan_mode free, setup with scan_en held low,
+# and hold with scan_en free, at the margins of the ECO stage.
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 set_dont_use $delay_cells
 unset_case_analysis [get_ports scan_mode]
@@ -20,15 +15,15 @@ repair_timing -setup -setup_margin 0.02 -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.02 -verbose
 
-# The new and moved cells are legalized inside an incremental global route,
-# which routes the nets whose pins moved. Tile cells that the repair resized
-# get their tile masters back first (legalize.tcl).
-global_route -start_incremental -allow_congestion
+# The new and moved cells are legalized, and then the whole design is routed
+# again, because an incremental route sends the repaired nets on long detours
+# round the overflow. Tile cells that the repair resized get their tile
+# masters back first (legalize.tcl).
 source $::env(FLOW_DIR)/scripts/legalize.tcl
 legalize
 check_placement -verbose
 global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/7_grt_repair_congestion.rpt
+global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $report_dir/7_grt_repair_congestion.rpt
 estimate_parasitics -global_routing
 write_db $outline_dir/7_grt_repair.odb
 set stage 7_grt_repair
