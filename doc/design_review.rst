@@ -100,9 +100,13 @@ result.
      - HFN wrap. HFN runs 0 to 149, so a binary successor of ``{BFN, 149}`` relocked the timer
        every 10 ms.
      - Minor
-     - HFN wraps at 150 with BFN plus 1. An on-time strobe with an unexpected number is only
-       counted.
-     - Testbench: a run across the HFN wrap.
+     - HFN wraps at 150 with BFN plus 1. An on-time strobe with an unexpected number is counted
+       in ``TIMER_EVENTS.mismatches``, and the timer takes its number without moving the read
+       schedule, so a hub that renumbers its hyperframes at the same phase is followed from its
+       first new strobe. A strobe away from the prediction relocks, as before.
+     - Testbench: a run across the HFN wrap, and the test ``hub_renumber``, whose hub renumbers
+       at the same phase. The sign-off configuration plants the earlier rule
+       (``tests/cases/timer_keeps_number.patch``) as a fault that its bench run must catch.
    * - R10
      - Delay change in mid-frame. Changing ``delay[2]`` at ``t = 4`` split one TX frame between
        two input BFs and repeated or skipped a BF.
@@ -611,3 +615,27 @@ timer's new strobes, gave the ring no transfer rules and left Revision B's floor
        reset ends.
      - Bench run ``ring_reset_wait``, which fails when the port takes a request while an
        abandoned transfer is out, or acknowledges an abandoned response.
+   * - R45
+     - The core reset as data in ``reg_clk``. The register port's core-ready term came from a
+       reset synchronizer on ``reg_clk`` cleared by the core's reset copy, and fed the next state
+       of ``port_request``, ``reg_ack`` and ``reg_rdata`` (34 flops). An assertion of ``rst_n``
+       inside the setup and hold window of the acknowledge edge could leave ``reg_ack`` high with
+       the request still held, so the old access ran twice and the next one was acknowledged
+       with its data, or a read completed with only some bits of ``reg_rdata`` loaded. Static
+       timing does not time the clear-to-output arcs into those D pins.
+     - Serious
+     - The core's reset copy enters ``reg_clk`` through a two-flop synchronizer on the
+       register-port reset, so both of its edges reach the 34 flops on one ``reg_clk`` edge. An
+       acknowledge already crossing when ``rst_n`` falls can be taken at one of the next two
+       ``reg_clk`` edges, with the data of its execution, and the interface's reset table states
+       it. No other flop takes a reset of another domain as data.
+     - The tests ``read_core_reset`` and ``ring_core_reset``, which accept an acknowledge after
+       the fall of ``rst_n`` only at the first two rising ``reg_clk`` edges, for an access that
+       the core can have executed, and with its data from before the reset. ``make
+       reset-domains`` (``scripts/reset_domains.py`` on the flattened RTL), which fails on
+       the earlier port (``tests/cases/reset_as_data.patch``, run by ``make cases``), and the
+       crossing entry of the synchronizer in the sign-off configuration. No simulation here
+       shows the window. Icarus 13 reports "Timing checks are not supported", and Verilator
+       5.046 left the notifier of a violated ``$setuphold`` unchanged in a trial, so no flop
+       goes unknown on a violated setup or hold, and the zero-delay bench sees every flop take
+       the same value.

@@ -402,10 +402,11 @@ block through its own synchronizer. Either reset may be asserted at any time.
      - Effect
    * - ``rst_n``
      - Clears the datapath, the timer, counters, alarms, ``LINK_CONFIG`` and both mapping banks.
-       TX and ``stat_*`` outputs go low. After the release the block clears its buffers for about
-       515 ``clk`` cycles, then locks at the next ``tim_strobe``. The register port keeps running
-       but acknowledges nothing until the core is ready, and executes a request in flight once
-       after that
+       TX and ``stat_*`` outputs go low. After the release the block clears its buffers, and it
+       takes ``tim_strobe`` from the 515th ``clk`` edge after the first edge with ``rst_n`` high,
+       locking at the next strobe. The register port keeps running but acknowledges nothing
+       until the core is ready, and executes a request in flight once after that, except an
+       acknowledge already crossing at the reset (interface note, section "Resets")
    * - ``reg_rst_n``
      - Clears the ``reg_clk`` side only (``reg_ack`` and ``reg_rdata`` low). Traffic and every core
        register carry on. A request in flight is executed once or not at all and is not

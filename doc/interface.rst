@@ -71,7 +71,8 @@ Ports
    * - ``tx_parity[7:0]``
      - out
      - ``clk``
-     - Odd parity of ``tx_data`` for the link (1 when the data is zero), low before lock
+     - Odd parity of ``tx_data`` for the link in a TX BF (1 when the data is zero). Low whenever
+       no TX BF is being sent
    * - ``tx_bf[7:0]``
      - out
      - ``clk``
@@ -166,8 +167,9 @@ on every link. Every slot of every BF is written, and the empty flag is set when
 - the parity is wrong (the container is dropped and ``RX_PARITY`` counts it), or
 - the link is disabled (``LINK_CONFIG.enable`` low).
 
-A ``rx_valid`` in cycles ``SLOTS`` to 20 is dropped and counted in ``RX_DROPPED``. Parity is
-checked only where ``rx_valid`` is high. The counters count whether the link is enabled or not.
+A ``rx_valid`` in cycles ``SLOTS`` to 20 is dropped. It is counted in ``RX_DROPPED`` alone,
+whatever its parity. Parity is checked only where ``rx_valid`` is high. The counters count
+whether the link is enabled or not.
 
 The ingress keeps counting when a BF strobe is missing, so a link that stops strobing keeps
 being written from its own count. A strobe re-phases the count in these cases:
@@ -225,7 +227,9 @@ be 64 BFs old, from being sent as valid samples. A link whose strobes all come o
 aligned through every HF strobe.
 
 After a core reset, each ingress writes an empty word to all 512 addresses before it accepts
-anything (about 515 cycles from the release of ``rst_n``). It ignores its RX port until then.
+anything, and it ignores its RX port until then. With ``R`` the first ``clk`` edge after ``rst_n``
+rises, every ingress takes its RX port from the sample at edge ``R + 514`` on, all eight at the
+same edge, and the timer takes ``tim_strobe`` from edge ``R + 515`` on.
 After the clear the link has no phase and writes nothing, and its BF index is 0. Its first BF
 strobe is a re-phase like any other (BF index 1, or 0 with an HF strobe), so every link counts
 one re-phase as it starts. A link whose first strobe is an HF strobe is aligned 64 BFs later. A
@@ -242,12 +246,12 @@ clear has finished. Its first ``tim_strobe`` locks it. From then on it predicts 
 hyperframe start every 5,376 cycles and keeps running when a strobe is missing. A strobe away
 from the predicted start relocks the timer there and is counted in ``TIMER_EVENTS.relocks``. A
 strobe on time whose frame number differs from the predicted one is counted in
-``TIMER_EVENTS.mismatches`` and changes nothing else. The timer stays locked until the next core
-reset.
+``TIMER_EVENTS.mismatches``, and the timer takes its number; the read schedule is unchanged. The
+timer stays locked until the next core reset.
 
-At lock and relock the timer takes the frame number from ``tim_frame``. At each later
-hyperframe it adds one to HFN, which counts 0 to 149 and then wraps to 0 with BFN plus 1. BFN
-wraps from 4095 to 0.
+At every strobe, at lock, at relock and on time, the timer takes the frame number from
+``tim_frame``. At a predicted start without a strobe it adds one to HFN, which counts 0 to 149 and
+then wraps to 0 with BFN plus 1. BFN wraps from 4095 to 0.
 
 Let edge ``T`` sample the ``tim_strobe`` that locks or relocks the timer, and count hub BFs
 ``k = 0, 1, 2, ...`` from it. The hub BF number within the hyperframe is ``h = k mod 256``.
@@ -294,14 +298,15 @@ aligned read of a BF therefore reaches the TX port ``2 SLOTS + 7`` cycles later 
 
 - ``tx_bf`` is high in slot 0 of every TX BF, and ``tx_hf`` with it when ``h = 0``.
 - ``tx_valid`` is low in slots ``SLOTS`` to 20 and in every slot that is not valid.
-- ``tx_data`` is zero when ``tx_valid`` is low, and ``tx_parity`` is the odd parity of
-  ``tx_data``.
+- ``tx_data`` is zero when ``tx_valid`` is low, and in every slot of a TX BF ``tx_parity`` is
+  the odd parity of ``tx_data``. ``tx_parity`` is low whenever no TX BF is being sent.
 - Until the timer has locked, every TX output is low, ``tx_parity`` included, and no frame goes
   out. At a relock sampled at edge ``T'``, every read of the old timing after edge ``T' + 2``
   is dropped. A TX BF built from a hub BF whose reads were cut is not sent: the TX outputs stay
   low, ``tx_bf`` included, from the end of the last complete TX BF of the old timing until the
-  first TX BF of the new one, which can cut a TX BF still in progress short. The TX BFs then
-  follow the new ``T``.
+  first TX BF of the new one, which can cut a TX BF still in progress short. A TX BF in
+  progress is cut short only by the start of a TX BF that is sent. The TX BFs then follow the
+  new ``T``.
 
 Register port
 -------------
@@ -328,8 +333,9 @@ synchronizers, the handshake and the three cycles of a mapping read. A ring tran
 ``clk`` cycles to those (198 ns, five ``reg_clk`` cycles) and one more ``reg_clk`` cycle is allowed
 for the phase of the two clocks. A ``MAP`` or ``MAP_ACTIVE`` access that waits for a mapping copy
 adds up to 67 ``clk`` cycles. The first request after a ``reg_rst_n`` can also wait up to 20 ``clk``
-cycles for an abandoned ring transfer (see "Resets"). The block acknowledges nothing while the
-core is in reset or clearing its buffers, and the access is executed once the core is ready.
+cycles for an abandoned ring transfer (see "Resets"). Apart from an acknowledge that is already
+crossing when ``rst_n`` falls (see "Resets"), the block acknowledges nothing while the core is in
+reset or clearing its buffers, and the access is executed once the core is ready.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -465,7 +471,7 @@ Addresses are word addresses. Reset values are those after a core reset.
      - ``MAP[o][j]``
      - RW
      - Shadow bank entry of output ``o``, slot ``j``: [2:0] source slot, [6:4] source link,
-       [8] enable (reset 0)
+       [8] enable (reset 0). A source slot of ``SLOTS`` or more sends nothing
    * - 0x600 + 8o + j
      - ``MAP_ACTIVE[o][j]``
      - RO
@@ -485,6 +491,47 @@ which the ring transfer reaches the counter's stop, ``A + n`` for stop ``n``. ``
 follows the same rule for each half, in the cycle in which the control block executes the
 access.
 
+The table gives the cycle of each kind of event, counted from the edge of its cause, where ``e``
+is the edge that samples the RX slot, the RX strobe or the on-time ``tim_strobe``. The event's
+``ALARM`` flag is set at the edge that ends that cycle.
+
+.. list-table:: Cycle of an event
+   :header-rows: 1
+   :widths: 34 38 28
+
+   * - Event
+     - Cause
+     - Cycle ends with edge
+   * - ``RX_PARITY``, ``RX_DROPPED``, ``REPHASE``
+     - RX slot or strobe sampled at ``e``
+     - ``e + 2``
+   * - ``HAZARD``
+     - Slot-0 read latched at ``t0``
+     - ``t0 + 2``
+   * - ``ALARM.buffer_parity``
+     - Read of slot ``s`` latched at ``t0 + s``
+     - ``t0 + s + 3``
+   * - ``TIMER_EVENTS.relocks``
+     - ``tim_strobe`` sampled at ``T``
+     - ``T + 2``
+   * - ``TIMER_EVENTS.mismatches``
+     - On-time ``tim_strobe`` sampled at ``e``
+     - ``e + 2``
+
+.. list-table:: Status pins
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Pin
+     - Driven by
+     - Loaded at
+   * - ``stat_alarm``
+     - ``ALARM & ALARM_ENABLE`` not zero
+     - The edge after a flag or ``ALARM_ENABLE`` changes
+   * - ``stat_locked``
+     - ``TIMER.locked``, set at edge ``T + 1`` of the lock
+     - Edge ``T + 2``
+
 Mapping banks and swap
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -501,8 +548,8 @@ entry of both banks is disabled.
 - After a swap the new active bank is copied entry by entry into the new shadow, so the shadow
   starts from what is on air. With the swap taking effect at edge ``ts`` (the edge ``t0`` of
   that read while locked), entry ``8o + j`` of the new shadow is written at edge
-  ``ts + 4 + 8o + j``. ``BANK[5]`` is high from edge ``ts`` until the last entry is written at
-  edge ``ts + 67``.
+  ``ts + 4 + 8o + j``. The copy walks all 64 entry addresses, whatever ``SLOTS`` is.
+  ``BANK[5]`` is high from edge ``ts`` until the last entry is written at edge ``ts + 67``.
 - No swap takes effect while a copy runs. A swap that is due then stays pending until the copy
   has finished, and then follows the rule above, at the next such read while locked or at once
   while unlocked.
@@ -545,8 +592,8 @@ Where requests meet on one resource, the outcome is as follows.
      - Returns the count before the event
    * - ``LINK_CONFIG`` write in mid-BF
      - Loaded at the link's reader stop at edge ``A + n + 2``, and taken by the reader at the
-       next read of slot 0. A TX BF uses one delay and one enable. The ingress sees the new
-       enable in the cycle after that edge
+       next read of slot 0. A TX BF uses one delay and one enable. RX slots sampled at edge
+       ``A + n + 2`` and later are written with the new enable
    * - ``ALARM`` clear in the cycle of an event
      - The flag stays set
 
@@ -554,7 +601,8 @@ Resets
 ------
 
 Each clock domain has its own reset, asserted asynchronously and released through a
-synchronizer.
+synchronizer. The core runs without ``reg_clk`` once ``reg_rst_n`` has been asserted. The port
+is used once ``reg_rst_n`` has been released with ``reg_clk`` running.
 
 .. list-table::
    :header-rows: 1
@@ -571,12 +619,15 @@ synchronizer.
        every core register are unchanged
    * - Request in flight at ``reg_rst_n``
      - Executed once or not at all, and not acknowledged, as tabled below. A ``reg_req`` held
-       high through the reset is taken as a new request. Every write is idempotent, so
-       software can retry
+       high through the reset is taken as a new request. A write that sets a value (``BANK``,
+       ``ALARM_ENABLE``, ``LINK_CONFIG``, ``MAP``) can be retried. A retried clear also clears
+       what was counted or flagged after its first execution
    * - Request in flight at ``rst_n``
      - Executed once, after the core is ready again. Anything it did before the reset is cleared
        by the reset. A ring transfer under way is lost with the ring's registers, which the core
-       reset clears
+       reset clears. One exception: a request that the core had executed and acknowledged before
+       ``rst_n`` fell may still be acknowledged at one of the next two rising ``reg_clk`` edges, once,
+       with the data of that execution, and is not executed again
    * - Access in the first ``reg_clk`` cycle after ``reg_rst_n`` rises
      - Accepted, and acknowledged as usual
    * - Access in the first cycle after ``rst_n`` rises

@@ -184,11 +184,9 @@ Also open, and not in `signoff/pending` since no check covers them:
 - Revision B keeps its egress units out of the port fences, since its tiles leave six free rows
   a bank (run 131).
 
-In runs 83 and 84 shift mode also missed setup by about 24 ns and recovery by about 20 ns, on
-`rst_n` through the scan bypass of the register port's `u_core_running` into reg_clk flops. The
-tester holds both reset pins high through a shift, so shift.sdc sets them to 1 (commit 701cc74),
-and setup in shift passes at every corner (+10.468 ns base and +10.290 ns Revision B at ss in
-runs 116 and 117). The hold misses in shift are those of func.
+The tester holds both reset pins high through a shift, so `shift.sdc` sets them to 1, and the
+scan bypasses of the reset synchronizers carry no timed path in shift. The hold misses in shift
+are those of func.
 
 Other open work:
 
@@ -240,14 +238,17 @@ Other open work:
   is not known (record "Runs 137 to 144: repair at global route, release 1.1 from one make").
 - The floorplan check's `bank_density` fails in Revision B (90.8% to 91.9% of the bank boxes
   against 90% in run 135), listed in `signoff/pending` as `floorplan.bank_density`.
-- The bench test `read_core_reset` found that `reg_ack` could rise during a core reset, with the
-  count from before it, when `rst_n` fell 12 to 17 clk edges after a read was raised: the core's
-  acknowledge was cleared while it was still crossing to `reg_clk`. Commit 289b2b4 holds the
-  acknowledge back while the core is in reset, through a reset synchronizer of the core reset on
-  `reg_clk`, so the request is executed again once the core is ready. Resets after `reg_ack` has
-  risen leave the completed read with its count from before the reset, which the test checks.
-  signoff's gate-level simulation (24 of 24) and crossings (8 of 8) passed on it in runs 116 and
-  117.
+- The core reset reaches the register port's `reg_clk` side only through a two-flop
+  synchronizer, so every port flop sees its assertion on the same edge, and `make
+  reset-domains` holds every flop to that rule on the flattened RTL. The bench test
+  `read_core_reset` asserts `rst_n` at every edge across a counter read and checks that a read
+  acknowledged at the first two rising `reg_clk` edges after it returns its count from before it and
+  any later one the count of the new core. No simulation here shows a port flop sampling the
+  reset inside its setup and hold window (design review, finding R45).
+- The port's `core_running` term no longer changes what the ports show: the core reset clears
+  the core's acknowledge at once, so the acknowledge synchronizer stops showing it at the same
+  `reg_clk` edge at which the synchronized core reset first blocks it. With the term removed
+  from a copy of the RTL, the four reset runs still passed, so a mutant there would survive.
 - `signoff run --release` is not claimed for either outline.
 
 Known weaknesses of the verification, each seen in a run or found by reasoning:
@@ -312,8 +313,11 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
 - The core reset between two clk edges in `counter_cycles` is applied with `scan_mode` high, as
   the run `resets` already does for its last resets, because only then does a reset reach the
   counters without a clock edge.
-- `clear_end` assumes that all eight ingress units end their buffer clear at the same edge, which
-  follows from one shared reset and 512 writes each but is not written in the interface note.
+- The bench does not pin the edges that the interface note gives for the end of the buffer
+  clear (`R + 514` and `R + 515`), for the cycle of each event and the status pins, or for the
+  enable of a `LINK_CONFIG` write at the ingress. The model accepts a clear end from 500 to 590
+  edges after the release, events up to 8 edges late, status pins up to 3, and either enable
+  around edge `A + n + 2`.
 - A table read executed in the cycle before a swap may return either bank's entry in the model,
   so the interface's row for that case is not checked exactly.
 - At a register-port reset the model treats only a table write waiting for the copy as dropped.
@@ -350,7 +354,7 @@ global route and sign-off").
 | DRC | clean | 12,343 markers of the kit's KLayout deck | 83,832 |
 | LVS | clean | 190 shorts | 721 shorts |
 | Static IR drop | 3% per rail | 0.168% on the worse rail | 0.249% |
-| Size | about 37,000 cells | 37,636 cells from synthesis, 36,682 by signoff's count without buffers and ties (74,000 planned) | same netlist |
+| Size | about 37,000 cells | 37,636 cells from synthesis, 36,682 by signoff's count without buffers and ties (37,000 planned) | same netlist |
 | SRAM area | at least 2,276,000 um2 | 2,276,308 um2 | same |
 | Scan | full scan, eight chains, `reg_clk` on its own | 7 chains of `clk` flops, 1 of `reg_clk` flops; shift simulation passes on the final database | shift simulation passes |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 | same RTL |
