@@ -172,8 +172,10 @@ $(OUTLINE_DIR)/5_grt.odb: $(OUTLINE_DIR)/grt.key
 $(OUTLINE_DIR)/6_cts.odb: $(OUTLINE_DIR)/cts.key
 	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/6_cts.log $(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl
 
+# Both outlines' route stages write the shared LEF copy, so they take turns
 $(OUTLINE_DIR)/7_route.odb: $(OUTLINE_DIR)/route.key
-	sh $(FLOW_DIR)/scripts/sram_lef.sh $(SRAM_LEF) $(SRAM_LEF_COPY)
+	mkdir -p $(dir $(SRAM_LEF_COPY))
+	flock $(SRAM_LEF_COPY).lock sh $(FLOW_DIR)/scripts/sram_lef.sh $(SRAM_LEF) $(SRAM_LEF_COPY)
 	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/7_root.log $(OPENROAD) $(FLOW_DIR)/scripts/clock_root.tcl
 	$(RUN_LOGGED) $(OUTLINE_DIR)/logs/7_route.log $(OPENROAD) $(FLOW_DIR)/scripts/route.tcl
 	grep -E 'Start [0-9]+(st|nd|rd|th) optimization iteration|Number of violations =' $(OUTLINE_DIR)/logs/7_route.log \

@@ -385,7 +385,7 @@ items). The design is not signed off.
 | command | what it does |
 |---|---|
 | `make check` | the checks run on every landing (below); prints `checks: N passed, N failed` |
-| `make function` | `signoff run --only lock,design,bench,mutants,coverage` |
+| `make function` | `signoff run --only lock,design,bench,mutants,coverage,faults` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `make scan` | ORFS synthesis and scan replacement, shared by both outlines |
 | `make place OUTLINE=base` | floorplan, power grid and placement with scan stitching, for `base` or `revb` |
@@ -394,7 +394,7 @@ items). The design is not signed off.
 | `make read-views OUTLINE=base`, `make read-views-cases` | the views read back as an integrator would, and the same on spoiled views, which it must fail |
 | `make signoff` | every result of both outlines from a clean checkout, side by side, `signoff run` on each, the floorplan check and scan shift on the final databases, and the project's own checks; writes `build/signoff/summary.txt` |
 | `make early`, `make check-floorplan`, `make scan-shift` | `signoff run --early`, the floorplan, pin and chain check, and the scan shift simulation, on the placed database |
-| `make reset-unknowns`, `make latency` | the four-state reset simulation and the latency measurement on the RTL |
+| `make reset-unknowns`, `make latency`, `make reset-domains` | the four-state reset simulation, the latency measurement, and the check that no flop takes another reset domain's reset as data, on the RTL |
 | `make cases` | the project's checks on spoiled inputs, which they must fail |
 
 Neither outline routes without global-route overflow, so the route stage goes on past it by
