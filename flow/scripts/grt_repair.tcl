@@ -19,8 +19,19 @@ repair_timing -hold -hold_margin 0.02 -verbose
 # again, because an incremental route sends the repaired nets on long detours
 # round the overflow. Tile cells that the repair resized get their tile
 # masters back first (legalize.tcl).
+# The root clock net keeps the wires that it was routed with alone, and the
+# global router does not route a net with wires again, so the legalizer must
+# not move its buffers off those wires.
+set root_driver [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+set root_cells [dict create]
+foreach iterm [$root_driver getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach load [[$iterm getNet] getITerms] { dict set root_cells [$load getInst] [[$load getInst] getPlacementStatus] }
+}
+foreach inst [dict keys $root_cells] { $inst setPlacementStatus LOCKED }
 source $::env(FLOW_DIR)/scripts/legalize.tcl
 legalize
+dict for {inst status} $root_cells { $inst setPlacementStatus $status }
 check_placement -verbose
 global_connect
 global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $report_dir/7_grt_repair_congestion.rpt
