@@ -1328,6 +1328,60 @@ detailed router's own violation count. SRAM figures rest on its typical-only mod
      - 94,362
      - 13,711
      - 467,398
+   * - 145
+     - base and revb, ``make signoff`` of commit bd02b7a (RTL with the register port and timer mends)
+     - base router iteration 3, revb router iteration 1; stopped
+     - -12.967 (base grt), -11.670 (revb grt), -23.104 (revb after the repair and an incremental route)
+     - -216.0 (base grt), -436.7 (revb after the repair)
+     - -0.339 (base grt), -0.511 (revb after the repair)
+     - 18,061 (base), 98,346 (revb)
+     - 77,509 (base), 426,846 (revb), iteration 0
+     - 467,393
+   * - 146
+     - revb, trial on run 145's repaired database: timing with placement parasitics, then a whole global route again
+     - global route
+     - +1.852 (placement, worst path of run 145), -1.90 (routed again)
+     - -54.9 (routed again)
+     - -0.32
+     - 106,720
+     -
+     - 467,393
+   * - 147
+     - base, trial on run 145's global route: the repair at the global route, then a whole global route again
+     - global route
+     - -12.97 (before), -4.35 (after the repair), -5.87 (routed again)
+     - -866 (before), -1,653 (routed again)
+     - -0.46 (routed again)
+     -
+     -
+     - 467,393
+   * - 148
+     - base, ``make signoff`` of commit 67b6938 (RTL bd02b7a), router to iteration 8; revb stopped on the SRAM LEF copy
+     - sign-off
+     - -12.967 (grt), -17.659 (sign-off at ss)
+     - -296.1 (sign-off at ss, outputs included)
+     - -0.537 (sign-off at ss)
+     - 18,061
+     - 14,760
+     - 467,393
+   * - 149
+     - revb, ``make views`` of commit fd64728 in run 148's folder, repair at the global route and a whole route again, router to iteration 1, sign-off steps by hand
+     - sign-off
+     - -11.670 (grt), -1.253 (after the repair), -3.087 (sign-off at ss)
+     - -163.0 (sign-off at ss, outputs included)
+     - -0.517 (sign-off at ss)
+     - 106,948
+     - 30,991
+     - 467,393
+   * - 150
+     - revb, ``make views`` of commit 661dd28, the root net's buffers locked through the legalizer
+     - detailed route, not finished in this record
+     - -11.670 (grt), -1.172 (after the repair)
+     - -6.0 (after the repair)
+     - -0.316 (after the repair)
+     -
+     -
+     - 467,393
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
@@ -1343,7 +1397,8 @@ stack at global route" and "Runs 109 to 117: port-register fences, Revision B on
 sign-off of both outlines" and "Runs 118 to 122: the stack's views read back, and where its
 overflow and clock detours lie" and "Runs 123 to 129: the register ring and the read strobes, to
 global route and sign-off" and "Runs 130 to 136: release 1.1 on the frozen ring netlist" and "Runs 137 to 144: repair at
-global route, release 1.1 from one make", whose runs ran in build folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
+global route, release 1.1 from one make" and "Runs 145 to 150: the register port and timer
+mends, laid out again", whose runs ran in build folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
 with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44, 47 to 59, 62 to 65, 70, 71, 74, 75, 81, 82, 85 to 91 and 94 to 106, 109 to 111, 114, 115 and 120 to 122. Runs 11 and 12 are on the RTL of
 commit 0ffecf6. Pictures are copied from the

@@ -2,32 +2,32 @@ name,figure,value
 iq_crosspoint-base,bench_containers_per_frame,64
 iq_crosspoint-base,bench_steady_from_ns,53612.4
 iq_crosspoint-base,bench_steady_to_ns,61945.2
-iq_crosspoint-base,cell_area_um2,565896
+iq_crosspoint-base,cell_area_um2,566397
 iq_crosspoint-base,core_area_um2,3.38988e+06
 iq_crosspoint-base,die_area_um2,3.43064e+06
-iq_crosspoint-base,excepted_endpoints,332
+iq_crosspoint-base,excepted_endpoints,330
 iq_crosspoint-base,exceptions,15
-iq_crosspoint-base,hold_slack_ns,-1.30659
+iq_crosspoint-base,hold_slack_ns,-0.537071
 iq_crosspoint-base,max_delays_ns,12.4
 iq_crosspoint-base,period_ns,12.4
-iq_crosspoint-base,power_mw,96.6394
-iq_crosspoint-base,setup_slack_ns,-14.0646
-iq_crosspoint-base,synth_cells,37636
-iq_crosspoint-base,timed_endpoints,43532
-iq_crosspoint-base,wire_length_um,2.8828e+06
+iq_crosspoint-base,power_mw,96.614
+iq_crosspoint-base,setup_slack_ns,-17.6593
+iq_crosspoint-base,synth_cells,37640
+iq_crosspoint-base,timed_endpoints,43533
+iq_crosspoint-base,wire_length_um,2.88359e+06
 iq_crosspoint-revb,bench_containers_per_frame,64
 iq_crosspoint-revb,bench_steady_from_ns,53612.4
 iq_crosspoint-revb,bench_steady_to_ns,61945.2
-iq_crosspoint-revb,cell_area_um2,577621
+iq_crosspoint-revb,cell_area_um2,580826
 iq_crosspoint-revb,core_area_um2,3.25538e+06
 iq_crosspoint-revb,die_area_um2,3.29544e+06
-iq_crosspoint-revb,excepted_endpoints,332
+iq_crosspoint-revb,excepted_endpoints,330
 iq_crosspoint-revb,exceptions,15
-iq_crosspoint-revb,hold_slack_ns,-0.557691
+iq_crosspoint-revb,hold_slack_ns,-0.516747
 iq_crosspoint-revb,max_delays_ns,12.4
 iq_crosspoint-revb,period_ns,12.4
-iq_crosspoint-revb,power_mw,98.227
-iq_crosspoint-revb,setup_slack_ns,-4.22546
-iq_crosspoint-revb,synth_cells,37636
-iq_crosspoint-revb,timed_endpoints,43532
-iq_crosspoint-revb,wire_length_um,3.77294e+06
+iq_crosspoint-revb,power_mw,98.8887
+iq_crosspoint-revb,setup_slack_ns,-3.08706
+iq_crosspoint-revb,synth_cells,37640
+iq_crosspoint-revb,timed_endpoints,43533
+iq_crosspoint-revb,wire_length_um,3.86357e+06

@@ -7,40 +7,43 @@ delay, and a crosspoint with double-buffered slot registers sends any input slot
 slot of eight TX links. Mapping tables in two banks are swapped at a hyperframe boundary, so a
 remap is hitless. A request/acknowledge register port runs on its own 25 MHz clock.
 
-![Routed base outline of release 1.1, run 133, a route past the global-route overflow](runs/images/r133_base_routed.png)
+![Routed base outline, run 148, a route past the global-route overflow](runs/images/r148_base_routed.png)
 
 ## Status
 
-The design is not signed off. Release 1.1 (tag `v1.1`) is cut from the best routed database of
-each outline that the flow made for it, and it is not signed off either. The routing
-target is missed in all four attempts, in both outlines, and the classes that the route decides
-stay open with it.
+The design is not signed off. The RTL now takes the core reset into `reg_clk` only through a
+synchronizer and lets the timer follow a hub that renumbers its hyperframes (commit bd02b7a),
+and both outlines were laid out again from it on release 1.1's flow and floorplans. The
+routing target is still missed in both outlines, and the classes that the route decides stay
+open with it. Release 1.1 (tag `v1.1`) keeps the RTL before those mends and is not signed off
+either. Record "Runs 145 to 150: the register port and timer mends, laid out again".
 
-Release 1.1 freezes the register ring's RTL again at commit a0052dd, where the readers' check
-of their write BF index copy leaves no port or flop in the netlist, and derives both outlines
-from that netlist at 41.97% and 47.74% (RTL). It routes the root clock net first and keeps it
-(1,642 um of guides against 4,629 um in run 128), places each base egress unit with its port
-registers at the west edge, and runs the detailed router on past the global route's overflow,
-to iteration 8 in the base and 1 in Revision B. Revision B is repaired at the global route,
-before the detailed router. The ECO stage's repair of a routed database is left out: the router
-keeps an unchanged route, but the nets that a repair hands back could not be routed among the
-fixed wires of a route that overflows. The release carries both routes on with fill only.
-Records "Runs 130 to 136: release 1.1 on the frozen ring netlist" and "Runs 137 to 144: repair
-at global route, release 1.1 from one make".
+The figures below come from run 148 for the base, `make signoff SIGNOFF_RECORD=1 NUM_THREADS=7
+SIGNOFF_JOBS=4` of commit 67b6938, and from run 150 for Revision B, `make views power-sources
+OUTLINE=revb NUM_THREADS=7` of commit 661dd28 in the same build folder followed by the steps
+that `scripts/run_signoff.sh` takes for one outline, run by hand: `signoff run` with `-D
+outline=revb --record`, the floorplan check and the scan shift on the final database. Revision B's
+make in run 148 had stopped on a race for the SRAM LEF copy, which commit fd64728 mends.
+Commit 661dd28 changes only Revision B's repair at the global route. The base does not run
+that script, but its route key covers it, so a later `make` redoes the base's route. Both
+builds ran in a fresh clone beside the specification's folder, so `signoff run` compared the
+lock, which passed in both.
 
-The figures below come from run 144, one `make signoff SIGNOFF_RECORD=1 NUM_THREADS=7
-SIGNOFF_JOBS=4` of commit 3fd0596 in a fresh clone beside the specification's folder, with both
-outlines side by side, so `signoff run` compared the lock, which passed in both. Its base
-repeated run 133 (commit d8fc761) to the figure.
-
-- Base: `SIGNOFF OPEN iq_crosspoint-base`, 23 checks passed; routing, antenna, drc, lvs, slack,
-  clocks and electrical are open, each listed in `signoff/pending`. The floorplan check passed
-  every item and the scan shift simulation passed.
-- Revision B: `SIGNOFF OPEN iq_crosspoint-revb`, 23 checks passed; routing, antenna, drc, lvs,
-  slack, clocks and electrical are open, each listed in `signoff/pending`. The floorplan check
-  is open on `bank_density` alone (listed), and the scan shift simulation passed.
-- The project's own checks passed: the four-state reset simulation, the latency measurement
-  (3 and 23 cycles) and the failing cases.
+- Base (run 148): `SIGNOFF OPEN iq_crosspoint-base`, 24 checks passed; routing, antenna, drc,
+  lvs, slack, clocks and electrical are open, each listed in `signoff/pending`. The floorplan
+  check passed every item. The scan shift simulation in that make was stopped by a stray make
+  of ours that began to rebuild the route, and the same script run by hand on the final
+  database passed (8 chains, 1,589 shift cycles).
+- Revision B (run 149): `SIGNOFF FAIL iq_crosspoint-revb`, 23 checks passed; parasitics failed
+  on the open root clock net, and routing, antenna, drc, lvs, slack, clocks and electrical are
+  open. The legalizer after the repair at the global route moved one buffer of the root net,
+  whose wires are kept, so the net is open at it. Commit 661dd28 keeps those buffers in place,
+  and `signoff/pending` now lists the parasitics miss of run 149 until a run of that commit
+  signs off. Its run (150) was still in the detailed router when this was written, so no
+  Revision B figure here comes from the current flow. The floorplan check is open on
+  `floorplan.revb.bank_density` alone (listed), and the scan shift simulation passed.
+- The project's own checks passed in run 148: the four-state reset simulation, the latency
+  measurement (3 and 23 cycles), the reset-domain check and the failing cases.
 
 Runs 128 and 129 (commit 8f55ae9, the ring's first freeze at 784d6e5 in the stack's outline)
 were SIGNOFF OPEN with 23 passed and the same seven classes open, on a route stopped after one
@@ -150,21 +153,35 @@ netlist that it reads).
 | Utilization by the plan's definition | 41.97% | 47.74%, band of 142 sites (65.32 um, 12.08% of the base free area) |
 | Runs on this RTL | 130, 132, 133 | 131, 134, 135 |
 
+After release 1.1 the register port takes the core reset into `reg_clk` through a two-flop
+synchronizer, and the timer takes the hub's frame number at every strobe (commit bd02b7a). The
+latencies are unchanged (`make latency`: 3 and 23 cycles), and both outlines keep release 1.1's
+floorplans and die.
+
+| | Base | Revision B |
+|---|---|---|
+| RTL commit | bd02b7a | same |
+| Netlist entering placement | 37,648 cells, 467,393 um2 (signoff's `size`: 37,640 from synthesis) | same netlist |
+| Die | 1,657.38 x 2,069.92 um (3,430,644 um2) | 1,592.06 x 2,069.92 um (3,295,437 um2) |
+| Utilization by the plan's definition | 41.97% | 47.74%, band of 142 sites |
+| Runs on this RTL | 145, 147, 148 | 145, 146, 149, 150 |
+
 ## Open items
 
-Each check row of `signoff/pending` leads with the figures of run 144, `make signoff` of
-commit 3fd0596 on the RTL frozen at a0052dd, and keeps those of earlier runs after them:
+Each check row of `signoff/pending` leads with the figures of runs 148 (base) and 149
+(Revision B) on the RTL of commit bd02b7a, and keeps those of earlier runs after them:
 
-| Check | Base (run 144) | Revision B (run 144) | Cause |
+| Check | Base (run 148) | Revision B (run 149) | Cause |
 |---|---|---|---|
-| routing | overflow 20,070 after the tree; router to iteration 8, 81,335 to 36,000 violations (signoff counts 14,663); 7,824 shorts | overflow 94,362; repair at the global route, then router to iteration 1, 326,398 and 300,592 (signoff 13,711); 78,746 shorts | the west strip is full at every SRAM row, and in the base the egress units fill the pin band's channels; the router's iteration limit |
-| antenna | 620 nets over the ratio | 785 nets | antenna repair is left out of a route past overflow, and in the ECO stage its diodes stopped the router (DRT-1231) |
-| slack | setup at ss -14.065 ns on 162 endpoints (TNS -137.6 ns; two egress units' select into TX parity), output setup -2.080 ns on 46 of 315; setup -1.580 ns at tt on 2, +2.001 ns at ff; hold -1.307, -1.081 and -0.679 ns at ss, tt and ff in func and shift; removal -0.203 ns at tt | setup at ss -4.226 ns on 200 (TNS -123 ns; link 5's select into TX parity), output setup -0.532 ns on 32; +1.564 ns at tt, +2.449 ns at ff; hold -0.558, -0.540 and -0.345 ns; removal -0.317 ns at ss | the detours of the unfinished route, the early TX branch against the balanced tree, and no repair of the routed database |
-| clocks | port skew 1.320 ns at ss on 190 of 308 port registers, clock slew 566 ps at tt on 352 pins | port skew 0.534 ns on 4 of 307, clock slew 338 ps on 276 pins | the spine and TX feed nets below the root still run round the strip |
-| electrical | 4,364 slew and 523 capacitance misses at ss | 1,506 slew and 309 capacitance misses; `scan_out[5]` without a port buffer | nets on detours; no repair of the routed database |
-| lvs | 190 shorts, 35,317 wires touching the SRAMs' inner met1 | 721 shorts, 176,461 wires | the unfinished detailed route |
-| drc | 12,343 markers of the kit's KLayout deck in 19 rules | 83,832 markers in 22 rules | the unfinished detailed route |
-| floorplan.bank_density | passes | slot banks at 90.8% to 91.9% of their boxes against 90% | three tiles a row in Revision B's banks |
+| routing | overflow 18,061 after the tree; router to iteration 8, 77,509 to 33,377 violations (signoff counts 14,760); 7,192 shorts | overflow 106,948 after the repair at the global route; router to iteration 1, 363,686 and 332,032 (signoff 30,991); 65,163 shorts; root clock net open at `clk_spine` | the west strip is full at every SRAM row, and in the base the egress units fill the pin band's channels; the router's iteration limit; in Revision B a root buffer moved by the legalizer (mended in 661dd28, not yet signed off) |
+| antenna | 582 nets over the ratio | 836 nets | antenna repair is left out of a route past overflow, and in the ECO stage its diodes stopped the router (DRT-1231) |
+| slack | setup at ss -17.659 ns on 68 endpoints (TNS -250.1 ns; link 7's select into TX parity), output setup -4.257 ns on 93 of 315; setup -2.330 ns at tt on 1, +1.188 ns at ff; hold -0.537, -0.474 and -0.335 ns at ss, tt and ff in func and shift | setup at ss -3.087 ns on 254 (TNS -160.2 ns; link 5's select into TX parity), output setup -0.390 ns on 17; +1.666 ns at tt, +2.524 ns at ff; hold -0.517, -0.511 and -0.322 ns; removal -0.058 ns at ss | the detours of the unfinished route, the early TX branch against the balanced tree, and no repair of the routed database |
+| clocks | port skew 1.001 ns at ss on 124 of 306 port registers, clock slew 206 ps at tt on 252 pins | port skew 1.470 ns on 130 of 309, clock slew 251 ps on 320 pins | the spine and TX feed nets below the root still run round the strip; in Revision B also the open root net |
+| electrical | 3,936 slew and 489 capacitance misses at ss | 1,539 slew and 316 capacitance misses | nets on detours; no repair of the routed database |
+| parasitics | passes | `clk_root_output` without full parasitics at every corner | the open root net |
+| lvs | 206 shorts, 29,018 wires touching the SRAMs' inner met1 | 886 shorts, the root net in 4 pieces, 229,322 wires | the unfinished detailed route |
+| drc | 11,742 markers of the kit's KLayout deck | 100,835 markers | the unfinished detailed route |
+| floorplan.revb.bank_density | (base: passes, and its own miss would fail) | slot banks at 90.8% to 91.9% of their boxes against 70% | three tiles a row in Revision B's banks |
 
 Also open, and not in `signoff/pending` since no check covers them:
 
@@ -229,15 +246,15 @@ Other open work:
   repairs after it left -0.127 ns in the base and cleared hold at every corner in both. Those
   figures are estimates on the old wires, and the stage's reroute has not run to its end.
 - Repair at the global route (`flow/scripts/grt_repair.tcl`, `ROUTE_GRT_REPAIR`) runs in
-  Revision B only. Trials on copies of the global routes of runs 133 and 135 took setup at ss
-  from -11.583 to -1.059 ns (base, run 140) and from -6.997 to -0.061 ns (Revision B, run 141).
-  In the route stage (run 143) Revision B went from -6.997 to -1.465 ns, with 326,398
-  violations after the router's first iteration against 282,469; the base went from -10.853
-  to -11.238 ns once the repair's cells were legalized and routed, with 209,834 violations
-  against 81,335, so the base leaves it out. Why the base's trial and its route stage differ
-  is not known (record "Runs 137 to 144: repair at global route, release 1.1 from one make").
-- The floorplan check's `bank_density` fails in Revision B (90.8% to 91.9% of the bank boxes
-  against 90% in run 135), listed in `signoff/pending` as `floorplan.bank_density`.
+  Revision B only. After the repair the whole design is routed globally again, since an
+  incremental route gave the repaired nets long detours round the overflow (-23.104 ns at ss
+  after a repair to -0.258 ns in run 145, against -1.253 ns with the new route in run 149). On
+  the base's global route the same steps took setup at ss from -12.97 to -5.87 ns but TNS from
+  -866 to -1,653 ns, with TX outputs at -5.86 ns (run 147), so the base leaves it out (record
+  "Runs 145 to 150: the register port and timer mends, laid out again").
+- The floorplan check holds both outlines to the 70% budget of a bank box. Revision B's banks
+  miss it, listed in `signoff/pending` as `floorplan.revb.bank_density`, and the lookup is by
+  outline, so the same miss in the base fails (`tests/cases/floorplan_bank_density.tcl`).
 - The core reset reaches the register port's `reg_clk` side only through a two-flop
   synchronizer, so every port flop sees its assertion on the same edge, and `make
   reset-domains` holds every flop to that rule on the flattened RTL. The bench test
@@ -330,37 +347,35 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
 
 ## Targets and results
 
-Figures are from run 144 (both outlines), `make signoff` of commit 3fd0596 on the
-RTL frozen at a0052dd, unless the row names another run. Runs 128 and 129 give the same rows on
-the ring's first freeze (record "Runs 123 to 129: the register ring and the read strobes, to
-global route and sign-off").
+Figures are from run 148 (base, commit 67b6938) and run 149 (Revision B, commit fd64728), both
+on the RTL of commit bd02b7a, unless the row names another run.
 
 | Target | Specification | Base | Revision B |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.4 ns | +0.402 ns after the tree (run 132); -14.065 ns signed off on the detours of the overflowing route (output setup -2.080 ns) | -1.465 ns at the global route after its repair; -4.226 ns signed off (output setup -0.532 ns) |
-| Setup at tt and ff | 0 ns | -1.580 ns at tt, +2.001 ns at ff | +1.564 ns at tt, +2.449 ns at ff |
-| Hold at ss and ff | 0 ns | -1.307 ns at ss, -0.679 ns at ff (-1.081 ns at tt), in func and shift | -0.558 ns at ss, -0.345 ns at ff (-0.540 ns at tt), in func and shift |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.4 ns | -12.967 ns at the global route after the tree; -17.659 ns signed off on the detours of the overflowing route (output setup -4.257 ns) | -11.670 ns at the global route, -1.253 ns after its repair; -3.087 ns signed off (output setup -0.390 ns) |
+| Setup at tt and ff | 0 ns | -2.330 ns at tt, +1.188 ns at ff | +1.666 ns at tt, +2.524 ns at ff |
+| Hold at ss and ff | 0 ns | -0.537 ns at ss, -0.335 ns at ff (-0.474 ns at tt), in func and shift | -0.517 ns at ss, -0.322 ns at ff (-0.511 ns at tt), in func and shift |
 | Register-port clock | 25 MHz, asynchronous | `crossings` passes | passes |
-| Modes | func, shift at 20 MHz | `sdc`, `constrained` and `exceptions` pass; setup in shift +9.882 ns at ss | pass; setup in shift +10.171 ns at ss |
-| Port skew | 0.5 ns | 1.320 ns on 190 of 308 at ss | 0.534 ns on 4 of 307 at ss |
-| Clock slew at tt | 150 ps | 566 ps on 352 pins | 338 ps on 276 pins |
+| Modes | func, shift at 20 MHz | `sdc`, `constrained` and `exceptions` pass; setup in shift +10.055 ns at ss | pass; setup in shift +9.835 ns at ss |
+| Port skew | 0.5 ns | 1.001 ns on 124 of 306 at ss | 1.470 ns on 130 of 309 at ss |
+| Clock slew at tt | 150 ps | 206 ps on 252 pins | 251 ps on 320 pins |
 | Throughput | 64 containers per BF | 64 (`FIGURE containers_per_frame`) | 64 |
 | RX port to SRAM write | at most 3 cycles | 3 cycles (`make latency`) | same RTL |
 | First aligned read to TX frame start | at most 27 cycles | 23 cycles (`make latency`) | same RTL |
 | Utilization | 42% base, at most 48% Revision B | 41.97% | 47.74%, band of 142 sites, 12.08% of the base free area |
 | Die area | 3,436,000 and 3,301,800 um2 at most | 3,430,644 um2 | 3,295,437 um2 |
 | Revision B pin rule | west, north, south fixed; east moved with the edge | | passes (floorplan check, `revb_band` and `revb_pins`) |
-| Routing layers | signals met1 to met4, power met4 and met5 | no signal wire on met5; overflow 20,070 after the tree | no signal wire on met5; overflow 94,362 |
-| DRC | clean | 12,343 markers of the kit's KLayout deck | 83,832 |
-| LVS | clean | 190 shorts | 721 shorts |
-| Static IR drop | 3% per rail | 0.168% on the worse rail | 0.249% |
-| Size | about 37,000 cells | 37,636 cells from synthesis, 36,682 by signoff's count without buffers and ties (37,000 planned) | same netlist |
+| Routing layers | signals met1 to met4, power met4 and met5 | no signal wire on met5; overflow 18,061 after the tree | no signal wire on met5; overflow 106,948 after the repair |
+| DRC | clean | 11,742 markers of the kit's KLayout deck | 100,835 |
+| LVS | clean | 206 shorts | 886 shorts, 1 open net |
+| Static IR drop | 3% per rail | 0.168% on the worse rail | 0.250% |
+| Size | about 37,000 cells | 37,648 cells from synthesis (signoff's `size`: 37,640, passing the specification's 37,000), 36,688 by signoff's count without buffers and ties | same netlist |
 | SRAM area | at least 2,276,000 um2 | 2,276,308 um2 | same |
 | Scan | full scan, eight chains, `reg_clk` on its own | 7 chains of `clk` flops, 1 of `reg_clk` flops; shift simulation passes on the final database | shift simulation passes |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 | same RTL |
 | Coverage | 90% of lines and branches | 100% and 100% | same |
-| Wire after the final route | | 2.883 m | 3.773 m |
-| Power, bench workload | | 96.6 mW at tt (48.6 mW of it in the SRAMs, an estimate) | 98.2 mW |
+| Wire after the final route | | 2.884 m | 3.864 m |
+| Power, bench workload | | 96.6 mW at tt (48.6 mW of it in the SRAMs, an estimate) | 98.9 mW |
 
 Every figure that touches an SRAM pin rests on its typical-only Liberty with a 10% derate, so
 those figures are estimates.
@@ -368,17 +383,20 @@ those figures are estimates.
 ## Closed and open
 
 Release 1.0 is commit 3950b55, tagged `v1.0`. Release 1.1 is tagged `v1.1` on the commit that
-records run 144; its databases are built by one `make signoff` of commit 3fd0596, and the
-commits after it change documents only. Neither release is signed off.
+records run 144, on the RTL before the register port and timer mends. Neither release is signed
+off, and no release is cut from runs 148 and 149.
 
-Closed in run 144, for both outlines: the RTL with its bench, coverage, mutants,
-equivalence, gate-level simulation and crossings; the outlines, their utilization and die area,
-and the pin rules; the power grid and static IR drop; the scan chains and their shift simulation.
+Closed in runs 148 and 149, for both outlines: the RTL with its bench, coverage, mutants,
+faults, equivalence, gate-level simulation and crossings; the outlines, their utilization and
+die area, and the pin rules; the power grid and static IR drop; the scan chains and their shift
+simulation. The integration note's tables and views are those of release 1.1 (runs 133 and
+144) and were not drawn again from runs 148 and 149.
 
 Open in both outlines are routing, antenna, slack, clocks, electrical, LVS and DRC, all from the
 route that no floorplan or netlist tried so far can fit, and the repair of a routed database,
-which the release leaves out; in Revision B also the floorplan check's bank density (Status and Open
-items). The design is not signed off.
+which the flow leaves out; in Revision B also parasitics on the open root net of run 149, whose
+mend (commit 661dd28) has not reached sign-off, and the floorplan check's bank density (Status
+and Open items). The design is not signed off.
 
 ## Using the repository
 
@@ -420,8 +438,8 @@ simulation, and the project's checks on spoiled inputs, where they must fail. A 
 with an empty HOME passed 8 of 8 checks in 15.0 minutes with `NUM_THREADS=8`, as `.ci/run` sets
 it, on commit e2a1952, in 4.6 minutes on commit 9d8fff1 on the faster machine of runs 118
 to 120, in 5.1 minutes on commit 8f55ae9 with the register ring, in about 20 minutes on commit
-bfc46cf, run at low priority beside the two sign-off builds of release 1.1, and in 6 minutes on
-commit 8606320.
+bfc46cf, run at low priority beside the two sign-off builds of release 1.1, in 6 minutes on
+commit 8606320, and in 6.5 minutes on commit 67b6938, beside run 148 on a new machine.
 
 Stages are redone when the content of their inputs changes, not their dates. `build/` holds every
 result and is not committed; a link from `build` to a folder under `/var/cache` keeps results
