@@ -112,8 +112,28 @@ Run 150: Revision B with the root net kept in place
 ---------------------------------------------------
 
 Run 150 is ``make views power-sources OUTLINE=revb NUM_THREADS=7`` of commit 661dd28 in the same
-folder. Its repair at the global route gave -1.172 ns (TNS -5.99 ns, hold -0.316 ns). It was
-still in the detailed router when this record was written, so it has no sign-off here.
+folder. Its repair at the global route gave -1.172 ns (TNS -5.99 ns, hold -0.316 ns), the
+root net's buffers stayed where the tree stage put them (``clk_spine`` at 92.46 um in
+``7_root.odb``, ``7_grt_repair.odb`` and ``7_route.odb``), and the router counted 366,226 and
+336,518 violations after iterations 0 and 1. The GDS step then stopped::
+
+    ERROR: RuntimeError: Duplicate MACRO name: iq_crosspoint (inside MACRO) (line=8, cell=, file=final_abstract.lef) in Layout.read
+
+The KLayout technology file is generated for the outline's folder, and there the streamer also
+read run 149's LEF abstract, which a first build of the folder does not yet hold. With that
+file moved aside, ``make views`` streamed the GDS and wrote the views again. This is a fault of
+a rebuild in a used folder, and the flow is not changed for it here.
+
+Sign-off of run 150 then gave ``SIGNOFF FAIL iq_crosspoint-revb``, 23 passed, where the only
+failure is the pending row that listed run 149's open root net: "nothing fails under the pending
+row iq_crosspoint:parasitics: remove the row". Every corner has full parasitics, and routing and
+LVS report no open. The row is removed; the run was not repeated with it removed. Its other
+figures: setup at ss -2.609 ns on 272 endpoints (TNS -141 ns), output setup -0.568 ns on 28,
++1.559 ns at tt and +2.456 ns at ff; hold -0.618, -0.580 and -0.365 ns; removal -0.003 ns;
+port skew 1.510 ns at ss; clock slew 260 ps; 1,498 slew and 319 capacitance misses at ss;
+router violations 29,499, shorts 65,352; DRC 99,985; LVS 954 shorts; antenna 842 nets; IR drop
+0.249%; 98.9 mW. The floorplan check was open on bank density alone and the scan shift passed.
+``runs/signoff.csv`` holds run 148's base and run 150's Revision B.
 
 Results
 -------
@@ -184,7 +204,7 @@ Revision B the whole-design route after the repair took setup at ss from -4.226 
 but the router left more violations, and the open root net put the spine's branch without
 parasitics, which is where the port skew rose.
 
-Not done here: a sign-off of commit 661dd28's Revision B (run 150), a repair of either routed
+Not done here: a sign-off run of Revision B with the parasitics row removed, a repair of either routed
 database, antenna repair, the views read back for the integration note, and a ``make
 signoff`` of one commit giving both outlines. Why the base's route gives the worse figures of
 this RTL was not looked into beyond its worst paths.

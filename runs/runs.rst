@@ -1375,12 +1375,12 @@ detailed router's own violation count. SRAM figures rest on its typical-only mod
      - 467,393
    * - 150
      - revb, ``make views`` of commit 661dd28, the root net's buffers locked through the legalizer
-     - detailed route, not finished in this record
-     - -11.670 (grt), -1.172 (after the repair)
-     - -6.0 (after the repair)
-     - -0.316 (after the repair)
+     - sign-off (fails only on the stale parasitics row)
+     - -11.670 (grt), -1.172 (after the repair), -2.609 (sign-off at ss)
+     - -146.7 (sign-off at ss, outputs included)
+     - -0.618 (sign-off at ss)
      -
-     -
+     - 29,499
      - 467,393
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global

@@ -23,11 +23,11 @@ iq_crosspoint-revb,core_area_um2,3.25538e+06
 iq_crosspoint-revb,die_area_um2,3.29544e+06
 iq_crosspoint-revb,excepted_endpoints,330
 iq_crosspoint-revb,exceptions,15
-iq_crosspoint-revb,hold_slack_ns,-0.516747
+iq_crosspoint-revb,hold_slack_ns,-0.61842
 iq_crosspoint-revb,max_delays_ns,12.4
 iq_crosspoint-revb,period_ns,12.4
-iq_crosspoint-revb,power_mw,98.8887
-iq_crosspoint-revb,setup_slack_ns,-3.08706
+iq_crosspoint-revb,power_mw,98.8724
+iq_crosspoint-revb,setup_slack_ns,-2.60932
 iq_crosspoint-revb,synth_cells,37640
 iq_crosspoint-revb,timed_endpoints,43533
-iq_crosspoint-revb,wire_length_um,3.86357e+06
+iq_crosspoint-revb,wire_length_um,3.86395e+06

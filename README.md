@@ -38,9 +38,10 @@ lock, which passed in both.
   on the open root clock net, and routing, antenna, drc, lvs, slack, clocks and electrical are
   open. The legalizer after the repair at the global route moved one buffer of the root net,
   whose wires are kept, so the net is open at it. Commit 661dd28 keeps those buffers in place,
-  and `signoff/pending` now lists the parasitics miss of run 149 until a run of that commit
-  signs off. Its run (150) was still in the detailed router when this was written, so no
-  Revision B figure here comes from the current flow. The floorplan check is open on
+  and its run 150 has full parasitics and no open net: its sign-off failed only on the pending
+  row that listed run 149's miss, which is now removed (setup at ss -2.609 ns, hold -0.618 ns,
+  port skew 1.510 ns, DRC 99,985, record "Runs 145 to 150"). The tables below give run 149's
+  Revision B, and `runs/signoff.csv` run 150's. The floorplan check is open on
   `floorplan.revb.bank_density` alone (listed), and the scan shift simulation passed.
 - The project's own checks passed in run 148: the four-state reset simulation, the latency
   measurement (3 and 23 cycles), the reset-domain check and the failing cases.
@@ -178,7 +179,7 @@ Each check row of `signoff/pending` leads with the figures of runs 148 (base) an
 | slack | setup at ss -17.659 ns on 68 endpoints (TNS -250.1 ns; link 7's select into TX parity), output setup -4.257 ns on 93 of 315; setup -2.330 ns at tt on 1, +1.188 ns at ff; hold -0.537, -0.474 and -0.335 ns at ss, tt and ff in func and shift | setup at ss -3.087 ns on 254 (TNS -160.2 ns; link 5's select into TX parity), output setup -0.390 ns on 17; +1.666 ns at tt, +2.524 ns at ff; hold -0.517, -0.511 and -0.322 ns; removal -0.058 ns at ss | the detours of the unfinished route, the early TX branch against the balanced tree, and no repair of the routed database |
 | clocks | port skew 1.001 ns at ss on 124 of 306 port registers, clock slew 206 ps at tt on 252 pins | port skew 1.470 ns on 130 of 309, clock slew 251 ps on 320 pins | the spine and TX feed nets below the root still run round the strip; in Revision B also the open root net |
 | electrical | 3,936 slew and 489 capacitance misses at ss | 1,539 slew and 316 capacitance misses | nets on detours; no repair of the routed database |
-| parasitics | passes | `clk_root_output` without full parasitics at every corner | the open root net |
+| parasitics | passes | `clk_root_output` without full parasitics at every corner in run 149; passes in run 150 | the open root net, mended in 661dd28 |
 | lvs | 206 shorts, 29,018 wires touching the SRAMs' inner met1 | 886 shorts, the root net in 4 pieces, 229,322 wires | the unfinished detailed route |
 | drc | 11,742 markers of the kit's KLayout deck | 100,835 markers | the unfinished detailed route |
 | floorplan.revb.bank_density | (base: passes, and its own miss would fail) | slot banks at 90.8% to 91.9% of their boxes against 70% | three tiles a row in Revision B's banks |
@@ -394,9 +395,9 @@ simulation. The integration note's tables and views are those of release 1.1 (ru
 
 Open in both outlines are routing, antenna, slack, clocks, electrical, LVS and DRC, all from the
 route that no floorplan or netlist tried so far can fit, and the repair of a routed database,
-which the flow leaves out; in Revision B also parasitics on the open root net of run 149, whose
-mend (commit 661dd28) has not reached sign-off, and the floorplan check's bank density (Status
-and Open items). The design is not signed off.
+which the flow leaves out; in Revision B also the floorplan check's bank density. Run 149's
+open root net is mended in commit 661dd28, whose run 150 has full parasitics (Status and Open
+items). The design is not signed off.
 
 ## Using the repository
 
