@@ -87,7 +87,7 @@ The planned counts are the plan's estimates for ``SLOTS = 8``, about 23,000 cell
 buffering against the planned 37,000. The measured counts are from the netlist entering
 placement of runs 17 and 18 (ORFS with ``ABC_AREA``, scan-replaced, buffers included, all
 instances of a unit together, reset synchronizer copies not shown). The whole design is 35,759
-cells, 0.97 times the planned 37,000, which is also the specification's limit. The first
+cells, 0.97 times the planned 37,000, the requirements' estimate. The first
 synthesis of the two-phase design gave 50,957 cells, and two later changes took it down. The TX
 shift register replaced the egress select (45,801 cells), and the ``source_select`` wrapper
 maps each 4:1 select to one MUX4 cell, where ABC had used four NAND2, a NAND4 and a one-hot

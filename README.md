@@ -370,7 +370,7 @@ on the RTL of commit bd02b7a, unless the row names another run.
 | DRC | clean | 11,742 markers of the kit's KLayout deck | 100,835 |
 | LVS | clean | 206 shorts | 886 shorts, 1 open net |
 | Static IR drop | 3% per rail | 0.168% on the worse rail | 0.250% |
-| Size | about 37,000 cells | 37,648 cells from synthesis (signoff's `size`: 37,640, passing the specification's 37,000), 36,688 by signoff's count without buffers and ties | same netlist |
+| Size | about 37,000 cells | 37,648 cells from synthesis (signoff's `size`: 37,640, which passes because the check allows 1.5 times its setting of 37,000), 36,688 by signoff's count without buffers and ties | same netlist |
 | SRAM area | at least 2,276,000 um2 | 2,276,308 um2 | same |
 | Scan | full scan, eight chains, `reg_clk` on its own | 7 chains of `clk` flops, 1 of `reg_clk` flops; shift simulation passes on the final database | shift simulation passes |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 | same RTL |
