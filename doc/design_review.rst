@@ -624,18 +624,21 @@ timer's new strobes, gave the ring no transfer rules and left Revision B's floor
        with its data, or a read completed with only some bits of ``reg_rdata`` loaded. Static
        timing does not time the clear-to-output arcs into those D pins.
      - Serious
-     - The core's reset copy enters ``reg_clk`` through a two-flop synchronizer on the
-       register-port reset, so both of its edges reach the 34 flops on one ``reg_clk`` edge. An
-       acknowledge already crossing when ``rst_n`` falls can be taken at one of the next two
-       ``reg_clk`` edges, with the data of its execution, and the interface's reset table states
-       it. No other flop takes a reset of another domain as data.
+     - The core reset reaches ``reg_clk`` only through the core's acknowledge, which it clears
+       at once and whose two-flop synchronizer on ``reg_clk`` brings the fall to the 34 flops on
+       one ``reg_clk`` edge. An acknowledge already crossing when ``rst_n`` falls can be taken at
+       one of the next two ``reg_clk`` edges, once, with the data of its execution, and the
+       interface's reset table states it. No other flop takes a reset of another domain as data.
      - The tests ``read_core_reset`` and ``ring_core_reset``, which accept an acknowledge after
        the fall of ``rst_n`` only at the first two rising ``reg_clk`` edges, for an access that
        the core can have executed, and with its data from before the reset. ``make
        reset-domains`` (``scripts/reset_domains.py`` on the flattened RTL), which fails on
        the earlier port (``tests/cases/reset_as_data.patch``, run by ``make cases``), and the
-       crossing entry of the synchronizer in the sign-off configuration. No simulation here
-       shows the window. Icarus 13 reports "Timing checks are not supported", and Verilator
-       5.046 left the notifier of a violated ``$setuphold`` unchanged in a trial, so no flop
-       goes unknown on a violated setup or hold, and the zero-delay bench sees every flop take
-       the same value.
+       crossing entry of the acknowledge synchronizer in the sign-off configuration. No port
+       test can fail on the removal of a second synchronizer, of the core reset on ``reg_clk``
+       with its term in the acknowledge, that an earlier form of this mend added: it fell at the
+       same ``reg_clk`` edge as the synchronized acknowledge, so no port showed it. No
+       simulation here shows the window. Icarus 13 reports "Timing checks are not supported",
+       and Verilator 5.046 left the notifier of a violated ``$setuphold`` unchanged in a trial,
+       so no flop goes unknown on a violated setup or hold, and the zero-delay bench sees every
+       flop take the same value.

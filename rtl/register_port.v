@@ -39,28 +39,16 @@ module register_port (
     // REGISTER CLOCK SIDE
 
     wire accept_request = reg_req & ~port_request & ~reg_ack & ~ack_seen;
-    wire core_running;
-
-    // The core's reset copy enters reg_clk only as data, through a two-flop synchronizer on
-    // the register-port reset, so both its assertion and its release reach every flop below
-    // on one reg_clk edge. No acknowledge is taken while the synchronized copy shows the core
-    // in reset, so the request stays up, is executed again once the core is ready, and is
-    // acknowledged with the data of that execution. An acknowledge already crossing when the
-    // core reset asserts may still be taken in the next two reg_clk cycles, with the data of
-    // the access that the core executed before the reset.
-    synchronizer #(
-        .RESET_VALUE (1'b0)
-    ) u_core_running (
-        .clk   (reg_clk),
-        .rst_n (reg_rst_n),
-        .d     (rst_n),
-        .q     (core_running)
-    );
 
     // The acknowledge synchronizer leaves reset reading high, so after a reset the request
     // stays low for at least two reg_clk cycles and until the core shows its acknowledge low.
     // The core therefore always sees the request fall and drops a request it has not executed,
     // and a stale acknowledge cannot complete a new request.
+    // A core reset clears the core's acknowledge at once, and this synchronizer brings that to
+    // reg_clk. An acknowledge already crossing when the core reset asserts may still be taken
+    // at one of the next two rising reg_clk edges, once, with the data of the access that the
+    // core executed before the reset. Otherwise the request stays up, is executed again once
+    // the core is ready, and is acknowledged with the data of that execution.
     synchronizer #(
         .RESET_VALUE (1'b1)
     ) u_ack_sync (
@@ -90,7 +78,7 @@ module register_port (
             reg_rdata <= 32'd0;
         end else if (accept_request) begin
             port_request <= 1'b1;
-        end else if (port_request & ack_seen & core_running) begin
+        end else if (port_request & ack_seen) begin
             port_request <= 1'b0;
             reg_ack <= 1'b1;
             reg_rdata <= held_write ? 32'd0 : held_read_data;

@@ -83,12 +83,6 @@ to = ["u_port_reset.stages"]
 reason = "register-port reset, asserted asynchronously and released through its reset synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_port_core_reset.stages"]
-to = ["u_port.u_core_running.first_stage"]
-reason = "the core reset copy into reg_clk as data, through a two-flop synchronizer on the register-port reset, so that every flop of the port sees its assertion and its release on one reg_clk edge and takes no acknowledge while the core is in reset"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_port.held_address", "u_port.held_data", "u_port.held_write"]
 to = ["u_port.command_address", "u_port.command_data", "u_port.command_write"]

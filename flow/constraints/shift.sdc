@@ -18,8 +18,7 @@ set_case_analysis 1 [get_ports scan_mode]
 # RESETS
 # The tester holds both reset pins high for the whole shift, so no reset
 # edge is timed in this mode. In scan mode they reach every reset pin
-# directly, and rst_n would otherwise reach the register port's synchronizer
-# of the core reset, u_core_running, through the reset bypasses.
+# directly, through the reset synchronizers' bypasses.
 set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 
 # ELECTRICAL

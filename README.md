@@ -256,17 +256,15 @@ Other open work:
 - The floorplan check holds both outlines to the 70% budget of a bank box. Revision B's banks
   miss it, listed in `signoff/pending` as `floorplan.revb.bank_density`, and the lookup is by
   outline, so the same miss in the base fails (`tests/cases/floorplan_bank_density.tcl`).
-- The core reset reaches the register port's `reg_clk` side only through a two-flop
-  synchronizer, so every port flop sees its assertion on the same edge, and `make
-  reset-domains` holds every flop to that rule on the flattened RTL. The bench test
-  `read_core_reset` asserts `rst_n` at every edge across a counter read and checks that a read
-  acknowledged at the first two rising `reg_clk` edges after it returns its count from before it and
-  any later one the count of the new core. No simulation here shows a port flop sampling the
-  reset inside its setup and hold window (design review, finding R45).
-- The port's `core_running` term no longer changes what the ports show: the core reset clears
-  the core's acknowledge at once, so the acknowledge synchronizer stops showing it at the same
-  `reg_clk` edge at which the synchronized core reset first blocks it. With the term removed
-  from a copy of the RTL, the four reset runs still passed, so a mutant there would survive.
+- The core reset reaches the register port's `reg_clk` side only through the core's
+  acknowledge, which it clears at once and which crosses to `reg_clk` through a two-flop
+  synchronizer, so every port flop sees it on the same edge, and `make reset-domains` holds every
+  flop to that rule on the flattened RTL. The bench test `read_core_reset` asserts `rst_n` at
+  every edge across a counter read and checks that a read acknowledged at the first two rising
+  `reg_clk` edges after it returns its count from before it and any later one the count of the
+  new core. No simulation here shows a port flop sampling the reset inside its setup and hold
+  window (design review, finding R45). No port test can fail on the removal of the port's
+  separate synchronizer of the core reset, since that synchronizer changed nothing at any port.
 - `signoff run --release` is not claimed for either outline.
 
 Known weaknesses of the verification, each seen in a run or found by reasoning:
