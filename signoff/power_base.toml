@@ -196,81 +196,81 @@ VDD = [
     ["met5", 0.800, 930.240],
     ["met5", 0.800, 957.440],
     ["met5", 0.800, 984.640],
-    ["met5", 1656.580, 1011.840],
-    ["met5", 1656.580, 1039.040],
-    ["met5", 1656.580, 1066.240],
-    ["met5", 1656.580, 1093.440],
-    ["met5", 1656.580, 1120.640],
-    ["met5", 1656.580, 114.240],
-    ["met5", 1656.580, 1147.840],
-    ["met5", 1656.580, 1175.040],
-    ["met5", 1656.580, 1202.240],
-    ["met5", 1656.580, 1229.440],
-    ["met5", 1656.580, 1256.640],
-    ["met5", 1656.580, 1283.840],
-    ["met5", 1656.580, 1311.040],
-    ["met5", 1656.580, 1338.240],
-    ["met5", 1656.580, 1365.440],
-    ["met5", 1656.580, 1392.640],
-    ["met5", 1656.580, 141.440],
-    ["met5", 1656.580, 1419.840],
-    ["met5", 1656.580, 1447.040],
-    ["met5", 1656.580, 1474.240],
-    ["met5", 1656.580, 1501.440],
-    ["met5", 1656.580, 1528.640],
-    ["met5", 1656.580, 1555.840],
-    ["met5", 1656.580, 1583.040],
-    ["met5", 1656.580, 1610.240],
-    ["met5", 1656.580, 1637.440],
-    ["met5", 1656.580, 1664.640],
-    ["met5", 1656.580, 168.640],
-    ["met5", 1656.580, 1691.840],
-    ["met5", 1656.580, 1719.040],
-    ["met5", 1656.580, 1746.240],
-    ["met5", 1656.580, 1773.440],
-    ["met5", 1656.580, 1800.640],
-    ["met5", 1656.580, 1827.840],
-    ["met5", 1656.580, 1855.040],
-    ["met5", 1656.580, 1882.240],
-    ["met5", 1656.580, 1909.440],
-    ["met5", 1656.580, 1936.640],
-    ["met5", 1656.580, 195.840],
-    ["met5", 1656.580, 1963.840],
-    ["met5", 1656.580, 1991.040],
-    ["met5", 1656.580, 2018.240],
-    ["met5", 1656.580, 2045.440],
-    ["met5", 1656.580, 223.040],
-    ["met5", 1656.580, 250.240],
-    ["met5", 1656.580, 277.440],
-    ["met5", 1656.580, 304.640],
-    ["met5", 1656.580, 32.640],
-    ["met5", 1656.580, 331.840],
-    ["met5", 1656.580, 359.040],
-    ["met5", 1656.580, 386.240],
-    ["met5", 1656.580, 413.440],
-    ["met5", 1656.580, 440.640],
-    ["met5", 1656.580, 467.840],
-    ["met5", 1656.580, 495.040],
-    ["met5", 1656.580, 522.240],
-    ["met5", 1656.580, 549.440],
-    ["met5", 1656.580, 576.640],
-    ["met5", 1656.580, 59.840],
-    ["met5", 1656.580, 603.840],
-    ["met5", 1656.580, 631.040],
-    ["met5", 1656.580, 658.240],
-    ["met5", 1656.580, 685.440],
-    ["met5", 1656.580, 712.640],
-    ["met5", 1656.580, 739.840],
-    ["met5", 1656.580, 767.040],
-    ["met5", 1656.580, 794.240],
-    ["met5", 1656.580, 821.440],
-    ["met5", 1656.580, 848.640],
-    ["met5", 1656.580, 87.040],
-    ["met5", 1656.580, 875.840],
-    ["met5", 1656.580, 903.040],
-    ["met5", 1656.580, 930.240],
-    ["met5", 1656.580, 957.440],
-    ["met5", 1656.580, 984.640],
+    ["met5", 1656.120, 1011.840],
+    ["met5", 1656.120, 1039.040],
+    ["met5", 1656.120, 1066.240],
+    ["met5", 1656.120, 1093.440],
+    ["met5", 1656.120, 1120.640],
+    ["met5", 1656.120, 114.240],
+    ["met5", 1656.120, 1147.840],
+    ["met5", 1656.120, 1175.040],
+    ["met5", 1656.120, 1202.240],
+    ["met5", 1656.120, 1229.440],
+    ["met5", 1656.120, 1256.640],
+    ["met5", 1656.120, 1283.840],
+    ["met5", 1656.120, 1311.040],
+    ["met5", 1656.120, 1338.240],
+    ["met5", 1656.120, 1365.440],
+    ["met5", 1656.120, 1392.640],
+    ["met5", 1656.120, 141.440],
+    ["met5", 1656.120, 1419.840],
+    ["met5", 1656.120, 1447.040],
+    ["met5", 1656.120, 1474.240],
+    ["met5", 1656.120, 1501.440],
+    ["met5", 1656.120, 1528.640],
+    ["met5", 1656.120, 1555.840],
+    ["met5", 1656.120, 1583.040],
+    ["met5", 1656.120, 1610.240],
+    ["met5", 1656.120, 1637.440],
+    ["met5", 1656.120, 1664.640],
+    ["met5", 1656.120, 168.640],
+    ["met5", 1656.120, 1691.840],
+    ["met5", 1656.120, 1719.040],
+    ["met5", 1656.120, 1746.240],
+    ["met5", 1656.120, 1773.440],
+    ["met5", 1656.120, 1800.640],
+    ["met5", 1656.120, 1827.840],
+    ["met5", 1656.120, 1855.040],
+    ["met5", 1656.120, 1882.240],
+    ["met5", 1656.120, 1909.440],
+    ["met5", 1656.120, 1936.640],
+    ["met5", 1656.120, 195.840],
+    ["met5", 1656.120, 1963.840],
+    ["met5", 1656.120, 1991.040],
+    ["met5", 1656.120, 2018.240],
+    ["met5", 1656.120, 2045.440],
+    ["met5", 1656.120, 223.040],
+    ["met5", 1656.120, 250.240],
+    ["met5", 1656.120, 277.440],
+    ["met5", 1656.120, 304.640],
+    ["met5", 1656.120, 32.640],
+    ["met5", 1656.120, 331.840],
+    ["met5", 1656.120, 359.040],
+    ["met5", 1656.120, 386.240],
+    ["met5", 1656.120, 413.440],
+    ["met5", 1656.120, 440.640],
+    ["met5", 1656.120, 467.840],
+    ["met5", 1656.120, 495.040],
+    ["met5", 1656.120, 522.240],
+    ["met5", 1656.120, 549.440],
+    ["met5", 1656.120, 576.640],
+    ["met5", 1656.120, 59.840],
+    ["met5", 1656.120, 603.840],
+    ["met5", 1656.120, 631.040],
+    ["met5", 1656.120, 658.240],
+    ["met5", 1656.120, 685.440],
+    ["met5", 1656.120, 712.640],
+    ["met5", 1656.120, 739.840],
+    ["met5", 1656.120, 767.040],
+    ["met5", 1656.120, 794.240],
+    ["met5", 1656.120, 821.440],
+    ["met5", 1656.120, 848.640],
+    ["met5", 1656.120, 87.040],
+    ["met5", 1656.120, 875.840],
+    ["met5", 1656.120, 903.040],
+    ["met5", 1656.120, 930.240],
+    ["met5", 1656.120, 957.440],
+    ["met5", 1656.120, 984.640],
 ]
 VSS = [
     ["met4", 100.510, 0.150],
@@ -471,80 +471,80 @@ VSS = [
     ["met5", 0.800, 943.840],
     ["met5", 0.800, 971.040],
     ["met5", 0.800, 998.240],
-    ["met5", 1656.580, 100.640],
-    ["met5", 1656.580, 1025.440],
-    ["met5", 1656.580, 1052.640],
-    ["met5", 1656.580, 1079.840],
-    ["met5", 1656.580, 1107.040],
-    ["met5", 1656.580, 1134.240],
-    ["met5", 1656.580, 1161.440],
-    ["met5", 1656.580, 1188.640],
-    ["met5", 1656.580, 1215.840],
-    ["met5", 1656.580, 1243.040],
-    ["met5", 1656.580, 127.840],
-    ["met5", 1656.580, 1270.240],
-    ["met5", 1656.580, 1297.440],
-    ["met5", 1656.580, 1324.640],
-    ["met5", 1656.580, 1351.840],
-    ["met5", 1656.580, 1379.040],
-    ["met5", 1656.580, 1406.240],
-    ["met5", 1656.580, 1433.440],
-    ["met5", 1656.580, 1460.640],
-    ["met5", 1656.580, 1487.840],
-    ["met5", 1656.580, 1515.040],
-    ["met5", 1656.580, 1542.240],
-    ["met5", 1656.580, 155.040],
-    ["met5", 1656.580, 1569.440],
-    ["met5", 1656.580, 1596.640],
-    ["met5", 1656.580, 1623.840],
-    ["met5", 1656.580, 1651.040],
-    ["met5", 1656.580, 1678.240],
-    ["met5", 1656.580, 1705.440],
-    ["met5", 1656.580, 1732.640],
-    ["met5", 1656.580, 1759.840],
-    ["met5", 1656.580, 1787.040],
-    ["met5", 1656.580, 1814.240],
-    ["met5", 1656.580, 182.240],
-    ["met5", 1656.580, 1841.440],
-    ["met5", 1656.580, 1868.640],
-    ["met5", 1656.580, 1895.840],
-    ["met5", 1656.580, 19.040],
-    ["met5", 1656.580, 1923.040],
-    ["met5", 1656.580, 1950.240],
-    ["met5", 1656.580, 1977.440],
-    ["met5", 1656.580, 2004.640],
-    ["met5", 1656.580, 2031.840],
-    ["met5", 1656.580, 2059.040],
-    ["met5", 1656.580, 209.440],
-    ["met5", 1656.580, 236.640],
-    ["met5", 1656.580, 263.840],
-    ["met5", 1656.580, 291.040],
-    ["met5", 1656.580, 318.240],
-    ["met5", 1656.580, 345.440],
-    ["met5", 1656.580, 372.640],
-    ["met5", 1656.580, 399.840],
-    ["met5", 1656.580, 427.040],
-    ["met5", 1656.580, 454.240],
-    ["met5", 1656.580, 46.240],
-    ["met5", 1656.580, 481.440],
-    ["met5", 1656.580, 508.640],
-    ["met5", 1656.580, 535.840],
-    ["met5", 1656.580, 563.040],
-    ["met5", 1656.580, 590.240],
-    ["met5", 1656.580, 617.440],
-    ["met5", 1656.580, 644.640],
-    ["met5", 1656.580, 671.840],
-    ["met5", 1656.580, 699.040],
-    ["met5", 1656.580, 726.240],
-    ["met5", 1656.580, 73.440],
-    ["met5", 1656.580, 753.440],
-    ["met5", 1656.580, 780.640],
-    ["met5", 1656.580, 807.840],
-    ["met5", 1656.580, 835.040],
-    ["met5", 1656.580, 862.240],
-    ["met5", 1656.580, 889.440],
-    ["met5", 1656.580, 916.640],
-    ["met5", 1656.580, 943.840],
-    ["met5", 1656.580, 971.040],
-    ["met5", 1656.580, 998.240],
+    ["met5", 1656.120, 100.640],
+    ["met5", 1656.120, 1025.440],
+    ["met5", 1656.120, 1052.640],
+    ["met5", 1656.120, 1079.840],
+    ["met5", 1656.120, 1107.040],
+    ["met5", 1656.120, 1134.240],
+    ["met5", 1656.120, 1161.440],
+    ["met5", 1656.120, 1188.640],
+    ["met5", 1656.120, 1215.840],
+    ["met5", 1656.120, 1243.040],
+    ["met5", 1656.120, 127.840],
+    ["met5", 1656.120, 1270.240],
+    ["met5", 1656.120, 1297.440],
+    ["met5", 1656.120, 1324.640],
+    ["met5", 1656.120, 1351.840],
+    ["met5", 1656.120, 1379.040],
+    ["met5", 1656.120, 1406.240],
+    ["met5", 1656.120, 1433.440],
+    ["met5", 1656.120, 1460.640],
+    ["met5", 1656.120, 1487.840],
+    ["met5", 1656.120, 1515.040],
+    ["met5", 1656.120, 1542.240],
+    ["met5", 1656.120, 155.040],
+    ["met5", 1656.120, 1569.440],
+    ["met5", 1656.120, 1596.640],
+    ["met5", 1656.120, 1623.840],
+    ["met5", 1656.120, 1651.040],
+    ["met5", 1656.120, 1678.240],
+    ["met5", 1656.120, 1705.440],
+    ["met5", 1656.120, 1732.640],
+    ["met5", 1656.120, 1759.840],
+    ["met5", 1656.120, 1787.040],
+    ["met5", 1656.120, 1814.240],
+    ["met5", 1656.120, 182.240],
+    ["met5", 1656.120, 1841.440],
+    ["met5", 1656.120, 1868.640],
+    ["met5", 1656.120, 1895.840],
+    ["met5", 1656.120, 19.040],
+    ["met5", 1656.120, 1923.040],
+    ["met5", 1656.120, 1950.240],
+    ["met5", 1656.120, 1977.440],
+    ["met5", 1656.120, 2004.640],
+    ["met5", 1656.120, 2031.840],
+    ["met5", 1656.120, 2059.040],
+    ["met5", 1656.120, 209.440],
+    ["met5", 1656.120, 236.640],
+    ["met5", 1656.120, 263.840],
+    ["met5", 1656.120, 291.040],
+    ["met5", 1656.120, 318.240],
+    ["met5", 1656.120, 345.440],
+    ["met5", 1656.120, 372.640],
+    ["met5", 1656.120, 399.840],
+    ["met5", 1656.120, 427.040],
+    ["met5", 1656.120, 454.240],
+    ["met5", 1656.120, 46.240],
+    ["met5", 1656.120, 481.440],
+    ["met5", 1656.120, 508.640],
+    ["met5", 1656.120, 535.840],
+    ["met5", 1656.120, 563.040],
+    ["met5", 1656.120, 590.240],
+    ["met5", 1656.120, 617.440],
+    ["met5", 1656.120, 644.640],
+    ["met5", 1656.120, 671.840],
+    ["met5", 1656.120, 699.040],
+    ["met5", 1656.120, 726.240],
+    ["met5", 1656.120, 73.440],
+    ["met5", 1656.120, 753.440],
+    ["met5", 1656.120, 780.640],
+    ["met5", 1656.120, 807.840],
+    ["met5", 1656.120, 835.040],
+    ["met5", 1656.120, 862.240],
+    ["met5", 1656.120, 889.440],
+    ["met5", 1656.120, 916.640],
+    ["met5", 1656.120, 943.840],
+    ["met5", 1656.120, 971.040],
+    ["met5", 1656.120, 998.240],
 ]
