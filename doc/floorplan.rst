@@ -67,7 +67,10 @@ The register ring's netlist first kept the stack's outline and entered placement
 (467,398 um2): a base core of 1,646.34 x 2,059.04 um and die of 1,657.38 x 2,069.92 um
 (3,430,644 um2, 41.97%), and a Revision B core of 1,581.02 um by the same height and die of
 1,592.06 x 2,069.92 um (3,295,436 um2, 47.74%). Both lie within the specification's
-``die_area_um2`` limits of 3,436,000 um2 and 3,301,800 um2, which follow that freeze. The
+``die_area_um2`` limits of 3,436,000 um2 and 3,301,800 um2, which follow that freeze. On the
+netlist of commit cd09195 (467,194 um2) the same derivation gives a base core of 1,645.88 x
+2,059.04 um and die of 1,656.92 x 2,069.92 um (3,429,692 um2, 41.99%), and Revision B keeps its
+die with a band of 141 sites (64.86 um, 12.00% of ``F``) at 47.72% (runs 151 and 152). The
 table above gives the stack's figures, from the floorplan stage on the RTL of the crosspoint
 stack.
 

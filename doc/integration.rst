@@ -27,6 +27,15 @@ in both runs. Run 144's base sign-off report gives every figure of run 133's aga
 power and port timing among them) except the static IR drop, 0.168% against 0.165%. The base's
 views of run 144 were not read back; those of run 133 passed 58 of 58.
 
+The RTL after release 1.1 mends the register port and the timer (commits bd02b7a and cd09195).
+Its layout, runs 151 and 152 (one ``make signoff`` of commit cd09195), gives the base a die of
+1,656.92 x 2,069.92 um (3,429,692 um2), 0.46 um narrower than the table below gives, so the
+base's 104 east pins and its 151 feed points on the east edge stand 0.46 um further west.
+Revision B keeps the die, pins and feed points below. ``doc/pins_base.txt`` and
+``signoff/power_base.toml`` are run 151's. ``make read-views`` passed 58 of 58 checks on the
+views of run 151 and of run 152. The tables below are release 1.1's and were not drawn again
+from runs 151 and 152; the README gives those runs' sign-off figures.
+
 Release 1.1 derives the outline again from the frozen netlist, which enters placement at 37,636
 cells and 467,398 um2. Against the views of runs 118 and 119, both dies are 19.04 um taller, the
 base's is 12.42 um wider and Revision B's 9.66 um wider. The west pins moved north by 1.36 to
@@ -155,11 +164,12 @@ east pin at the same height, on the same layer and 65.32 um further west (compar
 by hand).
 
 ``doc/pins_base.txt`` and ``doc/pins_revb.txt`` are copies of the flow's
-``build/OUTLINE/final_pins.txt``, taken from runs 133 and 135. Run 144 wrote Revision B's pin
+``build/OUTLINE/final_pins.txt``, taken from runs 151 and 135. Run 144 wrote Revision B's pin
 order line for line as committed. signoff's ``rebuilt`` check compares each copy with the one that
 the flow has just written, so a committed copy that no longer matches the layout fails the
-sign-off. It passed on Revision B in run 144. The base's pin order of run 144 equals the
-committed copy too. The tables below summarize the copies.
+sign-off. It passed on Revision B in runs 144 and 152, and on the base in run 151 once its copy
+was taken from that run. The tables below give runs 133 and 144, where the base's east pins stand
+0.46 um east of the committed copy's.
 
 .. list-table:: West pins of runs 133 and 144, x = 0.40 um, pin centres in um from north to south
    :header-rows: 1
@@ -464,7 +474,7 @@ which are the block's feed points.
      - 58 on each edge
 
 ``signoff/power_base.toml`` and ``signoff/power_revb.toml`` list every feed point, as copies of
-the ``build/OUTLINE/power_sources.toml`` that ``make power-sources`` wrote in runs 133 and 135.
+the ``build/OUTLINE/power_sources.toml`` that ``make power-sources`` wrote in runs 151 and 135.
 Run 144 wrote the same feed points in Revision B. The block's IR analysis feeds the grid at
 exactly these points, with its static drop held to 3% on each rail and 6 mW per SRAM with both ports busy (the SRAM Liberty's
 4.45 mW plus 1.6 mW). The drop in the hub's grid adds to the block's, so the chip's budget must

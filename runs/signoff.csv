@@ -2,32 +2,32 @@ name,figure,value
 iq_crosspoint-base,bench_containers_per_frame,64
 iq_crosspoint-base,bench_steady_from_ns,53612.4
 iq_crosspoint-base,bench_steady_to_ns,61945.2
-iq_crosspoint-base,cell_area_um2,566397
-iq_crosspoint-base,core_area_um2,3.38988e+06
-iq_crosspoint-base,die_area_um2,3.43064e+06
-iq_crosspoint-base,excepted_endpoints,330
+iq_crosspoint-base,cell_area_um2,565988
+iq_crosspoint-base,core_area_um2,3.38893e+06
+iq_crosspoint-base,die_area_um2,3.42969e+06
+iq_crosspoint-base,excepted_endpoints,328
 iq_crosspoint-base,exceptions,15
-iq_crosspoint-base,hold_slack_ns,-0.537071
+iq_crosspoint-base,hold_slack_ns,-0.510193
 iq_crosspoint-base,max_delays_ns,12.4
 iq_crosspoint-base,period_ns,12.4
-iq_crosspoint-base,power_mw,96.614
-iq_crosspoint-base,setup_slack_ns,-17.6593
-iq_crosspoint-base,synth_cells,37640
-iq_crosspoint-base,timed_endpoints,43533
-iq_crosspoint-base,wire_length_um,2.88359e+06
+iq_crosspoint-base,power_mw,96.4937
+iq_crosspoint-base,setup_slack_ns,-11.4212
+iq_crosspoint-base,synth_cells,37633
+iq_crosspoint-base,timed_endpoints,43524
+iq_crosspoint-base,wire_length_um,2.86224e+06
 iq_crosspoint-revb,bench_containers_per_frame,64
 iq_crosspoint-revb,bench_steady_from_ns,53612.4
 iq_crosspoint-revb,bench_steady_to_ns,61945.2
-iq_crosspoint-revb,cell_area_um2,580826
+iq_crosspoint-revb,cell_area_um2,579623
 iq_crosspoint-revb,core_area_um2,3.25538e+06
 iq_crosspoint-revb,die_area_um2,3.29544e+06
-iq_crosspoint-revb,excepted_endpoints,330
+iq_crosspoint-revb,excepted_endpoints,328
 iq_crosspoint-revb,exceptions,15
-iq_crosspoint-revb,hold_slack_ns,-0.61842
+iq_crosspoint-revb,hold_slack_ns,-0.899265
 iq_crosspoint-revb,max_delays_ns,12.4
 iq_crosspoint-revb,period_ns,12.4
-iq_crosspoint-revb,power_mw,98.8724
-iq_crosspoint-revb,setup_slack_ns,-2.60932
-iq_crosspoint-revb,synth_cells,37640
-iq_crosspoint-revb,timed_endpoints,43533
-iq_crosspoint-revb,wire_length_um,3.86395e+06
+iq_crosspoint-revb,power_mw,98.567
+iq_crosspoint-revb,setup_slack_ns,-3.75398
+iq_crosspoint-revb,synth_cells,37633
+iq_crosspoint-revb,timed_endpoints,43524
+iq_crosspoint-revb,wire_length_um,3.85858e+06

@@ -7,43 +7,34 @@ delay, and a crosspoint with double-buffered slot registers sends any input slot
 slot of eight TX links. Mapping tables in two banks are swapped at a hyperframe boundary, so a
 remap is hitless. A request/acknowledge register port runs on its own 25 MHz clock.
 
-![Routed base outline, run 148, a route past the global-route overflow](runs/images/r148_base_routed.png)
+![Routed base outline, run 151, a route past the global-route overflow](runs/images/r151_base_routed.png)
 
 ## Status
 
-The design is not signed off. The RTL now takes the core reset into `reg_clk` only through a
-synchronizer and lets the timer follow a hub that renumbers its hyperframes (commit bd02b7a),
-and both outlines were laid out again from it on release 1.1's flow and floorplans. The
-routing target is still missed in both outlines, and the classes that the route decides stay
-open with it. Release 1.1 (tag `v1.1`) keeps the RTL before those mends and is not signed off
-either. Record "Runs 145 to 150: the register port and timer mends, laid out again".
+The design is not signed off. The RTL takes the core reset into `reg_clk` only through the
+core's acknowledge and its synchronizer, and lets the timer follow a hub that renumbers its
+hyperframes (commits bd02b7a and cd09195). Both outlines were laid out again from it on release
+1.1's flow and floorplans. The routing target is still missed in both outlines, and the classes
+that the route decides stay open with it. Release 1.1 (tag `v1.1`) keeps the RTL before those
+mends and is not signed off either. Record "Runs 151 and 152: the port without its core-running
+synchronizer".
 
-The figures below come from run 148 for the base, `make signoff SIGNOFF_RECORD=1 NUM_THREADS=7
-SIGNOFF_JOBS=4` of commit 67b6938, and from run 150 for Revision B, `make views power-sources
-OUTLINE=revb NUM_THREADS=7` of commit 661dd28 in the same build folder followed by the steps
-that `scripts/run_signoff.sh` takes for one outline, run by hand: `signoff run` with `-D
-outline=revb --record`, the floorplan check and the scan shift on the final database. Revision B's
-make in run 148 had stopped on a race for the SRAM LEF copy, which commit fd64728 mends.
-Commit 661dd28 changes only Revision B's repair at the global route. The base does not run
-that script, but its route key covers it, so a later `make` redoes the base's route. Both
-builds ran in a fresh clone beside the specification's folder, so `signoff run` compared the
-lock, which passed in both.
+The figures below come from one `make signoff SIGNOFF_RECORD=1 NUM_THREADS=7 SIGNOFF_JOBS=4` of
+commit cd09195 in a fresh clone beside the specification's folder, so `signoff run` compared the
+lock, which passed in both outlines: run 151 is its base and run 152 its Revision B. The base's
+sign-off in that make failed `rebuilt` alone, since the smaller netlist made the base die 0.46 um
+narrower and its committed pin order and power feed points no longer matched the views. Commit
+59ea245 copies both from that make's views, and `signoff run` of the base was repeated on the
+same views in the same folder (`-D outline=base --out build/signoff/full-base -j 4 --record`).
 
-- Base (run 148): `SIGNOFF OPEN iq_crosspoint-base`, 24 checks passed; routing, antenna, drc,
-  lvs, slack, clocks and electrical are open, each listed in `signoff/pending`. The floorplan
-  check passed every item. The scan shift simulation in that make was stopped by a stray make
-  of ours that began to rebuild the route, and the same script run by hand on the final
-  database passed (8 chains, 1,589 shift cycles).
-- Revision B (run 149): `SIGNOFF FAIL iq_crosspoint-revb`, 23 checks passed; parasitics failed
-  on the open root clock net, and routing, antenna, drc, lvs, slack, clocks and electrical are
-  open. The legalizer after the repair at the global route moved one buffer of the root net,
-  whose wires are kept, so the net is open at it. Commit 661dd28 keeps those buffers in place,
-  and its run 150 has full parasitics and no open net: its sign-off failed only on the pending
-  row that listed run 149's miss, which is now removed (setup at ss -2.609 ns, hold -0.618 ns,
-  port skew 1.510 ns, DRC 99,985, record "Runs 145 to 150"). The tables below give run 149's
-  Revision B, and `runs/signoff.csv` run 150's. The floorplan check is open on
+- Base (run 151): `SIGNOFF OPEN iq_crosspoint-base`, 24 checks passed, in the repeated
+  sign-off; routing, antenna, drc, lvs, slack, clocks and electrical are open, each listed in
+  `signoff/pending`. The floorplan check passed every item, and the scan shift simulation on the
+  final database passed (8 chains, 1,589 shift cycles).
+- Revision B (run 152): `SIGNOFF OPEN iq_crosspoint-revb`, 24 checks passed; routing, antenna,
+  drc, lvs, slack, clocks and electrical are open. The floorplan check is open on
   `floorplan.revb.bank_density` alone (listed), and the scan shift simulation passed.
-- The project's own checks passed in run 148: the four-state reset simulation, the latency
+- The project's own checks passed in that make: the four-state reset simulation, the latency
   measurement (3 and 23 cycles), the reset-domain check and the failing cases.
 
 Runs 128 and 129 (commit 8f55ae9, the ring's first freeze at 784d6e5 in the stack's outline)
@@ -167,21 +158,34 @@ floorplans and die.
 | Utilization by the plan's definition | 41.97% | 47.74%, band of 142 sites |
 | Runs on this RTL | 145, 147, 148 | 145, 146, 149, 150 |
 
+The register port then loses its separate synchronizer of the core reset on `reg_clk` and that
+synchronizer's term in the acknowledge (commit cd09195), which decided no acknowledge. The
+flattened RTL has 1,109 flop cells, two fewer, and the latencies are unchanged (`make latency`:
+3 and 23 cycles). The floorplan sizes the base core from the smaller netlist, two sites
+narrower; Revision B keeps its die.
+
+| | Base | Revision B |
+|---|---|---|
+| RTL commit | cd09195 | same |
+| Netlist entering placement | 37,641 instances, 467,194 um2 (signoff's `size`: 37,633 from synthesis) | same netlist |
+| Die | 1,656.92 x 2,069.92 um (3,429,692 um2) | 1,592.06 x 2,069.92 um (3,295,437 um2) |
+| Utilization by the plan's definition | 41.99% | 47.72%, band of 141 sites (64.86 um, 12.00% of the base free area) |
+| Runs on this RTL | 151 | 152 |
+
 ## Open items
 
-Each check row of `signoff/pending` leads with the figures of runs 148 (base) and 149
-(Revision B) on the RTL of commit bd02b7a, and keeps those of earlier runs after them:
+Each check row of `signoff/pending` leads with the figures of runs 151 (base) and 152
+(Revision B) on the RTL of commit cd09195, and keeps those of earlier runs after them:
 
-| Check | Base (run 148) | Revision B (run 149) | Cause |
+| Check | Base (run 151) | Revision B (run 152) | Cause |
 |---|---|---|---|
-| routing | overflow 18,061 after the tree; router to iteration 8, 77,509 to 33,377 violations (signoff counts 14,760); 7,192 shorts | overflow 106,948 after the repair at the global route; router to iteration 1, 363,686 and 332,032 (signoff 30,991); 65,163 shorts; root clock net open at `clk_spine` | the west strip is full at every SRAM row, and in the base the egress units fill the pin band's channels; the router's iteration limit; in Revision B a root buffer moved by the legalizer (mended in 661dd28, not yet signed off) |
-| antenna | 582 nets over the ratio | 836 nets | antenna repair is left out of a route past overflow, and in the ECO stage its diodes stopped the router (DRT-1231) |
-| slack | setup at ss -17.659 ns on 68 endpoints (TNS -250.1 ns; link 7's select into TX parity), output setup -4.257 ns on 93 of 315; setup -2.330 ns at tt on 1, +1.188 ns at ff; hold -0.537, -0.474 and -0.335 ns at ss, tt and ff in func and shift | setup at ss -3.087 ns on 254 (TNS -160.2 ns; link 5's select into TX parity), output setup -0.390 ns on 17; +1.666 ns at tt, +2.524 ns at ff; hold -0.517, -0.511 and -0.322 ns; removal -0.058 ns at ss | the detours of the unfinished route, the early TX branch against the balanced tree, and no repair of the routed database |
-| clocks | port skew 1.001 ns at ss on 124 of 306 port registers, clock slew 206 ps at tt on 252 pins | port skew 1.470 ns on 130 of 309, clock slew 251 ps on 320 pins | the spine and TX feed nets below the root still run round the strip; in Revision B also the open root net |
-| electrical | 3,936 slew and 489 capacitance misses at ss | 1,539 slew and 316 capacitance misses | nets on detours; no repair of the routed database |
-| parasitics | passes | `clk_root_output` without full parasitics at every corner in run 149; passes in run 150 | the open root net, mended in 661dd28 |
-| lvs | 206 shorts, 29,018 wires touching the SRAMs' inner met1 | 886 shorts, the root net in 4 pieces, 229,322 wires | the unfinished detailed route |
-| drc | 11,742 markers of the kit's KLayout deck | 100,835 markers | the unfinished detailed route |
+| routing | overflow 17,483 after the tree; router to iteration 8, 74,718 to 31,379 violations (signoff counts 14,626); 6,849 shorts | overflow 105,703 after the repair at the global route; router to iteration 1, 369,494 and 352,975 (signoff 32,266); 69,427 shorts | the west strip is full at every SRAM row, and in the base the egress units fill the pin band's channels; the router's iteration limit |
+| antenna | 597 nets over the ratio | 809 nets | antenna repair is left out of a route past overflow, and in the ECO stage its diodes stopped the router (DRT-1231) |
+| slack | setup at ss -11.421 ns on 33 endpoints (TNS -32.8 ns; link 7's select into TX parity), output setup -2.155 ns on 84 of 315; setup +0.254 ns at tt, +1.985 ns at ff; hold -0.510, -0.500 and -0.356 ns at ss, tt and ff in func and shift; removal -0.081 ns at ss on 14 | setup at ss -3.754 ns on 473 (TNS -255.3 ns; link 1's select into TX parity), output setup -0.452 ns on 34; +1.633 ns at tt, +2.493 ns at ff; hold -0.899, -0.729 and -0.456 ns; removal -0.205 ns at ss on 24 | the detours of the unfinished route, the early TX branch against the balanced tree, and no repair of the routed database |
+| clocks | port skew 1.038 ns at ss on 85 of 308 port registers, clock slew 190 ps at tt on 284 pins | port skew 0.888 ns on 68 of 309, clock slew 345 ps on 220 pins | the spine and TX feed nets below the root still run round the strip |
+| electrical | 4,327 slew and 487 capacitance misses at ss | 1,462 slew and 312 capacitance misses | nets on detours; no repair of the routed database |
+| lvs | 217 shorts, 27,571 wires touching the SRAMs' inner met1 | 932 shorts, 224,974 wires | the unfinished detailed route |
+| drc | 10,991 markers of the kit's KLayout deck | 102,213 markers | the unfinished detailed route |
 | floorplan.revb.bank_density | (base: passes, and its own miss would fail) | slot banks at 90.8% to 91.9% of their boxes against 70% | three tiles a row in Revision B's banks |
 
 Also open, and not in `signoff/pending` since no check covers them:
@@ -346,35 +350,35 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
 
 ## Targets and results
 
-Figures are from run 148 (base, commit 67b6938) and run 149 (Revision B, commit fd64728), both
-on the RTL of commit bd02b7a, unless the row names another run.
+Figures are from run 151 (base) and run 152 (Revision B), one `make signoff` of commit cd09195,
+unless the row names another run.
 
 | Target | Specification | Base | Revision B |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.4 ns | -12.967 ns at the global route after the tree; -17.659 ns signed off on the detours of the overflowing route (output setup -4.257 ns) | -11.670 ns at the global route, -1.253 ns after its repair; -3.087 ns signed off (output setup -0.390 ns) |
-| Setup at tt and ff | 0 ns | -2.330 ns at tt, +1.188 ns at ff | +1.666 ns at tt, +2.524 ns at ff |
-| Hold at ss and ff | 0 ns | -0.537 ns at ss, -0.335 ns at ff (-0.474 ns at tt), in func and shift | -0.517 ns at ss, -0.322 ns at ff (-0.511 ns at tt), in func and shift |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.4 ns | -8.330 ns at the global route after the tree; -11.421 ns signed off on the detours of the overflowing route (output setup -2.155 ns) | -7.159 ns at the global route, -1.926 ns after its repair; -3.754 ns signed off (output setup -0.452 ns) |
+| Setup at tt and ff | 0 ns | +0.254 ns at tt, +1.985 ns at ff | +1.633 ns at tt, +2.493 ns at ff |
+| Hold at ss and ff | 0 ns | -0.510 ns at ss, -0.356 ns at ff (-0.500 ns at tt), in func and shift | -0.899 ns at ss, -0.456 ns at ff (-0.729 ns at tt), in func and shift |
 | Register-port clock | 25 MHz, asynchronous | `crossings` passes | passes |
-| Modes | func, shift at 20 MHz | `sdc`, `constrained` and `exceptions` pass; setup in shift +10.055 ns at ss | pass; setup in shift +9.835 ns at ss |
-| Port skew | 0.5 ns | 1.001 ns on 124 of 306 at ss | 1.470 ns on 130 of 309 at ss |
-| Clock slew at tt | 150 ps | 206 ps on 252 pins | 251 ps on 320 pins |
+| Modes | func, shift at 20 MHz | `sdc`, `constrained` and `exceptions` pass; setup in shift +9.916 ns at ss | pass; setup in shift +9.774 ns at ss |
+| Port skew | 0.5 ns | 1.038 ns on 85 of 308 at ss | 0.888 ns on 68 of 309 at ss |
+| Clock slew at tt | 150 ps | 190 ps on 284 pins | 345 ps on 220 pins |
 | Throughput | 64 containers per BF | 64 (`FIGURE containers_per_frame`) | 64 |
 | RX port to SRAM write | at most 3 cycles | 3 cycles (`make latency`) | same RTL |
 | First aligned read to TX frame start | at most 27 cycles | 23 cycles (`make latency`) | same RTL |
-| Utilization | 42% base, at most 48% Revision B | 41.97% | 47.74%, band of 142 sites, 12.08% of the base free area |
-| Die area | 3,436,000 and 3,301,800 um2 at most | 3,430,644 um2 | 3,295,437 um2 |
+| Utilization | 42% base, at most 48% Revision B | 41.99% | 47.72%, band of 141 sites, 12.00% of the base free area |
+| Die area | 3,436,000 and 3,301,800 um2 at most | 3,429,692 um2 | 3,295,437 um2 |
 | Revision B pin rule | west, north, south fixed; east moved with the edge | | passes (floorplan check, `revb_band` and `revb_pins`) |
-| Routing layers | signals met1 to met4, power met4 and met5 | no signal wire on met5; overflow 18,061 after the tree | no signal wire on met5; overflow 106,948 after the repair |
-| DRC | clean | 11,742 markers of the kit's KLayout deck | 100,835 |
-| LVS | clean | 206 shorts | 886 shorts, 1 open net |
-| Static IR drop | 3% per rail | 0.168% on the worse rail | 0.250% |
-| Size | about 37,000 cells | 37,648 cells from synthesis (signoff's `size`: 37,640, which passes because the check allows 1.5 times its setting of 37,000), 36,688 by signoff's count without buffers and ties | same netlist |
+| Routing layers | signals met1 to met4, power met4 and met5 | no signal wire on met5; overflow 17,483 after the tree | no signal wire on met5; overflow 105,703 after the repair |
+| DRC | clean | 10,991 markers of the kit's KLayout deck | 102,213 |
+| LVS | clean | 217 shorts | 932 shorts |
+| Static IR drop | 3% per rail | 0.167% on the worse rail | 0.252% |
+| Size | about 37,000 cells | 37,641 instances entering placement (signoff's `size`: 37,633, which passes because the check allows 1.5 times its setting of 37,000), 36,684 by signoff's count without buffers and ties | same netlist |
 | SRAM area | at least 2,276,000 um2 | 2,276,308 um2 | same |
 | Scan | full scan, eight chains, `reg_clk` on its own | 7 chains of `clk` flops, 1 of `reg_clk` flops; shift simulation passes on the final database | shift simulation passes |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 | same RTL |
 | Coverage | 90% of lines and branches | 100% and 100% | same |
-| Wire after the final route | | 2.884 m | 3.864 m |
-| Power, bench workload | | 96.6 mW at tt (48.6 mW of it in the SRAMs, an estimate) | 98.9 mW |
+| Wire after the final route | | 2.862 m | 3.859 m |
+| Power, bench workload | | 96.5 mW at tt (35.8 mW of it in the eight SRAM instances, an estimate) | 98.6 mW |
 
 Every figure that touches an SRAM pin rests on its typical-only Liberty with a 10% derate, so
 those figures are estimates.
@@ -383,19 +387,19 @@ those figures are estimates.
 
 Release 1.0 is commit 3950b55, tagged `v1.0`. Release 1.1 is tagged `v1.1` on the commit that
 records run 144, on the RTL before the register port and timer mends. Neither release is signed
-off, and no release is cut from runs 148 and 149.
+off, and no release is cut from runs 151 and 152.
 
-Closed in runs 148 and 149, for both outlines: the RTL with its bench, coverage, mutants,
+Closed in runs 151 and 152, for both outlines: the RTL with its bench, coverage, mutants,
 faults, equivalence, gate-level simulation and crossings; the outlines, their utilization and
 die area, and the pin rules; the power grid and static IR drop; the scan chains and their shift
 simulation. The integration note's tables and views are those of release 1.1 (runs 133 and
-144) and were not drawn again from runs 148 and 149.
+144) and were not drawn again from runs 151 and 152; the base's committed pin order and power
+feed points are run 151's.
 
 Open in both outlines are routing, antenna, slack, clocks, electrical, LVS and DRC, all from the
 route that no floorplan or netlist tried so far can fit, and the repair of a routed database,
-which the flow leaves out; in Revision B also the floorplan check's bank density. Run 149's
-open root net is mended in commit 661dd28, whose run 150 has full parasitics (Status and Open
-items). The design is not signed off.
+which the flow leaves out; in Revision B also the floorplan check's bank density. The design
+is not signed off.
 
 ## Using the repository
 
@@ -438,7 +442,8 @@ with an empty HOME passed 8 of 8 checks in 15.0 minutes with `NUM_THREADS=8`, as
 it, on commit e2a1952, in 4.6 minutes on commit 9d8fff1 on the faster machine of runs 118
 to 120, in 5.1 minutes on commit 8f55ae9 with the register ring, in about 20 minutes on commit
 bfc46cf, run at low priority beside the two sign-off builds of release 1.1, in 6 minutes on
-commit 8606320, and in 6.5 minutes on commit 67b6938, beside run 148 on a new machine.
+commit 8606320, in 6.5 minutes on commit 67b6938, beside run 148 on a new machine, and in 6.3 minutes on
+commit cd09195, beside runs 151 and 152 on another new machine.
 
 Stages are redone when the content of their inputs changes, not their dates. `build/` holds every
 result and is not committed; a link from `build` to a folder under `/var/cache` keeps results
