@@ -1,15 +1,64 @@
 # ANTENNAS
-# Left out here where the global route overflows, since the incremental global
-# route that antenna repair runs did not finish on such a route (over 20
-# minutes on 100,000 of overflow). The ECO stage repairs antennas on the
-# detailed route instead.
-set repair_antennas [expr {!$overflow}]
-if {$repair_antennas} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-    detailed_placement
-    check_placement -verbose
-    global_connect
+# Jumpers and diodes on the global route, at a margin of 30% on each ratio.
+# The repair's incremental global route keeps the congestion of a route
+# that overflows, and its guides are unmarked for the router as after a
+# full global route. Only the diodes move in legalization, so that the
+# global route still fits the other cells.
+set antenna_args [list -iterations 5 -ratio_margin 30]
+if {$overflow} { lappend antenna_args -allow_congestion }
+set placed_before {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend placed_before $inst
+    }
 }
+
+# The trunk nets are dont_touch for the resizer, and odb refuses a diode on
+# such a net, so the mark is lifted for the repair
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend held_nets $net
+    }
+}
+repair_antennas sky130_fd_sc_hd__diode_2 {*}$antenna_args
+foreach net $held_nets { $net setDoNotTouch 1 }
+
+# A diode on the root clock net would stay unrouted, since the global router
+# leaves a net with wires alone
+set root_driver [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+set root_diodes 0
+foreach iterm [$root_driver getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach load [[$iterm getNet] getITerms] {
+        if {[[[$load getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+            odb::dbInst_destroy [$load getInst]
+            incr root_diodes
+        }
+    }
+}
+puts "route: $root_diodes diodes removed from the root clock net"
+
+# The repair fixes its diodes in place, some of them inside the padding of a
+# tie cell, so they are legalized. A diode that abuts a cell left some of
+# its pins without an access point for the router (DRT-1231), so each diode
+# keeps a site free on either side.
+set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 1 -right 1
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && [$inst isFixed]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+source $::env(FLOW_DIR)/scripts/legalize.tcl
+legalize
+foreach inst $placed_before { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+source $::env(FLOW_DIR)/scripts/guides.tcl
+puts "route: [unmark_congested_guides] congested guides written again unmarked"
+write_db $outline_dir/7_antenna.odb
 
 # DETAILED ROUTE
 set drc_file $report_dir/7_route_drc.rpt
@@ -19,9 +68,9 @@ if {$::env(ROUTE_END_ITERATION) ne ""} {
 }
 detailed_route {*}$route_args
 
-# Diodes on long rerouted nets can leave new violations, so repair and route
-# again up to twice
-for {set round 0} {$repair_antennas && $round < 2 && [check_antennas]} {incr round} {
+# Diodes on long rerouted nets can leave new violations, so a route without
+# overflow is repaired and routed again up to twice
+for {set round 0} {!$overflow && $round < 2 && [check_antennas]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     detailed_placement
     global_connect

@@ -333,21 +333,9 @@ foreach net [$block getNets] {
 }
 puts "eco: $cleared nets with wire extensions routed again"
 
-# The incremental global routes of the repair and the diodes mark the guides
-# of their overflowing cells as congested, and the router refuses any such
-# guide (DRT-0352). The route goes on past overflow, as in the route stage,
-# whose global route leaves no mark, so the guides are written again unmarked.
-set remarked 0
-foreach net [$block getNets] {
-    foreach guide [$net getGuides] {
-        if {![$guide isCongested]} continue
-        set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
-        $copy setIsJumper [$guide isJumper]
-        $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-        odb::dbGuide_destroy $guide
-        incr remarked
-    }
-}
+# The incremental global route of the repair marks guides congested
+source $::env(FLOW_DIR)/scripts/guides.tcl
+set remarked [unmark_congested_guides]
 puts "eco: $remarked congested guides written again unmarked"
 
 set eco_end_iteration 1
