@@ -49,6 +49,14 @@ read-views: views
 read-views-cases: views
 	sh tests/cases/read_views_bad.sh $(OUTLINE_DIR)
 
+# SRAM FOOTPRINTS
+# The drc of signoff takes the kit's SRAM as a black box, so the kit's deck is
+# run here inside each SRAM footprint of the GDS.
+.PHONY: sram-drc
+
+sram-drc: $(OUTLINE_DIR)/final.gds
+	$(PYTHON_EXE) scripts/sram_drc.py $< $(OUTLINE_DIR)/sram_drc --expected 8 --jobs 4
+
 # FAILING CASES
 # Each of the project's own checks on faulty inputs, which it must fail. The
 # scan case starts from the placed base design (make place). The ECO's
@@ -57,6 +65,7 @@ cases:
 	sh tests/cases/scan_shift_bad.sh
 	sh tests/cases/rtl_checks_bad.sh
 	$(OPENROAD) tests/cases/eco_ranking_bad.tcl
+	sh tests/cases/sram_drc_bad.sh
 
 # CI
 check:

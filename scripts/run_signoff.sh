@@ -84,6 +84,25 @@ run_outline() {
         echo "FAIL scan-shift $outline (see $log)" >> "$part"
         outline_failed=1
     fi
+
+    # The kit's deck inside the SRAM footprints, which signoff's drc takes as
+    # black boxes. New markers count as open while signoff/pending lists
+    # sram_drc.OUTLINE; a check that could not run fails.
+    log=build/signoff/check-sram-drc-$outline.log
+    make --no-print-directory sram-drc OUTLINE="$outline" > "$log" 2>&1
+    found=$(sed -n 's/^sram_drc: \([0-9]*\) new markers in .*/\1/p' "$log")
+    if grep -q "^sram_drc: FAIL" "$log" || [ -z "$found" ]; then
+        echo "FAIL sram-drc $outline (see $log)" >> "$part"
+        outline_failed=1
+    elif [ "$found" -eq 0 ]; then
+        echo "PASS sram-drc $outline" >> "$part"
+    elif grep -q "^sram_drc\.$outline " signoff/pending; then
+        echo "OPEN sram-drc $outline: $found new markers (signoff/pending)" >> "$part"
+        outline_failed=1
+    else
+        echo "FAIL sram-drc $outline: $found new markers (see $log)" >> "$part"
+        outline_failed=1
+    fi
     echo "$outline_failed" > "$status_file"
 }
 
