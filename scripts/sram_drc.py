@@ -157,6 +157,8 @@ def main():
     args = parser.parse_args()
     if args.expected < 1 or args.jobs < 1 or args.timeout < 1:
         fail("--expected, --jobs and --timeout must be at least 1")
+    # klayout takes a relative report path from the input's folder
+    args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
     summary_path = os.path.join(args.work, "summary.txt")
     if os.path.exists(summary_path):
