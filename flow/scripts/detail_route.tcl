@@ -29,23 +29,32 @@ foreach net $held_nets { $net setDoNotTouch 1 }
 # A diode on the root clock net would stay unrouted, since the global router
 # leaves a net with wires alone
 set root_driver [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
-set root_diodes 0
 foreach iterm [$root_driver getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    foreach load [[$iterm getNet] getITerms] {
-        if {[[[$load getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-            odb::dbInst_destroy [$load getInst]
-            incr root_diodes
-        }
+    if {[$iterm isOutputSignal]} { set root_net [$iterm getNet] }
+}
+set root_diodes 0
+foreach load [$root_net getITerms] {
+    if {[[[$load getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        odb::dbInst_destroy [$load getInst]
+        incr root_diodes
     }
 }
 puts "route: $root_diodes diodes removed from the root clock net"
 
+# The root net's wires make the repair take the design as routed, and it
+# leaves the wires that it built from the global route for its check on
+# every net (36,385 in a trial, where the router then found pins without
+# access points, DRT-1231). All but the root's are removed.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || $net eq $root_net || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+}
+puts "route: wires of the antenna check removed from $cleared nets"
+
 # The repair fixes its diodes in place, some of them inside the padding of a
-# tie cell, so they are legalized. A diode that abuts a cell left some of
-# its pins without an access point for the router (DRT-1231), so each diode
-# keeps a site free on either side.
-set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 1 -right 1
+# tie cell, so they are legalized
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && [$inst isFixed]} {
         $inst setPlacementStatus PLACED
