@@ -601,9 +601,10 @@ timer's new strobes, gave the ring no transfer rules and left Revision B's floor
        and it did not route them (runs 136 and 139). Revision B instead repairs slew,
        capacitance, setup and hold at the global route, before the detailed router (runs 141
        and 143); the base does not, since there the repair did not mend setup once its cells
-       were legalized and nearly tripled the router's first count (run 143). Antenna diodes are
-       left out, because with them the router's pass stopped (DRT-1231) on run 130. Release 1.1
-       carries both routes on with fill only.
+       were legalized and nearly tripled the router's first count (run 143). Both outlines
+       repair antennas with jumpers and diodes on the global route, before the detailed router
+       (runs 153 and 154), and the ECO stage adds no diodes. Release 1.1 carries both routes on
+       with fill only.
      - The detailed router's count by iteration (``reports/7_route_iterations.txt``), the
        trials of runs 138 to 141, run 143, and the sign-off run 144 (record "Runs 137 to 144:
        repair at global route, release 1.1 from one make").

@@ -1400,6 +1400,24 @@ detailed router's own violation count. SRAM figures rest on its typical-only mod
      - 105,703
      - 32,266
      - 467,194
+   * - 153
+     - base, ``make views`` on the flow files of commit 25c8d54 (antenna repair on the global route), router to iteration 8
+     - detailed route, iteration 6 when recorded
+     - -8.330 (grt)
+     - -17.0 (grt)
+     - -0.491 (grt)
+     - 17,483
+     - 56,233 (router, iteration 5)
+     - 467,194
+   * - 154
+     - revb, ``make signoff`` of commit 25c8d54, antenna repair on the global route, router to iteration 1
+     - sign-off
+     - -7.159 (grt), -1.926 (after the repair), -3.996 (sign-off at ss)
+     - -58.2 (sign-off at ss, outputs included)
+     - -0.079 (sign-off at ss)
+     - 105,703
+     - 26,985
+     - 467,194
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
 route overflow in both outlines", "Run 8: two-phase broadcast", "Runs 9, 10, 13 and 14: layer
@@ -1416,7 +1434,8 @@ sign-off of both outlines" and "Runs 118 to 122: the stack's views read back, an
 overflow and clock detours lie" and "Runs 123 to 129: the register ring and the read strobes, to
 global route and sign-off" and "Runs 130 to 136: release 1.1 on the frozen ring netlist" and "Runs 137 to 144: repair at
 global route, release 1.1 from one make" and "Runs 145 to 150: the register port and timer
-mends, laid out again" and "Runs 151 and 152: the port without its core-running synchronizer", whose runs ran in build folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
+mends, laid out again" and "Runs 151 and 152: the port without its core-running synchronizer" and "Runs 153 and 154:
+antenna repair on the global route, and the kit's deck inside the SRAMs", whose runs ran in build folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
 with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44, 47 to 59, 62 to 65, 70, 71, 74, 75, 81, 82, 85 to 91 and 94 to 106, 109 to 111, 114, 115 and 120 to 122. Runs 11 and 12 are on the RTL of
 commit 0ffecf6. Pictures are copied from the

@@ -11,7 +11,16 @@ remap is hitless. A request/acknowledge register port runs on its own 25 MHz clo
 
 ## Status
 
-The design is not signed off. The RTL takes the core reset into `reg_clk` only through the
+The design is not signed off. The route stage repairs antennas on the global route in both
+outlines, with jumpers and diodes, and `make sram-drc` runs the kit's KLayout deck inside the
+SRAM footprints of the GDS, where signoff's `drc` takes the kit's SRAM as a black box and does
+not judge a router via that lands on one of its own (commits 95744fd to 25c8d54). Revision B
+was laid out and signed off again with both (run 154). The base's layout with them (run 153)
+was still in its detailed route when this was recorded, so every base figure below is still
+run 151's. Record "Runs 153 and 154: antenna repair on the global route, and the kit's deck
+inside the SRAMs".
+
+The RTL takes the core reset into `reg_clk` only through the
 core's acknowledge and its synchronizer, and lets the timer follow a hub that renumbers its
 hyperframes (commits bd02b7a and cd09195). Both outlines were laid out again from it on release
 1.1's flow and floorplans. The routing target is still missed in both outlines, and the classes
@@ -19,9 +28,12 @@ that the route decides stay open with it. Release 1.1 (tag `v1.1`) keeps the RTL
 mends and is not signed off either. Record "Runs 151 and 152: the port without its core-running
 synchronizer".
 
-The figures below come from one `make signoff SIGNOFF_RECORD=1 NUM_THREADS=7 SIGNOFF_JOBS=4` of
-commit cd09195 in a fresh clone beside the specification's folder, so `signoff run` compared the
-lock, which passed in both outlines: run 151 is its base and run 152 its Revision B. The base's
+Revision B's figures come from `make signoff SIGNOFF_OUTLINES=revb SIGNOFF_RECORD=1
+NUM_THREADS=7 SIGNOFF_JOBS=4` of commit 25c8d54 in a fresh clone beside the specification's
+folder, so `signoff run` compared the lock (run 154). The base's come from one `make signoff
+SIGNOFF_RECORD=1 NUM_THREADS=7 SIGNOFF_JOBS=4` of commit cd09195 in a fresh clone beside the
+specification's folder, which also compared the lock: run 151 is its base and run 152 its
+Revision B. The base's
 sign-off in that make failed `rebuilt` alone, since the smaller netlist made the base die 0.46 um
 narrower and its committed pin order and power feed points no longer matched the views. Commit
 59ea245 copies both from that make's views, and `signoff run` of the base was repeated on the
@@ -31,11 +43,16 @@ same views in the same folder (`-D outline=base --out build/signoff/full-base -j
   sign-off; routing, antenna, drc, lvs, slack, clocks and electrical are open, each listed in
   `signoff/pending`. The floorplan check passed every item, and the scan shift simulation on the
   final database passed (8 chains, 1,589 shift cycles).
-- Revision B (run 152): `SIGNOFF OPEN iq_crosspoint-revb`, 24 checks passed; routing, antenna,
-  drc, lvs, slack, clocks and electrical are open. The floorplan check is open on
-  `floorplan.revb.bank_density` alone (listed), and the scan shift simulation passed.
-- The project's own checks passed in that make: the four-state reset simulation, the latency
-  measurement (3 and 23 cycles), the reset-domain check and the failing cases.
+- Revision B (run 154): `SIGNOFF OPEN iq_crosspoint-revb`, 24 checks passed; routing, antenna,
+  drc, lvs, slack, clocks and electrical are open, each listed in `signoff/pending`. The scan
+  shift simulation on the final database passed (8 chains, 1,589 shift cycles). The floorplan
+  check failed in that make, because it also reads the base's floorplan, which a make of
+  Revision B alone does not build. Run again in the same clone after `make place OUTLINE=base`,
+  it passed 23 items and was open on `floorplan.revb.bank_density` alone. The SRAM footprint
+  check found 48,807 markers inside the SRAMs (`sram_drc.revb`, listed after that make).
+- The project's own checks passed in the makes of runs 151 and 154: the four-state reset
+  simulation, the latency measurement (3 and 23 cycles), the reset-domain check and the failing
+  cases, the SRAM footprint case among them.
 
 Runs 128 and 129 (commit 8f55ae9, the ring's first freeze at 784d6e5 in the stack's outline)
 were SIGNOFF OPEN with 23 passed and the same seven classes open, on a route stopped after one
@@ -174,18 +191,20 @@ narrower; Revision B keeps its die.
 
 ## Open items
 
-Each check row of `signoff/pending` leads with the figures of runs 151 (base) and 152
+Each check row of `signoff/pending` leads with the figures of run 154 (Revision B, with the
+antenna repair on the global route) where it has them, then those of runs 151 (base) and 152
 (Revision B) on the RTL of commit cd09195, and keeps those of earlier runs after them:
 
-| Check | Base (run 151) | Revision B (run 152) | Cause |
+| Check | Base (run 151) | Revision B (run 154) | Cause |
 |---|---|---|---|
-| routing | overflow 17,483 after the tree; router to iteration 8, 74,718 to 31,379 violations (signoff counts 14,626); 6,849 shorts | overflow 105,703 after the repair at the global route; router to iteration 1, 369,494 and 352,975 (signoff 32,266); 69,427 shorts | the west strip is full at every SRAM row, and in the base the egress units fill the pin band's channels; the router's iteration limit |
-| antenna | 597 nets over the ratio | 809 nets | antenna repair is left out of a route past overflow, and in the ECO stage its diodes stopped the router (DRT-1231) |
-| slack | setup at ss -11.421 ns on 33 endpoints (TNS -32.8 ns; link 7's select into TX parity), output setup -2.155 ns on 84 of 315; setup +0.254 ns at tt, +1.985 ns at ff; hold -0.510, -0.500 and -0.356 ns at ss, tt and ff in func and shift; removal -0.081 ns at ss on 14 | setup at ss -3.754 ns on 473 (TNS -255.3 ns; link 1's select into TX parity), output setup -0.452 ns on 34; +1.633 ns at tt, +2.493 ns at ff; hold -0.899, -0.729 and -0.456 ns; removal -0.205 ns at ss on 24 | the detours of the unfinished route, the early TX branch against the balanced tree, and no repair of the routed database |
-| clocks | port skew 1.038 ns at ss on 85 of 308 port registers, clock slew 190 ps at tt on 284 pins | port skew 0.888 ns on 68 of 309, clock slew 345 ps on 220 pins | the spine and TX feed nets below the root still run round the strip |
-| electrical | 4,327 slew and 487 capacitance misses at ss | 1,462 slew and 312 capacitance misses | nets on detours; no repair of the routed database |
-| lvs | 217 shorts, 27,571 wires touching the SRAMs' inner met1 | 932 shorts, 224,974 wires | the unfinished detailed route |
-| drc | 10,991 markers of the kit's KLayout deck | 102,213 markers | the unfinished detailed route |
+| routing | overflow 17,483 after the tree; router to iteration 8, 74,718 to 31,379 violations (signoff counts 14,626); 6,849 shorts | overflow 105,703 after the repair at the global route; router to iteration 1, 396,021 and 403,530 (signoff 26,985); 103,105 shorts | the west strip is full at every SRAM row, and in the base the egress units fill the pin band's channels; the router's iteration limit |
+| antenna | 597 nets over the ratio, before the repair on the global route | 302 nets (809 in run 152) | the detailed router's detours after the repair; the ECO stage adds no diodes |
+| slack | setup at ss -11.421 ns on 33 endpoints (TNS -32.8 ns; link 7's select into TX parity), output setup -2.155 ns on 84 of 315; setup +0.254 ns at tt, +1.985 ns at ff; hold -0.510, -0.500 and -0.356 ns at ss, tt and ff in func and shift; removal -0.081 ns at ss on 14 | setup at ss -3.996 ns on 59 (TNS -53.8 ns; link 1's select into TX parity), output setup -0.435 ns on 27; +1.642 ns at tt, +2.497 ns at ff; hold -0.079, -0.070 and -0.048 ns; removal passes | the detours of the unfinished route, the early TX branch against the balanced tree, and no repair of the routed database |
+| clocks | port skew 1.038 ns at ss on 85 of 308 port registers, clock slew 190 ps at tt on 284 pins | port skew 1.102 ns on 99 of 309, clock slew 258 ps on 310 pins | the spine and TX feed nets below the root still run round the strip |
+| electrical | 4,327 slew and 487 capacitance misses at ss | 2,143 slew and 336 capacitance misses | nets on detours; no repair of the routed database |
+| lvs | 217 shorts, 27,571 wires touching the SRAMs' inner met1 | 679 shorts, 157,237 wires | the unfinished detailed route |
+| drc | 10,991 markers of the kit's KLayout deck | 96,774 markers | the unfinished detailed route |
+| sram_drc | not run on this route | 48,807 markers of the kit's deck inside the SRAM footprints that the SRAM alone does not have, 201 of them via.1a, 151 via3.2 and 86 via3.1 | router wires where the global route overflows inside the SRAMs; `tool:` signoff's `drc` takes the kit's SRAM as a black box, so `make sram-drc` stands in there |
 | floorplan.revb.bank_density | (base: passes, and its own miss would fail) | slot banks at 90.8% to 91.9% of their boxes against 70% | three tiles a row in Revision B's banks |
 
 Also open, and not in `signoff/pending` since no check covers them:
@@ -351,7 +370,8 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
 ## Targets and results
 
 Figures are from run 151 (base) and run 152 (Revision B), one `make signoff` of commit cd09195,
-unless the row names another run.
+unless the row names another run. Revision B's sign-off with the antenna repair on the global
+route (run 154) is in Open items above and in its record.
 
 | Target | Specification | Base | Revision B |
 |---|---|---|---|
@@ -398,8 +418,9 @@ feed points are run 151's.
 
 Open in both outlines are routing, antenna, slack, clocks, electrical, LVS and DRC, all from the
 route that no floorplan or netlist tried so far can fit, and the repair of a routed database,
-which the flow leaves out; in Revision B also the floorplan check's bank density. The design
-is not signed off.
+which the flow leaves out; in Revision B also the floorplan check's bank density and the SRAM
+footprint check (run 154), which has not yet run on a base layout. Run 154 repeats Revision B
+with the antenna repair on the global route and closes no class. The design is not signed off.
 
 ## Using the repository
 
@@ -413,9 +434,10 @@ is not signed off.
 | `make grt OUTLINE=base` | the global route of the placed design with its congestion map and region table |
 | `make views OUTLINE=base` | clock tree, route, ECO, finish, and the hand-off views: GDS, netlists, SPEF, LEF abstract, Liberty at ss, tt and ff, SDC, pin order |
 | `make read-views OUTLINE=base`, `make read-views-cases` | the views read back as an integrator would, and the same on spoiled views, which it must fail |
-| `make signoff` | every result of both outlines from a clean checkout, side by side, `signoff run` on each, the floorplan check and scan shift on the final databases, and the project's own checks; writes `build/signoff/summary.txt` |
+| `make signoff` | every result of both outlines from a clean checkout, side by side, `signoff run` on each, the floorplan check, scan shift and SRAM footprint check on the final layouts, and the project's own checks; writes `build/signoff/summary.txt` |
 | `make early`, `make check-floorplan`, `make scan-shift` | `signoff run --early`, the floorplan, pin and chain check, and the scan shift simulation, on the placed database |
 | `make reset-unknowns`, `make latency`, `make reset-domains` | the four-state reset simulation, the latency measurement, and the check that no flop takes another reset domain's reset as data, on the RTL |
+| `make sram-drc OUTLINE=base` | the kit's KLayout deck inside each SRAM footprint of the GDS, which signoff's `drc` takes as a black box; fails on any marker that the kit's SRAM alone does not have |
 | `make cases` | the project's checks on spoiled inputs, which they must fail |
 
 Neither outline routes without global-route overflow, so the route stage goes on past it by
@@ -424,9 +446,10 @@ iteration `ROUTE_END_ITERATION_base` or `ROUTE_END_ITERATION_revb`, counted from
 and 1 in Revision B by default,
 about an hour each on 6 or 7 threads (earlier sign-off runs stopped after iteration 0). The ECO
 stage then repairs the route and runs the router once more, to iteration 1, since the
-router's first iteration routes every net again. Antenna repair is left out of it, and in
-release 1.1 the base's route is carried on with fill only, because that pass undoes the route
-stage's gain (Open items). Every later `make` in a build folder needs the same
+router's first iteration routes every net again. In release 1.1 the base's route is carried on
+with fill only, because that pass undoes the route stage's gain (Open items). Antennas are
+repaired once, on the global route before the detailed router, with jumpers and diodes at a
+margin of 30%; the ECO stage adds no diodes. Every later `make` in a build folder needs the same
 settings, or the route stage is run again. `make signoff` builds the two outlines side by side
 with `NUM_THREADS` threads each (7 in
 runs 35 and 36, 4 in runs 68 and 69, 6 in runs 83 and 84, 7 in runs 92, 93, 112, 113, 116 and
@@ -443,7 +466,8 @@ it, on commit e2a1952, in 4.6 minutes on commit 9d8fff1 on the faster machine of
 to 120, in 5.1 minutes on commit 8f55ae9 with the register ring, in about 20 minutes on commit
 bfc46cf, run at low priority beside the two sign-off builds of release 1.1, in 6 minutes on
 commit 8606320, in 6.5 minutes on commit 67b6938, beside run 148 on a new machine, and in 6.3 minutes on
-commit cd09195, beside runs 151 and 152 on another new machine.
+commit cd09195, beside runs 151 and 152 on another new machine, and in 15 minutes on commit
+25c8d54, at low priority beside the route stages of runs 153 and 154.
 
 Stages are redone when the content of their inputs changes, not their dates. `build/` holds every
 result and is not committed; a link from `build` to a folder under `/var/cache` keeps results
