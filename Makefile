@@ -57,6 +57,15 @@ read-views-cases: views
 sram-drc: $(OUTLINE_DIR)/final.gds
 	$(PYTHON_EXE) scripts/sram_drc.py $< $(OUTLINE_DIR)/sram_drc --expected 8 --jobs 4
 
+# GDS ANTENNA RATIOS
+# The antenna check of signoff reads the database and the LEF, so it sees
+# neither the metal and gates inside the kit's SRAMs nor the nets that the
+# router's shorts join in the GDS. This measures the ratios on the GDS.
+.PHONY: gds-antenna
+
+gds-antenna: $(OUTLINE_DIR)/final.gds
+	$(PYTHON_EXE) scripts/gds_antenna.py $< $(OUTLINE_DIR)/gds_antenna --threads 2
+
 # FAILING CASES
 # Each of the project's own checks on faulty inputs, which it must fail. The
 # scan case starts from the placed base design (make place). The ECO's
@@ -66,6 +75,7 @@ cases:
 	sh tests/cases/rtl_checks_bad.sh
 	$(OPENROAD) tests/cases/eco_ranking_bad.tcl
 	sh tests/cases/sram_drc_bad.sh
+	sh tests/cases/gds_antenna_bad.sh
 
 # CI
 check:

@@ -27,6 +27,27 @@ if ! make --no-print-directory synth scan > "$log" 2>&1; then
     failed=1
 fi
 
+# stand_in TARGET PENDING_ITEM SED_COUNT WHAT
+# A GDS check that signoff cannot make. Findings count as open while
+# signoff/pending lists PENDING_ITEM.OUTLINE; a check that could not run fails.
+stand_in() {
+    log=build/signoff/check-$1-$outline.log
+    make --no-print-directory "$1" OUTLINE="$outline" > "$log" 2>&1
+    found=$(sed -n "$3" "$log")
+    if grep -q "^$2: FAIL" "$log" || [ -z "$found" ]; then
+        echo "FAIL $1 $outline (see $log)" >> "$part"
+        outline_failed=1
+    elif [ "$found" -eq 0 ]; then
+        echo "PASS $1 $outline" >> "$part"
+    elif grep -q "^$2\.$outline " signoff/pending; then
+        echo "OPEN $1 $outline: $found $4 (signoff/pending)" >> "$part"
+        outline_failed=1
+    else
+        echo "FAIL $1 $outline: $found $4 (see $log)" >> "$part"
+        outline_failed=1
+    fi
+}
+
 # FLOW AND SIGN-OFF BY OUTLINE
 # Each outline runs in a subshell of its own and writes its own part of the
 # summary. A step that fails is recorded and the others still run, so that one
@@ -86,23 +107,9 @@ run_outline() {
     fi
 
     # The kit's deck inside the SRAM footprints, which signoff's drc takes as
-    # black boxes. New markers count as open while signoff/pending lists
-    # sram_drc.OUTLINE; a check that could not run fails.
-    log=build/signoff/check-sram-drc-$outline.log
-    make --no-print-directory sram-drc OUTLINE="$outline" > "$log" 2>&1
-    found=$(sed -n 's/^sram_drc: \([0-9]*\) new markers in .*/\1/p' "$log")
-    if grep -q "^sram_drc: FAIL" "$log" || [ -z "$found" ]; then
-        echo "FAIL sram-drc $outline (see $log)" >> "$part"
-        outline_failed=1
-    elif [ "$found" -eq 0 ]; then
-        echo "PASS sram-drc $outline" >> "$part"
-    elif grep -q "^sram_drc\.$outline " signoff/pending; then
-        echo "OPEN sram-drc $outline: $found new markers (signoff/pending)" >> "$part"
-        outline_failed=1
-    else
-        echo "FAIL sram-drc $outline: $found new markers (see $log)" >> "$part"
-        outline_failed=1
-    fi
+    # black boxes, and the antenna ratios on the GDS
+    stand_in sram-drc sram_drc 's/^sram_drc: \([0-9]*\) new markers in .*/\1/p' "new markers"
+    stand_in gds-antenna gds_antenna 's/^gds_antenna: \([0-9]*\) nets over the limit in GDS.*/\1/p' "nets over the limit"
     echo "$outline_failed" > "$status_file"
 }
 

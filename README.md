@@ -434,10 +434,11 @@ with the antenna repair on the global route and closes no class. The design is n
 | `make grt OUTLINE=base` | the global route of the placed design with its congestion map and region table |
 | `make views OUTLINE=base` | clock tree, route, ECO, finish, and the hand-off views: GDS, netlists, SPEF, LEF abstract, Liberty at ss, tt and ff, SDC, pin order |
 | `make read-views OUTLINE=base`, `make read-views-cases` | the views read back as an integrator would, and the same on spoiled views, which it must fail |
-| `make signoff` | every result of both outlines from a clean checkout, side by side, `signoff run` on each, the floorplan check, scan shift and SRAM footprint check on the final layouts, and the project's own checks; writes `build/signoff/summary.txt` |
+| `make signoff` | every result of both outlines from a clean checkout, side by side, `signoff run` on each, the floorplan check, scan shift, SRAM footprint check and GDS antenna ratios on the final layouts, and the project's own checks; writes `build/signoff/summary.txt` |
 | `make early`, `make check-floorplan`, `make scan-shift` | `signoff run --early`, the floorplan, pin and chain check, and the scan shift simulation, on the placed database |
 | `make reset-unknowns`, `make latency`, `make reset-domains` | the four-state reset simulation, the latency measurement, and the check that no flop takes another reset domain's reset as data, on the RTL |
 | `make sram-drc OUTLINE=base` | the kit's KLayout deck inside each SRAM footprint of the GDS, which signoff's `drc` takes as a black box; fails on any marker that the kit's SRAM alone does not have |
+| `make gds-antenna OUTLINE=base` | antenna ratios measured on the GDS with KLayout, by the technology LEF's side-area rules, with the metal and gates inside the kit's SRAMs; fails on any net over the limit |
 | `make cases` | the project's checks on spoiled inputs, which they must fail |
 
 Neither outline routes without global-route overflow, so the route stage goes on past it by
