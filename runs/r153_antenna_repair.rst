@@ -64,7 +64,9 @@ Run 154 is ``make signoff SIGNOFF_OUTLINES=revb SIGNOFF_RECORD=1 NUM_THREADS=7
 SIGNOFF_JOBS=4`` of commit 25c8d54 in a fresh clone beside the specification's folder, with its
 build folder under ``/var/cache``. Run 153 is the base, ``make views power-sources OUTLINE=base
 NUM_THREADS=7`` in the working checkout on the same flow files, beside run 154. Its detailed
-router was in iteration 6 when this record was written, so the base has no sign-off here.
+router stopped in iteration 6 when its machine session ended, so the base has no sign-off here.
+Run 155 repeats it (record "Run 155: the base with the antenna repair, and what the router
+leaves inside the SRAMs").
 
 Both global routes equal runs 151 and 152: 17,483 overflow in the base after the tree, and in
 Revision B 96,092 after the tree and 105,703 after its repair at the global route (setup at ss
@@ -231,8 +233,8 @@ afterwards.
 Not done
 --------
 
-- The base's sign-off and its SRAM footprint check (run 153) had not run when this was
-  recorded, and nothing here shows how many nets the base leaves over the antenna ratio.
+- Run 153 stopped before the base's sign-off and its SRAM footprint check. Run 155 gives
+  them.
 - The ECO stage adds no diodes, so antenna faults that the detailed router's detours make after
   the repair stay.
 - The router still routes into the SRAMs wherever the global route overflows there, and no

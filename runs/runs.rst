@@ -1402,7 +1402,7 @@ detailed router's own violation count. SRAM figures rest on its typical-only mod
      - 467,194
    * - 153
      - base, ``make views`` on the flow files of commit 25c8d54 (antenna repair on the global route), router to iteration 8
-     - detailed route, iteration 6 when recorded
+     - detailed route, iteration 6, stopped when its machine session ended
      - -8.330 (grt)
      - -17.0 (grt)
      - -0.491 (grt)
@@ -1417,6 +1417,15 @@ detailed router's own violation count. SRAM figures rest on its typical-only mod
      - -0.079 (sign-off at ss)
      - 105,703
      - 26,985
+     - 467,194
+   * - 155
+     - base, ``make views`` on the flow files of commit 25c8d54 (run 153 again, 14 threads), router to iteration 8, then ``signoff run``
+     - sign-off
+     - -8.330 (grt), -7.362 (sign-off at ss)
+     - -21.6 (sign-off at ss), -19.5 at the outputs
+     - -0.103 (sign-off at tt)
+     - 17,483
+     - 17,375
      - 467,194
 
 The records are "Run 3: core reset as a chain of buffers" (runs 3 and 4), "Runs 6 and 7: global
@@ -1435,7 +1444,8 @@ overflow and clock detours lie" and "Runs 123 to 129: the register ring and the 
 global route and sign-off" and "Runs 130 to 136: release 1.1 on the frozen ring netlist" and "Runs 137 to 144: repair at
 global route, release 1.1 from one make" and "Runs 145 to 150: the register port and timer
 mends, laid out again" and "Runs 151 and 152: the port without its core-running synchronizer" and "Runs 153 and 154:
-antenna repair on the global route, and the kit's deck inside the SRAMs", whose runs ran in build folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
+antenna repair on the global route, and the kit's deck inside the SRAMs" and "Run 155: the base
+with the antenna repair, and what the router leaves inside the SRAMs", whose runs ran in build folders of their own under ``/var/cache``. Runs 8 to 10 were made in a separate build
 folder on the branch that introduced the two-phase broadcast, and runs 13 and 14 in separate folders
 with copies of the floorplan or placement script, as were runs 19, 24, 25, 37 to 44, 47 to 59, 62 to 65, 70, 71, 74, 75, 81, 82, 85 to 91 and 94 to 106, 109 to 111, 114, 115 and 120 to 122. Runs 11 and 12 are on the RTL of
 commit 0ffecf6. Pictures are copied from the

@@ -7,18 +7,21 @@ delay, and a crosspoint with double-buffered slot registers sends any input slot
 slot of eight TX links. Mapping tables in two banks are swapped at a hyperframe boundary, so a
 remap is hitless. A request/acknowledge register port runs on its own 25 MHz clock.
 
-![Routed base outline, run 151, a route past the global-route overflow](runs/images/r151_base_routed.png)
+![Routed base outline, run 155, a route past the global-route overflow](runs/images/r155_base_routed.png)
 
 ## Status
 
 The design is not signed off. The route stage repairs antennas on the global route in both
-outlines, with jumpers and diodes, and `make sram-drc` runs the kit's KLayout deck inside the
-SRAM footprints of the GDS, where signoff's `drc` takes the kit's SRAM as a black box and does
-not judge a router via that lands on one of its own (commits 95744fd to 25c8d54). Revision B
-was laid out and signed off again with both (run 154). The base's layout with them (run 153)
-was still in its detailed route when this was recorded, so every base figure below is still
-run 151's. Record "Runs 153 and 154: antenna repair on the global route, and the kit's deck
-inside the SRAMs".
+outlines, with jumpers and diodes (commits 95744fd and 25c8d54). Two checks of the project's own
+stand in on the GDS where signoff cannot see. `make sram-drc` runs the kit's KLayout deck inside
+the SRAM footprints, which signoff's `drc` takes as black boxes, and `make gds-antenna`
+measures antenna ratios on the GDS, with the metal and gates inside the SRAMs (commit 3393e21).
+Revision B was laid out and signed off with the repair in run 154 and the base in run 155. In
+both, the global route overflows into the SRAMs and the router lays met1 and met2 through their
+obstructions, so the kit's deck finds 3,747 (base) and 48,807 (Revision B) markers inside the
+footprints, via faults among them, and those faults stay open. Records "Runs 153 and 154:
+antenna repair on the global route, and the kit's deck inside the SRAMs" and "Run 155: the base
+with the antenna repair, and what the router leaves inside the SRAMs".
 
 The RTL takes the core reset into `reg_clk` only through the
 core's acknowledge and its synchronizer, and lets the timer follow a hub that renumbers its
@@ -30,26 +33,32 @@ synchronizer".
 
 Revision B's figures come from `make signoff SIGNOFF_OUTLINES=revb SIGNOFF_RECORD=1
 NUM_THREADS=7 SIGNOFF_JOBS=4` of commit 25c8d54 in a fresh clone beside the specification's
-folder, so `signoff run` compared the lock (run 154). The base's come from one `make signoff
-SIGNOFF_RECORD=1 NUM_THREADS=7 SIGNOFF_JOBS=4` of commit cd09195 in a fresh clone beside the
-specification's folder, which also compared the lock: run 151 is its base and run 152 its
-Revision B. The base's
+folder, so `signoff run` compared the lock (run 154). The base's come from run 155, made in the
+working checkout beside the specification's folder (below). Before the antenna repair, both
+outlines came from one `make signoff SIGNOFF_RECORD=1 NUM_THREADS=7 SIGNOFF_JOBS=4` of commit
+cd09195 in a fresh clone beside the specification's folder, which also compared the lock: run
+151 is its base and run 152 its Revision B. The base's
 sign-off in that make failed `rebuilt` alone, since the smaller netlist made the base die 0.46 um
 narrower and its committed pin order and power feed points no longer matched the views. Commit
 59ea245 copies both from that make's views, and `signoff run` of the base was repeated on the
 same views in the same folder (`-D outline=base --out build/signoff/full-base -j 4 --record`).
 
-- Base (run 151): `SIGNOFF OPEN iq_crosspoint-base`, 24 checks passed, in the repeated
-  sign-off; routing, antenna, drc, lvs, slack, clocks and electrical are open, each listed in
-  `signoff/pending`. The floorplan check passed every item, and the scan shift simulation on the
-  final database passed (8 chains, 1,589 shift cycles).
+- Base (run 155): `SIGNOFF OPEN iq_crosspoint-base`, 24 checks passed, from `signoff run
+  signoff/iq_crosspoint.toml -D outline=base --out build/signoff/full-base -j 6 --record` on the
+  views of `make views power-sources OUTLINE=base NUM_THREADS=14` (flow files of commit
+  25c8d54), with the lock compared; routing, antenna, drc, lvs, slack, clocks and electrical
+  are open, each listed in `signoff/pending`. The floorplan check on the final database passed
+  22 of 22 items and the scan shift simulation passed (8 chains, 1,589 shift cycles). The SRAM
+  footprint check found 3,747 markers and the GDS antenna check 77 nets (`sram_drc.base`,
+  `gds_antenna.base`). Those four were run by hand beside the sign-off, not by `make signoff`.
 - Revision B (run 154): `SIGNOFF OPEN iq_crosspoint-revb`, 24 checks passed; routing, antenna,
   drc, lvs, slack, clocks and electrical are open, each listed in `signoff/pending`. The scan
   shift simulation on the final database passed (8 chains, 1,589 shift cycles). The floorplan
   check failed in that make, because it also reads the base's floorplan, which a make of
   Revision B alone does not build. Run again in the same clone after `make place OUTLINE=base`,
   it passed 23 items and was open on `floorplan.revb.bank_density` alone. The SRAM footprint
-  check found 48,807 markers inside the SRAMs (`sram_drc.revb`, listed after that make).
+  check found 48,807 markers inside the SRAMs (`sram_drc.revb`, listed after that make), and
+  the GDS antenna check, run later on the same GDS, 84 nets (`gds_antenna.revb`).
 - The project's own checks passed in the makes of runs 151 and 154: the four-state reset
   simulation, the latency measurement (3 and 23 cycles), the reset-domain check and the failing
   cases, the SRAM footprint case among them.
@@ -191,20 +200,21 @@ narrower; Revision B keeps its die.
 
 ## Open items
 
-Each check row of `signoff/pending` leads with the figures of run 154 (Revision B, with the
-antenna repair on the global route) where it has them, then those of runs 151 (base) and 152
+Each check row of `signoff/pending` leads with the figures of runs 155 (base) and 154 (Revision
+B), both with the antenna repair on the global route, where it has them, then those of runs 151 (base) and 152
 (Revision B) on the RTL of commit cd09195, and keeps those of earlier runs after them:
 
-| Check | Base (run 151) | Revision B (run 154) | Cause |
+| Check | Base (run 155) | Revision B (run 154) | Cause |
 |---|---|---|---|
-| routing | overflow 17,483 after the tree; router to iteration 8, 74,718 to 31,379 violations (signoff counts 14,626); 6,849 shorts | overflow 105,703 after the repair at the global route; router to iteration 1, 396,021 and 403,530 (signoff 26,985); 103,105 shorts | the west strip is full at every SRAM row, and in the base the egress units fill the pin band's channels; the router's iteration limit |
-| antenna | 597 nets over the ratio, before the repair on the global route | 302 nets (809 in run 152) | the detailed router's detours after the repair; the ECO stage adds no diodes |
-| slack | setup at ss -11.421 ns on 33 endpoints (TNS -32.8 ns; link 7's select into TX parity), output setup -2.155 ns on 84 of 315; setup +0.254 ns at tt, +1.985 ns at ff; hold -0.510, -0.500 and -0.356 ns at ss, tt and ff in func and shift; removal -0.081 ns at ss on 14 | setup at ss -3.996 ns on 59 (TNS -53.8 ns; link 1's select into TX parity), output setup -0.435 ns on 27; +1.642 ns at tt, +2.497 ns at ff; hold -0.079, -0.070 and -0.048 ns; removal passes | the detours of the unfinished route, the early TX branch against the balanced tree, and no repair of the routed database |
-| clocks | port skew 1.038 ns at ss on 85 of 308 port registers, clock slew 190 ps at tt on 284 pins | port skew 1.102 ns on 99 of 309, clock slew 258 ps on 310 pins | the spine and TX feed nets below the root still run round the strip |
-| electrical | 4,327 slew and 487 capacitance misses at ss | 2,143 slew and 336 capacitance misses | nets on detours; no repair of the routed database |
-| lvs | 217 shorts, 27,571 wires touching the SRAMs' inner met1 | 679 shorts, 157,237 wires | the unfinished detailed route |
-| drc | 10,991 markers of the kit's KLayout deck | 96,774 markers | the unfinished detailed route |
-| sram_drc | not run on this route | 48,807 markers of the kit's deck inside the SRAM footprints that the SRAM alone does not have, 201 of them via.1a, 151 via3.2 and 86 via3.1 | router wires where the global route overflows inside the SRAMs; `tool:` signoff's `drc` takes the kit's SRAM as a black box, so `make sram-drc` stands in there |
+| routing | overflow 17,483 after the tree, 9,382 of it inside the SRAMs; router to iteration 8, 97,636 to 52,033 violations (signoff counts 17,375); 12,088 shorts | overflow 105,703 after the repair at the global route; router to iteration 1, 396,021 and 403,530 (signoff 26,985); 103,105 shorts | the west strip is full at every SRAM row, and in the base the egress units fill the pin band's channels; the router's iteration limit |
+| antenna | 102 nets over the ratio (597 in run 151) | 302 nets (809 in run 152) | the detailed router's detours after the repair; the ECO stage adds no diodes |
+| slack | setup at ss -7.362 ns on 11 endpoints (TNS -21.6 ns; link 7's select into TX parity), output setup -0.901 ns on 81 of 315; setup +1.377 ns at tt, +2.331 ns at ff; hold -0.092, -0.103 and -0.086 ns at ss, tt and ff in func and shift; removal passes | setup at ss -3.996 ns on 59 (TNS -53.8 ns; link 1's select into TX parity), output setup -0.435 ns on 27; +1.642 ns at tt, +2.497 ns at ff; hold -0.079, -0.070 and -0.048 ns; removal passes | the detours of the unfinished route, the early TX branch against the balanced tree, and no repair of the routed database |
+| clocks | port skew 0.887 ns at ss on 43 of 308 port registers, clock slew 189 ps at tt on 276 pins | port skew 1.102 ns on 99 of 309, clock slew 258 ps on 310 pins | the spine and TX feed nets below the root still run round the strip |
+| electrical | 4,479 slew and 394 capacitance misses at ss | 2,143 slew and 336 capacitance misses | nets on detours; no repair of the routed database |
+| lvs | 185 shorts, 19,761 wires touching the SRAMs' inner met1 | 679 shorts, 157,237 wires | the unfinished detailed route |
+| drc | 12,158 markers of the kit's KLayout deck | 96,774 markers | the unfinished detailed route |
+| sram_drc | 3,747 markers inside the SRAM footprints that the SRAM alone does not have, 17 of them via.1a and 3 via3.2 | 48,807 markers of the kit's deck inside the SRAM footprints that the SRAM alone does not have, 201 of them via.1a, 151 via3.2 and 86 via3.1 | router wires where the global route overflows inside the SRAMs; `tool:` signoff's `drc` takes the kit's SRAM as a black box, so `make sram-drc` stands in there |
+| gds_antenna | 77 nets over the limit on the GDS, 5 of them inside an SRAM footprint; worst 2,325 against 400 on met3 | 84 nets, none inside an SRAM; worst 2,210 against 400 on met3 | the same detours as the antenna row; the router's shorts merge nets in the GDS, so both counts are lower bounds; `tool:` signoff's antenna check reads the database and the LEF, so `make gds-antenna` stands in on the GDS |
 | floorplan.revb.bank_density | (base: passes, and its own miss would fail) | slot banks at 90.8% to 91.9% of their boxes against 70% | three tiles a row in Revision B's banks |
 
 Also open, and not in `signoff/pending` since no check covers them:
@@ -370,8 +380,8 @@ Known weaknesses of the verification, each seen in a run or found by reasoning:
 ## Targets and results
 
 Figures are from run 151 (base) and run 152 (Revision B), one `make signoff` of commit cd09195,
-unless the row names another run. Revision B's sign-off with the antenna repair on the global
-route (run 154) is in Open items above and in its record.
+unless the row names another run. The sign-offs with the antenna repair on the global route
+(runs 155 and 154) are in Open items above and in their records.
 
 | Target | Specification | Base | Revision B |
 |---|---|---|---|
@@ -418,9 +428,11 @@ feed points are run 151's.
 
 Open in both outlines are routing, antenna, slack, clocks, electrical, LVS and DRC, all from the
 route that no floorplan or netlist tried so far can fit, and the repair of a routed database,
-which the flow leaves out; in Revision B also the floorplan check's bank density and the SRAM
-footprint check (run 154), which has not yet run on a base layout. Run 154 repeats Revision B
-with the antenna repair on the global route and closes no class. The design is not signed off.
+which the flow leaves out; in Revision B also the floorplan check's bank density. The SRAM
+footprint check and the GDS antenna check are open in both outlines (runs 154 and 155): the
+global route overflows into the SRAMs, and the router's wires there break the kit's rules. Runs
+154 and 155 repeat both outlines with the antenna repair on the global route and close no
+class. The design is not signed off.
 
 ## Using the repository
 
@@ -468,7 +480,8 @@ to 120, in 5.1 minutes on commit 8f55ae9 with the register ring, in about 20 min
 bfc46cf, run at low priority beside the two sign-off builds of release 1.1, in 6 minutes on
 commit 8606320, in 6.5 minutes on commit 67b6938, beside run 148 on a new machine, and in 6.3 minutes on
 commit cd09195, beside runs 151 and 152 on another new machine, and in 15 minutes on commit
-25c8d54, at low priority beside the route stages of runs 153 and 154.
+25c8d54, at low priority beside the route stages of runs 153 and 154, and in 16 minutes on
+commit 3393e21, beside run 155's route.
 
 Stages are redone when the content of their inputs changes, not their dates. `build/` holds every
 result and is not committed; a link from `build` to a folder under `/var/cache` keeps results
